@@ -208,3 +208,11 @@ Minimum reset lengths: ``rst_hk_n`` and ``rst_lane_n`` must each stay low
 for at least 100 ns (five housekeeping cycles, eleven cycles of ``clk_b``).
 That covers the synchronizers in every clock and the handshakes that they
 clear.
+
+Estimator schedule
+~~~~~~~~~~~~~~~~~~
+
+The estimator finishes its work on frame *k*, loads and arm included, by
+sample index 4096(k + 1) + 1024. ``LANE_DELAY``, ``LANE_ERROR``,
+``HIST_INDEX`` and ``FRAME_COUNT`` then hold the results of frame *k* until
+sample index 4096(k + 2) + 1024 at the earliest.
