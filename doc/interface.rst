@@ -427,7 +427,8 @@ Where requests meet
    * - lane access in the first cycle after ``rst_hk_n`` rises
      - Held until the lane side of the bridge has left reset in the
        restarted lane clock and the partition read chain has been flushed
-       (16 lane cycles), then served normally.
+       (64 lane cycles, longer than any partition access), then served
+       normally.
    * - lane access in the first cycle after ``rst_lane_n`` rises
      - Served once the lane reset has passed its synchronizer; no old
        transfer can answer it.
