@@ -12,6 +12,9 @@ and steers the delay with a proportional-integral loop.
 The block is one top, ``cresco_dtc``, with four identical hardened
 partitions ``dtc_antenna`` (``u_ant0`` to ``u_ant3``), each serving one
 antenna's two lanes. Ports and registers are given in the interface note.
+The sizing parameter is ``LAGS``, the number of lags per lane. It is even,
+8 is planned, and it is fixed after the first synthesis at 6, 8 or 10, so
+that all levels together come nearest 79,000 cells (see *Main sizes*).
 
 Arithmetic
 ----------
@@ -175,39 +178,6 @@ Pipeline
 The channelizer samples output *n* at edge *n* + *d* + 9, nine cycles beyond
 the programmed delay against the limit of 11.
 
-Clocks and resets
------------------
-
-The clock switch gates each sample clock with a latch-based clock gate and
-ORs the two. Each side's enable is a register in its own clock, set from the
-select and from the other side's enable synchronized into that clock, so one
-side is off before the other turns on. Rules:
-
-* A housekeeping reset request is synchronized into each sample clock and
-  clears that side's enable at a clock edge, so the gate's latch never sees
-  its enable change near the closing edge.
-* A side whose clock is absent (its presence flag is low) has its enable
-  cleared asynchronously and counts as off. This is safe because a stopped
-  clock rests low.
-* The select reaching the switch changes only while no change is in
-  progress and the target clock is present.
-* In ``test_mode`` the switch is held on A and a test mux after it selects
-  ``scan_clk``; the housekeeping tree has its own test mux.
-
-``rst_lane_n`` resets the lane domain: the partitions' data path and
-correlators, the estimator, the frame timer and the lane side of the
-bridge. Host-set lane registers are kept. ``rst_hk_n`` resets the
-housekeeping registers, the rate select, the switch enables (as above), the
-host-set lane registers and the lane side of the bridge. Each reset is
-asserted asynchronously and released through a ``dtc_reset_sync`` in every
-clock that it resets; in ``test_mode`` the synchronizers pass the pin
-straight through. The top passes copies to each partition, asserted
-asynchronously and released by a register.
-
-Minimum reset lengths: ``rst_hk_n`` and ``rst_lane_n`` must each stay low
-for at least 100 ns (five housekeeping cycles, eleven cycles of ``clk_b``).
-That covers the synchronizers in every clock and the handshakes that they
-clear.
 
 Estimator schedule
 ~~~~~~~~~~~~~~~~~~
@@ -216,3 +186,731 @@ The estimator finishes its work on frame *k*, loads and arm included, by
 sample index 4096(k + 1) + 1024. ``LANE_DELAY``, ``LANE_ERROR``,
 ``HIST_INDEX`` and ``FRAME_COUNT`` then hold the results of frame *k* until
 sample index 4096(k + 2) + 1024 at the earliest.
+
+Main sizes
+----------
+
+The main sizes follow from the arithmetic and from the specification's
+limits.
+
+* **Accumulators.** A product is at most 7 x 7 = 49 in magnitude and a frame
+  holds 4,096 of them, so a sum stays within 200,704 of zero, below 2**19.
+  Twenty bits signed hold it. The 16-bit words formed with ``rnd_4`` reach
+  12,544 at most, so they never saturate.
+* **Dump ring.** The 256-word dump store holds ``NS = floor(256 / (2 LAGS))``
+  slots, and one of them is always being written. At least ten complete
+  integrations must stay readable, which limits ``LAGS`` to 10.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``LAGS``
+       - slots
+       - complete integrations
+     * - 6
+       - 21
+       - 20
+     * - 8
+       - 16
+       - 15
+     * - 10
+       - 12
+       - 11
+     * - 12
+       - 10
+       - 9, too few
+
+* **Latency.** The pipeline counts nine cycles beyond the programmed delay:
+  one each for the capture row, the partition input register and the delay
+  select, two for the FIR centre, two for the products and the sum, and two
+  output registers. The limit is 11. The RAM path is three cycles longer
+  than the register line, and at delays 0 to 3 its read would meet the
+  address being written, so those delays come from the register line and
+  every delay from 0 to 255 + 63/64 keeps the nine cycles.
+* **Capture range.** Lag *j* sits at offset *j* - ``LAGS``/2, from
+  -``LAGS``/2 to ``LAGS``/2 - 1. A residual of -``LAGS``/2 puts the envelope
+  peak on lag 0. A residual of +``LAGS``/2 puts it one lag beyond the last,
+  and the last lag is then the largest, because it is the lag nearest the
+  peak and lies well inside the envelope's main lobe (which reaches fs/B
+  samples to each side, 4.4 in mode A and 3.5 in mode B for our 32-MHz
+  band). The integer step 64 (J - c) moves the delay towards the peak until
+  the peak is within half a lag of the centre, where the vertex takes over.
+  The capture range is therefore ``LAGS``/2 samples each way, four at eight
+  lags.
+* **Envelope.** A residual of *d* samples turns the carrier of a component
+  at analog frequency F by 2 pi F *d* / fs, while the lags see that
+  component at its folded frequency f. The peak of the in-phase sum alone
+  therefore moves by (F / f) *d*. Our band centre, 252 MHz, folds to
+  -28 MHz at 140 MHz (an even zone, so the spectrum is inverted) and to
+  +28 MHz at 112 MHz. The in-phase peak moves by -9 *d* in mode A and by
+  +9 *d* in mode B, and it repeats every 5 and every 4 lags. The envelope
+  power ``I16**2 + Q16**2`` has no carrier, and its peak moves by *d* in
+  both modes.
+
+Memories
+--------
+
+The block holds 13 SRAM macros from the kit, each behind a wrapper
+(``dtc_sram_*``) that ties ``*_DLY`` high and holds the BIST inputs
+inactive. Sizes are taken from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - words x bits
+     - size (um)
+     - where
+   * - coarse delay
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 4
+     - 256 x 32, two ports
+     - 702.83 x 136.97
+     - each partition, south edge
+   * - dump store
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 4
+     - 256 x 32
+     - 416.64 x 118.78
+     - each partition, north edge
+   * - coefficient table
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - 64 x 64
+     - 784.48 x 64.36
+     - band, under the keep-out
+   * - estimate history
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - 256 x 64
+     - 784.48 x 118.78
+     - band, west part
+
+Every macro has all its signal pins on Metal2 along one long edge (the south
+edge when placed R0) and its supply pins ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` on Metal4. All of them run on the lane clock. At the slow corner
+their read data appear 5.1 to 5.6 ns after the clock edge (the kit's
+Liberty), so read data go straight to a register beside the pins.
+
+* **Coarse delay.** Port A writes every cycle a sliding word of the two
+  latest 8-bit samples of both lanes. Port B reads lane 0 and lane 1 in
+  alternate cycles, and each read gives that lane its next two samples.
+  Delays 0 to 3 are served from a register line beside the RAM, so port B
+  never reads the address that port A writes in the same cycle. The
+  overrange bits do not travel in the word. They are counted per lane and
+  per frame, latched at the frame boundary and read through registers.
+* **Dump store.** After each frame boundary the partition writes its
+  2 ``LAGS`` words into the next slot, and the host reads the store over the
+  register bus. A dump write has priority, so a host read waits at most
+  2 ``LAGS`` cycles.
+* **Coefficient table.** The estimator reads one entry for each lane, eight
+  a frame. The host writes and reads it in 32-bit halves, with the bit mask
+  selecting the half. The estimator has priority, so a host access waits at
+  most eight cycles.
+* **Estimate history.** Each antenna has its own macro, and one 64-bit word
+  holds the records of both lanes for one estimate. The estimator writes
+  once a frame at ``HIST_INDEX``. The write has priority, and a host read of
+  the address being written returns the new record.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - modes
+   * - ``clk_a``
+     - port ``clk_a``
+     - 7.142 ns
+     - 0.2 / 0.05 ns
+     - func_a and func_b, and shift for the switch only
+   * - ``clk_b``
+     - port ``clk_b``
+     - 8.928 ns
+     - 0.2 / 0.05 ns
+     - func_a and func_b, and shift for the switch only
+   * - ``lane_clk``
+     - clock switch output (top), port ``lane_clk`` (partition)
+     - that of the selected clock
+     - 0.2 / 0.05 ns
+     - func_a from ``clk_a``, func_b from ``clk_b``
+   * - ``clk_hk``
+     - port ``clk_hk``
+     - 20 ns
+     - 0.5 / 0.05 ns
+     - func_a, func_b
+   * - ``scan_clk``
+     - port ``scan_clk`` (top), port ``lane_clk`` (partition)
+     - 40 ns
+     - 1.0 / 0.05 ns
+     - shift
+
+The modes are func_a, func_b and shift. In func_a the b side of the switch
+is held off by case analysis, and the a side in func_b. In shift,
+``test_mode`` and ``scan_en`` are 1.
+
+Clock switch
+~~~~~~~~~~~~
+
+The clock switch (``dtc_clock_switch``) gates each sample clock with a
+latch-based clock gate (``sg13g2_lgcp_1``) and ORs the two. Each side's
+enable is a register in its own clock, set from the select and from the
+other side's enable synchronized into that clock, so one side is off before
+the other turns on. A change from A to B runs as follows, and a change back
+is the mirror image.
+
+#. The rate select in ``clk_hk`` passes the new select to the switch and
+   sets ``switch_busy``.
+#. Two flops bring the select into ``clk_a``, and A's enable is cleared at a
+   rising edge. The gate's latch is closed while ``clk_a`` is high, so it
+   takes the new enable at the falling edge and the pulse in progress is
+   completed.
+#. Two flops bring A's enable into ``clk_b``. Once it is seen low, B's
+   enable is set at a rising edge, and the gate passes the next whole pulse.
+#. Both enables, synchronized into ``clk_hk``, show B on and A off.
+   ``switch_busy`` clears and ``STATUS.active`` shows B.
+
+The lane clock pauses for a few cycles during a change, and no pulse is cut
+short. The switch follows these rules:
+
+* The select reaching the switch changes only while no change is in
+  progress and the target clock is present, because a second change inside
+  the handshake turns both sides on.
+* A housekeeping reset request is synchronized into each sample clock and
+  clears that side's enable at a clock edge, so the gate's latch never sees
+  its enable change near the closing edge.
+* A side whose clock is absent (its presence flag is low) counts as off and
+  has its enable cleared asynchronously. This is safe because a stopped
+  sample clock must rest low. The switch can therefore always leave a
+  stopped clock, also after a housekeeping reset.
+* The switch's few registers are not scanned.
+
+Clock presence
+~~~~~~~~~~~~~~
+
+Each sample clock drives a four-bit counter. Its top bit changes every
+eight cycles (57 ns at 140 MHz, 71 ns at 112 MHz) and is synchronized into
+``clk_hk``, where a clock counts as present while the bit has changed
+within the last 16 housekeeping cycles (320 ns). Any clock faster than
+25 MHz is therefore present, and a clock that stops is flagged absent about
+20 housekeeping cycles later. After ``rst_hk_n`` both flags read 1 until the
+first window has passed. A side whose clock is stopped at a housekeeping
+reset is therefore cleared one window after the reset's release, and the
+lane clock then starts on ``clk_a``.
+
+Rate select
+~~~~~~~~~~~
+
+A write of ``RATE`` is acknowledged at once and held in ``clk_hk`` as the
+pending select (``rate_pending``). It goes to the switch when no change is
+in progress and the target clock is present, so never more than one change
+is in flight. A later write replaces the pending value, and a write of the
+side that is already active cancels it. A housekeeping reset returns the
+select to A. Each rate has its own coefficient table, so the host reloads
+the table after every change of rate.
+
+Test clocks
+~~~~~~~~~~~
+
+In ``test_mode`` the switch is held on A, and a test mux after it selects
+``scan_clk`` into the lane tree. The housekeeping tree has its own test mux
+from ``clk_hk`` to ``scan_clk``. ``test_mode`` is static during a test and
+alone selects the scan clock, so ``scan_en`` never hands a tree over in
+mid-pulse.
+
+Resets
+------
+
+``rst_lane_n`` resets the lane domain: the partitions' data path and
+correlators, the estimator, the frame timer and the lane side of the
+bridge. Host-set lane registers are kept. ``rst_hk_n`` resets the
+housekeeping registers, the rate select, the switch enables (see *Clock
+switch*), the host-set lane registers and the lane side of the bridge. Each
+reset is asserted asynchronously and released through a
+``dtc_reset_sync`` in every clock that it resets. In ``test_mode`` the
+synchronizers pass the pin straight through, so that shift cannot clear a
+chain. The top passes copies to each partition, asserted asynchronously and
+released by a register.
+
+A reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``rst_lane_n`` alone
+     - ``rst_hk_n`` alone
+   * - housekeeping registers
+     - kept
+     - reset, ``RATE`` to A
+   * - lane clock
+     - keeps running
+     - stops for the reset and restarts on ``clk_a``
+   * - host-set lane registers (``LOOP_CTRL``, ``GAINS``, ``REF_SHIFT``,
+       ``MANUAL_DELAY``, ``CORR_SHIFT``)
+     - kept
+     - reset, so the loop goes idle
+   * - lane state (delay sets, FIR, correlators, frame timer, estimator,
+       counters, ``LANE_DELAY``, ``LANE_ERROR``, ``HIST_INDEX``)
+     - reset: delay 0, impulse, frame count 0
+     - kept, and paused while the lane clock is stopped
+   * - ADC capture row
+     - keeps capturing
+     - keeps capturing whenever the lane clock runs
+   * - SRAM contents
+     - kept
+     - kept
+   * - bridge
+     - lane side reset
+     - both sides reset
+   * - register port
+     - lane addresses not acknowledged, housekeeping addresses served
+     - no address acknowledged
+
+Because a housekeeping reset may leave the lane logic running in mode A
+with the table of mode B, the host reloads the table after it as after any
+change of rate.
+
+Bridge
+~~~~~~
+
+The bridge carries one lane transfer at a time with a four-phase level
+handshake. The housekeeping side raises a request level and holds address,
+direction and data stable while it is high. The lane side serves the
+request over the registered broadcast bus to the partitions, collects the
+answer from the read chain and raises an acknowledge level. The
+housekeeping side takes the read data, acknowledges the host and drops the
+request, and the lane side then drops the acknowledge. Resets and stopped
+clocks are handled as follows:
+
+* A lane reset in mid-transfer resets the lane side only. The request is
+  still high, so after the reset the lane side serves it again and the host
+  sees one acknowledge. The time-out does not count while the lane is in
+  reset.
+* ``rst_hk_n`` also resets the lane side, released in the lane clock. After
+  the release new lane requests are held until the restarted lane clock has
+  run 64 cycles, longer than any partition access (40 cycles) and the read
+  chain behind it, so that no answer of an old transfer can be taken for a
+  new one.
+* A lane access that finds no lane clock is answered after the time-out and
+  flagged in ``STATUS.timeout``. The bridge then stays busy
+  (``STATUS.lane_busy``) until the abandoned transfer drains, and every
+  further lane access is answered at once as timed out. A write that timed
+  out may still take effect once the clock returns.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_hk_n`` and ``rst_lane_n`` must each stay low for at least 100 ns (five
+housekeeping cycles, eleven cycles of ``clk_b``). That covers the
+synchronizers in every clock and the handshakes that they clear. An
+asynchronous clear acts within a nanosecond. A level that a two-flop
+synchronizer samples is only certain to be caught if it spans two rising
+edges, since the first may leave the first flop undecided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - logic that must see it
+     - how
+     - length needed
+   * - ``rst_hk_n``
+     - housekeeping registers, presence counters, bridge, host-set lane
+       registers
+     - asynchronous clear
+     - under 1 ns
+   * - ``rst_hk_n``
+     - switch enables of both sides
+     - the request's synchronizer in each sample clock is cleared
+       asynchronously, and the enable follows at the next edge of its own
+       clock
+     - under 1 ns
+   * - ``rst_lane_n``
+     - lane domain and the partitions' copies
+     - asynchronous clear
+     - under 1 ns
+   * - ``rst_lane_n``
+     - housekeeping side of the bridge (``lane_in_reset``, time-out held)
+     - level sampled by two flops in ``clk_hk``
+     - 2 x 20 = 40 ns
+
+The longest need is 40 ns, and 100 ns leaves three housekeeping cycles of
+margin. A side whose clock is stopped needs no length of its own, since its
+enable is cleared through the presence flag.
+
+Floorplan
+---------
+
+The die is 1.5:1. Four partitions stand in two rows of two, with 30-um
+channels between them and to the die edge. A top band along the north edge
+holds the five top SRAMs, the estimator and the channelizer port registers,
+and the 200 x 200 um keep-out for the ADC's process and temperature monitor
+takes the band's north-east corner. Data enter at the south edge, flow north
+through the partitions and leave at the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first estimate
+     - rule
+   * - partition cells
+     - 340,000 um2
+     - 17,000 cells at 20 um2 a cell after tree and repair
+   * - partition macros
+     - 145,755 um2
+     - one 2P 256x32 (96,267 um2) and one 1P 256x32 (49,489 um2)
+   * - partition core
+     - 916,500 um2
+     - (cell area after tree and repair + macro area) / 0.53
+   * - partition outline
+     - 1,305 x 700 um (53.2%)
+     - core area and the 1.5:1 die, below
+   * - band height
+     - 340 um
+     - two rows of 256x64 (118.78 um each) back to back, with a 45-um strip
+       in front of each pin edge (327.56 um), rounded up
+   * - die
+     - 2,700 x 1,800 um
+     - 3 x 30 + 2 x 1,305 wide, 30 + 700 + 30 + 700 + 340 high
+
+The band's south strip also serves as the channel north of the upper
+partitions. For partitions of W x H, the die is 2W + 90 wide and 2H + 400
+high, and a ratio of 1.5 with W x H = 916,500 um2 gives H = 701 um and
+W = 1,307 um. We take H = 700 um and W = 1,305 um, which keeps the die at
+exactly 2,700 x 1,800 um and the first-estimate utilization at 53.2%. The
+outline is set again from the first synthesis by the same rules.
+
+* **Partition.** The 2P RAM sits along the south edge at the outer corner,
+  flipped (MX) so that its pins face north into the delay logic. The dump
+  RAM sits along the north edge at the inner corner, pins facing south into
+  the correlator. Each pin edge has a 45-um strip for registers, ties and
+  hold cells, which leaves 354 um of rows between the two strips. The ADC
+  pins (18) are on the south edge, the channelizer pins (18) on the north
+  edge, and ``lane_clk``, resets, buses and scan (171 pins) on the inner
+  edge, ``lane_clk`` at its middle. The west partitions are placed R0 and
+  the east ones MY, so that every inner edge faces the central channel.
+* **Band.** From west to east: two columns of two history RAMs, the lower
+  row R0 with pins facing south and the upper row MX with pins facing north,
+  back to back. The coefficient table sits in the lower row, flush east
+  under the keep-out with its pins south, and the estimator stands above it
+  and west of the keep-out. The channelizer port registers use the north
+  strip.
+* **Top pins.** ADC data and the two sample clocks (83 pins, the clocks side
+  by side at the middle) are on the south edge, the channelizer port
+  (72 pins) on the north edge west of the keep-out, the register port and
+  housekeeping pins (86) on the west edge, and the test pins (59) on the
+  east edge below the keep-out.
+* **Routing.** Partitions route Metal1 to Metal5. The top routes in the
+  channels and the band on Metal1 to TopMetal1, and over the partitions on
+  TopMetal1 between the partitions' TopMetal1 straps, so the partition
+  abstract blocks Metal1 to Metal5 whole and TopMetal1 only at its straps.
+  The ADC wires of each upper partition (18) cross a lower partition there,
+  and the channelizer wires of each lower partition (18) cross an upper one.
+* **Keep-out.** It holds no cell, wire or power shape on any layer.
+* **Utilization** is (standard-cell area + macro area) / core area on the
+  routed partition, fill and decap aside, and must be 53 +- 2%.
+
+Power grid
+----------
+
+Partitions have Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, with their supply pins on TopMetal1. The Metal5 straps
+cross each SRAM's Metal4 supply pins. The top has horizontal TopMetal2
+straps over the whole die, stopped short of the keep-out, which join the
+partitions' TopMetal1 pins with vias, and its own TopMetal1 and Metal5
+straps in the band and the channels. A cell inside a partition sees the
+partition's drop and the top's in series, so the specification's 3% static
+drop per rail is shared out as 2.0% inside a partition and 1.0% in the top.
+
+Clock tree
+----------
+
+The switch and the test mux sit by the sample-clock pins at the middle of
+the south edge, as a placed, symmetric group. The two sample-clock wires
+from pin to switch have equal length and the two sides use the same cells,
+because the clock arrival at the ADC port registers must match within
+150 ps between modes, and after the switch both modes share every wire. The
+OR gate's two inputs differ by under 10 ps at the slow corner (the kit's
+Liberty for ``sg13g2_or2_1``), which is our first estimate of the mode
+mismatch.
+
+From the switch a trunk runs north in the central channel to the point
+midway between the two rows' ``lane_clk`` pins (y = 380 um and 1,110 um at
+the first estimate, so y = 745 um). Four branches of equal length feed the
+partitions' ``lane_clk`` pins, and further branches feed the band and the
+capture row. The top tree delays its own sinks to match the partitions'
+internal insertion, which the partition's timing view gives. SRAM clock
+pins may be clocked earlier than their capture registers, since the read
+path binds. A ``clk_a`` phase is 3.571 ns, only 71 ps above the 3.5-ns
+pulse limit, so the tree's duty-cycle distortion is held under 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+   * - insertion from either sample-clock port
+     - at most 5.1 ns
+     - routed database, every corner
+   * - skew across partitions and top
+     - at most 0.6 ns
+     - routed database, every corner
+   * - clock arrival at the ADC port registers, mode A against mode B
+     - at most 150 ps
+     - routed database, every corner
+   * - duty-cycle distortion (rising against falling insertion at the
+       leaves)
+     - under 60 ps
+     - routed database, slow corner, both modes
+   * - lane-clock pulse at the switch output and at every ``lane_clk`` pin
+     - at least 3.5 ns
+     - 200 rate changes at random phases, RTL and netlist
+
+Scan and clock gating
+---------------------
+
+Every register is a scan flop except the switch's. Chains hold at most 600
+flops, never mix the lane and housekeeping trees (so no lockup latch is
+needed), and never end on a synchronizer's first stage. Chains ``6p`` to
+``6p+5`` run through ``u_ant<p>`` and chains 24 to 27 through the top, so
+``S`` = 28.
+
+The chain counts are a first estimate. We expect about 3,000 scan flops a
+partition, since the lag accumulators and their shadow registers alone hold
+2 x 2 x 2 x ``LAGS`` x 20 = 1,280 at eight lags, and about 1,900 at the top,
+of which about 300 are on the housekeeping tree. Six chains a partition
+then hold about 500 flops, and the top has three lane chains of about 530
+and one housekeeping chain. The counts are fixed after the first synthesis
+so that no chain holds more than 560 flops, which keeps 40 flops in hand
+under the limit. Scan ports stand in the RTL, and flops are swapped and
+stitched by location in the flow.
+
+Register banks with a load enable are clock-gated by ``dtc_clock_gate``
+(``sg13g2_slgcp_1``), whose scan enable comes from ``scan_en``.
+
+Timing budgets
+--------------
+
+Timing is closed at the slow corner (1.08 V, 125 C) for setup and at the
+slow and fast corners for hold, with 5% OCV. Port delays count from the
+lane clock at the port registers. Every partition port is registered at
+both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - SRAM read to register
+     - 7.142 - 5.3 x 1.05 - 0.2 leaves 1.38 ns before setup and clock skew,
+       about 1.0 ns, so no logic and a register beside the pins
+   * - lag multiply-accumulate (4 x 4 product and 20-bit add)
+     - one cycle, (7.142 - 0.2) / 1.05 = 6.6 ns
+   * - ADC input
+     - 7.142 - 3.2 - 0.2 leaves 3.7 ns (A), 8.928 - 4.0 - 0.2 leaves 4.7 ns
+       (B), to a register at the pin, with 0.6 ns minimum input delay for
+       hold
+   * - channelizer output
+     - 7.142 - 2.9 - 0.2 leaves 4.0 ns (A), 8.928 - 3.6 - 0.2 leaves 5.1 ns
+       (B), from a register at the pin
+   * - register port
+     - 20 - 10 - 0.5 leaves 9.5 ns each way
+   * - scan ports
+     - 40 - 16 - 1.0 leaves 23 ns each way
+   * - hold, every clock
+     - 0.05 ns uncertainty
+
+Reference model
+---------------
+
+The reference model in ``model/`` computes the *Arithmetic* section bit for
+bit, in Python 3 with NumPy. It takes the samples of every lane and of the
+reference from sample index 0 (see *Sample index*), and takes samples
+before index 0 and after the last one as zero. The capture row keeps
+capturing during the reset, so the bench drives zero there to match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+   * - ``dtc_model.py``
+     - delay line, FIR, swap, reference, correlator, dump words, envelope,
+       error, loop in every mode, history
+   * - ``coefficients.py``
+     - the host's coefficient table for a sample rate and an analog band
+   * - ``stimulus.py``
+     - band-limited noise at given analog delays, quantized to 8 bits
+   * - ``make_cases.py``
+     - the loop cases in ``tests/cases``
+   * - ``check_loop.py``
+     - the capture and convergence study below
+
+Band and coefficient tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both modes use one analog band, 236 to 268 MHz. At 140 MHz it lies in
+Nyquist zone 4, where the spectrum is inverted and folds to 12 to 44 MHz.
+At 112 MHz it lies in zone 5 and folds upright to 12 to 44 MHz. The aliases
+stay 12 MHz or more from DC and from Nyquist in both modes. We chose the
+band for the following reasons:
+
+* The quadrature reference is a seven-tap Hilbert filter whose gain is
+  about 1.15 at 0.1 fs, 1.0 at 0.19 fs and 0.84 at fs/4. A gain other than
+  1 makes the envelope power ripple at twice the carrier across the lags.
+  At a carrier of fs/4 that ripple leaves ``P[c+1] - P[c-1]`` untouched,
+  and the further the carrier is from fs/4 the more it changes the
+  estimator's gain, up to a reversed sign. The band centre folds to 28 MHz
+  in both modes, which is fs/4 in mode B and 0.2 fs in mode A.
+* The band is 32 MHz wide, so that the envelope power of a flat band falls
+  to 0.84 of the peak one lag away in mode A and to 0.76 in mode B. With a
+  narrow band the three central lags are nearly equal, and the largest lag
+  jumps between neighbours with the frame's noise.
+* A band at 178 to 198 MHz (zones 3 and 4) leaves mode A 30/64 sample off
+  after 12 frames (``python3 model/check_loop.py --band 178 198``).
+
+Each table holds entry *f* for a delay of *f*/64 sample of the analog
+signal. A component at analog frequency F appears at its folded frequency,
+and a delay of *t* samples turns its phase by 2 pi F *t* / fs. The host fits
+the six taps by least squares to that phase at the folded frequency, with a
+weak pull towards zero outside the band to keep the taps small, and rounds
+them to 10 bits. This gives the zone's phase term and, in an even zone, the
+inverted spectrum. Entry 0 is the impulse at tap 2. An entry misses its
+wanted phase over the band by at most 7.5 degrees in mode A and 8.4 degrees
+in mode B. One step of 1/64 sample turns the band centre's carrier by
+10 degrees in mode A and 13 degrees in mode B.
+
+Loop study
+~~~~~~~~~~
+
+The cases run 14 frames at ``LAGS`` = 8. Every lane starts at 20 samples,
+and the residuals are +4 (lane 0), -4 (lane 1) and +2.5, -1.25, +0.3,
+-2.7, 0 and +1.0 samples (lanes 2 to 7). ``GAINS`` is ``0x00004C09``
+(``kp`` = 9, ``ki`` = 76). The delay loaded after frame *k* takes effect at
+boundary *k* + 2, so for an estimator gain of 1 the loop's poles are the
+roots of z**3 - z**2 + (kp + ki)/256 z - kp/256, and these gains place all
+three within 0.41 of the origin. Every shift is 3. The 8-bit samples have
+an rms of 32, so the 4-bit values have an rms of about 4 and clip at 1.75
+times that.
+
+The table gives ``LANE_DELAY`` minus the target in 1/64 sample, for lanes
+0 and 1 and the largest magnitude among lanes 2 to 7. It comes from
+``python3 model/check_loop.py``, which also lists every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - A, lane 0
+     - A, lane 1
+     - A, lanes 2 to 7
+     - B, lane 0
+     - B, lane 1
+     - B, lanes 2 to 7
+   * - 0
+     - -256
+     - 256
+     - 172.8
+     - -256
+     - 256
+     - 172.8
+   * - 1
+     - -256
+     - 277
+     - 215.8
+     - -298
+     - 192
+     - 130.8
+   * - 2
+     - -192
+     - 190
+     - 146.8
+     - -230
+     - 114
+     - 70.8
+   * - 3
+     - -135
+     - 114
+     - 89.8
+     - -173
+     - 59
+     - 44
+   * - 4
+     - -78
+     - 59
+     - 54.8
+     - -116
+     - 24
+     - 25
+   * - 5
+     - -42
+     - 24
+     - 37.8
+     - -59
+     - 7
+     - 6
+   * - 6
+     - -26
+     - 7
+     - 18.8
+     - -23
+     - 2
+     - 6
+   * - 7
+     - -7
+     - 0
+     - 8.8
+     - -7
+     - 1
+     - 5
+   * - 8
+     - 1
+     - -1
+     - 4.8
+     - -2
+     - 1
+     - 3
+   * - 9
+     - 3
+     - -1
+     - 2.8
+     - -2
+     - 0
+     - 2
+   * - 10
+     - 2
+     - 0
+     - 2
+     - -2
+     - 0
+     - 1.2
+   * - 11
+     - -1
+     - 1
+     - 2.2
+     - -1
+     - 0
+     - 1.2
+
+Both modes capture the residuals of +4 and -4 samples. Every lane stays
+within 3/64 sample of its target from frame 9 on in mode A and from frame 8
+on in mode B. Frame 1 is still measured with the delay that the lane reset
+set (0), because the start delay loaded after frame 0 takes effect at
+boundary 2. Its error is therefore not a measurement, and the step that it
+causes (up to 1.3 samples) is visible in row 1 and recovered in the rows
+after it.
+
+With the mode A table in mode B the loop still centres the envelope, but
+the lanes with a fractional delay end with their carrier 43 to 129 degrees
+off at the central lag, and table entries miss their wanted phase by up to
+180 degrees, so mode B needs its own table.

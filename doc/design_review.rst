@@ -1,0 +1,157 @@
+CRESCO-DTC design review
+========================
+
+The plan was reviewed before design work, and every finding is a concrete
+case worked through it step by step. The first review covered the
+architecture (R1 to R10) and a second one the plan's clocking and reset
+rules (S1 to S4). The plan carries every fix below. Bench runs are named by
+their plusargs, and the project's own scripts marked as planned do not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At delay 0 one lane of each pair had to read the RAM word being
+       written or wait a cycle, and the FIR centre (two samples) had not
+       been counted. The path took 12 to 13 cycles against 11.
+     - high
+     - A sliding word is written every cycle, delays 0 to 3 come from a
+       register line, and the centre is counted: nine cycles for every
+       delay.
+     - ``+test=latency`` (impulse in both lanes at delays 0, 1, 2, 3, 4 and
+       255, fractions 0 and 63/64), and an RTL assertion that port B never
+       reads the address that port A writes in the same cycle
+   * - R2
+     - Only the three central lags reached the estimator. A residual of +3
+       samples at eight lags left it with noise and a random step.
+     - high
+     - Every lag goes to the estimator. It steps to the largest lag, and
+       takes the vertex of the three central lags once centred, which
+       gives a capture range of ``LAGS``/2 samples each way.
+     - model (``python3 model/check_loop.py``), ``+test=loop_a`` and
+       ``+test=loop_b``
+   * - R3
+     - Above the first Nyquist zone the plain correlation follows the
+       carrier. At +0.1 sample its vertex read +0.06, -0.19 and +0.40 in
+       zones 1, 2 and 3, so the error changed sign between the modes, and a
+       lowpass fractional-delay FIR cannot delay the analog signal there.
+     - high
+     - Quadrature reference from a Hilbert FIR, in-phase and quadrature
+       sums for every lag, and envelope power in the estimator. The host
+       loads a coefficient table for each mode's zone and reloads it after
+       a change of rate.
+     - model: convergence in both modes with their own tables, and the
+       mode A table failing in mode B, then ``+test=loop_a`` and
+       ``+test=loop_b``
+   * - R4
+     - Select B, then A 29 ns later (a housekeeping reset did the same):
+       both gates ran and the OR gave a 2.42-ns pulse, in 23% of random
+       phase pairs.
+     - high
+     - The select reaching the switch changes only while no change is in
+       progress and the target clock is present. A later write replaces
+       the pending one. A housekeeping reset clears the enables as in S1.
+     - ``+test=rate_change`` (200 changes at random phases, with
+       back-to-back requests and housekeeping resets in every phase of a
+       change), on RTL and netlist, with RTL assertions that no pulse under
+       3.5 ns leaves the switch or reaches a partition's ``lane_clk`` pin
+   * - R5
+     - A stopped sample clock stopped the lane clock and, through a lane
+       access that was never acknowledged, the whole register port.
+     - medium
+     - Clock-presence flags counted in ``clk_hk``. A change waits for its
+       target clock, and a lane access times out with
+       ``STATUS.timeout``.
+     - ``+test=clock_stop``
+   * - R6
+     - In scan the lane tree could be handed from the switch to
+       ``scan_clk`` in mid-pulse, and scanned reset synchronizers cleared
+       chains during shift.
+     - medium
+     - ``test_mode`` alone selects ``scan_clk`` and holds the switch on A.
+       The reset synchronizers are bypassed in ``test_mode``.
+     - scan flush script (planned) and the shift-mode constraints
+   * - R7
+     - A top band of 280 um left 15 to 42 um in front of SRAM pin edges
+       that carry about 340 Metal2 pins each.
+     - high
+     - A band of 340 um, rows back to back and a 45-um strip at every pin
+       edge.
+     - floorplan check script (planned): strips, macro orientation,
+       channels, and global routing without overflow
+   * - R8
+     - The 3.5-ns pulse had no physical budget. A ``clk_a`` phase is
+       3.571 ns, and the slow-corner tree was estimated to lose about
+       74 ps to rise and fall asymmetry.
+     - medium
+     - Duty-cycle distortion of the routed tree held under 60 ps and
+       reported.
+     - clock-tree measures script (planned): rising and falling insertion
+       at every lane-clock leaf, slow corner, both modes
+   * - R9
+     - At twelve lags the dump ring has ten slots and one is always being
+       rewritten, so only nine integrations are complete.
+     - low
+     - A readable index of the slot being written, and ``LAGS`` at most 10.
+     - ``+test=dump`` (ten complete integrations read back against the
+       model)
+   * - R10
+     - The TopMetal2 straps ran through the keep-out.
+     - low
+     - The straps stop short of the keep-out.
+     - floorplan check script (planned): no shape on any layer inside the
+       keep-out
+   * - S1
+     - ``rst_hk_n`` falls while a sample clock is low, just before its
+       rising edge. The asynchronous clear of the gate enable reaches the
+       open latch near its closing edge and cuts the next lane-clock pulse.
+     - high
+     - The reset request is synchronized into each sample clock and clears
+       that side's enable at a clock edge. The asynchronous clear is used
+       only when the presence flag shows that the clock has stopped.
+     - ``+test=resets``, and ``+test=rate_change`` with housekeeping resets
+       in every phase of a change, both with the pulse-width assertions
+   * - S2
+     - The host reads a lane register and ``rst_hk_n`` comes in
+       mid-transfer. The host's first lane access after the reset is
+       answered by the old transfer, whose acknowledge is still held on the
+       lane side or in the partition read chain.
+     - medium
+     - ``rst_hk_n`` also resets the lane side of the bridge. New lane
+       requests wait until the restarted lane clock has flushed the read
+       chain (64 lane cycles). With the four-phase handshake a lane reset
+       in mid-transfer serves the held request again.
+     - ``+test=resets`` (each reset alone and together, in mid-traffic,
+       with an access in the first cycle after it) and ``+test=registers``
+   * - S3
+     - A lane read times out while ``clk_b`` is stopped. When the clock
+       returns, the abandoned transfer completes, and its acknowledge
+       answers the next lane access with the old data.
+     - medium
+     - After a time-out the bridge stays busy (``STATUS.lane_busy``) until
+       the old transfer drains, and further lane accesses are answered at
+       once as timed out. A timed-out write may still take effect.
+     - ``+test=clock_stop``
+   * - S4
+     - ``clk_b`` stops in mode B. Side A waits for B's enable to clear,
+       which needs a ``clk_b`` edge, so neither a write of A nor
+       ``rst_hk_n`` restarts the lane clock.
+     - high
+     - A side whose clock is absent counts as off and has its enable
+       cleared asynchronously, also after a reset. A stopped sample clock
+       must rest low.
+     - ``+test=clock_stop`` (stop ``clk_b`` in mode B, recover by selecting
+       A and by ``rst_hk_n``)
+
+The first review also recomputed the partition area at 53%, the fit of
+both partition SRAMs, the SRAM read margin, the lag multiply-accumulate
+against its cycle, the port budgets, mode matching, insertion, the 2.0% and
+1.0% IR split, the scan chain counts, the cell total, the pin counts per
+edge and the TopMetal1 crossings, and found them to hold.
