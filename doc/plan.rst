@@ -127,9 +127,11 @@ register it uses at that moment. By mode:
 * loop: ``X = clamp(X + ki e, 0, 16383 * 256)``, then
   ``D = clamp((X + kp e + 128) >> 8, 0, 16383)``.
 
-For *k* = 0 (the first frame after a lane reset) the error is forced to 0
-and ``D`` and ``X`` are taken as in manual mode, since that frame holds
-samples from before the reset. Outside idle, the estimator then writes each
+For *k* = 0 and *k* = 1 (the first two frames after a lane reset) the
+error is forced to 0 and ``D`` and ``X`` are taken as in manual mode. Frame
+0 holds samples from before the reset, and frame 1 still runs with the reset
+delay, since the first load swaps at boundary 2. In idle, ``LANE_DELAY`` and
+``LANE_ERROR`` keep their last values. Outside idle, the estimator then writes each
 antenna's two records to history at ``HIST_INDEX`` and advances it, reads
 entry ``D[5:0]`` of the coefficient table, loads all eight lanes
 (``D[13:6]``, ``D[5:0]`` and six coefficients), and arms the partitions,
@@ -826,91 +828,90 @@ The table gives ``LANE_DELAY`` minus the target in 1/64 sample, for lanes
      - 172.8
    * - 1
      - -256
-     - 277
-     - 215.8
-     - -298
-     - 192
-     - 130.8
+     - 256
+     - 172.8
+     - -256
+     - 256
+     - 172.8
    * - 2
      - -192
-     - 190
-     - 146.8
-     - -230
-     - 114
-     - 70.8
+     - 171
+     - 108.8
+     - -192
+     - 171
+     - 117
    * - 3
      - -135
-     - 114
-     - 89.8
-     - -173
-     - 59
-     - 44
+     - 95
+     - 60
+     - -135
+     - 95
+     - 79
    * - 4
      - -78
-     - 59
-     - 54.8
-     - -116
-     - 24
-     - 25
+     - 40
+     - 22
+     - -78
+     - 40
+     - 41
    * - 5
      - -42
-     - 24
-     - 37.8
-     - -59
-     - 7
+     - 5
      - 6
+     - -42
+     - 26
+     - 25
    * - 6
      - -26
+     - -12
+     - 3
+     - -26
      - 7
-     - 18.8
-     - -23
-     - 2
      - 6
    * - 7
      - -7
-     - 0
-     - 8.8
+     - -13
+     - 4
      - -7
      - 1
-     - 5
+     - 3.2
    * - 8
      - 1
-     - -1
-     - 4.8
-     - -2
-     - 1
-     - 3
+     - -10
+     - 1.8
+     - 0
+     - 0
+     - 2.2
    * - 9
      - 3
-     - -1
-     - 2.8
-     - -2
+     - -7
+     - 1.8
      - 0
-     - 2
+     - 0
+     - 1.2
    * - 10
      - 2
+     - -5
+     - 2.2
      - 0
-     - 2
-     - -2
      - 0
      - 1.2
    * - 11
      - -1
-     - 1
-     - 2.2
-     - -1
+     - -3
+     - 1.2
+     - 0
      - 0
      - 1.2
 
 Both modes capture the residuals of +4 and -4 samples. Every lane stays
-within 3/64 sample of its target from frame 9 on in mode A and from frame 8
-on in mode B. Frame 1 is still measured with the delay that the lane reset
-set (0), because the start delay loaded after frame 0 takes effect at
-boundary 2. Its error is therefore not a measurement, and the step that it
-causes (up to 1.3 samples) is visible in row 1 and recovered in the rows
-after it.
+within 3/64 sample of its target from frame 11 on in mode A and from frame 8
+on in mode B. Frames 0 and 1 are measured with the delay that the lane
+reset set (0), because the start delay loaded after frame 0 takes effect at
+boundary 2, so their errors are forced to 0 and rows 0 and 1 are equal.
 
 With the mode A table in mode B the loop still centres the envelope, but
-the lanes with a fractional delay end with their carrier 43 to 129 degrees
-off at the central lag, and table entries miss their wanted phase by up to
-180 degrees, so mode B needs its own table.
+lane 4 stays 12/64 sample off, the lanes with a fractional delay end with
+their carrier 44 to 88 degrees off at the central lag, and table entries
+miss their wanted phase by up to 180 degrees, so mode B needs its own
+table.

@@ -239,7 +239,7 @@ class Block:
         # Loop update
         for lane in range(LANES):
             manual = registers.manual_delay[lane] & DELAY_MAX
-            if mode == MODE_IDLE or mode == MODE_MANUAL or k == 0:
+            if mode == MODE_IDLE or mode == MODE_MANUAL or k < 2:
                 self.delay[lane] = manual
                 self.integrator[lane] = manual * 256
                 if mode != MODE_IDLE:
