@@ -125,15 +125,15 @@ Top-level ports
      - S
      - scan_clk
      - chain inputs; chains ``6p`` to ``6p+5`` run through ``u_ant<p>``,
-       chains 24 to 27 through the top's own registers
+       chains 24 to 34 through the top's own registers
    * - ``scan_out``
      - out
      - S
      - scan_clk
      - chain outputs (driven low until the flow stitches the chains)
 
-The lane clock is ``clk_a`` in mode A and ``clk_b`` in mode B. ``S`` is 28
-(parameters ``SCAN_PART`` = 6 chains a partition and ``SCAN_TOP`` = 4).
+The lane clock is ``clk_a`` in mode A and ``clk_b`` in mode B. ``S`` is 35
+(parameters ``SCAN_PART`` = 6 chains a partition and ``SCAN_TOP`` = 11).
 Functional inputs must be held at a defined level in every mode.
 
 Lane data path timing

@@ -13,8 +13,8 @@ The block is one top, ``cresco_dtc``, with four identical hardened
 partitions ``dtc_antenna`` (``u_ant0`` to ``u_ant3``), each serving one
 antenna's two lanes. Ports and registers are given in the interface note.
 The sizing parameter is ``LAGS``, the number of lags per lane. It is even,
-8 is planned, and it is fixed after the first synthesis at 6, 8 or 10, so
-that all levels together come nearest 79,000 cells (see *Main sizes*).
+8 was planned, and after the first synthesis it was set to 10, which brings
+all levels together nearest 79,000 cells (see *Main sizes*).
 
 Arithmetic
 ----------
@@ -221,6 +221,27 @@ limits.
      * - 12
        - 10
        - 9, too few
+
+* **Cell count.** The first synthesis of each level (slow corner, every
+  register kept, 7.142 ns) gave these counts, macros included. ``LAGS`` = 10
+  comes nearest the planned 79,000 and keeps 11 complete integrations, so
+  ``LAGS`` is 10. The run is recorded in ``runs/lags_choice.rst``.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``LAGS``
+       - ``dtc_antenna``
+       - ``cresco_dtc`` own
+       - all levels
+     * - 8
+       - 13,907
+       - 11,163
+       - 66,791
+     * - 10
+       - 15,803
+       - 11,749
+       - 74,961
 
 * **Latency.** The pipeline counts nine cycles beyond the programmed delay:
   one each for the capture row, the partition input register and the delay
@@ -684,18 +705,19 @@ Scan and clock gating
 Every register is a scan flop except the switch's. Chains hold at most 600
 flops, never mix the lane and housekeeping trees (so no lockup latch is
 needed), and never end on a synchronizer's first stage. Chains ``6p`` to
-``6p+5`` run through ``u_ant<p>`` and chains 24 to 27 through the top, so
-``S`` = 28.
+``6p+5`` run through ``u_ant<p>`` and chains 24 to 34 through the top, so
+``S`` = 35.
 
-The chain counts are a first estimate. We expect about 3,000 scan flops a
-partition, since the lag accumulators and their shadow registers alone hold
-2 x 2 x 2 x ``LAGS`` x 20 = 1,280 at eight lags, and about 1,900 at the top,
-of which about 300 are on the housekeeping tree. Six chains a partition
-then hold about 500 flops, and the top has three lane chains of about 530
-and one housekeeping chain. The counts are fixed after the first synthesis
-so that no chain holds more than 560 flops, which keeps 40 flops in hand
-under the limit. Scan ports stand in the RTL, and flops are swapped and
-stitched by location in the flow.
+The first synthesis at ``LAGS`` = 10 gave 2,809 flops a partition and
+5,513 at the top, of which about 40 belong to the clock switch and are not
+scanned. The lag accumulators and their shadow registers alone hold
+2 x 2 x 2 x ``LAGS`` x 20 = 1,600 flops a partition, and the four dump
+receivers of the estimator hold 2,560 at the top. Six chains a partition
+then hold about 470 flops. The top has ten lane chains of about 530 and one
+housekeeping chain, so ``SCAN_TOP`` is 11 and ``S`` is 35. No chain holds
+more than 560 flops, which keeps 40 flops in hand under the limit. Scan
+ports stand in the RTL, and flops are swapped and stitched by location in
+the flow.
 
 Register banks with a load enable are clock-gated by ``dtc_clock_gate``
 (``sg13g2_slgcp_1``), whose scan enable comes from ``scan_en``.
@@ -795,8 +817,8 @@ in mode B. One step of 1/64 sample turns the band centre's carrier by
 Loop study
 ~~~~~~~~~~
 
-The cases run 14 frames at ``LAGS`` = 8. Every lane starts at 20 samples,
-and the residuals are +4 (lane 0), -4 (lane 1) and +2.5, -1.25, +0.3,
+The cases run 14 frames at ``LAGS`` = 10. Every lane starts at 20 samples,
+and the residuals are +5 (lane 0), -5 (lane 1) and +2.5, -1.25, +0.3,
 -2.7, 0 and +1.0 samples (lanes 2 to 7). ``GAINS`` is ``0x00004C09``
 (``kp`` = 9, ``ki`` = 76). The delay loaded after frame *k* takes effect at
 boundary *k* + 2, so for an estimator gain of 1 the loop's poles are the
@@ -820,98 +842,98 @@ The table gives ``LANE_DELAY`` minus the target in 1/64 sample, for lanes
      - B, lane 1
      - B, lanes 2 to 7
    * - 0
-     - -256
-     - 256
+     - -320
+     - 320
      - 172.8
-     - -256
-     - 256
+     - -320
+     - 320
      - 172.8
    * - 1
-     - -256
-     - 256
+     - -320
+     - 320
      - 172.8
-     - -256
-     - 256
+     - -320
+     - 320
      - 172.8
    * - 2
-     - -192
-     - 171
+     - -235
+     - 214
      - 108.8
-     - -192
-     - 171
+     - -235
+     - 214
      - 117
    * - 3
-     - -135
-     - 95
+     - -159
+     - 119
      - 60
-     - -135
-     - 95
+     - -159
+     - 119
      - 79
    * - 4
-     - -78
-     - 40
+     - -83
+     - 66
      - 22
-     - -78
-     - 40
+     - -83
+     - 66
      - 41
    * - 5
-     - -42
-     - 5
+     - -28
+     - 31
      - 6
-     - -42
-     - 26
+     - -49
+     - 31
      - 25
    * - 6
-     - -26
-     - -12
+     - -14
+     - 14
      - 3
-     - -26
-     - 7
+     - -33
+     - 14
      - 6
    * - 7
-     - -7
-     - -13
+     - -6
+     - 6
      - 4
-     - -7
-     - 1
+     - -14
+     - -5
      - 3.2
    * - 8
-     - 1
-     - -10
+     - -4
+     - 4
      - 1.8
-     - 0
-     - 0
+     - -6
+     - -8
      - 2.2
    * - 9
-     - 3
-     - -7
+     - -2
+     - 2
      - 1.8
-     - 0
-     - 0
+     - -2
+     - -6
      - 1.2
    * - 10
-     - 2
-     - -5
+     - 1
+     - -1
      - 2.2
-     - 0
-     - 0
+     - -1
+     - -4
      - 1.2
    * - 11
+     - 3
+     - -2
+     - 1.2
      - -1
      - -3
      - 1.2
-     - 0
-     - 0
-     - 1.2
 
-Both modes capture the residuals of +4 and -4 samples. Every lane stays
-within 3/64 sample of its target from frame 11 on in mode A and from frame 8
+Both modes capture the residuals of +5 and -5 samples. Every lane stays
+within 3/64 sample of its target from frame 9 on in mode A and from frame 11
 on in mode B. Frames 0 and 1 are measured with the delay that the lane
 reset set (0), because the start delay loaded after frame 0 takes effect at
 boundary 2, so their errors are forced to 0 and rows 0 and 1 are equal.
 
 With the mode A table in mode B the loop still centres the envelope, but
 lane 4 stays 12/64 sample off, the lanes with a fractional delay end with
-their carrier 44 to 88 degrees off at the central lag, and table entries
+their carrier 52 to 88 degrees off at the central lag, and table entries
 miss their wanted phase by up to 180 degrees, so mode B needs its own
 table.

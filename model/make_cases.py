@@ -17,7 +17,7 @@ from dtc_model import FRAME, LANES, PARTITIONS
 BAND = (236e6, 268e6)
 RATES = {"a": 140e6, "b": 112e6}
 LANE_CLOCKS = {"a": "clk_a", "b": "clk_b"}
-LAGS = 8
+LAGS = 10
 FRAMES = 14
 SEED = 1
 REF_DELAY = 40.0

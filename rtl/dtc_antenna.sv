@@ -1,6 +1,6 @@
 // One antenna's two lanes: coarse delay, fractional delay, lag correlator and their buses.
 module dtc_antenna #(
-  parameter int LAGS = 8
+  parameter int LAGS = 10
 ) (
   input  logic        lane_clk,
   input  logic        rst_lane_n,

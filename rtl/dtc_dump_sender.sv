@@ -1,6 +1,6 @@
 // Byte stream of the last frame's correlator sums, one lane and lag at a time.
 module dtc_dump_sender #(
-  parameter int LAGS = 8
+  parameter int LAGS = 10
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

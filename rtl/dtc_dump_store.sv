@@ -1,6 +1,6 @@
 // Ring of the last frames' rounded sums in the single-port RAM, with a read port for the host.
 module dtc_dump_store #(
-  parameter int LAGS = 8
+  parameter int LAGS = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

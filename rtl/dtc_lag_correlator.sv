@@ -1,6 +1,6 @@
 // Lag correlator of both lanes against the in-phase and quadrature reference.
 module dtc_lag_correlator #(
-  parameter int LAGS = 8
+  parameter int LAGS = 10
 ) (
   input  logic                    clk,
   input  logic                    scan_en,

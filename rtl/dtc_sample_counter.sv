@@ -1,6 +1,6 @@
 // Lane-clock edge number within the frame, aligned to the reference frame tick.
 module dtc_sample_counter #(
-  parameter int LAGS = 8
+  parameter int LAGS = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,57 @@
+CRESCO-DTC integration notes
+============================
+
+These notes are for the team that places ``cresco_dtc`` on the digitizer
+chip. Ports, registers and their outcomes are specified in the interface
+note; the plan gives the arithmetic, clocking and floorplan.
+
+Clocks and pins
+---------------
+
+* ``clk_a`` (140 MHz) and ``clk_b`` (112 MHz) enter side by side at the
+  middle of the south edge. Both must rest low when stopped, because the
+  clock switch treats a stopped clock as off and passes a high level.
+* ``clk_hk`` (50 MHz) must run whenever the register port is used or a rate
+  change is wanted. The clock-presence flags and the rate select are counted
+  in it.
+* ``scan_clk`` runs only in shift mode. ``test_mode`` is static: it is 0 in
+  mission mode and 1 for the whole of a scan test.
+* The ADC times its data to the port registers. Their clock arrival is
+  matched between modes within the specification's 150 ps, so the same
+  board timing serves both rates.
+
+Reset and start-up
+------------------
+
+We expect the chip to bring the block up in this order:
+
+#. Hold ``rst_hk_n`` and ``rst_lane_n`` low for at least 100 ns with
+   ``clk_hk`` and ``clk_a`` running.
+#. Release ``rst_hk_n``. The lane clock starts on ``clk_a``.
+#. Release ``rst_lane_n``. The frame timer starts and ``chan_valid`` rises
+   nine cycles later.
+#. For mode B, write ``RATE`` = 1 and wait until ``STATUS.rate_pending`` and
+   ``STATUS.switch_busy`` are 0 and ``STATUS.active`` is 1.
+#. Load the coefficient table for the selected rate (128 writes), then
+   ``GAINS``, ``REF_SHIFT``, every partition's ``CORR_SHIFT`` and the start
+   delays in ``MANUAL_DELAY``.
+#. Write ``LOOP_CTRL`` = 3 to close the loop.
+
+Host-set registers survive a lane reset, so a lane reset alone restarts the
+integration with the same settings. After every rate change the table must
+be reloaded, because each rate places the band in its own Nyquist zone.
+
+Register port
+-------------
+
+The port is synchronous to ``clk_hk`` and has one transfer outstanding. A
+lane register takes up to 40 housekeeping cycles. If the selected sample
+clock is stopped, a lane access is answered after 128 cycles with
+``STATUS.timeout`` set, and the port stays usable.
+
+Hand-off views
+--------------
+
+``make signoff`` builds, for each level, the GDS, the LEF abstract, Liberty
+views at the slow, typical and fast corners, the final netlist, SPEF and the
+SDC files of the three modes (``func_a``, ``func_b`` and ``shift``).
