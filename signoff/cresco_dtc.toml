@@ -1,0 +1,113 @@
+include = "signoff/cresco_dtc.limits.toml"
+design = "designs/cresco_dtc.json"
+
+[files]
+synth = "build/cresco_dtc/synth.v"
+def = "build/cresco_dtc/final.def"
+gds = "build/cresco_dtc/final.gds"
+
+# MODES
+[[mode]]
+name = "func_a"
+sdc = ["constraints/cresco_dtc_func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/cresco_dtc_func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cresco_dtc_shift.sdc"]
+
+# PORT BUDGETS
+# In shift the tester drives and strobes every functional port in the scan cycle, with the scan ports' budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Clocks, resets and test pins take the drivers and loads of the other ports
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "dtc_antenna"
+lef = "build/dtc_antenna/dtc_antenna.lef"
+gds = "build/dtc_antenna/final.gds"
+lib = { slow = "build/dtc_antenna/dtc_antenna_slow.lib", typical = "build/dtc_antenna/dtc_antenna_typ.lib", fast = "build/dtc_antenna/dtc_antenna_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement, and the RTL drives the top's scan_out bits low"
+
+# RESETS
+[[crossing]]
+scheme = "other"
+from = ["rst_hk_n"]
+to = ["u_clock_switch.u_presence_*.sample_count*"]
+modes = ["func_a", "func_b"]
+reason = "the presence counters run free from the reset pin, and a release that two bits see at different edges only moves the count's phase"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_hk_n", "rst_lane_n"]
+modes = ["func_a", "func_b"]
+reason = "both reset pins are asynchronous and are released through a two-flop synchronizer in every clock that they reset"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_hk_n", "rst_lane_n"]
+modes = ["shift"]
+reason = "the reset pins are held inactive through shift, when test_mode passes them straight to the registers"
+
+# REGISTER PORT BRIDGE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.bridge_request", "u_reg_port.u_bridge_lane.acknowledge"]
+reason = "the bridge's request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.lbus_write", "u_reg_port.lbus_addr", "u_reg_port.lbus_wdata", "u_reg_port.u_bridge_lane.read_data"]
+reason = "address, direction and data are held while the request is high, and the read data while the acknowledge is high, so each is taken only after its level has passed a synchronizer"
+
+# CLOCK SWITCH
+[[crossing]]
+scheme = "other"
+from = ["u_clock_switch.u_presence_a.absent", "u_clock_switch.u_presence_b.absent"]
+reason = "a presence flag clears its side's enable and select synchronizer while that clock is stopped and resting low, and releases them together, so the enable's input is still low at the first edges after the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.want_a", "u_clock_switch.want_b"]
+gated_by = ["u_clock_switch.u_presence_a.absent", "u_clock_switch.u_presence_b.absent"]
+reason = "the rate select reaches each side's clock through a two-flop synchronizer, which a stopped clock's presence flag holds clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.enable_a", "u_clock_switch.enable_b"]
+reason = "each side's enable reaches the other side and the housekeeping clock through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.u_presence_a.sample_count[3]", "u_clock_switch.u_presence_b.sample_count[3]"]
+reason = "the top bit of each presence counter toggles once in eight sample clock edges and reaches the housekeeping clock through a two-flop synchronizer"

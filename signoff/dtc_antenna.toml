@@ -1,0 +1,61 @@
+include = "signoff/dtc_antenna.limits.toml"
+design = "designs/dtc_antenna.json"
+
+[files]
+synth = "build/dtc_antenna/synth.v"
+def = "build/dtc_antenna/final.def"
+gds = "build/dtc_antenna/final.gds"
+
+# MODES
+[[mode]]
+name = "func_a"
+sdc = ["constraints/dtc_antenna_func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/dtc_antenna_func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dtc_antenna_shift.sdc"]
+
+# PORT BUDGETS
+# The top registers both ends of every partition port, so each side keeps half the period
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The top's memories, for the top's bench that tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement, and the RTL drives scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["load_data[14]", "load_data[15]", "rbus_wdata[3]", "rbus_wdata[7]", "rbus_wdata[8]",
+         "rbus_wdata[9]", "rbus_wdata[10]", "rbus_wdata[11]", "rbus_wdata[12]", "rbus_wdata[13]",
+         "rbus_wdata[14]", "rbus_wdata[15]", "rbus_wdata[16]", "rbus_wdata[17]", "rbus_wdata[18]",
+         "rbus_wdata[19]", "rbus_wdata[20]", "rbus_wdata[21]", "rbus_wdata[22]", "rbus_wdata[23]",
+         "rbus_wdata[24]", "rbus_wdata[25]", "rbus_wdata[26]", "rbus_wdata[27]", "rbus_wdata[28]",
+         "rbus_wdata[29]", "rbus_wdata[30]", "rbus_wdata[31]"]
+reason = "the load word carries at most 14 bits, and CORR_SHIFT, the partition's only writable register, takes bits 2:0 and 6:4 of the write data"
