@@ -14,6 +14,9 @@ module dtc_clock_switch (
   output logic active_side
 );
 
+  timeunit 1ps;
+  timeprecision 1ps;
+
   logic select_b;
   logic want_a;
   logic want_b;
@@ -154,10 +157,10 @@ module dtc_clock_switch (
 
   // ASSERTIONS
   // Power-up leaves the enables and the gates' latches in any state until the first edges of
-  // the sample clocks inside the first housekeeping reset, so the check starts after that reset
-  bit      reset_seen;
-  bit      clk_out_checked;
-  realtime clk_out_edge_time;
+  // the sample clocks inside the first housekeeping reset, so the check starts after that reset.
+  // Edge times are integers because a sampled real value loses its fraction in some simulators.
+  bit reset_seen;
+  bit clk_out_checked;
 
   initial begin
     reset_seen = 1'b0;
@@ -172,14 +175,8 @@ module dtc_clock_switch (
     end
   end
 
-  // The time stamp is kept in the assertion's actions so that synthesis drops it with them
-  always @(clk_out) begin
-    assert (!clk_out_checked || $realtime - clk_out_edge_time >= 3.5ns)
-      clk_out_edge_time = $realtime;
-    else begin
-      $error("clk_out phase of %0t after the edge at %0t", $realtime - clk_out_edge_time, clk_out_edge_time);
-      clk_out_edge_time = $realtime;
-    end
-  end
+  clk_out_phase: assert property (@(clk_out) disable iff (!clk_out_checked)
+    $past($time, 2) != 0 |-> $time - $past($time) >= 3.5ns)
+    else $error("clk_out phase of %0d ps is shorter than 3.5 ns", $time - $past($time));
 
 endmodule
