@@ -175,6 +175,21 @@ module dtc_clock_switch (
     end
   end
 
+  // Each gate's enable may change only while its clock is high (the latch closed) or stopped
+  always @(enable_a) begin
+    if (clk_out_checked) begin
+      enable_a_phase: assert (clk_a || !a_present)
+        else $error("enable_a changed while clk_a was low and running");
+    end
+  end
+
+  always @(enable_b) begin
+    if (clk_out_checked) begin
+      enable_b_phase: assert (clk_b || !b_present)
+        else $error("enable_b changed while clk_b was low and running");
+    end
+  end
+
   clk_out_phase: assert property (@(clk_out) disable iff (!clk_out_checked)
     $past($time, 2) != 0 |-> $time - $past($time) >= 3.5ns)
     else $error("clk_out phase of %0d ps is shorter than 3.5 ns", $time - $past($time));
