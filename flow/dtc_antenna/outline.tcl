@@ -1,0 +1,72 @@
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLOW_NETLIST)
+link_design $::env(FLOW_TOP)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc area_um2 {master} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / $units / $units}
+}
+
+# AREA
+# Flops become scan flops after the floorplan, so their growth is counted now
+set cell_area 0.0
+set scan_growth 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + [area_um2 $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [area_um2 $master]}]
+  if {[regexp {^sg13g2_(dfrbpq?_[12])$} [$master getName] -> flop]} {
+    set scan_master [$db findMaster sg13g2_s$flop]
+    set scan_growth [expr {$scan_growth + [area_um2 $scan_master] - [area_um2 $master]}]
+  }
+}
+
+# Tree, hold and repair buffers on the scanned netlist; an estimate from the
+# kit's notes until the routed partition gives its own figure
+set repair_growth 1.15
+set final_cell_area [expr {($cell_area + $scan_growth) * $repair_growth}]
+set utilization 0.53
+set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
+
+# SHAPE
+# Two rows of two partitions with 30-um channels, under the 340-um band, make
+# the top 1.5 times as wide as high when the partition's die is 1.5 h + 255 um
+# wide: 2 w + 3 x 30 = 1.5 (2 h + 2 x 30 + 340)
+set margin_x 3.84
+set margin_y 3.78
+set slope 1.5
+set offset 255.0
+set extra [expr {$offset + $slope * 2 * $margin_y - 2 * $margin_x}]
+set core_height [expr {(-$extra + sqrt($extra ** 2 + 4 * $slope * $core_area)) / (2 * $slope)}]
+
+set row_height 3.78
+set site_width 0.48
+# Both sides are rounded up, the width by the rule, so that the top's band
+# keeps its height
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {$slope * $core_height + $extra}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+puts [format "cells %.0f um2, scan growth %.0f um2, after repair %.0f um2, macros %.0f um2" \
+  $cell_area $scan_growth $final_cell_area $macro_area]
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um, die ratio to the rule %.3f" \
+  $core_width $core_height $die_width $die_height [expr {$die_width / ($slope * $die_height + $offset)}]]
+
+set out [open $::env(FLOW_OUTLINE) w]
+puts $out [format "export DIE_AREA = 0 0 %.2f %.2f" $die_width $die_height]
+puts $out [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $margin_x $margin_y \
+  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+close $out

@@ -1,0 +1,14 @@
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(FLOW_ODB)
+
+# TIMING VIEW
+# One corner a session, since a view written with several corners loaded
+# takes the slow corner's clock-to-output; no port drivers, which the view
+# would count into every arc
+set ::timing_view 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_RC)
+estimate_parasitics -placement
+write_timing_model -library_name dtc_antenna_$::env(FLOW_CORNER) -cell_name dtc_antenna $::env(FLOW_VIEW)
