@@ -39,6 +39,7 @@ module dtc_lane_bus (
     ACCESS,
     READ_WAIT,
     READ_DONE,
+    TOP_READ,
     PARTITION_WAIT
   } state_t;
 
@@ -169,6 +170,24 @@ module dtc_lane_bus (
     end
   end
 
+  // The read multiplexer spans the band, so its result is registered before the reply
+  logic        top_read;
+  logic        top_read_clk;
+  logic [31:0] top_rdata_q;
+
+  assign top_read = state_q == ACCESS && top_target && !request_write_q;
+
+  dtc_clock_gate u_top_read_gate (
+    .clk       (clk),
+    .enable    (top_read),
+    .scan_en   (scan_en),
+    .gated_clk (top_read_clk)
+  );
+
+  always_ff @(posedge top_read_clk) begin
+    top_rdata_q <= top_rdata;
+  end
+
   // COEFFICIENT TABLE
   // Estimator reads first
   logic        coef_host;
@@ -259,11 +278,15 @@ module dtc_lane_bus (
 
   always_comb begin
     reply = 1'b0;
-    reply_data = top_rdata;
+    reply_data = '0;
     case (state_q)
       ACCESS: begin
-        reply = !(coef_target || partition_target || (hist_target && !request_write_q))
+        reply = !(coef_target || partition_target || (hist_target && !request_write_q) || top_read)
                 || (coef_host && request_write_q);
+      end
+      TOP_READ: begin
+        reply = 1'b1;
+        reply_data = top_rdata_q;
       end
       READ_DONE: begin
         reply = 1'b1;
@@ -292,6 +315,8 @@ module dtc_lane_bus (
         ACCESS: begin
           if (reply) begin
             state_q <= IDLE;
+          end else if (top_read) begin
+            state_q <= TOP_READ;
           end else if (coef_host || hist_host) begin
             state_q <= READ_WAIT;
           end else if (partition_target && settle_q == '0) begin
@@ -302,6 +327,9 @@ module dtc_lane_bus (
           state_q <= READ_DONE;
         end
         READ_DONE: begin
+          state_q <= IDLE;
+        end
+        TOP_READ: begin
           state_q <= IDLE;
         end
         PARTITION_WAIT: begin
