@@ -1,0 +1,64 @@
+Runs
+====
+
+Every layout run that decided something has a row here and, where it led
+to a change, a record beside this table. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and the specification's uncertainties,
+ideal clocks before the tree. Hold is at the fast corner. Placement runs
+have no global route, so overflow and DRC counts are not measured there
+(shown as "-").
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS / TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells (placed)
+     - cell area (um2)
+     - record
+   * - place-1
+     - ``9d46387``
+     - ``dtc_antenna``
+     - global placement, scan stitched
+     - -0.073 / -1.60
+     - +0.24
+     - \-
+     - \-
+     - 17,903
+     - 321,481 (49.6% with macros)
+     - ``placement_first.rst``
+   * - place-1
+     - ``9d46387``
+     - ``cresco_dtc``
+     - global placement, scan stitched
+     - -1.246 / -6.73
+     - +0.23
+     - \-
+     - \-
+     - 16,690
+     - 447,785
+     - ``placement_first.rst``
+   * - place-2
+     - ``11eebd7``
+     - ``cresco_dtc``
+     - global placement, scan stitched
+     - -2.461 / -15.52
+     - +0.23
+     - \-
+     - \-
+     - 17,209
+     - 455,823
+     - ``placement_first.rst``
+
+Other records:
+
+* ``lags_choice.rst``: the first synthesis of each level and the choice of
+  ``LAGS``.
+* ``s1_enable_assertion.rst``: the assertion on the switch's gate enables,
+  and the run that shows it failing on a bad design.
