@@ -116,8 +116,12 @@ exist yet.
      - The reset request is synchronized into each sample clock and clears
        that side's enable at a clock edge. The asynchronous clear is used
        only when the presence flag shows that the clock has stopped.
-     - ``+test=resets``, and ``+test=rate_change`` with housekeeping resets
-       in every phase of a change, both with the pulse-width assertions
+     - assertions in ``dtc_clock_switch`` that each gate enable changes
+       only while its clock is high or stopped (seen to fail on a switch
+       whose enables the reset clears asynchronously, see
+       ``runs/s1_enable_assertion.rst``), the timing analysis' clock-gating
+       check on the enable flop, ``+test=resets``, and ``+test=rate_change``
+       with housekeeping resets in every phase of a change
    * - S2
      - The host reads a lane register and ``rst_hk_n`` comes in
        mid-transfer. The host's first lane access after the reset is
