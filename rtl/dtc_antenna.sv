@@ -229,10 +229,23 @@ module dtc_antenna #(
   assign scan_out = '0;
 
   // LANE CLOCK PULSE CHECK
-  // Every phase of the lane clock at the partition pin lasts 3.5 ns or more. The first two
-  // edges are passed over, since the clock may start from an unknown level. The edge times are
-  // integers because a sampled real value loses its fraction in some simulators.
-  lane_clk_phase: assert property (@(lane_clk)
+  // Every phase of the lane clock at the partition pin lasts 3.5 ns or more. The check starts
+  // at the first lane reset, since the clock switch may give any pulse before its own reset,
+  // and passes over the first two edges. The edge times are integers because a sampled real
+  // value loses its fraction in some simulators.
+  bit lane_reset_seen;
+
+  initial begin
+    lane_reset_seen = 1'b0;
+  end
+
+  always @(posedge lane_clk or negedge rst_lane_n) begin
+    if (!rst_lane_n) begin
+      lane_reset_seen <= 1'b1;
+    end
+  end
+
+  lane_clk_phase: assert property (@(lane_clk) disable iff (!lane_reset_seen)
     $past($time, 2) != 0 |-> $time - $past($time) >= 3.5ns)
     else $error("lane_clk phase of %0d ps is shorter than 3.5 ns", $time - $past($time));
 

@@ -1,0 +1,86 @@
+CHECKS_BUILD := $(FLOW_BUILD)/checks
+
+# FOUR-STATE RESET CHECK
+# Each view is the top's bench on RTL or on netlists of the levels, from X
+XCHECK_VIEWS ?= rtl dtc_antenna_synth dtc_antenna_placed cresco_dtc_synth
+
+xcheck_top_rtl = $(call flow_rtl,cresco_dtc)
+xcheck_top_without_partition = $(filter-out rtl/dtc_antenna.sv,$(xcheck_top_rtl))
+
+XCHECK_FILES_rtl = $(xcheck_top_rtl)
+XCHECK_FILES_dtc_antenna_synth = $(xcheck_top_without_partition) $(FLOW_BUILD)/dtc_antenna/synth.v
+XCHECK_FILES_dtc_antenna_placed = $(xcheck_top_without_partition) $(FLOW_BUILD)/dtc_antenna/placed.v
+XCHECK_FILES_cresco_dtc_synth = $(FLOW_BUILD)/cresco_dtc/synth.v $(FLOW_BUILD)/dtc_antenna/synth.v
+XCHECK_FILES_cresco_dtc_placed = $(FLOW_BUILD)/cresco_dtc/placed.v $(FLOW_BUILD)/dtc_antenna/placed.v
+
+.PHONY: xcheck xcheck-faults
+xcheck: $(foreach view,$(XCHECK_VIEWS),xcheck-$(view))
+
+# $(1) view
+define xcheck_view
+.PHONY: xcheck-$(1)
+xcheck-$(1): $$(XCHECK_FILES_$(1)) tests/xcheck/cresco_dtc_xcheck_tb.sv tools/xcheck.sh
+	XCHECK_PLUSARGS="$(XCHECK_PLUSARGS)" tools/xcheck.sh $(1) $(CHECKS_BUILD)/xcheck $$(XCHECK_FILES_$(1))
+endef
+
+$(foreach view,rtl dtc_antenna_synth dtc_antenna_placed cresco_dtc_synth cresco_dtc_placed,$(eval $(call xcheck_view,$(view))))
+
+# The check must fail on RTL whose CORR_SHIFT register has lost its reset, and on
+# a partition netlist whose active coefficients of lane 0 have lost theirs
+XCHECK_FAULTS := $(CHECKS_BUILD)/xcheck_faults
+
+xcheck-faults: $(xcheck_top_rtl) $(FLOW_BUILD)/dtc_antenna/synth.v tests/faults/xcheck_corr_shift_reset.patch \
+  tests/faults/netlist_fault.py tests/xcheck/cresco_dtc_xcheck_tb.sv tools/xcheck.sh
+	rm -rf $(XCHECK_FAULTS)
+	mkdir -p $(XCHECK_FAULTS)
+	cp -r rtl $(XCHECK_FAULTS)/rtl
+	patch -s -d $(XCHECK_FAULTS) -p0 < tests/faults/xcheck_corr_shift_reset.patch
+	if tools/xcheck.sh rtl_corr_shift $(XCHECK_FAULTS) $(addprefix $(XCHECK_FAULTS)/,$(xcheck_top_rtl)); then \
+	  echo "xcheck-faults: the RTL fault passed"; exit 1; fi
+	grep -q '^XCHECK unknown' $(XCHECK_FAULTS)/rtl_corr_shift.log
+	python3 tests/faults/netlist_fault.py no-reset $(FLOW_BUILD)/dtc_antenna/synth.v $(XCHECK_FAULTS)/synth.v \
+	  --instances 'u_load_receiver.g_lane?0?.active_coefficients*'
+	if tools/xcheck.sh netlist_coefficients $(XCHECK_FAULTS) $(xcheck_top_without_partition) $(XCHECK_FAULTS)/synth.v; then \
+	  echo "xcheck-faults: the netlist fault passed"; exit 1; fi
+	grep -q '^XCHECK unknown' $(XCHECK_FAULTS)/netlist_coefficients.log
+	@echo "xcheck-faults: both planted faults fail the check"
+
+# SCAN SHIFT FLUSH
+# The flow's last netlist after stitching, and its chain report. The top's chains
+# 6p to 6p+5 run through u_ant<p>, so the partition's report stands at four offsets.
+SCAN_NETLIST_dtc_antenna ?= $(FLOW_BUILD)/dtc_antenna/placed.v
+SCAN_NETLIST_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc/placed.v
+SCAN_REPORT_dtc_antenna ?= $(FLOW_BUILD)/dtc_antenna/scan_chains.txt
+SCAN_REPORT_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc/scan_chains.txt
+
+.PHONY: scan-flush-dtc_antenna scan-flush-cresco_dtc scan-flush-faults-dtc_antenna
+scan-flush-dtc_antenna: $(SCAN_NETLIST_dtc_antenna) tests/scan/dtc_antenna_scan_tb.sv tests/scan/scan_stream.sv tools/scan_flush.sh
+	tools/scan_flush.sh dtc_antenna_scan_tb $(CHECKS_BUILD)/scan_flush/dtc_antenna \
+	  $(SCAN_REPORT_dtc_antenna):0 -- $(SCAN_NETLIST_dtc_antenna)
+
+scan-flush-cresco_dtc: $(SCAN_NETLIST_cresco_dtc) $(SCAN_NETLIST_dtc_antenna) tests/scan/cresco_dtc_scan_tb.sv \
+  tests/scan/scan_stream.sv tools/scan_flush.sh
+	tools/scan_flush.sh cresco_dtc_scan_tb $(CHECKS_BUILD)/scan_flush/cresco_dtc \
+	  $(SCAN_REPORT_dtc_antenna):0,6,12,18 $(SCAN_REPORT_cresco_dtc):0 -- \
+	  $(SCAN_NETLIST_cresco_dtc) $(SCAN_NETLIST_dtc_antenna)
+
+# The flush must fail on a copy of the netlist with one scan connection cut, on
+# one with the scan inputs of two flops swapped, and on a chain report that gives
+# chain 0 one flop more than it has
+SCAN_FAULTS := $(CHECKS_BUILD)/scan_flush_faults
+
+scan-flush-faults-dtc_antenna: $(SCAN_NETLIST_dtc_antenna) tests/faults/netlist_fault.py \
+  tests/scan/dtc_antenna_scan_tb.sv tests/scan/scan_stream.sv tools/scan_flush.sh
+	rm -rf $(SCAN_FAULTS)
+	mkdir -p $(SCAN_FAULTS)
+	for fault in cut swap; do \
+	  python3 tests/faults/netlist_fault.py $$fault $(SCAN_NETLIST_dtc_antenna) $(SCAN_FAULTS)/$$fault.v || exit 1; \
+	  if tools/scan_flush.sh dtc_antenna_scan_tb $(SCAN_FAULTS)/$$fault $(SCAN_REPORT_dtc_antenna):0 -- \
+	    $(SCAN_FAULTS)/$$fault.v; then echo "scan-flush-faults: the $$fault fault passed"; exit 1; fi; \
+	  grep -q '^SCAN FAIL' $(SCAN_FAULTS)/$$fault/run.log || exit 1; \
+	done
+	awk -F '\t' -v OFS='\t' '$$1 == "0" { $$3 = $$3 + 1 } { print }' $(SCAN_REPORT_dtc_antenna) > $(SCAN_FAULTS)/report.txt
+	if tools/scan_flush.sh dtc_antenna_scan_tb $(SCAN_FAULTS)/report $(SCAN_FAULTS)/report.txt:0 -- \
+	  $(SCAN_NETLIST_dtc_antenna); then echo "scan-flush-faults: the report fault passed"; exit 1; fi
+	grep -q '^SCAN FAIL' $(SCAN_FAULTS)/report/run.log
+	@echo "scan-flush-faults: all three planted faults fail the flush"
