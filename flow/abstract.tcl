@@ -1,5 +1,4 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+read_db $::env(FLOW_ODB)
 
 # ABSTRACT
 # The top routes over the partition on TopMetal1 between its straps, so the

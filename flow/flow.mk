@@ -132,35 +132,7 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# PARTITION VIEWS FOR THE TOP
-# The abstract and the timing views come from the placed partition for now
-.PHONY: abstract-dtc_antenna
-abstract-dtc_antenna: $(dtc_antenna_BUILD)/dtc_antenna.lef \
-  $(foreach corner,slow typ fast,$(dtc_antenna_BUILD)/dtc_antenna_$(corner).lib)
-
-$(dtc_antenna_BUILD)/views.key: FORCE $(dtc_antenna_BUILD)/placed.def
-	$(call flow_key,$@,$(dtc_antenna_BUILD)/placed.def $(dtc_antenna_CONSTRAINTS) \
-	  flow/abstract.tcl flow/timing_view.tcl,$(TOOLS_VERSIONS))
-
-$(dtc_antenna_BUILD)/dtc_antenna.lef: $(dtc_antenna_BUILD)/views.key
-	$(dtc_antenna_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract \
-	  FLOW_ABSTRACT=$(CURDIR)/$(dtc_antenna_BUILD)/dtc_antenna > /dev/null
-	test -f $@
-
-FLOW_CORNER_slow := slow_1p08V_125C
-FLOW_CORNER_typ := typ_1p20V_25C
-FLOW_CORNER_fast := fast_1p32V_m40C
-FLOW_SRAM_CORNER_slow := slow_1p08V_125C
-FLOW_SRAM_CORNER_typ := typ_1p20V_25C
-FLOW_SRAM_CORNER_fast := fast_1p32V_m55C
-
-$(dtc_antenna_BUILD)/dtc_antenna_%.lib: $(dtc_antenna_BUILD)/views.key
-	FLOW_LIBS="$(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$*).lib \
-	  $(foreach macro,$(dtc_antenna_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_$(FLOW_SRAM_CORNER_$*).lib)" \
-	FLOW_ODB=$(dtc_antenna_BUILD)/placed.odb FLOW_SDC=$(dtc_antenna_FLOW_SDC) \
-	FLOW_RC=$(FLOW_PLATFORM_DIR)/setRC.tcl FLOW_CORNER=$* FLOW_VIEW=$@ \
-	  $(call tools_pnr,flow/timing_view.tcl,$(dtc_antenna_BUILD)/timing_view_$*.log) \
-	  || { tail -20 $(dtc_antenna_BUILD)/timing_view_$*.log; exit 1; }
+include flow/route.mk
 
 # CHECKS ON BAD INPUTS
 # Each bad input of tests/cases/flow_checks must make its check fail, with the
@@ -194,6 +166,16 @@ test-flow-checks: $(dtc_antenna_BUILD)/placed.def
 	  FLOW_DEF=$(dtc_antenna_BUILD)/placed.def FLOW_CONFIG=flow/dtc_antenna/config.mk \
 	  FLOW_CHECK_DAMAGE=tests/cases/flow_checks/bad_floorplan.tcl \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl,flops. over 560)
+
+# The top's own floorplan check on its bad input, outside CI since CI places
+# the partition alone
+.PHONY: test-flow-checks-cresco_dtc
+test-flow-checks-cresco_dtc: $(cresco_dtc_BUILD)/placed.def
+	mkdir -p $(FLOW_BUILD)/flow_checks
+	@$(call flow_expect_failure,bad_top_floorplan,FLOW_LEFS="$(cresco_dtc_LEFS)" \
+	  FLOW_DEF=$(cresco_dtc_BUILD)/placed.def FLOW_CONFIG=flow/cresco_dtc/config.mk \
+	  FLOW_CHECK_DAMAGE=tests/cases/flow_checks/bad_top_floorplan.tcl \
+	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl,clock gates are not mirror images)
 
 # CI
 # The partition through placement, its equivalence to the RTL, its floorplan

@@ -8,7 +8,16 @@ read_db $::env(FLOW_ODB)
 # takes the slow corner's clock-to-output; no port drivers, which the view
 # would count into every arc
 set ::timing_view 1
-read_sdc $::env(FLOW_SDC)
-source $::env(FLOW_RC)
-estimate_parasitics -placement
+if {$::env(FLOW_SPEF) eq ""} {
+  read_sdc $::env(FLOW_SDC)
+  source $::env(FLOW_RC)
+  estimate_parasitics -placement
+} else {
+  # The routed partition has its tree, so the port delays count from it, and
+  # its wires are extracted
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(FLOW_SPEF)
+}
 write_timing_model -library_name dtc_antenna_$::env(FLOW_CORNER) -cell_name dtc_antenna $::env(FLOW_VIEW)

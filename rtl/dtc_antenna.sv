@@ -242,6 +242,8 @@ module dtc_antenna #(
   always @(posedge lane_clk or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
       lane_reset_seen <= 1'b1;
+    end else begin
+      lane_reset_seen <= lane_reset_seen;
     end
   end
 

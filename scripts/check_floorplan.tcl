@@ -490,6 +490,60 @@ if {$level eq "dtc_antenna"} {
   check {abs($clk_a_x - $middle) < 25.0 && abs($clk_b_x - $middle) < 25.0} \
     "clk_a and clk_b are not side by side at the middle of the south edge"
 
+  # Clock switch: both gates fixed, of one cell, in one row, mirror images
+  # about the axis between the sample-clock pins, with the OR gate and the
+  # test muxes on that axis
+  set axis [expr {($clk_a_x + $clk_b_x) / 2}]
+  set gate_a [$block findInst u_clock_switch.u_gate_a]
+  set gate_b [$block findInst u_clock_switch.u_gate_b]
+  check {$gate_a ne "NULL" && $gate_b ne "NULL"} "the clock switch has no gates u_gate_a and u_gate_b"
+  if {$gate_a ne "NULL" && $gate_b ne "NULL"} {
+    lassign [box_um [$gate_a getBBox]] ax0 ay0 ax1 ay1
+    lassign [box_um [$gate_b getBBox]] bx0 by0 bx1 by1
+    check {[$gate_a isFixed] && [$gate_b isFixed]} "the clock gates are not fixed"
+    check {[[$gate_a getMaster] getName] eq [[$gate_b getMaster] getName]} "the clock gates are different cells"
+    check {abs($ay0 - $by0) < 0.01} "the clock gates stand in different rows"
+    check {abs(($axis - $ax1) - ($bx0 - $axis)) < 0.01 && [$gate_a getOrient] ne [$gate_b getOrient]} \
+      [format "the clock gates are not mirror images about x = %.2f um" $axis]
+    foreach name {u_clock_switch.u_clock_or u_lane_clock_mux.u_cell u_hk_clock_mux.u_cell} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        check {[$inst isFixed] && abs(($x0 + $x1) / 2 - $axis) < 0.5 && $y0 < $ay0 + 20.0} \
+          "$name is not fixed on the clock switch's axis"
+      }
+    }
+  }
+
+  # Port registers: each ADC port's register in the south channel and each
+  # channelizer port's register in the top rows, within 100 um of its pin
+  set south_channel [lindex [lsort -real [lmap inst $partitions {lindex [box_um [$inst getBBox]] 1}]] 0]
+  set north_strip [tcl::mathfunc::max {*}[lmap ram $rams {lindex [box_um [$ram getBBox]] 3}]]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(adc_|chan_)} $name]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set register ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq ($input ? "D" : "Q")} {
+        set register [$iterm getInst]
+      }
+    }
+    check {$register ne ""} "$name has no port register at its pin"
+    if {$register ne ""} {
+      lassign [pin_center $bterm] pin_x
+      lassign [box_um [$register getBBox]] x0 y0 x1 y1
+      set near [expr {abs(($x0 + $x1) / 2 - $pin_x) < 100.0}]
+      if {$input} {
+        check {$y1 <= $south_channel && $near} "the port register of $name is not in the south channel beside its pin"
+      } else {
+        check {$y0 >= $north_strip && $near} "the port register of $name is not in the north strip beside its pin"
+      }
+    }
+  }
+
   check_chains 560
   check_routing TopMetal1 TopMetal2 {Metal1 Metal5 TopMetal1 TopMetal2}
 }

@@ -33,8 +33,20 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
+# Before the first placement the clock switch is fixed beside its pins and
+# the top's cells are held to regions by their data flow
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/cresco_dtc/groups.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export FLOW_SCAN_LIMIT = 560
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/cresco_dtc/pins.tcl
+# The port registers stand at their pins, so ports need no buffer of their own
+export DONT_BUFFER_PORTS = 1
+# Once the pins stand, the port registers are fixed beside them. Buffers made
+# inside global placement would join no region, so the placer only weights
+# nets by timing, and the regions are taken off before the repairs.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/port_rows.tcl
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/ungroup.tcl
+export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/repair.tcl
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1

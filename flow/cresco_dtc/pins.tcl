@@ -1,6 +1,7 @@
 # PINS
-# Samples enter on the south edge, with the two sample clocks side by side at
-# its middle beside the clock switch. The channelizer lanes leave on the north
+# Samples enter on the south edge. The two sample clocks and the reference
+# lane stand at its middle beside the clock switch, placed with it before
+# the first placement. The channelizer lanes leave on the north
 # edge west of the keep-out, the register port and housekeeping enter on the
 # west edge, and the test ports sit on the east edge below the keep-out.
 set block [ord::get_db_block]
@@ -23,30 +24,102 @@ proc port_names {block pattern} {
   return $names
 }
 
-# SAMPLE CLOCKS
-set middle [expr {($die_west + $die_east) / 2.0}]
-place_pin -pin_name clk_a -layer Metal2 -force_to_die_boundary -location [list [expr {$middle - 2.4}] $die_south]
-place_pin -pin_name clk_b -layer Metal2 -force_to_die_boundary -location [list [expr {$middle + 2.4}] $die_south]
+# The partition pins that a port reaches through its port register and any
+# buffers, forward from an input and back from an output, never through the
+# scan chain
+proc partition_pins_behind {bterm} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[[$inst getMaster] getName] eq "dtc_antenna"} {
+          lappend found $iterm
+        } elseif {$input && $pin in {D A}} {
+          foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {!$input && [$iterm getIoType] eq "OUTPUT"} {
+          foreach data {D A} {
+            set source [$inst findITerm $data]
+            if {$source ne "NULL" && [$source getNet] ne "NULL"} {
+              lappend next [$source getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Each port stands within 40 um of the partition pins behind it, so that its
+# port register sits between the two. Ports that reach no partition may take
+# the whole edge.
+proc pins_by_partition {ports edge low high} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set lanes [dict create]
+  foreach name $ports {
+    foreach iterm [partition_pins_behind [$block findBTerm $name]] {
+      set box [$iterm getBBox]
+      dict lappend lanes [[$iterm getInst] getName] $name [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]
+    }
+  }
+  set placed {}
+  dict for {partition entries} $lanes {
+    set names [lsort -unique [dict keys $entries]]
+    set xs [dict values $entries]
+    set west [expr {max($low, [tcl::mathfunc::min {*}$xs] - 40.0)}]
+    set east [expr {min($high, [tcl::mathfunc::max {*}$xs] + 40.0)}]
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $west $east]
+    puts [format "pins: %d %s pins of %s from %.1f to %.1f um" [llength $names] $edge $partition $west $east]
+    lappend placed {*}$names
+  }
+  set rest [lmap name $ports {expr {$name in $placed ? [continue] : $name}}]
+  if {[llength $rest] > 0} {
+    set_io_pin_constraint -pin_names $rest -region [format "%s:%.2f-%.2f" $edge $low $high]
+  }
+}
 
 # SOUTH EDGE
-set south_ports [concat [port_names $block adc_*]]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" \
-  [expr {$die_west + $clearance}] [expr {$die_east - $clearance}]]
+# Each lane enters below the ADC pins of its partition
+set south_ports [concat [port_names $block adc_data*] [port_names $block adc_ovr*]]
+pins_by_partition $south_ports bottom [expr {$die_west + $clearance}] [expr {$die_east - $clearance}]
 
 # NORTH EDGE
+# Each lane leaves above the channelizer pins of its partition, west of the keep-out
 set north_ports [port_names $block chan_*]
-set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" \
-  [expr {$die_west + $clearance}] [expr {$die_east - $keepout - $clearance}]]
+pins_by_partition $north_ports top [expr {$die_west + $clearance}] [expr {$die_east - $keepout - $clearance}]
 
 # WEST EDGE
-set west_ports [concat [port_names $block reg_*] [port_names $block clk_hk] [port_names $block rst_*]]
+# The register port and the resets enter beside the band, where the register
+# port and the reset synchronizers stand. The housekeeping clock is free to
+# go south towards its test mux in the clock switch group.
+set band_south 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dtc_antenna"} {
+    set band_south [expr {max($band_south, double([[$inst getBBox] yMax]) / $units)}]
+  }
+}
+set west_ports [concat [port_names $block reg_*] [port_names $block rst_*]]
 set_io_pin_constraint -pin_names $west_ports -region [format "left:%.2f-%.2f" \
+  [expr {$band_south - 60.0}] [expr {$die_north - $clearance}]]
+set_io_pin_constraint -pin_names clk_hk -region [format "left:%.2f-%.2f" \
   [expr {$die_south + $clearance}] [expr {$die_north - $clearance}]]
+lappend west_ports clk_hk
 
 # EAST EDGE
 set east_ports [concat [port_names $block scan_*] [port_names $block test_mode]]
 set_io_pin_constraint -pin_names $east_ports -region [format "right:%.2f-%.2f" \
   [expr {$die_south + $clearance}] [expr {$die_north - $keepout - $clearance}]]
 
-puts "pins: [expr {[llength $south_ports] + 2}] south, [llength $north_ports] north,\
+puts "pins: [expr {[llength $south_ports] + 11}] south, [llength $north_ports] north,\
   [llength $west_ports] west, [llength $east_ports] east"

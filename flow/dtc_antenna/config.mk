@@ -26,6 +26,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/dtc_antenna/macros.tcl
 # The registers beside the RAM pins stand as close as the cut rows allow
 export MACRO_PLACE_HALO = 2.88 3.78
 export TAPCELL_TCL = $(FLOW_ROOT)/flow/dtc_antenna/rows.tcl
+export MAKE_TRACKS = $(FLOW_ROOT)/flow/dtc_antenna/tracks.tcl
 export PDN_TCL = $(FLOW_ROOT)/flow/dtc_antenna/power.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -36,3 +37,26 @@ export FLOW_SCAN_LIMIT = 560
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/dtc_antenna/pins.tcl
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree's leaves too. Repair waits for
+# flow/post_cts.tcl, which times the ports from the built tree. Hold into the
+# RAMs' inputs needs a margin at the fast corner.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+# Crowded Metal2 slows the detailed router most, so it keeps the largest share free
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
+export FLOW_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/antenna.tcl
+
+# DETAILED ROUTE
+# Decap cells break the kit's rule M1.b, so the rows are filled with fill cells alone
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINISH
+export USE_FILL = 0

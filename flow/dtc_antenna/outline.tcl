@@ -32,9 +32,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tree, hold and repair buffers on the scanned netlist; an estimate from the
-# kit's notes until the routed partition gives its own figure
-set repair_growth 1.15
+# Tree, hold, antenna and repair cells on the scanned netlist, as the first
+# routed partition grew from 305,351 to 332,071 um2
+set repair_growth 1.09
 set final_cell_area [expr {($cell_area + $scan_growth) * $repair_growth}]
 set utilization 0.53
 set core_area [expr {($final_cell_area + $macro_area) / $utilization}]

@@ -49,6 +49,9 @@ set chan_ports [concat [port_names $block chan_data*] [port_names $block chan_va
 set_io_pin_constraint -pin_names $chan_ports -region [format "top:%.2f-%.2f" [expr {$die_west + $clearance}] $chan_east]
 
 # INNER EDGE
+# The dump store RAM stands flush with the inner edge at the north, and the
+# strip beside it holds only a few vertical tracks, so the pins stop short of it
+set inner_north [expr {double([$dump_ram yMin]) / $units - $clearance}]
 set inner_ports {}
 foreach name [port_names $block *] {
   if {$name ne "lane_clk" && $name ni $adc_ports && $name ni $chan_ports} {
@@ -56,6 +59,6 @@ foreach name [port_names $block *] {
   }
 }
 set_io_pin_constraint -pin_names $inner_ports -region [format "right:%.2f-%.2f" \
-  [expr {$die_south + $clearance}] [expr {$die_north - $clearance}]]
+  [expr {$die_south + $clearance}] $inner_north]
 
 puts "pins: [llength $adc_ports] south, [llength $chan_ports] north, [expr {[llength $inner_ports] + 1}] east"

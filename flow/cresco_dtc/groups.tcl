@@ -1,0 +1,250 @@
+# The clock switch and the pins at the middle of the south edge come first,
+# so that the first placement already sees them
+source [file join [file dirname [info script]] clock_group.tcl]
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc dbu {value} {
+  expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}
+}
+
+proc um {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# GEOMETRY
+# The channels and the band follow from where the partitions stand
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dtc_antenna"} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set wests [lsort -integer [lmap box $partitions {$box xMin}]]
+set easts [lsort -integer [lmap box $partitions {$box xMax}]]
+set souths [lsort -integer [lmap box $partitions {$box yMin}]]
+set norths [lsort -integer [lmap box $partitions {$box yMax}]]
+set channel_west [lindex $easts 1]
+set channel_east [lindex $wests 2]
+set row_channel_south [lindex $norths 1]
+set row_channel_north [lindex $souths 2]
+set south_top [lindex $souths 0]
+set band_south [lindex $norths end]
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_top 0
+foreach row [$block getRows] {
+  set row_top [expr {max($row_top, [[$row getBBox] yMax])}]
+}
+
+# The history RAMs take the band's west part, and the estimator stands east
+# of them, above the coefficient table and west of the keep-out
+set history_east [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    set history_east [expr {max($history_east, [[$inst getBBox] xMax])}]
+  }
+}
+
+set keep_west [$die xMax]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set keep_west [$box xMin]
+  }
+}
+
+# The eight top rows, over the strip of the upper history RAMs' pins
+set north_south [expr {$row_top - 8 * $row_height}]
+
+# The reference filter takes the middle 1,000 um of the south channel, beside
+# the reference pins, and the lanes' capture row the channel either side of
+# it, each lane under its partition. Left to the whole channel, the placer
+# spreads the filter's stages along the five rows and their wires cross the
+# die.
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set reference_west [expr {$middle - [dbu 500.0]}]
+set reference_east [expr {$middle + [dbu 500.0]}]
+
+# The registers of the clock switch take the foot of the central channel,
+# above its clock gates and muxes at the middle of the south edge
+set switch_top [expr {$south_top + [dbu 150.0]}]
+
+# GROUPS BY NAME
+# Each region holds the cells whose hierarchical name matches one of its
+# patterns. The band's east part takes the estimator, the coefficient
+# table's read registers, the frame timer and the dump receiver of the upper
+# east partition. Its west part takes the rest of the lane bus and the
+# register port, in the pin strips of the history RAMs, and its top rows the
+# channelizer port registers and the dump receiver of the upper west
+# partition. The band cannot also hold the receivers of the lower
+# partitions, so these two shift registers, whose only long wires are their
+# byte input and their head output, fill the row channel and the west and
+# east channels. The central channel, which carries the clock trunk and the
+# buses, is left to buffers and to the reference broadcast registers, which
+# have no region and stand beside the partitions' pins.
+set partition_west [lindex $wests 0]
+set partition_east [lindex $easts end]
+set regions [list \
+  estimator [list [list $history_east $band_south [$core xMax] $north_south]] \
+    [list {^u_estimator\.} {^u_lane_bus\.(u_coef_table|coef_q)} {^u_frame_timer\.} {^g_dump\[3\]\.}] \
+  band [list [list [$core xMin] $band_south $history_east $north_south]] \
+    [list {^u_lane_bus\.} {^u_reg_port\.} {^u_(lane|host|bridge|hk)_reset_sync\.}] \
+  north [list [list [$core xMin] $north_south $keep_west [$core yMax]]] \
+    [list {^u_chan_output\.} {^g_dump\[2\]\.}] \
+  capture [list [list [$core xMin] [$core yMin] $reference_west $south_top] \
+                [list $reference_east [$core yMin] [$core xMax] $south_top]] \
+    [list {^u_adc_capture\.(lane_data|lane_ovr)}] \
+  reference [list [list $reference_west [$core yMin] $reference_east $south_top]] \
+    [list {^u_adc_capture\.(ref_sample_q|ref_ovr_q|tap_q|near_|far_|hilbert_q|in_phase_q|quadrature_q)} \
+      {^u_adc_capture\.(frame_mark_q|overrange_count_q|ref_overrange)}] \
+  switch [list [list $channel_west $south_top $channel_east $switch_top]] \
+    [list {^u_clock_switch\.}] \
+  dump_west [list [list [$core xMin] $row_channel_south $channel_west $row_channel_north] \
+                  [list [$core xMin] $south_top $partition_west $row_channel_south] \
+                  [list [$core xMin] $row_channel_north $partition_west $band_south]] \
+    [list {^g_dump\[0\]\.}] \
+  dump_east [list [list $channel_east $row_channel_south [$core xMax] $row_channel_north] \
+                  [list $partition_east $south_top [$core xMax] $row_channel_south] \
+                  [list $partition_east $row_channel_north [$core xMax] $band_south]] \
+    [list {^g_dump\[1\]\.}]]
+set free_patterns [list {^u_adc_capture\.}]
+
+proc region_of {name patterns} {
+  set plain [string map {\\ {}} $name]
+  foreach {region boxes expressions} $patterns {
+    foreach expression $expressions {
+      if {[regexp $expression $plain]} {
+        return $region
+      }
+    }
+  }
+  return ""
+}
+
+set label [dict create]
+set unnamed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+    continue
+  }
+  set name [$inst getName]
+  set region [region_of $name $regions]
+  if {$region eq "" && [region_of $name [list free {} $free_patterns]] ne ""} {
+    set region free
+  }
+  if {$region ne ""} {
+    dict set label $name $region
+  } else {
+    lappend unnamed $inst
+  }
+}
+
+# FLAT CELLS BY CONNECTION
+# Synthesis leaves most gates with flat names. A gate joins the region of the
+# cells that it drives, so that a cone of logic stands with the register at
+# its end and only the wires into the cone cross between regions. Rounds
+# carry the labels back through the cone. A gate that drives only ports or
+# partitions follows the cells that drive it. Nets of many pins (resets, scan
+# enable) say nothing about where a gate belongs and are not counted.
+proc neighbours {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+      continue
+    }
+    set output [expr {[$iterm getIoType] eq "OUTPUT"}]
+    if {($direction eq "loads") != $output} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst && [[$other_inst getMaster] getType] eq "CORE"} {
+        lappend found [$other_inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+for {set round 0} {$round < 40} {incr round} {
+  set found [dict create]
+  foreach inst $unnamed {
+    set name [$inst getName]
+    if {[dict exists $label $name]} {
+      continue
+    }
+    set loads [neighbours $inst loads]
+    set voters [expr {[llength $loads] > 0 ? $loads : [neighbours $inst drivers]}]
+    set votes [dict create]
+    foreach other $voters {
+      if {[dict exists $label $other]} {
+        dict incr votes [dict get $label $other]
+      }
+    }
+    if {[dict size $votes] > 0} {
+      dict set found $name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    }
+  }
+  if {[dict size $found] == 0} {
+    break
+  }
+  set label [dict merge $label $found]
+}
+
+# Gates whose loads never got a label follow their drivers
+foreach inst $unnamed {
+  set name [$inst getName]
+  if {[dict exists $label $name]} {
+    continue
+  }
+  set votes [dict create]
+  foreach other [neighbours $inst drivers] {
+    if {[dict exists $label $other]} {
+      dict incr votes [dict get $label $other]
+    }
+  }
+  if {[dict size $votes] > 0} {
+    dict set label $name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  }
+}
+
+# REGIONS
+# The placer keeps every other cell out of a region, whatever its type, so
+# the regions hold for global placement only and are taken off before the
+# first repair
+foreach {name boxes expressions} $regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set dx [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+      set dy [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set area [expr {$area + [um $dx] * [um $dy]}]
+      }
+    }
+  }
+  set group [odb::dbGroup_create $region $name]
+  set cell_area 0.0
+  set count 0
+  dict for {inst_name inst_region} $label {
+    if {$inst_region eq $name} {
+      set inst [$block findInst $inst_name]
+      $group addInst $inst
+      set master [$inst getMaster]
+      set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr count
+    }
+  }
+  puts [format "groups: %-9s %6d cells, %7.0f um2 in %7.0f um2 of rows, %4.1f %%" \
+    $name $count $cell_area $area [expr {100.0 * $cell_area / $area}]]
+}

@@ -1,0 +1,10 @@
+# TRACKS
+# Metal1 to Metal5 follow the cells' own grid, the site width across and a
+# ninth of the row up, so that every cell pin lies on a track of each
+# direction. The kit's tracks miss it on Metal2 and Metal4, which slows the
+# detailed router.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

@@ -1,0 +1,16 @@
+# PORT BUDGETS
+# The port delays count from the clock's mean arrival at the port registers,
+# which the SDC finds only once the tree is built. Reading it again defines
+# the clocks afresh, so they are made propagated again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
