@@ -612,6 +612,23 @@ W = 1,307 um. We take H = 700 um and W = 1,305 um, which keeps the die at
 exactly 2,700 x 1,800 um and the first-estimate utilization at 53.2%. The
 outline is set again from the first synthesis by the same rules.
 
+From the first synthesis the flow sets the outline itself
+(``flow/dtc_antenna/outline.tcl``): the placed cell area grows by the
+measured factor of 1.09 for the tree and repair, macros are added, and the
+sum is divided by 0.53. The routed partition has a 1,309.92 x 703.08 um die
+(1,302.24 x 695.52 um core) at 52.7% utilization, and the top's die is
+2,701.44 x 1,795.50 um of core inside a 1.5:1 outline (the run table gives
+the figures of each run).
+
+The band rule above leaves the top's own logic out. At ``LAGS`` = 10 the
+top's cells take about 444,000 um2 (5,545 flops, 2,560 of them in the four
+dump receivers), while the band's rows hold about 396,000 um2 beside the
+SRAMs. The top's logic therefore also fills the west, east and middle
+channels to about 77%, and only the central channel (25%) and the south
+channel (42%) keep room for the trunk, the buses and the capture row. This
+is an open item: a deeper band (about 435 um) or dump receivers that keep
+only the powers they need would give the channels back.
+
 * **Partition.** The 2P RAM sits along the south edge at the outer corner,
   flipped (MX) so that its pins face north into the delay logic. The dump
   RAM sits along the north edge at the inner corner, pins facing south into
