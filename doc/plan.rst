@@ -617,8 +617,8 @@ From the first synthesis the flow sets the outline itself
 measured factor of 1.09 for the tree and repair, macros are added, and the
 sum is divided by 0.53. The routed partition has a 1,309.92 x 703.08 um die
 (1,302.24 x 695.52 um core) at 52.7% utilization, and the top's die is
-2,701.44 x 1,795.50 um of core inside a 1.5:1 outline (the run table gives
-the figures of each run).
+then 2,709.12 x 1,806.08 um (4,892,846 um2, 1.500:1). The run table gives
+the figures of each run.
 
 The band rule above leaves the top's own logic out. At ``LAGS`` = 10 the
 top's cells take about 444,000 um2 (5,545 flops, 2,560 of them in the four
