@@ -1,94 +1,104 @@
-# ROUTING OF THE PARTITION
+# ROUTING
 # Clock tree, global route, detailed route and finish each start from the
-# database that the stage before saved in build/dtc_antenna, since placement
+# database that the stage before saved in build/LEVEL, since placement
 # empties the flow's own folder. Each stage is keyed on that database, its
 # scripts and its sections of the level's config.mk, so a change redoes the
 # stage that it touches and those after it.
-route_build := $(dtc_antenna_BUILD)
-route_results := $(dtc_antenna_RESULTS)
-route_config := flow/dtc_antenna/config.mk
 
-# $(call route_settings,FILE,SECTION...) writes the named sections of config.mk to FILE
-route_settings = sed -n $(foreach section,$(2),-e '/^\# $(subst _, ,$(section))$$/,/^$$/p') $(route_config) > $(1)
+# $(call route_settings,LEVEL,FILE,SECTION...) writes the named sections of the level's config.mk to FILE
+route_settings = sed -n $(foreach section,$(3),-e '/^\# $(subst _, ,$(section))$$/,/^$$/p') flow/$(1)/config.mk > $(2)
 
-# $(call route_figures,ODB,SDC,PARASITICS,OUT) times a saved stage and writes OUT.summary
-route_figures = $(dtc_antenna_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/figures.tcl RUN_LOG_NAME_STEM=figures_$(notdir $(4)) \
-  FLOW_FIGURES_ODB=$(1) FLOW_FIGURES_SDC=$(2) FLOW_FIGURES_PARASITICS=$(3) FLOW_FIGURES=$(CURDIR)/$(4) > /dev/null \
-  && cat $(4).summary
+# $(call route_figures,LEVEL,ODB,SDC,PARASITICS,OUT) times a saved stage and writes OUT.summary
+route_figures = $($(1)_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/figures.tcl RUN_LOG_NAME_STEM=figures_$(notdir $(5)) \
+  FLOW_FIGURES_ODB=$(2) FLOW_FIGURES_SDC=$(3) FLOW_FIGURES_PARASITICS=$(4) FLOW_FIGURES=$(CURDIR)/$(5) > /dev/null \
+  && cat $(5).summary
 
-.PHONY: route-dtc_antenna final-dtc_antenna picture-routed-dtc_antenna
-route-dtc_antenna: $(route_build)/route.odb
-final-dtc_antenna: $(route_build)/final.gds
+# Hooks of a level's own that a stage runs, beside the common ones
+dtc_antenna_CTS_SCRIPTS :=
+dtc_antenna_GRT_SCRIPTS :=
+cresco_dtc_CTS_SCRIPTS := flow/cresco_dtc/clock_trunk.tcl flow/cresco_dtc/post_cts.tcl flow/cresco_dtc/diodes.tcl
+cresco_dtc_GRT_SCRIPTS :=
+
+# $(1) level
+define route_level
+.PHONY: route-$(1) final-$(1)
+route-$(1): $$($(1)_BUILD)/route.odb
+final-$(1): $$($(1)_BUILD)/final.gds
 
 # CLOCK TREE
-$(route_build)/cts.key: FORCE $(route_build)/placed.odb
-	@$(call route_settings,$(route_build)/cts.settings,INPUTS CLOCK_TREE)
-	$(call flow_key,$@,$(route_build)/placed.odb $(route_build)/cts.settings $(dtc_antenna_CONSTRAINTS) \
-	  flow/post_cts.tcl flow/figures.tcl,$(TOOLS_VERSIONS))
+$$($(1)_BUILD)/cts.key: FORCE $$($(1)_BUILD)/placed.odb
+	@$$(call route_settings,$(1),$$($(1)_BUILD)/cts.settings,INPUTS CLOCK_TREE)
+	$$(call flow_key,$$@,$$($(1)_BUILD)/placed.odb $$($(1)_BUILD)/cts.settings $$($(1)_CONSTRAINTS) \
+	  flow/post_cts.tcl flow/figures.tcl $$($(1)_CTS_SCRIPTS),$$(TOOLS_VERSIONS))
 
-$(route_build)/cts.odb: $(route_build)/cts.key
-	rm -f $(route_build)/cts.odb $(route_build)/cts.sdc
-	mkdir -p $(route_results)
-	cp $(route_build)/placed.odb $(route_results)/3_place.odb
-	cp $(dtc_antenna_FLOW_SDC) $(route_results)/3_place.sdc
-	/usr/bin/time -f 'cts-dtc_antenna: %e s, %M kB' $(dtc_antenna_ORFS_MAKE) do-4_1_cts do-4_cts
-	cp $(route_results)/4_cts.sdc $(route_build)/cts.sdc
-	$(call route_figures,4_cts.odb,4_cts.sdc,placement,$(route_build)/cts)
-	cp $(route_results)/4_cts.odb $@
+$$($(1)_BUILD)/cts.odb: $$($(1)_BUILD)/cts.key
+	rm -f $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/cts.sdc
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_BUILD)/placed.odb $$($(1)_RESULTS)/3_place.odb
+	cp $$($(1)_FLOW_SDC) $$($(1)_RESULTS)/3_place.sdc
+	/usr/bin/time -f 'cts-$(1): %e s, %M kB' $$($(1)_ORFS_MAKE) do-4_1_cts do-4_cts
+	cp $$($(1)_RESULTS)/4_cts.sdc $$($(1)_BUILD)/cts.sdc
+	$$(call route_figures,$(1),4_cts.odb,4_cts.sdc,placement,$$($(1)_BUILD)/cts)
+	cp $$($(1)_RESULTS)/4_cts.odb $$@
 
 # GLOBAL ROUTE
 # The hold margin of the clock tree's section also binds the repair here
-$(route_build)/grt.key: FORCE $(route_build)/cts.odb
-	@$(call route_settings,$(route_build)/grt.settings,INPUTS CLOCK_TREE GLOBAL_ROUTE)
-	$(call flow_key,$@,$(route_build)/cts.odb $(route_build)/cts.sdc $(route_build)/grt.settings \
-	  flow/global_route.tcl flow/antenna.tcl flow/figures.tcl,$(TOOLS_VERSIONS))
+$$($(1)_BUILD)/grt.key: FORCE $$($(1)_BUILD)/cts.odb
+	@$$(call route_settings,$(1),$$($(1)_BUILD)/grt.settings,INPUTS CLOCK_TREE GLOBAL_ROUTE)
+	$$(call flow_key,$$@,$$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/cts.sdc $$($(1)_BUILD)/grt.settings \
+	  flow/global_route.tcl flow/antenna.tcl flow/figures.tcl $$($(1)_GRT_SCRIPTS),$$(TOOLS_VERSIONS))
 
-$(route_build)/grt.odb: $(route_build)/grt.key
-	rm -f $(route_build)/grt.odb $(route_build)/grt.sdc
-	mkdir -p $(route_results)
-	cp $(route_build)/cts.odb $(route_results)/4_cts.odb
-	cp $(route_build)/cts.sdc $(route_results)/4_cts.sdc
-	/usr/bin/time -f 'grt-dtc_antenna: %e s, %M kB' $(dtc_antenna_ORFS_MAKE) do-5_1_grt
-	cp $(route_results)/5_1_grt.sdc $(route_build)/grt.sdc
-	grep -E 'Total|overflow' $(dtc_antenna_ORFS)/logs/ihp-sg13g2/dtc_antenna/base/5_1_grt.log | tail -4
-	$(call route_figures,5_1_grt.odb,5_1_grt.sdc,global_routing,$(route_build)/grt)
-	cp $(route_results)/5_1_grt.odb $@
+$$($(1)_BUILD)/grt.odb: $$($(1)_BUILD)/grt.key
+	rm -f $$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/grt.sdc
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_BUILD)/cts.odb $$($(1)_RESULTS)/4_cts.odb
+	cp $$($(1)_BUILD)/cts.sdc $$($(1)_RESULTS)/4_cts.sdc
+	/usr/bin/time -f 'grt-$(1): %e s, %M kB' $$($(1)_ORFS_MAKE) do-5_1_grt
+	cp $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_BUILD)/grt.sdc
+	grep -E 'Total|overflow' $$($(1)_ORFS)/logs/ihp-sg13g2/$(1)/base/5_1_grt.log | tail -4
+	$$(call route_figures,$(1),5_1_grt.odb,5_1_grt.sdc,global_routing,$$($(1)_BUILD)/grt)
+	cp $$($(1)_RESULTS)/5_1_grt.odb $$@
 
 # DETAILED ROUTE
-$(route_build)/route.key: FORCE $(route_build)/grt.odb
-	@$(call route_settings,$(route_build)/route.settings,INPUTS DETAILED_ROUTE)
-	$(call flow_key,$@,$(route_build)/grt.odb $(route_build)/grt.sdc $(route_build)/route.settings,$(TOOLS_VERSIONS))
+$$($(1)_BUILD)/route.key: FORCE $$($(1)_BUILD)/grt.odb
+	@$$(call route_settings,$(1),$$($(1)_BUILD)/route.settings,INPUTS DETAILED_ROUTE)
+	$$(call flow_key,$$@,$$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/grt.sdc $$($(1)_BUILD)/route.settings,$$(TOOLS_VERSIONS))
 
-$(route_build)/route.odb: $(route_build)/route.key
-	rm -f $(route_build)/route.odb $(route_build)/route.sdc
-	mkdir -p $(route_results)
-	cp $(route_build)/grt.odb $(route_results)/5_1_grt.odb
-	cp $(route_build)/grt.sdc $(route_results)/5_1_grt.sdc
-	/usr/bin/time -f 'route-dtc_antenna: %e s, %M kB' \
-	  $(dtc_antenna_ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(route_results)/5_route.sdc $(route_build)/route.sdc
-	cp $(route_results)/5_route.odb $@
+$$($(1)_BUILD)/route.odb: $$($(1)_BUILD)/route.key
+	rm -f $$($(1)_BUILD)/route.odb $$($(1)_BUILD)/route.sdc
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_BUILD)/grt.odb $$($(1)_RESULTS)/5_1_grt.odb
+	cp $$($(1)_BUILD)/grt.sdc $$($(1)_RESULTS)/5_1_grt.sdc
+	/usr/bin/time -f 'route-$(1): %e s, %M kB' \
+	  $$($(1)_ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_BUILD)/route.sdc
+	cp $$($(1)_RESULTS)/5_route.odb $$@
 
 # FINISH
 # The final report, the DEF and netlist, and the GDS with the RAMs merged in
-$(route_build)/final.key: FORCE $(route_build)/route.odb
-	@$(call route_settings,$(route_build)/final.settings,INPUTS FINISH)
-	$(call flow_key,$@,$(route_build)/route.odb $(route_build)/route.sdc $(route_build)/final.settings \
-	  flow/figures.tcl,$(TOOLS_VERSIONS))
+$$($(1)_BUILD)/final.key: FORCE $$($(1)_BUILD)/route.odb
+	@$$(call route_settings,$(1),$$($(1)_BUILD)/final.settings,INPUTS FINISH)
+	$$(call flow_key,$$@,$$($(1)_BUILD)/route.odb $$($(1)_BUILD)/route.sdc $$($(1)_BUILD)/final.settings \
+	  flow/figures.tcl,$$(TOOLS_VERSIONS))
 
-$(route_build)/final.gds: $(route_build)/final.key
-	rm -f $(addprefix $(route_build)/final.,gds def v odb summary)
-	mkdir -p $(route_results)
-	cp $(route_build)/route.odb $(route_results)/5_route.odb
-	cp $(route_build)/route.sdc $(route_results)/5_route.sdc
-	/usr/bin/time -f 'final-dtc_antenna: %e s, %M kB' $(dtc_antenna_ORFS_MAKE) do-finish do-gds
-	$(call route_figures,6_final.odb,6_final.sdc,extraction,$(route_build)/final)
-	cp $(route_results)/6_final.def $(route_build)/final.def
-	cp $(route_results)/6_final.v $(route_build)/final.v
-	cp $(route_results)/6_final.odb $(route_build)/final.odb
-	cp $(route_results)/6_final.gds $@
+$$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.key
+	rm -f $$(addprefix $$($(1)_BUILD)/final.,gds def v odb summary)
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_BUILD)/route.odb $$($(1)_RESULTS)/5_route.odb
+	cp $$($(1)_BUILD)/route.sdc $$($(1)_RESULTS)/5_route.sdc
+	/usr/bin/time -f 'final-$(1): %e s, %M kB' $$($(1)_ORFS_MAKE) do-finish do-gds
+	$$(call route_figures,$(1),6_final.odb,6_final.sdc,extraction,$$($(1)_BUILD)/final)
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_BUILD)/final.def
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_BUILD)/final.v
+	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_BUILD)/final.odb
+	cp $$($(1)_RESULTS)/6_final.gds $$@
 
-$(route_build)/final.def $(route_build)/final.odb $(route_build)/final.v: $(route_build)/final.gds
+$$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.v: $$($(1)_BUILD)/final.gds
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call route_level,$(level))))
+
+route_build := $(dtc_antenna_BUILD)
 
 # PARTITION VIEWS FOR THE TOP
 # The abstract and the timing views come from the routed partition once its
@@ -133,8 +143,16 @@ $(route_build)/dtc_antenna_%.lib: $(route_build)/views.key
 	  || { tail -20 $(route_build)/timing_view_$*.log; exit 1; }
 
 # PICTURE
+.PHONY: picture-routed-dtc_antenna
 picture-routed-dtc_antenna: $(route_build)/final.def
 	mkdir -p doc/images
 	FLOW_LEFS="$(dtc_antenna_LEFS)" FLOW_DEF=$(route_build)/final.def FLOW_IMAGE=doc/images/dtc_antenna_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(route_build)/picture_routed.log 2>&1
 	grep picture: $(route_build)/picture_routed.log
+
+.PHONY: picture-routed-cresco_dtc
+picture-routed-cresco_dtc: $(cresco_dtc_BUILD)/final.def
+	mkdir -p doc/images
+	FLOW_LEFS="$(cresco_dtc_LEFS)" FLOW_DEF=$(cresco_dtc_BUILD)/final.def FLOW_IMAGE=doc/images/cresco_dtc_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(cresco_dtc_BUILD)/picture_routed.log 2>&1
+	grep picture: $(cresco_dtc_BUILD)/picture_routed.log

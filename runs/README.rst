@@ -55,10 +55,34 @@ have no global route, so overflow and DRC counts are not measured there
      - 17,209
      - 455,823
      - ``placement_first.rst``
+   * - cts-1
+     - ``b960132``
+     - ``cresco_dtc``
+     - clock tree, 150-um buffer distance
+     - +0.571 / 0
+     - +0.100
+     - \-
+     - \-
+     - 19,322
+     - 492,350
+     - ``top_clock_tree_first.rst``
+   * - cts-2
+     - ``b960132``
+     - ``cresco_dtc``
+     - clock tree, global route fails (GRT-0116)
+     - +0.263 / 0
+     - +0.100
+     - 46,575
+     - \-
+     - 19,185
+     - 489,619
+     - ``top_clock_tree_first.rst``
 
 Other records:
 
 * ``lags_choice.rst``: the first synthesis of each level and the choice of
   ``LAGS``.
+* ``top_clock_tree_first.rst``: the top's clock tree and its first global
+  route, which overflows in the central channel and the band.
 * ``s1_enable_assertion.rst``: the assertion on the switch's gate enables,
   and the run that shows it failing on a bad design.

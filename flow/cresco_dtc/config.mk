@@ -6,6 +6,7 @@ export WORK_HOME = $(FLOW_LEVEL_BUILD)/orfs
 FLOW_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 FLOW_PARTITION = $(FLOW_LEVEL_BUILD)/../dtc_antenna/dtc_antenna
+FLOW_PARTITION_GDS = $(FLOW_LEVEL_BUILD)/../dtc_antenna/final.gds
 
 # INPUTS
 # Synthesis runs ahead of the flow, whose first stage reads its netlist; the
@@ -50,3 +51,35 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/ungroup.tcl
 export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/repair.tcl
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The lane clock's trunk runs from its test mux north in the central channel
+# to the middle of the partition array, built by flow/cresco_dtc/clock_trunk.tcl,
+# which also hands the tool the nets below it. The tree balances each
+# partition pin by the insertion delay of the partition's timing view, so
+# the top's own registers come that much later. The kit's fanout limit of 8
+# binds the leaves. A fixed distance between buffers (150 um) made the gated
+# trees of the dump receivers, which span the side channels, 15 levels deep
+# and 2.2 ns late, so the tool picks its own. Repair waits for the hook after
+# the tree, which times the ports from the built tree and puts diodes at the
+# partitions' pins. Hold into the RAMs' inputs needs a margin at the fast corner.
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
+export FLOW_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/antenna.tcl
+
+# DETAILED ROUTE
+# Decap cells break the kit's rule M1.b, so the rows are filled with fill cells alone
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINISH
+# The partitions' layout is merged into the GDS with the RAMs
+export ADDITIONAL_GDS += $(FLOW_PARTITION_GDS)
+export USE_FILL = 0
