@@ -527,15 +527,15 @@ except ``lane_clk``, ``rst_lane_n`` and the scan signals.
      - bits 11:10 partition, bits 9:0 local address
    * - ``rbus_wdata``
      - in
-     - 32
-     - write data
+     - 8
+     - bits 7:0 of the write data
    * - ``rbus_in_ack``, ``rbus_in_data``
      - in
-     - 1, 32
+     - 1, 8
      - return chain from the previous partition (tied low at ``u_ant0``)
    * - ``rbus_out_ack``, ``rbus_out_data``
      - out
-     - 1, 32
+     - 1, 8
      - return chain to the next partition (``u_ant3`` to the top)
    * - ``scan_en``
      - in
@@ -569,8 +569,19 @@ last byte leaves within 256 cycles of ``ref_frame``.
 Register bus
 ~~~~~~~~~~~~
 
+The bus carries only what the partitions use. ``CORR_SHIFT`` is the only
+writable partition register, so ``rbus_wdata`` holds bits 7:0 of the host's
+write data, and the return chain is one byte wide.
+
 A partition answers a request whose partition field equals ``part_id``.
-It raises ``rbus_out_ack`` for one cycle with the read data (zero for a
-write) within 40 cycles. Otherwise it passes ``rbus_in_ack`` and
+The answer is four beats on consecutive cycles, with ``rbus_out_ack`` high
+in each. They carry the read data least significant byte first, or zeros
+for a write. The partition takes the 32-bit value once, in the cycle before
+the first beat, so the four bytes always belong to one value. The last beat
+leaves the partition within 40 cycles of ``rbus_req``.
+
+A partition that does not answer passes ``rbus_in_ack`` and
 ``rbus_in_data`` on with one register stage. Only one request is in flight,
-so the two never meet.
+so the beats of an answer never meet those of another. The top gathers the
+four beats into one word and completes the access on the fourth. A lane
+reset clears an answer in progress in the partitions and in the top.

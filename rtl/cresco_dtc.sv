@@ -275,9 +275,9 @@ module cresco_dtc #(
   logic        rbus_req;
   logic        rbus_write;
   logic [11:0] rbus_addr;
-  logic [31:0] rbus_wdata;
+  logic [7:0]  rbus_wdata;
   logic [4:0]  rbus_chain_ack;    // entry p feeds u_ant<p>, entry 4 returns to the top
-  logic [159:0] rbus_chain_data;
+  logic [39:0] rbus_chain_data;
 
   dtc_lane_bus u_lane_bus (
     .clk              (lane_clk),
@@ -311,11 +311,11 @@ module cresco_dtc #(
     .rbus_addr        (rbus_addr),
     .rbus_wdata       (rbus_wdata),
     .rbus_return_ack  (rbus_chain_ack[4]),
-    .rbus_return_data (rbus_chain_data[128 +: 32])
+    .rbus_return_data (rbus_chain_data[32 +: 8])
   );
 
   assign rbus_chain_ack[0] = 1'b0;
-  assign rbus_chain_data[31:0] = '0;
+  assign rbus_chain_data[7:0] = '0;
 
   // PARTITIONS
   logic [63:0] part_chan_data;
@@ -343,9 +343,9 @@ module cresco_dtc #(
     .rbus_addr     (rbus_addr),
     .rbus_wdata    (rbus_wdata),
     .rbus_in_ack   (rbus_chain_ack[0]),
-    .rbus_in_data  (rbus_chain_data[31:0]),
+    .rbus_in_data  (rbus_chain_data[7:0]),
     .rbus_out_ack  (rbus_chain_ack[1]),
-    .rbus_out_data (rbus_chain_data[63:32]),
+    .rbus_out_data (rbus_chain_data[15:8]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[SCAN_PART-1:0]),
     .scan_out      (scan_out[SCAN_PART-1:0])
@@ -373,9 +373,9 @@ module cresco_dtc #(
     .rbus_addr     (rbus_addr),
     .rbus_wdata    (rbus_wdata),
     .rbus_in_ack   (rbus_chain_ack[1]),
-    .rbus_in_data  (rbus_chain_data[63:32]),
+    .rbus_in_data  (rbus_chain_data[15:8]),
     .rbus_out_ack  (rbus_chain_ack[2]),
-    .rbus_out_data (rbus_chain_data[95:64]),
+    .rbus_out_data (rbus_chain_data[23:16]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[2*SCAN_PART-1:SCAN_PART]),
     .scan_out      (scan_out[2*SCAN_PART-1:SCAN_PART])
@@ -403,9 +403,9 @@ module cresco_dtc #(
     .rbus_addr     (rbus_addr),
     .rbus_wdata    (rbus_wdata),
     .rbus_in_ack   (rbus_chain_ack[2]),
-    .rbus_in_data  (rbus_chain_data[95:64]),
+    .rbus_in_data  (rbus_chain_data[23:16]),
     .rbus_out_ack  (rbus_chain_ack[3]),
-    .rbus_out_data (rbus_chain_data[127:96]),
+    .rbus_out_data (rbus_chain_data[31:24]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3*SCAN_PART-1:2*SCAN_PART]),
     .scan_out      (scan_out[3*SCAN_PART-1:2*SCAN_PART])
@@ -433,9 +433,9 @@ module cresco_dtc #(
     .rbus_addr     (rbus_addr),
     .rbus_wdata    (rbus_wdata),
     .rbus_in_ack   (rbus_chain_ack[3]),
-    .rbus_in_data  (rbus_chain_data[127:96]),
+    .rbus_in_data  (rbus_chain_data[31:24]),
     .rbus_out_ack  (rbus_chain_ack[4]),
-    .rbus_out_data (rbus_chain_data[159:128]),
+    .rbus_out_data (rbus_chain_data[39:32]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[4*SCAN_PART-1:3*SCAN_PART]),
     .scan_out      (scan_out[4*SCAN_PART-1:3*SCAN_PART])

@@ -29,9 +29,9 @@ module dtc_lane_bus (
   output logic         rbus_req,
   output logic         rbus_write,
   output logic [11:0]  rbus_addr,
-  output logic [31:0]  rbus_wdata,
+  output logic [7:0]   rbus_wdata,
   input  logic         rbus_return_ack,
-  input  logic [31:0]  rbus_return_data
+  input  logic [7:0]   rbus_return_data
 );
 
   typedef enum logic [2:0] {
@@ -66,7 +66,7 @@ module dtc_lane_bus (
 
   assign rbus_write = request_write_q;
   assign rbus_addr = request_addr_q[11:0];
-  assign rbus_wdata = request_wdata_q;
+  assign rbus_wdata = request_wdata_q[7:0];
 
   // DECODE
   logic       top_target;
@@ -245,7 +245,7 @@ module dtc_lane_bus (
   // answer has left the return chain within 64 cycles, so no partition request is issued earlier.
   logic [5:0]  settle_q;
   logic        return_ack_q;
-  logic [31:0] return_data_q;
+  logic [7:0]  return_data_q;
 
   always_ff @(posedge clk or negedge bridge_rst_n) begin
     if (!bridge_rst_n) begin
@@ -268,6 +268,35 @@ module dtc_lane_bus (
   always_ff @(posedge clk) begin
     return_data_q <= rbus_return_data;
   end
+
+  // Answer bytes, least significant first, gathered until the fourth
+  logic [1:0]  beat_q;
+  logic        gather_clk;
+  logic [23:0] gather_q;
+  logic        partition_done;
+
+  always_ff @(posedge clk or negedge bridge_rst_n) begin
+    if (!bridge_rst_n) begin
+      beat_q <= '0;
+    end else if (state_q != PARTITION_WAIT) begin
+      beat_q <= '0;
+    end else if (return_ack_q) begin
+      beat_q <= beat_q + 2'd1;
+    end
+  end
+
+  dtc_clock_gate u_gather_gate (
+    .clk       (clk),
+    .enable    (return_ack_q),
+    .scan_en   (scan_en),
+    .gated_clk (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    gather_q <= {return_data_q, gather_q[23:8]};
+  end
+
+  assign partition_done = return_ack_q && beat_q == 2'd3;
 
   // TRANSFER
   logic        reply;
@@ -293,8 +322,8 @@ module dtc_lane_bus (
         reply_data = request_addr_q[0] ? ram_word[63:32] : ram_word[31:0];
       end
       PARTITION_WAIT: begin
-        reply = return_ack_q;
-        reply_data = return_data_q;
+        reply = partition_done;
+        reply_data = {return_data_q, gather_q};
       end
       default: begin
         reply = 1'b0;

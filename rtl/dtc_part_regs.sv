@@ -8,11 +8,11 @@ module dtc_part_regs (
   input  logic            rbus_req,
   input  logic            rbus_write,
   input  logic [11:0]     rbus_addr,
-  input  logic [31:0]     rbus_wdata,
+  input  logic [7:0]      rbus_wdata,
   input  logic            rbus_in_ack,
-  input  logic [31:0]     rbus_in_data,
+  input  logic [7:0]      rbus_in_data,
   output logic            rbus_out_ack,
-  output logic [31:0]     rbus_out_data,
+  output logic [7:0]      rbus_out_data,
   output logic [1:0][2:0] corr_shift,
   input  logic [12:0]     overrange0,
   input  logic [12:0]     overrange1,
@@ -113,9 +113,13 @@ module dtc_part_regs (
   end
 
   // RETURN CHAIN
-  // Only one request is in flight, so an own answer never meets one from the chain
+  // An answer leaves as four bytes on consecutive cycles, least significant first. Only one
+  // request is in flight, so an own answer never meets beats from the chain.
   logic        answer;
   logic [31:0] answer_data;
+  logic [1:0]  beats_left;
+  logic        answer_clk;
+  logic [23:0] answer_rest;
 
   assign answer = (hit && (write || !dump_space)) || store_ready;
 
@@ -131,11 +135,43 @@ module dtc_part_regs (
 
   always_ff @(posedge clk or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
+      beats_left <= '0;
+    end else if (answer) begin
+      beats_left <= 2'd3;
+    end else if (beats_left != '0) begin
+      beats_left <= beats_left - 2'd1;
+    end
+  end
+
+  // Upper bytes
+  dtc_clock_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (answer || beats_left != '0),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (answer) begin
+      answer_rest <= answer_data[31:8];
+    end else begin
+      answer_rest <= {8'd0, answer_rest[23:8]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_lane_n) begin
+    if (!rst_lane_n) begin
       rbus_out_ack  <= 1'b0;
       rbus_out_data <= '0;
+    end else if (answer) begin
+      rbus_out_ack  <= 1'b1;
+      rbus_out_data <= answer_data[7:0];
+    end else if (beats_left != '0) begin
+      rbus_out_ack  <= 1'b1;
+      rbus_out_data <= answer_rest[7:0];
     end else begin
-      rbus_out_ack  <= answer || rbus_in_ack;
-      rbus_out_data <= answer ? answer_data : rbus_in_data;
+      rbus_out_ack  <= rbus_in_ack;
+      rbus_out_data <= rbus_in_data;
     end
   end
 

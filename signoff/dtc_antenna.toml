@@ -52,10 +52,5 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["load_data[14]", "load_data[15]", "rbus_wdata[3]", "rbus_wdata[7]", "rbus_wdata[8]",
-         "rbus_wdata[9]", "rbus_wdata[10]", "rbus_wdata[11]", "rbus_wdata[12]", "rbus_wdata[13]",
-         "rbus_wdata[14]", "rbus_wdata[15]", "rbus_wdata[16]", "rbus_wdata[17]", "rbus_wdata[18]",
-         "rbus_wdata[19]", "rbus_wdata[20]", "rbus_wdata[21]", "rbus_wdata[22]", "rbus_wdata[23]",
-         "rbus_wdata[24]", "rbus_wdata[25]", "rbus_wdata[26]", "rbus_wdata[27]", "rbus_wdata[28]",
-         "rbus_wdata[29]", "rbus_wdata[30]", "rbus_wdata[31]"]
+names = ["load_data[14]", "load_data[15]", "rbus_wdata[3]", "rbus_wdata[7]"]
 reason = "the load word carries at most 14 bits, and CORR_SHIFT, the partition's only writable register, takes bits 2:0 and 6:4 of the write data"

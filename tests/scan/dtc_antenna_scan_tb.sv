@@ -23,7 +23,7 @@ module dtc_antenna_scan_tb;
   wire [7:0]        dump_data;
   wire              dump_valid;
   wire              rbus_out_ack;
-  wire [31:0]       rbus_out_data;
+  wire [7:0]        rbus_out_data;
 
   dtc_antenna dut (
     .lane_clk      (lane_clk),
@@ -45,9 +45,9 @@ module dtc_antenna_scan_tb;
     .rbus_req      (1'b0),
     .rbus_write    (1'b0),
     .rbus_addr     (12'h0),
-    .rbus_wdata    (32'h0),
+    .rbus_wdata    (8'h0),
     .rbus_in_ack   (1'b0),
-    .rbus_in_data  (32'h0),
+    .rbus_in_data  (8'h0),
     .rbus_out_ack  (rbus_out_ack),
     .rbus_out_data (rbus_out_data),
     .scan_en       (1'b1),
