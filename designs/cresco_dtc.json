@@ -38,20 +38,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_a", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "clk_b", "period_ns": 8.928, "target_ns": 8.928},
-    {"port": "clk_hk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_a",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_b",
+      "period_ns": 8.928,
+      "target_ns": 8.928
+    },
+    {
+      "port": "clk_hk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_hk_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_hk_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_lane_n", "active": "low", "sync": false}
+    {
+      "port": "rst_lane_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cresco_dtc_tb",
-    "files": ["tb/cresco_dtc_tb.sv"],
+    "files": [
+      "tb/dtc_tb_pkg.sv",
+      "tb/dtc_host.sv",
+      "tb/dtc_lanes.sv",
+      "tb/cresco_dtc_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=loop_a",
+      "+test=loop_b",
+      "+test=rate_change",
+      "+test=clock_stop",
+      "+test=resets",
+      "+test=registers"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dtc_model.py",
@@ -63,7 +106,18 @@
     "dtc_antenna"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/cresco_dtc/config.mk", "sdc": ["constraints/cresco_dtc_flow.sdc"]},
-  "goal": {"figure": "bench_lane_throughput", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cresco_dtc/config.mk",
+    "sdc": [
+      "constraints/cresco_dtc_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_throughput",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -18,11 +18,23 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "lane_clk", "period_ns": 7.142, "target_ns": 7.142}
+    {
+      "port": "lane_clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
   ],
-  "reset": {"port": "rst_lane_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_lane_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_host_n", "active": "low", "sync": false}
+    {
+      "port": "rst_host_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cresco_dtc_tb",
@@ -47,17 +59,48 @@
       "rtl/dtc_lane_bus.sv",
       "rtl/dtc_chan_output.sv",
       "rtl/cresco_dtc.sv",
+      "tb/dtc_tb_pkg.sv",
+      "tb/dtc_host.sv",
+      "tb/dtc_lanes.sv",
       "tb/cresco_dtc_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
     "instance": "dut.u_ant0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=loop_a",
+      "+test=loop_b",
+      "+test=rate_change",
+      "+test=clock_stop",
+      "+test=resets",
+      "+test=registers"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dtc_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/dtc_antenna/config.mk", "sdc": ["constraints/dtc_antenna_flow.sdc"]},
-  "goal": {"figure": "core_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dtc_antenna/config.mk",
+    "sdc": [
+      "constraints/dtc_antenna_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

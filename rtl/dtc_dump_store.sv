@@ -75,9 +75,11 @@ module dtc_dump_store #(
     end
   end
 
+  // The gate also opens in reset, so that a simulator that starts with the reset already low
+  // still clears the bank at the first clock edge
   dtc_clock_gate u_status_gate (
     .clk       (clk),
-    .enable    (dump_begin),
+    .enable    (dump_begin || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (status_clk)
   );

@@ -81,9 +81,11 @@ module dtc_load_receiver (
   logic [1:0][7:0] shadow_delay;
   logic            delay_clk;
 
+  // The gate also opens in reset, so that a simulator that starts with the reset already low
+  // still clears the bank at the first clock edge
   dtc_clock_gate u_delay_gate (
     .clk       (clk),
-    .enable    (take_delay),
+    .enable    (take_delay || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (delay_clk)
   );
@@ -109,7 +111,7 @@ module dtc_load_receiver (
     // Word 0: delay and fraction
     dtc_clock_gate u_word0_gate (
       .clk       (clk),
-      .enable    (ours[lane] && addr[2:0] == 3'd0),
+      .enable    ((ours[lane] && addr[2:0] == 3'd0) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (word0_clk)
     );
@@ -133,7 +135,7 @@ module dtc_load_receiver (
 
       dtc_clock_gate u_word_gate (
         .clk       (clk),
-        .enable    (ours[lane] && addr[2:0] == 3'(tap + 1)),
+        .enable    ((ours[lane] && addr[2:0] == 3'(tap + 1)) || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (word_clk)
       );
@@ -152,7 +154,7 @@ module dtc_load_receiver (
     // Active fraction and coefficients
     dtc_clock_gate u_active_gate (
       .clk       (clk),
-      .enable    (take_coefficients),
+      .enable    (take_coefficients || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (active_clk)
     );

@@ -29,9 +29,11 @@ module dtc_overrange_counter (
   end
 
   // LAST COMPLETE FRAME
+  // The gate also opens in reset, so that a simulator that starts with the reset already low
+  // still clears the bank at the first clock edge
   dtc_clock_gate u_last_gate (
     .clk       (clk),
-    .enable    (boundary),
+    .enable    (boundary || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (last_clk)
   );
