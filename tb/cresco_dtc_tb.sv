@@ -1,0 +1,1341 @@
+// Self-checking testbench of cresco_dtc; +test=NAME selects the run.
+module cresco_dtc_tb;
+  import dtc_tb_pkg::*;
+
+  // CLOCKS
+  logic    clk_a = 0;
+  logic    clk_b = 0;
+  logic    clk_hk = 0;
+  logic    scan_clk = 0;
+  realtime half_a = 3.571;
+  realtime half_b = 4.464;
+  bit      run_a = 1;              // a stopped clock finishes its high phase and rests low
+  bit      run_b = 1;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      half_a = period / 2.0;
+    #1.3;
+    forever begin
+      #(half_a);
+      if (run_a || clk_a)
+        clk_a = ~clk_a;
+    end
+  end
+
+  initial begin
+    #2.9;
+    forever begin
+      #(half_b);
+      if (run_b || clk_b)
+        clk_b = ~clk_b;
+    end
+  end
+
+  initial begin
+    #0.7;
+    forever
+      #10 clk_hk = ~clk_hk;
+  end
+
+  always #20 scan_clk = ~scan_clk;
+
+  // DESIGN
+  logic        rst_hk_n = 1;
+  wire         rst_lane_n;
+  wire  [63:0] adc_data;
+  wire  [7:0]  adc_ovr;
+  wire  [7:0]  adc_ref_data;
+  wire         adc_ref_ovr;
+  wire  [63:0] chan_data;
+  wire  [7:0]  chan_valid;
+  wire         reg_req;
+  wire         reg_write;
+  wire  [15:0] reg_addr;
+  wire  [31:0] reg_wdata;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [34:0] scan_in = '0;
+  wire  [34:0] scan_out;
+
+  cresco_dtc dut (
+    .clk_a        (clk_a),
+    .clk_b        (clk_b),
+    .clk_hk       (clk_hk),
+    .rst_hk_n     (rst_hk_n),
+    .rst_lane_n   (rst_lane_n),
+    .adc_data     (adc_data),
+    .adc_ovr      (adc_ovr),
+    .adc_ref_data (adc_ref_data),
+    .adc_ref_ovr  (adc_ref_ovr),
+    .chan_data    (chan_data),
+    .chan_valid   (chan_valid),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  dtc_host u_host (
+    .clk_hk     (clk_hk),
+    .rst_hk_n   (rst_hk_n),
+    .rst_lane_n (rst_lane_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  dtc_lanes u_lanes (
+    .clk_a        (clk_a),
+    .clk_b        (clk_b),
+    .rst_lane_n   (rst_lane_n),
+    .adc_data     (adc_data),
+    .adc_ovr      (adc_ovr),
+    .adc_ref_data (adc_ref_data),
+    .adc_ref_ovr  (adc_ref_ovr),
+    .chan_data    (chan_data),
+    .chan_valid   (chan_valid)
+  );
+
+  // CASE DATA
+  logic [63:0]  coef_table[64];
+  logic [255:0] lines[$];
+  logic [47:0]  setup_writes[$];
+  logic [255:0] expected_frames[$];
+  logic [31:0]  dump_words[$];
+  string        info[string];
+  int           lags = 8;
+  int           slots = 16;
+
+  // RUN SELECTION
+  string test = "workload";
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+
+    case (test)
+      "workload":    run_workload();
+      "latency":     run_latency();
+      "loop_a":      run_loop("loop_a", 0, 0);
+      "loop_b":      run_loop("loop_b", 1, 3);
+      "rate_change": run_rate_change();
+      "clock_stop":  run_clock_stop();
+      "resets":      run_resets();
+      "registers":   run_registers();
+      default:       fail($sformatf("unknown test '%s'", test));
+    endcase
+
+    finish_run();
+  end
+
+  // Each limit is about twice the run's simulated time.
+  initial begin
+    string   name = "workload";
+    realtime limit_us;
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "workload":    limit_us = 350;
+      "latency":     limit_us = 900;
+      "loop_a":      limit_us = 1000;
+      "loop_b":      limit_us = 1200;
+      "rate_change": limit_us = 300;
+      "clock_stop":  limit_us = 100;
+      "resets":      limit_us = 700;
+      "registers":   limit_us = 600;
+      default:       limit_us = 10;
+    endcase
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f us", name, limit_us));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failed checks, the first: %s", failures, first_failure);
+    $finish;
+  endtask
+
+  // COMMON STEPS
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit,
+                             input string what);
+    logic [31:0] status;
+    int          hk_edges;
+    longint      start = u_host.edge_count;
+    do begin
+      u_host.read(STATUS_ADDR, status);
+      hk_edges = int'(u_host.edge_count - start);
+    end while ((status & mask) != value && hk_edges < limit);
+    if ((status & mask) != value)
+      fail($sformatf("%s: STATUS 0x%08h after %0d cycles, expected 0x%08h under mask 0x%08h",
+                     what, status, hk_edges, value, mask));
+  endtask
+
+  function automatic logic [31:0] status_settled(bit active_b);
+    return 32'(1 << A_PRESENT) | 32'(1 << B_PRESENT) | (32'(active_b) << ACTIVE_B);
+  endfunction
+
+  task automatic wait_settled(input bit active_b, input string what);
+    wait_status(STATUS_FIELDS, status_settled(active_b), 400, what);
+  endtask
+
+  // Both resets at their minimum length, released together, with an access
+  // in the first housekeeping cycle after the release. They fall just after
+  // time 0, so that every asynchronous reset in the design sees an edge.
+  task automatic start_run();
+    #0.1;
+    u_lanes.reset_assert();
+    rst_hk_n = 0;
+    #100;
+    rst_hk_n = 1;
+    u_lanes.reset_release_now();
+    u_host.hk_cycles = 0;
+    u_host.expect_read(ID_ADDR, ID_VALUE, "ID in the first cycle after both resets");
+    u_host.hk_cycles = 2;
+    wait_settled(0, "start");
+  endtask
+
+  task automatic select_rate(input bit active_b);
+    u_lanes.check_from = NEVER;
+    u_host.write(RATE_ADDR, 32'(active_b));
+    wait_settled(active_b, active_b ? "change to B" : "change to A");
+    u_lanes.use_b = active_b;
+    u_lanes.resync(300);
+  endtask
+
+  task automatic lane_reset();
+    u_lanes.reset_pulse(110.0);
+  endtask
+
+  task automatic wait_index(input longint index);
+    while (u_lanes.sample_index() < index)
+      @(negedge clk_hk);
+  endtask
+
+  task automatic wait_edges(input int edges);
+    longint target = u_lanes.edge_count + edges;
+    while (u_lanes.edge_count < target)
+      @(negedge clk_hk);
+  endtask
+
+  task automatic load_table();
+    for (int f = 0; f < 64; f++) begin
+      u_host.write(coef_addr(f, 0), coef_table[f][31:0]);
+      u_host.write(coef_addr(f, 1), coef_table[f][63:32]);
+    end
+  endtask
+
+  task automatic read_table(input string path, output bit ok);
+    read_hex(path, 16, lines, ok);
+    if (ok && lines.size() != 64) begin
+      fail($sformatf("%s holds %0d entries, expected 64", path, lines.size()));
+      ok = 0;
+    end
+    if (ok)
+      for (int f = 0; f < 64; f++)
+        coef_table[f] = lines[f][63:0];
+  endtask
+
+  function automatic logic [13:0] field_delay(logic [255:0] frame, int lane);
+    return frame[32 * lane + 16 +: 14];
+  endfunction
+
+  function automatic logic [15:0] field_error(logic [255:0] frame, int lane);
+    return frame[32 * lane +: 16];
+  endfunction
+
+  task automatic check_overrange(input int frame);
+    for (int p = 0; p < 4; p++) begin
+      u_host.expect_read(part_addr(p, OVR0_OFFSET), 32'(u_lanes.lane_ovr[2 * p][frame]),
+                         $sformatf("OVR0 of partition %0d, frame %0d", p, frame));
+      u_host.expect_read(part_addr(p, OVR1_OFFSET), 32'(u_lanes.lane_ovr[2 * p + 1][frame]),
+                         $sformatf("OVR1 of partition %0d, frame %0d", p, frame));
+    end
+    u_host.expect_read(REF_OVR_ADDR, 32'(u_lanes.ref_ovr[frame]),
+                       $sformatf("REF_OVR, frame %0d", frame));
+  endtask
+
+  // WORKLOAD
+  // Noise on every lane, each leading the reference by a few samples more or
+  // less than its start delay, with the loop running. Lanes 4 and 7 start at
+  // the ends of the delay range and are driven against them.
+  task automatic run_workload();
+    int          start_delay[8] = '{12, 40, 77, 100, 0, 150, 200, 255};
+    int          fraction[8] = '{0, 13, 32, 63, 0, 50, 20, 63};
+    int          residual[8] = '{1, -2, 0, 2, -3, 3, -3, 3};
+    longint      integrator[8];
+    longint      expected;
+    longint      error;
+    logic [31:0] value;
+    logic [13:0] delay;
+    realtime     window_start;
+    longint      lowest;
+    real         throughput;
+    bit          ok;
+
+    read_table("tests/cases/coef_a.hex", ok);
+    if (!ok)
+      return;
+
+    start_run();
+    load_table();
+    u_host.write(REF_SHIFT_ADDR, 3);
+    for (int p = 0; p < 4; p++)
+      u_host.write(part_addr(p, CORR_SHIFT_OFFSET), 32'h33);
+    for (int l = 0; l < 8; l++) begin
+      u_host.write(MANUAL_DELAY_ADDR + 16'(l), 32'(start_delay[l] * 64 + fraction[l]));
+      u_lanes.lead[l] = start_delay[l] + residual[l];
+    end
+    u_host.write(LOOP_CTRL_ADDR, MODE_LOOP);
+
+    u_lanes.source = SOURCE_NOISE;
+    u_lanes.overrange = 1;
+    lane_reset();
+    u_lanes.check_data = 1;
+
+    wait_index(263);
+    u_lanes.measuring = 1;
+    window_start = $realtime;
+
+    // the loop of the plan with the reset gains, kp = 128 and ki = 64
+    for (int k = 0; k < 4; k++) begin
+      wait_index(FRAME * (k + 1) + 1024);
+      for (int l = 0; l < 8; l++) begin
+        u_host.read(LANE_ERROR_ADDR + 16'(l), value);
+        error = longint'($signed(value[15:0]));
+        if (value[31:16] != 0 || (k < 2 && error != 0))
+          fail($sformatf("LANE_ERROR[%0d] after frame %0d is 0x%08h", l, k, value));
+        u_host.read(LANE_DELAY_ADDR + 16'(l), value);
+        delay = value[13:0];
+        if (k < 2) begin
+          integrator[l] = (start_delay[l] * 64 + fraction[l]) * 256;
+          expected = start_delay[l] * 64 + fraction[l];
+        end
+        else begin
+          integrator[l] = clamp(integrator[l] + 64 * error, 0, 16383 * 256);
+          expected = clamp((integrator[l] + 128 * error + 128) >>> 8, 0, 16383);
+        end
+        if (value != 32'(expected))
+          fail($sformatf("LANE_DELAY[%0d] after frame %0d is 0x%08h, the loop gives 0x%04h from error %0d",
+                         l, k, value, expected, error));
+        u_lanes.schedule(l, FRAME * (k + 2) + 16, delay, coef_table[delay[5:0]]);
+      end
+      check_overrange(k);
+      u_host.expect_read(LOAD_MISS_ADDR, 0, "LOAD_MISS");
+      if (u_lanes.sample_index() >= FRAME * (k + 2))
+        fail($sformatf("frame %0d: loaded delays read too late for the next swap", k));
+    end
+
+    wait_index(FRAME * 5 + 300);
+    u_lanes.measuring = 0;
+
+    lowest = u_lanes.valid_cycles[0];
+    for (int l = 1; l < 8; l++)
+      if (u_lanes.valid_cycles[l] < lowest)
+        lowest = u_lanes.valid_cycles[l];
+    throughput = real'(lowest) / real'(u_lanes.measured_cycles);
+    $display("FIGURE lane_throughput %0.4f", throughput);
+    $display("FIGURE cycles %0d", u_lanes.measured_cycles);
+    $display("FIGURE window_start_ns %0.1f", window_start);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    if (throughput < 1.0)
+      fail($sformatf("lane throughput %0.4f, expected 1.0", throughput));
+    if (u_lanes.checked < FRAME * 4)
+      fail($sformatf("only %0d output words were compared", u_lanes.checked));
+  endtask
+
+  // LATENCY
+  // Impulses on every lane. In frame k lane l runs configuration (k + l) mod 12,
+  // so that every lane sees delays 0, 1, 2, 3, 4 and 255 at fractions 0 and 63.
+  function automatic logic [13:0] latency_config(int k, int lane);
+    int delays[6] = '{0, 1, 2, 3, 4, 255};
+    int c = (k + lane) % 12;
+    return 14'(delays[c % 6] * 64 + (c >= 6 ? 63 : 0));
+  endfunction
+
+  task automatic run_latency();
+    int          delays[6] = '{0, 1, 2, 3, 4, 255};
+    logic [13:0] delay;
+    bit          ok;
+
+    read_table("tests/cases/coef_a.hex", ok);
+    if (!ok)
+      return;
+    if (coef_table[0] != IMPULSE)
+      fail($sformatf("coef_a.hex entry 0 is 0x%016h, not the impulse at tap 2", coef_table[0]));
+
+    start_run();
+    load_table();
+    for (int l = 0; l < 8; l++)
+      u_host.write(MANUAL_DELAY_ADDR + 16'(l), 32'(latency_config(0, l)));
+    u_host.write(LOOP_CTRL_ADDR, MODE_MANUAL);
+
+    u_lanes.source = SOURCE_IMPULSE;
+    lane_reset();
+    u_lanes.check_data = 1;
+    for (int l = 0; l < 8; l++)
+      u_lanes.schedule(l, 2 * FRAME + 16, latency_config(0, l), coef_table[latency_config(0, l) % 64]);
+
+    for (int k = 1; k < CHECK_FRAMES; k++) begin
+      wait_index(FRAME * k + 1100);
+      for (int l = 0; l < 8; l++) begin
+        delay = latency_config(k, l);
+        u_host.write(MANUAL_DELAY_ADDR + 16'(l), 32'(delay));
+        u_lanes.schedule(l, FRAME * (k + 2) + 16, delay, coef_table[delay[5:0]]);
+      end
+      if (u_lanes.sample_index() >= FRAME * (k + 1))
+        fail($sformatf("manual delays for frame %0d written too late", k));
+      for (int l = 0; l < 8; l++)
+        u_host.expect_read(LANE_DELAY_ADDR + 16'(l), 32'(latency_config(k - 1, l)),
+                           $sformatf("LANE_DELAY[%0d] after frame %0d", l, k - 1));
+    end
+
+    wait_index(FRAME * (CHECK_FRAMES + 2) + 300);
+
+    for (int l = 0; l < 8; l++)
+      for (int d = 0; d < 6; d++)
+        for (int f = 0; f < 2; f++)
+          if (u_lanes.covered[l][delays[d]][f] == 0)
+            fail($sformatf("lane %0d: no impulse checked at delay %0d, fraction %0d",
+                           l, delays[d], f * 63));
+    $display("FIGURE latency_cycles %0d", u_lanes.latency_max);
+    if (u_lanes.latency_min != 9 || u_lanes.latency_max != 9)
+      fail($sformatf("impulse latency %0d to %0d cycles beyond the delay, expected 9",
+                     u_lanes.latency_min, u_lanes.latency_max));
+  endtask
+
+  // LOOP CASES
+
+  function automatic int info_int(string key, int fallback);
+    if (info.exists(key))
+      return info[key].atoi();
+    return fallback;
+  endfunction
+
+  function automatic int info_reals(string key, output real values[8]);
+    string text;
+    string word;
+    int    count = 0;
+    int    start = 0;
+    if (!info.exists(key))
+      return 0;
+    text = {info[key], " "};
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == " ") begin
+        if (i > start && count < 8) begin
+          word = text.substr(start, i - 1);
+          values[count] = word.atoreal();
+          count++;
+        end
+        start = i + 1;
+      end
+    return count;
+  endfunction
+
+  // Reads slot (frame mod slots) of a partition's dump store and compares it
+  // with the case's record of that frame.
+  task automatic check_dump(input int partition, input int frame);
+    logic [31:0] word;
+    int          base = (frame % slots) * 2 * lags;
+    for (int w = 0; w < 2 * lags; w++) begin
+      u_host.read(part_addr(partition, DUMP_OFFSET + base + w), word);
+      if (word != dump_words[(frame * 4 + partition) * 2 * lags + w])
+        fail($sformatf("dump of partition %0d, frame %0d, word %0d: read 0x%08h, expected 0x%08h",
+                       partition, frame, w, word,
+                       dump_words[(frame * 4 + partition) * 2 * lags + w]));
+    end
+  endtask
+
+  task automatic check_dump_slot(input int partition, input int frame);
+    u_host.expect_read(part_addr(partition, DUMP_SLOT_OFFSET),
+                       {16'(frame), 7'd0, 1'b0, 8'(frame % slots)},
+                       $sformatf("DUMP_SLOT of partition %0d after frame %0d", partition, frame));
+  endtask
+
+  task automatic run_loop(input string name, input bit mode_b, input int ring_partition);
+    string       dir = {"tests/cases/", name, "/"};
+    logic [71:0] stim[$];
+    logic [31:0] loop_mode;
+    logic [255:0] frame;
+    int          tolerance;
+    int          settled_frame;
+    real         target[8];
+    logic [13:0] read_delay[CHECK_FRAMES][8];
+    real         worst;
+    real         distance;
+    bit          ok;
+    bit          all_ok;
+
+    all_ok = 1;
+    read_table(mode_b ? "tests/cases/coef_b.hex" : "tests/cases/coef_a.hex", ok);
+    all_ok &= ok;
+    read_hex({dir, "stim.hex"}, 18, lines, ok);
+    all_ok &= ok;
+    foreach (lines[i])
+      stim.push_back(lines[i][71:0]);
+    if (ok && stim.size() != FRAME * CASE_FRAMES) begin
+      fail($sformatf("%sstim.hex holds %0d samples, expected %0d", dir, stim.size(), FRAME * CASE_FRAMES));
+      all_ok = 0;
+    end
+    read_hex({dir, "setup.hex"}, 12, lines, ok);
+    all_ok &= ok;
+    foreach (lines[i])
+      setup_writes.push_back(lines[i][47:0]);
+    read_hex({dir, "expect.hex"}, 64, expected_frames, ok);
+    all_ok &= ok;
+    if (ok && expected_frames.size() != CHECK_FRAMES) begin
+      fail($sformatf("%sexpect.hex holds %0d frames, expected %0d", dir, expected_frames.size(), CHECK_FRAMES));
+      all_ok = 0;
+    end
+    read_hex({dir, "dump.hex"}, 8, lines, ok);
+    all_ok &= ok;
+    foreach (lines[i])
+      dump_words.push_back(lines[i][31:0]);
+    read_info({dir, "info.txt"}, info, ok);
+    all_ok &= ok;
+    if (!all_ok)
+      return;
+
+    lags = info_int("lags", dump_words.size() / (CASE_FRAMES * 4 * 2));
+    slots = 256 / (2 * lags);
+    if (dump_words.size() != CASE_FRAMES * 4 * 2 * lags) begin
+      fail($sformatf("%sdump.hex holds %0d words, expected %0d at %0d lags",
+                     dir, dump_words.size(), CASE_FRAMES * 4 * 2 * lags, lags));
+      return;
+    end
+    loop_mode = MODE_IDLE;
+    foreach (setup_writes[i])
+      if (setup_writes[i][47:32] == LOOP_CTRL_ADDR)
+        loop_mode = setup_writes[i][31:0] & 3;
+
+    start_run();
+    if (mode_b)
+      select_rate(1);
+    load_table();
+    foreach (setup_writes[i])
+      u_host.write(setup_writes[i][47:32], setup_writes[i][31:0]);
+
+    foreach (stim[i])
+      u_lanes.case_stim[i] = stim[i];
+    u_lanes.case_length = stim.size();
+    u_lanes.source = SOURCE_CASE;
+    lane_reset();
+    for (int k = 0; k < CHECK_FRAMES; k++)
+      for (int l = 0; l < 8; l++)
+        u_lanes.schedule(l, FRAME * (k + 2) + 16, field_delay(expected_frames[k], l),
+                         coef_table[field_delay(expected_frames[k], l) % 64]);
+    u_lanes.check_until = FRAME * (CHECK_FRAMES + 2) + 16;
+    u_lanes.check_data = 1;
+
+    for (int k = 0; k < CHECK_FRAMES; k++) begin
+      frame = expected_frames[k];
+
+      // the previous frame's slot, read while this frame's dump is written;
+      // frame 0 holds samples from before the lane reset
+      if (k > 1) begin
+        wait_index(FRAME * (k + 1) + 8);
+        check_dump(k % 4, k - 1);
+      end
+
+      wait_index(FRAME * (k + 1) + 1024);
+      for (int l = 0; l < 8; l++) begin
+        u_host.expect_read(LANE_DELAY_ADDR + 16'(l), 32'(field_delay(frame, l)),
+                           $sformatf("LANE_DELAY[%0d] after frame %0d", l, k));
+        read_delay[k][l] = u_host.rdata[13:0];
+        u_host.expect_read(LANE_ERROR_ADDR + 16'(l), 32'(field_error(frame, l)),
+                           $sformatf("LANE_ERROR[%0d] after frame %0d", l, k));
+      end
+      u_host.expect_read(FRAME_COUNT_ADDR, 32'(k + 1), $sformatf("FRAME_COUNT after frame %0d", k));
+      if (loop_mode != MODE_IDLE) begin
+        u_host.expect_read(HIST_INDEX_ADDR, 32'((k + 1) % 256), $sformatf("HIST_INDEX after frame %0d", k));
+        u_host.expect_read(hist_addr(k % 4, k, 0),
+                           {field_error(frame, 2 * (k % 4)), 2'b00, field_delay(frame, 2 * (k % 4))},
+                           $sformatf("HIST_LO[%0d][%0d]", k % 4, k));
+        u_host.expect_read(hist_addr(k % 4, k, 1),
+                           {field_error(frame, 2 * (k % 4) + 1), 2'b00, field_delay(frame, 2 * (k % 4) + 1)},
+                           $sformatf("HIST_HI[%0d][%0d]", k % 4, k));
+      end
+      check_dump_slot(k % 4, k);
+      for (int lane = 0; lane < 2; lane++)
+        u_host.expect_read(part_addr(k % 4, ACTIVE0_OFFSET + lane),
+                           k == 0 ? 32'h0 : 32'(field_delay(expected_frames[k - 1], 2 * (k % 4) + lane)),
+                           $sformatf("ACTIVE%0d of partition %0d in frame %0d", lane, k % 4, k + 1));
+      u_host.expect_read(LOAD_MISS_ADDR, 0, "LOAD_MISS");
+      if (u_lanes.sample_index() >= FRAME * (k + 2) + 16)
+        fail($sformatf("reads of frame %0d ran past the next swap", k));
+    end
+
+    // convergence, the lanes started at +LAGS/2 and -LAGS/2 included
+    tolerance = info_int("tolerance", -1);
+    settled_frame = info_int("settled_frame", -1);
+    if (tolerance < 0 || settled_frame < 0 || settled_frame >= CHECK_FRAMES
+        || info_reals("target_delay", target) != 8) begin
+      fail($sformatf("%sinfo.txt lacks tolerance, settled_frame or eight target delays", dir));
+      return;
+    end
+    worst = 0.0;
+    for (int k = settled_frame; k < CHECK_FRAMES; k++)
+      for (int l = 0; l < 8; l++) begin
+        distance = real'(read_delay[k][l]) - target[l];
+        distance = distance < 0.0 ? -distance : distance;
+        worst = distance > worst ? distance : worst;
+      end
+    $display("FIGURE %s_delay_error %0.2f", name, worst);
+    if (worst > real'(tolerance))
+      fail($sformatf("%s: a lane stood %0.2f/64 sample from its target after frame %0d, tolerance %0d",
+                     name, worst, settled_frame, tolerance));
+
+    // ten complete integrations kept in one dump store
+    wait_index(FRAME * CASE_FRAMES + 1024);
+    check_dump_slot(ring_partition, CASE_FRAMES - 1);
+    for (int f = CASE_FRAMES - 10; f < CASE_FRAMES; f++) begin
+      check_dump(ring_partition, f);
+      if (u_lanes.sample_index() >= FRAME * (f + slots + 1))
+        fail($sformatf("the dump of frame %0d was overwritten before it was read", f));
+    end
+  endtask
+
+  // RATE CHANGES
+  task automatic run_rate_change();
+    bit          active_b;
+    bit          final_b;
+    int          kind;
+    int          step;
+    int          changes;
+    realtime     write_time;
+    realtime     change_ns;
+
+    start_run();
+    lane_reset();
+    u_lanes.source = SOURCE_COUNT;
+    u_lanes.check_data = 1;
+    u_lanes.resync(300);
+    wait_edges(320);
+
+    // one plain change measures how long a change takes
+    u_lanes.measure_intervals = 1;
+    write_time = $realtime;
+    select_rate(1);
+    change_ns = $realtime - write_time;
+    select_rate(0);
+    changes = 0;
+    active_b = 0;
+
+    for (int i = 0; changes < 200; i++) begin
+      repeat ($urandom_range(30, 0))
+        @(posedge clk_a);
+      u_lanes.check_from = NEVER;
+      kind = i % 4;
+      step = (i / 4) % 25;
+      final_b = !active_b;
+      changes++;
+
+      u_host.write(RATE_ADDR, 32'(final_b));
+      case (kind)
+        1: begin
+          repeat (step % 12)
+            @(negedge clk_hk);
+          final_b = $urandom_range(1, 0);
+          u_host.write(RATE_ADDR, 32'(final_b));
+          if (final_b == active_b)
+            changes++;
+        end
+        2: begin
+          #(change_ns * step / 24.0 + $urandom_range(999, 0) / 1000.0 * 5.0);
+          rst_hk_n = 0;
+          #100;
+          rst_hk_n = 1;
+          if (!active_b)
+            changes++;
+          final_b = 0;
+        end
+        default: ;
+      endcase
+
+      wait_settled(final_b, $sformatf("rate change %0d", i));
+      u_host.expect_read(RATE_ADDR, 32'(final_b), $sformatf("RATE after change %0d", i));
+      active_b = final_b;
+      u_lanes.use_b = active_b;
+      u_lanes.resync(24);
+      wait_edges(40);
+    end
+
+    $display("FIGURE rate_changes %0d", changes);
+    $display("FIGURE min_output_interval_ns %0.3f", u_lanes.min_interval);
+    if (changes < 200)
+      fail($sformatf("only %0d rate changes", changes));
+    if (u_lanes.min_interval < 7.0)
+      fail($sformatf("output words %0.3f ns apart, so a lane-clock period was under 7.0 ns",
+                     u_lanes.min_interval));
+    if (u_lanes.checked == 0)
+      fail("no output word was compared");
+  endtask
+
+  // CLOCK STOP
+  task automatic timed_out_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                                  input int low, input int high, input string what);
+    u_host.lane_limit = 0;
+    u_host.access(write, addr, data);
+    u_host.lane_limit = 40;
+    if (u_host.cycles < low || u_host.cycles > high)
+      fail($sformatf("%s: answered after %0d cycles, expected %0d to %0d", what, u_host.cycles, low, high));
+    if (!write && u_host.rdata != 0)
+      fail($sformatf("%s: read 0x%08h, expected zero", what, u_host.rdata));
+  endtask
+
+  task automatic expect_status_bit(input int bit_number, input bit value, input string what);
+    logic [31:0] status;
+    u_host.read(STATUS_ADDR, status);
+    if (status[bit_number] != value)
+      fail($sformatf("%s: STATUS 0x%08h, bit %0d should be %0d", what, status, bit_number, value));
+  endtask
+
+  task automatic stop_clock(input bit clock_b);
+    u_lanes.check_from = NEVER;
+    if (clock_b)
+      run_b = 0;
+    else
+      run_a = 0;
+    repeat (40)
+      @(negedge clk_hk);
+    expect_status_bit(clock_b ? B_PRESENT : A_PRESENT, 0, "stopped clock");
+  endtask
+
+  task automatic start_clock(input bit clock_b);
+    if (clock_b)
+      run_b = 1;
+    else
+      run_a = 1;
+    wait_status(32'(1 << (clock_b ? B_PRESENT : A_PRESENT)), 32'(1 << (clock_b ? B_PRESENT : A_PRESENT)),
+                100, "restarted clock");
+  endtask
+
+  task automatic run_clock_stop();
+    logic [31:0] value;
+
+    start_run();
+    lane_reset();
+    u_lanes.source = SOURCE_COUNT;
+    u_lanes.check_data = 1;
+    u_host.write(MANUAL_DELAY_ADDR, 32'h0123);
+    u_host.write(MANUAL_DELAY_ADDR + 7, 32'h0456);
+    select_rate(1);
+    wait_edges(320);
+
+    // lane access with clk_b stopped
+    stop_clock(1);
+    timed_out_access(0, MANUAL_DELAY_ADDR, 0, 128, 131, "lane read with clk_b stopped");
+    $display("FIGURE timeout_cycles %0d", u_host.cycles);
+    expect_status_bit(TIMEOUT, 1, "after the time-out");
+    expect_status_bit(LANE_BUSY, 1, "after the time-out");
+    timed_out_access(0, MANUAL_DELAY_ADDR + 1, 0, 1, 3, "second lane read with clk_b stopped");
+    timed_out_access(1, MANUAL_DELAY_ADDR + 7, 32'h0789, 1, 3, "lane write with clk_b stopped");
+    u_host.write(SCRATCH_ADDR, 32'h600d_c10c);
+    u_host.expect_read(SCRATCH_ADDR, 32'h600d_c10c, "SCRATCH with clk_b stopped");
+    u_host.write(STATUS_ADDR, 32'(1 << TIMEOUT));
+    expect_status_bit(TIMEOUT, 0, "after clearing the time-out");
+    expect_status_bit(LANE_BUSY, 1, "after clearing the time-out");
+    timed_out_access(0, LOOP_CTRL_ADDR, 0, 1, 3, "lane read after clearing the time-out");
+    expect_status_bit(TIMEOUT, 1, "after another lane access");
+    u_host.write(STATUS_ADDR, 32'(1 << TIMEOUT));
+
+    // recovery by selecting A
+    u_host.write(RATE_ADDR, 0);
+    wait_status(32'(1 << ACTIVE_B) | 32'(1 << RATE_PENDING) | 32'(1 << SWITCH_BUSY) | 32'(1 << LANE_BUSY)
+                | 32'(1 << TIMEOUT), 0, 400, "leaving the stopped clk_b");
+    u_lanes.use_b = 0;
+    u_lanes.resync(300);
+    u_host.expect_read(MANUAL_DELAY_ADDR, 32'h0123, "MANUAL_DELAY[0] after recovery");
+    u_host.read(MANUAL_DELAY_ADDR + 7, value);
+    if (value != 32'h0456 && value != 32'h0789)
+      fail($sformatf("MANUAL_DELAY[7] after recovery is 0x%08h, expected 0x0456 or 0x0789", value));
+    wait_edges(320);
+    start_clock(1);
+
+    // recovery by housekeeping reset
+    select_rate(1);
+    wait_edges(320);
+    stop_clock(1);
+    timed_out_access(0, GAINS_ADDR, 0, 128, 131, "lane read with clk_b stopped again");
+    rst_hk_n = 0;
+    #100;
+    rst_hk_n = 1;
+    u_lanes.use_b = 0;
+    u_lanes.resync(300);
+    u_host.lane_limit = 0;
+    u_host.expect_read(GAINS_ADDR, GAINS_RESET, "GAINS after rst_hk_n");
+    u_host.lane_limit = 40;
+    wait_status(32'(1 << B_PRESENT) | 32'(1 << ACTIVE_B) | 32'(1 << LANE_BUSY) | 32'(1 << TIMEOUT),
+                0, 100, "after rst_hk_n with clk_b stopped");
+    wait_edges(320);
+    start_clock(1);
+
+    // clk_a stopped while it drives the lanes, then a change to B
+    stop_clock(0);
+    timed_out_access(0, GAINS_ADDR, 0, 128, 131, "lane read with clk_a stopped");
+    u_host.write(STATUS_ADDR, 32'(1 << TIMEOUT));
+    u_host.write(RATE_ADDR, 1);
+    wait_status(32'(1 << ACTIVE_B) | 32'(1 << RATE_PENDING) | 32'(1 << SWITCH_BUSY) | 32'(1 << LANE_BUSY),
+                32'(1 << ACTIVE_B), 400, "leaving the stopped clk_a");
+    u_lanes.use_b = 1;
+    u_lanes.resync(300);
+    u_host.expect_read(GAINS_ADDR, GAINS_RESET, "GAINS on B with clk_a stopped");
+    wait_edges(320);
+    start_clock(0);
+    select_rate(0);
+    wait_edges(320);
+    wait_settled(0, "end of clock_stop");
+    if (u_lanes.checked == 0)
+      fail("no output word was compared");
+  endtask
+
+  // RESETS
+
+  task automatic hk_reset_pulse();
+    u_lanes.check_from = NEVER;
+    rst_hk_n = 0;
+    #100;
+    rst_hk_n = 1;
+  endtask
+
+  task automatic check_host_reset_values(input string what);
+    u_host.expect_read(SCRATCH_ADDR, 0, {"SCRATCH ", what});
+    u_host.expect_read(RATE_ADDR, 0, {"RATE ", what});
+    u_host.expect_read(LOOP_CTRL_ADDR, MODE_IDLE, {"LOOP_CTRL ", what});
+    u_host.expect_read(GAINS_ADDR, GAINS_RESET, {"GAINS ", what});
+    u_host.expect_read(REF_SHIFT_ADDR, 0, {"REF_SHIFT ", what});
+    for (int l = 0; l < 8; l++)
+      u_host.expect_read(MANUAL_DELAY_ADDR + 16'(l), 0, $sformatf("MANUAL_DELAY[%0d] %s", l, what));
+    for (int p = 0; p < 4; p++)
+      u_host.expect_read(part_addr(p, CORR_SHIFT_OFFSET), 0, $sformatf("CORR_SHIFT[%0d] %s", p, what));
+  endtask
+
+  // With fresh set, the first frame after the lane reset has not ended yet,
+  // so no estimate can have been made.
+  task automatic check_lane_reset_values(input bit fresh, input string what);
+    if (fresh) begin
+      u_host.expect_read(FRAME_COUNT_ADDR, 0, {"FRAME_COUNT ", what});
+      for (int l = 0; l < 8; l++)
+        u_host.expect_read(LANE_ERROR_ADDR + 16'(l), 0, $sformatf("LANE_ERROR[%0d] %s", l, what));
+    end
+    u_host.expect_read(HIST_INDEX_ADDR, 0, {"HIST_INDEX ", what});
+    u_host.expect_read(LOAD_MISS_ADDR, 0, {"LOAD_MISS ", what});
+    for (int l = 0; l < 8; l++)
+      u_host.expect_read(LANE_DELAY_ADDR + 16'(l), 0, $sformatf("LANE_DELAY[%0d] %s", l, what));
+    for (int p = 0; p < 4; p++) begin
+      u_host.expect_read(part_addr(p, ACTIVE0_OFFSET), 0, $sformatf("ACTIVE0[%0d] %s", p, what));
+      u_host.expect_read(part_addr(p, ACTIVE1_OFFSET), 0, $sformatf("ACTIVE1[%0d] %s", p, what));
+    end
+  endtask
+
+  task automatic reset_pulse(input bit hk_reset);
+    if (hk_reset)
+      hk_reset_pulse();
+    else begin
+      u_lanes.reset_assert();
+      #100;
+      u_lanes.reset_release(0.5);
+    end
+  endtask
+
+  // A lane access with one reset asserted at a chosen time after the request
+  // rises. The request stays raised through the reset and must be answered
+  // once, with the data of the moment at which it is answered.
+  task automatic interrupted_access(input bit hk_reset, input bit write, input logic [15:0] addr,
+                                    input logic [31:0] data, input logic [31:0] early,
+                                    input logic [31:0] late, input realtime offset);
+    realtime reset_time;
+    bit      answered_before;
+    u_host.lane_limit = 0;
+    u_host.hk_cycles = 0;
+    reset_time = 1.0e12;
+    fork
+      u_host.access(write, addr, data);
+      begin
+        @(posedge reg_req);
+        #(offset);
+        reset_time = $realtime;
+        reset_pulse(hk_reset);
+      end
+    join
+    answered_before = u_host.ack_time < reset_time;
+    if (!write && u_host.rdata != (answered_before ? early : late))
+      fail($sformatf("0x%04h read 0x%08h through a reset %0.1f ns into the transfer, expected 0x%08h",
+                     addr, u_host.rdata, offset, answered_before ? early : late));
+    if (write)
+      u_host.expect_read(addr, answered_before && hk_reset ? 32'h0 : data,
+                         $sformatf("0x%04h written through a reset %0.1f ns into the transfer", addr, offset));
+
+    // an access in the first cycle after another reset
+    reset_pulse(hk_reset);
+    u_host.expect_read(MANUAL_DELAY_ADDR + 6, hk_reset ? 32'h0 : 32'h0246,
+                       "MANUAL_DELAY[6] in the first cycle after a reset");
+    u_host.lane_limit = 40;
+    u_host.hk_cycles = 2;
+  endtask
+
+  // Manual delays with a fractional set on the odd lanes, in force from
+  // index 2 x 4096 + 16 after a lane reset.
+  function automatic logic [13:0] reset_test_delay(int lane);
+    int delays[8] = '{0, 1, 2, 3, 4, 17, 100, 255};
+    return 14'(delays[lane] * 64 + (lane % 2) * 5);
+  endfunction
+
+  task automatic establish_sets();
+    logic [63:0] entry;
+    int          taps[6] = '{-6, 20, 210, 40, -12, 4};
+    entry = '0;
+    for (int tap = 0; tap < 6; tap++)
+      entry[10 * tap +: 10] = 10'(taps[tap]);
+    coef_table[0] = IMPULSE;
+    coef_table[5] = entry;
+    u_host.write(coef_addr(0, 0), IMPULSE[31:0]);
+    u_host.write(coef_addr(0, 1), IMPULSE[63:32]);
+    u_host.write(coef_addr(5, 0), entry[31:0]);
+    u_host.write(coef_addr(5, 1), entry[63:32]);
+    for (int l = 0; l < 8; l++)
+      u_host.write(MANUAL_DELAY_ADDR + 16'(l), 32'(reset_test_delay(l)));
+    u_host.write(LOOP_CTRL_ADDR, MODE_MANUAL);
+    lane_reset();
+    u_lanes.check_data = 1;
+    for (int l = 0; l < 8; l++)
+      u_lanes.schedule(l, 2 * FRAME + 16, reset_test_delay(l), coef_table[reset_test_delay(l) % 64]);
+    wait_index(2 * FRAME + 400);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] frames;
+    logic [31:0] hist_index;
+    logic [31:0] gains;
+    logic [31:0] stored;
+    int          transfer;
+    int          steps;
+    realtime     lane_period;
+    realtime     offset;
+
+    // both resets at power-up
+    start_run();
+    u_lanes.source = SOURCE_COUNT;
+    u_lanes.check_data = 1;
+    u_lanes.resync(300);
+    wait_edges(320);
+
+    // lane state through a housekeeping reset alone
+    establish_sets();
+    u_host.write(SCRATCH_ADDR, 32'hfeed_0001);
+    u_host.read(FRAME_COUNT_ADDR, frames);
+    u_host.read(HIST_INDEX_ADDR, hist_index);
+    u_host.hk_cycles = 0;
+    fork
+      u_host.expect_read(SCRATCH_ADDR, 0, "SCRATCH requested during rst_hk_n");
+      begin
+        #3;
+        hk_reset_pulse();
+      end
+    join
+    u_host.hk_cycles = 2;
+    u_lanes.resync(300);
+    check_host_reset_values("after rst_hk_n alone");
+    wait_settled(0, "after rst_hk_n alone");
+    for (int l = 0; l < 8; l++)
+      u_host.expect_read(LANE_DELAY_ADDR + 16'(l), 32'(reset_test_delay(l)),
+                         $sformatf("LANE_DELAY[%0d] kept through rst_hk_n", l));
+    for (int p = 0; p < 4; p++) begin
+      u_host.expect_read(part_addr(p, ACTIVE0_OFFSET), 32'(reset_test_delay(2 * p)),
+                         $sformatf("ACTIVE0 of partition %0d kept through rst_hk_n", p));
+      u_host.expect_read(part_addr(p, ACTIVE1_OFFSET), 32'(reset_test_delay(2 * p + 1)),
+                         $sformatf("ACTIVE1 of partition %0d kept through rst_hk_n", p));
+    end
+    u_host.read(FRAME_COUNT_ADDR, value);
+    if (value < frames || value > frames + 1)
+      fail($sformatf("FRAME_COUNT went from %0d to %0d through rst_hk_n", frames, value));
+    u_host.read(HIST_INDEX_ADDR, value);
+    if (value < hist_index || value > hist_index + 1)
+      fail($sformatf("HIST_INDEX went from %0d to %0d through rst_hk_n", hist_index, value));
+    wait_edges(320);
+
+    // both resets together at the minimum length, first from the loaded sets
+    // and then from random states
+    for (int i = 0; i < 4; i++) begin
+      gains = $urandom & 32'hffff;
+      u_host.write(SCRATCH_ADDR, $urandom);
+      u_host.write(GAINS_ADDR, gains);
+      u_host.write(LOOP_CTRL_ADDR, $urandom_range(3, 0));
+      for (int l = 0; l < 8; l++)
+        u_host.write(MANUAL_DELAY_ADDR + 16'(l), $urandom & 32'h3fff);
+      for (int p = 0; p < 4; p++)
+        u_host.write(part_addr(p, CORR_SHIFT_OFFSET), $urandom & 32'h77);
+      u_host.write(RATE_ADDR, $urandom_range(1, 0));
+      u_lanes.check_from = NEVER;
+      u_host.lane_limit = 0;
+      u_host.hk_cycles = 0;
+      fork
+        if (i % 2 == 0) begin
+          u_host.read(GAINS_ADDR, value);
+          if (value != gains && value != GAINS_RESET)
+            fail($sformatf("GAINS read through both resets gave 0x%08h", value));
+        end
+        begin
+          #($urandom_range(400, 0) * 1.0);
+          u_lanes.reset_assert();
+          rst_hk_n = 0;
+          #100;
+          rst_hk_n = 1;
+          u_lanes.reset_release_now();
+        end
+      join
+      if (i % 2 == 1) begin
+        u_host.expect_read(ID_ADDR, ID_VALUE, "ID in the first cycle after both resets");
+        u_host.expect_read(GAINS_ADDR, GAINS_RESET, "GAINS right after both resets");
+      end
+      u_host.lane_limit = 40;
+      u_host.hk_cycles = 2;
+      u_lanes.use_b = 0;
+      check_lane_reset_values(1, "after both resets");
+      check_host_reset_values("after both resets");
+      wait_settled(0, "after both resets");
+      u_lanes.source = i % 2 ? SOURCE_NOISE : SOURCE_COUNT;
+      u_lanes.resync(300);
+      wait_edges(320);
+    end
+
+    // lane reset alone from the loaded sets, with host settings that it must keep
+    establish_sets();
+    u_host.write(SCRATCH_ADDR, 32'h1357_9bdf);
+    u_host.write(GAINS_ADDR, 32'h0000_2244);
+    u_host.write(REF_SHIFT_ADDR, 5);
+    for (int l = 0; l < 8; l++)
+      u_host.write(MANUAL_DELAY_ADDR + 16'(l), 32'((8 + 3 * l) * 64));
+    for (int p = 0; p < 4; p++)
+      u_host.write(part_addr(p, CORR_SHIFT_OFFSET), 32'h10 * 32'(p) + 32'(p + 1));
+    u_host.write(LOOP_CTRL_ADDR, MODE_HOLD);
+    u_lanes.reset_assert();
+    #30;
+    u_host.expect_read(SCRATCH_ADDR, 32'h1357_9bdf, "SCRATCH during rst_lane_n");
+    expect_status_bit(LANE_IN_RESET, 1, "during rst_lane_n");
+    u_host.lane_limit = 0;
+    fork
+      u_host.expect_read(GAINS_ADDR, 32'h0000_2244, "GAINS requested during rst_lane_n");
+      begin
+        #100;
+        u_lanes.reset_release(0.5);
+      end
+    join
+    u_host.lane_limit = 40;
+    check_lane_reset_values(1, "after rst_lane_n alone");
+    u_host.expect_read(SCRATCH_ADDR, 32'h1357_9bdf, "SCRATCH after rst_lane_n");
+    u_host.expect_read(GAINS_ADDR, 32'h0000_2244, "GAINS after rst_lane_n");
+    u_host.expect_read(REF_SHIFT_ADDR, 5, "REF_SHIFT after rst_lane_n");
+    u_host.expect_read(LOOP_CTRL_ADDR, MODE_HOLD, "LOOP_CTRL after rst_lane_n");
+    for (int l = 0; l < 8; l++)
+      u_host.expect_read(MANUAL_DELAY_ADDR + 16'(l), 32'((8 + 3 * l) * 64),
+                         $sformatf("MANUAL_DELAY[%0d] after rst_lane_n", l));
+    for (int p = 0; p < 4; p++)
+      u_host.expect_read(part_addr(p, CORR_SHIFT_OFFSET), 32'h10 * 32'(p) + 32'(p + 1),
+                         $sformatf("CORR_SHIFT[%0d] after rst_lane_n", p));
+    expect_status_bit(LANE_IN_RESET, 0, "after rst_lane_n");
+    u_host.write(LOOP_CTRL_ADDR, MODE_IDLE);
+
+    // a lane request held through a lane reset longer than the time-out
+    u_lanes.reset_assert();
+    u_host.lane_limit = 0;
+    u_host.give_up = 1000;
+    fork
+      u_host.expect_read(GAINS_ADDR, 32'h0000_2244, "GAINS held through a long rst_lane_n");
+      begin
+        #4000;
+        u_lanes.reset_release(0.5);
+      end
+    join
+    u_host.give_up = 400;
+    u_host.lane_limit = 40;
+    expect_status_bit(TIMEOUT, 0, "after a long rst_lane_n");
+
+    // each reset in each lane cycle of a transfer to the far partition, by
+    // turns a register read, a register write and a read of a dump-store word
+    // that the ring never reaches at ten lags
+    u_host.write(MANUAL_DELAY_ADDR + 6, 32'h0246);
+    u_host.write(part_addr(0, CORR_SHIFT_OFFSET), 32'h21);
+    u_host.read(part_addr(0, DUMP_OFFSET + 250), stored);
+    u_host.read(part_addr(0, CORR_SHIFT_OFFSET), value);
+    transfer = u_host.cycles;
+    lane_period = 2.0 * half_a;
+    steps = int'((transfer + 2) * 20.0 / lane_period) + 1;
+    $display("FIGURE lane_transfer_cycles %0d", transfer);
+    for (int hk_reset = 0; hk_reset < 2; hk_reset++)
+      for (int j = 0; j < steps; j++) begin
+        offset = (j + $urandom_range(999, 0) / 1000.0) * lane_period;
+        if (hk_reset)
+          u_host.write(part_addr(0, CORR_SHIFT_OFFSET), 32'h21);
+        case (j % 3)
+          0: interrupted_access(hk_reset, 0, part_addr(0, CORR_SHIFT_OFFSET), 0,
+                                32'h21, hk_reset ? 32'h0 : 32'h21, offset);
+          1: interrupted_access(hk_reset, 1, MANUAL_DELAY_ADDR + 5, 32'h0100 + 32'(j), 0, 0, offset);
+          default: interrupted_access(hk_reset, 0, part_addr(0, DUMP_OFFSET + 250), 0,
+                                      stored, stored, offset);
+        endcase
+        if (hk_reset)
+          u_lanes.resync(300);
+      end
+    wait_settled(0, "end of resets");
+    wait_edges(320);
+    if (u_lanes.checked == 0)
+      fail("no output word was compared");
+  endtask
+
+  // REGISTERS
+  task automatic run_registers();
+    logic [31:0] patterns[5] = '{32'hffff_ffff, 32'ha5a5_a5a5, 32'h5a5a_5a5a, 32'h0000_0000, 32'h8000_0001};
+    logic [31:0] value;
+    logic [15:0] unmapped[$];
+    logic [13:0] manual[8];
+    logic [31:0] slot_words[4][8];
+    logic [31:0] hist_before;
+    bit          hist_new;
+    logic [13:0] split_a;
+    logic [13:0] split_b;
+    logic [13:0] split_final;
+    logic [31:0] errors[8];
+
+    start_run();
+
+    // housekeeping
+    u_host.expect_read(ID_ADDR, ID_VALUE, "ID");
+    u_host.write(ID_ADDR, ~ID_VALUE);
+    u_host.expect_read(ID_ADDR, ID_VALUE, "ID after a write");
+    u_host.expect_read(STATUS_ADDR, status_settled(0), "STATUS");
+    u_host.write(STATUS_ADDR, 32'hffff_ffff);
+    u_host.expect_read(STATUS_ADDR, status_settled(0), "STATUS after writing ones");
+    u_host.expect_read(SCRATCH_ADDR, 0, "SCRATCH reset value");
+    foreach (patterns[i]) begin
+      u_host.write(SCRATCH_ADDR, patterns[i]);
+      u_host.expect_read(SCRATCH_ADDR, patterns[i], "SCRATCH");
+    end
+    u_host.expect_read(RATE_ADDR, 0, "RATE reset value");
+    u_host.write(RATE_ADDR, 32'hffff_fffe);
+    u_host.expect_read(RATE_ADDR, 0, "RATE after writing 0xfffffffe");
+    u_host.write(RATE_ADDR, 32'hffff_ffff);
+    u_host.expect_read(RATE_ADDR, 1, "RATE after writing ones");
+    wait_settled(1, "RATE written with ones");
+    u_lanes.use_b = 1;
+    select_rate(0);
+    unmapped = '{16'h0004, 16'h0005, 16'h0010, 16'h0800, 16'h0fff,
+                 16'h1007, 16'h100f, 16'h1028, 16'h10ff, 16'h1180, 16'h11ff, 16'h1a00, 16'h1fff,
+                 16'h3000, 16'h8000, 16'hffff};
+    for (int p = 0; p < 4; p++) begin
+      unmapped.push_back(part_addr(p, 'h006));
+      unmapped.push_back(part_addr(p, 'h0ff));
+      unmapped.push_back(part_addr(p, 'h200));
+      unmapped.push_back(part_addr(p, 'h3ff));
+    end
+    foreach (unmapped[i]) begin
+      u_host.expect_read(unmapped[i], 0, "unmapped address");
+      u_host.write(unmapped[i], 32'hffff_ffff);
+      u_host.expect_read(unmapped[i], 0, "unmapped address after writing ones");
+    end
+
+    // lane registers from reset
+    u_host.expect_read(LOOP_CTRL_ADDR, MODE_IDLE, "LOOP_CTRL reset value");
+    u_host.expect_read(GAINS_ADDR, GAINS_RESET, "GAINS reset value");
+    u_host.expect_read(REF_SHIFT_ADDR, 0, "REF_SHIFT reset value");
+    u_host.expect_read(REF_OVR_ADDR, 0, "REF_OVR reset value");
+    for (int l = 0; l < 8; l++)
+      u_host.expect_read(MANUAL_DELAY_ADDR + 16'(l), 0, $sformatf("MANUAL_DELAY[%0d] reset value", l));
+    check_lane_reset_values(0, "from reset");
+    for (int p = 0; p < 4; p++) begin
+      u_host.expect_read(part_addr(p, CORR_SHIFT_OFFSET), 0, $sformatf("CORR_SHIFT[%0d] reset value", p));
+      u_host.expect_read(part_addr(p, OVR0_OFFSET), 0, $sformatf("OVR0[%0d] reset value", p));
+      u_host.expect_read(part_addr(p, OVR1_OFFSET), 0, $sformatf("OVR1[%0d] reset value", p));
+    end
+
+    // host-set lane registers, unused bits reading zero
+    u_host.write(LOOP_CTRL_ADDR, 32'hffff_fffe);
+    u_host.expect_read(LOOP_CTRL_ADDR, MODE_HOLD, "LOOP_CTRL");
+    u_host.write(LOOP_CTRL_ADDR, 32'hffff_fffc);
+    u_host.expect_read(LOOP_CTRL_ADDR, MODE_IDLE, "LOOP_CTRL");
+    u_host.write(GAINS_ADDR, 32'hffff_ffff);
+    u_host.expect_read(GAINS_ADDR, 32'h0000_ffff, "GAINS");
+    u_host.write(GAINS_ADDR, 32'h1234_5678);
+    u_host.expect_read(GAINS_ADDR, 32'h0000_5678, "GAINS");
+    u_host.write(GAINS_ADDR, GAINS_RESET);
+    u_host.write(REF_SHIFT_ADDR, 32'hffff_ffff);
+    u_host.expect_read(REF_SHIFT_ADDR, 7, "REF_SHIFT");
+    u_host.write(REF_SHIFT_ADDR, 32'hffff_fffa);
+    u_host.expect_read(REF_SHIFT_ADDR, 2, "REF_SHIFT");
+    for (int l = 0; l < 8; l++) begin
+      u_host.write(MANUAL_DELAY_ADDR + 16'(l), 32'hffff_ffff);
+      u_host.expect_read(MANUAL_DELAY_ADDR + 16'(l), 32'h3fff, $sformatf("MANUAL_DELAY[%0d]", l));
+    end
+    for (int p = 0; p < 4; p++) begin
+      u_host.write(part_addr(p, CORR_SHIFT_OFFSET), 32'hffff_ffff);
+      u_host.expect_read(part_addr(p, CORR_SHIFT_OFFSET), 32'h77, $sformatf("CORR_SHIFT[%0d]", p));
+      u_host.write(part_addr(p, CORR_SHIFT_OFFSET), 32'h15 + 32'h11 * 32'(p));
+      u_host.expect_read(part_addr(p, CORR_SHIFT_OFFSET), (32'h15 + 32'h11 * 32'(p)) & 32'h77,
+                         $sformatf("CORR_SHIFT[%0d]", p));
+    end
+
+    // read-only lane registers ignore writes
+    u_host.write(LOAD_MISS_ADDR, 32'hffff_ffff);
+    u_host.write(HIST_INDEX_ADDR, 32'hffff_ffff);
+    u_host.write(REF_OVR_ADDR, 32'hffff_ffff);
+    u_host.write(FRAME_COUNT_ADDR, 32'hffff_ffff);
+    for (int l = 0; l < 8; l++) begin
+      u_host.write(LANE_DELAY_ADDR + 16'(l), 32'hffff_ffff);
+      u_host.write(LANE_ERROR_ADDR + 16'(l), 32'hffff_ffff);
+    end
+    for (int p = 0; p < 4; p++)
+      for (int offset = OVR0_OFFSET; offset <= ACTIVE1_OFFSET; offset++)
+        u_host.write(part_addr(p, offset), 32'hffff_ffff);
+    check_lane_reset_values(0, "after writes to read-only registers");
+    u_host.expect_read(REF_OVR_ADDR, 0, "REF_OVR after a write");
+    for (int p = 0; p < 4; p++) begin
+      u_host.expect_read(part_addr(p, OVR0_OFFSET), 0, $sformatf("OVR0[%0d] after a write", p));
+      u_host.expect_read(part_addr(p, OVR1_OFFSET), 0, $sformatf("OVR1[%0d] after a write", p));
+      u_host.read(part_addr(p, DUMP_SLOT_OFFSET), value);
+      if (value[31:16] > 16'h0010 || value[15:9] != 0)
+        fail($sformatf("DUMP_SLOT[%0d] is 0x%08h after a write of ones", p, value));
+    end
+
+    // coefficient table, every half of every entry
+    for (int f = 0; f < 64; f++)
+      coef_table[f] = {$urandom, $urandom};
+    load_table();
+    for (int f = 0; f < 64; f++) begin
+      u_host.expect_read(coef_addr(f, 0), coef_table[f][31:0], $sformatf("COEF_LO[%0d]", f));
+      u_host.expect_read(coef_addr(f, 1), coef_table[f][63:32], $sformatf("COEF_HI[%0d]", f));
+    end
+
+    // request held one cycle too long
+    u_host.hold_extra = 1;
+    u_host.write(SCRATCH_ADDR, 32'h0bad_cafe);
+    u_host.expect_read(ID_ADDR, ID_VALUE, "ID, request held a cycle too long");
+    u_host.expect_read(GAINS_ADDR, GAINS_RESET, "GAINS, request held a cycle too long");
+    u_host.write(REF_SHIFT_ADDR, 3);
+    u_host.hold_extra = 0;
+    u_host.expect_read(SCRATCH_ADDR, 32'h0bad_cafe, "SCRATCH after a long request");
+    u_host.expect_read(REF_SHIFT_ADDR, 3, "REF_SHIFT after a long request");
+
+    // manual loads with random coefficients, and the meeting cases
+    for (int l = 0; l < 8; l++) begin
+      manual[l] = 14'($urandom_range(250, 4) * 64 + l * 8 + $urandom_range(7, 0));
+      u_host.write(MANUAL_DELAY_ADDR + 16'(l), 32'(manual[l]));
+    end
+    for (int p = 0; p < 4; p++)
+      u_host.write(part_addr(p, CORR_SHIFT_OFFSET), 32'h33);
+    u_host.write(LOOP_CTRL_ADDR, MODE_MANUAL);
+    u_lanes.source = SOURCE_NOISE;
+    u_lanes.overrange = 1;
+    for (int l = 0; l < 8; l++)
+      u_lanes.lead[l] = int'(manual[l][13:6]);
+    lane_reset();
+    u_lanes.check_data = 1;
+    for (int k = 0; k < 2; k++)
+      for (int l = 0; l < 8; l++)
+        u_lanes.schedule(l, FRAME * (k + 2) + 16, manual[l], coef_table[manual[l][5:0]]);
+
+    wait_index(FRAME + 1024);
+    u_host.expect_read(FRAME_COUNT_ADDR, 1, "FRAME_COUNT after frame 0");
+    u_host.expect_read(HIST_INDEX_ADDR, 1, "HIST_INDEX after frame 0");
+    for (int l = 0; l < 8; l++) begin
+      u_host.expect_read(LANE_DELAY_ADDR + 16'(l), 32'(manual[l]), $sformatf("LANE_DELAY[%0d] in manual", l));
+      u_host.expect_read(LANE_ERROR_ADDR + 16'(l), 0, $sformatf("LANE_ERROR[%0d] in manual", l));
+    end
+    for (int p = 0; p < 4; p++) begin
+      u_host.expect_read(hist_addr(p, 0, 0), 32'(manual[2 * p]), $sformatf("HIST_LO[%0d][0]", p));
+      u_host.expect_read(hist_addr(p, 0, 1), 32'(manual[2 * p + 1]), $sformatf("HIST_HI[%0d][0]", p));
+      u_host.write(hist_addr(p, 0, 0), 32'hffff_ffff);
+      u_host.expect_read(hist_addr(p, 0, 0), 32'(manual[2 * p]), $sformatf("HIST_LO[%0d][0] after a write", p));
+      u_host.expect_read(part_addr(p, DUMP_SLOT_OFFSET), 32'h0000_0000, $sformatf("DUMP_SLOT[%0d] after frame 0", p));
+      for (int w = 0; w < 8; w++)
+        u_host.read(part_addr(p, DUMP_OFFSET + w), slot_words[p][w]);
+      u_host.write(part_addr(p, DUMP_OFFSET), ~slot_words[p][0]);
+      u_host.expect_read(part_addr(p, DUMP_OFFSET), slot_words[p][0], $sformatf("DUMP[%0d][0] after a write", p));
+    end
+    check_overrange(0);
+
+    // host reads of table, history and dump store while the estimator and the dumps use them
+    wait_index(2 * FRAME - 100);
+    u_host.read(hist_addr(0, 1, 0), hist_before);
+    hist_new = 0;
+    while (u_lanes.sample_index() < 2 * FRAME + 1024) begin
+      for (int f = 0; f < 64; f += 9)
+        u_host.expect_read(coef_addr(f, f % 2), f % 2 ? coef_table[f][63:32] : coef_table[f][31:0],
+                           $sformatf("COEF entry %0d while the estimator reads the table", f));
+      u_host.read(hist_addr(0, 1, 0), value);
+      if (value == 32'(manual[0]))
+        hist_new = 1;
+      else if (hist_new || value != hist_before)
+        fail($sformatf("HIST_LO[0][1] read 0x%08h during the estimate write", value));
+      for (int p = 0; p < 4; p++)
+        u_host.expect_read(part_addr(p, DUMP_OFFSET + 3), slot_words[p][3],
+                           $sformatf("DUMP[%0d][3] during the next dump", p));
+    end
+    if (!hist_new)
+      fail("the estimate of frame 1 never reached the history");
+    check_overrange(1);
+
+    // MANUAL_DELAY[0] changed while the estimator copies it
+    split_a = 14'(5 * 64 + 10);
+    split_b = 14'(200 * 64 + 50);
+    split_final = 14'(77 * 64 + 33);
+    wait_index(3 * FRAME - 300);
+    while (u_lanes.sample_index() < 3 * FRAME + 700)
+      u_host.write(MANUAL_DELAY_ADDR, 32'(u_host.accesses % 2 ? split_a : split_b));
+    wait_index(3 * FRAME + 1100);
+    u_host.write(MANUAL_DELAY_ADDR, 32'(split_final));
+    u_host.read(LANE_DELAY_ADDR, value);
+    if (value != 32'(split_a) && value != 32'(split_b))
+      fail($sformatf("LANE_DELAY[0] 0x%04h after MANUAL_DELAY changed during the copy", value));
+    u_lanes.schedule(0, 4 * FRAME + 16, value[13:0], coef_table[value[5:0]]);
+    u_lanes.schedule(0, 5 * FRAME + 16, split_final, coef_table[split_final[5:0]]);
+    for (int l = 1; l < 8; l++)
+      for (int k = 2; k < 4; k++)
+        u_lanes.schedule(l, FRAME * (k + 2) + 16, manual[l], coef_table[manual[l][5:0]]);
+    check_overrange(2);
+    wait_index(4 * FRAME + 1024);
+    u_host.expect_read(LANE_DELAY_ADDR, 32'(split_final), "LANE_DELAY[0] one frame after the change");
+    u_host.expect_read(part_addr(0, ACTIVE0_OFFSET), value, "ACTIVE0 of partition 0");
+    u_host.expect_read(LOAD_MISS_ADDR, 0, "LOAD_MISS");
+
+    // hold keeps the delays and still writes history, idle keeps everything
+    manual[0] = split_final;
+    u_host.write(MANUAL_DELAY_ADDR, 32'h0);
+    u_host.write(LOOP_CTRL_ADDR, MODE_HOLD);
+    wait_index(5 * FRAME + 300);
+    u_host.expect_read(part_addr(0, ACTIVE0_OFFSET), 32'(split_final), "ACTIVE0 of partition 0");
+    wait_index(5 * FRAME + 1024);
+    for (int l = 0; l < 8; l++) begin
+      u_host.expect_read(LANE_DELAY_ADDR + 16'(l), 32'(manual[l]), $sformatf("LANE_DELAY[%0d] in hold", l));
+      u_host.read(LANE_ERROR_ADDR + 16'(l), errors[l]);
+    end
+    u_host.expect_read(HIST_INDEX_ADDR, 5, "HIST_INDEX after a frame in hold");
+    u_host.expect_read(hist_addr(0, 4, 0), {errors[0][15:0], 2'b00, manual[0]}, "HIST_LO[0][4] in hold");
+    u_host.write(LOOP_CTRL_ADDR, MODE_IDLE);
+    wait_index(6 * FRAME + 1024);
+    for (int l = 0; l < 8; l++) begin
+      u_host.expect_read(LANE_DELAY_ADDR + 16'(l), 32'(manual[l]), $sformatf("LANE_DELAY[%0d] in idle", l));
+      u_host.expect_read(LANE_ERROR_ADDR + 16'(l), errors[l], $sformatf("LANE_ERROR[%0d] in idle", l));
+    end
+    u_host.expect_read(HIST_INDEX_ADDR, 5, "HIST_INDEX after a frame in idle");
+    u_host.expect_read(FRAME_COUNT_ADDR, 6, "FRAME_COUNT after frame 5");
+    u_host.expect_read(LOAD_MISS_ADDR, 0, "LOAD_MISS");
+  endtask
+
+endmodule
