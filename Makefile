@@ -8,7 +8,8 @@ LEVELS := dtc_antenna cresco_dtc
 all: ci
 
 include flow/flow.mk
--include scripts/checks.mk
+include scripts/checks.mk
+include scripts/signoff_scripts.mk
 
 # MODEL AND CASES
 cases:

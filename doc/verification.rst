@@ -187,3 +187,221 @@ With ``+power_up_ns=300`` the netlist views pass, but the RTL view stops on
 the partition's own ``lane_clk_phase`` assertion, which sees a 724-ps phase
 of the lane clock before the first reset. Unlike the clock switch's
 assertion, it is not held off until that reset.
+Clock tree and flat timing checks
+=================================
+
+The sign-off command times each level alone, with the partitions at the top
+seen through their timing views. Two of our own checks cover what it does not
+measure: the lane clock tree across both levels, and timing with the
+partitions' netlists in place of their views. Both read the routed databases
+that the flow leaves in ``build/``, build nothing, and fail on any input that
+is missing or can't be read.
+
+Each check runs one timer session for every mode and corner, as sign-off does,
+with the level's sign-off constraints and clocks propagated. The session
+reads the cell and memory views of its corner and the flow's extracted wires
+(``final.slow.spef``, ``final.spef`` for typical, ``final.fast.spef``). At
+the top, both levels' netlists are linked with the hierarchy kept, and the
+partition's wires are read below each of ``u_ant0`` to ``u_ant3``. A partition
+alone is read from its routed DEF.
+
+Clock tree measures
+-------------------
+
+The lane clock is measured from its sample-clock port, ``clk_a`` in func_a
+and ``clk_b`` in func_b, to every sink that it clocks. The sinks are the
+registers and memory clock pins of the top and of all four partitions, since
+the partitions are timed flat. The partitions' ``lane_clk`` pins are reported
+as well, but they are not sinks.
+
+Every figure is taken from the late arrival of the rising edge, relative to
+the edge at the port, unless the table says otherwise. The late arrival
+carries the 5% derate of the constraints, so each figure is about 5% above
+the nominal one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - how it is formed
+     - limit
+     - corners
+   * - insertion
+     - latest arrival over all registers and memory clock pins
+     - 5.1 ns
+     - every corner, both modes
+   * - skew
+     - latest arrival over all registers and memory clock pins, less the
+       earliest arrival over the registers
+     - 0.6 ns
+     - every corner, both modes
+   * - duty-cycle distortion
+     - largest difference between the rising and the falling arrival at one
+       register or memory clock pin
+     - under 60 ps
+     - slow, both modes
+   * - mode matching
+     - largest difference between the func_a and the func_b arrival at one
+       ADC port register
+     - 150 ps
+     - every corner
+
+A memory clock pin may be clocked earlier than the registers, since the read
+path binds (see the plan, *Clock tree*). It therefore counts at the late end
+of the skew and not at the early end. The ADC port registers are found from
+the ports: every ADC input must reach registers of ``u_adc_capture`` alone,
+and the same registers must be found in both modes. Duty-cycle distortion is
+reported at the typical and fast corners too, for information.
+
+The partition alone is measured from its ``lane_clk`` port, for information.
+It gives the partition's own insertion and skew, which the top's tree must
+match.
+
+Flat timing
+-----------
+
+The flat check times the top with every partition in place, in func_a, func_b
+and shift at the slow and fast corners, with the top's sign-off constraints.
+Setup and hold slack count every check type of the timer (setup, hold,
+recovery, removal and clock gating), and the check fails on negative slack in
+any session. The worst slack of the paths through the partitions' ports is
+reported in its own columns, since each level's sign-off run times those
+paths only against the port budgets.
+
+The paths from and to the top's own ports are reported but not judged. Their
+budgets count from the mean clock arrival over all registers of a clock, and
+in the flat session the partitions' registers are among them, so the
+reference moves away from the one that the top's sign-off run uses with its
+port skew check. The session reports them first and then sets them false for
+the rest of its own run. The project's constraints are not changed.
+
+The flow's netlists leave out the antenna diodes of the routed layouts, so
+the extracted wires name diode pins that the netlists lack. The sessions
+accept exactly those warnings and count them in the log, and any other
+warning fails the session. Each diode adds about 1.1 fF on its net, which the
+flat figures leave out.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - sessions
+     - output in ``build/checks/timing/``
+   * - ``make clock-measures-cresco_dtc``
+     - 2 modes x 3 corners, flat
+     - ``clock/cresco_dtc.txt`` and one table of sinks for each session
+   * - ``make clock-measures-dtc_antenna``
+     - 2 modes x 3 corners, the partition alone
+     - ``clock/dtc_antenna.txt``
+   * - ``make flat-timing``
+     - 3 modes x 2 corners, flat
+     - ``flat/flat_timing.txt``, with the worst 20 setup and hold paths and
+       the worst port paths of each session
+   * - ``make test-clock-measures-cresco_dtc``, ``test-clock-measures-dtc_antenna``,
+       ``test-flat-timing``
+     - the checks on their bad inputs
+     - ``faults/``
+
+A session that fails, warns or writes no result leaves no table of its own,
+and the summary then fails on the missing table. A session of the partition
+takes about a second and one of the top a few seconds.
+
+Bad inputs
+----------
+
+Each check must fail on the following inputs, with the failure given, and
+the same check on the good inputs must not show that failure. The damage
+files in ``tests/cases/timing_checks/`` are read at the end of a session,
+after the constraints. The other cases are planted by the test targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - check
+     - failure
+   * - ``late_switch.tcl``: the switch's OR gate at 3 ns
+     - clock measures, top
+     - insertion
+   * - ``slow_partition_branch.tcl``: the driver of ``u_ant2/lane_clk`` at
+       1.5 ns
+     - clock measures, top
+     - skew
+   * - ``late_b_side.tcl``: the b side's clock gate at 1 ns
+     - clock measures, top
+     - mode matching
+   * - ``uneven_edges.tcl``: the OR gate slow on its rising output only
+     - clock measures, top
+     - duty-cycle distortion
+   * - the partition's wires missing
+     - clock measures, top
+     - missing input
+   * - ``stopped_partition_clock.tcl``: the partition's first clock stage
+       held at 0
+     - clock measures, partition
+     - a sink without arrival
+   * - the partition's DEF missing
+     - clock measures, partition
+     - missing input
+   * - one session's table with a field cut off
+     - clock measures, partition
+     - unreadable row
+   * - ``slow_load_strobe.tcl``: the first cell behind ``u_ant1``'s
+       ``load_strobe`` at 9 ns
+     - flat timing
+     - negative setup slack
+   * - the partition's netlist left out
+     - flat timing
+     - the partition does not link
+   * - the top's wires missing
+     - flat timing
+     - missing input
+
+Results
+-------
+
+The routed partition, from its ``lane_clk`` port, with the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - first register (ns)
+     - last sink (ns)
+     - first memory pin (ns)
+     - skew (ns)
+     - duty-cycle distortion (ps)
+   * - slow
+     - 1.343
+     - 1.464
+     - 0.546
+     - 0.121
+     - 133
+   * - typical
+     - 0.827
+     - 0.901
+     - 0.333
+     - 0.074
+     - 83
+   * - fast
+     - 0.529
+     - 0.577
+     - 0.206
+     - 0.047
+     - 48
+
+Both modes give the same figures, since the partition sees one clock on its
+pin. At the slow corner the rising edge reaches every sink later than the
+falling one, which narrows the high phase. The difference is 57 to 133 ps at
+the 1,201 registers behind the partition's clock gates (``sg13g2_slgcp_1``),
+and 22 to 100 ps at the other 1,613 sinks. The partition alone thus uses more
+than the whole 60 ps before the top's tree adds its own.
+
+The top has not been measured on a routed database yet, so neither check
+has passed there, and the tests of the top's cases fail for want of their
+inputs. The partition's cases fail as they must. The damage files of the top
+were tried on the top's clock tree database, with wires estimated from the
+placement, and each moved its figure past the limit.

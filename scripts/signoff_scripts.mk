@@ -1,0 +1,183 @@
+TIMING_CHECKS := $(FLOW_BUILD)/checks/timing
+TIMING_THREADS ?= 4
+TIMING_CORNERS := slow typ fast
+TIMING_BLOCKS := u_ant0 u_ant1 u_ant2 u_ant3
+
+# The checks build nothing. They read what the flow left in build/, and a
+# missing input fails them.
+TIMING_DEF_dtc_antenna ?= $(FLOW_BUILD)/dtc_antenna/final.def
+TIMING_NETLISTS_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc/final.v $(FLOW_BUILD)/dtc_antenna/final.v
+TIMING_SPEF_DIR_dtc_antenna ?= $(FLOW_BUILD)/dtc_antenna
+TIMING_SPEF_DIR_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc
+
+# The flow's extraction at each corner
+TIMING_SPEF_slow := final.slow.spef
+TIMING_SPEF_typ := final.spef
+TIMING_SPEF_fast := final.fast.spef
+
+# The antenna diodes of both levels, which the flow's netlists leave out
+TIMING_DIODES := ANTENNA_[0-9]+|partition_diode_[0-9]+
+
+TIMING_LEFS := $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) \
+  $(foreach macro,$(dtc_antenna_MACROS) $(cresco_dtc_MACROS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)
+
+# $(call timing_libs,CORNER,MACROS)
+timing_libs = $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$(1)).lib \
+  $(foreach macro,$(2),$(FLOW_SRAM_DIR)/lib/$(macro)_$(FLOW_SRAM_CORNER_$(1)).lib)
+
+# $(call timing_design,LEVEL,MODE,CORNER): the session's inputs. The top is
+# linked from both levels' netlists, with each partition's wires read below
+# its instance.
+timing_design = TIMING_LEFS="$(TIMING_LEFS)" \
+  TIMING_LIBS="$(call timing_libs,$(3),$(dtc_antenna_MACROS) $(if $(filter cresco_dtc,$(1)),$(cresco_dtc_MACROS)))" \
+  TIMING_SDC=constraints/$(1)_$(2).sdc \
+  TIMING_SPEF=$(TIMING_SPEF_DIR_$(1))/$(TIMING_SPEF_$(3)) \
+  $(if $(filter cresco_dtc,$(1)), \
+    TIMING_TOP=cresco_dtc \
+    TIMING_NETLISTS="$(TIMING_NETLISTS_cresco_dtc)" \
+    TIMING_BLOCK_SPEFS="$(foreach block,$(TIMING_BLOCKS),$(block) $(TIMING_SPEF_DIR_dtc_antenna)/$(TIMING_SPEF_$(3)))", \
+    TIMING_DEF=$(TIMING_DEF_dtc_antenna)) \
+  TIMING_DIODES="$(TIMING_DIODES)" TIMING_THREADS=$(TIMING_THREADS) PNR_EXE=$(PNR_EXE)
+
+# CLOCK TREE MEASURES
+# The lane clock from its sample-clock port in each functional mode, at every
+# corner. At the top the partitions are timed flat, so their registers are
+# sinks of the same tree. The partition alone, from its lane_clk port, is
+# reported for information.
+CLOCK_MODES := func_a func_b
+CLOCK_ROOT_func_a := clk_a
+CLOCK_ROOT_func_b := clk_b
+# Limits of the plan's clock tree, in ns
+CLOCK_LIMITS := --insertion 5.1 --skew 0.6 --matching 0.150 --duty 0.060 --duty-corner slow
+
+clock_inputs_cresco_dtc = CLOCK_ROOT=$(CLOCK_ROOT_$(1)) CLOCK_BOUNDARY_PINS="$(TIMING_BLOCKS:=/lane_clk)" \
+  CLOCK_ADC_PORTS="adc_data* adc_ovr* adc_ref_data* adc_ref_ovr" CLOCK_ADC_INSTANCE=u_adc_capture
+clock_inputs_dtc_antenna = CLOCK_ROOT=lane_clk
+
+# A session that fails leaves no table, and the summary fails on the missing
+# table, so that every session runs and is reported.
+# $(1) level, $(2) mode, $(3) corner
+define clock_session
+.PHONY: clock-session-$(1)-$(2)-$(3)
+clock-session-$(1)-$(2)-$(3):
+	$(call timing_design,$(1),$(2),$(3)) CLOCK_NAME=lane_clk $(call clock_inputs_$(1),$(2)) \
+	TIMING_DAMAGE=$(CLOCK_DAMAGE) \
+	  tools/timing_session.sh scripts/clock_measures.tcl $(CLOCK_OUT)/$(1).$(2).$(3) || true
+endef
+
+CLOCK_OUT ?= $(TIMING_CHECKS)/clock
+CLOCK_DAMAGE ?=
+$(foreach level,cresco_dtc dtc_antenna,$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS), \
+  $(eval $(call clock_session,$(level),$(mode),$(corner))))))
+
+.PHONY: clock-measures clock-measures-cresco_dtc clock-measures-dtc_antenna
+clock-measures: clock-measures-dtc_antenna clock-measures-cresco_dtc
+
+clock-measures-cresco_dtc: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS),clock-session-cresco_dtc-$(mode)-$(corner)))
+	mkdir -p $(CLOCK_OUT)
+	$(PYTHON) scripts/timing_table.py clock --dir $(CLOCK_OUT) --level cresco_dtc \
+	  --blocks $(TIMING_BLOCKS) --modes $(CLOCK_MODES) --corners $(TIMING_CORNERS) $(CLOCK_LIMITS) \
+	  > $(CLOCK_OUT)/cresco_dtc.txt; status=$$?; cat $(CLOCK_OUT)/cresco_dtc.txt; exit $$status
+
+clock-measures-dtc_antenna: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS),clock-session-dtc_antenna-$(mode)-$(corner)))
+	mkdir -p $(CLOCK_OUT)
+	$(PYTHON) scripts/timing_table.py clock --dir $(CLOCK_OUT) --level dtc_antenna \
+	  --modes $(CLOCK_MODES) --corners $(TIMING_CORNERS) \
+	  > $(CLOCK_OUT)/dtc_antenna.txt; status=$$?; cat $(CLOCK_OUT)/dtc_antenna.txt; exit $$status
+
+# FLAT TIMING
+# Both levels' netlists and wires in one session for each mode and corner,
+# with the top's sign-off constraints
+FLAT_MODES := func_a func_b shift
+FLAT_CORNERS := slow fast
+FLAT_OUT ?= $(TIMING_CHECKS)/flat
+FLAT_DAMAGE ?=
+
+define flat_session
+.PHONY: flat-session-$(1)-$(2)
+flat-session-$(1)-$(2):
+	$(call timing_design,cresco_dtc,$(1),$(2)) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_DAMAGE=$(FLAT_DAMAGE) \
+	  tools/timing_session.sh scripts/flat_timing.tcl $(FLAT_OUT)/$(1).$(2) || true
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+.PHONY: flat-timing
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-session-$(mode)-$(corner)))
+	mkdir -p $(FLAT_OUT)
+	$(PYTHON) scripts/timing_table.py flat --dir $(FLAT_OUT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  > $(FLAT_OUT)/flat_timing.txt; status=$$?; cat $(FLAT_OUT)/flat_timing.txt; exit $$status
+
+# CHECKS ON BAD INPUTS
+# Each bad input of tests/cases/timing_checks, and each missing or damaged
+# file planted here, must fail its check with the failure that it was made
+# for, which the check's run on the good inputs must not show:
+# $(call timing_expect_failure,NAME,TARGET AND SETTINGS,TEXT,GOOD RUN)
+TIMING_FAULTS := $(TIMING_CHECKS)/faults
+TIMING_CASES := tests/cases/timing_checks
+timing_make = $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST))
+
+timing_expect_failure = \
+  if $(timing_make) $(2) > $(TIMING_FAULTS)/$(1).log 2>&1; then \
+    echo "$(1): the check passed a bad input"; exit 1; \
+  fi; \
+  grep -q '$(strip $(3))' $(TIMING_FAULTS)/$(1).log \
+    || { echo "$(1): the check failed without '$(strip $(3))'"; exit 1; }; \
+  ! grep -q '$(strip $(3))' $(TIMING_FAULTS)/$(strip $(4)).log \
+    || { echo "$(1): the good inputs fail with '$(strip $(3))' too"; exit 1; }; \
+  echo "$(1): fails as it must"
+
+.PHONY: test-clock-measures-dtc_antenna test-clock-measures-cresco_dtc test-flat-timing
+test-clock-measures-dtc_antenna:
+	rm -rf $(TIMING_FAULTS)/dtc_antenna_*
+	mkdir -p $(TIMING_FAULTS)
+	$(timing_make) clock-measures-dtc_antenna CLOCK_OUT=$(TIMING_FAULTS)/dtc_antenna_good \
+	  > $(TIMING_FAULTS)/dtc_antenna_good.log 2>&1 || true
+	@$(call timing_expect_failure,dtc_antenna_missing_layout,clock-measures-dtc_antenna \
+	  CLOCK_OUT=$(TIMING_FAULTS)/dtc_antenna_missing_layout TIMING_DEF_dtc_antenna=$(TIMING_FAULTS)/none.def, \
+	  missing input,dtc_antenna_good)
+	@$(call timing_expect_failure,dtc_antenna_stopped_clock,clock-measures-dtc_antenna \
+	  CLOCK_OUT=$(TIMING_FAULTS)/dtc_antenna_stopped_clock CLOCK_DAMAGE=$(TIMING_CASES)/stopped_partition_clock.tcl, \
+	  has no late r arrival,dtc_antenna_good)
+	cp -r $(TIMING_FAULTS)/dtc_antenna_good $(TIMING_FAULTS)/dtc_antenna_cut_row
+	sed -i '3s/\t[^\t]*$$//' $(TIMING_FAULTS)/dtc_antenna_cut_row/dtc_antenna.func_b.typ.tsv
+	@$(call timing_expect_failure,dtc_antenna_cut_row,-o clock-session-dtc_antenna-func_b-typ clock-measures-dtc_antenna \
+	  CLOCK_OUT=$(TIMING_FAULTS)/dtc_antenna_cut_row,7 fields,dtc_antenna_good)
+	@echo "test-clock-measures-dtc_antenna: every bad input fails the check"
+
+test-clock-measures-cresco_dtc:
+	rm -rf $(TIMING_FAULTS)/cresco_dtc_*
+	mkdir -p $(TIMING_FAULTS)
+	$(timing_make) clock-measures-cresco_dtc CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_good \
+	  > $(TIMING_FAULTS)/cresco_dtc_good.log 2>&1 || true
+	@$(call timing_expect_failure,cresco_dtc_late_switch,clock-measures-cresco_dtc \
+	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_late_switch CLOCK_DAMAGE=$(TIMING_CASES)/late_switch.tcl, \
+	  FAIL func_a slow: insertion,cresco_dtc_good)
+	@$(call timing_expect_failure,cresco_dtc_slow_branch,clock-measures-cresco_dtc \
+	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_slow_branch CLOCK_DAMAGE=$(TIMING_CASES)/slow_partition_branch.tcl, \
+	  FAIL func_a slow: skew,cresco_dtc_good)
+	@$(call timing_expect_failure,cresco_dtc_late_b_side,clock-measures-cresco_dtc \
+	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_late_b_side CLOCK_DAMAGE=$(TIMING_CASES)/late_b_side.tcl, \
+	  FAIL slow: mode matching,cresco_dtc_good)
+	@$(call timing_expect_failure,cresco_dtc_uneven_edges,clock-measures-cresco_dtc \
+	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_uneven_edges CLOCK_DAMAGE=$(TIMING_CASES)/uneven_edges.tcl, \
+	  FAIL func_a slow: duty-cycle distortion,cresco_dtc_good)
+	@$(call timing_expect_failure,cresco_dtc_missing_wires,clock-measures-cresco_dtc \
+	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_missing_wires TIMING_SPEF_DIR_dtc_antenna=$(TIMING_FAULTS)/none, \
+	  missing input,cresco_dtc_good)
+	@echo "test-clock-measures-cresco_dtc: every bad input fails the check"
+
+test-flat-timing:
+	rm -rf $(TIMING_FAULTS)/flat_*
+	mkdir -p $(TIMING_FAULTS)
+	$(timing_make) flat-timing FLAT_OUT=$(TIMING_FAULTS)/flat_good > $(TIMING_FAULTS)/flat_good.log 2>&1 || true
+	@$(call timing_expect_failure,flat_slow_load_strobe,flat-timing \
+	  FLAT_OUT=$(TIMING_FAULTS)/flat_slow_load_strobe FLAT_DAMAGE=$(TIMING_CASES)/slow_load_strobe.tcl, \
+	  FAIL func_a slow: setup -,flat_good)
+	@$(call timing_expect_failure,flat_missing_partition,flat-timing \
+	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_partition TIMING_NETLISTS_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v, \
+	  dtc_antenna not found,flat_good)
+	@$(call timing_expect_failure,flat_missing_wires,flat-timing \
+	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_wires TIMING_SPEF_DIR_cresco_dtc=$(TIMING_FAULTS)/none, \
+	  missing input,flat_good)
+	@echo "test-flat-timing: every bad input fails the check"
