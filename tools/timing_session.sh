@@ -1,0 +1,41 @@
+#!/bin/bash
+set -u
+
+# SCRIPT OUT
+# The script's inputs come from the environment. OUT.tsv, the script's
+# result, stands only if the session ended cleanly.
+
+script=$1
+out=$2
+threads=${TIMING_THREADS:-4}
+limit=${TIMING_TIME_LIMIT:-900}
+
+mkdir -p "$(dirname "$out")"
+rm -f "$out.tsv"
+TIMING_OUT=$out timeout "$limit" "${PNR_EXE:-laypnr}" -exit -no_init -threads "$threads" "$script" > "$out.log" 2>&1
+status=$?
+
+# The flow's netlists leave out the antenna diodes that the routed layouts
+# hold, so their nodes in the extracted wires find no pin. TIMING_DIODES
+# names them. Every other warning or error fails the session.
+absent="^\[WARNING STA-16(47|54)\] .* has no (pin|node) (${TIMING_DIODES:-ANTENNA_[0-9]+}):A\.\$"
+diodes=$(grep -cE "$absent" "$out.log")
+others=$(grep -E '^\[(WARNING|ERROR)|^Error' "$out.log" | grep -vE "$absent")
+
+if [ $status -eq 124 ]; then
+  echo "$out: the session ran past $limit s"
+elif [ $status -ne 0 ]; then
+  echo "$out: the session failed (exit $status)"
+elif [ -n "$others" ]; then
+  echo "$out: the session warned"
+elif [ ! -s "$out.tsv" ]; then
+  echo "$out: the session wrote no result"
+else
+  [ "$diodes" -gt 0 ] && echo "$out: $diodes warnings on antenna diodes that the netlists leave out"
+  grep -E '^(clock measures|flat timing)' "$out.log"
+  exit 0
+fi
+echo "$others" | head -20
+tail -5 "$out.log"
+rm -f "$out.tsv"
+exit 1
