@@ -1,5 +1,13 @@
+Verification
+============
+
+The design is verified by the top-level testbench (``tb/README.rst`` lists
+its runs), by the sign-off command at both levels, and by the project's own
+checks below, which cover targets that the sign-off command does not
+measure.
+
 Reset and scan checks
-=====================
+---------------------
 
 Two of our own checks cover what the sign-off command does not: that no
 control output is unknown after the resets, and that every scan chain shifts
@@ -8,7 +16,7 @@ SRAM models, in four states and without specify blocks, and finish in
 seconds.
 
 Four-state reset check
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make xcheck`` runs ``tests/xcheck/cresco_dtc_xcheck_tb.sv`` on the RTL and
 on the netlists of both levels. Every register starts at X. All four clocks
@@ -73,7 +81,7 @@ low by the housekeeping reset, and ``scan_en`` follows the release.
 from X with both resets inactive for N ns before they are asserted.
 
 Scan shift flush
-----------------
+~~~~~~~~~~~~~~~~
 
 ``make scan-flush-dtc_antenna`` runs ``tests/scan/dtc_antenna_scan_tb.sv`` on
 the flow's last netlist after stitching (``build/dtc_antenna/placed.v``). The
@@ -100,7 +108,7 @@ partition's flops moved behind six zero-delay buffers passed in both, so
 neither loses a bit behind a buffer tree of that depth.
 
 Planted faults
---------------
+~~~~~~~~~~~~~~
 
 ``make xcheck-faults`` and ``make scan-flush-faults-dtc_antenna`` plant
 faults in scratch copies under ``build/checks/`` and pass only when the
@@ -119,7 +127,7 @@ partition's reset valid into it before the first sample, so that fault
 needs a start state other than X to show.
 
 Results
--------
+~~~~~~~
 
 These are the runs on the current design (``LAGS`` = 10).
 
@@ -188,7 +196,7 @@ the partition's own ``lane_clk_phase`` assertion, which sees a 724-ps phase
 of the lane clock before the first reset. Unlike the clock switch's
 assertion, it is not held off until that reset.
 Clock tree and flat timing checks
-=================================
+---------------------------------
 
 The sign-off command times each level alone, with the partitions at the top
 seen through their timing views. Two of our own checks cover what it does not
@@ -206,7 +214,7 @@ partition's wires are read below each of ``u_ant0`` to ``u_ant3``. A partition
 alone is read from its routed DEF.
 
 Clock tree measures
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The lane clock is measured from its sample-clock port, ``clk_a`` in func_a
 and ``clk_b`` in func_b, to every sink that it clocks. The sinks are the
@@ -258,7 +266,7 @@ It gives the partition's own insertion and skew, which the top's tree must
 match.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 The flat check times the top with every partition in place, in func_a, func_b
 and shift at the slow and fast corners, with the top's sign-off constraints.
@@ -282,7 +290,7 @@ warning fails the session. Each diode adds about 1.1 fF on its net, which the
 flat figures leave out.
 
 Running the checks
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +318,7 @@ and the summary then fails on the missing table. A session of the partition
 takes about a second and one of the top a few seconds.
 
 Bad inputs
-----------
+~~~~~~~~~~
 
 Each check must fail on the following inputs, with the failure given, and
 the same check on the good inputs must not show that failure. The damage
@@ -361,7 +369,7 @@ after the constraints. The other cases are planted by the test targets.
      - missing input
 
 Results
--------
+~~~~~~~
 
 The routed partition, from its ``lane_clk`` port, with the flow's extraction:
 
