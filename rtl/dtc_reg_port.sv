@@ -210,9 +210,11 @@ module dtc_reg_port (
     end
   end
 
+  // Every gate here also opens in reset, so that a simulator that starts with the reset already
+  // low still clears the bank at the first clock edge
   dtc_clock_gate u_launch_gate (
     .clk       (clk_hk),
-    .enable    (launch),
+    .enable    (launch || !rst_hk_sync_n),
     .scan_en   (scan_en),
     .gated_clk (launch_clk)
   );
@@ -266,7 +268,7 @@ module dtc_reg_port (
 
   dtc_clock_gate u_scratch_gate (
     .clk       (clk_hk),
-    .enable    (write_scratch),
+    .enable    (write_scratch || !rst_hk_sync_n),
     .scan_en   (scan_en),
     .gated_clk (scratch_clk)
   );
@@ -331,7 +333,7 @@ module dtc_reg_port (
 
   dtc_clock_gate u_rdata_gate (
     .clk       (clk_hk),
-    .enable    (finish),
+    .enable    (finish || !rst_hk_sync_n),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );
