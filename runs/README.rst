@@ -77,6 +77,72 @@ have no global route, so overflow and DRC counts are not measured there
      - 19,185
      - 489,619
      - ``top_clock_tree_first.rst``
+   * - route-1
+     - ``b960132``
+     - ``dtc_antenna``
+     - global route
+     - +0.693 / 0
+     - +0.085
+     - 15 tracks on 10 edges
+     - \-
+     - 18,464
+     - 50.6%
+     - ``partition_route.rst``
+   * - route-2
+     - ``b960132``
+     - ``dtc_antenna``
+     - final (detailed route, fill)
+     - +0.487 / 0
+     - +0.056
+     - 0
+     - 0
+     - 18,605
+     - 50.8%
+     - ``partition_route.rst``
+   * - route-3
+     - ``b960132``
+     - ``dtc_antenna``
+     - final, sign-off run
+     - +0.329 / 0
+     - +0.053
+     - 0
+     - 0
+     - 18,686
+     - 52.7%
+     - ``partition_route.rst``
+   * - place-3
+     - ``b960132``
+     - ``cresco_dtc``
+     - global placement, regions
+     - +0.766 / 0
+     - \-
+     - \-
+     - \-
+     - 15,853
+     - 93.8% (macros and partitions included)
+     - ``top_placement_regions.rst``
+   * - route-4
+     - ``00d9f92``
+     - ``dtc_antenna``
+     - final, sign-off run
+     - +0.423 / 0
+     - +0.064
+     - 0
+     - 0
+     - 18,463
+     - 52.6%
+     - ``partition_route.rst``
+   * - cts-3
+     - ``1cf2328``
+     - ``cresco_dtc``
+     - clock tree, global route fails (GRT-0116)
+     - \-
+     - \-
+     - 35,923
+     - \-
+     - \-
+     - \-
+     - ``top_clock_tree_first.rst``
 
 Other records:
 
