@@ -70,8 +70,11 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
+# The top keeps the platform's own adjustment on every layer. The
+# partition's larger Metal2 and Metal3 adjustments only shorten its detailed
+# route, and here they took half the tracks of the channels and strips.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
-export FLOW_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export FLOW_LAYER_ADJUSTMENTS = Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.05
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/antenna.tcl
 

@@ -43,9 +43,14 @@ foreach row [$block getRows] {
 # The history RAMs take the band's west part, and the estimator stands east
 # of them, above the coefficient table and west of the keep-out
 set history_east [$core xMin]
+set history_south [$core yMax]
+set history_north [$core yMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
-    set history_east [expr {max($history_east, [[$inst getBBox] xMax])}]
+    set box [$inst getBBox]
+    set history_east [expr {max($history_east, [$box xMax])}]
+    set history_south [expr {min($history_south, [$box yMin])}]
+    set history_north [expr {max($history_north, [$box yMax])}]
   }
 }
 
@@ -77,25 +82,47 @@ set switch_top [expr {$south_top + [dbu 150.0]}]
 # Each region holds the cells whose hierarchical name matches one of its
 # patterns. The band's east part takes the estimator, the coefficient
 # table's read registers, the frame timer and the dump receiver of the upper
-# east partition. Its west part takes the rest of the lane bus and the
-# register port, in the pin strips of the history RAMs, and its top rows the
-# channelizer port registers and the dump receiver of the upper west
-# partition. The band cannot also hold the receivers of the lower
-# partitions, so these two shift registers, whose only long wires are their
-# byte input and their head output, fill the row channel and the west and
-# east channels. The central channel, which carries the clock trunk and the
-# buses, is left to buffers and to the reference broadcast registers, which
-# have no region and stand beside the partitions' pins.
+# east partition. It also takes the lane registers that the host sets and
+# the multiplexer that reads the lane registers back, because nearly all of
+# that multiplexer's 450 inputs come from the estimator and only its 32-bit
+# result goes west.
+#
+# Wires cross the history RAM rows only on TopMetal1 and in the gap between
+# the columns, so the band's west part is split by strip. The south strip
+# takes the lane bus, and the upper RAMs' read registers stay in the north
+# strip at their pins, which leaves their 128 read wires as the main traffic
+# across the RAMs. The register port and the reset synchronizers take the
+# strip's west end and the west channel below it, beside their pins, which
+# frees the strip for the lane bus's wires to the estimator and the central
+# channel. The top rows take the channelizer port registers and the dump
+# receiver of the upper west partition.
+#
+# The band cannot also hold the receivers of the lower partitions, so these
+# two shift registers, whose only long wires are their byte input and their
+# head output, fill the row channel and the side channels. The west one,
+# which gives the upper west channel to the register port, also takes the
+# south channel's west end. The central channel, which carries the clock
+# trunk and the buses, is left to buffers and to the reference broadcast
+# registers, which have no region and stand beside the partitions' pins.
 set partition_west [lindex $wests 0]
 set partition_east [lindex $easts end]
+set capture_west [expr {$partition_west + [dbu 600.0]}]
+set register_port_south [expr {$band_south - [dbu 360.0]}]
+set register_port_east [expr {[$core xMin] + [dbu 400.0]}]
 set regions [list \
   estimator [list [list $history_east $band_south [$core xMax] $north_south]] \
-    [list {^u_estimator\.} {^u_lane_bus\.(u_coef_table|coef_q)} {^u_frame_timer\.} {^g_dump\[3\]\.}] \
-  band [list [list [$core xMin] $band_south $history_east $north_south]] \
-    [list {^u_lane_bus\.} {^u_reg_port\.} {^u_(lane|host|bridge|hk)_reset_sync\.}] \
+    [list {^u_estimator\.} {^u_lane_bus\.(u_coef_table|coef_q)} {^u_frame_timer\.} {^g_dump\[3\]\.} \
+      {^u_lane_bus\.(top_rdata_q|u_top_read_gate|g_manual|u_gains_gate|gains|loop_mode)}] \
+  upper_history [list [list [$core xMin] $history_north $history_east $north_south]] \
+    [list {^u_lane_bus\.hist_q\[(1(2[89]|[3-9][0-9])|2[0-4][0-9]|25[0-5])\]} {^u_lane_bus\.g_history\[[23]\]\.}] \
+  band [list [list $register_port_east $band_south $history_east $history_south]] \
+    [list {^u_lane_bus\.}] \
+  register_port [list [list [$core xMin] $register_port_south $partition_west $band_south] \
+                      [list [$core xMin] $band_south $register_port_east $history_south]] \
+    [list {^u_reg_port\.} {^u_(lane|host|bridge|hk)_reset_sync\.}] \
   north [list [list [$core xMin] $north_south $keep_west [$core yMax]]] \
     [list {^u_chan_output\.} {^g_dump\[2\]\.}] \
-  capture [list [list [$core xMin] [$core yMin] $reference_west $south_top] \
+  capture [list [list $capture_west [$core yMin] $reference_west $south_top] \
                 [list $reference_east [$core yMin] [$core xMax] $south_top]] \
     [list {^u_adc_capture\.(lane_data|lane_ovr)}] \
   reference [list [list $reference_west [$core yMin] $reference_east $south_top]] \
@@ -105,7 +132,7 @@ set regions [list \
     [list {^u_clock_switch\.}] \
   dump_west [list [list [$core xMin] $row_channel_south $channel_west $row_channel_north] \
                   [list [$core xMin] $south_top $partition_west $row_channel_south] \
-                  [list [$core xMin] $row_channel_north $partition_west $band_south]] \
+                  [list [$core xMin] [$core yMin] $capture_west $south_top]] \
     [list {^g_dump\[0\]\.}] \
   dump_east [list [list $channel_east $row_channel_south [$core xMax] $row_channel_north] \
                   [list $partition_east $south_top [$core xMax] $row_channel_south] \

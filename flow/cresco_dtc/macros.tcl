@@ -57,7 +57,9 @@ set band_south [expr {$north_y + $partition_height}]
 set history [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set history_width [expr {double([$history getWidth]) / $units}]
 set history_height [expr {double([$history getHeight]) / $units}]
-set column_gap 20.0
+# The gap between the columns is the only place where wires cross the RAM
+# rows below TopMetal1, so it is a channel of its own for the lane bus
+set column_gap 60.0
 set lower_y [expr {$band_south + $strip}]
 set upper_y [expr {$lower_y + $history_height}]
 foreach {index x y orient} [list \

@@ -100,26 +100,65 @@ set north_ports [port_names $block chan_*]
 pins_by_partition $north_ports top [expr {$die_west + $clearance}] [expr {$die_east - $keepout - $clearance}]
 
 # WEST EDGE
-# The register port and the resets enter beside the band, where the register
-# port and the reset synchronizers stand. The housekeeping clock is free to
-# go south towards its test mux in the clock switch group.
+# The register port and the resets enter beside the west end of the band's
+# south strip and the west channel below it, where the register port and the
+# reset synchronizers stand. Pins beside the history RAMs, which stand flush
+# with the core's west edge, would have only TopMetal1 over the RAMs to
+# reach a strip. The housekeeping clock is free to go south towards its test
+# mux in the clock switch group.
 set band_south 0.0
+set ram_south $die_north
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "dtc_antenna"} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "dtc_antenna"} {
     set band_south [expr {max($band_south, double([[$inst getBBox] yMax]) / $units)}]
+  } elseif {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    set ram_south [expr {min($ram_south, double([[$inst getBBox] yMin]) / $units)}]
   }
 }
 set west_ports [concat [port_names $block reg_*] [port_names $block rst_*]]
 set_io_pin_constraint -pin_names $west_ports -region [format "left:%.2f-%.2f" \
-  [expr {$band_south - 60.0}] [expr {$die_north - $clearance}]]
+  [expr {$band_south - 360.0}] [expr {$ram_south - $clearance}]]
 set_io_pin_constraint -pin_names clk_hk -region [format "left:%.2f-%.2f" \
   [expr {$die_south + $clearance}] [expr {$die_north - $clearance}]]
 lappend west_ports clk_hk
 
 # EAST EDGE
+# No horizontal wire can cross a partition, so the scan ports of a
+# partition's chains stand where a channel meets the east edge: those of the
+# lower partitions at the south channel and those of the upper ones at the
+# channel between the rows. Their wires then run west along that channel to
+# the partitions' inner edges. The top's own chains and the test controls
+# take the rest of the edge below the keep-out.
 set east_ports [concat [port_names $block scan_*] [port_names $block test_mode]]
-set_io_pin_constraint -pin_names $east_ports -region [format "right:%.2f-%.2f" \
+set lower_ports {}
+set upper_ports {}
+set row_channel_south $die_north
+set row_channel_north 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dtc_antenna"} {
+    set box [$inst getBBox]
+    set row_channel_south [expr {min($row_channel_south, double([$box yMax]) / $units)}]
+    set row_channel_north [expr {max($row_channel_north, double([$box yMin]) / $units)}]
+  }
+}
+foreach name $east_ports {
+  set rows [lsort -unique [lmap iterm [partition_pins_behind [$block findBTerm $name]] {
+    expr {[[[$iterm getInst] getBBox] yMin] / $units < $row_channel_south ? "lower" : "upper"}}]]
+  if {$rows eq "lower"} {
+    lappend lower_ports $name
+  } elseif {$rows eq "upper"} {
+    lappend upper_ports $name
+  }
+}
+set_io_pin_constraint -pin_names $lower_ports -region [format "right:%.2f-%.2f" \
+  [expr {$die_south + $clearance}] [expr {$die_south + $clearance + 60.0}]]
+set_io_pin_constraint -pin_names $upper_ports -region [format "right:%.2f-%.2f" \
+  [expr {$row_channel_south - 30.0}] [expr {$row_channel_north + 30.0}]]
+set rest [lmap name $east_ports {expr {$name in $lower_ports || $name in $upper_ports ? [continue] : $name}}]
+set_io_pin_constraint -pin_names $rest -region [format "right:%.2f-%.2f" \
   [expr {$die_south + $clearance}] [expr {$die_north - $keepout - $clearance}]]
+puts "pins: [llength $lower_ports] scan pins at the south channel, [llength $upper_ports] at the row channel"
 
 puts "pins: [expr {[llength $south_ports] + 11}] south, [llength $north_ports] north,\
   [llength $west_ports] west, [llength $east_ports] east"
