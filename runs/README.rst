@@ -143,6 +143,17 @@ have no global route, so overflow and DRC counts are not measured there
      - \-
      - \-
      - ``top_clock_tree_first.rst``
+   * - grt-1
+     - ``d6efd7d``
+     - ``cresco_dtc``
+     - clock tree, global route fails (GRT-0116)
+     - +0.132 / 0
+     - +0.100
+     - 5,083
+     - \-
+     - 18,708
+     - 487,840
+     - ``top_global_route.rst``
 
 Other records:
 
@@ -150,5 +161,8 @@ Other records:
   ``LAGS``.
 * ``top_clock_tree_first.rst``: the top's clock tree and its first global
   route, which overflows in the central channel and the band.
+* ``top_global_route.rst``: the top's global route after the register bus
+  was narrowed, and the floorplan changes that took its overflow from 35,923
+  to 5,083 tracks.
 * ``s1_enable_assertion.rst``: the assertion on the switch's gate enables,
   and the run that shows it failing on a bad design.
