@@ -146,8 +146,9 @@ With delay *d* and fraction 0, it appears on ``chan_data`` after edge
 holds for every delay from 0 to 255 and both lanes of every partition.
 
 ``chan_valid[n]`` is low in reset and rises together with the first output
-word computed after the lane reset; it then stays high in every cycle while
-the lane clock runs. The first 263 output words after a lane reset
+word computed after the lane reset: the channelizer samples it low at every
+edge up to edge 2 of the sample index and high from edge 3 on. It then stays
+high in every cycle while the lane clock runs. The first 263 output words after a lane reset
 (delay line and FIR taps not yet filled) carry unspecified data.
 
 Register port protocol

@@ -468,6 +468,48 @@ module cresco_dtc_tb;
                        $sformatf("DUMP_SLOT of partition %0d after frame %0d", partition, frame));
   endtask
 
+  // Polls DUMP_SLOT across the boundary that ends frame. The dump leaves as
+  // 10 LAGS bytes, one a cycle at most, so busy lasts longer than the spacing
+  // of two lane reads and at least one read must find it set.
+  task automatic watch_dump_slot(input int partition, input int frame, input longint last_index);
+    logic [31:0] value;
+    logic [31:0] stages[3];
+    int          stage = 0;
+    bit          busy_seen = 0;
+    stages[0] = {16'(frame - 1), 7'd0, 1'b0, 8'((frame - 1) % slots)};
+    stages[1] = {16'(frame), 7'd0, 1'b1, 8'(frame % slots)};
+    stages[2] = {16'(frame), 7'd0, 1'b0, 8'(frame % slots)};
+    while (u_lanes.sample_index() < last_index && stage < 2) begin
+      u_host.read(part_addr(partition, DUMP_SLOT_OFFSET), value);
+      if (value == stages[1])
+        busy_seen = 1;
+      while (stage < 2 && value != stages[stage])
+        stage++;
+      if (value != stages[stage])
+        fail($sformatf("DUMP_SLOT of partition %0d around the dump of frame %0d: read 0x%08h",
+                       partition, frame, value));
+    end
+    if (stage != 2)
+      fail($sformatf("DUMP_SLOT of partition %0d did not reach 0x%08h after the dump of frame %0d",
+                     partition, stages[2], frame));
+    if (!busy_seen)
+      fail($sformatf("DUMP_SLOT of partition %0d never showed busy during the dump of frame %0d",
+                     partition, frame));
+  endtask
+
+  // Compares a partition's slot of frame with the correlator model.
+  task automatic check_dump_model(input int partition, input int frame);
+    logic [31:0] expected;
+    int          base = (frame % slots) * 2 * lags;
+    for (int lane = 0; lane < 2; lane++)
+      for (int j = 0; j < lags; j++) begin
+        expected = u_lanes.dump_word(2 * partition + lane, frame, j);
+        u_host.expect_read(part_addr(partition, DUMP_OFFSET + base + lane * lags + j), expected,
+                           $sformatf("dump of partition %0d, frame %0d, lane %0d, lag %0d",
+                                     partition, frame, lane, j));
+      end
+  endtask
+
   task automatic run_loop(input string name, input bit mode_b, input int ring_partition);
     string       dir = {"tests/cases/", name, "/"};
     logic [71:0] stim[$];
@@ -1113,6 +1155,7 @@ module cresco_dtc_tb;
     logic [13:0] split_b;
     logic [13:0] split_final;
     logic [31:0] errors[8];
+    bit          ok;
 
     start_run();
 
@@ -1237,8 +1280,23 @@ module cresco_dtc_tb;
       manual[l] = 14'($urandom_range(250, 4) * 64 + l * 8 + $urandom_range(7, 0));
       u_host.write(MANUAL_DELAY_ADDR + 16'(l), 32'(manual[l]));
     end
-    for (int p = 0; p < 4; p++)
-      u_host.write(part_addr(p, CORR_SHIFT_OFFSET), 32'h33);
+    // every shift from 0 to 7 once, the rounding of 1 and 2 included
+    read_info("tests/cases/loop_a/info.txt", info, ok);
+    lags = info_int("lags", 0);
+    if (!ok || lags < 6 || lags > 12) begin
+      fail("tests/cases/loop_a/info.txt gives no lag count from 6 to 12");
+      return;
+    end
+    slots = 256 / (2 * lags);
+    for (int p = 0; p < 4; p++) begin
+      u_host.write(part_addr(p, CORR_SHIFT_OFFSET), 32'h10 + 32'h22 * 32'(p));
+      u_lanes.corr_shift[2 * p] = 2 * p;
+      u_lanes.corr_shift[2 * p + 1] = 2 * p + 1;
+    end
+    u_lanes.lags = lags;
+    u_lanes.ref_shift = 3;
+    u_lanes.correlate_from = FRAME;
+    u_lanes.correlate_until = 3 * FRAME;
     u_host.write(LOOP_CTRL_ADDR, MODE_MANUAL);
     u_lanes.source = SOURCE_NOISE;
     u_lanes.overrange = 1;
@@ -1309,6 +1367,8 @@ module cresco_dtc_tb;
       for (int k = 2; k < 4; k++)
         u_lanes.schedule(l, FRAME * (k + 2) + 16, manual[l], coef_table[manual[l][5:0]]);
     check_overrange(2);
+    wait_index(4 * FRAME - 200);
+    watch_dump_slot(0, 3, 4 * FRAME + 600);
     wait_index(4 * FRAME + 1024);
     u_host.expect_read(LANE_DELAY_ADDR, 32'(split_final), "LANE_DELAY[0] one frame after the change");
     u_host.expect_read(part_addr(0, ACTIVE0_OFFSET), value, "ACTIVE0 of partition 0");
@@ -1336,6 +1396,11 @@ module cresco_dtc_tb;
     u_host.expect_read(HIST_INDEX_ADDR, 5, "HIST_INDEX after a frame in idle");
     u_host.expect_read(FRAME_COUNT_ADDR, 6, "FRAME_COUNT after frame 5");
     u_host.expect_read(LOAD_MISS_ADDR, 0, "LOAD_MISS");
+
+    // dumps of frames 1 and 2 against the correlator model
+    for (int p = 0; p < 4; p++)
+      for (int k = 1; k < 3; k++)
+        check_dump_model(p, k);
   endtask
 
 endmodule

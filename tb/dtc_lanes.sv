@@ -15,6 +15,7 @@ module dtc_lanes (
   localparam int     HISTORY = 1024;
   localparam int     MAX_SETS = 64;
   localparam int     MAX_FRAMES = 64;
+  localparam int     MAX_LAGS = 12;
 
   // SETTINGS
   bit      use_b = 0;                  // the lane clock is clk_b
@@ -26,6 +27,12 @@ module dtc_lanes (
   longint  check_until = NEVER;        // first output index that is no longer compared
   bit      measuring = 0;
   bit      measure_intervals = 0;
+
+  int      lags = 0;                   // correlator lags a lane
+  int      corr_shift[8];
+  int      ref_shift = 0;
+  longint  correlate_from = NEVER;     // first output index summed by the correlator model
+  longint  correlate_until = NEVER;
 
   logic [71:0] case_stim[FRAME * CASE_FRAMES];
   int          case_length = 0;
@@ -48,6 +55,9 @@ module dtc_lanes (
 
   // MODEL STATE
   logic [7:0]  history[8][HISTORY];    // sample captured at each edge count
+  logic [7:0]  reference[HISTORY];
+  longint      sum_i[];                // by lane, frame and lag
+  longint      sum_q[];
   int          common[HISTORY];
   longint      common_head = -1;
   int          impulse_wait[8];
@@ -66,13 +76,16 @@ module dtc_lanes (
     adc_ref_ovr = 0;
     for (int l = 0; l < 8; l++) begin
       lead[l] = 0;
+      corr_shift[l] = 0;
       valid_cycles[l] = 0;
       impulse_wait[l] = 5 + 7 * l;
       for (int c = 0; c < HISTORY; c++)
         history[l][c] = '0;
     end
-    for (int c = 0; c < HISTORY; c++)
+    for (int c = 0; c < HISTORY; c++) begin
       common[c] = 0;
+      reference[c] = '0;
+    end
     for (int l = 0; l < 8; l++)
       for (int d = 0; d < 256; d++)
         covered[l][d] = '{0, 0};
@@ -90,6 +103,12 @@ module dtc_lanes (
       for (int l = 0; l < 8; l++)
         lane_ovr[l][f] = 0;
     end
+    sum_i = new[8 * MAX_FRAMES * MAX_LAGS];
+    sum_q = new[8 * MAX_FRAMES * MAX_LAGS];
+  endfunction
+
+  function automatic int sum_slot(int lane, int frame, int lag);
+    return (lane * MAX_FRAMES + frame) * MAX_LAGS + lag;
   endfunction
 
   function automatic void clear_sets();
@@ -231,6 +250,7 @@ module dtc_lanes (
 
     for (int l = 0; l < 8; l++)
       history[l][slot] = sample[l];
+    reference[slot] = ref_sample;
 
     if (index >= 0 && index < FRAME * MAX_FRAMES) begin
       for (int l = 0; l < 8; l++)
@@ -284,6 +304,52 @@ module dtc_lanes (
     return best;
   endfunction
 
+  // CORRELATOR MODEL
+
+  function automatic longint reference_sample(longint index);
+    return longint'($signed(reference[int'((index + index_offset) & (HISTORY - 1))]));
+  endfunction
+
+  function automatic longint reference_i(longint index);
+    return clamp(round_shift(reference_sample(index), ref_shift), -7, 7);
+  endfunction
+
+  function automatic longint reference_q(longint index);
+    longint hilbert;
+    hilbert = 81 * (reference_sample(index - 1) - reference_sample(index + 1))
+              + 27 * (reference_sample(index - 3) - reference_sample(index + 3));
+    hilbert = saturate(round_shift(hilbert, 7), 8);
+    return clamp(round_shift(hilbert, ref_shift), -7, 7);
+  endfunction
+
+  // The newest reference sample used, index + LAGS/2 + 2, has been driven by
+  // the falling edge before output index is sampled.
+  function automatic void correlate(longint index);
+    int     frame = int'(index / FRAME);
+    longint level;
+    longint in_phase[MAX_LAGS];
+    longint quadrature[MAX_LAGS];
+    if (frame >= MAX_FRAMES || lags > MAX_LAGS)
+      return;
+    for (int j = 0; j < lags; j++) begin
+      in_phase[j] = reference_i(index + j - lags / 2);
+      quadrature[j] = reference_q(index + j - lags / 2);
+    end
+    for (int l = 0; l < 8; l++) begin
+      level = clamp(round_shift(expected_output(l, index), corr_shift[l]), -7, 7);
+      for (int j = 0; j < lags; j++) begin
+        sum_i[sum_slot(l, frame, j)] += level * in_phase[j];
+        sum_q[sum_slot(l, frame, j)] += level * quadrature[j];
+      end
+    end
+  endfunction
+
+  // Word of the dump store: rounded in-phase sum at 15:0, quadrature at 31:16
+  function automatic logic [31:0] dump_word(int lane, int frame, int lag);
+    return {16'(saturate(round_shift(sum_q[sum_slot(lane, frame, lag)], 4), 16)),
+            16'(saturate(round_shift(sum_i[sum_slot(lane, frame, lag)], 4), 16))};
+  endfunction
+
   // CHANNELIZER PORT
 
   function automatic string output_name(longint index);
@@ -309,6 +375,19 @@ module dtc_lanes (
       for (int l = 0; l < 8; l++)
         valid_cycles[l] += longint'(chan_valid[l]);
     end
+
+    if (numbered && index >= correlate_from && index < correlate_until)
+      correlate(index);
+
+    // The partitions leave reset one edge after the top, at edge 1, so the
+    // first word that they compute after the reset passes the port register
+    // at edge 2, and the channelizer first takes it with chan_valid at edge 3.
+    if (numbered && sampling_edge - index_offset <= 2 && chan_valid !== 8'h00)
+      fail($sformatf("chan_valid is %08b at edge %0d after the lane reset, expected low up to edge 2",
+                     chan_valid, sampling_edge - index_offset));
+    if (numbered && sampling_edge - index_offset >= 3 && index < 0 && chan_valid !== 8'hff)
+      fail($sformatf("chan_valid is %08b at edge %0d after the lane reset, expected high from edge 3 on",
+                     chan_valid, sampling_edge - index_offset));
 
     // valid from output 0 on, data once the delay line has filled
     if (check_data && numbered && index >= 0 && chan_valid !== 8'hff)
