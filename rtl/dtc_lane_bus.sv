@@ -38,6 +38,7 @@ module dtc_lane_bus (
     IDLE,
     ACCESS,
     READ_WAIT,
+    READ_SELECT,
     READ_DONE,
     TOP_READ,
     PARTITION_WAIT
@@ -214,30 +215,58 @@ module dtc_lane_bus (
 
   assign coef_data = coef_q[59:0];
 
+  logic [31:0] coef_half_q;
+
+  always_ff @(posedge clk) begin
+    coef_half_q <= request_addr_q[0] ? coef_q[63:32] : coef_q[31:0];
+  end
+
   // HISTORY
-  // Estimate writes first
-  logic         hist_host;
-  logic [3:0]   hist_host_read;
-  logic [255:0] hist_read_data;
-  logic [255:0] hist_q;
+  // Estimate writes first. Each RAM's read word is registered at its pins and
+  // cut to the host's half there, so only 32 wires a RAM leave its strip. A
+  // record's two halves are stored interleaved bit by bit, so that the cut
+  // takes neighbouring pins rather than pins 400 um apart.
+  logic        hist_host;
+  logic [3:0]  hist_host_read;
+  logic [31:0] hist_half [4];
 
   assign hist_host = state_q == ACCESS && hist_target && !request_write_q && !hist_write[hist_antenna];
   assign hist_host_read = hist_host ? 4'b0001 << hist_antenna : 4'b0000;
 
   for (genvar p = 0; p < 4; p++) begin : g_history
+    logic [63:0] write_word;
+    logic [63:0] read_data;
+    logic [63:0] read_q;
+    logic [31:0] half_q;
+
+    always_comb begin
+      for (int k = 0; k < 32; k++) begin
+        write_word[2 * k] = hist_data[64 * p + k];
+        write_word[2 * k + 1] = hist_data[64 * p + 32 + k];
+      end
+    end
+
     dtc_sram_1p_256x64 u_ram (
       .clk        (clk),
       .enable     (hist_write[p] || hist_host_read[p]),
       .write      (hist_write[p]),
       .addr       (hist_write[p] ? hist_index : request_addr_q[8:1]),
-      .write_data (hist_data[64 * p +: 64]),
+      .write_data (write_word),
       .write_mask ({64{1'b1}}),
-      .read_data  (hist_read_data[64 * p +: 64])
+      .read_data  (read_data)
     );
-  end
 
-  always_ff @(posedge clk) begin
-    hist_q <= hist_read_data;
+    always_ff @(posedge clk) begin
+      read_q <= read_data;
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 32; k++) begin
+        half_q[k] <= request_addr_q[0] ? read_q[2 * k + 1] : read_q[2 * k];
+      end
+    end
+
+    assign hist_half[p] = half_q;
   end
 
   // PARTITION BUS
@@ -301,9 +330,6 @@ module dtc_lane_bus (
   // TRANSFER
   logic        reply;
   logic [31:0] reply_data;
-  logic [63:0] ram_word;
-
-  assign ram_word = coef_target ? coef_q : hist_q[64 * hist_antenna +: 64];
 
   always_comb begin
     reply = 1'b0;
@@ -319,7 +345,7 @@ module dtc_lane_bus (
       end
       READ_DONE: begin
         reply = 1'b1;
-        reply_data = request_addr_q[0] ? ram_word[63:32] : ram_word[31:0];
+        reply_data = coef_target ? coef_half_q : hist_half[hist_antenna];
       end
       PARTITION_WAIT: begin
         reply = partition_done;
@@ -353,6 +379,9 @@ module dtc_lane_bus (
           end
         end
         READ_WAIT: begin
+          state_q <= READ_SELECT;
+        end
+        READ_SELECT: begin
           state_q <= READ_DONE;
         end
         READ_DONE: begin

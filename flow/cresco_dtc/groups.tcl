@@ -54,6 +54,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+    set coef_box [$inst getBBox]
+  }
+}
+
 set keep_west [$die xMax]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -64,6 +70,11 @@ foreach blockage [$block getBlockages] {
 
 # The eight top rows, over the strip of the upper history RAMs' pins
 set north_south [expr {$row_top - 8 * $row_height}]
+
+# The strip under the coefficient table and the foot of the column west of
+# it. The column's lower 130 um leave both this region and the estimator's
+# at about 97% of their rows.
+set receiver_north [expr {$band_south + [dbu 130.0]}]
 
 # The reference filter takes the middle 1,000 um of the south channel, beside
 # the reference pins, and the lanes' capture row the channel either side of
@@ -80,22 +91,25 @@ set switch_top [expr {$south_top + [dbu 150.0]}]
 
 # GROUPS BY NAME
 # Each region holds the cells whose hierarchical name matches one of its
-# patterns. The band's east part takes the estimator, the coefficient
-# table's read registers, the frame timer and the dump receiver of the upper
-# east partition. It also takes the lane registers that the host sets and
-# the multiplexer that reads the lane registers back, because nearly all of
-# that multiplexer's 450 inputs come from the estimator and only its 32-bit
-# result goes west.
+# patterns. The band's east part takes the estimator and the frame timer. It
+# also takes the lane registers that the host sets and the multiplexer that
+# reads the lane registers back, because nearly all of that multiplexer's 450
+# inputs come from the estimator and only its 32-bit result goes west.
+#
+# The coefficient table's read registers, their host half, the load sender
+# and the dump receiver of the upper east partition take the strip under the
+# table and the foot of the column west of it. The receiver's shift register
+# then never straddles the table, which wires cross on TopMetal1 only.
 #
 # Wires cross the history RAM rows only on TopMetal1 and in the gap between
 # the columns, so the band's west part is split by strip. The south strip
-# takes the lane bus, and the upper RAMs' read registers stay in the north
-# strip at their pins, which leaves their 128 read wires as the main traffic
-# across the RAMs. The register port and the reset synchronizers take the
-# strip's west end and the west channel below it, beside their pins, which
-# frees the strip for the lane bus's wires to the estimator and the central
-# channel. The top rows take the channelizer port registers and the dump
-# receiver of the upper west partition.
+# takes the lane bus, and the upper RAMs' read registers and the host halves
+# cut from them stay in the north strip at their pins, which leaves 64 read
+# wires as the main traffic across the RAMs. The register port and the reset
+# synchronizers take the strip's west end and the west channel below it,
+# beside their pins, which frees the strip for the lane bus's wires to the
+# estimator and the central channel. The top rows take the channelizer port
+# registers and the dump receiver of the upper west partition.
 #
 # The band cannot also hold the receivers of the lower partitions, so these
 # two shift registers, whose only long wires are their byte input and their
@@ -110,11 +124,15 @@ set capture_west [expr {$partition_west + [dbu 600.0]}]
 set register_port_south [expr {$band_south - [dbu 360.0]}]
 set register_port_east [expr {[$core xMin] + [dbu 400.0]}]
 set regions [list \
-  estimator [list [list $history_east $band_south [$core xMax] $north_south]] \
-    [list {^u_estimator\.} {^u_lane_bus\.(u_coef_table|coef_q)} {^u_frame_timer\.} {^g_dump\[3\]\.} \
+  coefficient [list [list $history_east $band_south [$coef_box xMin] $receiver_north] \
+                    [list [$coef_box xMin] $band_south [$core xMax] [$coef_box yMin]]] \
+    [list {^g_dump\[3\]\.} {^u_lane_bus\.(u_coef_table|coef_q|coef_half_q)} {^u_estimator\.u_load_sender\.}] \
+  estimator [list [list $history_east $receiver_north [$coef_box xMin] $north_south] \
+                  [list [$coef_box xMin] [$coef_box yMax] [$core xMax] $north_south]] \
+    [list {^u_estimator\.} {^u_frame_timer\.} \
       {^u_lane_bus\.(top_rdata_q|u_top_read_gate|g_manual|u_gains_gate|gains|loop_mode)}] \
   upper_history [list [list [$core xMin] $history_north $history_east $north_south]] \
-    [list {^u_lane_bus\.hist_q\[(1(2[89]|[3-9][0-9])|2[0-4][0-9]|25[0-5])\]} {^u_lane_bus\.g_history\[[23]\]\.}] \
+    [list {^u_lane_bus\.g_history\[[23]\]\.}] \
   band [list [list $register_port_east $band_south $history_east $history_south]] \
     [list {^u_lane_bus\.}] \
   register_port [list [list [$core xMin] $register_port_south $partition_west $band_south] \

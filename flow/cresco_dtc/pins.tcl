@@ -124,11 +124,11 @@ set_io_pin_constraint -pin_names clk_hk -region [format "left:%.2f-%.2f" \
 lappend west_ports clk_hk
 
 # EAST EDGE
-# No horizontal wire can cross a partition, so the scan ports of a
-# partition's chains stand where a channel meets the east edge: those of the
-# lower partitions at the south channel and those of the upper ones at the
-# channel between the rows. Their wires then run west along that channel to
-# the partitions' inner edges. The top's own chains and the test controls
+# No horizontal wire can cross a partition, so the scan ports of the
+# partitions' chains stand where the channel between the rows meets the east
+# edge, the lower partitions' south of the upper ones'. Their wires then run
+# west along that channel to the north ends of the inner edges, where the
+# partitions' scan pins stand. The top's own chains and the test controls
 # take the rest of the edge below the keep-out.
 set east_ports [concat [port_names $block scan_*] [port_names $block test_mode]]
 set lower_ports {}
@@ -152,13 +152,13 @@ foreach name $east_ports {
   }
 }
 set_io_pin_constraint -pin_names $lower_ports -region [format "right:%.2f-%.2f" \
-  [expr {$die_south + $clearance}] [expr {$die_south + $clearance + 60.0}]]
+  [expr {$row_channel_south - 60.0}] [expr {$row_channel_south + 15.0}]]
 set_io_pin_constraint -pin_names $upper_ports -region [format "right:%.2f-%.2f" \
-  [expr {$row_channel_south - 30.0}] [expr {$row_channel_north + 30.0}]]
+  [expr {$row_channel_south + 15.0}] [expr {$row_channel_north + 60.0}]]
 set rest [lmap name $east_ports {expr {$name in $lower_ports || $name in $upper_ports ? [continue] : $name}}]
 set_io_pin_constraint -pin_names $rest -region [format "right:%.2f-%.2f" \
   [expr {$die_south + $clearance}] [expr {$die_north - $keepout - $clearance}]]
-puts "pins: [llength $lower_ports] scan pins at the south channel, [llength $upper_ports] at the row channel"
+puts "pins: [llength $lower_ports] lower and [llength $upper_ports] upper scan pins at the row channel"
 
 puts "pins: [expr {[llength $south_ports] + 11}] south, [llength $north_ports] north,\
   [llength $west_ports] west, [llength $east_ports] east"

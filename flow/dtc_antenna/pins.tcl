@@ -33,8 +33,8 @@ proc macro_box {block master_pattern} {
 }
 
 # CLOCK
-place_pin -pin_name lane_clk -layer Metal3 -force_to_die_boundary \
-  -location [list $die_east [expr {($die_south + $die_north) / 2.0}]]
+set lane_clk_y [expr {($die_south + $die_north) / 2.0}]
+place_pin -pin_name lane_clk -layer Metal3 -force_to_die_boundary -location [list $die_east $lane_clk_y]
 
 # SOUTH EDGE
 set delay_ram [macro_box $block RM_IHPSG13_2P_*]
@@ -49,8 +49,12 @@ set chan_ports [concat [port_names $block chan_data*] [port_names $block chan_va
 set_io_pin_constraint -pin_names $chan_ports -region [format "top:%.2f-%.2f" [expr {$die_west + $clearance}] $chan_east]
 
 # INNER EDGE
-# The dump store RAM stands flush with the inner edge at the north, and the
-# strip beside it holds only a few vertical tracks, so the pins stop short of it
+# The buses, resets and scan gather in the edge's north half, above
+# lane_clk. The top's buses come down the central channel from the band, so
+# an upper partition meets them at its north end, and a lower one, with the
+# same pins, where the channel between the rows joins the central channel.
+# The dump store RAM stands flush with this edge at the north, and the strip
+# beside it holds only a few vertical tracks, so the pins stop short of it.
 set inner_north [expr {double([$dump_ram yMin]) / $units - $clearance}]
 set inner_ports {}
 foreach name [port_names $block *] {
@@ -59,6 +63,6 @@ foreach name [port_names $block *] {
   }
 }
 set_io_pin_constraint -pin_names $inner_ports -region [format "right:%.2f-%.2f" \
-  [expr {$die_south + $clearance}] $inner_north]
+  [expr {$lane_clk_y + $clearance}] $inner_north]
 
 puts "pins: [llength $adc_ports] south, [llength $chan_ports] north, [expr {[llength $inner_ports] + 1}] east"
