@@ -635,8 +635,12 @@ only the powers they need would give the channels back.
   the correlator. Each pin edge has a 45-um strip for registers, ties and
   hold cells, which leaves 354 um of rows between the two strips. The ADC
   pins (18) are on the south edge, the channelizer pins (18) on the north
-  edge, and ``lane_clk``, resets, buses and scan (171 pins) on the inner
-  edge, ``lane_clk`` at its middle. The west partitions are placed R0 and
+  edge, and ``lane_clk``, resets, buses and scan (98 pins since the register
+  bus was narrowed to 8 bits) on the inner edge. ``lane_clk`` is at the
+  middle of that edge, and the other pins are gathered between it and the
+  dump RAM, at the north end, where the top's buses come down the central
+  channel from the band (upper row) or meet it from the channel between the
+  rows (lower row). The west partitions are placed R0 and
   the east ones MY, so that every inner edge faces the central channel.
 * **Band.** From west to east: two columns of two history RAMs, the lower
   row R0 with pins facing south and the upper row MX with pins facing north,

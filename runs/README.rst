@@ -154,6 +154,28 @@ have no global route, so overflow and DRC counts are not measured there
      - 18,708
      - 487,840
      - ``top_global_route.rst``
+   * - route-5
+     - ``d4106ea``
+     - ``dtc_antenna``
+     - final (pins gathered at the north end)
+     - +0.180 / 0
+     - +0.061
+     - 0
+     - 0
+     - 18,400
+     - 52.5%
+     - ``partition_route.rst``
+   * - grt-2
+     - ``d4106ea``
+     - ``cresco_dtc``
+     - clock tree, global route fails (GRT-0116)
+     - +0.806 / 0 after the tree
+     - +0.005
+     - 3,210
+     - \-
+     - 19,227
+     - 83.0% of its own rows
+     - ``top_global_route.rst``
 
 Other records:
 
@@ -164,5 +186,8 @@ Other records:
 * ``top_global_route.rst``: the top's global route after the register bus
   was narrowed, and the floorplan changes that took its overflow from 35,923
   to 5,083 tracks.
+* ``partition_route.rst``, ``top_placement_regions.rst``,
+  ``top_clock_tree_first.rst``, ``top_global_route.rst``: the layout runs
+  above.
 * ``s1_enable_assertion.rst``: the assertion on the switch's gate enables,
   and the run that shows it failing on a bad design.

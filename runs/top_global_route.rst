@@ -165,3 +165,65 @@ Every run used the partition's routed views of run route-4 (18,463 cells).
 Nothing was detailed-routed, and of sign-off only the early run passed on
 the placed top (lock, constrained, sdc and exceptions). The floorplan check
 passes its 51,477 checks.
+
+Second round
+------------
+
+Three more causes were read off the congestion map: the partition's
+inner-edge pins spread along the whole edge, so every bus ran the central
+channel's full length; the four history RAMs' 64-bit read words were
+registered beside their pins and then selected far away, so 256 read bits
+crossed the band; and the coefficient table's dump receiver straddled the
+table, which wires cross only on TopMetal1. The fixes (``d4106ea``): the
+partition's inner-edge pins gathered at the north end beside ``lane_clk``, a
+second 32-bit register per history RAM that takes the host's half beside the
+RAM, the record halves stored bit-interleaved, and a region for that receiver
+and the load sender under the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - overflow
+     - band west
+     - estimator
+     - central channel
+     - setup WNS after the tree (ns)
+     - hold WNS, fast (ns)
+   * - grt-1
+     - 5,083
+     - 2,719
+     - 711
+     - 928
+     - +0.132
+     - +0.100
+   * - pins and half-word registers
+     - 5,084
+     - 1,520
+     - 2,088
+     - 1,030
+     - \-
+     - \-
+   * - and the table's region
+     - 4,130
+     - 2,076
+     - 625
+     - 1,083
+     - \-
+     - \-
+   * - grt-2, and interleaved halves
+     - 3,210
+     - 1,687
+     - 213
+     - 1,046
+     - +0.806
+     - +0.005
+
+The regional figures come from the congestion report and do not add up to
+the router's totals exactly. What remains is the band's west half where the
+central channel enters it (706 nets against 583 tracks: the estimator's
+256-bit history write data, the lane bus's request registers and the load
+bus) and the central channel itself. The estimator's regions are at 97% of
+their rows, and the top fills 83% of its own rows. The remaining fixes are
+in the RTL: a narrower history write path and dump receivers that keep only
+the powers the estimator needs.
