@@ -18,14 +18,13 @@ The routed partition is in `doc/images/dtc_antenna_routed.png`.
 ## Status
 
 The design is **not signed off**. The partition `dtc_antenna` is routed to
-GDS and its whole sign-off run passes every layout and timing check; it stays
-open on mutants (24 of 30 caught against 26) and on the record row, and its
-gate-level run failed once from a random start (mended since, not yet run
-again). The top `cresco_dtc` is placed and has its clock tree, but its global
-route overflows (35,923 tracks), so it has no GDS and no sign-off run.
-RTL freeze is not declared. Every open item stands in `signoff/pending`
-with its figure. Figures are from commit `1cf2328` and later commits named in
-`runs/README.rst`; bench figures from `make function` on commit `ee29fdf`.
+GDS, and its whole sign-off run is recorded in `runs/signoff_dtc_antenna.txt`.
+The top `cresco_dtc` is placed and has its clock tree, but its global route
+still overflows by 3,210 tracks, so it has no GDS and no sign-off run; the
+plan and `runs/top_global_route.rst` give the causes and the RTL changes that
+remain. RTL freeze is not declared. Every open item stands in
+`signoff/pending` with its figure. Figures are from commit `d4106ea` unless
+a row names another run (`runs/README.rst` lists them all).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -36,14 +35,16 @@ with its figure. Figures are from commit `1cf2328` and later commits named in
 | lane-clock pulse over 200 rate changes (RTL) | none under 3.5 ns | none (assertions at the switch and every partition pin), shortest output interval 7.142 ns | bench `+test=rate_change` |
 | same on the netlist | none under 3.5 ns | not run | |
 | cells, all levels | about 79,000 | 74,961 synthesized; 87,517 placed (4 x 17,916 + 15,853) | `runs/lags_choice.rst`, `runs/README.rst` |
-| partition utilization | 53 +- 2% | 52.6% routed | `runs/partition_route.rst` (route-4) |
-| partition timing, slow / fast | setup and hold met | +0.423 ns / +0.064 ns at sign-off | route-4 |
+| partition utilization | 53 +- 2% | 52.5% routed | `runs/partition_route.rst` (route-5) |
+| partition timing, slow / fast | setup and hold met | +0.176 ns / +0.065 ns at sign-off | route-5 |
+| partition sign-off, all checks | SIGNOFF PASS | see `runs/signoff_dtc_antenna.txt` | route-5 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 20 of 20; top within both bars | `make function` |
 | top setup at placement, slow | no worse than -0.36 ns | +0.766 ns | place-3 |
-| top global route | no overflow | 35,923 tracks over | cts-3 |
+| top global route | no overflow | 3,210 tracks over | grt-2 |
 | outline | 1.5:1, 200 x 200 um keep-out | 2,709.12 x 1,806.08 um (1.500:1), keep-out empty | `make check-floorplan-cresco_dtc` |
 | top channels | at most 30 um | 29.8 um, but filled to 77% with top logic (open) | `runs/top_placement_regions.rst` |
-| scan chains | at most 600 flops | partition 469, top 534 | `make place-LEVEL` |
-| partition IR drop | 2.0% of each rail | 0.047% (ideal supplies on the TopMetal1 pins) | route-4 |
+| scan chains | at most 600 flops | partition 469, top 534; partition flush passes | `make place-LEVEL`, `make scan-flush-dtc_antenna` |
+| partition IR drop | 2.0% of each rail | 0.05% (ideal supplies on the TopMetal1 pins) | route-5 |
 | duty-cycle distortion, slow | under 60 ps | 133 ps inside the partition alone (open) | `make clock-measures-dtc_antenna` |
 | insertion, skew, mode matching | 5.1 ns, 0.6 ns, 150 ps | not measured on a routed top | |
 
