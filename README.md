@@ -18,7 +18,9 @@ The routed partition is in `doc/images/dtc_antenna_routed.png`.
 ## Status
 
 The design is **not signed off**. The partition `dtc_antenna` is routed to
-GDS, and its whole sign-off run is recorded in `runs/signoff_dtc_antenna.txt`.
+GDS, and its whole sign-off run gives SIGNOFF PASS (29 checks; excerpt in
+`runs/signoff_dtc_antenna.txt`). Its IR drop is judged with ideal supplies on
+its TopMetal1 pins, and metal density is not checked.
 The top `cresco_dtc` is placed and has its clock tree, but its global route
 still overflows by 3,210 tracks, so it has no GDS and no sign-off run; the
 plan and `runs/top_global_route.rst` give the causes and the RTL changes that
@@ -37,7 +39,7 @@ a row names another run (`runs/README.rst` lists them all).
 | cells, all levels | about 79,000 | 74,961 synthesized; 87,517 placed (4 x 17,916 + 15,853) | `runs/lags_choice.rst`, `runs/README.rst` |
 | partition utilization | 53 +- 2% | 52.5% routed | `runs/partition_route.rst` (route-5) |
 | partition timing, slow / fast | setup and hold met | +0.176 ns / +0.065 ns at sign-off | route-5 |
-| partition sign-off, all checks | SIGNOFF PASS | see `runs/signoff_dtc_antenna.txt` | route-5 |
+| partition sign-off, all checks | SIGNOFF PASS | SIGNOFF PASS, 29 checks | route-5, `runs/signoff_dtc_antenna.txt` |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 20 of 20; top within both bars | `make function` |
 | top setup at placement, slow | no worse than -0.36 ns | +0.766 ns | place-3 |
 | top global route | no overflow | 3,210 tracks over | grt-2 |
