@@ -119,7 +119,8 @@ exist yet.
      - assertions in ``dtc_clock_switch`` that each gate enable changes
        only while its clock is high or stopped (seen to fail on a switch
        whose enables the reset clears asynchronously, see
-       ``runs/s1_enable_assertion.rst``), the timing analysis' clock-gating
+       run record *Clock-gate enable timing in the
+       switch*), the timing analysis' clock-gating
        check on the enable flop, ``+test=resets``, and ``+test=rate_change``
        with housekeeping resets in every phase of a change
    * - S2

@@ -225,7 +225,8 @@ limits.
 * **Cell count.** The first synthesis of each level (slow corner, every
   register kept, 7.142 ns) gave these counts, macros included. ``LAGS`` = 10
   comes nearest the planned 79,000 and keeps 11 complete integrations, so
-  ``LAGS`` is 10. The run is recorded in ``runs/lags_choice.rst``.
+  ``LAGS`` is 10. The run is recorded in the run record *First synthesis and the choice of
+  LAGS*.
 
   .. list-table::
      :header-rows: 1

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The design is verified by the top-level testbench (``tb/README.rst`` lists
+The design is verified by the top-level testbench (its notes list
 its runs), by the sign-off command at both levels, and by the project's own
 checks below, which cover targets that the sign-off command does not
 measure.

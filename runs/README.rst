@@ -32,7 +32,7 @@ have no global route, so overflow and DRC counts are not measured there
      - \-
      - 17,903
      - 321,481 (49.6% with macros)
-     - ``placement_first.rst``
+     - *First placements*
    * - place-1
      - ``9d46387``
      - ``cresco_dtc``
@@ -43,7 +43,7 @@ have no global route, so overflow and DRC counts are not measured there
      - \-
      - 16,690
      - 447,785
-     - ``placement_first.rst``
+     - *First placements*
    * - place-2
      - ``11eebd7``
      - ``cresco_dtc``
@@ -54,7 +54,7 @@ have no global route, so overflow and DRC counts are not measured there
      - \-
      - 17,209
      - 455,823
-     - ``placement_first.rst``
+     - *First placements*
    * - cts-1
      - ``b960132``
      - ``cresco_dtc``
@@ -65,7 +65,7 @@ have no global route, so overflow and DRC counts are not measured there
      - \-
      - 19,322
      - 492,350
-     - ``top_clock_tree_first.rst``
+     - *Top clock tree and first global route*
    * - cts-2
      - ``b960132``
      - ``cresco_dtc``
@@ -76,7 +76,7 @@ have no global route, so overflow and DRC counts are not measured there
      - \-
      - 19,185
      - 489,619
-     - ``top_clock_tree_first.rst``
+     - *Top clock tree and first global route*
    * - route-1
      - ``b960132``
      - ``dtc_antenna``
@@ -87,7 +87,7 @@ have no global route, so overflow and DRC counts are not measured there
      - \-
      - 18,464
      - 50.6%
-     - ``partition_route.rst``
+     - *Partition from placement to a sign-off run*
    * - route-2
      - ``b960132``
      - ``dtc_antenna``
@@ -98,7 +98,7 @@ have no global route, so overflow and DRC counts are not measured there
      - 0
      - 18,605
      - 50.8%
-     - ``partition_route.rst``
+     - *Partition from placement to a sign-off run*
    * - route-3
      - ``b960132``
      - ``dtc_antenna``
@@ -109,7 +109,7 @@ have no global route, so overflow and DRC counts are not measured there
      - 0
      - 18,686
      - 52.7%
-     - ``partition_route.rst``
+     - *Partition from placement to a sign-off run*
    * - place-3
      - ``b960132``
      - ``cresco_dtc``
@@ -120,7 +120,7 @@ have no global route, so overflow and DRC counts are not measured there
      - \-
      - 15,853
      - 93.8% (macros and partitions included)
-     - ``top_placement_regions.rst``
+     - *Top placement by regions*
    * - route-4
      - ``00d9f92``
      - ``dtc_antenna``
@@ -131,7 +131,7 @@ have no global route, so overflow and DRC counts are not measured there
      - 0
      - 18,463
      - 52.6%
-     - ``partition_route.rst``
+     - *Partition from placement to a sign-off run*
    * - cts-3
      - ``1cf2328``
      - ``cresco_dtc``
@@ -142,7 +142,7 @@ have no global route, so overflow and DRC counts are not measured there
      - \-
      - \-
      - \-
-     - ``top_clock_tree_first.rst``
+     - *Top clock tree and first global route*
    * - grt-1
      - ``d6efd7d``
      - ``cresco_dtc``
@@ -153,7 +153,7 @@ have no global route, so overflow and DRC counts are not measured there
      - \-
      - 18,708
      - 487,840
-     - ``top_global_route.rst``
+     - *Top global route*
    * - route-5
      - ``d4106ea``
      - ``dtc_antenna``
@@ -164,7 +164,7 @@ have no global route, so overflow and DRC counts are not measured there
      - 0
      - 18,400
      - 52.5%
-     - ``partition_route.rst``
+     - *Partition from placement to a sign-off run*
    * - grt-2
      - ``d4106ea``
      - ``cresco_dtc``
@@ -175,19 +175,19 @@ have no global route, so overflow and DRC counts are not measured there
      - \-
      - 19,227
      - 83.0% of its own rows
-     - ``top_global_route.rst``
+     - *Top global route*
 
 Other records:
 
-* ``lags_choice.rst``: the first synthesis of each level and the choice of
+* *First synthesis and the choice of LAGS*: the first synthesis of each level and the choice of
   ``LAGS``.
-* ``top_clock_tree_first.rst``: the top's clock tree and its first global
+* *Top clock tree and first global route*: the top's clock tree and its first global
   route, which overflows in the central channel and the band.
-* ``top_global_route.rst``: the top's global route after the register bus
+* *Top global route*: the top's global route after the register bus
   was narrowed, and the floorplan changes that took its overflow from 35,923
   to 5,083 tracks.
-* ``partition_route.rst``, ``top_placement_regions.rst``,
-  ``top_clock_tree_first.rst``, ``top_global_route.rst``: the layout runs
+* *Partition from placement to a sign-off run*, *Top placement by regions*,
+  *Top clock tree and first global route*, *Top global route*: the layout runs
   above.
-* ``s1_enable_assertion.rst``: the assertion on the switch's gate enables,
+* *Clock-gate enable timing in the switch*: the assertion on the switch's gate enables,
   and the run that shows it failing on a bad design.

@@ -1,7 +1,7 @@
 Top placement by regions
 ========================
 
-The top's cells had been spread over the whole die (``placement_first.rst``).
+The top's cells had been spread over the whole die (run record *First placements*).
 The placement now gives each group of the top's logic a region for global
 placement: the estimator, the coefficient-table read registers and the frame
 timer east of the history RAMs, the lane bus, register port and resets on the

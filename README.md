@@ -23,10 +23,10 @@ GDS, and its whole sign-off run gives SIGNOFF PASS (29 checks; excerpt in
 its TopMetal1 pins, and metal density is not checked.
 The top `cresco_dtc` is placed and has its clock tree, but its global route
 still overflows by 3,210 tracks, so it has no GDS and no sign-off run; the
-plan and `runs/top_global_route.rst` give the causes and the RTL changes that
+plan and the run record *Top global route* give the causes and the RTL changes that
 remain. RTL freeze is not declared. Every open item stands in
 `signoff/pending` with its figure. Figures are from commit `d4106ea` unless
-a row names another run (`runs/README.rst` lists them all).
+a row names another run (the run table in `runs/` lists them all).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -36,15 +36,15 @@ a row names another run (`runs/README.rst` lists them all).
 | complete integrations in the dump store | at least 10 | 11 (LAGS = 10), ten read back and compared | bench `+test=loop_a`, `+test=loop_b` |
 | lane-clock pulse over 200 rate changes (RTL) | none under 3.5 ns | none (assertions at the switch and every partition pin), shortest output interval 7.142 ns | bench `+test=rate_change` |
 | same on the netlist | none under 3.5 ns | not run | |
-| cells, all levels | about 79,000 | 74,961 synthesized; 87,517 placed (4 x 17,916 + 15,853) | `runs/lags_choice.rst`, `runs/README.rst` |
-| partition utilization | 53 +- 2% | 52.5% routed | `runs/partition_route.rst` (route-5) |
+| cells, all levels | about 79,000 | 74,961 synthesized; 87,517 placed (4 x 17,916 + 15,853) | run records *First synthesis and the choice of LAGS*, *First placements* |
+| partition utilization | 53 +- 2% | 52.5% routed | route-5 |
 | partition timing, slow / fast | setup and hold met | +0.176 ns / +0.065 ns at sign-off | route-5 |
 | partition sign-off, all checks | SIGNOFF PASS | SIGNOFF PASS, 29 checks | route-5, `runs/signoff_dtc_antenna.txt` |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 20 of 20; top within both bars | `make function` |
 | top setup at placement, slow | no worse than -0.36 ns | +0.766 ns | place-3 |
 | top global route | no overflow | 3,210 tracks over | grt-2 |
 | outline | 1.5:1, 200 x 200 um keep-out | 2,709.12 x 1,806.08 um (1.500:1), keep-out empty | `make check-floorplan-cresco_dtc` |
-| top channels | at most 30 um | 29.8 um, but filled to 77% with top logic (open) | `runs/top_placement_regions.rst` |
+| top channels | at most 30 um | 29.8 um, but filled to 77% with top logic (open) | place-3 |
 | scan chains | at most 600 flops | partition 469, top 534; partition flush passes | `make place-LEVEL`, `make scan-flush-dtc_antenna` |
 | partition IR drop | 2.0% of each rail | 0.05% (ideal supplies on the TopMetal1 pins) | route-5 |
 | duty-cycle distortion, slow | under 60 ps | 133 ps inside the partition alone (open) | `make clock-measures-dtc_antenna` |
@@ -68,7 +68,7 @@ Other targets:
   mutant checks.
 - `make final-dtc_antenna`, `make route-cresco_dtc`: the flow to GDS.
 - `make xcheck`, `make scan-flush-dtc_antenna`, `make clock-measures-LEVEL`,
-  `make flat-timing`: the project's own checks (`doc/verification.rst`).
+  `make flat-timing`: the project's own checks (the verification note).
 
 `build/` holds every result. Make it a link to a scratch folder before the
 first run; `.ci/run` makes a plain folder when none is there.
@@ -76,8 +76,8 @@ first run; `.ci/run` makes a plain folder when none is there.
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts
 with the `ihp-sg13g2` platform, the IHP SG13G2 kit in `$PDK_ROOT`,
 Verilator, Yosys, OpenROAD, KLayout, Python 3 with NumPy, and the team's
-synthesis, layout, simulation and equivalence tools, which `tools/README.rst`
-names with their versions and steps.
+synthesis, layout, simulation and equivalence tools, which the tool notes in `tools/`
+name with their versions and steps.
 
 ## Layout of the repository
 
