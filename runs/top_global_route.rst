@@ -227,3 +227,18 @@ bus) and the central channel itself. The estimator's regions are at 97% of
 their rows, and the top fills 83% of its own rows. The remaining fixes are
 in the RTL: a narrower history write path and dump receivers that keep only
 the powers the estimator needs.
+
+Third round, not kept
+---------------------
+
+The history writes were suspected of crossing the band as 256 bits at once.
+They do not: the estimator already writes one history RAM at a time, 110 lane
+cycles apart, so the four 64-bit buses are each used in their own cycle. One
+shared 64-bit write bus was tried anyway, with every bench run passing. The
+overflow was 3,573 tracks against 3,633 for the unchanged RTL run the same
+day (the recorded grt-2 run gave 3,210 with the same RTL, a gap that was not
+explained), and setup after the tree fell from +0.806 to +0.328 ns. The
+congestion moved from the band into the central channel (1,118 to 1,381)
+rather than fell, so the change was not kept. What decides the overflow now
+is the central channel's own load, the lane bus's request registers and the
+load bus.
