@@ -42,7 +42,7 @@ a row names another run (the run table in `runs/` lists them all).
 | partition sign-off, all checks | SIGNOFF PASS | SIGNOFF PASS, 29 checks | route-5, `runs/signoff_dtc_antenna.txt` |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 20 of 20; top within both bars | `make function` |
 | top setup at placement, slow | no worse than -0.36 ns | +0.766 ns | place-3 |
-| top global route | no overflow | 3,210 tracks over | grt-2 |
+| top global route | no overflow | 3,210 tracks over (3,633 in a rerun) | grt-2 |
 | outline | 1.5:1, 200 x 200 um keep-out | 2,709.12 x 1,806.08 um (1.500:1), keep-out empty | `make check-floorplan-cresco_dtc` |
 | top channels | at most 30 um | 29.8 um, but filled to 77% with top logic (open) | place-3 |
 | scan chains | at most 600 flops | partition 469, top 534; partition flush passes | `make place-LEVEL`, `make scan-flush-dtc_antenna` |
