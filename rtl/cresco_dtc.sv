@@ -235,7 +235,7 @@ module cresco_dtc #(
   logic [5:0]   coef_addr;
   logic [59:0]  coef_data;
   logic [3:0]   hist_write;
-  logic [255:0] hist_data;
+  logic [127:0] hist_data;
   logic [15:0]  load_data;
   logic         load_strobe;
   logic [5:0]   load_addr;

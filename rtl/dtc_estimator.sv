@@ -24,7 +24,7 @@ module dtc_estimator #(
   output logic [5:0]   coef_addr,
   input  logic [59:0]  coef_data,
   output logic [3:0]   hist_write,
-  output logic [255:0] hist_data,       // antenna p at [64p+63:64p]
+  output logic [127:0] hist_data,       // RAM row r at [64r+63:64r]
   output logic [15:0]  load_data,
   output logic         load_strobe,
   output logic [5:0]   load_addr
@@ -336,8 +336,10 @@ module dtc_estimator #(
   end
 
   // HISTORY
-  // Both records of an antenna are written once its odd lane is done
-  assign hist_data = record_all;
+  // Both records of an antenna are written once its odd lane is done. One
+  // antenna is written at a time, so the two RAMs of a row share one write
+  // bus. Antennas 0 and 1 use the lower row and 2 and 3 the upper one.
+  assign hist_data = {record_all[128 + 64 * antenna[0] +: 64], record_all[64 * antenna[0] +: 64]};
   assign hist_write = (read_coefficients && lane_q[0]) ? 4'b0001 << antenna : 4'b0000;
 
   // COEFFICIENTS AND LOADS

@@ -25,7 +25,7 @@ module dtc_lane_bus (
   input  logic [5:0]   coef_addr,
   output logic [59:0]  coef_data,
   input  logic [3:0]   hist_write,
-  input  logic [255:0] hist_data,
+  input  logic [127:0] hist_data,
   output logic         rbus_req,
   output logic         rbus_write,
   output logic [11:0]  rbus_addr,
@@ -222,13 +222,18 @@ module dtc_lane_bus (
   end
 
   // HISTORY
-  // Estimate writes first. Each RAM's read word is registered at its pins and
-  // cut to the host's half there, so only 32 wires a RAM leave its strip. A
-  // record's two halves are stored interleaved bit by bit, so that the cut
-  // takes neighbouring pins rather than pins 400 um apart.
+  // Estimate writes first. Each RAM's read word is registered at its pins. A
+  // record's two halves are stored interleaved bit by bit, so that the cut to
+  // the host's half takes neighbouring pins rather than pins 400 um apart.
+  // The cut of every RAM but the addressed one is zero, and each row's two
+  // cuts meet in one register in the row's own strip, so that only 32 wires
+  // cross the RAM rows and 32 run along the band to the reply.
   logic        hist_host;
   logic [3:0]  hist_host_read;
-  logic [31:0] hist_half [4];
+  logic [31:0] hist_cut [4];
+  logic [31:0] lower_half_q;   // RAMs 0 and 1, south strip
+  logic [31:0] upper_half_q;   // RAMs 2 and 3, north strip
+  logic [31:0] hist_word;
 
   assign hist_host = state_q == ACCESS && hist_target && !request_write_q && !hist_write[hist_antenna];
   assign hist_host_read = hist_host ? 4'b0001 << hist_antenna : 4'b0000;
@@ -237,12 +242,11 @@ module dtc_lane_bus (
     logic [63:0] write_word;
     logic [63:0] read_data;
     logic [63:0] read_q;
-    logic [31:0] half_q;
 
     always_comb begin
       for (int k = 0; k < 32; k++) begin
-        write_word[2 * k] = hist_data[64 * p + k];
-        write_word[2 * k + 1] = hist_data[64 * p + 32 + k];
+        write_word[2 * k] = hist_data[64 * (p / 2) + k];
+        write_word[2 * k + 1] = hist_data[64 * (p / 2) + 32 + k];
       end
     end
 
@@ -260,14 +264,19 @@ module dtc_lane_bus (
       read_q <= read_data;
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       for (int k = 0; k < 32; k++) begin
-        half_q[k] <= request_addr_q[0] ? read_q[2 * k + 1] : read_q[2 * k];
+        hist_cut[p][k] = (hist_antenna == 2'(p)) && (request_addr_q[0] ? read_q[2 * k + 1] : read_q[2 * k]);
       end
     end
-
-    assign hist_half[p] = half_q;
   end
+
+  always_ff @(posedge clk) begin
+    lower_half_q <= hist_cut[0] | hist_cut[1];
+    upper_half_q <= hist_cut[2] | hist_cut[3];
+  end
+
+  assign hist_word = lower_half_q | upper_half_q;
 
   // PARTITION BUS
   // After a reset of the bridge, a partition may still answer a request from before it. Such an
@@ -345,7 +354,7 @@ module dtc_lane_bus (
       end
       READ_DONE: begin
         reply = 1'b1;
-        reply_data = coef_target ? coef_half_q : hist_half[hist_antenna];
+        reply_data = coef_target ? coef_half_q : hist_word;
       end
       PARTITION_WAIT: begin
         reply = partition_done;
