@@ -599,56 +599,68 @@ through the partitions and leave at the north edge.
      - 1,305 x 700 um (53.2%)
      - core area and the 1.5:1 die, below
    * - band height
-     - 340 um
-     - two rows of 256x64 (118.78 um each) back to back, with a 45-um strip
-       in front of each pin edge (327.56 um), rounded up
+     - 340 um, then 417.56 um
+     - two rows of 256x64 (118.78 um each) back to back, with a strip in front
+       of each pin edge: 45 um in the first plan, 90 um since the top's own
+       logic was measured (below)
    * - die
      - 2,700 x 1,800 um
-     - 3 x 30 + 2 x 1,305 wide, 30 + 700 + 30 + 700 + 340 high
+     - 3 x 30 + 2 W wide, 2 x 30 + 2 H + band high, 1.5:1
 
 The band's south strip also serves as the channel north of the upper
-partitions. For partitions of W x H, the die is 2W + 90 wide and 2H + 400
-high, and a ratio of 1.5 with W x H = 916,500 um2 gives H = 701 um and
-W = 1,307 um. We take H = 700 um and W = 1,305 um, which keeps the die at
-exactly 2,700 x 1,800 um and the first-estimate utilization at 53.2%. The
-outline is set again from the first synthesis by the same rules.
+partitions. For partitions of W x H, the die is 2W + 90 wide and
+2H + 60 + band high, and a ratio of 1.5 gives
+W = 1.5 H + 0.75 (60 + band) - 45. With the first band of 340 um and W x H = 916,500 um2 this gave
+H = 701 um and W = 1,307 um, so we took 1,305 x 700 um and a die of
+exactly 2,700 x 1,800 um.
 
-From the first synthesis the flow sets the outline itself
-(``flow/dtc_antenna/outline.tcl``): the placed cell area grows by the
-measured factor of 1.09 for the tree and repair, macros are added, and the
-sum is divided by 0.53. The routed partition has a 1,309.92 x 703.08 um die
-(1,302.24 x 695.52 um core) at 52.7% utilization, and the top's die is
-then 2,709.12 x 1,806.08 um (4,892,846 um2, 1.500:1). The run table gives
-the figures of each run.
+The first routed runs showed that the 340-um band cannot hold the top's own
+logic. At ``LAGS`` = 10 the top's cells take about 500,000 um2 after the
+tree and repair, while the band's rows held about 396,000 um2 beside the
+SRAMs. The rest filled the side and middle channels to about 77%, and the
+global route overflowed where the central channel meets the band (run
+records *Top global route* and *Top floorplan with a deeper band*). The
+strips in front of the RAMs' pin edges are therefore 90 um deep, which
+makes the band 417.56 um and gives its rows about 700,000 um2 beside the
+SRAMs and the keep-out. The partitions keep their area and change their
+shape, W = 1.5 H + 313.3 um, so that the die stays 1.5:1 with 30-um
+channels.
 
-The band rule above leaves the top's own logic out. At ``LAGS`` = 10 the
-top's cells take about 444,000 um2 (5,545 flops, 2,560 of them in the four
-dump receivers), while the band's rows hold about 396,000 um2 beside the
-SRAMs. The top's logic therefore also fills the west, east and middle
-channels to about 77%, and only the central channel (25%) and the south
-channel (42%) keep room for the trunk, the buses and the capture row. This
-is an open item: a deeper band (about 435 um) or dump receivers that keep
-only the powers they need would give the channels back.
+The flow sets the partition's outline itself (``flow/dtc_antenna/outline.tcl``):
+the placed cell area grows by the measured factor of 1.09 for the tree and
+repair, macros are added, the sum is divided by 0.53, and the shape follows
+the rule above. The routed partition has a 1,345.44 x 687.96 um die
+(1,337.76 x 680.40 um core) at 52.4% utilization, and the top's die is then
+2,780.16 x 1,853.44 um (5,152,860 um2, 1.500:1). The run table gives the
+figures of each run.
 
 * **Partition.** The 2P RAM sits along the south edge at the outer corner,
   flipped (MX) so that its pins face north into the delay logic. The dump
   RAM sits along the north edge at the inner corner, pins facing south into
   the correlator. Each pin edge has a 45-um strip for registers, ties and
-  hold cells, which leaves 354 um of rows between the two strips. The ADC
-  pins (18) are on the south edge, the channelizer pins (18) on the north
-  edge, and ``lane_clk``, resets, buses and scan (98 pins since the register
-  bus was narrowed to 8 bits) on the inner edge. ``lane_clk`` is at the
-  middle of that edge, and the other pins are gathered between it and the
-  dump RAM, at the north end, where the top's buses come down the central
-  channel from the band (upper row) or meet it from the channel between the
-  rows (lower row). The west partitions are placed R0 and
-  the east ones MY, so that every inner edge faces the central channel.
+  hold cells. The ADC pins (18) are on the south edge east of the 2P RAM,
+  and the reference pins (9) on the same edge 150 to 300 um from the inner
+  corner, beside the top's reference registers. The channelizer pins (18)
+  are on the north edge, and the buses, resets, scan and the partition's
+  number (94 pins) on the same edge in the 280 um west of the dump RAM, so
+  that an upper partition meets the band without a wire in the central
+  channel and a lower one meets the channel between the rows. Only
+  ``lane_clk`` is on the inner edge, at its middle, where the top's clock
+  branch ends. The west partitions are placed R0 and the east ones MY, so
+  that every inner edge faces the central channel.
 * **Band.** From west to east: two columns of two history RAMs, the lower
   row R0 with pins facing south and the upper row MX with pins facing north,
   back to back. The coefficient table sits in the lower row, flush east
   under the keep-out with its pins south, and the estimator stands above it
   and west of the keep-out. The channelizer port registers use the north
-  strip.
+  strip. All four dump receivers, the lane bus and the register port stand
+  in the band too, so the channels hold only the ADC port registers, the
+  reference filter and the clock switch's registers (south channel and the
+  foot of the central channel), the upper partitions' reference copies
+  (beside the central channel, between the rows), buffers and the clock
+  tree. The two history RAMs of a row share one write bus, and each row's
+  host read is merged in its own strip, so that 32 read wires cross the RAM
+  rows.
 * **Top pins.** ADC data and the two sample clocks (83 pins, the clocks side
   by side at the middle) are on the south edge, the channelizer port
   (72 pins) on the north edge west of the keep-out, the register port and

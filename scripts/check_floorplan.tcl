@@ -350,19 +350,33 @@ if {$level eq "dtc_antenna"} {
   }
   check_pin_strips 45.0 $core
 
-  # Pins: ADC south, channelizer north, the rest on the inner edge with lane_clk at its middle
+  # Pins: ADC and reference south, the reference 150 to 300 um from the inner
+  # corner; lane_clk alone on the inner edge, at its middle; channelizer, buses,
+  # resets and scan north, all but the channelizer west of the dump store and
+  # within 300 um of it
+  set dump_west $die_east
+  if {[llength $dump_ram] == 1} {
+    set dump_west [lindex [box_um [$dump_ram getBBox]] 0]
+  }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
     set name [$bterm getName]
     set side [pin_side $bterm]
+    lassign [pin_center $bterm] x y
     if {[string match adc_* $name]} {
       check {$side eq "south"} "$name is on the $side edge, not the south edge"
+    } elseif {[string match ref_* $name]} {
+      check {$side eq "south" && $x > $die_east - 310.0 && $x < $die_east - 140.0} \
+        "$name is not on the south edge 150 to 300 um from the inner corner"
+    } elseif {$name eq "lane_clk"} {
+      check {$side eq "east"} "$name is on the $side edge, not the inner (east) edge"
     } elseif {[string match chan_* $name]} {
       check {$side eq "north"} "$name is on the $side edge, not the north edge"
     } else {
-      check {$side eq "east"} "$name is on the $side edge, not the inner (east) edge"
+      check {$side eq "north" && $x < $dump_west && $x > $dump_west - 300.0} \
+        "$name is not on the north edge within 300 um west of the dump store"
     }
   }
   set clock_y [lindex [pin_center [$block findBTerm lane_clk]] 1]
@@ -375,9 +389,10 @@ if {$level eq "dtc_antenna"} {
   # TOP
   puts [format "check_floorplan: utilization %.1f %%" [utilization]]
   set channel 30.0
-  set band 340.0
   set keepout 200.0
-  set strip 45.0
+  set strip 90.0
+  set history_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+  set band [expr {2 * [um [$history_master getHeight]] + 2 * $strip}]
   set width [expr {$die_east - $die_west}]
   set height [expr {$die_north - $die_south}]
   check {abs($width / $height - 1.5) < 0.01} [format "the die is %.3f:1, not 1.5:1" [expr {$width / $height}]]

@@ -74,20 +74,33 @@ set north_south [expr {$row_top - 8 * $row_height}]
 # The strip under the coefficient table and the foot of the column west of
 # it. The column's lower 130 um leave both this region and the estimator's
 # at about 97% of their rows.
-set receiver_north [expr {$band_south + [dbu 130.0]}]
+set receiver_north [expr {$band_south + [dbu 115.0]}]
 
-# The reference filter takes the middle 1,000 um of the south channel, beside
-# the reference pins, and the lanes' capture row the channel either side of
-# it, each lane under its partition. Left to the whole channel, the placer
-# spreads the filter's stages along the five rows and their wires cross the
-# die.
+# The reference filter takes the middle 1,600 um of the south channel,
+# beside the reference pins. Left to the whole channel, the placer spreads
+# the filter's stages along the five rows and their wires cross the die. The
+# lanes' port registers stand fixed at their pins and need no region.
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set reference_west [expr {$middle - [dbu 500.0]}]
-set reference_east [expr {$middle + [dbu 500.0]}]
+set reference_west [expr {$middle - [dbu 800.0]}]
+set reference_east [expr {$middle + [dbu 800.0]}]
 
-# The registers of the clock switch take the foot of the central channel,
-# above its clock gates and muxes at the middle of the south edge
-set switch_top [expr {$south_top + [dbu 150.0]}]
+# The registers of the clock switch take 300 um of the central channel, 60 um
+# above their clock gates and muxes at the middle of the south edge, at about
+# half the rows' density. The channel's mouth stays free for the reference
+# filter's outputs and the clock trunk, which climb past it.
+set switch_bottom [expr {$south_top + [dbu 60.0]}]
+set switch_top [expr {$switch_bottom + [dbu 300.0]}]
+
+# The upper RAMs' read word, merged in the north strip, takes the strip's
+# east end, so that it reaches the reply beside the estimator past the RAMs'
+# east edge rather than across them on TopMetal1
+set merge_west [expr {$history_east - [dbu 150.0]}]
+
+# The upper partitions' copies of the reference broadcast stand in the
+# channel between the rows beside their pins, so that one copy of the
+# reference, not two, climbs the central channel past the clock switch
+set relay_west [expr {$channel_west - [dbu 150.0]}]
+set relay_east [expr {$channel_east + [dbu 150.0]}]
 
 # GROUPS BY NAME
 # Each region holds the cells whose hierarchical name matches one of its
@@ -106,22 +119,16 @@ set switch_top [expr {$south_top + [dbu 150.0]}]
 # takes the lane bus, and the upper RAMs' read registers and the host halves
 # cut from them stay in the north strip at their pins, which leaves 64 read
 # wires as the main traffic across the RAMs. The register port and the reset
-# synchronizers take the strip's west end and the west channel below it,
-# beside their pins, which frees the strip for the lane bus's wires to the
-# estimator and the central channel. The top rows take the channelizer port
+# synchronizers take the strip's west end, beside their pins. The top rows take the channelizer port
 # registers and the dump receiver of the upper west partition.
 #
-# The band cannot also hold the receivers of the lower partitions, so these
-# two shift registers, whose only long wires are their byte input and their
-# head output, fill the row channel and the side channels. The west one,
-# which gives the upper west channel to the register port, also takes the
-# south channel's west end. The central channel, which carries the clock
-# trunk and the buses, is left to buffers and to the reference broadcast
-# registers, which have no region and stand beside the partitions' pins.
-set partition_west [lindex $wests 0]
-set partition_east [lindex $easts end]
-set capture_west [expr {$partition_west + [dbu 600.0]}]
-set register_port_south [expr {$band_south - [dbu 360.0]}]
+# The receivers of the lower partitions join the band too, the west one in
+# the north strip over the upper RAMs' pins and the east one in the
+# estimator's region, so that only their byte streams travel the channels.
+# The channels hold the port registers, the reference and the clock switch.
+# The central channel, which carries the clock trunk and the buses, is left
+# to buffers and to the reference broadcast registers, which have no region
+# and stand beside the partitions' pins.
 set register_port_east [expr {[$core xMin] + [dbu 400.0]}]
 set regions [list \
   coefficient [list [list $history_east $band_south [$coef_box xMin] $receiver_north] \
@@ -129,33 +136,25 @@ set regions [list \
     [list {^g_dump\[3\]\.} {^u_lane_bus\.(u_coef_table|coef_q|coef_half_q)} {^u_estimator\.u_load_sender\.}] \
   estimator [list [list $history_east $receiver_north [$coef_box xMin] $north_south] \
                   [list [$coef_box xMin] [$coef_box yMax] [$core xMax] $north_south]] \
-    [list {^u_estimator\.} {^u_frame_timer\.} \
+    [list {^u_estimator\.} {^u_frame_timer\.} {^g_dump\[1\]\.} \
       {^u_lane_bus\.(top_rdata_q|u_top_read_gate|g_manual|u_gains_gate|gains|loop_mode)}] \
-  upper_history [list [list [$core xMin] $history_north $history_east $north_south]] \
-    [list {^u_lane_bus\.g_history\[[23]\]\.}] \
+  upper_history [list [list [$core xMin] $history_north $merge_west $north_south]] \
+    [list {^u_lane_bus\.g_history\[[23]\]\.} {^g_dump\[0\]\.}] \
+  upper_merge [list [list $merge_west $history_north $history_east $north_south]] \
+    [list {^u_lane_bus\.upper_half_q}] \
   band [list [list $register_port_east $band_south $history_east $history_south]] \
     [list {^u_lane_bus\.}] \
-  register_port [list [list [$core xMin] $register_port_south $partition_west $band_south] \
-                      [list [$core xMin] $band_south $register_port_east $history_south]] \
+  register_port [list [list [$core xMin] $band_south $register_port_east $history_south]] \
     [list {^u_reg_port\.} {^u_(lane|host|bridge|hk)_reset_sync\.}] \
   north [list [list [$core xMin] $north_south $keep_west [$core yMax]]] \
     [list {^u_chan_output\.} {^g_dump\[2\]\.}] \
-  capture [list [list $capture_west [$core yMin] $reference_west $south_top] \
-                [list $reference_east [$core yMin] [$core xMax] $south_top]] \
-    [list {^u_adc_capture\.(lane_data|lane_ovr)}] \
   reference [list [list $reference_west [$core yMin] $reference_east $south_top]] \
     [list {^u_adc_capture\.(ref_sample_q|ref_ovr_q|tap_q|near_|far_|hilbert_q|in_phase_q|quadrature_q)} \
       {^u_adc_capture\.(frame_mark_q|overrange_count_q|ref_overrange)}] \
-  switch [list [list $channel_west $south_top $channel_east $switch_top]] \
+  switch [list [list $channel_west $switch_bottom $channel_east $switch_top]] \
     [list {^u_clock_switch\.}] \
-  dump_west [list [list [$core xMin] $row_channel_south $channel_west $row_channel_north] \
-                  [list [$core xMin] $south_top $partition_west $row_channel_south] \
-                  [list [$core xMin] [$core yMin] $capture_west $south_top]] \
-    [list {^g_dump\[0\]\.}] \
-  dump_east [list [list $channel_east $row_channel_south [$core xMax] $row_channel_north] \
-                  [list $partition_east $south_top [$core xMax] $row_channel_south] \
-                  [list $partition_east $row_channel_north [$core xMax] $band_south]] \
-    [list {^g_dump\[1\]\.}]]
+  relay [list [list $relay_west $row_channel_south $relay_east $row_channel_north]] \
+    [list {^u_adc_capture\.ref_(i|q)\[(8|9|1[0-5])\]} {^u_adc_capture\.ref_frame\[[23]\]}]]
 set free_patterns [list {^u_adc_capture\.}]
 
 proc region_of {name patterns} {

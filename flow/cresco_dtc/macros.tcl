@@ -50,17 +50,24 @@ place_fixed [macro_named $block u_ant3] $east_x $north_y MY
 # TOP BAND
 # The history RAMs stand in two columns of two, back to back: the lower row
 # R0 with its pins facing south and the upper row MX with its pins facing
-# north, each pin edge with a 45-um strip for its registers. The coefficient
-# table sits in the lower row, flush east under the keep-out, pins south.
-set strip 45.0
+# north, each pin edge with a 90-um strip for its registers and the top's
+# logic. The coefficient table sits in the lower row, flush east under the
+# keep-out, pins south.
+set strip 90.0
 set band_south [expr {$north_y + $partition_height}]
 set history [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set history_width [expr {double([$history getWidth]) / $units}]
 set history_height [expr {double([$history getHeight]) / $units}]
 # The gap between the columns is the only place where wires cross the RAM
 # rows below TopMetal1, so it is a channel of its own for the lane bus
-set column_gap 60.0
-set lower_y [expr {$band_south + $strip}]
+set column_gap 20.0
+# The band is a little deeper than two rows and two strips, and the spare
+# height goes to the south strip, which carries the lane bus and the wires
+# between the register port and the estimator. The rows stay on the row grid.
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $units}]
+set core_south [expr {double([$core yMin]) / $units}]
+set lower_y [expr {$core_north - $strip - 2 * $history_height}]
+set lower_y [expr {$core_south + floor(($lower_y - $core_south) / $row_height) * $row_height}]
 set upper_y [expr {$lower_y + $history_height}]
 foreach {index x y orient} [list \
   0 $core_west $lower_y R0 \
@@ -74,7 +81,7 @@ set table_width [expr {double([[$table getMaster] getWidth]) / $units}]
 place_fixed $table [expr {$core_east - $table_width}] $lower_y R0
 
 if {$upper_y + $history_height + $strip > $core_north} {
-  utl::error FLW 931 "macros: the upper history row leaves no 45-um strip below the north edge"
+  utl::error FLW 931 "macros: the upper history row leaves no 90-um strip below the north edge"
 }
 
 # KEEP-OUT

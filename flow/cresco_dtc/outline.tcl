@@ -11,13 +11,13 @@ proc size_um {master} {
 # Two rows of two partitions with 30-um channels west, between and east of
 # the columns, and south of and between the rows. The band on top takes what
 # is left of a 1.5:1 die, and must hold two rows of history RAMs back to back
-# with a 45-um strip at each pin edge.
+# with a 90-um strip at each pin edge, where the top's own logic stands.
 lassign [size_um [$db findMaster dtc_antenna]] partition_width partition_height
 lassign [size_um [$db findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]] ram_width ram_height
 # Channels of just under 30 um, on the Metal2 and Metal3 pitches
 set channel_x [expr {floor(30.0 / 0.48) * 0.48}]
 set channel_y [expr {floor(30.0 / 0.42) * 0.42}]
-set strip 45.0
+set strip 90.0
 set band_least [expr {2 * $ram_height + 2 * $strip}]
 
 set die_width [expr {2 * $partition_width + 3 * $channel_x}]

@@ -95,9 +95,37 @@ set south_ports [concat [port_names $block adc_data*] [port_names $block adc_ovr
 pins_by_partition $south_ports bottom [expr {$die_west + $clearance}] [expr {$die_east - $clearance}]
 
 # NORTH EDGE
-# Each lane leaves above the channelizer pins of its partition, west of the keep-out
+# The lanes of the two west partitions leave above the west history RAMs,
+# and those of the east ones above the coefficient table, west of the
+# keep-out. Their wires cross the RAM rows on TopMetal1 alone, which has
+# about one free track in 6 um there, so each side's 36 lanes spread over a
+# RAM's width rather than the 200 um of their partitions' pins.
 set north_ports [port_names $block chan_*]
-pins_by_partition $north_ports top [expr {$die_west + $clearance}] [expr {$die_east - $keepout - $clearance}]
+set west_lanes {}
+set east_lanes {}
+set middle [expr {($die_west + $die_east) / 2.0}]
+foreach name $north_ports {
+  set sides [lsort -unique [lmap iterm [partition_pins_behind [$block findBTerm $name]] {
+    expr {[[[$iterm getInst] getBBox] xMin] / $units < $middle ? "west" : "east"}}]]
+  if {$sides eq "west"} {
+    lappend west_lanes $name
+  } elseif {$sides eq "east"} {
+    lappend east_lanes $name
+  } else {
+    utl::error FLW 940 "pins: $name reaches no single side's partitions"
+  }
+}
+set table_west $die_east
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+    set table_west [expr {double([[$inst getBBox] xMin]) / $units}]
+  }
+}
+set_io_pin_constraint -pin_names $west_lanes -region [format "top:%.2f-%.2f" \
+  [expr {$die_west + $clearance}] [expr {$die_west + 780.0}]]
+set_io_pin_constraint -pin_names $east_lanes -region [format "top:%.2f-%.2f" \
+  [expr {$table_west + $clearance}] [expr {$die_east - $keepout - $clearance}]]
+puts "pins: [llength $west_lanes] west and [llength $east_lanes] east channelizer pins"
 
 # WEST EDGE
 # The register port and the resets enter beside the west end of the band's
@@ -124,12 +152,11 @@ set_io_pin_constraint -pin_names clk_hk -region [format "left:%.2f-%.2f" \
 lappend west_ports clk_hk
 
 # EAST EDGE
-# No horizontal wire can cross a partition, so the scan ports of the
-# partitions' chains stand where the channel between the rows meets the east
-# edge, the lower partitions' south of the upper ones'. Their wires then run
-# west along that channel to the north ends of the inner edges, where the
-# partitions' scan pins stand. The top's own chains and the test controls
-# take the rest of the edge below the keep-out.
+# No horizontal wire can cross a partition. Each partition's scan pins stand
+# on its north edge with its buses, so the scan ports of the lower
+# partitions stand where the channel between the rows meets the east edge,
+# and those of the upper ones in the band, below the keep-out. The top's own
+# chains and the test controls take the rest of the edge below the keep-out.
 set east_ports [concat [port_names $block scan_*] [port_names $block test_mode]]
 set lower_ports {}
 set upper_ports {}
@@ -152,13 +179,13 @@ foreach name $east_ports {
   }
 }
 set_io_pin_constraint -pin_names $lower_ports -region [format "right:%.2f-%.2f" \
-  [expr {$row_channel_south - 60.0}] [expr {$row_channel_south + 15.0}]]
+  [expr {$row_channel_south - 40.0}] [expr {$row_channel_north + 40.0}]]
 set_io_pin_constraint -pin_names $upper_ports -region [format "right:%.2f-%.2f" \
-  [expr {$row_channel_south + 15.0}] [expr {$row_channel_north + 60.0}]]
+  [expr {$band_south + $clearance}] [expr {$die_north - $keepout - $clearance}]]
 set rest [lmap name $east_ports {expr {$name in $lower_ports || $name in $upper_ports ? [continue] : $name}}]
 set_io_pin_constraint -pin_names $rest -region [format "right:%.2f-%.2f" \
   [expr {$die_south + $clearance}] [expr {$die_north - $keepout - $clearance}]]
-puts "pins: [llength $lower_ports] lower and [llength $upper_ports] upper scan pins at the row channel"
+puts "pins: [llength $lower_ports] lower scan pins at the row channel, [llength $upper_ports] upper in the band"
 
 puts "pins: [expr {[llength $south_ports] + 11}] south, [llength $north_ports] north,\
   [llength $west_ports] west, [llength $east_ports] east"

@@ -40,13 +40,17 @@ set utilization 0.53
 set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
 
 # SHAPE
-# Two rows of two partitions with 30-um channels, under the 340-um band, make
-# the top 1.5 times as wide as high when the partition's die is 1.5 h + 255 um
-# wide: 2 w + 3 x 30 = 1.5 (2 h + 2 x 30 + 340)
+# Two rows of two partitions with 30-um channels, under the top's band, make
+# the top 1.5 times as wide as high: 2 w + 3 cx = 1.5 (2 h + 2 cy + band).
+# The band holds two rows of history RAMs (118.78 um each) back to back with
+# a 90-um strip at each pin edge, which gives the top's own logic its room.
 set margin_x 3.84
 set margin_y 3.78
 set slope 1.5
-set offset 255.0
+set channel_x [expr {floor(30.0 / 0.48) * 0.48}]
+set channel_y [expr {floor(30.0 / 0.42) * 0.42}]
+set band [expr {2 * 118.78 + 2 * 90.0}]
+set offset [expr {$slope * (2 * $channel_y + $band) / 2 - 1.5 * $channel_x}]
 set extra [expr {$offset + $slope * 2 * $margin_y - 2 * $margin_x}]
 set core_height [expr {(-$extra + sqrt($extra ** 2 + 4 * $slope * $core_area)) / (2 * $slope)}]
 

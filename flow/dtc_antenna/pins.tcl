@@ -1,8 +1,14 @@
 # PINS
 # ADC samples enter on the south edge beside the coarse delay RAM, and the
-# channelizer lanes leave on the north edge beside the dump store. Everything
-# else faces the top's central channel on the inner (east) edge, with lane_clk
-# at its middle, where the top's clock branch ends.
+# channelizer lanes leave on the north edge west of the dump store. The
+# buses to the top's band leave on the north edge too, between the lanes and
+# the dump store, so that an upper partition meets the band without a wire
+# in the central channel, and a lower one meets the channel between the
+# rows. Scan goes with the buses, since the south channel is crowded by the
+# top's reference filter and clock switch. The reference lane enters on the
+# south edge near the inner corner, beside the top's reference registers in
+# the south channel and the channel between the rows. Only lane_clk stands on the inner edge, at its
+# middle, where the top's clock branch ends.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -37,32 +43,35 @@ set lane_clk_y [expr {($die_south + $die_north) / 2.0}]
 place_pin -pin_name lane_clk -layer Metal3 -force_to_die_boundary -location [list $die_east $lane_clk_y]
 
 # SOUTH EDGE
+# The reference takes 150 um of the edge between 150 and 300 um from the
+# inner corner, and the ADC lanes the edge west of it, east of the coarse
+# delay RAM. The last 150 um stay free, since the top's clock
+# switch and sample-clock pins crowd the channel below the inner corners.
+set corner_west [expr {$die_east - 300.0}]
+set corner_east [expr {$die_east - 150.0}]
 set delay_ram [macro_box $block RM_IHPSG13_2P_*]
 set adc_west [expr {double([$delay_ram xMax]) / $units + $clearance}]
 set adc_ports [concat [port_names $block adc_data*] [port_names $block adc_ovr*]]
-set_io_pin_constraint -pin_names $adc_ports -region [format "bottom:%.2f-%.2f" $adc_west [expr {$die_east - $clearance}]]
+set_io_pin_constraint -pin_names $adc_ports -region [format "bottom:%.2f-%.2f" $adc_west [expr {$corner_west - $clearance}]]
+set corner_ports [port_names $block ref_*]
+set_io_pin_constraint -pin_names $corner_ports -region [format "bottom:%.2f-%.2f" $corner_west $corner_east]
 
 # NORTH EDGE
+# The 280 um west of the dump store take the buses, resets, scan and the
+# partition's number, and the edge west of them the channelizer lanes
+set bus_width 280.0
 set dump_ram [macro_box $block RM_IHPSG13_1P_*]
-set chan_east [expr {double([$dump_ram xMin]) / $units - $clearance}]
+set bus_east [expr {double([$dump_ram xMin]) / $units - $clearance}]
+set bus_west [expr {$bus_east - $bus_width}]
 set chan_ports [concat [port_names $block chan_data*] [port_names $block chan_valid*]]
-set_io_pin_constraint -pin_names $chan_ports -region [format "top:%.2f-%.2f" [expr {$die_west + $clearance}] $chan_east]
-
-# INNER EDGE
-# The buses, resets and scan gather in the edge's north half, above
-# lane_clk. The top's buses come down the central channel from the band, so
-# an upper partition meets them at its north end, and a lower one, with the
-# same pins, where the channel between the rows joins the central channel.
-# The dump store RAM stands flush with this edge at the north, and the strip
-# beside it holds only a few vertical tracks, so the pins stop short of it.
-set inner_north [expr {double([$dump_ram yMin]) / $units - $clearance}]
-set inner_ports {}
+set_io_pin_constraint -pin_names $chan_ports -region [format "top:%.2f-%.2f" [expr {$die_west + $clearance}] [expr {$bus_west - $clearance}]]
+set bus_ports {}
 foreach name [port_names $block *] {
-  if {$name ne "lane_clk" && $name ni $adc_ports && $name ni $chan_ports} {
-    lappend inner_ports $name
+  if {$name ne "lane_clk" && $name ni $adc_ports && $name ni $chan_ports && $name ni $corner_ports} {
+    lappend bus_ports $name
   }
 }
-set_io_pin_constraint -pin_names $inner_ports -region [format "right:%.2f-%.2f" \
-  [expr {$lane_clk_y + $clearance}] $inner_north]
+set_io_pin_constraint -pin_names $bus_ports -region [format "top:%.2f-%.2f" $bus_west $bus_east]
 
-puts "pins: [llength $adc_ports] south, [llength $chan_ports] north, [expr {[llength $inner_ports] + 1}] east"
+puts "pins: [expr {[llength $adc_ports] + [llength $corner_ports]}] south,\
+  [expr {[llength $chan_ports] + [llength $bus_ports]}] north, 1 east"
