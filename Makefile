@@ -3,13 +3,14 @@ SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 LEVELS := dtc_antenna cresco_dtc
 
-.PHONY: all cases check-cases model function early ci
+.PHONY: all cases check-cases model function early ci signoff signoff-levels signoff-scripts
 
 all: ci
 
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/signoff_scripts.mk
+include scripts/rate_change.mk
 
 # MODEL AND CASES
 cases:
@@ -34,6 +35,40 @@ early: early-dtc_antenna early-cresco_dtc-synth
 # The top is not placed in CI, so its early run reads the synthesized netlist
 early-cresco_dtc-synth: build/cresco_dtc/synth.v
 	signoff run signoff/cresco_dtc.toml -j $(SIGNOFF_CORES) --early build/cresco_dtc/synth.v --out build/signoff/cresco_dtc.early
+
+# SIGN-OFF
+# Every level from the checkout to GDS, the sign-off command on each level,
+# then the project's own scripts on the final layouts and netlists. The top's
+# make starts only once the partition's routed views exist, because make
+# picks the views that it finds when it reads the flow's rules. Every step
+# runs even when one before it failed, and any failure fails the target.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresco_dtc \
+  clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
+  xcheck rate-change-netlist
+SIGNOFF_SETTINGS := SCAN_NETLIST_dtc_antenna=$(FLOW_BUILD)/dtc_antenna/final.v \
+  SCAN_NETLIST_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v \
+  XCHECK_VIEWS="rtl dtc_antenna_final cresco_dtc_final"
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-levels || status=1; \
+	$(MAKE) -k signoff-scripts || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
+	echo "make signoff: every level and script passed"
+
+signoff-levels:
+	$(MAKE) final-dtc_antenna
+	$(MAKE) abstract-dtc_antenna
+	$(MAKE) final-cresco_dtc
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	exit $$status
+
+signoff-scripts:
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) $(SIGNOFF_SETTINGS)
 
 # CONTINUOUS INTEGRATION
 ci: check-cases function ci-flow early

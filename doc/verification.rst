@@ -195,6 +195,83 @@ With ``+power_up_ns=300`` the netlist views pass, but the RTL view stops on
 the partition's own ``lane_clk_phase`` assertion, which sees a 724-ps phase
 of the lane clock before the first reset. Unlike the clock switch's
 assertion, it is not held off until that reset.
+
+Rate changes on the netlists
+----------------------------
+
+The specification requires 200 rate changes at random phases with no
+lane-clock pulse under 3.5 ns, on the RTL and on the netlist. On the RTL the
+bench's ``rate_change`` run covers this with the design's own assertions in
+the clock switch and at each partition's ``lane_clk`` pin. A netlist has no
+such assertions, so ``make rate-change-netlist`` runs the same bench on the
+netlists of both levels with a monitor of its own,
+``tests/rate_change/lane_clock_monitor.sv``, bound into the bench by
+``tests/rate_change/lane_clock_bind.sv``. The bench is not changed.
+
+The run is the bench's ``rate_change`` run. It holds plain changes, a second
+``RATE`` write 0 to 11 housekeeping cycles after the first, and ``rst_hk_n``
+asserted at 25 steps across the measured length of a change, and it checks
+``STATUS``, ``RATE`` and the lane data after every change.
+
+The monitor watches five points of the netlist:
+
+* the switch output, at the output pin of the switch's OR gate
+  (``u_clock_switch.u_clock_or``), whatever the flow named its net;
+* the ``lane_clk`` pin of each of ``u_ant0`` to ``u_ant3``.
+
+From the release of the first housekeeping reset on, it measures every high
+and every low phase between two edges at each point. A phase under 3.5 ns,
+or an unknown lane clock, is a failure of the bench, so the run does not
+print ``BENCH PASS``. At the end the monitor gives the shortest high and low
+phase and the number of pulses at each point, and its own verdict
+``PULSE PASS`` or ``PULSE FAIL``. The run passes only with both pass lines,
+at least 200 changes and all ten phase figures, and fails on a time-out or
+a missing netlist.
+
+The netlists run in the simulator with the kit's cell and SRAM models,
+without specify blocks and without SDF. The run is therefore a zero-delay
+functional simulation. It shows that the switch's logic never lets a short
+phase through, but not how the routed tree stretches or narrows a phase.
+That is the duty-cycle distortion, which the clock tree measures give. The
+netlists are ``RATE_CHANGE_TOP`` and ``RATE_CHANGE_PARTITION``, by default
+the routed ``final.v`` of each level, and ``RATE_CHANGE_SEED`` sets the
+random phases.
+
+``make rate-change-faults`` shows the check failing. It ties the data input
+of the first synchronizer stage of ``u_a_enabled_sync`` and of
+``u_b_enabled_sync`` low in a copy of the top's netlist, so that neither
+side's enable waits for the other side to be off. Both gates then run at
+once during a change, and the OR gate passes short phases. The target passes
+only when the run fails and the monitor has reported a short phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - figures
+     - time
+   * - ``rate-change-netlist``, seed 1, routed netlists of both levels
+     - pass
+     - 200 changes, shortest high and low phase 3.571 ns at the switch
+       output and at every ``lane_clk`` pin, 15,176 pulses at each point
+     - 22 s
+   * - ``rate-change-netlist``, seeds 2 to 4, placed top with the routed
+       partition
+     - pass
+     - as above, with 14,562 to 15,060 pulses
+     - 15 s each
+   * - ``rate-change-faults``
+     - fails
+     - a low phase of 1.807 ns at all five points in the first change, 185
+       phases under 3.5 ns over the five points, the shortest 0.021 ns, and
+       the bench's output words 3.787 ns apart (placed top)
+     - 4 to 9 s
+
+The first row is the run on the routed layouts of commit ``7d53896``. The
+shortest phase is half the period of ``clk_a``, as a zero-delay simulation
+gives it.
+
 Clock tree and flat timing checks
 ---------------------------------
 

@@ -83,11 +83,27 @@ def no_reset(lines, pattern):
     print(f"netlist_fault: reset of {count} flops matching {pattern} tied inactive")
 
 
+def tie_low(lines, pattern, pin):
+    count = 0
+    for cell, name, first, last in instances(lines):
+        if not fnmatch.fnmatchcase(name.lstrip("\\"), pattern):
+            continue
+        line = pin_line(lines, first, last, pin)
+        if line is None:
+            continue
+        print(f"netlist_fault: {pin} of {name} ({connection(lines[line], pin)}) tied low")
+        lines[line] = set_connection(lines[line], pin, "1'b0")
+        count += 1
+    if count == 0:
+        sys.exit(f"netlist_fault: no cell with pin {pin} matches {pattern}")
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=["cut", "swap", "no-reset"])
+parser.add_argument("fault", choices=["cut", "swap", "no-reset", "tie-low"])
 parser.add_argument("netlist")
 parser.add_argument("output")
-parser.add_argument("--instances", default="", help="glob of the flops for no-reset")
+parser.add_argument("--instances", default="", help="glob of the cells for no-reset and tie-low")
+parser.add_argument("--pin", default="D", help="input pin for tie-low")
 args = parser.parse_args()
 
 with open(args.netlist) as source:
@@ -96,7 +112,9 @@ if args.fault == "cut":
     cut(lines)
 elif args.fault == "swap":
     swap(lines)
-else:
+elif args.fault == "no-reset":
     no_reset(lines, args.instances)
+else:
+    tie_low(lines, args.instances, args.pin)
 with open(args.output, "w") as target:
     target.write("\n".join(lines))
