@@ -119,6 +119,10 @@ check-floorplan-$(1): $(FLOW_BUILD)/$(1)/placed.def
 	FLOW_LEFS="$$($(1)_LEFS)" FLOW_DEF=$(FLOW_BUILD)/$(1)/placed.def FLOW_CONFIG=flow/$(1)/config.mk \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl
 
+check-floorplan-final-$(1): $(FLOW_BUILD)/$(1)/final.def
+	FLOW_LEFS="$$($(1)_LEFS)" FLOW_DEF=$(FLOW_BUILD)/$(1)/final.def FLOW_CONFIG=flow/$(1)/config.mk \
+	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl
+
 early-$(1): $(FLOW_BUILD)/$(1)/placed.def
 	signoff run signoff/$(1).toml --early $(FLOW_BUILD)/$(1)/placed.def
 

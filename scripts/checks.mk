@@ -12,6 +12,8 @@ XCHECK_FILES_dtc_antenna_synth = $(xcheck_top_without_partition) $(FLOW_BUILD)/d
 XCHECK_FILES_dtc_antenna_placed = $(xcheck_top_without_partition) $(FLOW_BUILD)/dtc_antenna/placed.v
 XCHECK_FILES_cresco_dtc_synth = $(FLOW_BUILD)/cresco_dtc/synth.v $(FLOW_BUILD)/dtc_antenna/synth.v
 XCHECK_FILES_cresco_dtc_placed = $(FLOW_BUILD)/cresco_dtc/placed.v $(FLOW_BUILD)/dtc_antenna/placed.v
+XCHECK_FILES_dtc_antenna_final = $(xcheck_top_without_partition) $(FLOW_BUILD)/dtc_antenna/final.v
+XCHECK_FILES_cresco_dtc_final = $(FLOW_BUILD)/cresco_dtc/final.v $(FLOW_BUILD)/dtc_antenna/final.v
 
 .PHONY: xcheck xcheck-faults
 xcheck: $(foreach view,$(XCHECK_VIEWS),xcheck-$(view))
@@ -23,7 +25,7 @@ xcheck-$(1): $$(XCHECK_FILES_$(1)) tests/xcheck/cresco_dtc_xcheck_tb.sv tools/xc
 	XCHECK_PLUSARGS="$(XCHECK_PLUSARGS)" tools/xcheck.sh $(1) $(CHECKS_BUILD)/xcheck $$(XCHECK_FILES_$(1))
 endef
 
-$(foreach view,rtl dtc_antenna_synth dtc_antenna_placed cresco_dtc_synth cresco_dtc_placed,$(eval $(call xcheck_view,$(view))))
+$(foreach view,rtl dtc_antenna_synth dtc_antenna_placed dtc_antenna_final cresco_dtc_synth cresco_dtc_placed cresco_dtc_final,$(eval $(call xcheck_view,$(view))))
 
 # The check must fail on RTL whose CORR_SHIFT register has lost its reset, and on
 # a partition netlist whose active coefficients of lane 0 have lost theirs
