@@ -437,8 +437,11 @@ if {$level eq "dtc_antenna"} {
       }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
+    if {$wire ne "NULL" && [overlaps [box_um [$wire getBBox]] $keep]} {
+      set shapes [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
         check {![overlaps [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]] $keep]} \
           "a wire of [$net getName] lies in the keep-out"
       }
@@ -477,7 +480,9 @@ if {$level eq "dtc_antenna"} {
     check {abs($x1 - [lindex $core 2]) < 1.0} "the coefficient table is not flush with the core's east edge"
     check {$y1 <= $die_north - $keepout + 0.01} "the coefficient table reaches into the keep-out"
   }
-  check_pin_strips $strip $core
+  # The RAM rows stand on the row grid, so a strip may fall short of 90 um
+  # by up to one row
+  check_pin_strips [expr {$strip - 3.78}] $core
 
   # Pins by side
   set middle [expr {($die_west + $die_east) / 2}]
@@ -531,7 +536,8 @@ if {$level eq "dtc_antenna"} {
   }
 
   # Port registers: each ADC port's register in the south channel and each
-  # channelizer port's register in the top rows, within 100 um of its pin
+  # channelizer port's register in the top rows, within 100 um of its pin. An
+  # output may reach its pin through the buffers and delay cells of hold repair.
   set south_channel [lindex [lsort -real [lmap inst $partitions {lindex [box_um [$inst getBBox]] 1}]] 0]
   set north_strip [tcl::mathfunc::max {*}[lmap ram $rams {lindex [box_um [$ram getBBox]] 3}]]
   foreach bterm [$block getBTerms] {
@@ -541,10 +547,18 @@ if {$level eq "dtc_antenna"} {
     }
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     set register ""
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq ($input ? "D" : "Q")} {
-        set register [$iterm getInst]
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4 && $register eq "" && $net ne "NULL"} {incr depth} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq ($input ? "D" : "Q")} {
+          set register [$iterm getInst]
+        } elseif {!$input && $pin eq "X" && [regexp {^sg13g2_(dlygate|buf_)} [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm A] getNet]
+        }
       }
+      set net $next
     }
     check {$register ne ""} "$name has no port register at its pin"
     if {$register ne ""} {

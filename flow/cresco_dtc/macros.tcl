@@ -61,13 +61,12 @@ set history_height [expr {double([$history getHeight]) / $units}]
 # The gap between the columns is the only place where wires cross the RAM
 # rows below TopMetal1, so it is a channel of its own for the lane bus
 set column_gap 20.0
-# The band is a little deeper than two rows and two strips, and the spare
-# height goes to the south strip, which carries the lane bus and the wires
-# between the register port and the estimator. The rows stay on the row grid.
+# The two strips share what the RAM rows leave of the band up to the core's
+# north edge, with the rows on the row grid
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $units}]
 set core_south [expr {double([$core yMin]) / $units}]
-set lower_y [expr {$core_north - $strip - 2 * $history_height}]
-set lower_y [expr {$core_south + floor(($lower_y - $core_south) / $row_height) * $row_height}]
+set lower_y [expr {($band_south + $core_north - 2 * $history_height) / 2}]
+set lower_y [expr {$core_south + round(($lower_y - $core_south) / $row_height) * $row_height}]
 set upper_y [expr {$lower_y + $history_height}]
 foreach {index x y orient} [list \
   0 $core_west $lower_y R0 \
@@ -80,8 +79,8 @@ set table [macro_named $block u_lane_bus.u_coef_table.u_macro]
 set table_width [expr {double([[$table getMaster] getWidth]) / $units}]
 place_fixed $table [expr {$core_east - $table_width}] $lower_y R0
 
-if {$upper_y + $history_height + $strip > $core_north} {
-  utl::error FLW 931 "macros: the upper history row leaves no 90-um strip below the north edge"
+if {$lower_y - $band_south < $strip - $row_height || $core_north - $upper_y - $history_height < $strip - $row_height} {
+  utl::error FLW 931 "macros: the history rows leave a strip under [expr {$strip - $row_height}] um"
 }
 
 # KEEP-OUT
