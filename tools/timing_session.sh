@@ -15,12 +15,10 @@ rm -f "$out.tsv"
 TIMING_OUT=$out timeout "$limit" "${PNR_EXE:-laypnr}" -exit -no_init -threads "$threads" "$script" > "$out.log" 2>&1
 status=$?
 
-# The flow's netlists leave out the antenna diodes that the routed layouts
-# hold, so their nodes in the extracted wires find no pin. TIMING_DIODES
-# names them. Every other warning or error fails the session.
-absent="^\[WARNING STA-16(47|54)\] .* has no (pin|node) (${TIMING_DIODES:-ANTENNA_[0-9]+}):A\.\$"
-diodes=$(grep -cE "$absent" "$out.log")
-others=$(grep -E '^\[(WARNING|ERROR)|^Error' "$out.log" | grep -vE "$absent")
+# Every warning or error fails the session. The netlists that the checks
+# read keep the antenna diodes, so every node of the extracted wires finds
+# its pin.
+others=$(grep -E '^\[(WARNING|ERROR)|^Error' "$out.log")
 
 if [ $status -eq 124 ]; then
   echo "$out: the session ran past $limit s"
@@ -31,7 +29,6 @@ elif [ -n "$others" ]; then
 elif [ ! -s "$out.tsv" ]; then
   echo "$out: the session wrote no result"
 else
-  [ "$diodes" -gt 0 ] && echo "$out: $diodes warnings on antenna diodes that the netlists leave out"
   grep -E '^(clock measures|flat timing)' "$out.log"
   exit 0
 fi
