@@ -23,7 +23,7 @@ cresco_dtc_GRT_SCRIPTS :=
 define route_level
 .PHONY: route-$(1) final-$(1)
 route-$(1): $$($(1)_BUILD)/route.odb
-final-$(1): $$($(1)_BUILD)/final.gds
+final-$(1): $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final_timing.v
 
 # CLOCK TREE
 $$($(1)_BUILD)/cts.key: FORCE $$($(1)_BUILD)/placed.odb
@@ -94,6 +94,17 @@ $$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.key
 	cp $$($(1)_RESULTS)/6_final.gds $$@
 
 $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.v: $$($(1)_BUILD)/final.gds
+
+# TIMING NETLIST
+# A copy of the final netlist that keeps the antenna diodes, for the
+# project's timing checks
+$$($(1)_BUILD)/timing_netlist.key: FORCE $$($(1)_BUILD)/final.gds
+	$$(call flow_key,$$@,$$($(1)_BUILD)/final.odb flow/timing_netlist.tcl,$$(TOOLS_VERSIONS))
+
+$$($(1)_BUILD)/final_timing.v: $$($(1)_BUILD)/timing_netlist.key
+	FLOW_ODB=$$($(1)_BUILD)/final.odb FLOW_NETLIST=$$@ \
+	  $$(call tools_pnr,flow/timing_netlist.tcl,$$($(1)_BUILD)/timing_netlist.log) \
+	  || { tail -20 $$($(1)_BUILD)/timing_netlist.log; exit 1; }
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call route_level,$(level))))

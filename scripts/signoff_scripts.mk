@@ -6,7 +6,7 @@ TIMING_BLOCKS := u_ant0 u_ant1 u_ant2 u_ant3
 # The checks build nothing. They read what the flow left in build/, and a
 # missing input fails them.
 TIMING_DEF_dtc_antenna ?= $(FLOW_BUILD)/dtc_antenna/final.def
-TIMING_NETLISTS_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc/final.v $(FLOW_BUILD)/dtc_antenna/final.v
+TIMING_NETLISTS_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc/final_timing.v $(FLOW_BUILD)/dtc_antenna/final_timing.v
 TIMING_SPEF_DIR_dtc_antenna ?= $(FLOW_BUILD)/dtc_antenna
 TIMING_SPEF_DIR_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc
 
@@ -14,9 +14,6 @@ TIMING_SPEF_DIR_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc
 TIMING_SPEF_slow := final.slow.spef
 TIMING_SPEF_typ := final.spef
 TIMING_SPEF_fast := final.fast.spef
-
-# The antenna diodes of both levels, which the flow's netlists leave out
-TIMING_DIODES := ANTENNA_[0-9]+|partition_diode_[0-9]+
 
 TIMING_LEFS := $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) \
   $(foreach macro,$(dtc_antenna_MACROS) $(cresco_dtc_MACROS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)
@@ -37,7 +34,7 @@ timing_design = TIMING_LEFS="$(TIMING_LEFS)" \
     TIMING_NETLISTS="$(TIMING_NETLISTS_cresco_dtc)" \
     TIMING_BLOCK_SPEFS="$(foreach block,$(TIMING_BLOCKS),$(block) $(TIMING_SPEF_DIR_dtc_antenna)/$(TIMING_SPEF_$(3)))", \
     TIMING_DEF=$(TIMING_DEF_dtc_antenna)) \
-  TIMING_DIODES="$(TIMING_DIODES)" TIMING_THREADS=$(TIMING_THREADS) PNR_EXE=$(PNR_EXE)
+  TIMING_THREADS=$(TIMING_THREADS) PNR_EXE=$(PNR_EXE)
 
 # CLOCK TREE MEASURES
 # The lane clock from its sample-clock port in each functional mode, at every
@@ -175,7 +172,7 @@ test-flat-timing:
 	  FLAT_OUT=$(TIMING_FAULTS)/flat_slow_load_strobe FLAT_DAMAGE=$(TIMING_CASES)/slow_load_strobe.tcl, \
 	  FAIL func_a slow: setup -,flat_good)
 	@$(call timing_expect_failure,flat_missing_partition,flat-timing \
-	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_partition TIMING_NETLISTS_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v, \
+	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_partition TIMING_NETLISTS_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final_timing.v, \
 	  dtc_antenna not found,flat_good)
 	@$(call timing_expect_failure,flat_missing_wires,flat-timing \
 	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_wires TIMING_SPEF_DIR_cresco_dtc=$(TIMING_FAULTS)/none, \
