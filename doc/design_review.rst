@@ -3,8 +3,9 @@ CRESCO-DTC design review
 
 The plan was reviewed before design work, and every finding is a concrete
 case worked through it step by step. The first review covered the
-architecture (R1 to R10) and a second one the plan's clocking and reset
-rules (S1 to S4). The plan carries every fix below. Bench runs are named by
+architecture (R1 to R10), a second one the plan's clocking and reset rules
+(S1 to S4), and a third one the floorplan change that deepened the band and
+moved the partition's bus pins to its north edge (T1 to T6). The plan carries every fix below. Bench runs are named by
 their plusargs, and the project's own scripts marked as planned do not
 exist yet.
 
@@ -155,8 +156,63 @@ exist yet.
      - ``+test=clock_stop`` (stop ``clk_b`` in mode B, recover by selecting
        A and by ``rst_hk_n``)
 
+   * - T1
+     - The plan gave no route for the lower partitions' north-edge pins to
+       the band. Counted as 2 x 94 wires, they exceed the central channel's
+       155 tracks.
+     - high
+     - The plan counts what climbs: 76 wires from both lower partitions
+       (dump streams, the shared load and register buses, one return-chain
+       hop, resets). Scan runs east between the rows and the partition
+       number is tied at its pins.
+     - top global route (no gcell edge short of tracks) and detailed route
+       (no violations), run record *Top floorplan with a deeper band*
+   * - T2
+     - A row's shared history write bus was read as a shared address, so
+       that a host read of the other RAM in the row during an estimate
+       write would return the wrong record.
+     - none
+     - No change. Only the write data is shared. Each RAM keeps its own
+       address and enable, and the plan now says so.
+     - ``+test=registers`` (host reads of the history while the estimator
+       writes it), ``+test=loop_a``
+   * - T3
+     - Merging a row's two read words before a register cannot close: the
+       256x64 reads in up to 5.46 ns and the 2P 256x32 in 5.57 ns at the
+       slow corner, which leaves about 0.2 ns for 784 um of wire.
+     - medium
+     - Each RAM's word is registered beside its pins and the merge follows
+       these registers. The budget row now uses the Liberty's 5.57 ns.
+     - routed timing of both levels, sign-off run
+   * - T4
+     - The plan listed 59 test pins, but 35 chains need 2 x 35 + 3 = 73.
+     - medium
+     - Corrected to 73.
+     - floorplan check (pin sides)
+   * - T5
+     - The plan called the band's 90-um south strip the channel north of the
+       upper partitions, which would break the 30-um channel limit.
+     - medium
+     - The strip is band placement area lying directly on the upper
+       partitions' north edges, and there is no channel above them.
+     - floorplan check (channel widths)
+   * - T6
+     - The die does not follow 2W + 90 exactly (2,780.88 against
+       2,780.16 um).
+     - low
+     - The plan states that the channels lie on the routing grid, 29.76 um
+       between columns and 29.82 um between rows.
+     - floorplan check (channel widths)
+
 The first review also recomputed the partition area at 53%, the fit of
 both partition SRAMs, the SRAM read margin, the lag multiply-accumulate
 against its cycle, the port budgets, mode matching, insertion, the 2.0% and
 1.0% IR split, the scan chain counts, the cell total, the pin counts per
-edge and the TopMetal1 crossings, and found them to hold.
+edge and the TopMetal1 crossings, and found them to hold. The third review
+recomputed the band's height and rows (about 698,000 um2 beside the SRAMs
+and the keep-out), the keep-out's clearance over the coefficient table, the
+die, the partition's core and utilization, its pin window, the position of
+the clock hub between the rows, the port budgets, scan chain lengths and the
+IR split, and found them to hold. It could not check the static drop or the
+band's clock insertion from the plan, which the sign-off run and the clock
+tree measures give.

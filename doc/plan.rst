@@ -607,8 +607,9 @@ through the partitions and leave at the north edge.
      - 2,700 x 1,800 um
      - 3 x 30 + 2 W wide, 2 x 30 + 2 H + band high, 1.5:1
 
-The band's south strip also serves as the channel north of the upper
-partitions. For partitions of W x H, the die is 2W + 90 wide and
+The band's south strip is placement area of the band and lies directly on
+the upper partitions' north edges, so there is no channel above them. For
+partitions of W x H and channels of about 30 um, the die is 2W + 90 wide and
 2H + 60 + band high, and a ratio of 1.5 gives
 W = 1.5 H + 0.75 (60 + band) - 45. With the first band of 340 um and W x H = 916,500 um2 this gave
 H = 701 um and W = 1,307 um, so we took 1,305 x 700 um and a die of
@@ -630,8 +631,11 @@ The flow sets the partition's outline itself (``flow/dtc_antenna/outline.tcl``):
 the placed cell area grows by the measured factor of 1.09 for the tree and
 repair, macros are added, the sum is divided by 0.53, and the shape follows
 the rule above. The routed partition has a 1,345.44 x 687.96 um die
-(1,337.76 x 680.40 um core) at 52.4% utilization, and the top's die is then
-2,780.16 x 1,853.44 um (5,152,860 um2, 1.500:1). The run table gives the
+(1,337.76 x 680.40 um core) at 52.4% utilization. The channels lie on the
+routing grid, 29.76 um wide between columns and 29.82 um between rows, and
+the top's die is then 2,780.16 x 1,853.44 um (5,152,860 um2, 1.500:1). The
+history rows stand midway in the band on the row grid, which leaves both
+strips about 88 um deep inside the core. The run table gives the
 figures of each run.
 
 * **Partition.** The 2P RAM sits along the south edge at the outer corner,
@@ -644,7 +648,12 @@ figures of each run.
   are on the north edge, and the buses, resets, scan and the partition's
   number (94 pins) on the same edge in the 280 um west of the dump RAM, so
   that an upper partition meets the band without a wire in the central
-  channel and a lower one meets the channel between the rows. Only
+  channel and a lower one meets the channel between the rows. From a lower
+  partition 76 wires climb the central channel to the band: its dump stream
+  (9 each), the load and register buses that all four share (23 and 22), the
+  return chain from the lower east partition to the upper west one (9) and
+  the resets (2 each). Its scan wires run east along the channel between the
+  rows to the test ports, and the partition number is tied at its pins. Only
   ``lane_clk`` is on the inner edge, at its middle, where the top's clock
   branch ends. The west partitions are placed R0 and the east ones MY, so
   that every inner edge faces the central channel.
@@ -664,7 +673,7 @@ figures of each run.
 * **Top pins.** ADC data and the two sample clocks (83 pins, the clocks side
   by side at the middle) are on the south edge, the channelizer port
   (72 pins) on the north edge west of the keep-out, the register port and
-  housekeeping pins (86) on the west edge, and the test pins (59) on the
+  housekeeping pins (86) on the west edge, and the test pins (73) on the
   east edge below the keep-out.
 * **Routing.** Partitions route Metal1 to Metal5. The top routes in the
   channels and the band on Metal1 to TopMetal1, and over the partitions on
@@ -701,8 +710,8 @@ Liberty for ``sg13g2_or2_1``), which is our first estimate of the mode
 mismatch.
 
 From the switch a trunk runs north in the central channel to the point
-midway between the two rows' ``lane_clk`` pins (y = 380 um and 1,110 um at
-the first estimate, so y = 745 um). Four branches of equal length feed the
+midway between the two rows' ``lane_clk`` pins (y = 373.8 um and
+1,091.6 um, so y = 732.7 um, the middle of the channel between the rows). Four branches of equal length feed the
 partitions' ``lane_clk`` pins, and further branches feed the band and the
 capture row. The top tree delays its own sinks to match the partitions'
 internal insertion, which the partition's timing view gives. SRAM clock
@@ -770,8 +779,11 @@ both ends.
    * - path
      - budget
    * - SRAM read to register
-     - 7.142 - 5.3 x 1.05 - 0.2 leaves 1.38 ns before setup and clock skew,
-       about 1.0 ns, so no logic and a register beside the pins
+     - the Liberty gives 5.15 to 5.46 ns for the 256x64 and up to 5.57 ns
+       for the 2P 256x32 at the slow corner, so 7.142 - 5.57 x 1.05 - 0.2
+       leaves 1.09 ns before setup and clock skew: no logic and a register
+       beside the pins. The history rows' host read is merged only after
+       these registers.
    * - lag multiply-accumulate (4 x 4 product and 20-bit add)
      - one cycle, (7.142 - 0.2) / 1.05 = 6.6 ns
    * - ADC input
