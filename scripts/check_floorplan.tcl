@@ -536,8 +536,8 @@ if {$level eq "dtc_antenna"} {
   }
 
   # Port registers: each ADC port's register in the south channel and each
-  # channelizer port's register in the top rows, within 100 um of its pin. An
-  # output may reach its pin through the buffers and delay cells of hold repair.
+  # channelizer port's register in the top rows, within 100 um of its pin,
+  # behind the port's own buffer and the delay cells of hold repair
   set south_channel [lindex [lsort -real [lmap inst $partitions {lindex [box_um [$inst getBBox]] 1}]] 0]
   set north_strip [tcl::mathfunc::max {*}[lmap ram $rams {lindex [box_um [$ram getBBox]] 3}]]
   foreach bterm [$block getBTerms] {
@@ -548,14 +548,17 @@ if {$level eq "dtc_antenna"} {
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     set register ""
     set net [$bterm getNet]
-    for {set depth 0} {$depth < 4 && $register eq "" && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 8 && $register eq "" && $net ne "NULL"} {incr depth} {
       set next "NULL"
       foreach iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
+        set through [regexp {^sg13g2_(dlygate|buf_)} [[[$iterm getInst] getMaster] getName]]
         if {$pin eq ($input ? "D" : "Q")} {
           set register [$iterm getInst]
-        } elseif {!$input && $pin eq "X" && [regexp {^sg13g2_(dlygate|buf_)} [[[$iterm getInst] getMaster] getName]]} {
+        } elseif {$through && !$input && $pin eq "X"} {
           set next [[[$iterm getInst] findITerm A] getNet]
+        } elseif {$through && $input && $pin eq "A"} {
+          set next [[[$iterm getInst] findITerm X] getNet]
         }
       }
       set net $next

@@ -68,6 +68,10 @@ export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired with 0.3 ns in hand after the tree, since the gated
+# branches of the top come up to 1 ns late and the global route then finds
+# longer wires in the band than placement estimated
+export SETUP_SLACK_MARGIN = 0.3
 
 # GLOBAL ROUTE
 # The top keeps the platform's own adjustment on every layer. The

@@ -129,11 +129,12 @@ puts "pins: [llength $west_lanes] west and [llength $east_lanes] east channelize
 
 # WEST EDGE
 # The register port and the resets enter beside the west end of the band's
-# south strip and the west channel below it, where the register port and the
-# reset synchronizers stand. Pins beside the history RAMs, which stand flush
-# with the core's west edge, would have only TopMetal1 over the RAMs to
-# reach a strip. The housekeeping clock is free to go south towards its test
-# mux in the clock switch group.
+# south strip, where the register port and the reset synchronizers stand,
+# and the top 40 um of the west channel below it. Each pin's buffer stands
+# beside it, so pins further down the channel would fill it with buffers.
+# Pins beside the history RAMs, which stand flush with the core's west edge,
+# would have only TopMetal1 over the RAMs to reach a strip. The housekeeping
+# clock is free to go south towards its test mux in the clock switch group.
 set band_south 0.0
 set ram_south $die_north
 foreach inst [$block getInsts] {
@@ -146,7 +147,7 @@ foreach inst [$block getInsts] {
 }
 set west_ports [concat [port_names $block reg_*] [port_names $block rst_*]]
 set_io_pin_constraint -pin_names $west_ports -region [format "left:%.2f-%.2f" \
-  [expr {$band_south - 360.0}] [expr {$ram_south - $clearance}]]
+  [expr {$band_south - 40.0}] [expr {$ram_south - $clearance}]]
 set_io_pin_constraint -pin_names clk_hk -region [format "left:%.2f-%.2f" \
   [expr {$die_south + $clearance}] [expr {$die_north - $clearance}]]
 lappend west_ports clk_hk

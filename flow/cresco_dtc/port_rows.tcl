@@ -69,27 +69,45 @@ proc nearest_free {row taken x width} {
   return $best
 }
 
-# Each port register takes the free site nearest above or below its pin, in
-# the rows nearest the edge, a row further costing as much as 8 um along it.
-# The registers go in the order of their pins, so that their wires do not cross.
-proc place_port_registers {ports rows} {
+# The buffer of a port: the cell on the port's own net
+proc port_buffer {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each port's buffer, and then its register, takes the free site nearest
+# above or below its pin, in the rows nearest the edge, a row further costing
+# as much as 8 um along it. The cells go in the order of their pins, so that
+# their wires do not cross.
+proc place_port_cells {ports rows kind} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set taken [lmap row $rows {taken_in $row}]
   set order {}
   foreach name $ports {
     set bterm [$block findBTerm $name]
-    set register [port_register $bterm]
-    if {$register eq "NULL"} {
-      utl::warn FLW 950 "port_rows: no port register behind $name"
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {$kind eq "buffer"} {
+      set cell [port_buffer $bterm]
+      set pin [expr {$input ? "A" : "X"}]
+    } else {
+      set cell [port_register $bterm]
+      set pin [expr {$input ? "D" : "Q"}]
+    }
+    if {$cell eq "NULL"} {
+      utl::warn FLW 950 "port_rows: no port $kind behind $name"
       continue
     }
-    lappend order [list [pin_center_x $bterm] $register [expr {[$bterm getIoType] eq "INPUT" ? "D" : "Q"}]]
+    lappend order [list [pin_center_x $bterm] $cell $pin]
   }
   set count 0
   foreach entry [lsort -integer -index 0 $order] {
-    lassign $entry pin_x register pin
-    set master [$register getMaster]
+    lassign $entry pin_x cell pin
+    set master [$cell getMaster]
     set width [$master getWidth]
     set data [$master findMTerm $pin]
     set wanted [expr {$pin_x - ([[$data getBBox] xMin] + [[$data getBBox] xMax]) / 2}]
@@ -106,13 +124,13 @@ proc place_port_registers {ports rows} {
       incr index
     }
     if {$best eq ""} {
-      utl::error FLW 951 "port_rows: no room for [$register getName]"
+      utl::error FLW 951 "port_rows: no room for [$cell getName]"
     }
     lassign $best cost x slot
     set row [lindex $rows $slot]
-    $register setOrient [$row getOrient]
-    $register setLocation $x [[$row getBBox] yMin]
-    $register setPlacementStatus FIRM
+    $cell setOrient [$row getOrient]
+    $cell setLocation $x [[$row getBBox] yMin]
+    $cell setPlacementStatus FIRM
     lset taken $slot [lsort -integer -index 0 [concat [lindex $taken $slot] [list [list $x [expr {$x + $width}]]]]]
     incr count
   }
@@ -142,10 +160,21 @@ proc ports_named {pattern} {
   return $names
 }
 
+# PORT BUFFERS
+# Each ADC and channelizer port gets a buffer of its own between its pin and
+# its register, held against removal by the repairs
+foreach name [concat [ports_named adc_*] [ports_named chan_*]] {
+  set buffer [insert_buffer -net [[[$block findBTerm $name] getNet] getName] -buffer_cell sg13g2_buf_2 \
+    -buffer_name port_buffer -net_name port_net]
+  set_dont_touch [$buffer getName]
+}
+
 # CAPTURE ROW
-set count [place_port_registers [ports_named adc_*] $south_rows]
-puts "port_rows: $count ADC port registers above their pins"
+set count [place_port_cells [ports_named adc_*] $south_rows buffer]
+set count [place_port_cells [ports_named adc_*] $south_rows register]
+puts "port_rows: $count ADC port registers and their buffers above their pins"
 
 # CHANNELIZER PORT REGISTERS
-set count [place_port_registers [ports_named chan_*] $north_rows]
-puts "port_rows: $count channelizer port registers below their pins"
+set count [place_port_cells [ports_named chan_*] $north_rows buffer]
+set count [place_port_cells [ports_named chan_*] $north_rows register]
+puts "port_rows: $count channelizer port registers and their buffers below their pins"
