@@ -79,6 +79,15 @@ from = ["rst_hk_n", "rst_lane_n"]
 modes = ["shift"]
 reason = "the reset pins are held inactive through shift, when test_mode passes them straight to the registers"
 
+# SCAN OUTPUTS
+# Ahead of the bridge entries, which would otherwise take these crossings first
+[[crossing]]
+scheme = "static"
+from = ["u_reg_port.lbus_write", "u_reg_port.lbus_addr", "u_reg_port.lbus_wdata", "u_reg_port.u_bridge_lane.read_data"]
+to = ["scan_out*"]
+modes = ["func_a", "func_b"]
+reason = "a scan chain may end on one of the bridge's held registers; the scan outputs carry data only in shift mode, when the tester reads them, and nothing in the functional modes receives them"
+
 # REGISTER PORT BRIDGE
 [[crossing]]
 scheme = "synchroniser"
@@ -89,14 +98,6 @@ reason = "the bridge's request and acknowledge levels, each through a two-flop s
 scheme = "qualified"
 from = ["u_reg_port.lbus_write", "u_reg_port.lbus_addr", "u_reg_port.lbus_wdata", "u_reg_port.u_bridge_lane.read_data"]
 reason = "address, direction and data are held while the request is high, and the read data while the acknowledge is high, so each is taken only after its level has passed a synchronizer"
-
-# SCAN OUTPUTS
-[[crossing]]
-scheme = "static"
-from = ["u_reg_port.lbus_write", "u_reg_port.lbus_addr", "u_reg_port.lbus_wdata", "u_reg_port.u_bridge_lane.read_data"]
-to = ["scan_out*"]
-modes = ["func_a", "func_b"]
-reason = "a scan chain may end on one of the bridge's held registers; the scan outputs carry data only in shift mode, when the tester reads them, and nothing in the functional modes receives them"
 
 # CLOCK SWITCH
 [[crossing]]

@@ -93,16 +93,19 @@ foreach buffer $trunk {
 }
 
 # TREE NETS
-# The tool builds trees on the nets behind every clock gate of the top, then
-# on the housekeeping clock behind its test mux and on the hub's net. The
-# gated trees come first, so that the trees above them see their latency and
-# balance it. The trunk and the sample clocks keep the wiring given above.
-set tree_nets {}
+# The tool first builds trees on the nets behind every clock gate of the top,
+# in a run of its own, and then on the housekeeping clock behind its test
+# mux and on the hub's net. Built in one run, the hub's tree took each gate
+# as a plain sink and its registers came up to 1.3 ns after the others; built
+# after them, it sees each gated tree's latency and balances it. The trunk
+# and the sample clocks keep the wiring given above.
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    lappend tree_nets [[output_net $inst] getName]
+    lappend gated_nets [[output_net $inst] getName]
   }
 }
-lappend tree_nets [[output_net [cell_named $block u_hk_clock_mux.u_cell]] getName] [$hub_net getName]
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+set tree_nets [list [[output_net [cell_named $block u_hk_clock_mux.u_cell]] getName] [$hub_net getName]]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
 puts "clock_trunk: trees on [llength $tree_nets] nets, hub at [format {%.1f %.1f} $hub_x $hub_y]"

@@ -49,6 +49,10 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/port_rows.tcl
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/ungroup.tcl
 export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/repair.tcl
+# Long band wires came out of extraction up to 14% over the load that the
+# repairs had allowed, so they keep a fifth of every limit in hand
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 

@@ -161,11 +161,25 @@ proc ports_named {pattern} {
 }
 
 # PORT BUFFERS
-# Each ADC and channelizer port gets a buffer of its own between its pin and
-# its register, held against removal by the repairs
+# Each ADC, channelizer and register port gets a buffer of its own between
+# its pin and its register, held against removal by the repairs
 foreach name [concat [ports_named adc_*] [ports_named chan_*]] {
   set buffer [insert_buffer -net [[[$block findBTerm $name] getNet] getName] -buffer_cell sg13g2_buf_2 \
     -buffer_name port_buffer -net_name port_net]
+  set_dont_touch [$buffer getName]
+}
+
+# The register port's pins are on the west edge, where no row runs along
+# them, so their buffers start beside the pins and the placer keeps them
+# between pin and register
+foreach name [ports_named reg_*] {
+  set bterm [$block findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set units [$block getDbUnitsPerMicron]
+  set x [expr {double([$box xMax]) / $units + 5.0}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_2 \
+    -buffer_name port_buffer -net_name port_net -location [list $x $y]]
   set_dont_touch [$buffer getName]
 }
 
