@@ -177,8 +177,69 @@ have no global route, so overflow and DRC counts are not measured there
      - 83.0% of its own rows
      - *Top global route*
 
+   * - grt-3
+     - ``ea9bf77``
+     - ``cresco_dtc``
+     - clock tree, global route fails (GRT-0116)
+     - \-
+     - \-
+     - 3,633
+     - \-
+     - \-
+     - \-
+     - *Top floorplan with a deeper band*
+   * - route-6
+     - ``7d53896``
+     - ``dtc_antenna``
+     - final, new outline and pin edges, sign-off run
+     - +0.566 / 0
+     - +0.056
+     - 0
+     - 0
+     - 18,587
+     - 52.4%
+     - *Top floorplan with a deeper band*
+   * - route-7
+     - ``7d53896``
+     - ``cresco_dtc``
+     - final (GDS)
+     - +0.035 / 0
+     - +0.049
+     - none short of tracks
+     - 0
+     - 19,907
+     - 501,878
+     - *Top floorplan with a deeper band*
+   * - route-8
+     - ``fe62c0a``
+     - ``cresco_dtc``
+     - final, sign-off run
+     - +0.599 / 0
+     - +0.083
+     - none short of tracks
+     - 0
+     - 20,184
+     - 502,785
+     - *Top clock tree balance*
+   * - route-9
+     - ``d13a82c``
+     - ``cresco_dtc``
+     - final, gated trees built first
+     - +0.555 / 0
+     - +0.063
+     - none short of tracks
+     - 0
+     - 23,259
+     - 571,336
+     - *Top clock tree balance*
+
 Other records:
 
+* *Top floorplan with a deeper band*: the steps that took the top's global
+  route from 3,633 tracks of overflow to a clean route, the band of 90-um
+  strips and the partition's new pin edges, and what was tried and not kept.
+* *Top clock tree balance*: the lane clock's skew across partitions and top,
+  from 1.33 ns to 0.40 ns, and the duty-cycle distortion that stays.
 * *First synthesis and the choice of LAGS*: the first synthesis of each level and the choice of
   ``LAGS``.
 * *Top clock tree and first global route*: the top's clock tree and its first global
