@@ -43,6 +43,8 @@ early-cresco_dtc-synth: build/cresco_dtc/synth.v
 # picks the views that it finds when it reads the flow's rules. Every step
 # runs even when one before it failed, and any failure fails the target.
 SIGNOFF_OUT := build/signoff
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresco_dtc \
   clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
   xcheck rate-change-netlist
@@ -63,7 +65,7 @@ signoff-levels:
 	$(MAKE) final-cresco_dtc
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
 

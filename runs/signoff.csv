@@ -10,15 +10,15 @@ dtc_antenna,bench_rate_changes,200
 dtc_antenna,bench_timeout_cycles,129
 dtc_antenna,bench_window_end_ns,170701
 dtc_antenna,bench_window_start_ns,24160.7
-dtc_antenna,cell_area_um2,330159
-dtc_antenna,core_area_um2,905734
-dtc_antenna,die_area_um2,920979
+dtc_antenna,cell_area_um2,331104
+dtc_antenna,core_area_um2,910212
+dtc_antenna,die_area_um2,925609
 dtc_antenna,excepted_endpoints,0
 dtc_antenna,exceptions,4
-dtc_antenna,hold_slack_ns,0.065104
+dtc_antenna,hold_slack_ns,0.060812
 dtc_antenna,period_ns,7.142
-dtc_antenna,power_mw,25.5003
-dtc_antenna,setup_slack_ns,0.17644
+dtc_antenna,power_mw,25.6025
+dtc_antenna,setup_slack_ns,0.635201
 dtc_antenna,synth_cells,15909
 dtc_antenna,timed_endpoints,18238
-dtc_antenna,wire_length_um,745373
+dtc_antenna,wire_length_um,715054
