@@ -116,8 +116,11 @@ check fails on every one. ``tests/faults/xcheck_corr_shift_reset.patch``
 takes the reset off the partition's ``CORR_SHIFT`` register, and
 ``tests/faults/netlist_fault.py`` cuts or swaps scan connections in a
 netlist, or ties the resets of chosen flops inactive. The reset check gets
-the patched RTL and a partition netlist whose active coefficients of lane 0
-have no reset. The flush gets a netlist with one scan connection cut, one
+the patched RTL and a partition netlist whose sample counter has no reset,
+which leaves ``reg_rdata`` unknown in two reads. A netlist whose active
+coefficients of lane 0 had no reset failed the check once, but since the
+gated banks take their reset values through their clock gates as well, that
+fault shows no unknown and was replaced. The flush gets a netlist with one scan connection cut, one
 with the scan inputs of two flops swapped, and a chain report that gives
 chain 0 one flop more than it has.
 
@@ -360,11 +363,11 @@ reference moves away from the one that the top's sign-off run uses with its
 port skew check. The session reports them first and then sets them false for
 the rest of its own run. The project's constraints are not changed.
 
-The flow's netlists leave out the antenna diodes of the routed layouts, so
-the extracted wires name diode pins that the netlists lack. The sessions
-accept exactly those warnings and count them in the log, and any other
-warning fails the session. Each diode adds about 1.1 fF on its net, which the
-flat figures leave out.
+The hand-off netlists leave out the antenna diodes of the routed layouts,
+whose pins the extracted wires name. The sessions therefore read
+``final_timing.v`` of each level, written by the flow from the final
+database with the diodes kept and only fill and decap cells left out, and
+any warning of the timer fails the session.
 
 Running the checks
 ~~~~~~~~~~~~~~~~~~

@@ -28,7 +28,9 @@ endef
 $(foreach view,rtl dtc_antenna_synth dtc_antenna_placed dtc_antenna_final cresco_dtc_synth cresco_dtc_placed cresco_dtc_final,$(eval $(call xcheck_view,$(view))))
 
 # The check must fail on RTL whose CORR_SHIFT register has lost its reset, and on
-# a partition netlist whose active coefficients of lane 0 have lost theirs
+# a partition netlist whose sample counter has lost its. The coefficient banks
+# also take their reset values through their clock gates, so a netlist whose
+# coefficients lose only the asynchronous clear shows no unknown.
 XCHECK_FAULTS := $(CHECKS_BUILD)/xcheck_faults
 
 xcheck-faults: $(xcheck_top_rtl) $(FLOW_BUILD)/dtc_antenna/synth.v tests/faults/xcheck_corr_shift_reset.patch \
@@ -41,10 +43,10 @@ xcheck-faults: $(xcheck_top_rtl) $(FLOW_BUILD)/dtc_antenna/synth.v tests/faults/
 	  echo "xcheck-faults: the RTL fault passed"; exit 1; fi
 	grep -q '^XCHECK unknown' $(XCHECK_FAULTS)/rtl_corr_shift.log
 	python3 tests/faults/netlist_fault.py no-reset $(FLOW_BUILD)/dtc_antenna/synth.v $(XCHECK_FAULTS)/synth.v \
-	  --instances 'u_load_receiver.g_lane?0?.active_coefficients*'
-	if tools/xcheck.sh netlist_coefficients $(XCHECK_FAULTS) $(xcheck_top_without_partition) $(XCHECK_FAULTS)/synth.v; then \
+	  --instances 'u_sample_counter.*'
+	if tools/xcheck.sh netlist_counter $(XCHECK_FAULTS) $(xcheck_top_without_partition) $(XCHECK_FAULTS)/synth.v; then \
 	  echo "xcheck-faults: the netlist fault passed"; exit 1; fi
-	grep -q '^XCHECK unknown' $(XCHECK_FAULTS)/netlist_coefficients.log
+	grep -q '^XCHECK unknown' $(XCHECK_FAULTS)/netlist_counter.log
 	@echo "xcheck-faults: both planted faults fail the check"
 
 # SCAN SHIFT FLUSH
