@@ -62,7 +62,7 @@ signoff:
 signoff-levels:
 	$(MAKE) final-dtc_antenna
 	$(MAKE) abstract-dtc_antenna
-	$(MAKE) final-cresco_dtc
+	$(MAKE) final-cresco_dtc views-cresco_dtc
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \

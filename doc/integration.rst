@@ -49,9 +49,48 @@ lane register takes up to 40 housekeeping cycles. If the selected sample
 clock is stopped, a lane access is answered after 128 cycles with
 ``STATUS.timeout`` set, and the port stays usable.
 
+Floorplan
+---------
+
+The block is 2,780.16 x 1,853.44 um (1.5:1), with the 200 x 200 um keep-out
+for the ADC's process and temperature monitor at its north-east corner,
+empty on every layer. ADC data and the sample clocks enter on the south edge
+(the clocks side by side at its middle), the channelizer lanes leave on the
+north edge west of the keep-out, the register port and housekeeping pins are
+on the west edge beside the band, and the test pins on the east edge below
+the keep-out. Every ADC, channelizer and register port has a buffer of its
+own at its pin. The block routes up to TopMetal1, and its supply pins are
+its horizontal TopMetal2 straps, which the chip's grid joins from above.
+
 Hand-off views
 --------------
 
-``make signoff`` builds, for each level, the GDS, the LEF abstract, Liberty
-views at the slow, typical and fast corners, the final netlist, SPEF and the
-SDC files of the three modes (``func_a``, ``func_b`` and ``shift``).
+``make signoff`` builds both levels and then these views, under ``build/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - top (``cresco_dtc/``)
+     - partition (``dtc_antenna/``)
+   * - GDS, with the SRAMs and partitions merged in
+     - ``final.gds``
+     - ``final.gds``
+   * - abstract
+     - ``cresco_dtc.lef`` (every layer blocked)
+     - ``dtc_antenna.lef`` (TopMetal1 open between its straps)
+   * - timing views, one session a corner
+     - ``cresco_dtc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``dtc_antenna_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - netlist, and one with the antenna diodes kept
+     - ``final.v``, ``final_timing.v``
+     - ``final.v``, ``final_timing.v``
+   * - extracted wires at slow, typical and fast
+     - ``final.slow.spef``, ``final.spef``, ``final.fast.spef``
+     - the same names
+
+The SDC files of the three modes are ``constraints/cresco_dtc_func_a.sdc``,
+``_func_b.sdc`` and ``_shift.sdc`` (and the partition's of the same names).
+Their port budgets count from the mean clock arrival at the block's
+registers, which they find once the tree is built. The top's timing views
+come from its flow constraints, which merge the modes.

@@ -611,9 +611,9 @@ The band's south strip is placement area of the band and lies directly on
 the upper partitions' north edges, so there is no channel above them. For
 partitions of W x H and channels of about 30 um, the die is 2W + 90 wide and
 2H + 60 + band high, and a ratio of 1.5 gives
-W = 1.5 H + 0.75 (60 + band) - 45. With the first band of 340 um and W x H = 916,500 um2 this gave
-H = 701 um and W = 1,307 um, so we took 1,305 x 700 um and a die of
-exactly 2,700 x 1,800 um.
+W = 1.5 H + 0.75 (60 + band) - 45. With the first band of 340 um and
+W x H = 916,500 um2 this gave H = 701 um and W = 1,307 um, so we took
+1,305 x 700 um and a die of exactly 2,700 x 1,800 um.
 
 The first routed runs showed that the 340-um band cannot hold the top's own
 logic. At ``LAGS`` = 10 the top's cells take about 500,000 um2 after the

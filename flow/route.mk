@@ -153,6 +153,27 @@ $(route_build)/dtc_antenna_%.lib: $(route_build)/views.key
 	  $(call tools_pnr,flow/timing_view.tcl,$(route_build)/timing_view_$*.log) \
 	  || { tail -20 $(route_build)/timing_view_$*.log; exit 1; }
 
+# HAND-OFF VIEWS OF THE TOP
+# An abstract and a timing view for each corner, from the final database
+# and the extracted wires, the partitions through their own views
+.PHONY: views-cresco_dtc
+views-cresco_dtc: $(cresco_dtc_BUILD)/cresco_dtc.lef \
+  $(foreach corner,slow typ fast,$(cresco_dtc_BUILD)/cresco_dtc_$(corner).lib)
+
+$(cresco_dtc_BUILD)/cresco_dtc.lef: $(cresco_dtc_BUILD)/final.gds flow/top_abstract.tcl
+	FLOW_ODB=$(cresco_dtc_BUILD)/final.odb FLOW_VIEW=$@ \
+	  $(call tools_pnr,flow/top_abstract.tcl,$(cresco_dtc_BUILD)/abstract.log) \
+	  || { tail -20 $(cresco_dtc_BUILD)/abstract.log; exit 1; }
+
+$(cresco_dtc_BUILD)/cresco_dtc_%.lib: $(cresco_dtc_BUILD)/final.gds flow/top_timing_view.tcl
+	FLOW_LIBS="$(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$*).lib \
+	  $(foreach macro,$(cresco_dtc_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_$(FLOW_SRAM_CORNER_$*).lib) \
+	  $(route_build)/dtc_antenna_$*.lib" \
+	FLOW_ODB=$(cresco_dtc_BUILD)/final.odb FLOW_SDC=$(cresco_dtc_FLOW_SDC) FLOW_CORNER=$* FLOW_VIEW=$@ \
+	FLOW_SPEF=$(cresco_dtc_BUILD)/$(route_view_spef_$*) \
+	  $(call tools_pnr,flow/top_timing_view.tcl,$(cresco_dtc_BUILD)/timing_view_$*.log) \
+	  || { tail -20 $(cresco_dtc_BUILD)/timing_view_$*.log; exit 1; }
+
 # PICTURE
 .PHONY: picture-routed-dtc_antenna
 picture-routed-dtc_antenna: $(route_build)/final.def

@@ -1,0 +1,13 @@
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(FLOW_ODB)
+
+# TIMING VIEW
+# One corner a session, from the extracted wires and the built tree, with the
+# partitions through their own views of the same corner
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(FLOW_SPEF)
+write_timing_model -library_name cresco_dtc_$::env(FLOW_CORNER) -cell_name cresco_dtc $::env(FLOW_VIEW)
