@@ -768,6 +768,53 @@ module cresco_dtc_tb;
                 100, "restarted clock");
   endtask
 
+  // A lane read is answered just as clk_a stops, so the lane side of the bridge
+  // has had no edge to see the request fall. One reset alone then clears the
+  // bridge with clk_a still stopped, and the next lane write must enter it, time
+  // out with lane_busy set, and take effect once clk_a returns. No reset comes
+  // between the time-out and the return, so the transfer completes.
+  task automatic write_after_stopped_reset(input bit hk_reset);
+    string       name = hk_reset ? "rst_hk_n" : "rst_lane_n";
+    logic [31:0] old_value = 32'h0111;
+    logic [31:0] new_value = hk_reset ? 32'h0222 : 32'h0333;
+
+    u_host.write(MANUAL_DELAY_ADDR + 2, old_value);
+    u_lanes.check_from = NEVER;
+    fork
+      u_host.expect_read(MANUAL_DELAY_ADDR + 2, old_value, "MANUAL_DELAY[2] read as clk_a stops");
+      begin
+        @(posedge reg_ack);
+        run_a = 0;
+      end
+    join
+    repeat (40)
+      @(negedge clk_hk);
+    expect_status_bit(A_PRESENT, 0, "clk_a stopped after a lane read");
+
+    if (hk_reset)
+      hk_reset_pulse();
+    else begin
+      u_lanes.reset_assert();
+      #100;
+      u_lanes.reset_release_now();
+    end
+    repeat (40)
+      @(negedge clk_hk);
+    wait_status(32'(1 << A_PRESENT) | 32'(1 << ACTIVE_B) | 32'(1 << LANE_BUSY) | 32'(1 << TIMEOUT), 0, 100,
+                {"clk_a stopped after ", name});
+
+    timed_out_access(1, MANUAL_DELAY_ADDR + 2, new_value, 128, 131,
+                     {"lane write with clk_a stopped after ", name});
+    expect_status_bit(LANE_BUSY, 1, {"lane write timed out after ", name});
+    u_host.write(STATUS_ADDR, 32'(1 << TIMEOUT));
+    start_clock(0);
+    wait_settled(0, {"clk_a back after ", name});
+    u_lanes.resync(300);
+    u_host.expect_read(MANUAL_DELAY_ADDR + 2, new_value,
+                       {"MANUAL_DELAY[2] written with clk_a stopped after ", name, ", once clk_a is back"});
+    wait_edges(320);
+  endtask
+
   task automatic run_clock_stop();
     logic [31:0] value;
 
@@ -842,6 +889,10 @@ module cresco_dtc_tb;
     start_clock(0);
     select_rate(0);
     wait_edges(320);
+
+    // a write that waits in the bridge through a stopped clk_a, after each reset alone
+    write_after_stopped_reset(1);
+    write_after_stopped_reset(0);
     wait_settled(0, "end of clock_stop");
     if (u_lanes.checked == 0)
       fail("no output word was compared");
