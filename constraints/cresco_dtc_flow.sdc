@@ -34,6 +34,9 @@ set scan [at_mean_arrival scan_clk]
 # ADC PORT
 set_input_delay {*}$lane -max 3.2 [get_ports {adc_data* adc_ovr* adc_ref_data* adc_ref_ovr}]
 set_input_delay {*}$lane -min 0.6 [get_ports {adc_data* adc_ovr* adc_ref_data* adc_ref_ovr}]
+# In shift the tester drives the ADC pins in the scan cycle with no hold margin
+# of its own, so the flow repairs hold against that too
+set_input_delay {*}$scan -min 0.0 -add_delay [get_ports {adc_data* adc_ovr* adc_ref_data* adc_ref_ovr}]
 
 # CHANNELIZER PORT
 set_output_delay {*}$lane -max 2.9 [get_ports {chan_data* chan_valid*}]

@@ -83,10 +83,10 @@ reason = "the reset pins are held inactive through shift, when test_mode passes 
 # Ahead of the bridge entries, which would otherwise take these crossings first
 [[crossing]]
 scheme = "static"
-from = ["u_reg_port.lbus_write", "u_reg_port.lbus_addr", "u_reg_port.lbus_wdata", "u_reg_port.u_bridge_lane.read_data"]
+from = ["u_reg_port.*"]
 to = ["scan_out*"]
 modes = ["func_a", "func_b"]
-reason = "a scan chain may end on one of the bridge's held registers; the scan outputs carry data only in shift mode, when the tester reads them, and nothing in the functional modes receives them"
+reason = "the housekeeping chain may end on one of the register port's registers; the scan outputs carry data only in shift mode, when the tester reads them, and nothing in the functional modes receives them"
 
 # REGISTER PORT BRIDGE
 [[crossing]]

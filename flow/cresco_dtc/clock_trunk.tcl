@@ -106,6 +106,27 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+
+# The repairs after the second run took the gated trees' cells for data
+# buffers and removed them, which left leaf nets of 46 sinks against the
+# kit's fanout limit of 8, so every cell of these trees is held as built
+set nets [lmap name $gated_nets {$block findNet $name}]
+set held 0
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        set_dont_touch [$inst getName]
+        incr held
+        lappend next [output_net $inst]
+      }
+    }
+  }
+  set nets $next
+}
+puts "clock_trunk: $held cells of the gated trees held"
 set tree_nets [list [[output_net [cell_named $block u_hk_clock_mux.u_cell]] getName] [$hub_net getName]]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
 puts "clock_trunk: trees on [llength $tree_nets] nets, hub at [format {%.1f %.1f} $hub_x $hub_y]"

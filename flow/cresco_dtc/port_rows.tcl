@@ -161,23 +161,47 @@ proc ports_named {pattern} {
 }
 
 # PORT BUFFERS
-# Each ADC, channelizer and register port gets a buffer of its own between
-# its pin and its register, held against removal by the repairs
+# Every port but the sample clocks gets a buffer of its own between its pin
+# and its logic, held against removal by the repairs. The ADC and
+# channelizer ports' buffers are fixed beside their pins with their registers.
 foreach name [concat [ports_named adc_*] [ports_named chan_*]] {
   set buffer [insert_buffer -net [[[$block findBTerm $name] getNet] getName] -buffer_cell sg13g2_buf_2 \
     -buffer_name port_buffer -net_name port_net]
   set_dont_touch [$buffer getName]
 }
 
-# The register port's pins are on the west edge, where no row runs along
-# them, so their buffers start beside the pins and the placer keeps them
-# between pin and register
-foreach name [ports_named reg_*] {
-  set bterm [$block findBTerm $name]
+# The other ports' buffers start 5 um inside their pins, and the placer
+# keeps them between pin and logic. The sample clocks keep their mirrored
+# wires to the clock switch's gates.
+# An input is buffered when buffers alone take it, an output when a buffer drives it
+proc port_is_buffered {bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set found 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]
+    if {$input && !$buffer} {
+      return 0
+    }
+    if {!$input && [$iterm isOutputSignal]} {
+      return $buffer
+    }
+    set found 1
+  }
+  expr {$input && $found}
+}
+
+set units [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in {clk_a clk_b} || [$bterm getNet] eq "NULL"
+      || [port_is_buffered $bterm]} {
+    continue
+  }
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set units [$block getDbUnitsPerMicron]
-  set x [expr {double([$box xMax]) / $units + 5.0}]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
+  set x [expr {min(max($x, double([$die xMin]) / $units + 5.0), double([$die xMax]) / $units - 5.0)}]
+  set y [expr {min(max($y, double([$die yMin]) / $units + 5.0), double([$die yMax]) / $units - 5.0)}]
   set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_2 \
     -buffer_name port_buffer -net_name port_net -location [list $x $y]]
   set_dont_touch [$buffer getName]
