@@ -714,7 +714,9 @@ midway between the two rows' ``lane_clk`` pins (y = 373.8 um and
 1,091.6 um, so y = 732.7 um, the middle of the channel between the rows). Four branches of equal length feed the
 partitions' ``lane_clk`` pins, and further branches feed the band and the
 capture row. The top tree delays its own sinks to match the partitions'
-internal insertion, which the partition's timing view gives. SRAM clock
+internal insertion, which the partition's timing view gives. The trees
+behind the top's clock gates are built first, so that the hub's tree sees
+their latency and balances it. SRAM clock
 pins may be clocked earlier than their capture registers, since the read
 path binds. A ``clk_a`` phase is 3.571 ns, only 71 ps above the 3.5-ns
 pulse limit, so the tree's duty-cycle distortion is held under 60 ps.

@@ -232,6 +232,17 @@ have no global route, so overflow and DRC counts are not measured there
      - 23,259
      - 571,336
      - *Top clock tree balance*
+   * - route-10
+     - ``9ad3780``
+     - ``cresco_dtc``
+     - final from a clean checkout (``make signoff``), sign-off run
+     - +0.770 / 0
+     - +0.067
+     - none short of tracks
+     - 0
+     - 19,119
+     - 487,800
+     - *Top clock tree balance*
 
 Other records:
 

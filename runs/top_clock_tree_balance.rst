@@ -52,6 +52,12 @@ Attempts
      - 0.399
      - yes
 
+The first clean ``make signoff`` of the two-run tree then found clock nets
+of 46 sinks against the kit's fanout limit of 8: the repairs after the tree
+took the first run's cells for data buffers and removed them. Those cells
+are held as built since commit ``9ad3780``, which also leaves the top with
+19,119 cells instead of 23,259.
+
 Results
 -------
 
@@ -82,7 +88,10 @@ Clock measures on the routed layouts of commit ``d13a82c``:
      - 130
 
 Mode matching at the ADC port registers is 16 ps at the slow corner, 10 ps
-at typical and 6 ps at fast, against 150 ps. The duty-cycle distortion (rising against falling insertion at
+at typical and 6 ps at fast, against 150 ps. On the layouts of commit
+``9ad3780``, built from a clean checkout by ``make signoff``, insertion is
+2.91 ns, skew 0.35 ns and mode matching 19 ps at the slow corner (0.15 ns
+and 6 ps at fast), and the distortion 130 ps. The duty-cycle distortion (rising against falling insertion at
 the leaves) is still 131 ps at the slow corner against 60 ps. Inside the
 partition alone it is 87 ps. Both trees pass the rising edge through clock
 gates and buffers whose rising delay exceeds their falling one, and no
