@@ -28,7 +28,7 @@ model:
 function: $(foreach level,$(LEVELS),function-$(level))
 
 function-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/$*.function
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/$*.function
 
 early: early-dtc_antenna early-cresco_dtc-synth
 
