@@ -1,4 +1,28 @@
 name,figure,value
+cresco_dtc,bench_cycles,20518
+cresco_dtc,bench_lane_throughput,1
+cresco_dtc,bench_lane_transfer_cycles,10
+cresco_dtc,bench_latency_cycles,9
+cresco_dtc,bench_loop_a_delay_error,3
+cresco_dtc,bench_loop_b_delay_error,3
+cresco_dtc,bench_min_output_interval_ns,7.142
+cresco_dtc,bench_rate_changes,200
+cresco_dtc,bench_timeout_cycles,129
+cresco_dtc,bench_window_end_ns,170701
+cresco_dtc,bench_window_start_ns,24160.7
+cresco_dtc,cell_area_um2,487800
+cresco_dtc,core_area_um2,5.11423e+06
+cresco_dtc,die_area_um2,5.15286e+06
+cresco_dtc,excepted_endpoints,678
+cresco_dtc,exceptions,50
+cresco_dtc,hold_slack_ns,0.061151
+cresco_dtc,max_delays_ns,7.142
+cresco_dtc,period_ns,7.142
+cresco_dtc,power_mw,121.582
+cresco_dtc,setup_slack_ns,0.787922
+cresco_dtc,synth_cells,12234
+cresco_dtc,timed_endpoints,38617
+cresco_dtc,wire_length_um,2.04525e+06
 dtc_antenna,bench_cycles,20518
 dtc_antenna,bench_lane_throughput,1
 dtc_antenna,bench_lane_transfer_cycles,10

@@ -11,22 +11,28 @@ on the correlation envelope. It runs in two modes, with a 140 MHz or a
 identical hardened partitions `dtc_antenna` (two lanes each) and five SRAMs;
 each partition holds two.
 
-![Top level after global placement](doc/images/cresco_dtc_placed.png)
+![Top level, routed](doc/images/cresco_dtc_routed.png)
 
 The routed partition is in `doc/images/dtc_antenna_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The partition `dtc_antenna` is routed to
-GDS, and its whole sign-off run gives SIGNOFF PASS (29 checks; excerpt in
-`runs/signoff_dtc_antenna.txt`). Its IR drop is judged with ideal supplies on
-its TopMetal1 pins, and metal density is not checked.
-The top `cresco_dtc` is placed and has its clock tree, but its global route
-still overflows by 3,210 tracks, so it has no GDS and no sign-off run; the
-plan and the run record *Top global route* give the causes and the RTL changes that
-remain. RTL freeze is not declared. Every open item stands in
-`signoff/pending` with its figure. Figures are from commit `d4106ea` unless
-a row names another run (the run table in `runs/` lists them all).
+Both levels are routed to GDS, and `make signoff` on a clean checkout of
+commit `9ad3780` gives SIGNOFF PASS at both levels: the partition
+`dtc_antenna` with 27 checks and the top `cresco_dtc` with 29, in the modes
+func_a, func_b and shift at the slow and fast corners (excerpts in
+`runs/signoff_dtc_antenna.txt` and `runs/signoff_cresco_dtc.txt`). The
+project's own checks pass on the same layouts but one, so the design is
+still **not signed off**: the lane clock's duty-cycle distortion is
+130 ps at the slow corner against 60 ps, the one open item in
+`signoff/pending`. RTL freeze is declared at commit `c33c2ef`; from there an
+RTL change needs a reason from a report, a review or a failing test,
+recorded in `runs/`. Figures are from `make signoff` on a clean checkout of
+commit `9ad3780` (layouts of both levels, runs route-6 and route-10) unless
+a row names another run; the run table in `runs/` lists them all.
+
+IR drop at both levels is judged with ideal supplies on each level's own
+supply pins, and metal density is not checked.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -34,28 +40,31 @@ a row names another run (the run table in `runs/` lists them all).
 | latency beyond the programmed delay | at most 11 cycles | 9 cycles, delays 0 to 4 and 255, fractions 0 and 63/64 | bench `+test=latency` |
 | loop capture and convergence | +-LAGS/2 = +-5 samples, both modes | captured, within 3/64 sample of the model's target (bit-exact with the model) | bench `+test=loop_a`, `+test=loop_b`; `python3 model/check_loop.py` |
 | complete integrations in the dump store | at least 10 | 11 (LAGS = 10), ten read back and compared | bench `+test=loop_a`, `+test=loop_b` |
-| lane-clock pulse over 200 rate changes (RTL) | none under 3.5 ns | none (assertions at the switch and every partition pin), shortest output interval 7.142 ns | bench `+test=rate_change` |
-| same on the netlist | none under 3.5 ns | not run | |
-| cells, all levels | about 79,000 | 74,961 synthesized; 87,517 placed (4 x 17,916 + 15,853) | run records *First synthesis and the choice of LAGS*, *First placements* |
-| partition utilization | 53 +- 2% | 52.5% routed | route-5 |
-| partition timing, slow / fast | setup and hold met | +0.176 ns / +0.065 ns at sign-off | route-5 |
-| partition sign-off, all checks | SIGNOFF PASS | SIGNOFF PASS, 29 checks | route-5, `runs/signoff_dtc_antenna.txt` |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 20 of 20; top within both bars | `make function` |
-| top setup at placement, slow | no worse than -0.36 ns | +0.766 ns | place-3 |
-| top global route | no overflow | 3,210 tracks over (3,633 in a rerun) | grt-2 |
-| outline | 1.5:1, 200 x 200 um keep-out | 2,709.12 x 1,806.08 um (1.500:1), keep-out empty | `make check-floorplan-cresco_dtc` |
-| top channels | at most 30 um | 29.8 um, but filled to 77% with top logic (open) | place-3 |
-| scan chains | at most 600 flops | partition 469, top 534; partition flush passes | `make place-LEVEL`, `make scan-flush-dtc_antenna` |
-| partition IR drop | 2.0% of each rail | 0.05% (ideal supplies on the TopMetal1 pins) | route-5 |
-| duty-cycle distortion, slow | under 60 ps | 133 ps inside the partition alone (open) | `make clock-measures-dtc_antenna` |
-| insertion, skew, mode matching | 5.1 ns, 0.6 ns, 150 ps | not measured on a routed top | |
+| lane-clock pulse over 200 rate changes, RTL | none under 3.5 ns | none (assertions at the switch and every partition pin) | bench `+test=rate_change` |
+| same on the routed netlists | none under 3.5 ns | shortest phase 3.571 ns at the switch and every `lane_clk` pin (zero-delay simulation) | `make rate-change-netlist` |
+| cells, all levels | about 79,000 | 75,879 synthesized (4 x 15,909 + 12,243); 93,467 routed with tree, buffers and repair (4 x 18,587 + 19,119) | route-6, route-10 |
+| partition utilization | 53 +- 2% | 52.4% routed | route-6 |
+| partition timing, slow / fast | setup and hold met | +0.635 ns / +0.061 ns at sign-off | route-6, `runs/signoff_dtc_antenna.txt` |
+| top timing, slow / fast | setup and hold met | +0.788 ns / +0.061 ns at sign-off | route-10 |
+| flat timing, both levels | setup and hold met | func_a +0.567 ns / +0.057 ns, func_b +2.226 / +0.057, shift +5.620 / +0.057 | `make flat-timing` |
+| lane-clock insertion from either port | at most 5.1 ns | 2.91 ns (slow), 1.80 (typical), 1.18 (fast) | `make clock-measures` |
+| skew across partitions and top | at most 0.6 ns | 0.35 ns (slow), 0.22 (typical), 0.15 (fast) | `make clock-measures` |
+| mode matching at the ADC port registers | at most 150 ps | 19 ps (slow), 11 (typical), 6 (fast) | `make clock-measures` |
+| duty-cycle distortion, slow | under 60 ps | 130 ps (open); 87 ps inside the partition alone | `make clock-measures` |
+| outline | 1.5:1, 200 x 200 um keep-out | 2,780.16 x 1,853.44 um (1.500:1), keep-out empty on every layer; floorplan check passes 95,490 checks | `make check-floorplan-final-cresco_dtc` |
+| top channels | at most 30 um | 29.76 um between columns, 29.82 um between rows; only port registers, the reference filter, the clock switch's registers and buffers stand in them | route-10 |
+| scan chains | at most 600 flops | partition 469, top 547; the flush passes through all 35 chains of the routed netlists | `make scan-flush-dtc_antenna`, `make scan-flush-cresco_dtc` |
+| no control output unknown after reset | four-state run | passes on the RTL and both levels' routed netlists | `make xcheck` |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.04%, top 0.08% (ideal supplies on the TopMetal2 pins) | sign-off runs |
+| coverage | 90% of lines and branches | partition 99.4% / 99.2%, top 99.2% / 98.3% | sign-off runs |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, top 28 of 30 and 17 of 20; the top's survivors change no port (argued in `tb/README.rst`), the partition's three have no test yet | sign-off runs |
 
 ## Running it
 
 The test command is `make ci` (what `.ci/run` calls). It regenerates the
 reference cases and checks them against the committed ones, runs the
-sign-off command's lock, design, bench and mutant checks at both levels, takes the
-partition through global placement with its placed-design, equivalence and
+sign-off command's lock, design, bench, mutant and coverage checks at both
+levels (coverage since RTL freeze), takes the partition through global placement with its placed-design, equivalence and
 floorplan checks, and runs the early sign-off checks.
 
 Other targets:
@@ -64,11 +73,22 @@ Other targets:
 - `make place-dtc_antenna`, `make place-cresco_dtc`: the flow through
   global placement; `make picture-LEVEL` draws it.
 - `make equivalence-LEVEL`, `make check-floorplan-LEVEL`, `make early-LEVEL`.
-- `make function-LEVEL`: the sign-off command's lock, design, bench and
-  mutant checks.
-- `make final-dtc_antenna`, `make route-cresco_dtc`: the flow to GDS.
-- `make xcheck`, `make scan-flush-dtc_antenna`, `make clock-measures-LEVEL`,
-  `make flat-timing`: the project's own checks (the verification note).
+- `make function-LEVEL`: the sign-off command's lock, design, bench,
+  mutant and coverage checks.
+- `make final-dtc_antenna`, then `make abstract-dtc_antenna` and
+  `make final-cresco_dtc`: the flow to GDS, the partition's views for the
+  top in between.
+- `make signoff`: both levels from the checkout to GDS, the sign-off command
+  on each, then the project's own checks on the final layouts and netlists
+  (`make signoff-scripts`). `SIGNOFF_FLAGS=--record` renews
+  `runs/signoff.csv` after a change that moves the main figures.
+- `make xcheck`, `make scan-flush-LEVEL`, `make clock-measures`,
+  `make flat-timing`, `make rate-change-netlist`,
+  `make check-floorplan-final-LEVEL`: the project's own checks, and
+  `make test-clock-measures-LEVEL`, `make test-flat-timing`,
+  `make xcheck-faults`, `make scan-flush-faults-dtc_antenna`,
+  `make rate-change-faults`, `make test-flow-checks-cresco_dtc`: the same
+  checks on their bad inputs (the verification note).
 
 `build/` holds every result. Make it a link to a scratch folder before the
 first run; `.ci/run` makes a plain folder when none is there.
