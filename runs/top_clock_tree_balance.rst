@@ -91,9 +91,16 @@ Mode matching at the ADC port registers is 16 ps at the slow corner, 10 ps
 at typical and 6 ps at fast, against 150 ps. On the layouts of commit
 ``9ad3780``, built from a clean checkout by ``make signoff``, insertion is
 2.91 ns, skew 0.35 ns and mode matching 19 ps at the slow corner (0.15 ns
-and 6 ps at fast), and the distortion 130 ps. The duty-cycle distortion (rising against falling insertion at
-the leaves) is still 131 ps at the slow corner against 60 ps. Inside the
-partition alone it is 87 ps. Both trees pass the rising edge through clock
-gates and buffers whose rising delay exceeds their falling one, and no
-setting of the tree builder was found that builds from inverter pairs. It
-stays a listed miss.
+and 6 ps at fast).
+
+The duty-cycle distortion (rising against falling insertion at the leaves)
+is 130 ps at the slow corner on those layouts, against 60 ps; the partition
+alone, from an ideal edge at its pin, gives 87 ps. At 16,647 of the 16,733
+sinks the falling edge arrives later than the rising one, which narrows the
+low phase. Traced along the lane clock's path at the slow corner, the
+falling edge is 39 ps late at the clock switch's OR gate, 106 ps after the
+test mux (``sg13g2_mux2_2``), 119 ps after the trunk and 122 ps at the
+partitions' ``lane_clk`` pins, and the trees below add about 8 ps. The test
+mux and the switch's cells are fixed by the RTL's wrappers, so the next step
+is a mux with matched edges there; no layout setting was tried. It stays a
+listed miss.
