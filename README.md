@@ -57,7 +57,7 @@ supply pins, and metal density is not checked.
 | no control output unknown after reset | four-state run | passes on the RTL and both levels' routed netlists | `make xcheck` |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.04%, top 0.08% (ideal supplies on the TopMetal2 pins) | sign-off runs |
 | coverage | 90% of lines and branches | partition 99.4% / 99.2%, top 99.2% / 98.3% | sign-off runs |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, top 28 of 30 and 17 of 20; the top's survivors change no port (argued in `tb/README.rst`), the partition's three have no test yet | sign-off runs |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 20 of 20, top 28 of 30 and 17 of 20; every survivor changes nothing a port or register shows in mode A or B (argued in `tb/README.rst`) | sign-off runs |
 
 ## Running it
 
