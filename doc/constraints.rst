@@ -224,8 +224,11 @@ the top it also defines ``scan_clk``, and the test muxes put it on the lane
 and housekeeping trees. ``scan_clk`` is declared physically exclusive with
 ``lane_clk`` and ``clk_hk``, which it replaces behind the muxes. The test
 ports are timed against ``scan_clk`` with the scan budget, and at the
-partition against ``lane_clk`` with the partition's half period. The reset
-bound also covers the path through the test mode bypass to every register.
+partition against ``lane_clk`` with the partition's half period. At the top
+the ADC inputs also carry the shift mode's zero minimum delay against
+``scan_clk``, since the tester drives them in the scan cycle and the sign-off
+run found hold misses of up to 16 ps there before. The reset bound also
+covers the path through the test mode bypass to every register.
 
 The flow must source the same file again after the clock tree is built, with
 ``set ::clock_tree_built 1`` first, so that the port delays take their
