@@ -100,7 +100,12 @@ sinks the falling edge arrives later than the rising one, which narrows the
 low phase. Traced along the lane clock's path at the slow corner, the
 falling edge is 39 ps late at the clock switch's OR gate, 106 ps after the
 test mux (``sg13g2_mux2_2``), 119 ps after the trunk and 122 ps at the
-partitions' ``lane_clk`` pins, and the trees below add about 8 ps. The test
-mux and the switch's cells are fixed by the RTL's wrappers, so the next step
-is a mux with matched edges there; no layout setting was tried. It stays a
-listed miss.
+partitions' ``lane_clk`` pins, and the trees below add about 8 ps. The mux
+drives the trunk's first wire, about 240 um to a ``sg13g2_buf_16``, and its
+falling edge slows far more than its rising one under that load. A trial
+that put an ``sg13g2_buf_4`` right behind the mux (not kept) brought the
+distortion to 85 ps at the slow corner and 46 ps at fast, with skew 0.36 ns,
+but its placement then missed setup by 0.41 ns in the flow, and there was no
+time for the repair and a new sign-off run. The next steps are that buffer
+with its timing repaired, and a mux and switch whose edges match. It stays
+a listed miss.
