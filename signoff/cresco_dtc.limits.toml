@@ -127,3 +127,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_throughput"
 min = 1.0
+
+# Outline at RTL freeze: 2,780.16 x 1,853.44 um (1.5:1), from the partitions at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5152860

@@ -27,3 +27,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
+
+# Outline at RTL freeze: 1,345.44 x 687.96 um, from the 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 925609
