@@ -33,9 +33,9 @@ for file in "$top" "$partition" "${bench[@]}"; do
   fi
 done
 
-# The monitor reads the switch output at the OR gate's pin, whatever the net is called
-switch_net=$(awk '/^ *sg13g2_or2_[0-9]+ +\\u_clock_switch\.u_clock_or +\(/ { found = 1 }
-  found && match($0, /\.X\([^()]*\)/) { print substr($0, RSTART + 3, RLENGTH - 4); exit }' "$top")
+# The monitor reads the switch output at its output gate's pin, whatever the net is called
+switch_net=$(awk '/^ *sg13g2_nand2_[0-9]+ +\\u_clock_switch\.u_clock_or +\(/ { found = 1 }
+  found && match($0, /\.Y\([^()]*\)/) { print substr($0, RSTART + 3, RLENGTH - 4); exit }' "$top")
 if [ -z "$switch_net" ]; then
   echo "rate_change: no output net of u_clock_switch.u_clock_or in $top" >&2
   exit 1
@@ -47,7 +47,7 @@ for instance in u_ant0 u_ant1 u_ant2 u_ant3; do
   fi
 done
 echo "rate_change: zero-delay functional simulation of $top and $partition, no SDF"
-echo "rate_change: switch output net $switch_net (u_clock_switch.u_clock_or X), lane_clk of u_ant0 to u_ant3"
+echo "rate_change: switch output net $switch_net (u_clock_switch.u_clock_or Y), lane_clk of u_ant0 to u_ant3"
 
 # FILES
 {
