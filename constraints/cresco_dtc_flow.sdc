@@ -3,8 +3,8 @@ create_clock -name clk_a -period 7.142 [get_ports clk_a]
 create_clock -name clk_b -period 8.928 [get_ports clk_b]
 create_clock -name clk_hk -period 20.0 [get_ports clk_hk]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
-# The lane clock is named at the clock switch's OR gate, which passes clk_a in mode A
-create_generated_clock -name lane_clk -source [get_ports clk_a] -master_clock clk_a -divide_by 1 [get_pins u_clock_switch.u_clock_or/X]
+# The lane clock is named at the clock switch's output gate, which passes clk_a in mode A
+create_generated_clock -name lane_clk -source [get_ports clk_a] -master_clock clk_a -divide_by 1 [get_pins u_clock_switch.u_clock_or/Y]
 set_clock_uncertainty -setup 0.2 [get_clocks {clk_a clk_b lane_clk}]
 set_clock_uncertainty -setup 0.5 [get_clocks clk_hk]
 set_clock_uncertainty -setup 1.0 [get_clocks scan_clk]
@@ -16,6 +16,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_pins u_clock_switch.u_gate_b/GCLK]
 # The test muxes put scan_clk on the lane and housekeeping trees only when they deselect lane_clk and clk_hk
 set_clock_groups -physically_exclusive -group scan_clk -group {lane_clk clk_hk}
+# test_mode changes only while the clocks are stopped, so the NAND gate that passes scan_clk in each
+# test mux needs no clock gating check against it
+set_disable_inferred_clock_gating [get_cells {u_lane_clock_mux.u_pass1 u_hk_clock_mux.u_pass1}]
 
 # DERATES
 set_timing_derate -early 0.95

@@ -2,11 +2,16 @@
 create_clock -name clk_a -period 7.142 [get_ports clk_a]
 create_clock -name clk_b -period 8.928 [get_ports clk_b]
 create_clock -name clk_hk -period 20.0 [get_ports clk_hk]
-# The lane clock is named at the clock switch's OR gate, which passes clk_b in this mode
-create_generated_clock -name lane_clk -source [get_ports clk_b] -master_clock clk_b -divide_by 1 [get_pins u_clock_switch.u_clock_or/X]
+# The lane clock is named at the clock switch's output gate, which passes clk_b in this mode
+create_generated_clock -name lane_clk -source [get_ports clk_b] -master_clock clk_b -divide_by 1 [get_pins u_clock_switch.u_clock_or/Y]
 set_clock_uncertainty -setup 0.2 [get_clocks {clk_a clk_b lane_clk}]
 set_clock_uncertainty -setup 0.5 [get_clocks clk_hk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# PULSE WIDTH
+# The specification's shortest lane-clock pulse, high and low, at every clock pin
+set_min_pulse_width -high 3.5 [get_clocks lane_clk]
+set_min_pulse_width -low 3.5 [get_clocks lane_clk]
 
 # MODE
 # Mission mode: the test muxes pass the switch output and clk_hk, and the reset synchronizers are in use

@@ -1,7 +1,7 @@
 # CLOCKS
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 # The lane clock is named at the lane clock mux, which passes scan_clk in shift
-create_generated_clock -name lane_clk -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_pins u_lane_clock_mux.u_cell/X]
+create_generated_clock -name lane_clk -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_pins u_lane_clock_mux.u_drive/X]
 # The sample clocks stay defined for the clock switch, whose registers run on them through shift
 create_clock -name clk_a -period 7.142 [get_ports clk_a]
 create_clock -name clk_b -period 8.928 [get_ports clk_b]

@@ -4,6 +4,11 @@ create_clock -name lane_clk -period $period [get_ports lane_clk]
 set_clock_uncertainty -setup 0.2 [get_clocks lane_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks lane_clk]
 
+# PULSE WIDTH
+# The specification's shortest lane-clock pulse, high and low, at every clock pin
+set_min_pulse_width -high 3.5 [get_clocks lane_clk]
+set_min_pulse_width -low 3.5 [get_clocks lane_clk]
+
 # MODE
 # Functional capture holds the scan enable low, so the flops take D and the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]

@@ -36,6 +36,8 @@ module dtc_clock_switch (
   logic b_settled;
   logic gated_a;
   logic gated_b;
+  logic gated_a_n;
+  logic gated_b_n;
 
   // HOUSEKEEPING SIDE
   assign select_b = select && !test_mode;
@@ -149,10 +151,23 @@ module dtc_clock_switch (
   );
 
   // OUTPUT
-  sg13g2_or2_2 u_clock_or (
+  // The OR of the gated clocks is a NAND of their complements. Each inverting stage then pays
+  // back most of the edge mismatch of the one before, where an OR cell delays the falling edge
+  // by about 70 ps more than the rising one at the slow corner and narrows the low phase.
+  sg13g2_inv_2 u_invert_a (
     .A (gated_a),
-    .B (gated_b),
-    .X (clk_out)
+    .Y (gated_a_n)
+  );
+
+  sg13g2_inv_2 u_invert_b (
+    .A (gated_b),
+    .Y (gated_b_n)
+  );
+
+  sg13g2_nand2_2 u_clock_or (
+    .A (gated_a_n),
+    .B (gated_b_n),
+    .Y (clk_out)
   );
 
   // ASSERTIONS

@@ -511,25 +511,37 @@ if {$level eq "dtc_antenna"} {
     "clk_a and clk_b are not side by side at the middle of the south edge"
 
   # Clock switch: both gates fixed, of one cell, in one row, mirror images
-  # about the axis between the sample-clock pins, with the OR gate and the
-  # test muxes on that axis
+  # about the axis between the sample-clock pins, and so the inverters behind
+  # them, with the output gate and the lane clock's test mux and driver on
+  # that axis and the housekeeping clock's test mux above them
   set axis [expr {($clk_a_x + $clk_b_x) / 2}]
-  set gate_a [$block findInst u_clock_switch.u_gate_a]
-  set gate_b [$block findInst u_clock_switch.u_gate_b]
-  check {$gate_a ne "NULL" && $gate_b ne "NULL"} "the clock switch has no gates u_gate_a and u_gate_b"
-  if {$gate_a ne "NULL" && $gate_b ne "NULL"} {
-    lassign [box_um [$gate_a getBBox]] ax0 ay0 ax1 ay1
-    lassign [box_um [$gate_b getBBox]] bx0 by0 bx1 by1
-    check {[$gate_a isFixed] && [$gate_b isFixed]} "the clock gates are not fixed"
-    check {[[$gate_a getMaster] getName] eq [[$gate_b getMaster] getName]} "the clock gates are different cells"
-    check {abs($ay0 - $by0) < 0.01} "the clock gates stand in different rows"
-    check {abs(($axis - $ax1) - ($bx0 - $axis)) < 0.01 && [$gate_a getOrient] ne [$gate_b getOrient]} \
-      [format "the clock gates are not mirror images about x = %.2f um" $axis]
-    foreach name {u_clock_switch.u_clock_or u_lane_clock_mux.u_cell u_hk_clock_mux.u_cell} {
+  foreach pair {{u_gate_a u_gate_b} {u_invert_a u_invert_b}} {
+    lassign $pair name_a name_b
+    set cell_a [$block findInst u_clock_switch.$name_a]
+    set cell_b [$block findInst u_clock_switch.$name_b]
+    check {$cell_a ne "NULL" && $cell_b ne "NULL"} "the clock switch has no cells $name_a and $name_b"
+    if {$cell_a eq "NULL" || $cell_b eq "NULL"} {
+      continue
+    }
+    lassign [box_um [$cell_a getBBox]] ax0 ay0 ax1 ay1
+    lassign [box_um [$cell_b getBBox]] bx0 by0 bx1 by1
+    check {[$cell_a isFixed] && [$cell_b isFixed]} "$name_a and $name_b are not fixed"
+    check {[[$cell_a getMaster] getName] eq [[$cell_b getMaster] getName]} "$name_a and $name_b are different cells"
+    check {abs($ay0 - $by0) < 0.01} "$name_a and $name_b stand in different rows"
+    check {abs(($axis - $ax1) - ($bx0 - $axis)) < 0.01 && [$cell_a getOrient] ne [$cell_b getOrient]} \
+      [format "%s and %s are not mirror images about x = %.2f um" $name_a $name_b $axis]
+    if {$name_a eq "u_gate_a"} {
+      set gate_y $ay0
+    }
+  }
+  if {[info exists gate_y]} {
+    foreach {name above} {u_clock_switch.u_clock_or 20.0 u_lane_clock_mux.u_pass0 20.0 u_lane_clock_mux.u_join 20.0
+        u_lane_clock_mux.u_drive 20.0 u_hk_clock_mux.u_pass0 40.0 u_hk_clock_mux.u_join 40.0 u_hk_clock_mux.u_drive 40.0} {
       set inst [$block findInst $name]
+      check {$inst ne "NULL"} "the clock switch group has no cell $name"
       if {$inst ne "NULL"} {
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-        check {[$inst isFixed] && abs(($x0 + $x1) / 2 - $axis) < 0.5 && $y0 < $ay0 + 20.0} \
+        check {[$inst isFixed] && abs(($x0 + $x1) / 2 - $axis) < 0.5 && $y0 < $gate_y + $above} \
           "$name is not fixed on the clock switch's axis"
       }
     }

@@ -28,12 +28,42 @@ module sg13g2_slgcp_1 (
   assign GCLK = CLK & enable;
 endmodule
 
-module sg13g2_or2_2 (
-  output logic X,
+module sg13g2_inv_2 (
+  output logic Y,
+  input  logic A
+);
+  assign Y = !A;
+endmodule
+
+module sg13g2_nand2_1 (
+  output logic Y,
   input  logic A,
   input  logic B
 );
-  assign X = A | B;
+  assign Y = !(A && B);
+endmodule
+
+module sg13g2_nand2b_2 (
+  output logic Y,
+  input  logic A_N,
+  input  logic B
+);
+  assign Y = !(!A_N && B);
+endmodule
+
+module sg13g2_nand2_2 (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+  assign Y = !(A && B);
+endmodule
+
+module sg13g2_buf_8 (
+  output logic X,
+  input  logic A
+);
+  assign X = A;
 endmodule
 
 module sg13g2_mux2_2 (

@@ -25,7 +25,7 @@ set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] < $middle - 50 * $units && [$box xMax] > $middle + 50 * $units} {
+  if {[$box xMin] < $middle - 10 * $units && [$box xMax] > $middle + 10 * $units} {
     lappend rows $row
   }
 }
@@ -70,7 +70,7 @@ proc place_at {inst x row orient} {
 # CLOCK GATES
 # The gates sit in the first row, back to back at the axis, the b gate the
 # mirror image of the a gate, so that both pins see the same wire to their
-# gate's clock input and both gates the same wire to the OR gate
+# gate's clock input and both gates the same wire to their inverters
 set gate_a [switch_cell $block u_clock_switch.u_gate_a]
 set gate_b [switch_cell $block u_clock_switch.u_gate_b]
 set first [lindex $rows 0]
@@ -78,13 +78,46 @@ set orient [$first getOrient]
 place_at $gate_a [expr {$axis - [[$gate_a getMaster] getWidth]}] $first $orient
 place_at $gate_b $axis $first [mirrored $orient]
 
-# OR GATE AND TEST MUXES
+# OUTPUT STAGES
 # Centred above the gates, or half a site west where a cell has an odd
-# number of sites: the OR gate, the lane clock's test mux above it, where the
-# trunk leaves north, and the housekeeping clock's test mux on top
-foreach name {u_clock_switch.u_clock_or u_lane_clock_mux.u_cell u_hk_clock_mux.u_cell} row [lrange $rows 1 3] {
+# number of sites: the inverters behind the gates as mirror images, the
+# switch's output gate, the lane clock's test mux and its driver, where the
+# trunk leaves north, and the housekeeping clock's test mux on top. Each
+# mux's scan side stands beside its clock side.
+proc centred {block name row} {
+  upvar 1 axis axis row_origin row_origin site site
   set inst [switch_cell $block $name]
   set x [expr {$axis - [[$inst getMaster] getWidth] / 2}]
   set x [expr {$x - ($x - $row_origin) % $site}]
   place_at $inst $x $row [$row getOrient]
+  return $inst
+}
+
+proc beside {block name neighbour side} {
+  set inst [switch_cell $block $name]
+  set row_y [lindex [$neighbour getLocation] 1]
+  if {$side eq "west"} {
+    set x [expr {[lindex [$neighbour getLocation] 0] - [[$inst getMaster] getWidth]}]
+  } else {
+    set x [expr {[lindex [$neighbour getLocation] 0] + [[$neighbour getMaster] getWidth]}]
+  }
+  $inst setOrient [$neighbour getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  set_dont_touch [$inst getName]
+}
+
+set second [lindex $rows 1]
+set invert_a [switch_cell $block u_clock_switch.u_invert_a]
+set invert_b [switch_cell $block u_clock_switch.u_invert_b]
+place_at $invert_a [expr {$axis - [[$invert_a getMaster] getWidth]}] $second [$second getOrient]
+place_at $invert_b $axis $second [mirrored [$second getOrient]]
+centred $block u_clock_switch.u_clock_or [lindex $rows 2]
+set row 3
+foreach mux {u_lane_clock_mux u_hk_clock_mux} {
+  set pass [centred $block $mux.u_pass0 [lindex $rows $row]]
+  beside $block $mux.u_pass1 $pass east
+  centred $block $mux.u_join [lindex $rows [expr {$row + 1}]]
+  centred $block $mux.u_drive [lindex $rows [expr {$row + 2}]]
+  incr row 3
 }

@@ -41,7 +41,7 @@ set hub_y [um [expr {([lindex $norths 1] + [lindex $souths 2]) / 2}]]
 
 # SAMPLE CLOCKS
 # Each sample clock drives its clock gate straight from the pin, so that the
-# two sides stay mirror images up to the OR gate. The switch's own registers
+# two sides stay mirror images up to the switch's output gate. The switch's own registers
 # of each side hang on two buffers behind the pin, which keeps every clock
 # net within the kit's fanout limit of 8.
 foreach side {a b} {
@@ -72,7 +72,7 @@ foreach side {a b} {
 # in the central channel to the hub, which drives the tree of the partitions,
 # the band and the capture row. The mux is held dont_touch with the switch
 # group, so it is released while the first buffer goes in behind it.
-set mux [cell_named $block u_lane_clock_mux.u_cell]
+set mux [cell_named $block u_lane_clock_mux.u_drive]
 unset_dont_touch [$mux getName]
 set net [output_net $mux]
 set mux_y [um [lindex [$mux getLocation] 1]]
@@ -127,6 +127,6 @@ while {[llength $nets] > 0} {
   set nets $next
 }
 puts "clock_trunk: $held cells of the gated trees held"
-set tree_nets [list [[output_net [cell_named $block u_hk_clock_mux.u_cell]] getName] [$hub_net getName]]
+set tree_nets [list [[output_net [cell_named $block u_hk_clock_mux.u_drive]] getName] [$hub_net getName]]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
 puts "clock_trunk: trees on [llength $tree_nets] nets, hub at [format {%.1f %.1f} $hub_x $hub_y]"

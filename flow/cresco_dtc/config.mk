@@ -68,7 +68,12 @@ export SKIP_REPORT_METRICS = 1
 # the tree, which times the ports from the built tree and puts diodes at the
 # partitions' pins. Hold into the RAMs' inputs needs a margin at the fast corner.
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets
+# The trees take only the strong buffers and inverters, whose rising and
+# falling delays stay within 10 ps of each other at the slow corner. The
+# delay that balances the capture row against the partitions, built from
+# sg13g2_buf_8 alone, added 8 ps of distortion a stage; inverters in pairs
+# pay each other back.
+export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -43,6 +43,11 @@ export SKIP_REPORT_METRICS = 1
 # flow/post_cts.tcl, which times the ports from the built tree. Hold into the
 # RAMs' inputs needs a margin at the fast corner.
 export CTS_CLUSTER_SIZE = 8
+# Only the strong buffers, whose rising and falling delays stay within 10 ps
+# of each other at the tree's slews and loads at the slow corner, where the
+# kit's sg13g2_buf_4 and sg13g2_buf_1 give the falling edge 20 to 80 ps
+# less and so narrow the high phase behind every clock gate
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
