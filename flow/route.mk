@@ -1,6 +1,6 @@
 # ROUTING
-# Clock tree, global route, detailed route and finish each start from the
-# database that the stage before saved in build/LEVEL, since placement
+# Clock tree, global route, detailed route, the ECO and finish each start
+# from the database that the stage before saved in build/LEVEL, since placement
 # empties the flow's own folder. Each stage is keyed on that database, its
 # scripts and its sections of the level's config.mk, so a change redoes the
 # stage that it touches and those after it.
@@ -21,8 +21,9 @@ cresco_dtc_GRT_SCRIPTS :=
 
 # $(1) level
 define route_level
-.PHONY: route-$(1) final-$(1)
+.PHONY: route-$(1) eco-$(1) final-$(1)
 route-$(1): $$($(1)_BUILD)/route.odb
+eco-$(1): $$($(1)_BUILD)/eco.odb
 final-$(1): $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final_timing.v
 
 # CLOCK TREE
@@ -74,18 +75,41 @@ $$($(1)_BUILD)/route.odb: $$($(1)_BUILD)/route.key
 	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_BUILD)/route.sdc
 	cp $$($(1)_RESULTS)/5_route.odb $$@
 
+# ECO
+# The routed layout is extracted at both corners. Where it still misses
+# setup, hold or a slew, capacitance or fanout limit, flow/eco.tcl repairs it
+# with the level's own margins and routes the changed nets again, and fails
+# if anything is left; a layout without violations passes on unchanged.
+$$($(1)_BUILD)/eco.key: FORCE $$($(1)_BUILD)/route.odb
+	@$$(call route_settings,$(1),$$($(1)_BUILD)/eco.settings,INPUTS FLOORPLAN PLACEMENT CLOCK_TREE GLOBAL_ROUTE DETAILED_ROUTE ECO)
+	$$(call flow_key,$$@,$$($(1)_BUILD)/route.odb $$($(1)_BUILD)/route.sdc $$($(1)_BUILD)/eco.settings \
+	  flow/eco.tcl flow/global_route.tcl,$$(TOOLS_VERSIONS))
+
+$$($(1)_BUILD)/eco.odb: $$($(1)_BUILD)/eco.key
+	rm -f $$(addprefix $$($(1)_BUILD)/eco.,odb sdc summary failed.odb)
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_BUILD)/route.odb $$($(1)_RESULTS)/5_route.odb
+	cp $$($(1)_BUILD)/route.sdc $$($(1)_RESULTS)/5_route.sdc
+	/usr/bin/time -f 'eco-$(1): %e s, %M kB' $$($(1)_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco FLOW_ECO=$(CURDIR)/$$($(1)_BUILD)/eco > /dev/null \
+	  || { tail -20 $$($(1)_ORFS)/logs/ihp-sg13g2/$(1)/base/eco.log; exit 1; }
+	cat $$($(1)_BUILD)/eco.summary
+	test -f $$($(1)_BUILD)/eco.sdc
+
+$$($(1)_BUILD)/eco.sdc: $$($(1)_BUILD)/eco.odb
+
 # FINISH
 # The final report, the DEF and netlist, and the GDS with the RAMs merged in
-$$($(1)_BUILD)/final.key: FORCE $$($(1)_BUILD)/route.odb
+$$($(1)_BUILD)/final.key: FORCE $$($(1)_BUILD)/eco.odb
 	@$$(call route_settings,$(1),$$($(1)_BUILD)/final.settings,INPUTS FINISH)
-	$$(call flow_key,$$@,$$($(1)_BUILD)/route.odb $$($(1)_BUILD)/route.sdc $$($(1)_BUILD)/final.settings \
+	$$(call flow_key,$$@,$$($(1)_BUILD)/eco.odb $$($(1)_BUILD)/eco.sdc $$($(1)_BUILD)/final.settings \
 	  flow/figures.tcl,$$(TOOLS_VERSIONS))
 
 $$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.key
 	rm -f $$(addprefix $$($(1)_BUILD)/final.,gds def v odb summary)
 	mkdir -p $$($(1)_RESULTS)
-	cp $$($(1)_BUILD)/route.odb $$($(1)_RESULTS)/5_route.odb
-	cp $$($(1)_BUILD)/route.sdc $$($(1)_RESULTS)/5_route.sdc
+	cp $$($(1)_BUILD)/eco.odb $$($(1)_RESULTS)/5_route.odb
+	cp $$($(1)_BUILD)/eco.sdc $$($(1)_RESULTS)/5_route.sdc
 	/usr/bin/time -f 'final-$(1): %e s, %M kB' $$($(1)_ORFS_MAKE) do-finish do-gds
 	$$(call route_figures,$(1),6_final.odb,6_final.sdc,extraction,$$($(1)_BUILD)/final)
 	cp $$($(1)_RESULTS)/6_final.def $$($(1)_BUILD)/final.def

@@ -95,6 +95,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/antenna.tcl
 # Decap cells break the kit's rule M1.b, so the rows are filled with fill cells alone
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# ECO
+# Besides the clock network, the macros and the fixed cells, the ECO leaves
+# the clock switch and the clocks' test muxes as they are
+export FLOW_ECO_HELD_CELLS = u_clock_switch.* u_lane_clock_mux.* u_hk_clock_mux.*
+
 # FINISH
 # The partitions' layout is merged into the GDS with the RAMs
 export ADDITIONAL_GDS += $(FLOW_PARTITION_GDS)
