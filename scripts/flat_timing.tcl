@@ -28,6 +28,27 @@ proc ns {value} {
   format %.4f $value
 }
 
+# PULSE WIDTH
+# The narrowest clock pulse at any clock pin against the constraints and the
+# cells' own limits. Read before the port exceptions below, since the timer
+# reports no pulse for a clock that an exception starts from.
+with_output_to_variable pulse_text {
+  report_check_types -min_pulse_width -digits 4
+}
+set pulse_slack -
+set pulse_pin -
+foreach line [split $pulse_text \n] {
+  if {[regexp {^(\S+) \((high|low)\)\s+(\S+)\s+(\S+)\s+(\S+) \((MET|VIOLATED)\)$} [string trim $line] -> pin edge required actual slack]} {
+    set pulse_slack $slack
+    set pulse_pin "$pin ($edge)"
+    break
+  }
+}
+if {![string is double -strict $pulse_slack]} {
+  error "the timer gave no pulse width: [string trim $pulse_text]"
+}
+report_check_types -min_pulse_width -verbose -digits 4 > $out.pulse.rpt
+
 # PORT PATHS
 # The port budgets count from the mean clock arrival over all registers of a
 # clock, and here the partitions' registers are among them. The top's own
@@ -75,8 +96,8 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
 
 # RESULT
 set result [open $out.tsv w]
-puts $result "# mode\tcorner\tsetup_wns\tsetup_tns\thold_wns\thold_tns\tcrossing_setup\tcrossing_hold\tport_setup\tport_hold"
+puts $result "# mode\tcorner\tsetup_wns\tsetup_tns\thold_wns\thold_tns\tcrossing_setup\tcrossing_hold\tport_setup\tport_hold\tpulse_slack\tpulse_pin"
 puts $result [join [list $mode $corner [ns $setup_wns] [ns $setup_tns] [ns $hold_wns] [ns $hold_tns] \
-  [ns $crossing_setup] [ns $crossing_hold] [ns $port_setup] [ns $port_hold]] \t]
+  [ns $crossing_setup] [ns $crossing_hold] [ns $port_setup] [ns $port_hold] [ns $pulse_slack] $pulse_pin] \t]
 close $result
-puts "flat timing $mode $corner: setup [ns $setup_wns] ns, hold [ns $hold_wns] ns"
+puts "flat timing $mode $corner: setup [ns $setup_wns] ns, hold [ns $hold_wns] ns, pulse width [ns $pulse_slack] ns"

@@ -156,8 +156,7 @@ test-clock-measures-cresco_dtc:
 	@$(call timing_expect_failure,cresco_dtc_late_b_side,clock-measures-cresco_dtc \
 	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_late_b_side CLOCK_DAMAGE=$(TIMING_CASES)/late_b_side.tcl, \
 	  FAIL slow: mode matching,cresco_dtc_good)
-# The good layout misses the distortion limit as well (a pending item), so
-# the bad input is told by the size of its distortion
+# The bad input is told by the size of its distortion, some 600 ps
 	@$(call timing_expect_failure,cresco_dtc_uneven_edges,clock-measures-cresco_dtc \
 	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_uneven_edges CLOCK_DAMAGE=$(TIMING_CASES)/uneven_edges.tcl, \
 	  FAIL func_a slow: duty-cycle distortion [5-9][0-9][0-9] ps,cresco_dtc_good)
@@ -173,6 +172,9 @@ test-flat-timing:
 	@$(call timing_expect_failure,flat_slow_load_strobe,flat-timing \
 	  FLAT_OUT=$(TIMING_FAULTS)/flat_slow_load_strobe FLAT_DAMAGE=$(TIMING_CASES)/slow_load_strobe.tcl, \
 	  FAIL func_a slow: setup -,flat_good)
+	@$(call timing_expect_failure,flat_uneven_edges,flat-timing \
+	  FLAT_OUT=$(TIMING_FAULTS)/flat_uneven_edges FLAT_DAMAGE=$(TIMING_CASES)/uneven_edges.tcl, \
+	  pulse width -,flat_good)
 	@$(call timing_expect_failure,flat_missing_partition,flat-timing \
 	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_partition TIMING_NETLISTS_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final_timing.v, \
 	  dtc_antenna not found,flat_good)

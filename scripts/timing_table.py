@@ -163,7 +163,7 @@ def clock_tree(args):
 
 # FLAT TIMING
 FLAT_COLUMNS = ["mode", "corner", "setup_wns", "setup_tns", "hold_wns", "hold_tns", "crossing_setup", "crossing_hold",
-                "port_setup", "port_hold"]
+                "port_setup", "port_hold", "pulse_slack", "pulse_pin"]
 
 
 def flat_timing(args):
@@ -182,17 +182,19 @@ def flat_timing(args):
             try:
                 setup = float(row["setup_wns"])
                 hold = float(row["hold_wns"])
+                pulse = float(row["pulse_slack"])
             except ValueError:
                 fail(f"{path}: unreadable slack")
                 continue
-            check = "pass" if setup >= 0 and hold >= 0 else "FAIL"
+            check = "pass" if setup >= 0 and hold >= 0 and pulse >= 0 else "FAIL"
             if check == "FAIL":
-                fail(f"{mode} {corner}: setup {setup} ns, hold {hold} ns")
+                fail(f"{mode} {corner}: setup {setup} ns, hold {hold} ns, pulse width {pulse} ns at {row['pulse_pin']}")
             table.append([mode, corner, row["setup_wns"], row["setup_tns"], row["hold_wns"], row["hold_tns"],
-                          row["crossing_setup"], row["crossing_hold"], row["port_setup"], row["port_hold"], check])
+                          row["crossing_setup"], row["crossing_hold"], row["port_setup"], row["port_hold"],
+                          row["pulse_slack"], check])
     print("Flat timing across the hierarchy (ns), without the paths from and to the top's ports")
     print_table(["mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "partition ports, setup",
-                 "partition ports, hold", "top ports, setup", "top ports, hold", "check"], table)
+                 "partition ports, hold", "top ports, setup", "top ports, hold", "pulse width", "check"], table)
 
 
 parser = argparse.ArgumentParser()
