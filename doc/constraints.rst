@@ -43,9 +43,9 @@ Modes and clocks
 
 The clocking is that of the plan, section *Clocks and resets*. At the top the
 lane clock is a generated clock. In the functional modes it is named at the
-output of the clock switch's OR gate (``u_clock_switch.u_clock_or/X``), from
-``clk_a`` or ``clk_b``. In shift it is named at the lane clock mux
-(``u_lane_clock_mux.u_cell/X``), from ``scan_clk``, which also reaches the
+output of the clock switch's output gate (``u_clock_switch.u_clock_or/Y``), from
+``clk_a`` or ``clk_b``. In shift it is named at the lane clock mux's driver
+(``u_lane_clock_mux.u_drive/X``), from ``scan_clk``, which also reaches the
 housekeeping tree through its own mux. The sample clocks stay defined in shift
 for the clock switch, whose registers are not scanned.
 
@@ -72,7 +72,10 @@ for the clock switch, whose registers are not scanned.
 Every file sets the specification's uncertainties (setup 0.2 ns on the sample
 and lane clocks, 0.5 ns on ``clk_hk``, 1.0 ns on the scan clock, hold 0.05 ns
 on all), derates of 5% early and late on cells and nets, an
-``sg13g2_buf_4`` driver on every input and 10 fF on every output.
+``sg13g2_buf_4`` driver on every input and 10 fF on every output. The
+func_a and func_b files of both levels also set the specification's
+shortest lane-clock pulse, 3.5 ns high and low, so that the timer judges
+the pulse at every clock pin.
 
 Port budgets
 ------------
@@ -222,7 +225,10 @@ The flow's SDC is mode A with ``scan_en`` and ``test_mode`` left free, so
 that the shift paths get hold repair and ``scan_en`` gets a buffer tree. At
 the top it also defines ``scan_clk``, and the test muxes put it on the lane
 and housekeeping trees. ``scan_clk`` is declared physically exclusive with
-``lane_clk`` and ``clk_hk``, which it replaces behind the muxes. The test
+``lane_clk`` and ``clk_hk``, which it replaces behind the muxes. With
+``test_mode`` free, the timer infers a clock gating check on the NAND gate
+that passes ``scan_clk`` in each test mux, which the file disables, since
+``test_mode`` changes only with the clocks stopped. The test
 ports are timed against ``scan_clk`` with the scan budget, and at the
 partition against ``lane_clk`` with the partition's half period. At the top
 the ADC inputs also carry the shift mode's zero minimum delay against

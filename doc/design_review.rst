@@ -4,8 +4,9 @@ CRESCO-DTC design review
 The plan was reviewed before design work, and every finding is a concrete
 case worked through it step by step. The first review covered the
 architecture (R1 to R10), a second one the plan's clocking and reset rules
-(S1 to S4), and a third one the floorplan change that deepened the band and
-moved the partition's bus pins to its north edge (T1 to T6). The plan carries every fix below. Bench runs are named by
+(S1 to S4), a third one the floorplan change that deepened the band and
+moved the partition's bus pins to its north edge (T1 to T6), and a fourth
+one the lane clock's edge-matched switch, test muxes and trees (U1 to U3). The plan carries every fix below. Bench runs are named by
 their plusargs, and the project's own scripts marked as planned do not
 exist yet.
 
@@ -203,6 +204,42 @@ exist yet.
      - The plan states that the channels lie on the routing grid, 29.76 um
        between columns and 29.82 um between rows.
      - floorplan check (channel widths)
+   * - U1
+     - The clock gates in the trees (``sg13g2_slgcp_1``, the kit's only
+       size) give the falling edge 30 ps less than the rising one at
+       0.02 pF and 82 ps less at 0.1 pF, which the plan's stage budget left
+       out. A gated leaf behind edge-neutral switch and mux stages came to
+       -73 ps of distortion and a high phase of 3.498 ns.
+     - high
+     - The test mux's NAND stages are sized to leave the falling edge about
+       40 ps late, which centres the gated and ungated leaves, and the
+       trees take only strong buffers and inverters. The lane clock's
+       shortest pulse is constrained in func_a and func_b at both levels.
+     - ``make clock-measures`` (every leaf, every corner), the sign-off
+       command's pulse-width slack, flat timing's pulse width, run record
+       *Lane clock duty cycle*
+   * - U2
+     - Leaving ``test_mode`` with ``clk_hk`` running can cut a housekeeping
+       clock pulse short at its test mux, and hands the switch a select,
+       a pending change and a ``switch_busy`` loaded by scan. A scanned
+       pending change one cycle after the switch sees a scanned select is a
+       second change inside the handshake, which turns both sides on.
+     - medium
+     - No change of logic after RTL freeze. The integration notes require
+       ``clk_hk`` stopped and ``rst_hk_n`` and ``rst_lane_n`` held low
+       across every change of ``test_mode`` and for 100 ns after, so that
+       the switch restarts on A from reset.
+     - not covered by a test; the rule is in the integration notes
+   * - U3
+     - A sample clock that pauses for about 300 ns can restart before its
+       presence flag falls. The flag's asynchronous clear of that side's
+       enable can then meet the gate's latch at a rising edge and pass a
+       runt pulse.
+     - low
+     - No change of logic after RTL freeze. The window needs a pause
+       shorter than the presence window and a clear inside the latch's
+       setup window at the restart. It is listed as a known weakness.
+     - not covered by a test
 
 The first review also recomputed the partition area at 53%, the fit of
 both partition SRAMs, the SRAM read margin, the lag multiply-accumulate
@@ -216,3 +253,9 @@ the clock hub between the rows, the port budgets, scan chain lengths and the
 IR split, and found them to hold. It could not check the static drop or the
 band's clock insertion from the plan, which the sign-off run and the clock
 tree measures give.
+
+The fourth review recomputed the switch's and muxes' stages from the kit's
+slow-corner Liberty and ran the pulse-width check on a small netlist. It
+found the NAND-based OR, the NAND mux at a static select, the mode matching
+(the output gate's inputs differ by 9 ps), clock sense through four
+inversions and the timer's pulse-width credit under OCV to hold.

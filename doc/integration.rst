@@ -15,7 +15,13 @@ Clocks and pins
   change is wanted. The clock-presence flags and the rate select are counted
   in it.
 * ``scan_clk`` runs only in shift mode. ``test_mode`` is static: it is 0 in
-  mission mode and 1 for the whole of a scan test.
+  mission mode and 1 for the whole of a scan test. It may change only with
+  ``clk_a``, ``clk_b``, ``clk_hk`` and ``scan_clk`` stopped low and with
+  ``rst_hk_n`` and ``rst_lane_n`` held low, which must stay low for 100 ns
+  after the change. The test muxes are NAND gates, which cut a pulse short
+  when their select changes under a running clock, and scan leaves the
+  rate select and the switch's handshake in any state, which only the
+  housekeeping reset clears before the switch leaves its hold on A.
 * The ADC times its data to the port registers. Their clock arrival is
   matched between modes within the specification's 150 ps, so the same
   board timing serves both rates.

@@ -446,7 +446,10 @@ In ``test_mode`` the switch is held on A, and a test mux after it selects
 ``scan_clk`` into the lane tree. The housekeeping tree has its own test mux
 from ``clk_hk`` to ``scan_clk``. ``test_mode`` is static during a test and
 alone selects the scan clock, so ``scan_en`` never hands a tree over in
-mid-pulse.
+mid-pulse. The muxes are built from NAND gates (see *Clock tree*), which
+can pass a short pulse when their select changes while both clocks are
+high. ``test_mode`` is changed only with the sample and scan clocks
+stopped, so that case does not arise.
 
 Resets
 ------
@@ -705,9 +708,24 @@ the south edge, as a placed, symmetric group. The two sample-clock wires
 from pin to switch have equal length and the two sides use the same cells,
 because the clock arrival at the ADC port registers must match within
 150 ps between modes, and after the switch both modes share every wire. The
-OR gate's two inputs differ by under 10 ps at the slow corner (the kit's
-Liberty for ``sg13g2_or2_1``), which is our first estimate of the mode
-mismatch.
+output gate's two inputs differ by under 10 ps at the slow corner, which is
+our first estimate of the mode mismatch.
+
+Every stage from the sample-clock pin to the trunk is chosen so that the
+lane clock's rising and falling edges stay together. An OR cell and a mux
+cell each delay the falling edge 40 to 70 ps more than the rising one at
+the slow corner (the kit's Liberty), which would narrow the low phase below
+the 3.5-ns pulse. So the switch forms the OR of its gated clocks as a NAND
+(``sg13g2_nand2_2``) of their complements (``sg13g2_inv_2``), and each test
+mux is two NAND stages in series (``sg13g2_nand2b_1`` passing the mux's own
+clock, ``sg13g2_nand2_1`` passing ``scan_clk``, ``sg13g2_nand2_2`` joining
+them), followed by an ``sg13g2_buf_8`` that drives the trunk's first wire.
+Each inverting stage pays back most of the edge mismatch of the stage
+before it, and the output buffer keeps the trunk's load off the NAND. The
+trees at both levels are built from ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+only, whose two edges stay within 10 ps of each other at the trees' slews
+and loads, where ``sg13g2_buf_4`` and ``sg13g2_buf_1`` give the falling
+edge 20 to 80 ps less.
 
 From the switch a trunk runs north in the central channel to the point
 midway between the two rows' ``lane_clk`` pins (y = 373.8 um and

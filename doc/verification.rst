@@ -219,7 +219,7 @@ asserted at 25 steps across the measured length of a change, and it checks
 
 The monitor watches five points of the netlist:
 
-* the switch output, at the output pin of the switch's OR gate
+* the switch output, at the output pin of the switch's output gate
   (``u_clock_switch.u_clock_or``), whatever the flow named its net;
 * the ``lane_clk`` pin of each of ``u_ant0`` to ``u_ant3``.
 
@@ -245,7 +245,7 @@ random phases.
 of the first synchronizer stage of ``u_a_enabled_sync`` and of
 ``u_b_enabled_sync`` low in a copy of the top's netlist, so that neither
 side's enable waits for the other side to be off. Both gates then run at
-once during a change, and the OR gate passes short phases. The target passes
+once during a change, and the output gate passes short phases. The target passes
 only when the run fails and the monitor has reported a short phase.
 
 .. list-table::
@@ -357,6 +357,13 @@ any session. The worst slack of the paths through the partitions' ports is
 reported in its own columns, since each level's sign-off run times those
 paths only against the port budgets.
 
+Each session also reports the narrowest clock pulse at any clock pin
+against the constraints (the lane clock's 3.5 ns high and low in func_a and
+func_b) and the cells' own limits, and fails on a negative slack. The
+sign-off command judges the pulse at each level alone, and at the top it
+times the partitions by their timing views, so the pulse at the
+partitions' registers, driven from the top's tree, is judged here.
+
 The paths from and to the top's own ports are reported but not judged. Their
 budgets count from the mean clock arrival over all registers of a clock, and
 in the flat session the partitions' registers are among them, so the
@@ -412,7 +419,7 @@ after the constraints. The other cases are planted by the test targets.
    * - case
      - check
      - failure
-   * - ``late_switch.tcl``: the switch's OR gate at 3 ns
+   * - ``late_switch.tcl``: the switch's output gate at 3 ns
      - clock measures, top
      - insertion
    * - ``slow_partition_branch.tcl``: the driver of ``u_ant2/lane_clk`` at
@@ -422,7 +429,7 @@ after the constraints. The other cases are planted by the test targets.
    * - ``late_b_side.tcl``: the b side's clock gate at 1 ns
      - clock measures, top
      - mode matching
-   * - ``uneven_edges.tcl``: the OR gate slow on its rising output only
+   * - ``uneven_edges.tcl``: the output gate slow on its rising output only
      - clock measures, top
      - duty-cycle distortion
    * - the partition's wires missing
@@ -442,6 +449,9 @@ after the constraints. The other cases are planted by the test targets.
        ``load_strobe`` at 9 ns
      - flat timing
      - negative setup slack
+   * - ``uneven_edges.tcl``: the output gate slow on its rising output only
+     - flat timing
+     - negative pulse-width slack
    * - the partition's netlist left out
      - flat timing
      - the partition does not link
