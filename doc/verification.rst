@@ -276,6 +276,74 @@ The first row is the run on the routed layouts of commit ``7d53896``. The
 shortest phase is half the period of ``clk_a``, as a zero-delay simulation
 gives it.
 
+Rate changes with the layout's delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rate-change-sdf`` runs the same 200 changes on the timing netlists of
+both levels, annotated with an SDF that the timer writes from one flat
+session of both levels with the routed wires, one session for each of the
+slow and fast corners (``scripts/write_sdf.tcl``). The partitions' delays
+therefore see the slews of the top's tree. The session reads the mode A
+constraints and takes their case analysis off, because both sample clocks
+run through the switch, and it writes the arcs that timing leaves out too.
+Written with mode A's case analysis, the file gave the b input of the
+switch's output gate zero delay, so the script fails when either input of
+that gate lacks a rising or falling delay. The cell and SRAM models keep
+their specify blocks, the SRAMs are timed at their pins, and the
+simulator's summary must show every cell matched and no wire unresolved.
+The slow run takes the file's max values and the fast run its min values.
+The monitor is the one above, at the switch output and at every
+partition's ``lane_clk`` pin.
+
+What the timed run does not check:
+
+* The SDF carries no OCV derates.
+* Timing checks run and are written to a report, but their notifiers are at
+  rest, so a violation changes no register. They are expected on the
+  synchronizers, on the ADC port registers while the bench changes its
+  sample clock, and next to a reset at a random phase. The timer covers
+  the paths within one clock.
+* The bench's check that ``chan_valid`` falls within 0.5 ns of the lane
+  reset and its check of the interval between output words assume zero
+  delay, so their failures are listed and not judged (more than four of
+  the first still fail the run).
+* The monitor sees the lane clock at the partitions' pins, not at the
+  registers inside them, where the clock tree measures and flat timing's
+  pulse width judge it.
+
+``make rate-change-sdf-faults`` makes the fall delay of the tree buffer that
+drives ``u_ant2``'s and ``u_ant3``'s ``lane_clk`` 0.3 ns longer in the fast
+corner's file. It passes only when the run fails with a short low phase at
+``u_ant2`` that is at least 0.25 ns below ``u_ant0``'s.
+
+On the layouts before the edge-matched clock (commit ``9ad3780``) the slow
+run failed: every ``clk_a`` low phase at the partitions' pins was 3.454 ns,
+a distortion of 117 ps against the clock tree measures' 116 ps without
+derates. The fast run passed with 3.524 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - switch output, shortest high / low (ns)
+     - ``lane_clk`` pins, shortest high / low (ns)
+     - result
+   * - ``rate-change-sdf``, slow
+     - 3.549 / 3.593
+     - 3.592 / 3.550
+     - pass
+   * - ``rate-change-sdf``, fast
+     - 3.562 / 3.580
+     - 3.583 / 3.559
+     - pass
+   * - ``rate-change-sdf-faults``, fast, fall +0.3 ns
+     - 3.562 / 3.580
+     - u_ant2, u_ant3: 3.883 / 3.259; u_ant0, u_ant1: 3.583 / 3.559
+     - fails as it must
+
+Each timed run takes about two minutes on four threads. The figures are
+from the layouts that the sign-off run below reports.
+
 Clock tree and flat timing checks
 ---------------------------------
 

@@ -87,8 +87,14 @@ Other targets:
   `make check-floorplan-final-LEVEL`: the project's own checks, and
   `make test-clock-measures-LEVEL`, `make test-flat-timing`,
   `make xcheck-faults`, `make scan-flush-faults-dtc_antenna`,
-  `make rate-change-faults`, `make test-flow-checks-cresco_dtc`: the same
-  checks on their bad inputs (the verification note).
+  `make rate-change-faults`, `make rate-change-sdf-faults`,
+  `make test-flow-checks-cresco_dtc`: the same checks on their bad inputs
+  (the verification note).
+- `make rate-change-sdf`: the 200 rate changes on the routed netlists with
+  the timer's delays at the slow and fast corners.
+- `make eco-LEVEL`: the ECO stage on the routed database, which
+  `make final-LEVEL` runs too. It passes the database on unchanged when no
+  limit is broken.
 
 `build/` holds every result. Make it a link to a scratch folder before the
 first run; `.ci/run` makes a plain folder when none is there.
