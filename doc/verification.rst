@@ -189,7 +189,7 @@ These are the runs on the current design (``LAGS`` = 10).
      - 0.3 s
 
 The rows above ran on the synthesized and placed netlists of the first
-placements. On the routed netlists of commit ``9ad3780`` (``make signoff``
+placements. On the routed netlists of commit ``6e3bfbd`` (``make signoff``
 from a clean checkout) the reset check passes on the RTL and on both levels'
 final netlists, and the flush passes through all 35 chains of the top
 (the partitions' 24 and the top's 11, the longest of 547 flops) and the
@@ -272,7 +272,8 @@ only when the run fails and the monitor has reported a short phase.
        the bench's output words 3.787 ns apart (placed top)
      - 4 to 9 s
 
-The first row is the run on the routed layouts of commit ``7d53896``. The
+The first row is the run on the routed layouts of commit ``7d53896``; on
+those of commit ``6e3bfbd`` the run passed again with the same figures. The
 shortest phase is half the period of ``clk_a``, as a zero-delay simulation
 gives it.
 
@@ -530,7 +531,9 @@ after the constraints. The other cases are planted by the test targets.
 Results
 ~~~~~~~
 
-The routed partition, from its ``lane_clk`` port, with the flow's extraction:
+Figures from ``make signoff`` on a clean checkout of commit ``6e3bfbd``
+(runs route-13 and route-15). The partition alone, from its ``lane_clk``
+port driven by the sign-off driver (``sg13g2_buf_4``), in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -542,34 +545,27 @@ The routed partition, from its ``lane_clk`` port, with the flow's extraction:
      - skew (ns)
      - duty-cycle distortion (ps)
    * - slow
-     - 1.343
-     - 1.464
-     - 0.546
-     - 0.121
-     - 133
+     - 1.217
+     - 1.314
+     - 0.452
+     - 0.097
+     - 58
    * - typical
-     - 0.827
-     - 0.901
-     - 0.333
-     - 0.074
-     - 83
+     - 0.756
+     - 0.820
+     - 0.281
+     - 0.064
+     - 38
    * - fast
-     - 0.529
-     - 0.577
-     - 0.206
-     - 0.047
-     - 48
+     - 0.491
+     - 0.540
+     - 0.182
+     - 0.049
+     - 21
 
-Both modes give the same figures, since the partition sees one clock on its
-pin. At the slow corner the rising edge reaches every sink later than the
-falling one, which narrows the high phase. The difference is 57 to 133 ps at
-the 1,201 registers behind the partition's clock gates (``sg13g2_slgcp_1``),
-and 22 to 100 ps at the other 1,613 sinks.
-
-On the routed layouts of commit ``9ad3780`` (``make signoff`` from a clean
-checkout) the partition alone gives 1.459 ns of insertion, 0.163 ns of skew
-and 87 ps of distortion at the slow corner. The top, timed flat with the
-partitions in place:
+Behind the partition's clock gates (``sg13g2_slgcp_1``) the falling edge
+comes up to 58 ps early at the slow corner, 13 ps of it from the sign-off
+driver at the pin. The top, timed flat with the partitions in place:
 
 .. list-table::
    :header-rows: 1
@@ -580,28 +576,33 @@ partitions in place:
      - distortion (ps)
      - mode matching (ps)
    * - func_a slow
-     - 2.909
-     - 0.347
-     - 130
-     - 19
+     - 2.585
+     - 0.211
+     - 40
+     - 8
    * - func_a typical
-     - 1.798
-     - 0.218
-     - 104
-     - 11
+     - 1.587
+     - 0.115
+     - 33
+     - 4
    * - func_a fast
-     - 1.179
-     - 0.145
-     - 61
-     - 6
+     - 1.039
+     - 0.074
+     - 24
+     - 2
    * - func_b slow
-     - 2.890
-     - 0.347
-     - 129
-     - 19
+     - 2.576
+     - 0.211
+     - 38
+     - 8
 
-Every figure passes its limit but the distortion, which stays pending. Flat
-timing passes in every mode and corner: setup +0.567 ns (func_a, slow),
-+2.226 ns (func_b, slow) and +5.620 ns (shift, slow), hold +0.057 ns at the
-fast corner. Every bad input of both checks fails as it must on these
-layouts (``make test-clock-measures-LEVEL``, ``make test-flat-timing``).
+Every figure passes its limit. The test mux leaves the falling edge about
+40 ps late, so the partitions' pins see +23 to +26 ps at the slow corner,
+and the leaves behind clock gates, whose falling edge comes early, and the
+others lie either side of zero (run record *Lane clock duty cycle*). Flat
+timing passes in every mode and corner: setup +0.603 ns (func_a, slow),
++2.389 ns (func_b, slow) and +5.817 ns (shift, slow), hold +0.062 ns at the
+fast corner, and the narrowest lane-clock pulse has +0.031 ns of slack
+(func_a, slow) and +0.047 ns (fast). Every bad input of both checks failed
+as it must on the same layouts before the clean run
+(``make test-clock-measures-cresco_dtc``, ``make test-flat-timing``).

@@ -243,8 +243,69 @@ have no global route, so overflow and DRC counts are not measured there
      - 19,119
      - 487,800
      - *Top clock tree balance*
+   * - route-11
+     - scratch on ``b569331``
+     - ``cresco_dtc``
+     - final, attempt 1: ``sg13g2_buf_4`` behind the lane clock's test mux
+     - -0.412 / -1.14
+     - +0.079
+     - none short of tracks
+     - 0
+     - 19,318
+     - 488,741
+     - *Lane clock duty cycle*
+   * - route-12
+     - scratch on ``b569331``
+     - ``cresco_dtc``
+     - final, attempt 2: NAND switch and test mux, trees as before
+     - +0.123 / 0
+     - +0.055
+     - none short of tracks
+     - 0
+     - 19,194
+     - 490,541
+     - *Lane clock duty cycle*
+   * - route-13
+     - scratch on ``b569331``
+     - ``dtc_antenna``
+     - final, attempt 3: tree of ``sg13g2_buf_8`` and ``sg13g2_buf_16``;
+       rebuilt the same by ``make signoff`` at ``6e3bfbd``, sign-off run
+     - +0.652 / 0
+     - +0.066
+     - none short of tracks
+     - 0
+     - 18,476
+     - 334,436
+     - *Lane clock duty cycle*
+   * - route-14
+     - scratch on ``b569331``
+     - ``cresco_dtc``
+     - final, attempts 2 and 3 on the routed partition of route-13
+     - +0.814 / 0
+     - +0.063
+     - none short of tracks
+     - 0
+     - 19,165
+     - 494,442
+     - *Lane clock duty cycle*
+   * - route-15
+     - ``6e3bfbd``
+     - ``cresco_dtc``
+     - final from a clean checkout (``make signoff``), sign-off run: tuned
+       NAND stages, inverters in the top's trees, ECO stage passed through
+     - +0.603 / 0
+     - +0.062
+     - none short of tracks
+     - 0
+     - 18,715
+     - 491,815
+     - *Lane clock duty cycle*
 
 Other records:
+
+* *Lane clock duty cycle*: the lane clock's duty-cycle distortion from
+  130 ps to 40 ps at the slow corner, the four attempts and the ECO stage's
+  first runs.
 
 * *Top floorplan with a deeper band*: the steps that took the top's global
   route from 3,633 tracks of overflow to a clean route, the band of 90-um

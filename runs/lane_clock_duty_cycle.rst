@@ -134,7 +134,9 @@ check.
 Results
 -------
 
-Layouts of the tuned attempt, before the clean sign-off run:
+Layouts of the tuned attempt. ``make signoff`` on a clean checkout of
+commit ``6e3bfbd`` rebuilt the same layouts (the top's DEF byte for byte),
+gave SIGNOFF PASS at both levels and passed every project script:
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +168,13 @@ Layouts of the tuned attempt, before the clean sign-off run:
    * - setup / hold, top route (ns)
      - +0.770 / +0.067
      - +0.603 / +0.062
+   * - setup / hold at sign-off, partition and top (ns)
+     - +0.635 / +0.061, +0.788 / +0.061
+     - +0.730 / +0.058, +0.730 / +0.090
+   * - rate changes with the timer's SDF, shortest low phase at the
+       ``lane_clk`` pins, slow (ns)
+     - 3.454 (fails)
+     - 3.550
 
 The partition alone is measured from the sign-off driver at its pin
 (``sg13g2_buf_4``), which itself gives the falling edge 13 ps less. At the

@@ -10,19 +10,19 @@ cresco_dtc,bench_rate_changes,200
 cresco_dtc,bench_timeout_cycles,129
 cresco_dtc,bench_window_end_ns,170701
 cresco_dtc,bench_window_start_ns,24160.7
-cresco_dtc,cell_area_um2,487800
+cresco_dtc,cell_area_um2,491815
 cresco_dtc,core_area_um2,5.11423e+06
 cresco_dtc,die_area_um2,5.15286e+06
 cresco_dtc,excepted_endpoints,678
-cresco_dtc,exceptions,50
-cresco_dtc,hold_slack_ns,0.061151
+cresco_dtc,exceptions,54
+cresco_dtc,hold_slack_ns,0.090043
 cresco_dtc,max_delays_ns,7.142
 cresco_dtc,period_ns,7.142
-cresco_dtc,power_mw,121.582
-cresco_dtc,setup_slack_ns,0.787922
-cresco_dtc,synth_cells,12234
+cresco_dtc,power_mw,127.465
+cresco_dtc,setup_slack_ns,0.729978
+cresco_dtc,synth_cells,12252
 cresco_dtc,timed_endpoints,38617
-cresco_dtc,wire_length_um,2.04525e+06
+cresco_dtc,wire_length_um,1.99717e+06
 dtc_antenna,bench_cycles,20518
 dtc_antenna,bench_lane_throughput,1
 dtc_antenna,bench_lane_transfer_cycles,10
@@ -34,15 +34,15 @@ dtc_antenna,bench_rate_changes,200
 dtc_antenna,bench_timeout_cycles,129
 dtc_antenna,bench_window_end_ns,170701
 dtc_antenna,bench_window_start_ns,24160.7
-dtc_antenna,cell_area_um2,331104
+dtc_antenna,cell_area_um2,334436
 dtc_antenna,core_area_um2,910212
 dtc_antenna,die_area_um2,925609
 dtc_antenna,excepted_endpoints,0
-dtc_antenna,exceptions,4
-dtc_antenna,hold_slack_ns,0.060812
+dtc_antenna,exceptions,8
+dtc_antenna,hold_slack_ns,0.058054
 dtc_antenna,period_ns,7.142
-dtc_antenna,power_mw,25.6025
-dtc_antenna,setup_slack_ns,0.635201
+dtc_antenna,power_mw,26.8338
+dtc_antenna,setup_slack_ns,0.729893
 dtc_antenna,synth_cells,15909
 dtc_antenna,timed_endpoints,18238
-dtc_antenna,wire_length_um,715054
+dtc_antenna,wire_length_um,716626

@@ -17,19 +17,24 @@ The routed partition is in `doc/images/dtc_antenna_routed.png`.
 
 ## Status
 
-Both levels are routed to GDS, and `make signoff` on a clean checkout of
-commit `9ad3780` gives SIGNOFF PASS at both levels: the partition
-`dtc_antenna` with 27 checks and the top `cresco_dtc` with 29, in the modes
-func_a, func_b and shift at the slow and fast corners (excerpts in
-`runs/signoff_dtc_antenna.txt` and `runs/signoff_cresco_dtc.txt`). The
-project's own checks pass on the same layouts but one, so the design is
-still **not signed off**: the lane clock's duty-cycle distortion is
-130 ps at the slow corner against 60 ps, the one open item in
-`signoff/pending`. RTL freeze is declared at commit `c33c2ef`; from there an
-RTL change needs a reason from a report, a review or a failing test,
-recorded in `runs/`. Figures are from `make signoff` on a clean checkout of
-commit `9ad3780` (layouts of both levels, runs route-6 and route-10) unless
-a row names another run; the run table in `runs/` lists them all.
+**Signed off.** `make signoff` on a clean checkout of commit `6e3bfbd`,
+placed beside the locked limits, rebuilt both levels to GDS and gave
+SIGNOFF PASS at both levels: the partition `dtc_antenna` with 29 checks and
+the top `cresco_dtc` with 30, in the modes func_a, func_b and shift at the
+slow, typical and fast corners, DRC, LVS, the lock and the die-area goals
+included (excerpts in `runs/signoff_dtc_antenna.txt` and
+`runs/signoff_cresco_dtc.txt`). Every project script passed on the same
+layouts, and `signoff/pending` is empty. RTL freeze is declared at commit
+`c33c2ef`. The one RTL change since, the lane clock's switch and test muxes
+built from edge-matched cells, has its reason in the run record *Lane clock
+duty cycle* and its review in `doc/design_review.rst` (U1 to U3). Figures
+are from that run (layouts of runs route-13 and route-15) unless a row names
+another; the run table in `runs/` lists them all.
+
+Known weaknesses, from the design review and not covered by a test: leaving
+`test_mode` needs the clocks stopped and both resets held (an integration
+rule, U2), and a sample clock that pauses for about 300 ns and restarts
+before its presence flag falls can meet its gate's latch at an edge (U3).
 
 IR drop at both levels is judged with ideal supplies on each level's own
 supply pins, and metal density is not checked.
@@ -41,18 +46,19 @@ supply pins, and metal density is not checked.
 | loop capture and convergence | +-LAGS/2 = +-5 samples, both modes | captured, within 3/64 sample of the model's target (bit-exact with the model) | bench `+test=loop_a`, `+test=loop_b`; `python3 model/check_loop.py` |
 | complete integrations in the dump store | at least 10 | 11 (LAGS = 10), ten read back and compared | bench `+test=loop_a`, `+test=loop_b` |
 | lane-clock pulse over 200 rate changes, RTL | none under 3.5 ns | none (assertions at the switch and every partition pin) | bench `+test=rate_change` |
-| same on the routed netlists | none under 3.5 ns | shortest phase 3.571 ns at the switch and every `lane_clk` pin (zero-delay simulation) | `make rate-change-netlist` |
-| cells, all levels | about 79,000 | 75,879 synthesized (4 x 15,909 + 12,243); 93,467 routed with tree, buffers and repair (4 x 18,587 + 19,119) | route-6, route-10 |
-| partition utilization | 53 +- 2% | 52.4% routed | route-6 |
-| partition timing, slow / fast | setup and hold met | +0.635 ns / +0.061 ns at sign-off | route-6, `runs/signoff_dtc_antenna.txt` |
-| top timing, slow / fast | setup and hold met | +0.788 ns / +0.061 ns at sign-off | route-10 |
-| flat timing, both levels | setup and hold met | func_a +0.567 ns / +0.057 ns, func_b +2.226 / +0.057, shift +5.620 / +0.057 | `make flat-timing` |
-| lane-clock insertion from either port | at most 5.1 ns | 2.91 ns (slow), 1.80 (typical), 1.18 (fast) | `make clock-measures` |
-| skew across partitions and top | at most 0.6 ns | 0.35 ns (slow), 0.22 (typical), 0.15 (fast) | `make clock-measures` |
-| mode matching at the ADC port registers | at most 150 ps | 19 ps (slow), 11 (typical), 6 (fast) | `make clock-measures` |
-| duty-cycle distortion, slow | under 60 ps | 130 ps (open); 87 ps inside the partition alone | `make clock-measures` |
-| outline | 1.5:1, 200 x 200 um keep-out | 2,780.16 x 1,853.44 um (1.500:1), keep-out empty on every layer; floorplan check passes 95,490 checks | `make check-floorplan-final-cresco_dtc` |
-| top channels | at most 30 um | 29.76 um between columns, 29.82 um between rows; only port registers, the reference filter, the clock switch's registers and buffers stand in them | route-10 |
+| same on the routed netlists | none under 3.5 ns | zero-delay: 3.571 ns at the switch and every `lane_clk` pin; with the timer's SDF: 3.549 ns at the switch and 3.550 ns at the `lane_clk` pins (slow), 3.559 ns (fast) | `make rate-change-netlist`, `make rate-change-sdf` |
+| cells, all levels | about 79,000 | 75,888 synthesized (4 x 15,909 + 12,252); 92,619 routed with tree, buffers and repair (4 x 18,476 + 18,715) | route-13, route-15 |
+| partition utilization | 53 +- 2% | 52.8% routed | route-13 |
+| partition timing, slow / fast | setup and hold met | +0.730 ns / +0.058 ns at sign-off | route-13, `runs/signoff_dtc_antenna.txt` |
+| top timing, slow / fast | setup and hold met | +0.730 ns / +0.090 ns at sign-off | route-15 |
+| flat timing, both levels | setup and hold met | func_a +0.603 ns / +0.062 ns, func_b +2.389 / +0.062, shift +5.817 / +0.062 | `make flat-timing` |
+| lane-clock pulse at every clock pin | at least 3.5 ns high and low | slack +0.031 ns flat (func_a, slow), +0.047 (fast); partition alone +0.014 (slow); top's own pins pass at sign-off | `make flat-timing`, sign-off runs |
+| lane-clock insertion from either port | at most 5.1 ns | 2.59 ns (slow), 1.59 (typical), 1.04 (fast) | `make clock-measures` |
+| skew across partitions and top | at most 0.6 ns | 0.21 ns (slow), 0.12 (typical), 0.07 (fast) | `make clock-measures` |
+| mode matching at the ADC port registers | at most 150 ps | 8 ps (slow), 4 (typical), 2 (fast) | `make clock-measures` |
+| duty-cycle distortion, slow | under 60 ps | 40 ps (func_a), 38 (func_b); 58 ps for the partition alone from its sign-off driver | `make clock-measures` |
+| outline | 1.5:1, 200 x 200 um keep-out | 2,780.16 x 1,853.44 um (1.500:1), keep-out empty on every layer; floorplan check passes 94,198 checks (partition 2,994) | `make check-floorplan-final-cresco_dtc` |
+| top channels | at most 30 um | 29.76 um between columns, 29.82 um between rows; only port registers, the reference filter, the clock switch's registers and buffers stand in them | route-15 |
 | scan chains | at most 600 flops | partition 469, top 547; the flush passes through all 35 chains of the routed netlists | `make scan-flush-dtc_antenna`, `make scan-flush-cresco_dtc` |
 | no control output unknown after reset | four-state run | passes on the RTL and both levels' routed netlists | `make xcheck` |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.04%, top 0.08% (ideal supplies on the TopMetal2 pins) | sign-off runs |
