@@ -182,3 +182,16 @@ test-flat-timing:
 	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_wires TIMING_SPEF_DIR_cresco_dtc=$(TIMING_FAULTS)/none, \
 	  missing input,flat_good)
 	@echo "test-flat-timing: every bad input fails the check"
+
+# CELL CENSUS
+# The routed layouts' cells by cause, against the plan's first estimates
+CENSUS_OUT ?= $(FLOW_BUILD)/checks/cell_census.txt
+
+.PHONY: cell-census
+cell-census:
+	mkdir -p $(dir $(CENSUS_OUT))
+	$(PYTHON) scripts/cell_census.py --def dtc_antenna $(FLOW_BUILD)/dtc_antenna/final.def \
+	  --def cresco_dtc $(FLOW_BUILD)/cresco_dtc/final.def \
+	  --macros dtc_antenna $(dtc_antenna_MACROS) $(cresco_dtc_MACROS) \
+	  --estimate dtc_antenna 17000 --estimate cresco_dtc 11000 > $(CENSUS_OUT)
+	cat $(CENSUS_OUT)
