@@ -634,7 +634,7 @@ The flow sets the partition's outline itself (``flow/dtc_antenna/outline.tcl``):
 the placed cell area grows by the measured factor of 1.09 for the tree and
 repair, macros are added, the sum is divided by 0.53, and the shape follows
 the rule above. The routed partition has a 1,345.44 x 687.96 um die
-(1,337.76 x 680.40 um core) at 52.4% utilization. The channels lie on the
+(1,337.76 x 680.40 um core) at 52.8% utilization in the released layout. The channels lie on the
 routing grid, 29.76 um wide between columns and 29.82 um between rows, and
 the top's die is then 2,780.16 x 1,853.44 um (5,152,860 um2, 1.500:1). The
 history rows stand midway in the band on the row grid, which leaves both
@@ -700,6 +700,13 @@ straps in the band and the channels. A cell inside a partition sees the
 partition's drop and the top's in series, so the specification's 3% static
 drop per rail is shared out as 2.0% inside a partition and 1.0% in the top.
 
+As built, the partition's Metal5 straps are 2.2 um wide every eight rows and
+its TopMetal1 straps 3.28 um wide at a 60.48 um pitch. The top's TopMetal2
+straps are 5.0 um wide at a 75.6 um pitch and are the block's supply pins,
+its TopMetal1 straps match the partition's, and a macro grid of Metal5
+straps (2.2 um at 30.24 um) crosses each top SRAM. The static drop on the
+released layouts is 0.04% in the partition and 0.08% in the top.
+
 Clock tree
 ----------
 
@@ -744,23 +751,34 @@ pulse limit, so the tree's duty-cycle distortion is held under 60 ps.
 
    * - figure
      - target
-     - measured
+     - measured where
+     - released layout, slow corner
    * - insertion from either sample-clock port
      - at most 5.1 ns
      - routed database, every corner
+     - 2.59 ns
    * - skew across partitions and top
      - at most 0.6 ns
      - routed database, every corner
+     - 0.21 ns
    * - clock arrival at the ADC port registers, mode A against mode B
      - at most 150 ps
      - routed database, every corner
+     - 8 ps
    * - duty-cycle distortion (rising against falling insertion at the
        leaves)
      - under 60 ps
      - routed database, slow corner, both modes
+     - 40 ps
    * - lane-clock pulse at the switch output and at every ``lane_clk`` pin
      - at least 3.5 ns
-     - 200 rate changes at random phases, RTL and netlist
+     - 200 rate changes at random phases, RTL and netlist, and the
+       netlist with the timer's SDF
+     - 3.549 ns
+   * - lane-clock pulse at every clock pin
+     - at least 3.5 ns
+     - timer, flat and at each level
+     - 3.531 ns
 
 Scan and clock gating
 ---------------------
