@@ -65,6 +65,32 @@ supply pins, and metal density is not checked.
 | coverage | 90% of lines and branches | partition 99.4% / 99.2%, top 99.2% / 98.3% | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 20 of 20, top 28 of 30 and 17 of 20; every survivor changes nothing a port or register shows in mode A or B (argued in `tb/README.rst`) | sign-off runs |
 
+### Cells by cause
+
+From the released layouts (`make cell-census`, fill cells left out), against
+the plan's first estimates of 17,000 cells a partition and 11,000 at the top:
+
+| class | partition `dtc_antenna` | top `cresco_dtc` |
+| --- | ---: | ---: |
+| logic | 12,612 | 6,078 |
+| flops | 2,811 | 5,643 |
+| clock gates | 25 | 46 |
+| clock switch and test muxes | 0 | 11 |
+| clock tree | 479 | 1,001 |
+| port buffers | 130 | 310 |
+| setup repair | 1,386 | 1,069 |
+| hold repair | 140 | 494 |
+| electrical repair | 156 | 1,869 |
+| antenna diodes | 13 | 544 |
+| tie cells | 724 | 1,650 |
+| total | 18,476 | 18,715 |
+| estimate | 17,000 | 11,000 |
+
+The top's 5,643 flops include the four dump receivers' 2,560 (plan, *Scan
+and clock gating*), and every flop without a reset takes a tie cell on its
+reset pin, since every flop of the kit has one. The four partitions and the top come to 92,619
+routed cells, and 75,888 synthesized, against about 79,000.
+
 ## Running it
 
 The test command is `make ci` (what `.ci/run` calls). It regenerates the
