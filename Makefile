@@ -3,7 +3,7 @@ SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 LEVELS := dtc_antenna cresco_dtc
 
-.PHONY: all cases check-cases model function early ci signoff signoff-levels signoff-scripts
+.PHONY: all cases check-cases model function early ci signoff signoff-levels signoff-scripts handoff
 
 all: ci
 
@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/signoff_scripts.mk
 include scripts/rate_change.mk
+include flow/handoff.mk
 
 # MODEL AND CASES
 cases:

@@ -10,4 +10,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(FLOW_SPEF)
-write_timing_model -library_name cresco_dtc_$::env(FLOW_CORNER) -cell_name cresco_dtc $::env(FLOW_VIEW)
+set library cresco_dtc_$::env(FLOW_CORNER)
+if {[info exists ::env(FLOW_LIBRARY)]} {
+  set library $::env(FLOW_LIBRARY)
+}
+write_timing_model -library_name $library -cell_name cresco_dtc $::env(FLOW_VIEW)
