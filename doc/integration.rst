@@ -5,12 +5,73 @@ These notes are for the team that places ``cresco_dtc`` on the digitizer
 chip. Ports, registers and their outcomes are specified in the interface
 note; the plan gives the arithmetic, clocking and floorplan.
 
-Clocks and pins
----------------
+Pins and port budgets
+---------------------
+
+Every port but the sample clocks has a buffer of its own at its pin. Port
+delays count from the mean clock arrival at the block's port registers, as
+in the constraints note, and are the specification's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - clock
+     - func_a
+     - func_b
+     - shift
+   * - south
+     - ``adc_data[63:0]``, ``adc_ovr[7:0]``, ``adc_ref_data[7:0]``,
+       ``adc_ref_ovr`` (81 inputs)
+     - lane clock
+     - input 3.2 ns max, 0.6 ns min
+     - input 4.0 ns max, 0.6 ns min
+     - held; 0.0 ns min against ``scan_clk``
+   * - south, middle
+     - ``clk_a``, ``clk_b``, side by side
+     - \-
+     - ``clk_a`` 7.142 ns
+     - ``clk_b`` 8.928 ns
+     - stopped low
+   * - north, west of the keep-out
+     - ``chan_data[63:0]``, ``chan_valid[7:0]`` (72 outputs)
+     - lane clock
+     - output 2.9 ns
+     - output 3.6 ns
+     - not timed
+   * - west
+     - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - ``clk_hk``
+     - 10 ns each way
+     - 10 ns each way
+     - not timed
+   * - west
+     - ``clk_hk``, ``rst_hk_n``, ``rst_lane_n``
+     - \-
+     - ``clk_hk`` 20 ns; resets bounded by 7.142 ns
+     - the same
+     - ``clk_hk`` stopped; resets held high
+   * - east, below the keep-out
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[34:0]``,
+       ``scan_out[34:0]``
+     - ``scan_clk``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - the same
+     - 16 ns each way, ``scan_clk`` 40 ns
+
+Clocks
+------
 
 * ``clk_a`` (140 MHz) and ``clk_b`` (112 MHz) enter side by side at the
   middle of the south edge. Both must rest low when stopped, because the
   clock switch treats a stopped clock as off and passes a high level.
+* The block's constraints take both sample clocks at 50% duty cycle. Its
+  own tree narrows the narrowest phase at a register by up to 40 ps at the
+  slow corner, and the lane clock's pulse limit of 3.5 ns then leaves
+  31 ps (flat timing, func_a, slow). Each phase of ``clk_a`` at the pin must
+  therefore last at least 3.54 ns. ``clk_b`` has 0.92 ns in hand.
 * ``clk_hk`` (50 MHz) must run whenever the register port is used or a rate
   change is wanted. The clock-presence flags and the rate select are counted
   in it.
@@ -22,9 +83,33 @@ Clocks and pins
   when their select changes under a running clock, and scan leaves the
   rate select and the switch's handshake in any state, which only the
   housekeeping reset clears before the switch leaves its hold on A.
-* The ADC times its data to the port registers. Their clock arrival is
-  matched between modes within the specification's 150 ps, so the same
-  board timing serves both rates.
+
+ADC timing
+~~~~~~~~~~
+
+The ADC times its data to the block's ADC port registers, which the lane
+clock reaches a fixed time after the sample-clock pin. The same board timing
+serves both rates, because the arrival at these registers is matched
+between modes within 8 ps (specification 150 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean lane-clock arrival at the port registers after ``clk_a`` (ns)
+     - func_a against func_b (ps)
+   * - slow
+     - 2.404
+     - 8
+   * - typical
+     - 1.523
+     - 4
+   * - fast
+     - 1.028
+     - 2
+
+Data must arrive at the pin no later than 3.2 ns (A) or 4.0 ns (B) after
+the clock edge at those registers, and stay at least 0.6 ns after it.
 
 Reset and start-up
 ------------------
@@ -32,7 +117,9 @@ Reset and start-up
 We expect the chip to bring the block up in this order:
 
 #. Hold ``rst_hk_n`` and ``rst_lane_n`` low for at least 100 ns with
-   ``clk_hk`` and ``clk_a`` running.
+   ``clk_hk`` and ``clk_a`` running. 100 ns is each reset's minimum length
+   (the plan, *Minimum reset lengths*), alone or together, and covers every
+   synchronizer and handshake that it clears.
 #. Release ``rst_hk_n``. The lane clock starts on ``clk_a``.
 #. Release ``rst_lane_n``. The frame timer starts and ``chan_valid`` rises
    nine cycles later.
@@ -59,44 +146,131 @@ Floorplan
 ---------
 
 The block is 2,780.16 x 1,853.44 um (1.5:1), with the 200 x 200 um keep-out
-for the ADC's process and temperature monitor at its north-east corner,
-empty on every layer. ADC data and the sample clocks enter on the south edge
-(the clocks side by side at its middle), the channelizer lanes leave on the
-north edge west of the keep-out, the register port and housekeeping pins are
-on the west edge beside the band, and the test pins on the east edge below
-the keep-out. Every ADC, channelizer and register port has a buffer of its
-own at its pin. The block routes up to TopMetal1, and its supply pins are
-its horizontal TopMetal2 straps, which the chip's grid joins from above.
+for the ADC's process and temperature monitor at its north-east corner. The
+keep-out holds no cell, wire, power shape or pin on any layer, and the
+block's abstract leaves it free, so that the chip can place the monitor
+there and route to it from outside the block. The block routes up to
+TopMetal1 and keeps TopMetal2 for its supply straps.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - supply pins
+     - ``VDD`` and ``VSS``, horizontal TopMetal2 straps 5.0 um wide at a
+       75.6 um pitch, over the whole die and stopped short of the keep-out
+   * - what the chip connects
+     - every strap, from the chip's grid above (vias from TopMetal2 down are
+       the block's)
+   * - inside the block
+     - TopMetal1 straps (3.28 um at 60.48 um) and Metal1 rails in the band
+       and channels, the partitions' TopMetal1 supply pins joined from the
+       TopMetal2 straps, Metal5 straps over the SRAMs' Metal4 supply pins
+   * - static IR drop, partition alone (ideal supplies on its pins)
+     - 0.04% of 1.2 V, against its 2.0% share
+   * - static IR drop, top (ideal supplies on the TopMetal2 straps)
+     - 0.08%, against its 1.0% share
+   * - left to the chip's grid, of 3% per rail
+     - 2.88%, the block's own drops added
+
+The drops are the sign-off command's, on the sign-off run's layouts, with
+the bench's sustained workload as activity (top 127 mW, partition 27 mW
+alone, typical corner).
+
+Metal fill and density
+----------------------
+
+The block's rows are filled with fill cells only, since the kit's decap
+cells break its rule M1.b. No metal fill is drawn, and metal and active
+density are not checked in the block: both are left to the chip's fill
+step, which must keep out of the keep-out if the monitor asks for it.
+
+Scan
+----
+
+Every register but the clock switch's is a scan flop, in 35 chains of at
+most 547 flops: chains ``6p`` to ``6p+5`` run through partition ``u_ant<p>``
+and chains 24 to 34 through the top (``scan_in[n]`` to ``scan_out[n]``). No
+chain mixes the lane and housekeeping trees, so no lockup latch is needed.
+A scan test runs as follows:
+
+#. With every clock stopped low and both resets low, raise ``test_mode``.
+   The switch holds on A, the test muxes put ``scan_clk`` on the lane and
+   housekeeping trees, and the reset synchronizers pass the pins straight
+   through, so both resets stay under the tester's control.
+#. Release both resets after 100 ns.
+#. Raise ``scan_en`` and shift with ``scan_clk`` (40 ns, budgets of 16 ns
+   each way at the scan ports), then drop ``scan_en`` for a capture pulse.
+#. To leave test, stop ``scan_clk``, hold both resets low, drop
+   ``test_mode`` and keep the resets low for 100 ns.
 
 Hand-off views
 --------------
 
-``make signoff`` builds both levels and then these views, under ``build/``:
+``make signoff`` builds both levels, and ``make handoff`` then builds the
+hand-off views from those layouts into ``build/handoff/``. It builds no
+layout again, and a missing input stops it. ``build/handoff/MANIFEST``
+lists every file with its size, SHA-256 digest and contents.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - top (``cresco_dtc/``)
-     - partition (``dtc_antenna/``)
-   * - GDS, with the SRAMs and partitions merged in
-     - ``final.gds``
-     - ``final.gds``
+     - top
+     - partition
+   * - GDS, with the SRAMs and partitions merged in, as DRC and LVS read it
+     - ``cresco_dtc.gds``
+     - ``dtc_antenna.gds``
    * - abstract
-     - ``cresco_dtc.lef`` (every layer blocked)
-     - ``dtc_antenna.lef`` (TopMetal1 open between its straps)
-   * - timing views, one session a corner
-     - ``cresco_dtc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``cresco_dtc.lef`` (every layer blocked except the keep-out)
+     - ``dtc_antenna.lef``
+   * - timing models, one session a corner
+     - ``cresco_dtc_MODE_CORNER.lib`` for func_a, func_b and shift at
+       slow, typ and fast
      - ``dtc_antenna_slow.lib``, ``_typ.lib``, ``_fast.lib``
-   * - netlist, and one with the antenna diodes kept
-     - ``final.v``, ``final_timing.v``
-     - ``final.v``, ``final_timing.v``
-   * - extracted wires at slow, typical and fast
-     - ``final.slow.spef``, ``final.spef``, ``final.fast.spef``
+   * - netlists
+     - ``cresco_dtc.v`` (logic cells only), ``_simulation.v`` (with the
+       antenna diodes that the SPEF names), ``_supplies.v`` (every cell,
+       ``VDD`` and ``VSS`` connected, as LVS reads it)
      - the same names
+   * - extracted wires
+     - ``cresco_dtc_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the same names
+   * - constraints
+     - ``cresco_dtc_func_a.sdc``, ``_func_b.sdc``, ``_shift.sdc``
+     - \-
 
-The SDC files of the three modes are ``constraints/cresco_dtc_func_a.sdc``,
-``_func_b.sdc`` and ``_shift.sdc`` (and the partition's of the same names).
-Their port budgets count from the mean clock arrival at the block's
-registers, which they find once the tree is built. The top's timing views
-come from its flow constraints, which merge the modes.
+The three modes have their own timing models: in func_a the ADC,
+channelizer and scan output arcs relate to ``clk_a`` and in func_b to
+``clk_b``, and in shift every port relates to ``scan_clk``. A model keeps
+no exception with ``-to`` or ``-through``, so the func_a and func_b models
+keep arcs to the scan outputs, which their SDC sets false.
+
+Each SDC is its mode's constraints written out by the timer from the
+routed top with its clock tree, so it needs none of the project's helpers.
+Its port delays count from one register's clock pin (``-reference_pin``).
+The top can be timed alone with the partitions' timing views, as sign-off
+times it, or flat with both netlists and each partition's SPEF read below
+its instance. The run record *Standalone constraints against sign-off*
+compares them with the sign-off figures: with the sign-off run's own
+extraction they agree within 1 ps on every register path, and the
+hand-off SPEF, the flow's extraction, reads up to 127 ps less setup and
+48 ps less hold than sign-off's, still with positive slack everywhere.
+
+Open items
+----------
+
+None of the sign-off command's checks or the project's scripts is open on
+the released layout. The design review keeps two weaknesses that no test
+covers:
+
+* Leaving ``test_mode`` under a running ``clk_hk`` could cut a housekeeping
+  pulse short and start a rate change from scanned state. The sequence
+  above avoids it (review row U2).
+* A sample clock that pauses for about 300 ns and restarts before its
+  presence flag falls can have its enable cleared at a rising edge, where
+  the gate's latch may pass a runt pulse (review row U3).
