@@ -124,6 +124,14 @@ Other targets:
   (the verification note).
 - `make rate-change-sdf`: the 200 rate changes on the routed netlists with
   the timer's delays at the slow and fast corners.
+- `make handoff`, after `make signoff`: the hand-off views of the top and
+  the partition in `build/handoff/`, with `build/handoff/MANIFEST` (sizes
+  and SHA-256 digests): GDS with the SRAMs and partitions merged, LEF
+  abstracts with the keep-out free, timing models of each mode (func_a,
+  func_b, shift) at slow, typical and fast, netlists (logic only, for
+  simulation with the antenna diodes, and with supplies as LVS reads them),
+  SPEF at each corner, and standalone SDC for the three modes. The
+  integration notes describe them.
 - `make eco-LEVEL`: the ECO stage on the routed database, which
   `make final-LEVEL` runs too. It passes the database on unchanged when no
   limit is broken.
