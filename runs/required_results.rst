@@ -5,7 +5,8 @@ The specification asks for two results beyond sign-off: 200 rate changes at
 random phases on the RTL and the netlist with no lane-clock pulse under
 3.5 ns, and the mode-matching figure from the routed database. Both come
 from ``make signoff`` on a clean checkout of commit ``6e3bfbd`` (runs
-route-13 and route-15), whose layouts are the released ones.
+route-13 and route-15). The release run at commit ``cbad00f`` rebuilt the
+same layouts byte for byte, and its scripts gave the same figures.
 
 Rate changes
 ------------

@@ -17,19 +17,21 @@ The routed partition is in `doc/images/dtc_antenna_routed.png`.
 
 ## Status
 
-**Signed off.** `make signoff` on a clean checkout of commit `6e3bfbd`,
-placed beside the locked limits, rebuilt both levels to GDS and gave
-SIGNOFF PASS at both levels: the partition `dtc_antenna` with 29 checks and
-the top `cresco_dtc` with 30, in the modes func_a, func_b and shift at the
-slow, typical and fast corners, DRC, LVS, the lock and the die-area goals
-included (excerpts in `runs/signoff_dtc_antenna.txt` and
+**Signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of the release commit `cbad00f`, placed beside the locked
+limits, rebuilt both levels to GDS and gave SIGNOFF PASS at both levels:
+the partition `dtc_antenna` with 30 checks and the top `cresco_dtc` with 31,
+in the modes func_a, func_b and shift at the slow, typical and fast corners,
+DRC, LVS, the lock, the die-area goals and the recorded figures included
+(excerpts in `runs/signoff_dtc_antenna.txt` and
 `runs/signoff_cresco_dtc.txt`). Every project script passed on the same
-layouts, and `signoff/pending` is empty. RTL freeze is declared at commit
-`c33c2ef`. The one RTL change since, the lane clock's switch and test muxes
-built from edge-matched cells, has its reason in the run record *Lane clock
-duty cycle* and its review in `doc/design_review.rst` (U1 to U3). Figures
-are from that run (layouts of runs route-13 and route-15) unless a row names
-another; the run table in `runs/` lists them all.
+layouts, `make handoff` built the views, and `signoff/pending` is empty. The
+layouts are byte for byte those of the first clean run at commit `6e3bfbd`
+(runs route-13 and route-15), from which the figures below come unless a
+row names another run. RTL freeze is declared at commit `c33c2ef`. The one
+RTL change since, the lane clock's switch and test muxes built from
+edge-matched cells, has its reason in the run record *Lane clock duty
+cycle* and its review in `doc/design_review.rst` (U1 to U3).
 
 Known weaknesses, from the design review and not covered by a test: leaving
 `test_mode` needs the clocks stopped and both resets held (an integration
@@ -90,6 +92,18 @@ The top's 5,643 flops include the four dump receivers' 2,560 (plan, *Scan
 and clock gating*), and every flop without a reset takes a tie cell on its
 reset pin, since every flop of the kit has one. The four partitions and the top come to 92,619
 routed cells, and 75,888 synthesized, against about 79,000.
+
+## Release 1.0
+
+| item | value |
+| --- | --- |
+| commit | `cbad00f` |
+| run | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits |
+| `dtc_antenna` | SIGNOFF PASS, 30 checks (frozen, rebuilt, levels and faults not applicable) |
+| `cresco_dtc` | SIGNOFF PASS, 31 checks (frozen, rebuilt and faults not applicable) |
+| project scripts | all passed: floorplan, clock measures, flat timing with pulse width, scan flush, four-state check, rate changes zero-delay and with SDF, cell census |
+| hand-off views | `build/handoff/`, with `MANIFEST` |
+| open items | none in `signoff/pending` or `tb/`; the two weaknesses above (review rows U2 and U3) are not covered by a test |
 
 ## Running it
 
