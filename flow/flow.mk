@@ -137,6 +137,7 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 include flow/route.mk
+include flow/release.mk
 
 # CHECKS ON BAD INPUTS
 # Each bad input of tests/cases/flow_checks must make its check fail, with the
