@@ -38,7 +38,8 @@ early-cresco_dtc-synth: build/cresco_dtc/synth.v
 	signoff run signoff/cresco_dtc.toml -j $(SIGNOFF_CORES) --early build/cresco_dtc/synth.v --out build/signoff/cresco_dtc.early
 
 # SIGN-OFF
-# Every level from the checkout to GDS, the sign-off command on each level,
+# Release 1.0 from its own commit, as the start of the top's ECO, then every
+# level from the checkout to GDS, the sign-off command on each level,
 # then the project's own scripts on the final layouts and netlists. The top's
 # make starts only once the partition's routed views exist, because make
 # picks the views that it finds when it reads the flow's rules. Every step
@@ -48,7 +49,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresco_dtc \
   clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
-  xcheck rate-change-netlist rate-change-sdf cell-census
+  xcheck rate-change-netlist rate-change-sdf cell-census check-partition-release
 SIGNOFF_SETTINGS := SCAN_NETLIST_dtc_antenna=$(FLOW_BUILD)/dtc_antenna/final.v \
   SCAN_NETLIST_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v \
   XCHECK_VIEWS="rtl dtc_antenna_final cresco_dtc_final"
@@ -61,6 +62,7 @@ signoff:
 	echo "make signoff: every level and script passed"
 
 signoff-levels:
+	$(MAKE) release-1.0
 	$(MAKE) final-dtc_antenna
 	$(MAKE) abstract-dtc_antenna
 	$(MAKE) final-cresco_dtc views-cresco_dtc
