@@ -11,6 +11,8 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/signoff_scripts.mk
 include scripts/rate_change.mk
+include scripts/clock_pause.mk
+include scripts/test_exit.mk
 include flow/handoff.mk
 
 # MODEL AND CASES

@@ -93,7 +93,8 @@
       "+test=rate_change",
       "+test=clock_stop",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_exit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,6 +11,8 @@ module cresco_dtc_tb;
   realtime half_b = 4.464;
   bit      run_a = 1;              // a stopped clock finishes its high phase and rests low
   bit      run_b = 1;
+  bit      run_hk = 1;
+  bit      run_scan = 1;
 
   initial begin
     real period;
@@ -35,11 +37,18 @@ module cresco_dtc_tb;
 
   initial begin
     #0.7;
-    forever
-      #10 clk_hk = ~clk_hk;
+    forever begin
+      #10;
+      if (run_hk || clk_hk)
+        clk_hk = ~clk_hk;
+    end
   end
 
-  always #20 scan_clk = ~scan_clk;
+  always begin
+    #20;
+    if (run_scan || scan_clk)
+      scan_clk = ~scan_clk;
+  end
 
   // DESIGN
   logic        rst_hk_n = 1;
@@ -86,8 +95,11 @@ module cresco_dtc_tb;
     .scan_out     (scan_out)
   );
 
+  // In test mode the register port runs on scan_clk, and so does the host
+  wire host_clk = test_mode ? scan_clk : clk_hk;
+
   dtc_host u_host (
-    .clk_hk     (clk_hk),
+    .clk_hk     (host_clk),
     .rst_hk_n   (rst_hk_n),
     .rst_lane_n (rst_lane_n),
     .reg_req    (reg_req),
@@ -136,6 +148,7 @@ module cresco_dtc_tb;
       "clock_stop":  run_clock_stop();
       "resets":      run_resets();
       "registers":   run_registers();
+      "test_exit":   run_test_exit();
       default:       fail($sformatf("unknown test '%s'", test));
     endcase
 
@@ -156,6 +169,7 @@ module cresco_dtc_tb;
       "clock_stop":  limit_us = 100;
       "resets":      limit_us = 700;
       "registers":   limit_us = 600;
+      "test_exit":   limit_us = 400;
       default:       limit_us = 10;
     endcase
     #(limit_us * 1000.0);
@@ -725,6 +739,145 @@ module cresco_dtc_tb;
     if (u_lanes.min_interval < 7.0)
       fail($sformatf("output words %0.3f ns apart, so a lane-clock period was under 7.0 ns",
                      u_lanes.min_interval));
+    if (u_lanes.checked == 0)
+      fail("no output word was compared");
+  endtask
+
+  // TEST-MODE EXIT
+  // Test mode is entered as the integration notes ask, with every clock stopped
+  // and both resets low. Rate writes in test mode run on scan_clk, which can stop
+  // right after an acknowledge and so leave a change pending. test_mode then falls
+  // with clk_hk, clk_a and clk_b running, at a random phase of each or in the time
+  // step of a clk_hk rising edge, and the switch must settle within 32 cycles on
+  // the rate that RATE reads.
+  localparam int EXIT_SETTLE_CYCLES = 32;
+
+  task automatic enter_test_mode();
+    u_lanes.check_from = NEVER;
+    run_a = 0;
+    run_b = 0;
+    run_hk = 0;
+    run_scan = 0;
+    wait (!clk_a && !clk_b && !clk_hk && !scan_clk);
+    #10;
+    u_lanes.reset_assert();
+    rst_hk_n = 0;
+    #10;
+    test_mode = 1;
+    #100;
+    rst_hk_n = 1;
+    u_lanes.reset_release_now();
+    run_a = 1;
+    run_b = 1;
+    run_scan = 1;
+  endtask
+
+  task automatic run_test_exit();
+    logic [31:0] status;
+    bit          value;
+    bit          final_b;
+    bit          writes_after;
+    bit          at_edge;
+    int          kind;
+    int          exits;
+    int          cycles;
+    int          longest = 0;
+    int          short_exits = 0;
+    realtime     shortest = 1.0e9;
+    longint      exit_edge;
+
+    start_run();
+    lane_reset();
+    u_lanes.source = SOURCE_COUNT;
+    u_lanes.check_data = 1;
+    u_lanes.resync(300);
+    wait_edges(320);
+    u_lanes.measure_intervals = 1;
+
+    for (exits = 0; exits < 48; exits++) begin
+      kind = exits % 6;
+      writes_after = kind >= 4;
+      at_edge = exits % 8 == 7;
+      enter_test_mode();
+
+      // rate registers, written on scan_clk
+      repeat (3)
+        @(negedge scan_clk);
+      value = 0;
+      case (kind % 4)
+        0: begin
+          u_host.write(RATE_ADDR, 1);
+          repeat (4)
+            @(negedge scan_clk);
+          value = 1;
+        end
+        1: begin
+          u_host.write(RATE_ADDR, 1);
+          repeat (4)
+            @(negedge scan_clk);
+          u_host.write(RATE_ADDR, 0);
+        end
+        2: begin
+          u_host.write(RATE_ADDR, 1);
+          value = 1;
+        end
+        default: ;
+      endcase
+      run_scan = 0;
+      run_hk = 1;
+
+      // exit
+      repeat ($urandom_range(4, 2))
+        @(posedge clk_hk);
+      if (at_edge)
+        @(posedge clk_hk);
+      else
+        #($urandom_range(19999, 0) / 1000.0);
+      u_lanes.min_interval = 1.0e9;
+      test_mode = 0;
+      exit_edge = u_host.edge_count;
+
+      // settling, or back-to-back writes first
+      final_b = value;
+      if (writes_after) begin
+        u_host.write(RATE_ADDR, 32'(!value));
+        final_b = $urandom_range(1, 0);
+        u_host.write(RATE_ADDR, 32'(final_b));
+        wait_settled(final_b, $sformatf("test-mode exit %0d, writes after it", exits));
+      end else begin
+        do begin
+          u_host.read(STATUS_ADDR, status);
+          cycles = int'(u_host.edge_count - exit_edge);
+        end while ((status & STATUS_FIELDS) != status_settled(value) && cycles < EXIT_SETTLE_CYCLES);
+        if ((status & STATUS_FIELDS) != status_settled(value))
+          fail($sformatf("test-mode exit %0d (kind %0d): STATUS 0x%08h after %0d cycles, expected 0x%08h",
+                         exits, kind, status, cycles, status_settled(value)));
+        longest = cycles > longest ? cycles : longest;
+        repeat (4)
+          u_host.expect_read(STATUS_ADDR, status_settled(value),
+                             $sformatf("STATUS after test-mode exit %0d, settled", exits));
+      end
+      u_host.expect_read(RATE_ADDR, 32'(final_b), $sformatf("RATE after test-mode exit %0d", exits));
+
+      // the lane clock runs from the side in force
+      u_lanes.use_b = final_b;
+      u_lanes.resync(300);
+      wait_edges(320);
+
+      // Output words change at rising lane-clock edges only, so two changes
+      // closer than 7.0 ns show a cut pulse or both sample clocks on the lane
+      if (u_lanes.min_interval < 7.0) begin
+        short_exits++;
+        fail($sformatf("test-mode exit %0d (kind %0d): output words %0.3f ns apart, so a lane-clock period was under 7.0 ns",
+                       exits, kind, u_lanes.min_interval));
+      end
+      shortest = u_lanes.min_interval < shortest ? u_lanes.min_interval : shortest;
+    end
+
+    $display("FIGURE test_mode_exits %0d", exits);
+    $display("FIGURE exit_settle_cycles %0d", longest);
+    $display("FIGURE exits_with_short_period %0d", short_exits);
+    $display("FIGURE min_output_interval_ns %0.3f", shortest);
     if (u_lanes.checked == 0)
       fail("no output word was compared");
   endtask
