@@ -14,7 +14,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 # Shift: every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# Test mode holds the switch on A, so its b gate stays closed
+# Test mode holds both of the switch's gates closed. Case analysis on the b gate keeps clk_b out
+# of the switch's output, which the lane test mux leaves out in this mode anyway.
 set_case_analysis 0 [get_pins u_clock_switch.u_gate_b/GCLK]
 # The reset pins stay inactive through shift, because test mode passes them straight to the registers
 set_case_analysis 1 [get_ports {rst_hk_n rst_lane_n}]

@@ -6,7 +6,11 @@ case worked through it step by step. The first review covered the
 architecture (R1 to R10), a second one the plan's clocking and reset rules
 (S1 to S4), a third one the floorplan change that deepened the band and
 moved the partition's bus pins to its north edge (T1 to T6), and a fourth
-one the lane clock's edge-matched switch, test muxes and trees (U1 to U3). The plan carries every fix below. Bench runs are named by
+one the lane clock's edge-matched switch, test muxes and trees (U1 to U3).
+A fifth review, for release 1.1, read the requirements and the whole
+changed clock switch and hunted faults at mode changes, resets and clock
+stops (U4 to U8, and the new fixes of U2 and U3). The plan carries every
+fix below. Bench runs are named by
 their plusargs, and the project's own scripts marked as planned do not
 exist yet.
 
@@ -225,21 +229,80 @@ exist yet.
        pending change one cycle after the switch sees a scanned select is a
        second change inside the handshake, which turns both sides on.
      - medium
-     - No change of logic after RTL freeze. The integration notes require
-       ``clk_hk`` stopped and ``rst_hk_n`` and ``rst_lane_n`` held low
-       across every change of ``test_mode`` and for 100 ns after, so that
-       the switch restarts on A from reset.
-     - not covered by a test; the rule is in the integration notes
+     - Release 1.0 asked the chip to stop ``clk_hk`` and hold both resets
+       across every change of ``test_mode``. Release 1.1 gives the switch a
+       sequencer in ``clk_hk`` that takes a select only when settled and
+       changes sides break before make, each step acknowledged through a
+       synchronizer. Test mode holds it in reset until two ``clk_hk`` edges
+       after ``test_mode`` falls. The rule is gone.
+     - ``+test=test_exit`` (RTL), ``make test-exit-sdf-slow`` and
+       ``test-exit-sdf-fast`` (timed netlists, 1,564 exits each), both
+       failing on release 1.0, run record *Test-mode exit with clocks
+       running*
    * - U3
      - A sample clock that pauses for about 300 ns can restart before its
        presence flag falls. The flag's asynchronous clear of that side's
        enable can then meet the gate's latch at a rising edge and pass a
        runt pulse.
      - low
-     - No change of logic after RTL freeze. The window needs a pause
-       shorter than the presence window and a clear inside the latch's
-       setup window at the restart. It is listed as a known weakness.
-     - not covered by a test
+     - Release 1.1 clears only the side that the switch leaves. The
+       selected side keeps its enable through a pause, so its gate passes
+       the restarted clock from its first edge.
+     - ``make clock-pause`` (``pause_a``, ``pause_b``, timed netlists at
+       slow and fast), failing on release 1.0 with setup violations at the
+       gate latch in a 64-ps window, run record *Sample-clock pauses on the
+       timed netlists (U3)*
+   * - U4
+     - With the sequencer in ``clk_hk`` holding break before make by
+       itself, the netlist fault of ``make rate-change-faults`` (both
+       cross-side enable synchronizers cut) no longer gives a short phase,
+       so the rate-change check is no longer seen to fail on a bad input.
+     - medium
+     - The fault also holds B's select synchronizer high, which defeats
+       both interlocks and gives both sides on.
+     - ``make rate-change-faults``
+   * - U5
+     - In the first version of the change, the switch leaves a paused A
+       (host writes B) and A restarts 17 ns after the write. Its presence
+       flag still reads absent 60 ns later, and the switch clears A's
+       enable 28 ps before a rising edge of the running clock. Any restart
+       up to the flag's detection time, 47 to 117 ns, was exposed.
+     - medium
+     - The want synchronizer of the side being left is cleared first, and
+       its enable one ``clk_hk`` cycle later if the clock still reads
+       absent. A clock that restarted meanwhile has lowered its enable at
+       its own edge, so the clear finds it low. Left open: a first rising
+       edge of the restart within the latch's setup time after the clear
+       (plan, *Residual window*).
+     - ``make clock-pause`` (``leave_a``, ``leave_b``, ``leave_b_reset``),
+       run record *Sample-clock pauses on the timed netlists (U3)*
+   * - U6
+     - ``clk_b`` stops within about 18 ns after B's want has reached its
+       synchronizer's first stage. ``test_mode`` then comes and goes with
+       ``scan_clk`` idle, the switch makes A, and ``clk_b`` restarts before
+       its presence flag falls. Its stale want and its stale view of A set
+       B's enable while A's is on, and the output gives a 2.865-ns phase.
+     - low
+     - Test mode also clears both want synchronizers with the sequencer.
+     - the review's zero-delay harness only; no run of the project covers
+       this case
+   * - U7
+     - The housekeeping side's view of the enables now resets to "on", so
+       the first ``STATUS`` read after ``rst_hk_n`` in mode B showed
+       ``active`` = 1 while both enables were off.
+     - low
+     - ``active`` also needs the switch's target to be B.
+     - the review's zero-delay harness only; no run of the project reads
+       ``STATUS`` in the first cycles after a reset in mode B
+   * - U8
+     - The switch's comment and the plan said that the sequencer restarts
+       two clean ``clk_hk`` edges after ``test_mode`` falls, and the shift
+       constraints that test mode holds the switch on A. A pulse cut at the
+       exit can count as the first edge, and test mode now holds both gates
+       closed.
+     - low
+     - Text corrected. Neither effect is harmful.
+     - none needed
 
 The first review also recomputed the partition area at 53%, the fit of
 both partition SRAMs, the SRAM read margin, the lag multiply-accumulate

@@ -220,6 +220,14 @@ side that is already active cancels a pending change. A housekeeping reset
 returns the select to A and restarts the lane clock on ``clk_a``. The host
 must reload the coefficient table after a change of rate.
 
+``switch_busy`` is 1 from the cycle in which a new select reaches the
+switch until the switch has settled on it, and also while the switch
+starts after a housekeeping reset or after ``test_mode`` falls. After
+``test_mode`` falls the housekeeping registers, the rate select among them,
+hold what scan left in them, and the switch settles on the side that the
+rate select holds within 32 ``clk_hk`` cycles while that clock runs. The
+host should reset or rewrite the registers before use.
+
 Clock presence
 ~~~~~~~~~~~~~~
 

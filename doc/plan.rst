@@ -384,36 +384,76 @@ Clock switch
 
 The clock switch (``dtc_clock_switch``) gates each sample clock with a
 latch-based clock gate (``sg13g2_lgcp_1``) and ORs the two. Each side's
-enable is a register in its own clock, set from the select and from the
-other side's enable synchronized into that clock, so one side is off before
-the other turns on. A change from A to B runs as follows, and a change back
-is the mirror image.
+enable is a register in its own clock, set from that side's want flag and
+cleared while the other side's enable, synchronized into that clock, is
+high. A short sequencer in ``clk_hk`` owns the two want flags and changes
+sides break before make: it takes a new select only when the switch is
+settled, drops the old side's want, waits until that side's enable is seen
+low in ``clk_hk``, and only then raises the new side's want. A change from
+A to B runs as follows, and a change back is the mirror image.
 
-#. The rate select in ``clk_hk`` passes the new select to the switch and
-   sets ``switch_busy``.
-#. Two flops bring the select into ``clk_a``, and A's enable is cleared at a
+#. The rate select in ``clk_hk`` passes the new select to the switch, which
+   sets ``switch_busy`` at once. Two flops bring the select into the
+   sequencer, which drops A's want (step *breaking*).
+#. Two flops bring the want into ``clk_a``, and A's enable is cleared at a
    rising edge. The gate's latch is closed while ``clk_a`` is high, so it
    takes the new enable at the falling edge and the pulse in progress is
    completed.
-#. Two flops bring A's enable into ``clk_b``. Once it is seen low, B's
-   enable is set at a rising edge, and the gate passes the next whole pulse.
-#. Both enables, synchronized into ``clk_hk``, show B on and A off.
+#. Two flops bring A's enable, inverted, into ``clk_hk``. Once it is seen
+   low the sequencer raises B's want (step *making*).
+#. Two flops bring the want into ``clk_b``, and B's enable is set at a
+   rising edge, since A's enable has long been seen low in ``clk_b`` too.
+   The gate passes the next whole pulse.
+#. B's enable, seen in ``clk_hk``, ends the change (step *settled*).
    ``switch_busy`` clears and ``STATUS.active`` shows B.
 
 The lane clock pauses for a few cycles during a change, and no pulse is cut
 short. The switch follows these rules:
 
-* The select reaching the switch changes only while no change is in
-  progress and the target clock is present, because a second change inside
-  the handshake turns both sides on.
-* A housekeeping reset request is synchronized into each sample clock and
-  clears that side's enable at a clock edge, so the gate's latch never sees
-  its enable change near the closing edge.
-* A side whose clock is absent (its presence flag is low) counts as off and
-  has its enable cleared asynchronously. This is safe because a stopped
-  sample clock must rest low. The switch can therefore always leave a
-  stopped clock, also after a housekeeping reset.
-* The switch's few registers are not scanned.
+* One change at a time. The sequencer takes a select only when settled,
+  and every select pattern, back-to-back writes or a select left by scan,
+  gives whole handshakes, because a second change inside the handshake
+  would turn both sides on. The rate select also holds a pending value
+  until the switch is idle and the target clock is present (see *Rate
+  select*), so that the host sees one change at a time.
+* A housekeeping reset resets the sequencer to the step *breaking* with A as
+  its target, and clears both want synchronizers in the sample clocks, so
+  each enable is cleared at a clock edge and the gate's latch never sees
+  its enable change near the closing edge. The enables seen in ``clk_hk``
+  are synchronized as complements, so a reset reads both sides as on until
+  their enables have really been seen low. The lane clock then starts on
+  ``clk_a``.
+* ``test_mode`` holds the sequencer in reset, and it restarts two
+  ``clk_hk`` edges after ``test_mode`` falls, from two flops that only a
+  reset touches. The test mux ahead of ``clk_hk`` can cut a pulse short at
+  that moment, and the switch's state and select are then still held.
+* A side whose clock is absent (its presence flag is low) and that the
+  sequencer is leaving has its want synchronizer cleared, and its enable
+  one ``clk_hk`` cycle later if the clock still reads absent. The clears
+  are asynchronous, which is safe while the clock rests low, as a stopped
+  sample clock must, so the switch can always leave a stopped clock, also
+  after a housekeeping reset. A clock that restarted before the flag could
+  show it has lowered its enable at its own edge by the time the enable is
+  cleared, so that clear finds it low. The side that the switch is on keeps
+  its enable through a pause of its clock, so its gate passes the restarted
+  clock from its first edge.
+* Test mode clears both want synchronizers with the sequencer, so a want
+  caught in a stopped clock's synchronizer cannot outlive a test.
+* The switch's registers are not scanned.
+
+Residual window
+~~~~~~~~~~~~~~~
+
+Leaving an absent clock needs an asynchronous clear of its enable, and no
+logic can order that clear against a rising edge of a clock that restarts
+at the same moment. The window opens only when all of these hold: the
+switch leaves a side whose clock has been stopped for at least the
+presence window (a rate change away from it, or a housekeeping reset while
+B is selected), and the first rising edge of that clock's restart falls
+within the setup time of the gate's latch after the enable's clear. A
+restart any earlier has lowered the enable at its own edge. The
+integration notes bound the window with the figures of the run record
+*Sample clock pause*.
 
 Clock presence
 ~~~~~~~~~~~~~~
@@ -424,9 +464,11 @@ eight cycles (57 ns at 140 MHz, 71 ns at 112 MHz) and is synchronized into
 within the last 16 housekeeping cycles (320 ns). Any clock faster than
 25 MHz is therefore present, and a clock that stops is flagged absent about
 20 housekeeping cycles later. After ``rst_hk_n`` both flags read 1 until the
-first window has passed. A side whose clock is stopped at a housekeeping
-reset is therefore cleared one window after the reset's release, and the
-lane clock then starts on ``clk_a``.
+first window has passed. If ``clk_b`` is stopped at a housekeeping reset,
+its side is therefore cleared one window after the reset's release, and the
+lane clock then starts on ``clk_a``. If ``clk_a`` is stopped, A is already the
+target, so nothing is cleared asynchronously, and the lane clock starts
+within three edges of ``clk_a``'s return.
 
 Rate select
 ~~~~~~~~~~~
@@ -442,14 +484,22 @@ the table after every change of rate.
 Test clocks
 ~~~~~~~~~~~
 
-In ``test_mode`` the switch is held on A, and a test mux after it selects
-``scan_clk`` into the lane tree. The housekeeping tree has its own test mux
-from ``clk_hk`` to ``scan_clk``. ``test_mode`` is static during a test and
-alone selects the scan clock, so ``scan_en`` never hands a tree over in
-mid-pulse. The muxes are built from NAND gates (see *Clock tree*), which
-can pass a short pulse when their select changes while both clocks are
-high. ``test_mode`` is changed only with the sample and scan clocks
-stopped, so that case does not arise.
+In ``test_mode`` the switch's sequencer is held in reset, so both sides are
+off, and a test mux after the switch selects ``scan_clk`` into the lane
+tree. The housekeeping tree has its own test mux from ``clk_hk`` to
+``scan_clk``. ``test_mode`` is static during a test and alone selects the
+scan clock, so ``scan_en`` never hands a tree over in mid-pulse. The muxes
+are built from NAND gates (see *Clock tree*), which can pass a short pulse
+when their select changes while both of their clocks are high.
+``scan_clk`` therefore rests low whenever ``test_mode`` changes. The sample
+clocks, ``clk_hk`` and the resets may do anything meanwhile. On entry the
+lane and housekeeping registers can see a cut pulse before shift replaces
+their state. On exit the switch output is stopped and ``scan_clk`` rests
+low, so the lane tree sees no edge until the switch starts, and a cut
+``clk_hk`` pulse reaches the switch only while its sequencer is held. The
+housekeeping and lane registers then hold what scan left in them, and the
+switch settles on the side that the rate select holds within 32 ``clk_hk``
+cycles while that clock runs.
 
 Resets
 ------
@@ -687,6 +737,45 @@ figures of each run.
 * **Keep-out.** It holds no cell, wire or power shape on any layer.
 * **Utilization** is (standard-cell area + macro area) / core area on the
   routed partition, fill and decap aside, and must be 53 +- 2%.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 adds five groups of spare cells to the top, so that the next
+fix of the logic most likely to change can be made in metal alone. Each
+group takes sites that fill cells held in release 1.0, nearest its place
+first, and moves no placed cell. Inputs are tied low (a flop's reset
+high) by tie cells that drive at most eight inputs each, outputs are left
+open, and every spare is held ``dont_touch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - place
+     - cells
+   * - ``spare_switch_*``
+     - south channel and foot of the central channel, beside the clock
+       switch
+     - 4 ``inv_2``, 2 ``buf_2``, 4 ``nand2_1``, 4 ``nor2_1``, 2 ``xor2_1``,
+       2 ``mux2_1``, 4 ``dfrbpq_1``
+   * - ``spare_bridge_*``
+     - beside the lane side of the register bridge, west band
+     - 4 ``inv_2``, 2 ``buf_2``, 4 ``nand2_1``, 4 ``nor2_1``, 2 ``xor2_1``,
+       2 ``mux2_1``, 2 ``dfrbpq_1``
+   * - ``spare_estimator_west_*``, ``spare_estimator_east_*``
+     - 200 um either side of the estimator's centre
+     - the same as the bridge's, each
+   * - ``spare_keep_out_*``
+     - south-west of the keep-out
+     - the same as the bridge's
+
+The mix follows the fixes that these units would need. A change of the
+switch's sequence or of a register's enable takes a few gates and, as
+release 1.1 showed, new registers, so the switch's group has four flops.
+An estimator or register-map fix most often changes a condition or a
+multiplexer, which the NAND, NOR, XOR and mux cells cover. Tie cells come
+with each group (five low and one high), 132 cells in all.
 
 Power grid
 ----------

@@ -17,41 +17,73 @@ module dtc_clock_switch (
   timeunit 1ps;
   timeprecision 1ps;
 
-  logic select_b;
-  logic want_a;
-  logic want_b;
-  logic a_chain_rst_n;
-  logic b_chain_rst_n;
-  logic want_a_in_a;
-  logic want_b_in_b;
-  logic a_enabled_in_b;
-  logic b_enabled_in_a;
-  logic enable_a;
-  logic enable_b;
-  logic a_enabled_hk;
-  logic b_enabled_hk;
-  logic a_on;
-  logic b_on;
-  logic a_settled;
-  logic b_settled;
-  logic gated_a;
-  logic gated_b;
-  logic gated_a_n;
-  logic gated_b_n;
+  typedef enum logic [1:0] {
+    SETTLED  = 2'd0,
+    BREAKING = 2'd1,
+    MAKING   = 2'd2
+  } step_t;
 
-  // HOUSEKEEPING SIDE
-  assign select_b = select && !test_mode;
+  logic       select_b;
+  logic       select_hk;
+  logic       hold_clear_n;
+  logic [1:0] hold_release;
+  logic       run_n;
+  step_t      step;
+  step_t      step_next;
+  logic       target;
+  logic       target_next;
+  logic       want_a;
+  logic       want_b;
+  logic       want_a_next;
+  logic       want_b_next;
+  logic       clear_want_a;
+  logic       clear_want_b;
+  logic       clear_enable_a;
+  logic       clear_enable_b;
+  logic       a_off_hk;
+  logic       b_off_hk;
+  logic       a_on;
+  logic       b_on;
+  logic       a_chain_rst_n;
+  logic       b_chain_rst_n;
+  logic       want_a_in_a;
+  logic       want_b_in_b;
+  logic       a_enabled_in_b;
+  logic       b_enabled_in_a;
+  logic       enable_a;
+  logic       enable_b;
+  logic       gated_a;
+  logic       gated_b;
+  logic       gated_a_n;
+  logic       gated_b_n;
 
-  always_ff @(posedge clk_hk or negedge rst_hk_sync_n) begin
-    if (!rst_hk_sync_n) begin
-      want_a <= 1'b0;
-      want_b <= 1'b0;
+  // HOLD
+  // Test mode holds the sequence in reset, and it restarts two clk_hk edges after test_mode
+  // falls. The test mux ahead of clk_hk can cut a pulse short at that moment, which may count
+  // as the first of them, while the sequence and the select are still held.
+  assign hold_clear_n = rst_hk_sync_n && !test_mode;
+
+  always_ff @(posedge clk_hk or negedge hold_clear_n) begin
+    if (!hold_clear_n) begin
+      hold_release <= 2'b00;
     end else begin
-      want_a <= !select_b;
-      want_b <= select_b;
+      hold_release <= {hold_release[0], 1'b1};
     end
   end
 
+  assign run_n = hold_release[1];
+
+  // SELECT
+  assign select_b = select && !test_mode;
+
+  dtc_sync u_select_sync (
+    .clk   (clk_hk),
+    .rst_n (run_n),
+    .d     (select_b),
+    .q     (select_hk)
+  );
+
+  // PRESENCE
   dtc_clock_presence u_presence_a (
     .clk_sample   (clk_a),
     .rst_sample_n (rst_hk_pin_n),
@@ -68,27 +100,93 @@ module dtc_clock_switch (
     .present      (b_present)
   );
 
-  dtc_sync #(.WIDTH(2)) u_enable_hk_sync (
+  // ENABLES SEEN IN CLK_HK
+  // The complements are synchronized, so that a reset reads both sides as on until their
+  // enables have really been seen low
+  dtc_sync #(.WIDTH(2)) u_off_hk_sync (
     .clk   (clk_hk),
     .rst_n (rst_hk_sync_n),
-    .d     ({enable_b, enable_a}),
-    .q     ({b_enabled_hk, a_enabled_hk})
+    .d     ({!enable_b, !enable_a}),
+    .q     ({b_off_hk, a_off_hk})
   );
 
-  // An absent side counts as off, so the switch can always leave a stopped clock
-  assign a_on = a_enabled_hk && a_present;
-  assign b_on = b_enabled_hk && b_present;
-  assign a_settled = !b_on && (a_on || !a_present);
-  assign b_settled = !a_on && (b_on || !b_present);
+  assign a_on = !a_off_hk;
+  assign b_on = !b_off_hk;
 
-  // Both wanted flags are low only in reset and the cycle after it
-  assign switch_busy = (select_b != want_b) || (want_a == want_b) || (want_a && !a_settled) || (want_b && !b_settled);
-  assign active_side = b_on;
+  // SEQUENCE
+  // One change at a time, break before make: the side being left must be seen off in clk_hk
+  // before the target's want is raised, and a new select is taken only once the target is on
+  // or its clock is absent. Every select pattern, scanned or not, gives whole handshakes.
+  always_comb begin
+    step_next = step;
+    target_next = target;
+    want_a_next = want_a;
+    want_b_next = want_b;
+    case (step)
+      SETTLED: begin
+        if (select_hk != target) begin
+          step_next = BREAKING;
+          target_next = select_hk;
+          want_a_next = 1'b0;
+          want_b_next = 1'b0;
+        end
+      end
+      BREAKING: begin
+        if (target ? a_off_hk : b_off_hk) begin
+          step_next = MAKING;
+          want_a_next = !target;
+          want_b_next = target;
+        end
+      end
+      default: begin  // MAKING
+        if (target ? (b_on || !b_present) : (a_on || !a_present)) begin
+          step_next = SETTLED;
+        end
+      end
+    endcase
+  end
+
+  // After a reset the sequence makes A, once B is seen off
+  always_ff @(posedge clk_hk or negedge run_n) begin
+    if (!run_n) begin
+      step   <= BREAKING;
+      target <= 1'b0;
+      want_a <= 1'b0;
+      want_b <= 1'b0;
+    end else begin
+      step   <= step_next;
+      target <= target_next;
+      want_a <= want_a_next;
+      want_b <= want_b_next;
+    end
+  end
+
+  // Only the side being left is cleared while its clock is absent. The target keeps its
+  // enable through a pause, so its gate passes the restarted clock from its first edge.
+  // The want synchronizer is cleared first and the enable one cycle later, if the clock still
+  // reads absent. A clock that restarted meanwhile, before its presence flag could show it,
+  // has already lowered its enable at its own edge, so the clear finds it low.
+  always_ff @(posedge clk_hk or negedge run_n) begin
+    if (!run_n) begin
+      clear_want_a   <= 1'b0;
+      clear_want_b   <= 1'b0;
+      clear_enable_a <= 1'b0;
+      clear_enable_b <= 1'b0;
+    end else begin
+      clear_want_a   <= target_next && !a_present;
+      clear_want_b   <= !target_next && !b_present;
+      clear_enable_a <= clear_want_a && target_next && !a_present;
+      clear_enable_b <= clear_want_b && !target_next && !b_present;
+    end
+  end
+
+  assign switch_busy = (step != SETTLED) || (select_b != target);
+  assign active_side = target && b_on && b_present;
 
   // SIDE A
-  // A housekeeping reset clears the wanted flag at once, and the enable follows at the next
-  // edge of its own clock. An absent clock also holds the flag clear until it has returned.
-  assign a_chain_rst_n = rst_hk_pin_n && a_present;
+  // A housekeeping reset or test mode clears the want synchronizer, and the enable follows at
+  // the next edge of its own clock
+  assign a_chain_rst_n = rst_hk_pin_n && run_n && !clear_want_a;
 
   dtc_sync u_want_a_sync (
     .clk   (clk_a),
@@ -105,8 +203,8 @@ module dtc_clock_switch (
   );
 
   // Cleared asynchronously only while clk_a is absent, when it rests low and the gate's latch is open
-  always_ff @(posedge clk_a or negedge a_present) begin
-    if (!a_present) begin
+  always_ff @(posedge clk_a or posedge clear_enable_a) begin
+    if (clear_enable_a) begin
       enable_a <= 1'b0;
     end else begin
       enable_a <= want_a_in_a && !b_enabled_in_a;
@@ -120,7 +218,7 @@ module dtc_clock_switch (
   );
 
   // SIDE B
-  assign b_chain_rst_n = rst_hk_pin_n && b_present;
+  assign b_chain_rst_n = rst_hk_pin_n && run_n && !clear_want_b;
 
   dtc_sync u_want_b_sync (
     .clk   (clk_b),
@@ -136,8 +234,8 @@ module dtc_clock_switch (
     .q     (a_enabled_in_b)
   );
 
-  always_ff @(posedge clk_b or negedge b_present) begin
-    if (!b_present) begin
+  always_ff @(posedge clk_b or posedge clear_enable_b) begin
+    if (clear_enable_b) begin
       enable_b <= 1'b0;
     end else begin
       enable_b <= want_b_in_b && !a_enabled_in_b;
@@ -190,18 +288,53 @@ module dtc_clock_switch (
     end
   end
 
-  // Each gate's enable may change only while its clock is high (the latch closed) or stopped
+  // Each gate's enable may change only while its clock is high (the latch closed) or stopped,
+  // and never just before a rising edge. A clock counts as stopped 10 ns after its last
+  // rising edge, longer than either period. Synthesis and equivalence readers skip the edge
+  // bookkeeping, which simulators keep.
+  // pragma translate_off
+  longint last_rise_a = 0;
+  longint last_rise_b = 0;
+  longint last_change_a = -1;
+  longint last_change_b = -1;
+
+  always @(posedge clk_a) begin
+    if (clk_out_checked) begin
+      enable_a_setup: assert ($time == last_change_a || $time - last_change_a >= 200)
+        else $error("enable_a changed %0d ps before a rising edge of clk_a", $time - last_change_a);
+    end
+    last_rise_a = $time;
+  end
+
+  always @(posedge clk_b) begin
+    if (clk_out_checked) begin
+      enable_b_setup: assert ($time == last_change_b || $time - last_change_b >= 200)
+        else $error("enable_b changed %0d ps before a rising edge of clk_b", $time - last_change_b);
+    end
+    last_rise_b = $time;
+  end
+
   always @(enable_a) begin
     if (clk_out_checked) begin
-      enable_a_phase: assert (clk_a || !a_present)
+      enable_a_phase: assert (clk_a || $time - last_rise_a > 10000)
         else $error("enable_a changed while clk_a was low and running");
     end
+    last_change_a = $time;
   end
 
   always @(enable_b) begin
     if (clk_out_checked) begin
-      enable_b_phase: assert (clk_b || !b_present)
+      enable_b_phase: assert (clk_b || $time - last_rise_b > 10000)
         else $error("enable_b changed while clk_b was low and running");
+    end
+    last_change_b = $time;
+  end
+  // pragma translate_on
+
+  always @(enable_a or enable_b) begin
+    if (clk_out_checked) begin
+      enables_exclusive: assert (!(enable_a && enable_b))
+        else $error("both gate enables are on");
     end
   end
 

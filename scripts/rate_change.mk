@@ -13,21 +13,25 @@ rate_change_bench = tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/cresco_dt
 rate-change-netlist: $(rate_change_bench) tools/rate_change.sh
 	tools/rate_change.sh $(RATE_CHANGE_OUT)/netlist $(RATE_CHANGE_TOP) $(RATE_CHANGE_PARTITION)
 
-# The check must fail on a top netlist whose switch sees neither side's enable
-# from the other, so that both sides can run at once and the output gate passes
-# short phases
+# The check must fail on a top netlist whose switch has lost both of its
+# interlocks: neither side sees the other's enable, and side B's select
+# synchronizer always wants B, so that both sides run at once and the output
+# gate passes short phases. The sequence in clk_hk alone keeps break before
+# make, so cutting the cross synchronizers by themselves changes nothing.
 RATE_CHANGE_FAULTS := $(RATE_CHANGE_OUT)/faults
 
 rate-change-faults: $(rate_change_bench) tools/rate_change.sh tests/faults/netlist_fault.py
 	rm -rf $(RATE_CHANGE_FAULTS)
 	mkdir -p $(RATE_CHANGE_FAULTS)
-	python3 tests/faults/netlist_fault.py tie-low $(RATE_CHANGE_TOP) $(RATE_CHANGE_FAULTS)/top.v \
+	python3 tests/faults/netlist_fault.py tie-low $(RATE_CHANGE_TOP) $(RATE_CHANGE_FAULTS)/cut.v \
 	  --instances 'u_clock_switch.u_[ab]_enabled_sync.stage1_q*' --pin D
+	python3 tests/faults/netlist_fault.py tie-high $(RATE_CHANGE_FAULTS)/cut.v $(RATE_CHANGE_FAULTS)/top.v \
+	  --instances 'u_clock_switch.u_want_b_sync.stage1_q*' --pin D
 	if tools/rate_change.sh $(RATE_CHANGE_FAULTS)/run $(RATE_CHANGE_FAULTS)/top.v $(RATE_CHANGE_PARTITION); then \
 	  echo "rate-change-faults: the fault passed"; exit 1; fi
 	grep -q '^PULSE short' $(RATE_CHANGE_FAULTS)/run/run.log
 	grep -q '^PULSE FAIL' $(RATE_CHANGE_FAULTS)/run/run.log
-	@echo "rate-change-faults: the cut enable synchronizers fail the check on a short lane-clock phase"
+	@echo "rate-change-faults: the switch without its interlocks fails the check on a short lane-clock phase"
 
 # RATE CHANGES WITH THE LAYOUT'S DELAYS
 # The same run on the netlists that the timer links, annotated with the

@@ -83,7 +83,7 @@ def no_reset(lines, pattern):
     print(f"netlist_fault: reset of {count} flops matching {pattern} tied inactive")
 
 
-def tie_low(lines, pattern, pin):
+def tie(lines, pattern, pin, level):
     count = 0
     for cell, name, first, last in instances(lines):
         if not fnmatch.fnmatchcase(name.lstrip("\\"), pattern):
@@ -91,19 +91,19 @@ def tie_low(lines, pattern, pin):
         line = pin_line(lines, first, last, pin)
         if line is None:
             continue
-        print(f"netlist_fault: {pin} of {name} ({connection(lines[line], pin)}) tied low")
-        lines[line] = set_connection(lines[line], pin, "1'b0")
+        print(f"netlist_fault: {pin} of {name} ({connection(lines[line], pin)}) tied {level}")
+        lines[line] = set_connection(lines[line], pin, "1'b0" if level == "low" else "1'b1")
         count += 1
     if count == 0:
         sys.exit(f"netlist_fault: no cell with pin {pin} matches {pattern}")
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=["cut", "swap", "no-reset", "tie-low"])
+parser.add_argument("fault", choices=["cut", "swap", "no-reset", "tie-low", "tie-high"])
 parser.add_argument("netlist")
 parser.add_argument("output")
-parser.add_argument("--instances", default="", help="glob of the cells for no-reset and tie-low")
-parser.add_argument("--pin", default="D", help="input pin for tie-low")
+parser.add_argument("--instances", default="", help="glob of the cells for no-reset and the ties")
+parser.add_argument("--pin", default="D", help="input pin for the ties")
 args = parser.parse_args()
 
 with open(args.netlist) as source:
@@ -115,6 +115,6 @@ elif args.fault == "swap":
 elif args.fault == "no-reset":
     no_reset(lines, args.instances)
 else:
-    tie_low(lines, args.instances, args.pin)
+    tie(lines, args.instances, args.pin, args.fault.removeprefix("tie-"))
 with open(args.output, "w") as target:
     target.write("\n".join(lines))
