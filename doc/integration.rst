@@ -198,15 +198,67 @@ and chains 24 to 34 through the top (``scan_in[n]`` to ``scan_out[n]``). No
 chain mixes the lane and housekeeping trees, so no lockup latch is needed.
 A scan test runs as follows:
 
-#. With every clock stopped low and both resets low, raise ``test_mode``.
-   The switch holds on A, the test muxes put ``scan_clk`` on the lane and
-   housekeeping trees, and the reset synchronizers pass the pins straight
-   through, so both resets stay under the tester's control.
-#. Release both resets after 100 ns.
+#. With ``scan_clk`` resting low, raise ``test_mode``. The switch's
+   sequencer is held in reset, the test muxes put ``scan_clk`` on the lane
+   and housekeeping trees, and the reset synchronizers pass the pins
+   straight through, so both resets are under the tester's control. The
+   sample clocks, ``clk_hk`` and the resets may keep running or stop.
+#. Hold both resets low for 100 ns and release them, or shift with them
+   released.
 #. Raise ``scan_en`` and shift with ``scan_clk`` (40 ns, budgets of 16 ns
    each way at the scan ports), then drop ``scan_en`` for a capture pulse.
-#. To leave test, stop ``scan_clk``, hold both resets low, drop
-   ``test_mode`` and keep the resets low for 100 ns.
+#. To leave test, stop ``scan_clk`` low and drop ``test_mode``. ``clk_hk``
+   may run and the resets may be released. The switch restarts two
+   ``clk_hk`` edges later and settles within 32 ``clk_hk`` cycles on the
+   side that the rate select holds, while that clock runs. The registers
+   hold what scan left in them, so reset or rewrite them before use.
+
+Release 1.0 asked for ``clk_hk`` stopped and both resets held low across
+every change of ``test_mode``. Release 1.1 holds the switch in its own logic
+instead (design review row U2), so that rule is gone.
+
+Spare cells
+-----------
+
+Release 1.1 adds 132 spare cells to the top in five groups, for a later
+fix by metal alone. Their inputs are tied by their own tie cells, their
+outputs are open, and they are held ``dont_touch``. The plan (*Spare
+cells*) gives the mix. The boxes below are the cells' origins in the
+final layout of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - flops
+     - x (um)
+     - y (um)
+   * - ``spare_switch_*``, by the clock switch
+     - 28
+     - 4
+     - 1,330.6 to 1,399.7
+     - 3.8 to 71.8
+   * - ``spare_bridge_*``, by the register bridge
+     - 26
+     - 2
+     - 169.9 to 204.0
+     - 1,478.0 to 1,496.9
+   * - ``spare_estimator_west_*``
+     - 26
+     - 2
+     - 1,769.8 to 1,872.5
+     - 1,659.4 to 1,765.3
+   * - ``spare_estimator_east_*``
+     - 26
+     - 2
+     - 2,151.4 to 2,221.9
+     - 1,670.8 to 1,723.7
+   * - ``spare_keep_out_*``, south-west of the keep-out
+     - 26
+     - 2
+     - 2,533.4 to 2,587.7
+     - 1,602.7 to 1,648.1
 
 Hand-off views
 --------------

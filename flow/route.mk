@@ -13,6 +13,12 @@ route_figures = $($(1)_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/figures.tcl RUN_
   FLOW_FIGURES_ODB=$(2) FLOW_FIGURES_SDC=$(3) FLOW_FIGURES_PARASITICS=$(4) FLOW_FIGURES=$(CURDIR)/$(5) > /dev/null \
   && cat $(5).summary
 
+# The routed database that the ECO stage starts from: the level's own detailed
+# route, or for the top release 1.0's routed top with the functional patch
+# of flow/patch.mk
+dtc_antenna_ROUTED := route
+cresco_dtc_ROUTED := patch
+
 # Hooks of a level's own that a stage runs, beside the common ones
 dtc_antenna_CTS_SCRIPTS :=
 dtc_antenna_GRT_SCRIPTS :=
@@ -80,16 +86,16 @@ $$($(1)_BUILD)/route.odb: $$($(1)_BUILD)/route.key
 # setup, hold or a slew, capacitance or fanout limit, flow/eco.tcl repairs it
 # with the level's own margins and routes the changed nets again, and fails
 # if anything is left; a layout without violations passes on unchanged.
-$$($(1)_BUILD)/eco.key: FORCE $$($(1)_BUILD)/route.odb
+$$($(1)_BUILD)/eco.key: FORCE $$($(1)_BUILD)/$$($(1)_ROUTED).odb
 	@$$(call route_settings,$(1),$$($(1)_BUILD)/eco.settings,INPUTS FLOORPLAN PLACEMENT CLOCK_TREE GLOBAL_ROUTE DETAILED_ROUTE ECO)
-	$$(call flow_key,$$@,$$($(1)_BUILD)/route.odb $$($(1)_BUILD)/route.sdc $$($(1)_BUILD)/eco.settings \
+	$$(call flow_key,$$@,$$($(1)_BUILD)/$$($(1)_ROUTED).odb $$($(1)_BUILD)/$$($(1)_ROUTED).sdc $$($(1)_BUILD)/eco.settings \
 	  flow/eco.tcl flow/global_route.tcl,$$(TOOLS_VERSIONS))
 
 $$($(1)_BUILD)/eco.odb: $$($(1)_BUILD)/eco.key
 	rm -f $$(addprefix $$($(1)_BUILD)/eco.,odb sdc summary failed.odb)
 	mkdir -p $$($(1)_RESULTS)
-	cp $$($(1)_BUILD)/route.odb $$($(1)_RESULTS)/5_route.odb
-	cp $$($(1)_BUILD)/route.sdc $$($(1)_RESULTS)/5_route.sdc
+	cp $$($(1)_BUILD)/$$($(1)_ROUTED).odb $$($(1)_RESULTS)/5_route.odb
+	cp $$($(1)_BUILD)/$$($(1)_ROUTED).sdc $$($(1)_RESULTS)/5_route.sdc
 	/usr/bin/time -f 'eco-$(1): %e s, %M kB' $$($(1)_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco FLOW_ECO=$(CURDIR)/$$($(1)_BUILD)/eco > /dev/null \
 	  || { tail -20 $$($(1)_ORFS)/logs/ihp-sg13g2/$(1)/base/eco.log; exit 1; }

@@ -6,6 +6,25 @@ synth = "build/cresco_dtc/synth.v"
 def = "build/cresco_dtc/final.def"
 gds = "build/cresco_dtc/final.gds"
 
+# RELEASE 1.0
+# Release 1.1 is a functional ECO on release 1.0's routed top (make release-1.0)
+[frozen]
+start = "build/release_1_0/build/cresco_dtc/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The gates and repair buffers of the changed registers' old fan-in cones,
+# which the patch left without a load, and the housekeeping side's old
+# enable synchronizer, replaced by one of the enables' complements
+except = [
+  "_11101_", "_11131_", "_11132_", "_11137_", "_11139_", "_11140_", "_11142_", "_11143_",
+  "_11144_", "_11145_", "_11146_", "_11147_", "_11148_", "_11149_", "_13455_", "_13456_",
+  "_13457_", "_13458_", "_13459_", "_13460_", "_13461_", "_13462_", "_13463_", "_13464_",
+  "_13465_", "_13466_", "_13582_", "_13583_", "fanout28374", "hold31656", "hold31664",
+  "load_slew27944", "rebuffer30159", "rebuffer30234", "rebuffer30239", "rebuffer30342",
+  "rebuffer30343",
+  "u_clock_switch.u_enable_hk_sync.*",
+]
+reason = "the ECO of the clock switch removes its old cones and synchronizer; the new cells (eco_*, the new switch registers, repair buffers and an antenna diode on new nets), the spare cells (spare_*) and the fill placed again (ECO_FILL_*) are additions, which placement does not count"
+
 # MODES
 [[mode]]
 name = "func_a"
@@ -102,19 +121,24 @@ reason = "address, direction and data are held while the request is high, and th
 # CLOCK SWITCH
 [[crossing]]
 scheme = "other"
-from = ["u_clock_switch.u_presence_a.absent", "u_clock_switch.u_presence_b.absent"]
-reason = "a presence flag clears its side's enable and select synchronizer while that clock is stopped and resting low, and releases them together, so the enable's input is still low at the first edges after the release"
+from = ["u_clock_switch.clear_want_a", "u_clock_switch.clear_want_b", "u_clock_switch.clear_enable_a", "u_clock_switch.clear_enable_b"]
+reason = "the switch clears the select synchronizer of a side that it leaves while that clock is absent, and its enable one cycle later if the clock still reads absent; a clock that restarted meanwhile has already lowered the enable at its own edge, and at every release the enable's input is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_switch.hold_release[1]"]
+reason = "test mode and the housekeeping reset hold the switch's sequence through this register, which also clears both select synchronizers asynchronously; it is released only while both wants are low, so the synchronizers take a low input at their first edges"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_switch.want_a", "u_clock_switch.want_b"]
-gated_by = ["u_clock_switch.u_presence_a.absent", "u_clock_switch.u_presence_b.absent"]
-reason = "the rate select reaches each side's clock through a two-flop synchronizer, which a stopped clock's presence flag holds clear"
+gated_by = ["u_clock_switch.clear_want_a", "u_clock_switch.clear_want_b", "u_clock_switch.hold_release[1]"]
+reason = "the switch's sequence reaches each side's clock through a two-flop synchronizer, which test mode and the clear of a side being left hold low"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_switch.enable_a", "u_clock_switch.enable_b"]
-reason = "each side's enable reaches the other side and the housekeeping clock through two-flop synchronizers"
+reason = "each side's enable reaches the other side and, as its complement, the housekeeping clock through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
