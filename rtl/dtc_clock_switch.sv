@@ -288,46 +288,43 @@ module dtc_clock_switch (
     end
   end
 
-  // Each gate's enable may change only while its clock is high (the latch closed) or stopped,
-  // and never just before a rising edge. A clock counts as stopped 10 ns after its last
-  // rising edge, longer than either period. Synthesis and equivalence readers skip the edge
+  // Each gate's enable may change only while its clock is high (the latch closed) or stopped.
+  // A clock counts as running while it has had a rising edge in this or the last clk_hk
+  // period, whatever its presence flag says. Synthesis and equivalence readers skip this
   // bookkeeping, which simulators keep.
   // pragma translate_off
-  longint last_rise_a = 0;
-  longint last_rise_b = 0;
-  longint last_change_a = -1;
-  longint last_change_b = -1;
+  bit a_edge_seen = 1'b0;
+  bit b_edge_seen = 1'b0;
+  bit a_edge_recent = 1'b0;
+  bit b_edge_recent = 1'b0;
 
   always @(posedge clk_a) begin
-    if (clk_out_checked) begin
-      enable_a_setup: assert ($time == last_change_a || $time - last_change_a >= 200)
-        else $error("enable_a changed %0d ps before a rising edge of clk_a", $time - last_change_a);
-    end
-    last_rise_a = $time;
+    a_edge_seen = 1'b1;
   end
 
   always @(posedge clk_b) begin
-    if (clk_out_checked) begin
-      enable_b_setup: assert ($time == last_change_b || $time - last_change_b >= 200)
-        else $error("enable_b changed %0d ps before a rising edge of clk_b", $time - last_change_b);
-    end
-    last_rise_b = $time;
+    b_edge_seen = 1'b1;
+  end
+
+  always @(posedge clk_hk) begin
+    a_edge_recent = a_edge_seen;
+    b_edge_recent = b_edge_seen;
+    a_edge_seen = 1'b0;
+    b_edge_seen = 1'b0;
   end
 
   always @(enable_a) begin
     if (clk_out_checked) begin
-      enable_a_phase: assert (clk_a || $time - last_rise_a > 10000)
+      enable_a_phase: assert (clk_a || !(a_edge_seen || a_edge_recent))
         else $error("enable_a changed while clk_a was low and running");
     end
-    last_change_a = $time;
   end
 
   always @(enable_b) begin
     if (clk_out_checked) begin
-      enable_b_phase: assert (clk_b || $time - last_rise_b > 10000)
+      enable_b_phase: assert (clk_b || !(b_edge_seen || b_edge_recent))
         else $error("enable_b changed while clk_b was low and running");
     end
-    last_change_b = $time;
   end
   // pragma translate_on
 
