@@ -316,13 +316,32 @@ hand-off SPEF, the flow's extraction, reads up to 127 ps less setup and
 Open items
 ----------
 
-None of the sign-off command's checks or the project's scripts is open on
-the released layout. The design review keeps two weaknesses that no test
-covers:
+Release 1.1 holds the switch safe across a change of ``test_mode`` and
+through a pause of the selected sample clock by its own logic (design
+review rows U2 and U3), so no rule of the chip is needed for them. One
+window is left that logic cannot close (plan, *Residual window*). It opens
+only when the switch leaves a sample clock that has been absent for at
+least the presence window (a rate change away from it, or ``rst_hk_n``
+while B is selected), and that clock restarts so that its first rising
+edge comes just after the enable's clear, which follows one ``clk_hk``
+cycle after the switch starts leaving. The timed runs of the record
+*Sample-clock pauses on the timed netlists (U3)* bound it:
 
-* Leaving ``test_mode`` under a running ``clk_hk`` could cut a housekeeping
-  pulse short and start a rate change from scanned state. The sequence
-  above avoids it (review row U2).
-* A sample clock that pauses for about 300 ns and restarts before its
-  presence flag falls can have its enable cleared at a rising edge, where
-  the gate's latch may pass a runt pulse (review row U3).
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - first rising edge after the clear
+     - width
+   * - slow
+     - 104 to 197 ps
+     - 70 ps
+   * - fast
+     - 29 to 50 ps
+     - 20 to 30 ps
+
+It opens once for each such leave, not once a clock period. A chip that
+restarts a stopped sample clock should do so either before it changes the
+rate away from it, or at least one ``clk_hk`` cycle after ``STATUS``
+shows the change complete. The leave runs stand as a listed miss in
+``tb/pending``.

@@ -345,6 +345,38 @@ derates. The fast run passed with 3.524 ns.
 Each timed run takes about two minutes on four threads. The figures are
 from the layouts that the sign-off run below reports.
 
+Clock switch hazards
+--------------------
+
+Two runs cover the clock switch's hazards that a zero-delay simulation
+cannot show, both on the timing netlists with the timer's SDF of the
+rate-change run at slow (max) and fast (min).
+
+* ``make test-exit-sdf`` leaves ``test_mode`` with every clock running and
+  both resets released, after a real shift of the housekeeping chain has
+  loaded the rate select and the pending rate, over 1,564 points a corner:
+  the whole ``clk_hk`` period in 250-ps steps, 10-ps steps around the
+  edges where the release 1.0 race sits, and 16 x 16 phases of the sample
+  clocks. It judges both gates' ``GCLK``, the lane-clock monitor at the
+  switch output and the four ``lane_clk`` pins, and ``STATUS`` and ``RATE``
+  within 32 ``clk_hk`` cycles. ``+test=test_exit`` of the bench does the
+  same at zero delay on the RTL through the ports, with the rate written
+  in test mode (run record *Test-mode exit with clocks running*).
+* ``make clock-pause-selected`` pauses the selected sample clock across
+  the fall of its presence flag, with the restart swept in 10-ps steps
+  around the moment when release 1.0 cleared the enable, and judges the
+  timing checks at the gate latches and the enable flops as well as the
+  lane-clock monitor. ``make clock-pause-leave`` does the same while the
+  switch leaves the paused clock, and keeps the plan's residual window
+  as a listed miss (run record *Sample-clock pauses on the timed netlists
+  (U3)*).
+
+Both fail on release 1.0. The timing checks' notifiers are at rest, as in
+the rate-change run, and a latch in setup violation takes the old or the
+new enable in the kit's model, so the judgement at the latch is the
+timing check itself. ``make test-exit-faults`` and ``make
+clock-pause-faults`` give each run a bad input.
+
 Clock tree and flat timing checks
 ---------------------------------
 

@@ -219,6 +219,90 @@ meet a clock that restarts just as its enable is cleared. These are two
 asynchronous events, so the leave runs are expected to keep a window of
 the same width, and they will be listed as a miss with their figures.
 
+Release 1.1
+-----------
+
+The same runs on release 1.1's routed netlists (commit ``462041f``, the
+ECO layout, whose SDF the rate-change targets wrote), by ``make
+clock-pause-selected clock-pause-leave``. The selected clock's pauses pass
+at both corners: the flag falls in 81 of 81 fine events and 114 of 161
+coarse ones, the enable is never cleared, and no timing check fires at the
+latch or the enable flop.
+
+.. code-block:: text
+
+   clock_pause: fine          81 events, flag fell in 81, enable cleared in 0 (0 with the clock running), latch checks in 0, enable-flop checks in 0, short lane-clock phases 0
+   clock_pause: coarse, the flag fell for pauses of 257.500 to 400.000 ns (swept 200.000 to 400.000 ns)
+   clock_pause: PASS
+
+The leave runs keep the window that the plan calls residual, now at one
+point of each leave instead of once a clock period: the enable is cleared
+one ``clk_hk`` cycle after the switch starts leaving, and a restart's first
+rising edge 104 to 197 ps after that clear (slow) meets the latch's setup
+window.
+
+.. code-block:: text
+
+   clock_pause: fine, latch window 50 to 110 ps of the sweep (7 events, 70 ps wide), clear_offset_ps -197 to -137 ps, pause 629.453 to 629.453 ns
+   clock_pause: event 46 fine 50.000, pause 629.453 ns, clear offset -137.0, flag offset None: $setup at u_clock_switch.u_gate_a, limit 202 ps, short by 65 ps, at 92653896 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - corner
+     - release 1.0 latch violations
+     - release 1.1 latch violations (fine, four periods earlier, coarse)
+     - release 1.1 clear offsets that violate (ps)
+     - verdict
+   * - ``pause_a``, ``pause_b``
+     - slow
+     - 12, 14
+     - 0, 0, 0
+     - none
+     - pass
+   * - ``pause_a``, ``pause_b``
+     - fast
+     - 5, 4
+     - 0, 0, 0
+     - none
+     - pass
+   * - ``leave_a``
+     - slow
+     - 12
+     - 7, 0, 0
+     - -197 to -137
+     - fail
+   * - ``leave_b``, ``leave_b_reset``
+     - slow
+     - 12, 12
+     - 7, 0, 0
+     - -164 to -104
+     - fail
+   * - ``leave_a``
+     - fast
+     - 6
+     - 3, 0, 1
+     - -50 to -30
+     - fail
+   * - ``leave_b``, ``leave_b_reset``
+     - fast
+     - 6, 6
+     - 2, 0, 1
+     - -39 to -29
+     - fail
+
+The sweep four periods earlier has no violation at all on release 1.1,
+since a clock that restarted that early has lowered its enable at its own
+edge before the clear. Its coverage rule, made for release 1.0's clear,
+therefore finds no clear near an edge and fails the leave runs too.
+``leave_a`` has two further setup violations at the enable flop (slow,
+coarse; fast, four periods earlier), where the clear of the want
+synchronizer of a clock that has already restarted reaches the flop's data
+input near an edge. No lane-clock phase is under 3.5 ns in any run (3.549
+ns high at the slow corner, as in release 1.0). The leave runs stand as a
+listed miss in ``tb/pending``, and the integration notes bound the window.
+
 Bad input
 ---------
 
@@ -237,13 +321,6 @@ as required, in 131 s:
 Failed or unchecked
 -------------------
 
-* The next release's netlist has not been run yet. The path it will take,
-  with the sweep centred on the flag because the enable stays on, ran only
-  on a copy of the release's top netlist with the enable flops' clear tied
-  off (``pause_a`` and ``pause_b`` at the slow corner). That copy had no
-  violation at the latch and failed on three and four setup violations at
-  the enable flop, whose data input it still clears from the flag near a
-  clock edge.
 * The latch model cannot show the runt itself. The judgement is the timing
   check, and whether a violation gives a runt, a late edge or a metastable
   latch is not simulated.

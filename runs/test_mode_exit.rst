@@ -182,8 +182,56 @@ exit through a synchronized select.
      - 7.142
 
 The other eight bench runs still pass in Verilator on the working tree with
-the changed clock generators. The fixed design's netlist has not been
-built, so the netlist test has not run on it.
+the changed clock generators.
+
+Release 1.1's routed netlists (the ECO layout of commit ``462041f``, with
+the SDF files of its rate-change targets) pass the netlist test at both
+corners, by ``make test-exit-sdf``, in 28 minutes for both corners side by
+side:
+
+.. code-block:: text
+
+   test_exit: 1564 of 1564 points reported, 0 failed
+   test_exit: select 1 value 0: 702 points, 0 failed, 0 with both gates on, shortest phase 3.549 ns at the switch, 3.549 ns at lane_clk
+   test_exit: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist run
+     - points
+     - failed
+     - both gates on
+     - shortest phase, switch / ``lane_clk`` (ns)
+     - longest settling (cycles)
+   * - release 1.0, slow
+     - 1,564
+     - 874
+     - 41
+     - 0.248 / 0.179
+     - 13
+   * - release 1.1, slow
+     - 1,564
+     - 0
+     - 0
+     - 3.549 / 3.549
+     - 31
+   * - release 1.0, fast
+     - 1,564
+     - 714
+     - 62
+     - 0.414 / 0.083
+     - 13
+   * - release 1.1, fast
+     - 1,564
+     - 0
+     - 0
+     - 3.562 / 3.559
+     - 31
+
+The longest settling, 31 of the 32 cycles allowed, is a select of B with A
+pending: the switch starts on A, goes to B, and the register port then
+passes the pending A on, three changes in all.
 
 Bad inputs
 ----------
@@ -203,7 +251,6 @@ with both gates on for the unchanged netlist at the same points.
 Not checked
 -----------
 
-* The fixed netlist, at either corner.
 * The register port's registers under the cut housekeeping pulse: they
   see it in the fixed design too, and only the settling through ``STATUS``
   covers them.

@@ -1,0 +1,101 @@
+Functional ECO of the clock switch (release 1.1)
+=================================================
+
+Release 1.1 changes ``dtc_clock_switch`` (design review rows U2 to U8) on
+release 1.0's routed top, without laying the top out again. No tool
+computes a functional patch, so the flow takes it in three steps (stage
+*patch* of ``flow/patch.mk``, ahead of the ECO and finish stages):
+
+#. ``make release-1.0`` builds both levels from a work tree of the release
+   commit ``cbad00f`` with its own flow. Its DEF and netlists came out byte
+   for byte equal to the released ones, and its GDS differs only in the
+   dates of its records.
+#. ``scripts/eco_cones.py`` reads release 1.0's final netlist and the new
+   RTL's synthesized netlist, matches registers by name, and compares each
+   register's next-state and reset cones over their matched leaves
+   (exhaustively for small cones, by decision diagrams up to 96 leaves,
+   and by random vectors beyond). Every cone that it cannot prove equal
+   counts as changed, so doubt only patches more. The sign-off command's
+   equivalence check then proves the patched netlist.
+#. ``flow/eco_patch.tcl`` copies the changed cones into the routed
+   database, sweeps the cells left without a load, adds the spare cells of
+   ``flow/spare_cells.tcl``, places the new cells in free sites beside the
+   switch with every other cell locked, repairs the new nets' limits,
+   routes the changed nets again, checks antennas and fills the emptied
+   sites again. It fails if any cell of the start moved, or if the router
+   or the antenna check leaves a violation.
+
+The partition is not touched. Its own flow gives release 1.0's layout again
+(``make check-partition-release``: DEF byte for byte, GDS but for its dates).
+
+The patch
+---------
+
+Eleven registers changed: ``want_a`` and ``want_b`` (next state and reset),
+both enables and the four flops of the want synchronizers (reset), and in
+the register port ``rate_select`` and the read-data bits 2 and 3
+(``switch_busy`` and ``active``), whose cones read the switch. Fifteen
+registers are new (the hold, the select synchronizer, the sequencer's step
+and target, the four clears and the complements' synchronizer), and the old
+enable synchronizer of ``clk_hk`` (four flops) is gone.
+
+.. code-block:: text
+
+   patch: 11 registers changed, 15 new, 4 removed, 65 gates from the new netlist
+   cells: 228 added (81 from the patch, 132 spare, 14 by the electrical repair, 1 antenna diodes), 41 removed (4 of them registers), 0 moved or lost
+   fill: 179 fill cells taken out, 303 placed again with the prefix ECO_FILL_
+   routing: 166 nets routed again, 0 DRC violations, 0 antenna violations, 0 antenna rounds
+   setup WNS 0.596 ns (slow), 3.065 ns (fast), TNS 0.00 ns (slow); hold WNS 0.216 ns (slow), 0.063 ns (fast), TNS 0.00 ns (fast)
+
+The ``clk_hk`` tree had no leaf with room for all thirteen new housekeeping
+registers under the kit's fanout limit of 8, so the patch adds one copy of
+a leaf buffer on the same parent net for five of them. The ECO stage found
+nothing to repair afterwards and passed the database on unchanged.
+
+The sign-off command's ``[frozen]`` table compares the final top with
+release 1.0's final DEF and keeps ports, pins, pin order, outline and
+placement. Its ``except`` list names the 41 removed cells with the reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure of ``frozen``
+     - value
+   * - cells_added
+     - 227
+   * - cells_removed
+     - 41
+   * - cells_resized
+     - 0
+   * - cells_moved
+     - 0
+   * - nets_rerouted
+     - 313
+
+The command counts 227 added cells where the patch's summary counts 228,
+and 313 rerouted nets where the patch counts the 166 nets whose wires it
+took off: the router also moved wires of neighbouring nets.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup WNS, sign-off (ns)
+     - +0.730
+     - +0.723
+   * - hold WNS, sign-off (ns)
+     - +0.090
+     - +0.090
+   * - cells of the top (placed, fill aside)
+     - 18,715
+     - see the sign-off run
+
+Not checked by the patch step itself: the new leaf buffer's effect on the
+``clk_hk`` tree, which the sign-off command's clock checks and the
+project's clock measures cover; and 155 pin cones that rest on random
+vectors only, which the equivalence check covers.
