@@ -83,7 +83,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -92,6 +92,7 @@
       "+test=loop_b",
       "+test=rate_change",
       "+test=clock_stop",
+      "+test=switch_pause",
       "+test=resets",
       "+test=registers",
       "+test=test_exit"

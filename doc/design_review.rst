@@ -248,10 +248,11 @@ exist yet.
      - Release 1.1 clears only the side that the switch leaves. The
        selected side keeps its enable through a pause, so its gate passes
        the restarted clock from its first edge.
-     - ``make clock-pause`` (``pause_a``, ``pause_b``, timed netlists at
-       slow and fast), failing on release 1.0 with setup violations at the
-       gate latch in a 64-ps window, run record *Sample-clock pauses on the
-       timed netlists (U3)*
+     - ``make clock-pause-selected`` (``pause_a``, ``pause_b``, timed
+       netlists at slow and fast), failing on release 1.0 with setup
+       violations at the gate latch in a 64-ps window, run record
+       *Sample-clock pauses on the timed netlists (U3)*; ``+test=switch_pause``
+       (the restarted clock's first edge reaches the lane)
    * - U4
      - With the sequencer in ``clk_hk`` holding break before make by
        itself, the netlist fault of ``make rate-change-faults`` (both
@@ -274,8 +275,9 @@ exist yet.
        its own edge, so the clear finds it low. Left open: a first rising
        edge of the restart within the latch's setup time after the clear
        (plan, *Residual window*).
-     - ``make clock-pause`` (``leave_a``, ``leave_b``, ``leave_b_reset``),
-       run record *Sample-clock pauses on the timed netlists (U3)*
+     - ``make clock-pause-leave`` (``leave_a``, ``leave_b``,
+       ``leave_b_reset``), a listed miss in ``tb/pending`` for the residual
+       window, run record *Sample-clock pauses on the timed netlists (U3)*
    * - U6
      - ``clk_b`` stops within about 18 ns after B's want has reached its
        synchronizer's first stage. ``test_mode`` then comes and goes with
@@ -284,16 +286,18 @@ exist yet.
        B's enable while A's is on, and the output gives a 2.865-ns phase.
      - low
      - Test mode also clears both want synchronizers with the sequencer.
-     - the review's zero-delay harness only; no run of the project covers
-       this case
+     - ``+test=switch_pause`` (twelve changes to B with ``clk_b`` stopped
+       inside the change, a 6-ns ``test_mode`` pulse and a restart before
+       the flag falls), which fails on a switch whose want synchronizers
+       test mode does not clear
    * - U7
      - The housekeeping side's view of the enables now resets to "on", so
        the first ``STATUS`` read after ``rst_hk_n`` in mode B showed
        ``active`` = 1 while both enables were off.
      - low
      - ``active`` also needs the switch's target to be B.
-     - the review's zero-delay harness only; no run of the project reads
-       ``STATUS`` in the first cycles after a reset in mode B
+     - ``+test=switch_pause`` (first ``STATUS`` read after ``rst_hk_n`` in
+       mode B)
    * - U8
      - The switch's comment and the plan said that the sequencer restarts
        two clean ``clk_hk`` edges after ``test_mode`` falls, and the shift

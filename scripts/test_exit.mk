@@ -67,12 +67,14 @@ test-exit-rtl: tb/cresco_dtc_tb.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/dtc_tb_pkg.
 # FAULTS
 # The RTL run must fail on a switch that test mode does not hold, whose side A
 # then runs through test mode and hands its pulse in progress to the lane tree
-# at the exit. The netlist run must fail on a top netlist whose switch sequence
-# flops have lost their reset, which is the same fault after synthesis; it is
-# run at zero delay, since the SDF has no arc to a tied pin. The netlist's
-# names are those of the switch that holds its sequence in test mode.
+# at the exit. The netlist run must fail on a top netlist whose switch's hold
+# takes the housekeeping reset alone, without test mode, which is the same
+# fault after synthesis; it is run at zero delay, since the SDF has no arc to
+# a moved pin. The netlist's names are those of the switch that holds its
+# sequence in test mode.
 TEST_EXIT_FAULTS := $(TEST_EXIT_OUT)/faults
-TEST_EXIT_NETLIST_FAULT ?= no-reset --instances 'u_clock_switch.hold_release*'
+TEST_EXIT_NETLIST_FAULT ?= copy-net --instances 'u_clock_switch.hold_release*' --pin RESET_B \
+  --from 'u_clock_switch.u_presence_a.absent*'
 
 .PHONY: test-exit-faults
 test-exit-faults: tests/faults/test_exit_no_hold.patch tests/faults/netlist_fault.py tools/test_exit_rtl.sh \

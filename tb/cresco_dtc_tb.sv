@@ -146,6 +146,7 @@ module cresco_dtc_tb;
       "loop_b":      run_loop("loop_b", 1, 3);
       "rate_change": run_rate_change();
       "clock_stop":  run_clock_stop();
+      "switch_pause": run_switch_pause();
       "resets":      run_resets();
       "registers":   run_registers();
       "test_exit":   run_test_exit();
@@ -167,6 +168,7 @@ module cresco_dtc_tb;
       "loop_b":      limit_us = 1200;
       "rate_change": limit_us = 300;
       "clock_stop":  limit_us = 100;
+      "switch_pause": limit_us = 60;
       "resets":      limit_us = 700;
       "registers":   limit_us = 600;
       "test_exit":   limit_us = 400;
@@ -1047,6 +1049,199 @@ module cresco_dtc_tb;
     write_after_stopped_reset(1);
     write_after_stopped_reset(0);
     wait_settled(0, "end of clock_stop");
+    if (u_lanes.checked == 0)
+      fail("no output word was compared");
+  endtask
+
+  // CLOCK PAUSE
+  realtime hk_rise_time = -1.0;
+
+  always @(posedge clk_hk)
+    hk_rise_time = $realtime;
+
+  // The selected clock pauses beyond the presence window and restarts. Its side
+  // keeps its enable, so the lane clock passes the restarted clock from its first
+  // edge. With the count source every output word differs from the one before,
+  // so each of the first restarted edges must change chan_data, and the data
+  // check runs through the pause on the same sample numbering.
+  task automatic pause_selected_clock(input bit clock_b);
+    string       name = clock_b ? "clk_b" : "clk_a";
+    logic [63:0] word;
+
+    if (clock_b)
+      run_b = 0;
+    else
+      run_a = 0;
+    repeat (25)
+      @(negedge clk_hk);
+    expect_status_bit(clock_b ? B_PRESENT : A_PRESENT, 0, {name, " paused while selected"});
+    word = chan_data;
+    if (clock_b)
+      run_b = 1;
+    else
+      run_a = 1;
+
+    for (int edge_number = 1; edge_number <= 16; edge_number++) begin
+      if (clock_b)
+        @(negedge clk_b);
+      else
+        @(negedge clk_a);
+      if (chan_data === word)
+        fail($sformatf("rising edge %0d of the restarted %s passed no lane-clock edge (chan_data unchanged)",
+                       edge_number, name));
+      word = chan_data;
+    end
+    wait_settled(clock_b, {name, " restarted while selected"});
+    wait_edges(100);
+  endtask
+
+  // A housekeeping reset in mode B restarts the lane clock on A. The enables seen
+  // in clk_hk read as on until they are seen low, and yet the first STATUS read
+  // after the release must show A active.
+  task automatic hk_reset_in_mode_b();
+    hk_reset_pulse();
+    u_host.hk_cycles = 0;
+    expect_status_bit(ACTIVE_B, 0, "first STATUS read after rst_hk_n in mode B");
+    u_host.hk_cycles = 2;
+    wait_settled(0, "after rst_hk_n in mode B");
+    u_host.expect_read(RATE_ADDR, 0, "RATE after rst_hk_n in mode B");
+    u_lanes.use_b = 0;
+    u_lanes.resync(300);
+    wait_edges(320);
+  endtask
+
+  // A change from A to B pauses the lane clock once A's enable is cleared. Two
+  // clk_hk flops then see A off, the sequencer raises B's want at the next edge,
+  // and two clk_b flops bring it to B's enable. clk_b stops at rising edge
+  // b_edges after clk_hk edge hk_edges from the last lane-clock edge, which for
+  // 3 and 1 or 2 leaves the want caught in its synchronizer. test_mode is pulsed
+  // in a low phase of clk_hk with scan_clk resting low, and clk_b restarts as
+  // soon as the lane clock runs on A again. The presence flag falls 16 clk_hk
+  // cycles after the counter's last change, which can lie 8 clk_b cycles before
+  // the stop, so a restart within 240 ns comes before it. No output interval may
+  // be under 7.0 ns, and the switch must settle on B.
+  task automatic stop_b_in_change(input int hk_edges, input int b_edges, input string what,
+                                  output bit early_restart, output realtime stop_ns);
+    logic [63:0] word;
+    bit          changed;
+    bit          on_a;
+    realtime     edge_time;
+    realtime     last_edge;
+    realtime     stop_time;
+    realtime     exit_time;
+    int          edges;
+
+    u_lanes.check_from = NEVER;
+    u_lanes.min_interval = 1.0e9;
+    u_host.write(RATE_ADDR, 1);
+
+    // last lane-clock edge
+    last_edge = -1.0;
+    changed = 1;
+    edges = 0;
+    while (changed && edges < 100) begin
+      word = chan_data;
+      @(posedge clk_a);
+      edge_time = $realtime;
+      #0.5;
+      changed = chan_data !== word;
+      if (changed)
+        last_edge = edge_time;
+      edges++;
+    end
+    if (changed || last_edge < 0.0)
+      fail({what, ": the lane clock did not run on and then pause after the RATE write"});
+
+    // B's want on its way
+    edges = hk_edges;
+    if (hk_rise_time > last_edge)
+      edges--;
+    repeat (edges)
+      @(posedge clk_hk);
+    repeat (b_edges)
+      @(posedge clk_b);
+    run_b = 0;
+    stop_time = $realtime;
+
+    // test_mode pulse
+    run_scan = 0;
+    wait (!clk_b && !scan_clk);
+    @(negedge clk_hk);
+    #2;
+    test_mode = 1;
+    #6;
+    test_mode = 0;
+    exit_time = $realtime;
+    run_scan = 1;
+
+    // restart once the lane clock runs on A
+    word = chan_data;
+    do begin
+      @(posedge clk_a);
+      #0.5;
+      on_a = chan_data !== word;
+    end while (!on_a && $realtime - exit_time < 2000.0);
+    run_b = 1;
+    stop_ns = $realtime - stop_time;
+    early_restart = on_a && stop_ns < 240.0;
+
+    wait_settled(1, {what, ", settling"});
+    u_host.expect_read(RATE_ADDR, 1, {what, ", RATE"});
+    u_lanes.use_b = 1;
+    u_lanes.resync(24);
+    wait_edges(40);
+    if (u_lanes.min_interval < 7.0)
+      fail($sformatf("%s: output words %0.3f ns apart, so a lane-clock period was under 7.0 ns",
+                     what, u_lanes.min_interval));
+
+    u_lanes.check_from = NEVER;
+    u_host.write(RATE_ADDR, 0);
+    wait_settled(0, {what, ", back on A"});
+    u_lanes.use_b = 0;
+    u_lanes.resync(24);
+    wait_edges(40);
+  endtask
+
+  task automatic run_switch_pause();
+    bit      early_restart;
+    int      early_restarts = 0;
+    int      stops = 0;
+    realtime stop_ns;
+    realtime longest = 0.0;
+
+    start_run();
+    lane_reset();
+    u_lanes.source = SOURCE_COUNT;
+    u_lanes.check_data = 1;
+    wait_edges(300);
+
+    // selected clock paused, mode A then mode B
+    pause_selected_clock(0);
+    select_rate(1);
+    wait_edges(320);
+    pause_selected_clock(1);
+
+    // first STATUS read after a housekeeping reset in mode B
+    hk_reset_in_mode_b();
+
+    // clk_b stopped during a change to B, then test_mode pulsed
+    u_lanes.measure_intervals = 1;
+    for (int i = 0; i < 12; i++) begin
+      stop_b_in_change(3, 1 + i % 2, $sformatf("clk_b stopped in change %0d", i),
+                       early_restart, stop_ns);
+      early_restarts += int'(early_restart);
+      longest = stop_ns > longest ? stop_ns : longest;
+      stops++;
+    end
+    u_lanes.measure_intervals = 0;
+
+    $display("FIGURE changes_with_stopped_b %0d", stops);
+    $display("FIGURE restarts_on_a_within_240_ns %0d", early_restarts);
+    $display("FIGURE longest_b_stop_ns %0.1f", longest);
+    if (early_restarts != stops)
+      fail($sformatf("clk_b restarted on A within 240 ns of its stop in only %0d of %0d changes",
+                     early_restarts, stops));
+    wait_settled(0, "end of switch_pause");
     if (u_lanes.checked == 0)
       fail("no output word was compared");
   endtask

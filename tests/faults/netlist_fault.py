@@ -98,12 +98,37 @@ def tie(lines, pattern, pin, level):
         sys.exit(f"netlist_fault: no cell with pin {pin} matches {pattern}")
 
 
+def copy_net(lines, pattern, pin, source_pattern):
+    source_net = None
+    for cell, name, first, last in instances(lines):
+        if fnmatch.fnmatchcase(name.lstrip("\\"), source_pattern):
+            line = pin_line(lines, first, last, pin)
+            if line is not None:
+                source_net = connection(lines[line], pin)
+                break
+    if source_net is None:
+        sys.exit(f"netlist_fault: no cell with pin {pin} matches {source_pattern}")
+    count = 0
+    for cell, name, first, last in instances(lines):
+        if not fnmatch.fnmatchcase(name.lstrip("\\"), pattern):
+            continue
+        line = pin_line(lines, first, last, pin)
+        if line is None:
+            continue
+        print(f"netlist_fault: {pin} of {name} ({connection(lines[line], pin)}) moved to {source_net}")
+        lines[line] = set_connection(lines[line], pin, source_net)
+        count += 1
+    if count == 0:
+        sys.exit(f"netlist_fault: no cell with pin {pin} matches {pattern}")
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=["cut", "swap", "no-reset", "tie-low", "tie-high"])
+parser.add_argument("fault", choices=["cut", "swap", "no-reset", "tie-low", "tie-high", "copy-net"])
 parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--instances", default="", help="glob of the cells for no-reset and the ties")
-parser.add_argument("--pin", default="D", help="input pin for the ties")
+parser.add_argument("--pin", default="D", help="input pin for the ties and copy-net")
+parser.add_argument("--from", dest="source", default="", help="glob of the cell whose net copy-net takes")
 args = parser.parse_args()
 
 with open(args.netlist) as source:
@@ -112,6 +137,8 @@ if args.fault == "cut":
     cut(lines)
 elif args.fault == "swap":
     swap(lines)
+elif args.fault == "copy-net":
+    copy_net(lines, args.instances, args.pin, args.source)
 elif args.fault == "no-reset":
     no_reset(lines, args.instances)
 else:
