@@ -276,7 +276,7 @@ exist yet.
        edge of the restart within the latch's setup time after the clear
        (plan, *Residual window*).
      - ``make clock-pause-leave`` (``leave_a``, ``leave_b``,
-       ``leave_b_reset``), a listed miss in ``tb/pending`` for the residual
+       ``leave_b_reset``), a listed miss in ``signoff/pending`` for the residual
        window, run record *Sample-clock pauses on the timed netlists (U3)*
    * - U6
      - ``clk_b`` stops within about 18 ns after B's want has reached its

@@ -344,4 +344,4 @@ It opens once for each such leave, not once a clock period. A chip that
 restarts a stopped sample clock should do so either before it changes the
 rate away from it, or at least one ``clk_hk`` cycle after ``STATUS``
 shows the change complete. The leave runs stand as a listed miss in
-``tb/pending``.
+``signoff/pending``.

@@ -301,7 +301,7 @@ coarse; fast, four periods earlier), where the clear of the want
 synchronizer of a clock that has already restarted reaches the flop's data
 input near an edge. No lane-clock phase is under 3.5 ns in any run (3.549
 ns high at the slow corner, as in release 1.0). The leave runs stand as a
-listed miss in ``tb/pending``, and the integration notes bound the window.
+listed miss in ``signoff/pending``, and the integration notes bound the window.
 
 Bad input
 ---------
