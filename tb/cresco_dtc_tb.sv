@@ -96,7 +96,11 @@ module cresco_dtc_tb;
   );
 
   // In test mode the register port runs on scan_clk, and so does the host
-  wire host_clk = test_mode ? scan_clk : clk_hk;
+  // A variable, so that a start from random or all-ones state gives it no edge at time 0
+  logic host_clk = 0;
+
+  always @(test_mode or scan_clk or clk_hk)
+    host_clk = test_mode ? scan_clk : clk_hk;
 
   dtc_host u_host (
     .clk_hk     (host_clk),
