@@ -1,28 +1,34 @@
 name,figure,value
+cresco_dtc,bench_changes_with_stopped_b,12
 cresco_dtc,bench_cycles,20518
+cresco_dtc,bench_exit_settle_cycles,21
+cresco_dtc,bench_exits_with_short_period,0
 cresco_dtc,bench_lane_throughput,1
 cresco_dtc,bench_lane_transfer_cycles,10
 cresco_dtc,bench_latency_cycles,9
+cresco_dtc,bench_longest_b_stop_ns,96.3
 cresco_dtc,bench_loop_a_delay_error,3
 cresco_dtc,bench_loop_b_delay_error,3
 cresco_dtc,bench_min_output_interval_ns,7.142
 cresco_dtc,bench_rate_changes,200
+cresco_dtc,bench_restarts_on_a_within_240_ns,12
+cresco_dtc,bench_test_mode_exits,48
 cresco_dtc,bench_timeout_cycles,129
-cresco_dtc,bench_window_end_ns,170701
-cresco_dtc,bench_window_start_ns,24160.7
-cresco_dtc,cell_area_um2,491815
+cresco_dtc,bench_window_end_ns,170801
+cresco_dtc,bench_window_start_ns,24260.7
+cresco_dtc,cell_area_um2,494489
 cresco_dtc,core_area_um2,5.11423e+06
 cresco_dtc,die_area_um2,5.15286e+06
 cresco_dtc,excepted_endpoints,678
 cresco_dtc,exceptions,54
-cresco_dtc,hold_slack_ns,0.090043
+cresco_dtc,hold_slack_ns,0.089732
 cresco_dtc,max_delays_ns,7.142
 cresco_dtc,period_ns,7.142
-cresco_dtc,power_mw,127.465
-cresco_dtc,setup_slack_ns,0.729978
-cresco_dtc,synth_cells,12252
-cresco_dtc,timed_endpoints,38617
-cresco_dtc,wire_length_um,1.99717e+06
+cresco_dtc,power_mw,127.397
+cresco_dtc,setup_slack_ns,0.722637
+cresco_dtc,synth_cells,12268
+cresco_dtc,timed_endpoints,38681
+cresco_dtc,wire_length_um,2.02607e+06
 dtc_antenna,bench_cycles,20518
 dtc_antenna,bench_lane_throughput,1
 dtc_antenna,bench_lane_transfer_cycles,10
@@ -32,8 +38,8 @@ dtc_antenna,bench_loop_b_delay_error,3
 dtc_antenna,bench_min_output_interval_ns,7.142
 dtc_antenna,bench_rate_changes,200
 dtc_antenna,bench_timeout_cycles,129
-dtc_antenna,bench_window_end_ns,170701
-dtc_antenna,bench_window_start_ns,24160.7
+dtc_antenna,bench_window_end_ns,170801
+dtc_antenna,bench_window_start_ns,24260.7
 dtc_antenna,cell_area_um2,334436
 dtc_antenna,core_area_um2,910212
 dtc_antenna,die_area_um2,925609
@@ -41,7 +47,7 @@ dtc_antenna,excepted_endpoints,0
 dtc_antenna,exceptions,8
 dtc_antenna,hold_slack_ns,0.058054
 dtc_antenna,period_ns,7.142
-dtc_antenna,power_mw,26.8338
+dtc_antenna,power_mw,26.8041
 dtc_antenna,setup_slack_ns,0.729893
 dtc_antenna,synth_cells,15909
 dtc_antenna,timed_endpoints,18238
