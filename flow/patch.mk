@@ -7,6 +7,8 @@
 # spare cells of flow/spare_cells.tcl, places the new cells with every other
 # cell locked, routes the changed nets and fills again. The ECO stage of
 # flow/route.mk then repairs what timing or the electrical limits still miss.
+# The ECO adds only unscanned registers and moves no scan flop, so the scan
+# chains' report of release 1.0 holds for release 1.1.
 PATCH_START := $(RELEASE_BUILD)/cresco_dtc
 PATCH_SCRIPTS := scripts/eco_cones.py flow/eco_patch.tcl flow/spare_cells.tcl flow/global_route.tcl
 
@@ -15,7 +17,7 @@ patch-cresco_dtc: $(cresco_dtc_BUILD)/patch.odb
 
 $(cresco_dtc_BUILD)/patch.key: FORCE $(RELEASE_DIR)/built $(cresco_dtc_BUILD)/synth.v $(cresco_dtc_BLOCK_VIEWS)
 	@$(call route_settings,cresco_dtc,$(cresco_dtc_BUILD)/patch.settings,INPUTS GLOBAL_ROUTE DETAILED_ROUTE ECO)
-	$(call flow_key,$@,$(RELEASE_DIR)/built $(cresco_dtc_BUILD)/synth.v $(cresco_dtc_BUILD)/patch.settings \
+	$(call flow_key,$@,$(RELEASE_DIR)/built $(PATCH_START)/scan_chains.txt $(cresco_dtc_BUILD)/synth.v $(cresco_dtc_BUILD)/patch.settings \
 	  $(PATCH_SCRIPTS) $(cresco_dtc_BLOCK_VIEWS),$(TOOLS_VERSIONS) $(FLOW_CELL_SLOW))
 
 $(cresco_dtc_BUILD)/patch.odb: $(cresco_dtc_BUILD)/patch.key
@@ -24,6 +26,7 @@ $(cresco_dtc_BUILD)/patch.odb: $(cresco_dtc_BUILD)/patch.key
 	  --liberty $(FLOW_CELL_SLOW) --out $(cresco_dtc_BUILD)/patch.cones
 	mkdir -p $(cresco_dtc_RESULTS)
 	cp $(PATCH_START)/outline.mk $(cresco_dtc_BUILD)/outline.mk
+	cp $(PATCH_START)/scan_chains.txt $(cresco_dtc_BUILD)/scan_chains.txt
 	cp $(PATCH_START)/final.odb $(cresco_dtc_RESULTS)/5_route.odb
 	cp $(PATCH_START)/eco.sdc $(cresco_dtc_RESULTS)/5_route.sdc
 	/usr/bin/time -f 'patch-cresco_dtc: %e s, %M kB' $(cresco_dtc_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl \
