@@ -300,8 +300,29 @@ have no global route, so overflow and DRC counts are not measured there
      - 18,715
      - 491,815
      - *Lane clock duty cycle*
+   * - eco-1
+     - ``fbbd92d`` (sign-off at ``6c4d406``)
+     - ``cresco_dtc``
+     - final, functional ECO of the clock switch on release 1.0's routed
+       top with 132 spare cells, sign-off run with ``--release``
+     - +0.596 / 0 (flat func_a); +0.723 at sign-off
+     - +0.063 (flat); +0.090 at sign-off
+     - \-
+     - 0
+     - 18,902
+     - 494,490
+     - *Functional ECO of the clock switch (release 1.1)*
 
 Other records:
+
+* *Functional ECO of the clock switch (release 1.1)*: release 1.0 rebuilt
+  from its commit, the cones of the changed registers copied into its
+  routed top, the spare cells, and the ``[frozen]`` figures.
+* *Test-mode exit with clocks running*: the U2 runs, failing on release 1.0
+  and passing on release 1.1.
+* *Sample-clock pauses on the timed netlists (U3)*: the U3 runs, the
+  selected clock's pause passing on release 1.1, and the residual window
+  of leaving a restarting clock.
 
 * *Lane clock duty cycle*: the lane clock's duty-cycle distortion from
   130 ps to 40 ps at the slow corner, the four attempts and the ECO stage's

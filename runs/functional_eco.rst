@@ -93,7 +93,25 @@ Before and after
      - +0.090
    * - cells of the top (placed, fill aside)
      - 18,715
-     - see the sign-off run
+     - 18,902
+   * - flat timing func_a, setup / hold (ns)
+     - +0.603 / +0.062
+     - +0.596 / +0.063
+   * - lane-clock insertion, skew, slow (ns)
+     - 2.585, 0.211
+     - 2.591, 0.214
+   * - mode matching, slow / typical / fast (ps)
+     - 8 / 4 / 2
+     - 4 / 3 / 2
+   * - duty-cycle distortion, func_a / func_b, slow (ps)
+     - 40 / 38
+     - 40 / 39
+
+No clock figure moved by more than 5 ps except mode matching, which fell
+from 8 to 4 ps at the slow corner, within its limit of 150 ps. The ECO
+rerouted nets beside the switch at the south edge, where the sample-clock
+wires run, but we did not trace the cause of the 4 ps. Flat shift-mode
+setup fell from +5.817 to +5.523 ns, and we did not trace which path moved.
 
 Not checked by the patch step itself: the new leaf buffer's effect on the
 ``clk_hk`` tree, which the sign-off command's clock checks and the

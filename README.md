@@ -17,26 +17,34 @@ The routed partition is in `doc/images/dtc_antenna_routed.png`.
 
 ## Status
 
-**Signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of the release commit `cbad00f`, placed beside the locked
-limits, rebuilt both levels to GDS and gave SIGNOFF PASS at both levels:
-the partition `dtc_antenna` with 30 checks and the top `cresco_dtc` with 31,
-in the modes func_a, func_b and shift at the slow, typical and fast corners,
-DRC, LVS, the lock, the die-area goals and the recorded figures included
-(excerpts in `runs/signoff_dtc_antenna.txt` and
-`runs/signoff_cresco_dtc.txt`). Every project script passed on the same
-layouts, `make handoff` built the views, and `signoff/pending` is empty. The
-layouts are byte for byte those of the first clean run at commit `6e3bfbd`
-(runs route-13 and route-15), from which the figures below come unless a
-row names another run. RTL freeze is declared at commit `c33c2ef`. The one
-RTL change since, the lane clock's switch and test muxes built from
-edge-matched cells, has its reason in the run record *Lane clock duty
-cycle* and its review in `doc/design_review.rst` (U1 to U3).
+**Signed off, release 1.1.** Release 1.1 changes the lane clock's switch
+as a functional ECO on release 1.0's routed top: leaving `test_mode` with
+`clk_hk` running and the resets released, and a pause of the selected
+sample clock, are now safe in the switch's own logic (design review rows
+U2 to U8), with no rule of the chip left for them. The sign-off command
+with `--release` (`make signoff-levels SIGNOFF_FLAGS=--release`), in a
+clean checkout of commit `6c4d406` placed beside the locked limits, gave
+SIGNOFF PASS at both levels: `dtc_antenna` with 30 checks and `cresco_dtc`
+with 32, the top's `[frozen]` table on release 1.0, the lock, the goals and
+the recorded figures included (excerpts in `runs/signoff_dtc_antenna.txt`
+and `runs/signoff_cresco_dtc.txt`). That checkout had built every layout
+with `make signoff` at commit `fbbd92d`, whose layout inputs are the same:
+release 1.0 from its own commit, the partition by its own flow (byte for
+byte release 1.0's layout again) and the top by the ECO. Every project
+script passed on those layouts in that run, except the top's scan flush,
+which lacked the chain report; it passed through all 35 chains after
+commit `0853306` carried the report over (the top's final DEF unchanged),
+and `make handoff` then built the views. The figures below come from that
+run unless a row names another. Its first sign-off pass failed only the
+record check on six new bench figures, which commit `6c4d406` recorded
+from a `--record` run on the same layouts.
 
-Known weaknesses, from the design review and not covered by a test: leaving
-`test_mode` needs the clocks stopped and both resets held (an integration
-rule, U2), and a sample clock that pauses for about 300 ns and restarts
-before its presence flag falls can meet its gate's latch at an edge (U3).
+One item is open, in `signoff/pending`: the window that logic cannot close
+when the switch leaves a sample clock that has been absent for the
+presence window and restarts just as its enable is cleared (plan,
+*Residual window*). The timed runs bound it at 70 ps (slow) and 20 to 30 ps
+(fast), once for each such leave, and the integration notes give the
+figures.
 
 IR drop at both levels is judged with ideal supplies on each level's own
 supply pins, and metal density is not checked.
@@ -48,62 +56,73 @@ supply pins, and metal density is not checked.
 | loop capture and convergence | +-LAGS/2 = +-5 samples, both modes | captured, within 3/64 sample of the model's target (bit-exact with the model) | bench `+test=loop_a`, `+test=loop_b`; `python3 model/check_loop.py` |
 | complete integrations in the dump store | at least 10 | 11 (LAGS = 10), ten read back and compared | bench `+test=loop_a`, `+test=loop_b` |
 | lane-clock pulse over 200 rate changes, RTL | none under 3.5 ns | none (assertions at the switch and every partition pin) | bench `+test=rate_change` |
-| same on the routed netlists | none under 3.5 ns | zero-delay: 3.571 ns at the switch and every `lane_clk` pin; with the timer's SDF: 3.549 ns at the switch and 3.550 ns at the `lane_clk` pins (slow), 3.559 ns (fast) | `make rate-change-netlist`, `make rate-change-sdf` |
-| cells, all levels | about 79,000 | 75,888 synthesized (4 x 15,909 + 12,252); 92,619 routed with tree, buffers and repair (4 x 18,476 + 18,715) | route-13, route-15 |
+| same on the routed netlists | none under 3.5 ns | zero-delay: 3.571 ns at the switch and every `lane_clk` pin; with the timer's SDF: 3.549 ns at the switch and at the `lane_clk` pins (slow), 3.559 ns (fast) | `make rate-change-netlist`, `make rate-change-sdf` |
+| cells, all levels | about 79,000 | 75,904 synthesized (4 x 15,909 + 12,268); 92,806 routed with tree, buffers, repair and 132 spare cells (4 x 18,476 + 18,902) | release 1.1 run |
 | partition utilization | 53 +- 2% | 52.8% routed | route-13 |
 | partition timing, slow / fast | setup and hold met | +0.730 ns / +0.058 ns at sign-off | route-13, `runs/signoff_dtc_antenna.txt` |
-| top timing, slow / fast | setup and hold met | +0.730 ns / +0.090 ns at sign-off | route-15 |
-| flat timing, both levels | setup and hold met | func_a +0.603 ns / +0.062 ns, func_b +2.389 / +0.062, shift +5.817 / +0.062 | `make flat-timing` |
+| top timing, slow / fast | setup and hold met | +0.723 ns / +0.090 ns at sign-off | release 1.1 run |
+| flat timing, both levels | setup and hold met | func_a +0.596 ns / +0.063 ns, func_b +2.382 / +0.063, shift +5.523 / +0.063 | `make flat-timing` |
 | lane-clock pulse at every clock pin | at least 3.5 ns high and low | slack +0.031 ns flat (func_a, slow), +0.047 (fast); partition alone +0.014 (slow); top's own pins pass at sign-off | `make flat-timing`, sign-off runs |
 | lane-clock insertion from either port | at most 5.1 ns | 2.59 ns (slow), 1.59 (typical), 1.04 (fast) | `make clock-measures` |
-| skew across partitions and top | at most 0.6 ns | 0.21 ns (slow), 0.12 (typical), 0.07 (fast) | `make clock-measures` |
-| mode matching at the ADC port registers | at most 150 ps | 8 ps (slow), 4 (typical), 2 (fast) | `make clock-measures` |
-| duty-cycle distortion, slow | under 60 ps | 40 ps (func_a), 38 (func_b); 58 ps for the partition alone from its sign-off driver | `make clock-measures` |
-| outline | 1.5:1, 200 x 200 um keep-out | 2,780.16 x 1,853.44 um (1.500:1), keep-out empty on every layer; floorplan check passes 94,198 checks (partition 2,994) | `make check-floorplan-final-cresco_dtc` |
+| skew across partitions and top | at most 0.6 ns | 0.214 ns (slow), 0.117 (typical), 0.074 (fast) | `make clock-measures` |
+| mode matching at the ADC port registers | at most 150 ps | 4 ps (slow), 3 (typical), 2 (fast) | `make clock-measures` |
+| duty-cycle distortion, slow | under 60 ps | 40 ps (func_a), 39 (func_b); 58 ps for the partition alone from its sign-off driver | `make clock-measures` |
+| outline | 1.5:1, 200 x 200 um keep-out | 2,780.16 x 1,853.44 um (1.500:1), keep-out empty on every layer; floorplan check passes 94,354 checks (partition 2,994) | `make check-floorplan-final-cresco_dtc` |
 | top channels | at most 30 um | 29.76 um between columns, 29.82 um between rows; only port registers, the reference filter, the clock switch's registers and buffers stand in them | route-15 |
 | scan chains | at most 600 flops | partition 469, top 547; the flush passes through all 35 chains of the routed netlists | `make scan-flush-dtc_antenna`, `make scan-flush-cresco_dtc` |
+| test-mode exit with `clk_hk` running (review U2) | both gates never on, no pulse under 3.5 ns, settled within 32 `clk_hk` cycles | RTL: 48 exits pass; timed netlists: 1,564 exits a corner pass (3.549 ns slow, 3.559 ns fast, settled within 31 cycles); release 1.0 failed 874 and 714 | `make test-exit-rtl`, `make test-exit-sdf` |
+| pause of the selected sample clock (review U3) | no pulse under 3.5 ns, no timing check at the gate latch | passes at slow and fast, 324 pauses each side; release 1.0 had latch setup violations in a 64-ps window | `make clock-pause-selected` |
+| leaving a paused clock that restarts | residual window (plan) | latch setup violations in a 70-ps window (slow), 20 to 30 ps (fast); listed in `signoff/pending` | `make clock-pause-leave` |
 | no control output unknown after reset | four-state run | passes on the RTL and both levels' routed netlists | `make xcheck` |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.04%, top 0.08% (ideal supplies on the TopMetal2 pins) | sign-off runs |
-| coverage | 90% of lines and branches | partition 99.4% / 99.2%, top 99.2% / 98.3% | sign-off runs |
+| coverage | 90% of lines and branches | partition 99.4% / 99.2%, top 99.5% / 99.1% | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 20 of 20, top 28 of 30 and 17 of 20; every survivor changes nothing a port or register shows in mode A or B (argued in `tb/README.rst`) | sign-off runs |
 
 ### Cells by cause
 
-From the released layouts (`make cell-census`, fill cells left out), against
-the plan's first estimates of 17,000 cells a partition and 11,000 at the top:
+From the release 1.1 layouts (`make cell-census`, fill cells left out),
+against the plan's first estimates of 17,000 cells a partition and 11,000
+at the top:
 
 | class | partition `dtc_antenna` | top `cresco_dtc` |
 | --- | ---: | ---: |
-| logic | 12,612 | 6,078 |
-| flops | 2,811 | 5,643 |
+| logic | 12,612 | 6,205 |
+| flops | 2,811 | 5,666 |
 | clock gates | 25 | 46 |
 | clock switch and test muxes | 0 | 11 |
 | clock tree | 479 | 1,001 |
 | port buffers | 130 | 310 |
-| setup repair | 1,386 | 1,069 |
-| hold repair | 140 | 494 |
-| electrical repair | 156 | 1,869 |
-| antenna diodes | 13 | 544 |
-| tie cells | 724 | 1,650 |
-| total | 18,476 | 18,715 |
+| setup repair | 1,386 | 1,064 |
+| hold repair | 140 | 492 |
+| electrical repair | 156 | 1,881 |
+| antenna diodes | 13 | 545 |
+| tie cells | 724 | 1,681 |
+| total | 18,476 | 18,902 |
 | estimate | 17,000 | 11,000 |
 
-The top's 5,643 flops include the four dump receivers' 2,560 (plan, *Scan
-and clock gating*), and every flop without a reset takes a tie cell on its
-reset pin, since every flop of the kit has one. The four partitions and the top come to 92,619
-routed cells, and 75,888 synthesized, against about 79,000.
+The top's 5,666 flops include the four dump receivers' 2,560 (plan, *Scan
+and clock gating*) and the twelve spare flops, and every flop without a reset
+takes a tie cell on its reset pin, since every flop of the kit has one. The
+top's count includes the 132 spare cells of release 1.1, which the census
+counts by their kind. The four partitions and the top come to 92,806
+routed cells, and 75,904 synthesized, against about 79,000.
 
-## Release 1.0
+## Releases
 
-| item | value |
-| --- | --- |
-| commit | `cbad00f` |
-| run | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits |
-| `dtc_antenna` | SIGNOFF PASS, 30 checks (frozen, rebuilt, levels and faults not applicable) |
-| `cresco_dtc` | SIGNOFF PASS, 31 checks (frozen, rebuilt and faults not applicable) |
-| project scripts | all passed: floorplan, clock measures, flat timing with pulse width, scan flush, four-state check, rate changes zero-delay and with SDF, cell census |
-| hand-off views | `build/handoff/`, with `MANIFEST` |
-| open items | none in `signoff/pending` or `tb/`; the two weaknesses above (review rows U2 and U3) are not covered by a test |
+| item | release 1.1 | release 1.0 |
+| --- | --- | --- |
+| commit | the commit that records this table, on the layouts of `fbbd92d` (sign-off at `6c4d406`) | `cbad00f` |
+| what changed | the clock switch's sequencer, test-mode hold and clears (review rows U2 to U8), as a functional ECO on release 1.0's routed top, and 132 spare cells; the partition unchanged | first release |
+| run | `make signoff` on a clean checkout beside the locked limits, the sign-off command with `--release` on its layouts at `6c4d406`, the top's scan flush after `0853306`, then `make handoff` | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits |
+| `dtc_antenna` | SIGNOFF PASS, 30 checks (frozen, rebuilt, levels and faults not applicable); layout equal to release 1.0's | SIGNOFF PASS, 30 checks |
+| `cresco_dtc` | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.0: 227 cells added, 41 removed, 0 moved, 313 nets rerouted | SIGNOFF PASS, 31 checks |
+| project scripts | all passed, with the test-mode exit and selected-clock pause runs | all passed |
+| open items | the residual window of leaving a restarting clock, in `signoff/pending` | none in `signoff/pending`; U2 and U3 were weaknesses without a test |
+
+`make release-1.0` rebuilds release 1.0 from its commit in a work tree of
+its own under `build/release_1_0/`, with its own flow; release 1.1's top
+starts from that database. The run record *Functional ECO of the clock
+switch (release 1.1)* gives the patch and its figures.
 
 ## Running it
 
@@ -123,7 +142,18 @@ Other targets:
   mutant and coverage checks.
 - `make final-dtc_antenna`, then `make abstract-dtc_antenna` and
   `make final-cresco_dtc`: the flow to GDS, the partition's views for the
-  top in between.
+  top in between. The top's final layout is release 1.0's routed top with
+  the functional ECO: `make release-1.0` builds release 1.0 from its commit,
+  and `make patch-cresco_dtc` applies the patch (run record *Functional ECO
+  of the clock switch (release 1.1)*). `make place-cresco_dtc` still runs
+  the top's own flow through placement on the current RTL.
+- `make check-partition-release`: the partition's layout against release
+  1.0's (DEF byte for byte, GDS but for its dates).
+- `make test-exit-rtl`, `make test-exit-sdf`: leaving test mode with every
+  clock running, on the RTL and on the timed netlists; `make
+  clock-pause-selected`, `make clock-pause-leave`: sample-clock pauses on
+  the timed netlists; `make test-exit-faults`, `make clock-pause-faults`:
+  their bad inputs.
 - `make signoff`: both levels from the checkout to GDS, the sign-off command
   on each, then the project's own checks on the final layouts and netlists
   (`make signoff-scripts`). `SIGNOFF_FLAGS=--record` renews
