@@ -90,7 +90,7 @@ ADC timing
 The ADC times its data to the block's ADC port registers, which the lane
 clock reaches a fixed time after the sample-clock pin. The same board timing
 serves both rates, because the arrival at these registers is matched
-between modes within 8 ps (specification 150 ps).
+between modes within 4 ps in release 1.1 (specification 150 ps).
 
 .. list-table::
    :header-rows: 1
@@ -100,13 +100,18 @@ between modes within 8 ps (specification 150 ps).
      - func_a against func_b (ps)
    * - slow
      - 2.404
-     - 8
+     - 4
    * - typical
      - 1.523
-     - 4
+     - 3
    * - fast
      - 1.028
      - 2
+
+The arrivals are release 1.0's. In the clock measures of the release 1.1
+run the mean late rising arrival at these 81 registers lies 8 ps (slow),
+5 ps (typical) and 3 ps (fast) later than in release 1.0's run, taken the
+same way in both, and the matching column is release 1.1's.
 
 Data must arrive at the pin no later than 3.2 ns (A) or 4.0 ns (B) after
 the clock edge at those registers, and stay at least 0.6 ns after it.
