@@ -304,7 +304,8 @@ have no global route, so overflow and DRC counts are not measured there
      - ``fbbd92d`` (sign-off at ``6c4d406``)
      - ``cresco_dtc``
      - final, functional ECO of the clock switch on release 1.0's routed
-       top with 132 spare cells, sign-off run with ``--release``
+       top with 132 spare cells, sign-off run with ``--release``; rebuilt
+       the same by ``make signoff SIGNOFF_FLAGS=--release`` at ``8563fd5``
      - +0.596 / 0 (flat func_a); +0.723 at sign-off
      - +0.063 (flat); +0.090 at sign-off
      - \-

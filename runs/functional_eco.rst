@@ -74,7 +74,10 @@ placement. Its ``except`` list names the 41 removed cells with the reason.
 
 The command counts 227 added cells where the patch's summary counts 228,
 and 313 rerouted nets where the patch counts the 166 nets whose wires it
-took off: the router also moved wires of neighbouring nets.
+took off: the router also moved wires of neighbouring nets. The
+release 1.1 run (``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of ``8563fd5``, with release 1.0 rebuilt from its commit) gave the
+same five figures, and ``frozen`` passed all six items.
 
 Before and after
 ----------------

@@ -21,23 +21,19 @@ The routed partition is in `doc/images/dtc_antenna_routed.png`.
 as a functional ECO on release 1.0's routed top: leaving `test_mode` with
 `clk_hk` running and the resets released, and a pause of the selected
 sample clock, are now safe in the switch's own logic (design review rows
-U2 to U8), with no rule of the chip left for them. The sign-off command
-with `--release` (`make signoff-levels SIGNOFF_FLAGS=--release`), in a
-clean checkout of commit `6c4d406` placed beside the locked limits, gave
-SIGNOFF PASS at both levels: `dtc_antenna` with 30 checks and `cresco_dtc`
-with 32, the top's `[frozen]` table on release 1.0, the lock, the goals and
-the recorded figures included (excerpts in `runs/signoff_dtc_antenna.txt`
-and `runs/signoff_cresco_dtc.txt`). That checkout had built every layout
-with `make signoff` at commit `fbbd92d`, whose layout inputs are the same:
-release 1.0 from its own commit, the partition by its own flow (byte for
-byte release 1.0's layout again) and the top by the ECO. Every project
-script passed on those layouts in that run, except the top's scan flush,
-which lacked the chain report; it passed through all 35 chains after
-commit `0853306` carried the report over (the top's final DEF unchanged),
-and `make handoff` then built the views. The figures below come from that
-run unless a row names another. Its first sign-off pass failed only the
-record check on six new bench figures, which commit `6c4d406` recorded
-from a `--record` run on the same layouts.
+U2 to U8), with no rule of the chip left for them. One uninterrupted
+`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit
+`8563fd5`, placed beside the locked limits, built release 1.0 from its own
+commit, the partition by its own flow (byte for byte release 1.0's layout
+again) and the top by the ECO, and gave SIGNOFF PASS at both levels
+(`dtc_antenna` with 30 checks, `cresco_dtc` with 32, the top's `[frozen]`
+table on release 1.0, the lock, the goals and the recorded figures
+included) and passed every project script, in 5,394 s. `make handoff`
+then built the views. Excerpts are in `runs/signoff_dtc_antenna.txt` and
+`runs/signoff_cresco_dtc.txt`. The figures below are this run's (the release
+1.1 run). Its final DEFs and netlists are byte for byte those of the
+earlier clean builds at `fbbd92d` and `0853306`, and its figures equal
+theirs.
 
 One item is open, in `signoff/pending`: the window that logic cannot close
 when the switch leaves a sample clock that has been absent for the
@@ -111,9 +107,9 @@ routed cells, and 75,904 synthesized, against about 79,000.
 
 | item | release 1.1 | release 1.0 |
 | --- | --- | --- |
-| commit | the commit that records this table, on the layouts of `fbbd92d` (sign-off at `6c4d406`) | `cbad00f` |
+| commit | `8563fd5` (its layouts byte for byte those of `fbbd92d`) | `cbad00f` |
 | what changed | the clock switch's sequencer, test-mode hold and clears (review rows U2 to U8), as a functional ECO on release 1.0's routed top, and 132 spare cells; the partition unchanged | first release |
-| run | `make signoff` on a clean checkout beside the locked limits, the sign-off command with `--release` on its layouts at `6c4d406`, the top's scan flush after `0853306`, then `make handoff` | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits |
+| run | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits |
 | `dtc_antenna` | SIGNOFF PASS, 30 checks (frozen, rebuilt, levels and faults not applicable); layout equal to release 1.0's | SIGNOFF PASS, 30 checks |
 | `cresco_dtc` | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.0: 227 cells added, 41 removed, 0 moved, 313 nets rerouted | SIGNOFF PASS, 31 checks |
 | project scripts | all passed, with the test-mode exit and selected-clock pause runs | all passed |
