@@ -33,7 +33,9 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -stages $out/synth_stages
+# High effort gave the partition 0.6% less area than the default, with a
+# better worst slack
+synthesize -effort high -stages $out/synth_stages
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
