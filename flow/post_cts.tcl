@@ -1,3 +1,6 @@
+# CLOCK LEAVES
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # PORT BUDGETS
 # The port delays count from the clock's mean arrival at the port registers,
 # which the SDC finds only once the tree is built. Reading it again defines
@@ -9,6 +12,13 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper
+
+# POWER RECOVERY
+# Cells off the critical paths are sized down, while setup keeps the level's
+# stated margin in hand at the slow corner
+if {[info exists ::env(FLOW_RECOVER_MARGIN)]} {
+  repair_timing -recover_power 100 -setup_margin $::env(FLOW_RECOVER_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

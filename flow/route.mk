@@ -13,11 +13,9 @@ route_figures = $($(1)_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/figures.tcl RUN_
   FLOW_FIGURES_ODB=$(2) FLOW_FIGURES_SDC=$(3) FLOW_FIGURES_PARASITICS=$(4) FLOW_FIGURES=$(CURDIR)/$(5) > /dev/null \
   && cat $(5).summary
 
-# The routed database that the ECO stage starts from: the level's own detailed
-# route, or for the top release 1.0's routed top with the functional patch
-# of flow/patch.mk
+# The routed database that the ECO stage starts from: each level's own detailed route
 dtc_antenna_ROUTED := route
-cresco_dtc_ROUTED := patch
+cresco_dtc_ROUTED := route
 
 # Hooks of a level's own that a stage runs, beside the common ones
 dtc_antenna_CTS_SCRIPTS :=
@@ -36,7 +34,7 @@ final-$(1): $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final_timing.v
 $$($(1)_BUILD)/cts.key: FORCE $$($(1)_BUILD)/placed.odb
 	@$$(call route_settings,$(1),$$($(1)_BUILD)/cts.settings,INPUTS CLOCK_TREE)
 	$$(call flow_key,$$@,$$($(1)_BUILD)/placed.odb $$($(1)_BUILD)/cts.settings $$($(1)_CONSTRAINTS) \
-	  flow/post_cts.tcl flow/figures.tcl $$($(1)_CTS_SCRIPTS),$$(TOOLS_VERSIONS))
+	  flow/post_cts.tcl flow/clock_leaves.tcl flow/gate_drivers.tcl flow/figures.tcl $$($(1)_CTS_SCRIPTS),$$(TOOLS_VERSIONS))
 
 $$($(1)_BUILD)/cts.odb: $$($(1)_BUILD)/cts.key
 	rm -f $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/cts.sdc

@@ -1,9 +1,11 @@
 # SPARE CELLS
-# Groups of spare gates for the next fix, in free sites beside the logic that
-# a later ECO is most likely to touch. Each group takes only sites that fill
-# cells hold now, nearest its place first, so no placed cell moves. Inputs
-# are tied, outputs stay open, and every spare is held dont_touch, so that
-# the repairs leave them alone and a later fix can take them by metal only.
+# Groups of spare gates for the next fix, beside the logic that a later ECO
+# is most likely to touch. In the flow they go in ahead of detailed
+# placement, at their group's place, and the placer legalizes them. On a
+# filled layout each group takes only sites that fill cells hold, nearest its
+# place first, so that no placed cell moves. Inputs are tied, outputs stay
+# open, and every spare is held dont_touch, so that the repairs leave them
+# alone and a later fix can take them by metal only.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -172,9 +174,20 @@ foreach {group place} $places {
     }
   }
 
+  # Ahead of detailed placement, every cell of the group starts at its place
+  lassign $place x y
+  if {[dict size $::spare_fills] == 0} {
+    foreach cell $cells {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    puts [format "spare_cells: group %s of %d cells at %.1f %.1f um, to be legalized" $group [llength $cells] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    continue
+  }
+
   # Widest first, each into the nearest run that still has room
   set cells [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $cells]
-  lassign $place x y
   set runs [fill_runs $block $x $y [expr {150 * $units}]]
   set cursors [lmap run $runs {lindex $run 0}]
   foreach cell $cells {
@@ -224,4 +237,5 @@ foreach {group place} $places {
 foreach cell $::spare_cells {
   $cell setDoNotTouch 1
 }
+global_connect
 puts "spare_cells: [llength $::spare_cells] cells"

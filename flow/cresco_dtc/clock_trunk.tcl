@@ -99,13 +99,56 @@ foreach buffer $trunk {
 # as a plain sink and its registers came up to 1.3 ns after the others; built
 # after them, it sees each gated tree's latency and balances it. The trunk
 # and the sample clocks keep the wiring given above.
+source [file join [file dirname [info script]] .. gate_drivers.tcl]
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    lappend gated_nets [[output_net $inst] getName]
+    # A gate that drives one buffer of its own has its tree on the buffer's net
+    set net [output_net $inst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match clkbuf_gate* [[lindex $loads 0] getName]]} {
+      set net [output_net [lindex $loads 0]]
+    }
+    lappend gated_nets [$net getName]
   }
 }
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+
+# Behind a gate's own buffer the tool leaves a net of a dozen registers
+# without a tree, since the buffer drives them all within its limits. The
+# kit's fanout limit of 8 still binds, so such registers are split by place
+# into clusters of at most eight, each behind a leaf buffer.
+foreach name $gated_nets {
+  set net [$block findNet $name]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1] \
+        [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+    }
+  }
+  if {[llength $sinks] <= 8} {
+    continue
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set clusters [expr {([llength $sinks] + 7) / 8}]
+  set size [expr {([llength $sinks] + $clusters - 1) / $clusters}]
+  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    set cluster [lrange $sinks $first [expr {$first + $size - 1}]]
+    set x [um [expr {[tcl::mathfunc::max 0 {*}[lmap sink $cluster {lindex $sink 0}]] / 2 \
+      + [tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 0}]] / 2}]]
+    set y [um [expr {[tcl::mathfunc::max 0 {*}[lmap sink $cluster {lindex $sink 1}]] / 2 \
+      + [tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 1}]] / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap sink $cluster {lindex $sink 2}] -location [list $x $y] \
+      -buffer_name clkbuf_leaf_gate -net_name clknet_leaf_gate
+  }
+  puts "clock_trunk: [llength $sinks] registers behind $name split into $clusters clusters"
+}
 
 # The repairs after the second run took the gated trees' cells for data
 # buffers and removed them, which left leaf nets of 46 sinks against the

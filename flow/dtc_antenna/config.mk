@@ -37,20 +37,35 @@ export FLOW_SCAN_LIMIT = 560
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/dtc_antenna/pins.tcl
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
+# Timing-driven placement repairs by its own estimates before the clock tree
+# exists. Its buffers stayed in the layout (1,456 in release 1.1, which closed
+# with 0.73 ns in hand), so none are kept, as at the top, and the repairs after
+# the tree add what the built tree still needs.
+export GPL_KEEP_OVERFLOW = 0
+# Tie cells are shared before the cells are legalized
+export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/tie_share.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree's leaves too. Repair waits for
 # flow/post_cts.tcl, which times the ports from the built tree. Hold into the
 # RAMs' inputs needs a margin at the fast corner.
-export CTS_CLUSTER_SIZE = 8
-# Only the strong buffers, whose rising and falling delays stay within 10 ps
-# of each other at the tree's slews and loads at the slow corner, where the
-# kit's sg13g2_buf_4 and sg13g2_buf_1 give the falling edge 20 to 80 ps
-# less and so narrow the high phase behind every clock gate
-export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
+# The tree takes only cells whose rising and falling delays stay within 10 ps
+# of each other at the slow corner, where the kit's sg13g2_buf_4 and
+# sg13g2_buf_1 give the falling edge 20 to 80 ps less and so narrow the high
+# phase. The strong buffers build the levels above the sinks. The leaves drive
+# at most eight clock pins, 15 to 50 fF, where sg13g2_buf_2 stays within 7 ps
+# and draws a quarter of the internal power of sg13g2_buf_8.
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/gate_drivers.tcl
+export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_2
+# Leaves that drive more than 55 fF, or reach a clock gate, take
+# sg13g2_buf_8 again after the tree is built (flow/clock_leaves.tcl)
+export FLOW_CLOCK_LEAF_CAP = 0.055
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Once timing is repaired, cells off the critical paths are sized down while
+# setup keeps 0.2 ns in hand at the slow corner by the placement's estimate
+export FLOW_RECOVER_MARGIN = 0.2
 
 # GLOBAL ROUTE
 # Crowded Metal2 slows the detailed router most, so it keeps the largest share free

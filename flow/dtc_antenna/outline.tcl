@@ -66,8 +66,17 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 
 puts [format "cells %.0f um2, scan growth %.0f um2, after repair %.0f um2, macros %.0f um2" \
   $cell_area $scan_growth $final_cell_area $macro_area]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um, die ratio to the rule %.3f" \
+puts [format "rule: core %.2f x %.2f um, die %.2f x %.2f um, die ratio to the rule %.3f" \
   $core_width $core_height $die_width $die_height [expr {$die_width / ($slope * $die_height + $offset)}]]
+
+# KEPT OUTLINE
+# Release 1.2 keeps release 1.1's outline, so that the partition drops in
+# where release 1.1 stood, and the rule's outline is only reported
+set die_width 1345.44
+set die_height 687.96
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+puts [format "kept: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 set out [open $::env(FLOW_OUTLINE) w]
 puts $out [format "export DIE_AREA = 0 0 %.2f %.2f" $die_width $die_height]
