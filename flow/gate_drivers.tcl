@@ -1,25 +1,49 @@
 # CLOCK GATE DRIVERS
-# The kit's clock gate sg13g2_slgcp_1 is weak, and its output falls sooner
-# than it rises by more as its load grows: 30 ps at 9 fF and 44 ps at 25 fF
-# at the slow corner, taken from every high phase behind it. Each gate
-# therefore drives one sg13g2_buf_8 beside it, and the tree of the gated
-# registers is built from that buffer.
+# The kit's clock gate sg13g2_slgcp_1 rises more slowly than it falls, by
+# 17 ps into 1 fF and 32 ps into 23 fF at the slow corner, and every high
+# phase behind it is that much shorter. Each gate therefore drives a pair of
+# inverters beside it, from which the tree of its registers is built: an
+# sg13g2_inv_1, whose small input keeps the gate's load low, into an
+# sg13g2_inv_16. The weak first inverter rises more slowly than it falls,
+# and in the pair that delays the falling edge, which gives the high phase
+# back about as much as the gate takes.
 set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set first_master [$db findMaster sg13g2_inv_1]
+set second_master [$db findMaster sg13g2_inv_16]
 set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
   }
-  set net [[$inst findITerm GCLK] getNet]
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
     continue
   }
-  set box [$inst getBBox]
-  set units [$block getDbUnitsPerMicron]
-  set x [expr {double([$box xMax]) / $units}]
-  set y [expr {double([$box yMin]) / $units}]
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
-    -buffer_name clkbuf_gate -net_name clknet_gate]
   incr count
+  set inner [odb::dbNet_create $block clknet_gate_invert_$count]
+  set middle [odb::dbNet_create $block clknet_gate_drive_$count]
+  $inner setSigType CLOCK
+  $middle setSigType CLOCK
+  set first [odb::dbInst_create $block $first_master clkbuf_gate_invert_$count]
+  set second [odb::dbInst_create $block $second_master clkbuf_gate_drive_$count]
+  $output disconnect
+  $output connect $inner
+  [$first findITerm A] connect $inner
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $net
+
+  set box [$inst getBBox]
+  $first setLocation [$box xMax] [$box yMin]
+  $first setOrient [$inst getOrient]
+  $first setPlacementStatus PLACED
+  $second setLocation [expr {[$box xMax] + [$first_master getWidth]}] [$box yMin]
+  $second setOrient [$inst getOrient]
+  $second setPlacementStatus PLACED
 }
-puts "gate_drivers: $count clock gates drive one sg13g2_buf_8 each"
+global_connect
+detailed_placement
+puts "gate_drivers: $count clock gates drive a pair of inverters each"
