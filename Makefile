@@ -51,7 +51,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresco_dtc \
   clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
-  xcheck rate-change-netlist rate-change-sdf cell-census check-partition-release \
+  xcheck rate-change-netlist rate-change-sdf cell-census check-partition-release check-release-1.1 \
   test-exit-rtl test-exit-sdf clock-pause-selected
 SIGNOFF_SETTINGS := SCAN_NETLIST_dtc_antenna=$(FLOW_BUILD)/dtc_antenna/final.v \
   SCAN_NETLIST_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v \

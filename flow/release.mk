@@ -1,8 +1,38 @@
+# RELEASES
+# A release stays buildable: a work tree of its commit builds it with its own
+# RTL, constraints and flow into a folder of its own. Its stages keep their
+# own keys, so a second call only checks them. The inner make always gets
+# the build folder of its own tree, whatever this one's is.
+# $(call release_rules,NAME,DIR,COMMIT,TARGETS,LAYOUTS)
+define release_rules
+.PHONY: release-$(1)
+release-$(1): $(2)/built
+
+$(2)/release.key: FORCE
+	$$(call flow_key,$$@,,$(3) $$(TOOLS_VERSIONS))
+
+$(2)/built: $(2)/release.key
+	rm -f $$@
+	git cat-file -e $(3)^{commit} \
+	  || { echo "release-$(1): commit $(3) is not in this clone"; exit 1; }
+	if [ ! -f $(2)/tree/Makefile ]; then \
+	  rm -rf $(2)/tree; git worktree prune; \
+	  git worktree add --detach $(2)/tree $(3); \
+	fi
+	test "$$$$(git -C $(2)/tree rev-parse HEAD)" = $(3)
+	mkdir -p $(2)/build
+	ln -sfn $$(abspath $(2)/build) $(2)/tree/build
+	for target in $(4); do \
+	  $$(MAKE) -C $(2)/tree $$$$target FLOW_BUILD=build FLOW_THREADS=$$(FLOW_THREADS) || exit 1; \
+	done
+	ls $(5) > /dev/null
+	sha256sum $(5) > $$@
+
+$(5): $(2)/built
+endef
+
 # RELEASE 1.0
-# Release 1.1 is an ECO on release 1.0's routed top, so release 1.0 stays
-# buildable: a work tree of its commit builds both levels with its own RTL,
-# constraints and flow into a folder of its own. Its stages keep their own
-# keys, so a second call only checks them.
+# The start of release 1.1's ECO on the routed top
 RELEASE_COMMIT := cbad00fd956194cf02e2350c2c024b79d946284d
 RELEASE_DIR := $(FLOW_BUILD)/release_1_0
 RELEASE_TREE := $(RELEASE_DIR)/tree
@@ -10,27 +40,16 @@ RELEASE_BUILD := $(RELEASE_DIR)/build
 RELEASE_LAYOUTS := $(foreach level,dtc_antenna cresco_dtc,$(addprefix $(RELEASE_BUILD)/$(level)/final.,odb def v gds)) \
   $(RELEASE_BUILD)/cresco_dtc/eco.sdc
 
-.PHONY: release-1.0
-release-1.0: $(RELEASE_DIR)/built
+$(eval $(call release_rules,1.0,$(RELEASE_DIR),$(RELEASE_COMMIT), \
+  final-dtc_antenna abstract-dtc_antenna final-cresco_dtc,$(RELEASE_LAYOUTS)))
 
-$(RELEASE_DIR)/release.key: FORCE
-	$(call flow_key,$@,,$(RELEASE_COMMIT) $(TOOLS_VERSIONS))
+# RELEASE 1.1
+# The pins and outline that release 1.2 keeps. Its top is the ECO on release
+# 1.0, so its own tree builds release 1.0 again in a work tree below it.
+RELEASE_1_1_COMMIT := 75755e322102a1515670269e0353ba200ff55d70
+RELEASE_1_1_DIR := $(FLOW_BUILD)/release_1_1
+RELEASE_1_1_BUILD := $(RELEASE_1_1_DIR)/build
+RELEASE_1_1_LAYOUTS := $(foreach level,dtc_antenna cresco_dtc,$(addprefix $(RELEASE_1_1_BUILD)/$(level)/final.,odb def v gds))
 
-$(RELEASE_DIR)/built: $(RELEASE_DIR)/release.key
-	rm -f $@
-	git cat-file -e $(RELEASE_COMMIT)^{commit} \
-	  || { echo "release-1.0: commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
-	if [ ! -f $(RELEASE_TREE)/Makefile ]; then \
-	  rm -rf $(RELEASE_TREE); git worktree prune; \
-	  git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT); \
-	fi
-	test "$$(git -C $(RELEASE_TREE) rev-parse HEAD)" = $(RELEASE_COMMIT)
-	mkdir -p $(RELEASE_BUILD)
-	ln -sfn $(abspath $(RELEASE_BUILD)) $(RELEASE_TREE)/build
-	$(MAKE) -C $(RELEASE_TREE) final-dtc_antenna FLOW_THREADS=$(FLOW_THREADS)
-	$(MAKE) -C $(RELEASE_TREE) abstract-dtc_antenna FLOW_THREADS=$(FLOW_THREADS)
-	$(MAKE) -C $(RELEASE_TREE) final-cresco_dtc FLOW_THREADS=$(FLOW_THREADS)
-	ls $(RELEASE_LAYOUTS) > /dev/null
-	sha256sum $(RELEASE_LAYOUTS) > $@
-
-$(RELEASE_LAYOUTS): $(RELEASE_DIR)/built
+$(eval $(call release_rules,1.1,$(RELEASE_1_1_DIR),$(RELEASE_1_1_COMMIT), \
+  final-dtc_antenna abstract-dtc_antenna final-cresco_dtc,$(RELEASE_1_1_LAYOUTS)))

@@ -115,3 +115,47 @@ check-partition-release-faults: $(FLOW_BUILD)/dtc_antenna/final.gds $(RELEASE_DI
 	  --gds $(SAME_LAYOUT_FAULTS)/moved.gds $(RELEASE_BUILD)/dtc_antenna/final.gds; then \
 	  echo "check-partition-release-faults: the changed coordinate passed"; exit 1; fi
 	@echo "check-partition-release-faults: both bad layouts fail the check"
+
+# RELEASE 1.1
+# make release-1.1 must give release 1.1's layouts again: the DEF and
+# netlist of both levels byte for byte, the GDS but for its dates, against
+# the digests of the release 1.1 run in runs/release_1_1_layouts.txt.
+# make release-1.1-digests RELEASE_1_1_RUN=DIR writes that list from the
+# build folder of the run.
+RELEASE_1_1_DIGESTS := runs/release_1_1_layouts.txt
+RELEASE_1_1_FILES := $(foreach level,dtc_antenna cresco_dtc,$(addprefix $(level)/final.,def v gds))
+RELEASE_1_1_FAULTS := $(CHECKS_BUILD)/release_1_1_faults
+
+.PHONY: check-release-1.1 check-release-1.1-faults release-1.1-digests
+check-release-1.1: $(RELEASE_1_1_DIR)/built scripts/same_layout.py
+	$(PYTHON) scripts/same_layout.py --check-digests $(RELEASE_1_1_DIGESTS) --root $(RELEASE_1_1_BUILD)
+
+release-1.1-digests:
+	test -n "$(RELEASE_1_1_RUN)" || { echo "release-1.1-digests: set RELEASE_1_1_RUN to the run's build folder"; exit 1; }
+	$(PYTHON) scripts/same_layout.py --write-digests $(RELEASE_1_1_DIGESTS) --root $(RELEASE_1_1_RUN) \
+	  --source "make release-1.1-digests from the release 1.1 run's build folder" $(RELEASE_1_1_FILES)
+
+# The check must fail on a partition DEF with one cell moved by a site, on a
+# top GDS with one coordinate changed, and on a missing netlist
+check-release-1.1-faults: $(RELEASE_1_1_DIR)/built scripts/same_layout.py tests/faults/layout_fault.py
+	rm -rf $(RELEASE_1_1_FAULTS)
+	for fault in moved_cell changed_coordinate missing_netlist; do \
+	  for file in $(RELEASE_1_1_FILES); do \
+	    mkdir -p $(RELEASE_1_1_FAULTS)/$$fault/$$(dirname $$file); \
+	    ln -s $(abspath $(RELEASE_1_1_BUILD))/$$file $(RELEASE_1_1_FAULTS)/$$fault/$$file; \
+	  done; \
+	done
+	rm $(RELEASE_1_1_FAULTS)/moved_cell/dtc_antenna/final.def
+	$(PYTHON) tests/faults/layout_fault.py def $(RELEASE_1_1_BUILD)/dtc_antenna/final.def \
+	  $(RELEASE_1_1_FAULTS)/moved_cell/dtc_antenna/final.def
+	rm $(RELEASE_1_1_FAULTS)/changed_coordinate/cresco_dtc/final.gds
+	$(PYTHON) tests/faults/layout_fault.py gds $(RELEASE_1_1_BUILD)/cresco_dtc/final.gds \
+	  $(RELEASE_1_1_FAULTS)/changed_coordinate/cresco_dtc/final.gds
+	rm $(RELEASE_1_1_FAULTS)/missing_netlist/cresco_dtc/final.v
+	for fault in moved_cell changed_coordinate missing_netlist; do \
+	  if $(PYTHON) scripts/same_layout.py --check-digests $(RELEASE_1_1_DIGESTS) \
+	    --root $(RELEASE_1_1_FAULTS)/$$fault > $(RELEASE_1_1_FAULTS)/$$fault.log 2>&1; then \
+	    echo "check-release-1.1-faults: $$fault passed"; exit 1; fi; \
+	  grep FAIL $(RELEASE_1_1_FAULTS)/$$fault.log; \
+	done
+	@echo "check-release-1.1-faults: every bad layout fails the check"
