@@ -40,7 +40,8 @@ early-cresco_dtc-synth: build/cresco_dtc/synth.v
 	signoff run signoff/cresco_dtc.toml -j $(SIGNOFF_CORES) --early build/cresco_dtc/synth.v --out build/signoff/cresco_dtc.early
 
 # SIGN-OFF
-# Release 1.0 from its own commit, as the start of the top's ECO, then every
+# Release 1.1 from its own commit, whose final DEFs are the starts of both
+# levels' frozen checks, and release 1.0, the start of the top's ECO, then every
 # level from the checkout to GDS, the sign-off command on each level,
 # then the project's own scripts on the final layouts and netlists. The top's
 # make starts only once the partition's routed views exist, because make
@@ -65,6 +66,7 @@ signoff:
 	echo "make signoff: every level and script passed"
 
 signoff-levels:
+	$(MAKE) release-1.1
 	$(MAKE) release-1.0
 	$(MAKE) final-dtc_antenna
 	$(MAKE) abstract-dtc_antenna

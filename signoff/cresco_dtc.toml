@@ -6,24 +6,13 @@ synth = "build/cresco_dtc/synth.v"
 def = "build/cresco_dtc/final.def"
 gds = "build/cresco_dtc/final.gds"
 
-# RELEASE 1.0
-# Release 1.1 is a functional ECO on release 1.0's routed top (make release-1.0)
+# RELEASE 1.1
+# Release 1.2 lays both levels out again from their netlists, so only the
+# boundary is kept (make release-1.1 builds the start)
 [frozen]
-start = "build/release_1_0/build/cresco_dtc/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The gates and repair buffers of the changed registers' old fan-in cones,
-# which the patch left without a load, and the housekeeping side's old
-# enable synchronizer, replaced by one of the enables' complements
-except = [
-  "_11101_", "_11131_", "_11132_", "_11137_", "_11139_", "_11140_", "_11142_", "_11143_",
-  "_11144_", "_11145_", "_11146_", "_11147_", "_11148_", "_11149_", "_13455_", "_13456_",
-  "_13457_", "_13458_", "_13459_", "_13460_", "_13461_", "_13462_", "_13463_", "_13464_",
-  "_13465_", "_13466_", "_13582_", "_13583_", "fanout28374", "hold31656", "hold31664",
-  "load_slew27944", "rebuffer30159", "rebuffer30234", "rebuffer30239", "rebuffer30342",
-  "rebuffer30343",
-  "u_clock_switch.u_enable_hk_sync.*",
-]
-reason = "the ECO of the clock switch removes its old cones and synchronizer; the new cells (eco_*, the new switch registers, repair buffers and an antenna diode on new nets), the spare cells (spare_*) and the fill placed again (ECO_FILL_*) are additions, which placement does not count"
+start = "build/release_1_1/build/cresco_dtc/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new placement of both levels that keeps release 1.1's ports, pin shapes, pin order and outline, so that a chip takes it in where release 1.1 stood"
 
 # MODES
 [[mode]]

@@ -6,6 +6,14 @@ synth = "build/dtc_antenna/synth.v"
 def = "build/dtc_antenna/final.def"
 gds = "build/dtc_antenna/final.gds"
 
+# RELEASE 1.1
+# Release 1.2 lays both levels out again from their netlists, so only the
+# boundary that the top meets is kept (make release-1.1 builds the start)
+[frozen]
+start = "build/release_1_1/build/dtc_antenna/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new placement of both levels that keeps release 1.1's ports, pin shapes, pin order and outline, so that the top and a chip take it in where release 1.1 stood"
+
 # MODES
 [[mode]]
 name = "func_a"
