@@ -3,14 +3,19 @@ set -euo pipefail
 
 # LEVEL BUILD_DIR RTL...
 # Scan enable is held low, and the scan outputs are taken off both designs,
-# since the RTL drives them low and the stitched netlist from the chains
+# since the RTL drives them low and the stitched netlist from the chains.
+# EQUIVALENCE_NETLIST names the netlist (placed.v by default) and
+# EQUIVALENCE_WORK the folder of the job; EQUIVALENCE_DROP_CELLS and
+# EQUIVALENCE_DROP_INSTANCES name the cells that scripts/strip_cells.py
+# takes off the netlist first.
 
 level=$1
 build=$2
 shift 2
 
 # eqcheck refuses paths through a symbolic link, and inputs in its own folder
-work=$(realpath "$build")/eqcheck
+work=$(realpath "$build")/${EQUIVALENCE_WORK:-eqcheck}
+netlist=${EQUIVALENCE_NETLIST:-$build/placed.v}
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -29,7 +34,13 @@ gatesyn ref --top "$level" "${lib_args[@]}" "${box_args[@]}" \
   || { tail -20 "$work/ref.log"; exit 1; }
 
 # NETLIST
-python3 tools/strip_ports.py "$build/placed.v" "$level" "$EQUIVALENCE_SCAN_OUT" > "$work/in/net.v"
+read -r -a drop_cells <<< "${EQUIVALENCE_DROP_CELLS:-}"
+read -r -a drop_instances <<< "${EQUIVALENCE_DROP_INSTANCES:-}"
+python3 scripts/strip_cells.py "$netlist" --cells "${drop_cells[@]}" \
+  --instances "${drop_instances[@]}" > "$work/cells.v" 2> "$work/cells.log" \
+  || { cat "$work/cells.log"; exit 1; }
+cat "$work/cells.log"
+python3 tools/strip_ports.py "$work/cells.v" "$level" "$EQUIVALENCE_SCAN_OUT" > "$work/in/net.v"
 cp -r "$build/synth_stages" "$work/in/stages"
 
 # JOB
@@ -66,7 +77,7 @@ status=$?
 set -e
 tail -5 run.log
 if [ $status -ne 0 ]; then
-  echo "eqcheck on $level ended with $status" >&2
+  echo "eqcheck on $level ($netlist) ended with $status" >&2
   exit 1
 fi
 touch pass

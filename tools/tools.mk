@@ -28,17 +28,22 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.key
 endef
 
 # EQUIVALENCE
-# The flow's last netlist, with its scan chains stitched, against the RTL.
-# $(1) level
+# A netlist of the flow, with its scan chains stitched, against the RTL:
+# $(call tools_equivalence,LEVEL[,TARGET,NETLIST,FOLDER,KEY,DROP_CELLS,DROP_INSTANCES]),
+# by default the placed netlist in eqcheck/ as make equivalence-LEVEL
 define tools_equivalence
-.PHONY: equivalence-$(1)
-equivalence-$(1): $(FLOW_BUILD)/$(1)/eqcheck/pass
+.PHONY: $(or $(2),equivalence-$(1))
+$(or $(2),equivalence-$(1)): $(FLOW_BUILD)/$(1)/$(or $(4),eqcheck)/pass
 
-$(FLOW_BUILD)/$(1)/eqcheck/pass: $(FLOW_BUILD)/$(1)/equivalence.key
+$(FLOW_BUILD)/$(1)/$(or $(4),eqcheck)/pass: $(or $(5),$(FLOW_BUILD)/$(1)/equivalence.key)
 	EQUIVALENCE_THREADS=$(FLOW_THREADS) \
 	EQUIVALENCE_LIBS="$$($(1)_SLOW_LIBS)" \
 	EQUIVALENCE_BOXES="$$($(1)_MACROS) $$($(1)_BLOCKS)" \
 	EQUIVALENCE_CLOCKS="$$($(1)_CLOCK_PORTS)" \
 	EQUIVALENCE_SCAN_OUT=scan_out \
-	tools/equivalence.sh $(1) $(FLOW_BUILD)/$(1) $$($(1)_RTL)
+	EQUIVALENCE_NETLIST=$(or $(3),$(FLOW_BUILD)/$(1)/placed.v) \
+	EQUIVALENCE_WORK=$(or $(4),eqcheck) \
+	EQUIVALENCE_DROP_CELLS="$(6)" \
+	EQUIVALENCE_DROP_INSTANCES="$(7)" \
+	  /usr/bin/time -f '$(or $(2),equivalence-$(1)): %e s, %M kB' tools/equivalence.sh $(1) $(FLOW_BUILD)/$(1) $$($(1)_RTL)
 endef
