@@ -51,6 +51,7 @@ SIGNOFF_OUT := build/signoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresco_dtc \
+  equivalence-final-dtc_antenna equivalence-final-cresco_dtc \
   clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
   xcheck rate-change-netlist rate-change-sdf cell-census check-partition-release check-release-1.1 \
   test-exit-rtl test-exit-sdf clock-pause-selected

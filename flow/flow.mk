@@ -17,6 +17,14 @@ include tools/tools.mk
 # digest changes
 flow_key = @flow/stamp.sh $(1) $(2) -- $(3)
 
+# FINAL NETLIST FOR EQUIVALENCE
+# The finish step leaves fill, decap and antenna diodes out of the routed
+# netlist. They are taken off anyway, since they carry no logic. The top's
+# spare cells (spare_*, their own tie cells among them) drive nothing, and
+# their flops are clocked by a constant. The tie cells of the logic stay.
+EQUIVALENCE_FINAL_CELLS := sg13g2_fill_.* sg13g2_decap_.* sg13g2_antennanp
+EQUIVALENCE_FINAL_INSTANCES := spare_.*
+
 # LEVELS
 dtc_antenna_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 dtc_antenna_BLOCKS :=
@@ -110,9 +118,19 @@ $(FLOW_BUILD)/$(1)/placed.checked: $(FLOW_BUILD)/$(1)/check.key
 # EQUIVALENCE
 $(FLOW_BUILD)/$(1)/equivalence.key: FORCE $(FLOW_BUILD)/$(1)/placed.def
 	$$(call flow_key,$$@,$(FLOW_BUILD)/$(1)/placed.v $(FLOW_BUILD)/$(1)/synth.v $$($(1)_RTL) \
-	  tools/equivalence.sh tools/strip_ports.py $$($(1)_BLOCK_VIEWS),$$(TOOLS_VERSIONS) $$($(1)_SLOW_LIBS))
+	  tools/equivalence.sh tools/strip_ports.py scripts/strip_cells.py $$($(1)_BLOCK_VIEWS),$$(TOOLS_VERSIONS) $$($(1)_SLOW_LIBS))
 
-$(call tools_equivalence,$(1))
+$(call tools_equivalence,$(1),equivalence-$(1),$(FLOW_BUILD)/$(1)/placed.v,eqcheck,$(FLOW_BUILD)/$(1)/equivalence.key)
+
+# The final netlist, as a sign-off script, reads what the flow left and
+# builds nothing
+$(FLOW_BUILD)/$(1)/equivalence_final.key: FORCE
+	$$(call flow_key,$$@,$(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/synth.v $$($(1)_RTL) \
+	  tools/equivalence.sh tools/strip_ports.py scripts/strip_cells.py $$($(1)_BLOCK_VIEWS), \
+	  $$(TOOLS_VERSIONS) $$($(1)_SLOW_LIBS) $(EQUIVALENCE_FINAL_CELLS) $(EQUIVALENCE_FINAL_INSTANCES))
+
+$(call tools_equivalence,$(1),equivalence-final-$(1),$(FLOW_BUILD)/$(1)/final.v,eqcheck_final, \
+  $(FLOW_BUILD)/$(1)/equivalence_final.key,$(EQUIVALENCE_FINAL_CELLS),$(EQUIVALENCE_FINAL_INSTANCES))
 
 # CHECKS
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/placed.def
@@ -182,6 +200,22 @@ test-flow-checks-cresco_dtc: $(cresco_dtc_BUILD)/placed.def
 	  FLOW_DEF=$(cresco_dtc_BUILD)/placed.def FLOW_CONFIG=flow/cresco_dtc/config.mk \
 	  FLOW_CHECK_DAMAGE=tests/cases/flow_checks/bad_top_floorplan.tcl \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl,clock gates are not mirror images)
+
+# The final netlist's equivalence must fail on a copy of the top's netlist
+# whose SCRATCH bit 5 takes a constant low, which a register read shows
+EQUIVALENCE_FAULTS := $(FLOW_BUILD)/checks/equivalence_faults
+
+.PHONY: test-equivalence-final
+test-equivalence-final:
+	rm -rf $(EQUIVALENCE_FAULTS)
+	mkdir -p $(FLOW_BUILD)/flow_checks
+	mkdir -p $(EQUIVALENCE_FAULTS)/cresco_dtc $(EQUIVALENCE_FAULTS)/dtc_antenna
+	cp -r $(cresco_dtc_BUILD)/synth.v $(cresco_dtc_BUILD)/synth_stages $(EQUIVALENCE_FAULTS)/cresco_dtc/
+	cp $(cresco_dtc_BLOCK_VIEWS) $(EQUIVALENCE_FAULTS)/dtc_antenna/
+	$(PYTHON) tests/faults/netlist_fault.py tie-low $(cresco_dtc_BUILD)/final.v $(EQUIVALENCE_FAULTS)/cresco_dtc/final.v \
+	  --instances 'u_reg_port.scratch?5?*' --pin D
+	@$(call flow_expect_failure,scratch_tied_low,$(MAKE) --no-print-directory equivalence-final-cresco_dtc \
+	  FLOW_BUILD=$(EQUIVALENCE_FAULTS),cresco_dtc .* ended with 1)
 
 # CI
 # The partition through placement, its equivalence to the RTL, its floorplan
