@@ -6,6 +6,81 @@ its runs), by the sign-off command at both levels, and by the project's own
 checks below, which cover targets that the sign-off command does not
 measure.
 
+Equivalence
+-----------
+
+Three checks compare netlists with each other or with the RTL, and they
+prove different things.
+
+* The sign-off command's equiv check compares each level's final netlist
+  with the synthesized one, register by register, and fails on any point
+  that it cannot decide.
+* The sign-off command's rtl check compares the final netlist with the
+  RTL, register by register. A register whose next state it cannot prove
+  is not a failure: it rests on 64 random runs of 20,000 cycles, and the
+  check says so in a note.
+* The project's equivalence job (``tools/equivalence.sh``) proves a netlist
+  of the flow equal to the RTL with the equivalence tool of the tool notes.
+  Registers may be matched freely, so its compare points are the outputs
+  and the pins of the memories and partitions, and it passes only on a
+  full proof: an undecided point fails the job. ``make equivalence-LEVEL``
+  runs it on the placed netlist (``build/LEVEL/placed.v``), and ``make
+  equivalence-final-LEVEL`` on the routed and filled netlist
+  (``build/LEVEL/final.v``), with fill, decap and antenna diode cells and
+  the top's spare cells taken off. ``make signoff`` runs the final netlists'
+  job at both levels.
+
+Every check holds ``scan_en`` low and leaves the scan outputs out. The
+sign-off command also holds ``test_mode`` low at the top, and the job
+leaves it free. With four clocks at the top the job does not look for
+glitches on clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - netlist against
+     - ``dtc_antenna``
+     - ``cresco_dtc``
+   * - sign-off equiv
+     - synthesized netlist
+     - full proof, 2,811 registers
+     - full proof, 5,656 registers
+   * - sign-off rtl
+     - RTL
+     - not a full proof: 143 of 8,931 compare points rest on random
+       cycles (below)
+     - full proof, 5,656 registers
+   * - ``equivalence-LEVEL`` (placed)
+     - RTL
+     - full proof, 573 compare points, 7 s
+     - no placed netlist
+   * - ``equivalence-final-LEVEL``
+     - RTL
+     - full proof, 573 compare points, 63 to 113 s
+     - full proof, 2,019 compare points, 5 to 6 s
+
+All rows are from the release 1.1 layouts. The sign-off rows are the
+release 1.1 run's (``make signoff SIGNOFF_FLAGS=--release`` on commit
+``8563fd5``). The job's rows come from ``make equivalence-final-LEVEL``
+with ``FLOW_THREADS=4`` on copies of that run's final netlists, which
+``make check-release-1.1`` shows equal to what ``make release-1.1``
+builds, with the RTL of release 1.1, and the partition's placed netlist
+of the same run went through ``make equivalence-dtc_antenna``. Each job
+ran twice, on four threads beside other runs, so the times are a range.
+The top of release 1.1 has no placed netlist of its own, since it is an
+ECO on release 1.0's routed top. ``make test-equivalence-final`` ties the
+D input of ``SCRATCH`` bit 5 low in a copy of the top's final netlist, and
+the job fails on it as it must.
+
+The 143 points that the rtl check leaves to random cycles are the
+partition's FIR product registers of lanes 0 and 1
+(``g_lane[0].u_fir.products[0]`` to ``[5]`` and
+``g_lane[1].u_fir.products[0]`` to ``[5]``, 142 bits) and bit 7 of
+``g_lane[1].u_fir.filtered``. The job's full proof on the partition
+covers them through every output and memory pin that they reach, so on
+the release 1.1 layouts no point rests on random cycles alone.
+
 Reset and scan checks
 ---------------------
 

@@ -12,11 +12,20 @@ computes a functional patch, so the flow takes it in three steps (stage
    dates of its records.
 #. ``scripts/eco_cones.py`` reads release 1.0's final netlist and the new
    RTL's synthesized netlist, matches registers by name, and compares each
-   register's next-state and reset cones over their matched leaves
-   (exhaustively for small cones, by decision diagrams up to 96 leaves,
-   and by random vectors beyond). Every cone that it cannot prove equal
-   counts as changed, so doubt only patches more. The sign-off command's
-   equivalence check then proves the patched netlist.
+   register's next-state and reset cones, and each input of a hand cell or
+   partition, over their matched leaves. Every cone is first simulated on
+   4,096 random vectors, and a cone that differs there counts as changed.
+   A cone that agrees is then proved over every input pattern if it has
+   at most 16 leaves, or as a decision diagram if it has at most 96 and the
+   diagram stays under 50,000 nodes, and a cone that either proof finds
+   different counts as changed. A cone that neither proof can take (more
+   than 96 leaves, or a diagram that outgrows its nodes) and that agrees on
+   the random vectors counts as changed only if the two netlists' cones
+   read different leaves. With the same leaves, or with more than 2,000
+   leaves (or 200,000 nets searched) so that the leaves are not compared
+   at all, it counts as unchanged and is not patched. Doubt about such a
+   cone therefore does not patch more: its proof is left to the sign-off
+   command's equiv and rtl checks on the patched netlist.
 #. ``flow/eco_patch.tcl`` copies the changed cones into the routed
    database, sweeps the cells left without a load, adds the spare cells of
    ``flow/spare_cells.tcl``, places the new cells in free sites beside the
@@ -52,9 +61,11 @@ registers under the kit's fanout limit of 8, so the patch adds one copy of
 a leaf buffer on the same parent net for five of them. The ECO stage found
 nothing to repair afterwards and passed the database on unchanged.
 
-The sign-off command's ``[frozen]`` table compares the final top with
-release 1.0's final DEF and keeps ports, pins, pin order, outline and
-placement. Its ``except`` list names the 41 removed cells with the reason.
+For release 1.1 the sign-off command's ``[frozen]`` table compared the
+final top with release 1.0's final DEF and kept ports, pins, pin order,
+outline and placement, and its ``except`` list named the 41 removed cells
+with the reason. Release 1.2 replaces that table with one on release 1.1's
+final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -118,5 +129,10 @@ setup fell from +5.817 to +5.523 ns, and we did not trace which path moved.
 
 Not checked by the patch step itself: the new leaf buffer's effect on the
 ``clk_hk`` tree, which the sign-off command's clock checks and the
-project's clock measures cover; and 155 pin cones that rest on random
-vectors only, which the equivalence check covers.
+project's clock measures cover; and 154 cones that agreed on the random
+vectors but were too large for either proof and were counted as unchanged
+(``unchanged_random`` in ``patch.cones``, beside 12,286 proved over every
+pattern and 741 by decision diagram). In the release 1.1 run the sign-off
+command's equiv check proved all 5,656 registers' next states of the
+patched top equal to the new synthesized netlist, and its rtl check proved
+them equal to the RTL, with no point left to random cycles.
