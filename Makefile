@@ -3,7 +3,7 @@ SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 LEVELS := dtc_antenna cresco_dtc
 
-.PHONY: all cases check-cases model function early ci signoff signoff-levels signoff-scripts handoff
+.PHONY: all cases check-cases model function early ci signoff signoff-levels signoff-builds signoff-scripts handoff
 
 all: ci
 
@@ -66,16 +66,24 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: every level and script passed"
 
-signoff-levels:
-	$(MAKE) release-1.1
-	$(MAKE) release-1.0
-	$(MAKE) final-dtc_antenna
-	$(MAKE) abstract-dtc_antenna
-	$(MAKE) final-cresco_dtc views-cresco_dtc
+signoff-levels: signoff-builds
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
+	exit $$status
+
+# Nothing of the levels' flow reads release 1.1, which only the sign-off
+# runs need, so it is built beside the flow in a make of its own, niced to
+# leave the flow ahead, and each keeps its own thread count. Its log goes to
+# its folder, and the flow waits for it before the sign-off runs.
+signoff-builds:
+	mkdir -p $(RELEASE_1_1_DIR)
+	status=0; \
+	nice -n 5 $(MAKE) release-1.1 > $(RELEASE_1_1_DIR)/make.log 2>&1 & release=$$!; \
+	{ $(MAKE) release-1.0 && $(MAKE) final-dtc_antenna && $(MAKE) abstract-dtc_antenna \
+	  && $(MAKE) final-cresco_dtc views-cresco_dtc; } || status=1; \
+	wait $$release || { tail -20 $(RELEASE_1_1_DIR)/make.log; echo "release-1.1 failed, see $(RELEASE_1_1_DIR)/make.log"; status=1; }; \
 	exit $$status
 
 signoff-scripts:
