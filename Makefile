@@ -3,7 +3,7 @@ SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 LEVELS := dtc_antenna cresco_dtc
 
-.PHONY: all cases check-cases model function early ci signoff signoff-levels signoff-scripts handoff
+.PHONY: all cases check-cases model function early ci signoff signoff-levels signoff-builds signoff-scripts handoff
 
 all: ci
 
@@ -40,7 +40,8 @@ early-cresco_dtc-synth: build/cresco_dtc/synth.v
 	signoff run signoff/cresco_dtc.toml -j $(SIGNOFF_CORES) --early build/cresco_dtc/synth.v --out build/signoff/cresco_dtc.early
 
 # SIGN-OFF
-# Release 1.0 from its own commit, as the start of the top's ECO, then every
+# Release 1.1 from its own commit, whose final DEFs are the starts of both
+# levels' frozen checks, and release 1.0, the start of the top's ECO, then every
 # level from the checkout to GDS, the sign-off command on each level,
 # then the project's own scripts on the final layouts and netlists. The top's
 # make starts only once the partition's routed views exist, because make
@@ -50,8 +51,9 @@ SIGNOFF_OUT := build/signoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresco_dtc \
+  equivalence-final-dtc_antenna equivalence-final-cresco_dtc \
   clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
-  xcheck rate-change-netlist rate-change-sdf cell-census check-partition-release \
+  xcheck rate-change-netlist rate-change-sdf cell-census check-partition-release check-release-1.1 \
   test-exit-rtl test-exit-sdf clock-pause-selected
 SIGNOFF_SETTINGS := SCAN_NETLIST_dtc_antenna=$(FLOW_BUILD)/dtc_antenna/final.v \
   SCAN_NETLIST_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v \
@@ -64,15 +66,24 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: every level and script passed"
 
-signoff-levels:
-	$(MAKE) release-1.0
-	$(MAKE) final-dtc_antenna
-	$(MAKE) abstract-dtc_antenna
-	$(MAKE) final-cresco_dtc views-cresco_dtc
+signoff-levels: signoff-builds
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
+	exit $$status
+
+# Nothing of the levels' flow reads release 1.1, which only the sign-off
+# runs need, so it is built beside the flow in a make of its own, niced to
+# leave the flow ahead, and each keeps its own thread count. Its log goes to
+# its folder, and the flow waits for it before the sign-off runs.
+signoff-builds:
+	mkdir -p $(RELEASE_1_1_DIR)
+	status=0; \
+	nice -n 5 $(MAKE) release-1.1 > $(RELEASE_1_1_DIR)/make.log 2>&1 & release=$$!; \
+	{ $(MAKE) release-1.0 && $(MAKE) final-dtc_antenna && $(MAKE) abstract-dtc_antenna \
+	  && $(MAKE) final-cresco_dtc views-cresco_dtc; } || status=1; \
+	wait $$release || { tail -20 $(RELEASE_1_1_DIR)/make.log; echo "release-1.1 failed, see $(RELEASE_1_1_DIR)/make.log"; status=1; }; \
 	exit $$status
 
 signoff-scripts:
