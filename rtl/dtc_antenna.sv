@@ -156,6 +156,7 @@ module dtc_antenna #(
   ) u_dump_sender (
     .clk         (lane_clk),
     .rst_n       (rst_lane_n),
+    .scan_en     (scan_en),
     .start       (dump_start),
     .sums        (sums),
     .dump_data   (dump_data),

@@ -4,6 +4,7 @@ module dtc_dump_sender #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic [2*LAGS-1:0][39:0] sums,
   output logic [7:0]              dump_data,
@@ -35,8 +36,6 @@ module dtc_dump_sender #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       primed       <= 1'b0;
-      next_entry   <= '0;
-      byte_count   <= '0;
       sending_last <= 1'b0;
       dump_valid   <= 1'b0;
       entry_fresh  <= 1'b0;
@@ -49,19 +48,41 @@ module dtc_dump_sender #(
 
       if (load) begin
         if (next_entry == INDEX_BITS'(ENTRIES - 1)) begin
-          next_entry   <= '0;
           sending_last <= 1'b1;
-        end else begin
-          next_entry <= next_entry + 1'b1;
         end
-        byte_count <= '0;
         dump_valid <= 1'b1;
       end else if (entry_done) begin
         sending_last <= 1'b0;
         dump_valid   <= 1'b0;
-      end else if (dump_valid) begin
-        byte_count <= byte_count + 3'd1;
       end
+    end
+  end
+
+  // SEND BANK
+  // The gate also opens while bytes remain, since a lane reset of under five edges can cut a
+  // dump short, and in reset, so that a simulator that starts in reset still clears the counters
+  logic send_clk;
+
+  dtc_clock_gate u_send_gate (
+    .clk       (clk),
+    .enable    (load || dump_valid || entry != '0 || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_entry <= '0;
+      byte_count <= '0;
+    end else if (load) begin
+      if (next_entry == INDEX_BITS'(ENTRIES - 1)) begin
+        next_entry <= '0;
+      end else begin
+        next_entry <= next_entry + 1'b1;
+      end
+      byte_count <= '0;
+    end else if (dump_valid && !entry_done) begin
+      byte_count <= byte_count + 3'd1;
     end
   end
 
@@ -78,7 +99,7 @@ module dtc_dump_sender #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge send_clk) begin
     if (load) begin
       entry <= selected;
     end else begin
