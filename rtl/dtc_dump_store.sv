@@ -47,31 +47,15 @@ module dtc_dump_store #(
   logic                 busy;
   logic [7:0]           write_addr;
   logic                 status_clk;
+  logic                 write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_slot  <= '0;
-      dumped     <= 1'b0;
-      busy       <= 1'b0;
-      write_addr <= '0;
-    end else begin
-      if (dump_begin) begin
-        if (next_slot == SLOT_BITS'(SLOTS - 1)) begin
-          next_slot <= '0;
-        end else begin
-          next_slot <= next_slot + 1'b1;
-        end
-        dumped <= 1'b1;
-        busy   <= 1'b1;
-      end else if (entry_last) begin
-        busy <= 1'b0;
-      end
-
-      if (dump_begin && next_slot == '0) begin
-        write_addr <= '0;
-      end else if (entry_fresh) begin
-        write_addr <= write_addr + 8'd1;
-      end
+      busy <= 1'b0;
+    end else if (dump_begin) begin
+      busy <= 1'b1;
+    end else if (entry_last) begin
+      busy <= 1'b0;
     end
   end
 
@@ -86,11 +70,37 @@ module dtc_dump_store #(
 
   always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot  <= '0;
-      frame <= '0;
+      next_slot <= '0;
+      dumped    <= 1'b0;
+      slot      <= '0;
+      frame     <= '0;
     end else begin
-      slot  <= next_slot;
-      frame <= dumped ? frame + 16'd1 : 16'd0;
+      if (next_slot == SLOT_BITS'(SLOTS - 1)) begin
+        next_slot <= '0;
+      end else begin
+        next_slot <= next_slot + 1'b1;
+      end
+      dumped <= 1'b1;
+      slot   <= next_slot;
+      frame  <= dumped ? frame + 16'd1 : 16'd0;
+    end
+  end
+
+  // Write pointer
+  dtc_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (dump_begin || entry_fresh || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr <= '0;
+    end else if (dump_begin && next_slot == '0) begin
+      write_addr <= '0;
+    end else if (entry_fresh) begin
+      write_addr <= write_addr + 8'd1;
     end
   end
 
