@@ -148,6 +148,7 @@ module dtc_antenna #(
   logic        store_request;
   logic [7:0]  store_addr;
   logic        store_granted;
+  logic        store_issued;
   logic [31:0] store_data;
   logic [31:0] slot_status;
 
@@ -178,6 +179,7 @@ module dtc_antenna #(
     .entry_fresh  (entry_fresh),
     .entry_last   (entry_last),
     .read_request (store_request),
+    .read_issued  (store_issued),
     .read_addr    (store_addr),
     .read_granted (store_granted),
     .read_data    (store_data),
@@ -222,6 +224,7 @@ module dtc_antenna #(
     .store_request (store_request),
     .store_addr    (store_addr),
     .store_granted (store_granted),
+    .store_issued  (store_issued),
     .store_data    (store_data)
   );
 

@@ -10,6 +10,7 @@ module dtc_dump_store #(
   input  logic        entry_fresh,
   input  logic        entry_last,
   input  logic        read_request,
+  input  logic        read_issued,
   input  logic [7:0]  read_addr,
   output logic        read_granted,
   output logic [31:0] read_data,
@@ -121,7 +122,17 @@ module dtc_dump_store #(
     .read_data  (memory_data)
   );
 
-  always_ff @(posedge clk) begin
+  // Read register, loaded only after a granted read
+  logic read_clk;
+
+  dtc_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_issued),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= memory_data;
   end
 

@@ -22,6 +22,7 @@ module dtc_part_regs (
   output logic            store_request,
   output logic [7:0]      store_addr,
   input  logic            store_granted,
+  output logic            store_issued,
   input  logic [31:0]     store_data
 );
 
@@ -90,7 +91,6 @@ module dtc_part_regs (
   // The read waits while the dump writes, then the word is one cycle in the RAM and one in
   // the register beside it
   logic store_pending;
-  logic store_issued;
   logic store_ready;
 
   assign store_request = store_pending;
