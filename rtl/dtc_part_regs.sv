@@ -64,10 +64,20 @@ module dtc_part_regs (
   assign register_read = hit && !write && !dump_space;
 
   // CORRELATOR SHIFT
-  always_ff @(posedge clk or negedge rst_host_n) begin
+  // The gate also opens in reset, so that a simulator that starts in reset still clears the bank
+  logic shift_clk;
+
+  dtc_clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    ((hit && write && addr[9:0] == 10'h000) || !rst_host_n),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_host_n) begin
     if (!rst_host_n) begin
       corr_shift <= '0;
-    end else if (hit && write && addr[9:0] == 10'h000) begin
+    end else begin
       corr_shift <= shift_data;
     end
   end
