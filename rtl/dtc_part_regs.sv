@@ -143,23 +143,23 @@ module dtc_part_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_lane_n) begin
+  // Beat count and upper bytes
+  dtc_clock_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (answer || beats_left != '0 || !rst_lane_n),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
       beats_left <= '0;
     end else if (answer) begin
       beats_left <= 2'd3;
-    end else if (beats_left != '0) begin
+    end else begin
       beats_left <= beats_left - 2'd1;
     end
   end
-
-  // Upper bytes
-  dtc_clock_gate u_answer_gate (
-    .clk       (clk),
-    .enable    (answer || beats_left != '0),
-    .scan_en   (scan_en),
-    .gated_clk (answer_clk)
-  );
 
   always_ff @(posedge answer_clk) begin
     if (answer) begin
