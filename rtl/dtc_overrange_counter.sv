@@ -10,21 +10,34 @@ module dtc_overrange_counter (
 
   logic        flag;
   logic [12:0] count;
+  logic        count_clk;
   logic        last_clk;
 
   // COUNT
   // The boundary comes with the first sample of the frame in the input register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flag  <= 1'b0;
-      count <= '0;
+      flag <= 1'b0;
     end else begin
       flag <= overrange;
-      if (boundary) begin
-        count <= 13'(flag);
-      end else begin
-        count <= count + 13'(flag);
-      end
+    end
+  end
+
+  // Loads only at the boundary and on an overrange sample
+  dtc_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (boundary || flag || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (boundary) begin
+      count <= 13'(flag);
+    end else begin
+      count <= count + 13'(flag);
     end
   end
 
