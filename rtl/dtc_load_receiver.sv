@@ -18,6 +18,7 @@ module dtc_load_receiver (
 
   // INPUT REGISTERS
   logic        strobe;
+  logic        input_clk;
   logic [5:0]  addr;
   logic [13:0] data;
 
@@ -29,7 +30,15 @@ module dtc_load_receiver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and data are read only with the strobe, so they hold between words
+  dtc_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (load_strobe),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     addr <= load_addr;
     data <= load_data[13:0];
   end
