@@ -37,6 +37,7 @@ module dtc_antenna #(
 
   // FRAME TIMING
   logic [7:0]  edge_index;
+  logic        next_index_even;
   logic        overrange_boundary;
   logic        delay_swap;
   logic        coefficient_swap;
@@ -50,6 +51,7 @@ module dtc_antenna #(
     .rst_n               (rst_lane_n),
     .ref_frame           (ref_frame),
     .edge_index          (edge_index),
+    .next_index_even     (next_index_even),
     .overrange_boundary  (overrange_boundary),
     .delay_swap          (delay_swap),
     .coefficient_swap    (coefficient_swap),
@@ -81,13 +83,14 @@ module dtc_antenna #(
   logic [1:0][7:0] delayed;
 
   dtc_coarse_delay u_coarse_delay (
-    .clk        (lane_clk),
-    .rst_n      (rst_lane_n),
-    .scan_en    (scan_en),
-    .adc_data   (adc_data),
-    .edge_index (edge_index),
-    .delay      (delay),
-    .delayed    (delayed)
+    .clk             (lane_clk),
+    .rst_n           (rst_lane_n),
+    .scan_en         (scan_en),
+    .adc_data        (adc_data),
+    .edge_index      (edge_index),
+    .next_index_even (next_index_even),
+    .delay           (delay),
+    .delayed         (delayed)
   );
 
   // FRACTIONAL DELAY AND OUTPUTS

@@ -5,6 +5,7 @@ module dtc_coarse_delay (
   input  logic            scan_en,
   input  logic [1:0][7:0] adc_data,
   input  logic [7:0]      edge_index,
+  input  logic            next_index_even,
   input  logic [1:0][7:0] delay,
   output logic [1:0][7:0] delayed
 );
@@ -91,6 +92,7 @@ module dtc_coarse_delay (
 
   // READ REGISTERS
   logic [31:0] read_word;
+  logic        hold0_clk;
   logic [7:0]  hold0;
   logic [15:0] hold1;
   logic        hold1_clk;
@@ -98,7 +100,19 @@ module dtc_coarse_delay (
 
   always_ff @(posedge clk) begin
     read_word <= read_data;
-    hold0     <= read_word[15:8];
+  end
+
+  // hold0 is selected only at an even index. The frame tick can reload an even index after an
+  // even one, so the gate follows the next index rather than the present one.
+  dtc_clock_gate u_hold0_gate (
+    .clk       (clk),
+    .enable    (next_index_even),
+    .scan_en   (scan_en),
+    .gated_clk (hold0_clk)
+  );
+
+  always_ff @(posedge hold0_clk) begin
+    hold0 <= read_word[15:8];
   end
 
   dtc_clock_gate u_hold1_gate (

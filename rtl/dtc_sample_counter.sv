@@ -6,6 +6,7 @@ module dtc_sample_counter #(
   input  logic        rst_n,
   input  logic        ref_frame,
   output logic [7:0]  edge_index,
+  output logic        next_index_even,
   output logic        overrange_boundary,
   output logic        delay_swap,
   output logic        coefficient_swap,
@@ -63,6 +64,7 @@ module dtc_sample_counter #(
     end
   end
 
-  assign edge_index = frame_edge[7:0];
+  assign edge_index      = frame_edge[7:0];
+  assign next_index_even = !index_next[0];
 
 endmodule
