@@ -58,19 +58,18 @@ module dtc_dump_sender #(
     end
   end
 
-  // SEND BANK
-  // The gate also opens while bytes remain, since a lane reset of under five edges can cut a
-  // dump short, and in reset, so that a simulator that starts in reset still clears the counters
-  logic send_clk;
+  // ENTRY COUNTERS
+  // The gate also opens in reset, so that a simulator that starts in reset still clears them
+  logic counter_clk;
 
-  dtc_clock_gate u_send_gate (
+  dtc_clock_gate u_counter_gate (
     .clk       (clk),
-    .enable    (load || dump_valid || entry != '0 || !rst_n),
+    .enable    (load || dump_valid || !rst_n),
     .scan_en   (scan_en),
-    .gated_clk (send_clk)
+    .gated_clk (counter_clk)
   );
 
-  always_ff @(posedge send_clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_entry <= '0;
       byte_count <= '0;
@@ -89,6 +88,7 @@ module dtc_dump_sender #(
   // ENTRY SHIFT REGISTER
   // The low byte is the output; between loads the entry shifts down a byte each cycle
   logic [39:0] selected;
+  logic        entry_clk;
 
   always_comb begin
     selected = '0;
@@ -99,7 +99,17 @@ module dtc_dump_sender #(
     end
   end
 
-  always_ff @(posedge send_clk) begin
+  // The gate opens while bytes remain, since a lane reset of under five edges can cut a dump
+  // short. It has its own gate because an unknown entry in a four-state netlist simulation
+  // would otherwise clock the counters with an unknown edge.
+  dtc_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (load || entry != '0 || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (load) begin
       entry <= selected;
     end else begin
