@@ -37,6 +37,7 @@ module dtc_antenna #(
 
   // FRAME TIMING
   logic [7:0]  edge_index;
+  logic        next_index_even;
   logic        overrange_boundary;
   logic        delay_swap;
   logic        coefficient_swap;
@@ -50,6 +51,7 @@ module dtc_antenna #(
     .rst_n               (rst_lane_n),
     .ref_frame           (ref_frame),
     .edge_index          (edge_index),
+    .next_index_even     (next_index_even),
     .overrange_boundary  (overrange_boundary),
     .delay_swap          (delay_swap),
     .coefficient_swap    (coefficient_swap),
@@ -81,13 +83,14 @@ module dtc_antenna #(
   logic [1:0][7:0] delayed;
 
   dtc_coarse_delay u_coarse_delay (
-    .clk        (lane_clk),
-    .rst_n      (rst_lane_n),
-    .scan_en    (scan_en),
-    .adc_data   (adc_data),
-    .edge_index (edge_index),
-    .delay      (delay),
-    .delayed    (delayed)
+    .clk             (lane_clk),
+    .rst_n           (rst_lane_n),
+    .scan_en         (scan_en),
+    .adc_data        (adc_data),
+    .edge_index      (edge_index),
+    .next_index_even (next_index_even),
+    .delay           (delay),
+    .delayed         (delayed)
   );
 
   // FRACTIONAL DELAY AND OUTPUTS
@@ -148,6 +151,7 @@ module dtc_antenna #(
   logic        store_request;
   logic [7:0]  store_addr;
   logic        store_granted;
+  logic        store_issued;
   logic [31:0] store_data;
   logic [31:0] slot_status;
 
@@ -156,6 +160,7 @@ module dtc_antenna #(
   ) u_dump_sender (
     .clk         (lane_clk),
     .rst_n       (rst_lane_n),
+    .scan_en     (scan_en),
     .start       (dump_start),
     .sums        (sums),
     .dump_data   (dump_data),
@@ -177,6 +182,7 @@ module dtc_antenna #(
     .entry_fresh  (entry_fresh),
     .entry_last   (entry_last),
     .read_request (store_request),
+    .read_issued  (store_issued),
     .read_addr    (store_addr),
     .read_granted (store_granted),
     .read_data    (store_data),
@@ -221,6 +227,7 @@ module dtc_antenna #(
     .store_request (store_request),
     .store_addr    (store_addr),
     .store_granted (store_granted),
+    .store_issued  (store_issued),
     .store_data    (store_data)
   );
 

@@ -22,6 +22,7 @@ module dtc_part_regs (
   output logic            store_request,
   output logic [7:0]      store_addr,
   input  logic            store_granted,
+  output logic            store_issued,
   input  logic [31:0]     store_data
 );
 
@@ -63,10 +64,20 @@ module dtc_part_regs (
   assign register_read = hit && !write && !dump_space;
 
   // CORRELATOR SHIFT
-  always_ff @(posedge clk or negedge rst_host_n) begin
+  // The gate also opens in reset, so that a simulator that starts in reset still clears the bank
+  logic shift_clk;
+
+  dtc_clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    ((hit && write && addr[9:0] == 10'h000) || !rst_host_n),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_host_n) begin
     if (!rst_host_n) begin
       corr_shift <= '0;
-    end else if (hit && write && addr[9:0] == 10'h000) begin
+    end else begin
       corr_shift <= shift_data;
     end
   end
@@ -90,7 +101,6 @@ module dtc_part_regs (
   // The read waits while the dump writes, then the word is one cycle in the RAM and one in
   // the register beside it
   logic store_pending;
-  logic store_issued;
   logic store_ready;
 
   assign store_request = store_pending;
@@ -133,23 +143,23 @@ module dtc_part_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_lane_n) begin
+  // Beat count and upper bytes
+  dtc_clock_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (answer || beats_left != '0 || !rst_lane_n),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
       beats_left <= '0;
     end else if (answer) begin
       beats_left <= 2'd3;
-    end else if (beats_left != '0) begin
+    end else begin
       beats_left <= beats_left - 2'd1;
     end
   end
-
-  // Upper bytes
-  dtc_clock_gate u_answer_gate (
-    .clk       (clk),
-    .enable    (answer || beats_left != '0),
-    .scan_en   (scan_en),
-    .gated_clk (answer_clk)
-  );
 
   always_ff @(posedge answer_clk) begin
     if (answer) begin
