@@ -209,15 +209,35 @@ module dtc_lane_bus (
     .read_data  (coef_read_data)
   );
 
-  always_ff @(posedge clk) begin
+  // The read word changes only in the cycle after a read. The estimator's read comes first in
+  // its busy window, and a host read is followed by READ_WAIT.
+  logic coef_clk;
+
+  dtc_clock_gate u_coef_gate (
+    .clk       (clk),
+    .enable    (coef_busy || state_q == READ_WAIT),
+    .scan_en   (scan_en),
+    .gated_clk (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     coef_q <= coef_read_data;
   end
 
   assign coef_data = coef_q[59:0];
 
+  // Read halves
+  logic        select_clk;
   logic [31:0] coef_half_q;
 
-  always_ff @(posedge clk) begin
+  dtc_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (state_q == READ_SELECT),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     coef_half_q <= request_addr_q[0] ? coef_q[63:32] : coef_q[31:0];
   end
 
@@ -230,6 +250,7 @@ module dtc_lane_bus (
   // cross the RAM rows and 32 run along the band to the reply.
   logic        hist_host;
   logic [3:0]  hist_host_read;
+  logic        hist_read_wait;
   logic [31:0] hist_cut [4];
   logic [31:0] lower_half_q;   // RAMs 0 and 1, south strip
   logic [31:0] upper_half_q;   // RAMs 2 and 3, north strip
@@ -237,10 +258,12 @@ module dtc_lane_bus (
 
   assign hist_host = state_q == ACCESS && hist_target && !request_write_q && !hist_write[hist_antenna];
   assign hist_host_read = hist_host ? 4'b0001 << hist_antenna : 4'b0000;
+  assign hist_read_wait = state_q == READ_WAIT && hist_target;
 
   for (genvar p = 0; p < 4; p++) begin : g_history
     logic [63:0] write_word;
     logic [63:0] read_data;
+    logic        read_clk;
     logic [63:0] read_q;
 
     always_comb begin
@@ -260,7 +283,14 @@ module dtc_lane_bus (
       .read_data  (read_data)
     );
 
-    always_ff @(posedge clk) begin
+    dtc_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (hist_read_wait && hist_antenna == 2'(p)),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
       read_q <= read_data;
     end
 
@@ -271,7 +301,7 @@ module dtc_lane_bus (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     lower_half_q <= hist_cut[0] | hist_cut[1];
     upper_half_q <= hist_cut[2] | hist_cut[3];
   end
