@@ -18,10 +18,18 @@ module dtc_dump_receiver #(
   localparam int COUNT_BITS = $clog2(BYTES + 1);
 
   // INPUT REGISTERS
+  logic       input_clk;
   logic [7:0] byte_q;
   logic       byte_valid_q;
 
-  always_ff @(posedge clk) begin
+  dtc_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (dump_valid),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     byte_q <= dump_data;
   end
 
@@ -34,11 +42,21 @@ module dtc_dump_receiver #(
   end
 
   // BYTE COUNT
-  // Five bytes carry two 20-bit sums, completed by the bytes of phases 2 and 4
+  // Five bytes carry two 20-bit sums, completed by the bytes of phases 2 and 4. The clock gate
+  // also opens in reset, so that a simulator that applies an asynchronous reset only on its edge
+  // still loads the reset value at a clock edge.
+  logic                  count_clk;
   logic [2:0]            phase_q;
   logic [COUNT_BITS-1:0] byte_count_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dtc_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (frame_start || byte_valid_q || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= '0;
       byte_count_q <= '0;
@@ -54,6 +72,7 @@ module dtc_dump_receiver #(
   assign complete = byte_count_q == COUNT_BITS'(BYTES);
 
   // ASSEMBLY
+  // A pop alone shifts in a stale sum, and the next dump's sums push it out before the head
   logic        byte_clk;
   logic [15:0] previous_q;   // the two bytes before the current one
   logic [19:0] sum_q;
@@ -70,7 +89,7 @@ module dtc_dump_receiver #(
     previous_q <= {byte_q, previous_q[15:8]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge byte_clk) begin
     if (phase_q == 3'd2) begin
       sum_q <= {byte_q[3:0], previous_q};
     end else begin
