@@ -5,6 +5,7 @@ module dtc_envelope #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
+  input  logic                       multiply,       // operands or products in flight
   input  logic [15:0]                operand_a,
   input  logic [15:0]                operand_b,
   input  logic                       issue_valid,    // operands hold a lag's I or Q sum twice
@@ -31,8 +32,16 @@ module dtc_envelope #(
   logic signed [23:0] low_q;
   logic signed [23:0] high_q;
   logic signed [31:0] product_q;
+  logic               multiply_clk;
 
-  always_ff @(posedge clk) begin
+  dtc_clock_gate u_multiply_gate (
+    .clk       (clk),
+    .enable    (multiply),
+    .scan_en   (scan_en),
+    .gated_clk (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
     a_q <= operand_a;
     b_q <= operand_b;
     nibble0_q <= a_q * $signed({1'b0, b_q[3:0]});
@@ -59,7 +68,7 @@ module dtc_envelope #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiply_clk) begin
     second_q <= {second_q[2:0], issue_second};
     lag_q <= {lag_q[2:0], issue_lag};
   end
@@ -74,8 +83,18 @@ module dtc_envelope #(
   logic [31:0]         power_q;
   logic [1:0]          power_valid_q;
   logic [1:0][LAG_BITS-1:0] power_lag_q;
+  logic                power_clk;
 
-  always_ff @(posedge clk) begin
+  // The power and peak search stages share one gate, open from the first product of a lane
+  // to its last candidate
+  dtc_clock_gate u_power_gate (
+    .clk       (clk),
+    .enable    (valid_q[3] || power_valid_q != '0),
+    .scan_en   (scan_en),
+    .gated_clk (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
     square_q <= product_q;
     power_low_q <= {1'b0, product_q[15:0]} + {1'b0, square_q[15:0]};
     product_high_q <= product_q[31:16];
@@ -105,7 +124,7 @@ module dtc_envelope #(
   logic                peak_load;
   logic                peak_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge power_clk) begin
     greater_high_q <= power_q[31:16] > peak_power_q[31:16];
     equal_high_q <= power_q[31:16] == peak_power_q[31:16];
     greater_low_q <= power_q[15:0] > peak_power_q[15:0];

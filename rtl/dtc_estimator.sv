@@ -182,6 +182,7 @@ module dtc_estimator #(
   logic       write_lane;
   logic       read_coefficients;
   logic       send_coefficient;
+  logic       multiplying;
 
   assign antenna = lane_q[2:1];
   assign issuing = active_q && step_q < STEP_BITS'(ISSUE_STEPS);
@@ -190,6 +191,12 @@ module dtc_estimator #(
   assign write_lane = active_q && step_q == STEP_BITS'(WRITE_STEP);
   assign read_coefficients = active_q && step_q == STEP_BITS'(READ_STEP);
   assign send_coefficient = active_q && step_q >= STEP_BITS'(READ_STEP + 2);
+
+  // Clock gate windows. The multiplier's stays open three steps past each issue, until the
+  // product is formed.
+  assign multiplying = active_q
+                       && (step_q < STEP_BITS'(ISSUE_STEPS + 3)
+                           || (step_q >= STEP_BITS'(INTEGRAL_ISSUE_STEP) && step_q < STEP_BITS'(TAKE_PROPORTIONAL_STEP)));
 
   // POWER AND PEAK
   logic [15:0]               head;
@@ -224,6 +231,7 @@ module dtc_estimator #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .multiply     (multiplying),
     .operand_a    (operand_a),
     .operand_b    (operand_b),
     .issue_valid  (issuing),
