@@ -47,13 +47,21 @@ module dtc_peak_interpolator (
   logic [32:0] denominator_q;
   logic [31:0] magnitude_q;
   logic        negative_q;
+  logic        run_clk;
 
-  always_ff @(posedge clk) begin
+  dtc_clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (start || running_q),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
     pair_low_q <= {1'b0, power_minus[15:0]} + {1'b0, power_plus[15:0]};
     slope_low_q <= {1'b0, power_plus[15:0]} - {1'b0, power_minus[15:0]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     pair_sum_q <= {{1'b0, power_minus[31:16]} + {1'b0, power_plus[31:16]} + {16'd0, pair_low_q[16]},
                    pair_low_q[15:0]};
     slope_q <= {{1'b0, power_plus[31:16]} - {1'b0, power_minus[31:16]} - {16'd0, slope_low_q[16]},
@@ -61,12 +69,12 @@ module dtc_peak_interpolator (
   end
 
   // |N| as the one's complement plus one where N is negative
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     denominator_low_q <= {1'b0, power_center[14:0], 1'b0} - {1'b0, pair_sum_q[15:0]};
     magnitude_low_q <= slope_q[32] ? {1'b0, ~slope_q[15:0]} + 17'd1 : {1'b0, slope_q[15:0]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     denominator_q <= {power_center[31:15] - pair_sum_q[32:16] - {16'd0, denominator_low_q[16]},
                       denominator_low_q[15:0]};
     magnitude_q <= {(slope_q[32] ? ~slope_q[31:16] : slope_q[31:16]) + {15'd0, magnitude_low_q[16]},
@@ -85,7 +93,7 @@ module dtc_peak_interpolator (
   logic [31:0] remainder_next;
   logic [5:0]  quotient_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     trial_low_q <= {1'b0, remainder_q[16:0]} - {1'b0, denominator_q[16:0]};
   end
 
