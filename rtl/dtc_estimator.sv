@@ -183,6 +183,7 @@ module dtc_estimator #(
   logic       read_coefficients;
   logic       send_coefficient;
   logic       multiplying;
+  logic       updating;
 
   assign antenna = lane_q[2:1];
   assign issuing = active_q && step_q < STEP_BITS'(ISSUE_STEPS);
@@ -197,6 +198,7 @@ module dtc_estimator #(
   assign multiplying = active_q
                        && (step_q < STEP_BITS'(ISSUE_STEPS + 3)
                            || (step_q >= STEP_BITS'(INTEGRAL_ISSUE_STEP) && step_q < STEP_BITS'(TAKE_PROPORTIONAL_STEP)));
+  assign updating = active_q && step_q >= STEP_BITS'(INTEGRAL_ISSUE_STEP) && step_q < STEP_BITS'(WRITE_STEP);
 
   // POWER AND PEAK
   logic [15:0]               head;
@@ -297,6 +299,7 @@ module dtc_estimator #(
   dtc_pi_loop u_pi_loop (
     .clk               (clk),
     .scan_en           (scan_en),
+    .update            (updating),
     .take_integral     (active_q && step_q == STEP_BITS'(TAKE_INTEGRAL_STEP)),
     .take_proportional (active_q && step_q == STEP_BITS'(TAKE_PROPORTIONAL_STEP)),
     .product           (product),

@@ -2,6 +2,7 @@
 module dtc_pi_loop (
   input  logic               clk,
   input  logic               scan_en,
+  input  logic               update,             // from the integral product's issue to the delay's write
   input  logic               take_integral,      // product holds ki * e
   input  logic               take_proportional,  // product holds kp * e, one cycle later
   input  logic signed [17:0] product,
@@ -15,11 +16,19 @@ module dtc_pi_loop (
 
   // INTEGRAL TERM
   // The lane's X is steady through its work, so a plain register takes it off the lane select
+  logic               update_clk;
   logic [21:0]        integrator_q;
   logic               integral_clk;
   logic signed [23:0] integral_sum_q;
 
-  always_ff @(posedge clk) begin
+  dtc_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (update),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     integrator_q <= integrator;
   end
 
@@ -34,7 +43,7 @@ module dtc_pi_loop (
     integral_sum_q <= $signed({2'b00, integrator_q}) + 24'(product);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (integral_sum_q < 24'sd0) begin
       integrator_next <= '0;
     end else if (integral_sum_q > INTEGRATOR_MAX) begin
@@ -62,13 +71,13 @@ module dtc_pi_loop (
     proportional_q <= 19'(product) + 19'sd128;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     delay_sum_q <= $signed({2'b00, integrator_next}) + 24'(proportional_q);
   end
 
   assign delay_shifted = delay_sum_q[23:8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (delay_shifted < 16'sd0) begin
       delay_next <= '0;
     end else if (delay_shifted > DELAY_MAX) begin
