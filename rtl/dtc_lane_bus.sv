@@ -209,37 +209,24 @@ module dtc_lane_bus (
     .read_data  (coef_read_data)
   );
 
-  // The read word changes only in the cycle after a read. The estimator's read comes first in
-  // its busy window, and a host read is followed by READ_WAIT.
-  logic coef_clk;
+  // The read word changes only in the cycle after a read. The estimator's read is the first
+  // cycle of its busy window, and a host read is followed by READ_WAIT and READ_SELECT.
+  logic        coef_clk;
+  logic [31:0] coef_half_q;
 
   dtc_clock_gate u_coef_gate (
     .clk       (clk),
-    .enable    (coef_busy || state_q == READ_WAIT),
+    .enable    (coef_busy || state_q == READ_WAIT || state_q == READ_SELECT),
     .scan_en   (scan_en),
     .gated_clk (coef_clk)
   );
 
   always_ff @(posedge coef_clk) begin
     coef_q <= coef_read_data;
+    coef_half_q <= request_addr_q[0] ? coef_q[63:32] : coef_q[31:0];
   end
 
   assign coef_data = coef_q[59:0];
-
-  // Read halves
-  logic        select_clk;
-  logic [31:0] coef_half_q;
-
-  dtc_clock_gate u_select_gate (
-    .clk       (clk),
-    .enable    (state_q == READ_SELECT),
-    .scan_en   (scan_en),
-    .gated_clk (select_clk)
-  );
-
-  always_ff @(posedge select_clk) begin
-    coef_half_q <= request_addr_q[0] ? coef_q[63:32] : coef_q[31:0];
-  end
 
   // HISTORY
   // Estimate writes first. Each RAM's read word is registered at its pins. A
@@ -254,6 +241,7 @@ module dtc_lane_bus (
   logic [31:0] hist_cut [4];
   logic [31:0] lower_half_q;   // RAMs 0 and 1, south strip
   logic [31:0] upper_half_q;   // RAMs 2 and 3, north strip
+  logic        select_clk;
   logic [31:0] hist_word;
 
   assign hist_host = state_q == ACCESS && hist_target && !request_write_q && !hist_write[hist_antenna];
@@ -300,6 +288,13 @@ module dtc_lane_bus (
       end
     end
   end
+
+  dtc_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (state_q == READ_SELECT),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
 
   always_ff @(posedge select_clk) begin
     lower_half_q <= hist_cut[0] | hist_cut[1];
