@@ -182,6 +182,8 @@ module dtc_estimator #(
   logic       write_lane;
   logic       read_coefficients;
   logic       send_coefficient;
+  logic       multiplying;
+  logic       updating;
 
   assign antenna = lane_q[2:1];
   assign issuing = active_q && step_q < STEP_BITS'(ISSUE_STEPS);
@@ -190,6 +192,13 @@ module dtc_estimator #(
   assign write_lane = active_q && step_q == STEP_BITS'(WRITE_STEP);
   assign read_coefficients = active_q && step_q == STEP_BITS'(READ_STEP);
   assign send_coefficient = active_q && step_q >= STEP_BITS'(READ_STEP + 2);
+
+  // Clock gate windows. The multiplier's stays open three steps past each issue, until the
+  // product is formed.
+  assign multiplying = active_q
+                       && (step_q < STEP_BITS'(ISSUE_STEPS + 3)
+                           || (step_q >= STEP_BITS'(INTEGRAL_ISSUE_STEP) && step_q < STEP_BITS'(TAKE_PROPORTIONAL_STEP)));
+  assign updating = active_q && step_q >= STEP_BITS'(INTEGRAL_ISSUE_STEP) && step_q < STEP_BITS'(WRITE_STEP);
 
   // POWER AND PEAK
   logic [15:0]               head;
@@ -224,6 +233,7 @@ module dtc_estimator #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .multiply     (multiplying),
     .operand_a    (operand_a),
     .operand_b    (operand_b),
     .issue_valid  (issuing),
@@ -289,6 +299,7 @@ module dtc_estimator #(
   dtc_pi_loop u_pi_loop (
     .clk               (clk),
     .scan_en           (scan_en),
+    .update            (updating),
     .take_integral     (active_q && step_q == STEP_BITS'(TAKE_INTEGRAL_STEP)),
     .take_proportional (active_q && step_q == STEP_BITS'(TAKE_PROPORTIONAL_STEP)),
     .product           (product),
