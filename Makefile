@@ -13,6 +13,7 @@ include scripts/signoff_scripts.mk
 include scripts/rate_change.mk
 include scripts/clock_pause.mk
 include scripts/test_exit.mk
+include scripts/power.mk
 include flow/handoff.mk
 
 # MODEL AND CASES
