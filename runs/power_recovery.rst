@@ -1,0 +1,370 @@
+Power and area recovery
+=======================
+
+Release 1.2 lays out both levels again to recover power and area. This
+record starts from release 1.1: where its power goes, which cells the flow
+added and why, and what each planned fix should save. Every figure below
+comes from the release 1.1 run (the clean ``make signoff
+SIGNOFF_FLAGS=--release`` of commit ``8563fd5``): its sign-off power tables
+(workload run, func_a, typical corner), its report figures and its routed
+DEFs. We read them with ``make power-breakdown`` (``scripts/power_breakdown.py``,
+with ``POWER_SIGNOFF`` and ``POWER_LAYOUT`` pointed at that run's build) and
+``scripts/cell_census.py`` with the arguments of ``make cell-census``.
+
+Power by level and class
+------------------------
+
+The chip draws 127.4 mW: four partitions at 26.80 mW each and 20.2 mW in the
+top's own cells and memories. The top's power table lists the partitions as
+macros at 0 W, and the sign-off command adds each partition's own run, so
+the top's report gives 127.40 mW with 107.48 mW of macros (4 x 26.80 mW and
+0.27 mW of the top's SRAMs).
+
+=============================  ======  =======  =====  ======  =======  =====
+class                          part.   part.    part.  top     top      top
+                               cells   mW       share  cells   mW       share
+=============================  ======  =======  =====  ======  =======  =====
+clock buffers                  479     5.244    19.6%  1,001   6.532    32.4%
+clock switch and muxes         0       0        0      11      0.043    0.2%
+clock gates                    25      0.061    0.2%   46      0.097    0.5%
+flops clocked every cycle      1,610   10.905   40.7%  1,750   11.389   56.4%
+gated flops                    1,201   0.809    3.0%   3,916   0.449    2.2%
+logic                          12,612  3.245    12.1%  6,205   0.344    1.7%
+setup repair                   1,386   0.487    1.8%   1,064   0.101    0.5%
+electrical repair              156     0.048    0.2%   1,881   0.490    2.4%
+hold repair                    140     0.035    0.1%   492     0.259    1.3%
+port buffers                   130     0.040    0.2%   310     0.207    1.0%
+tie cells                      724     0.000    0      1,681   0.000    0
+SRAMs                          2       5.929    22.1%  5       0.268    1.3%
+total of the table             56,294  26.804   100%   50,855  20.180   100%
+=============================  ======  =======  =====  ======  =======  =====
+
+The totals include antenna diodes, fill and decap cells at 0 mW. At the
+partition the classes agree with the report to the microwatt: clock 5.305,
+sequential 11.715, combinational 3.855 and macro 5.929 mW. At the top the
+report counts 0.017 mW more as clock (6.689 against 6.672 mW) and as much
+less as combinational (1.385 against 1.402 mW), because a few cells on the
+clock path carry no clock tree name.
+
+Two things stand out. Flops clocked every cycle take 41% of a partition and
+56% of the top's own power, at about 6 uW a flop, against 0.1 to 0.9 uW for
+a gated one. The clock buffers take another 20% and 32%.
+
+Flops by unit
+-------------
+
+A flop is gated when its clock pin is driven by a clock gate's output,
+directly or through clock buffers and inverters. The script traces this
+through the NETS section of the routed DEF (about 2 s a level), so no
+netlist is needed. Units are the first two levels of the instance name,
+with generate indices folded.
+
+Partition:
+
+==============================  =====  =====  ======  =====  =====  ======
+unit                            every  every  every   gated  gated  gated
+                                flops  mW     uW      flops  mW     uW
+==============================  =====  =====  ======  =====  =====  ======
+u_correlator.g_lane[*]          800    4.681  5.85    800    0.696  0.87
+g_lane[*].u_fir                 312    2.484  7.96    0      0      -
+u_coarse_delay                  164    1.319  8.04    16     0.075  4.69
+u_correlator                    120    1.074  8.95    0      0      -
+u_dump_sender                   52     0.316  6.07    0      0      -
+u_dump_store                    46     0.266  5.79    20     0.000  0.01
+(own flops)                     18     0.160  8.89    0      0      -
+g_overrange[*].u_overrange      28     0.155  5.53    26     0.000  0.01
+u_load_receiver                 23     0.137  5.97    16     0.000  0.01
+u_regs                          21     0.126  5.99    43     0.004  0.09
+u_sample_counter                18     0.116  6.43    0      0      -
+g_requantizer[*].u_requantizer  8      0.072  9.05    0      0      -
+u_load_receiver.g_lane[*]       0      0      -       280    0.034  0.12
+==============================  =====  =====  ======  =====  =====  ======
+
+Top, the ten units that draw most:
+
+===============================  =====  =====  ======  =====  =====  ======
+unit                             every  every  every   gated  gated  gated
+                                 flops  mW     uW      flops  mW     uW
+===============================  =====  =====  ======  =====  =====  ======
+u_adc_capture                    264    2.904  11.00   0      0      -
+u_estimator.u_envelope           379    2.264  5.97    132    0.013  0.10
+u_lane_bus.g_history[*]          256    1.545  6.03    0      0      -
+g_dump[*].u_receiver             148    0.843  5.70    2,612  0.391  0.15
+u_estimator.u_peak_interpolator  224    1.145  5.11    39     0.004  0.10
+u_lane_bus                       187    1.065  5.70    153    0.010  0.07
+u_chan_output                    72     0.575  7.98    0      0      -
+u_estimator.u_pi_loop            74     0.384  5.18    43     0.003  0.07
+u_estimator                      19     0.107  5.63    210    0.002  0.01
+u_frame_timer                    15     0.091  6.07    0      0      -
+===============================  =====  =====  ======  =====  =====  ======
+
+The correlator's sums, the FIR products and the ADC capture registers
+change every cycle, so gating them gains nothing. The banks named under the
+fixes below hold their value on most cycles and still draw the full 5 to
+6 uW a flop.
+
+Clock tree
+----------
+
+A leaf is a clock buffer that drives no other clock buffer. The script
+counts them by master and by whether a clock gate stands above them:
+
+=======  =============  ======  =====  ==========  =====  =====  ======
+level    leaf           leaves  mW     median uW   flops  gates  macros
+=======  =============  ======  =====  ==========  =====  =====  ======
+part.    buf_8, every   211     3.688  17.6        1,602  19     2
+part.    buf_16, every  2       0.052  25.9        8      0      1
+part.    buf_8, gated   174     0.019  0.0         1,193  0      0
+part.    buf_16, gated  1       0.000  0.0         8      0      0
+top      buf_8, every   214     3.658  17.2        1,639  7      5
+top      buf_16, every  12      0.399  34.6        74     0      4
+top      buf_4, every   4       0.040  9.6         18     0      0
+top      buf_8, gated   52      0.002  0.0         343    0      0
+top      buf_16, gated  3       0.001  0.1         18     0      0
+top      inv_8, gated   441     0.049  0.1         3,334  0      0
+top      inv_16, gated  31      0.004  0.2         221    0      0
+=======  =============  ======  =====  ==========  =====  =====  ======
+
+No leaf drives more than eight flops. In the partition the 211 buf_8 leaves
+clocked every cycle draw 3.69 mW, 17.6 uW each (median). Counted by name
+instead (``clkbuf_leaf_*``), the top has 269 buf_8 and 21 buf_16 leaves at
+4.42 mW, the partition 385 buf_8 and 8 buf_16 at 3.93 mW. Leaves under a
+gate are quiet (0.0 to 0.2 uW), which shows that a gate at the root of its
+subtree works.
+
+A buf_8 leaf is sized for far more than eight flops. From the kit's typical
+Liberty (1.2 V, 25 C) at the smallest input slew (0.0186 ns) and 20 fF, a
+buf_8 takes 0.0373 pJ on a rising and 0.0360 pJ on a falling output, and a
+buf_2 0.0101 and 0.0099 pJ. We use 0.0367 and 0.0100 pJ a transition. At
+140 MHz and two transitions a cycle the internal power falls by 7.48 uW a
+leaf. The input capacitance falls from 8.57 to 2.62 fF, which saves
+another 1.20 uW on the net above (C x 1.2 V squared x 140 MHz), so 8.67 uW
+a leaf. In the LEF a buf_8 is 23.59 um2 and a buf_2 9.07 um2.
+
+The buf_4 stays out of the tree. At the slow corner (1.08 V, 125 C), input
+slews of 0.05 to 0.2 ns and loads of 15 to 50 fF, a buf_2's rising and
+falling delays lie within 7 ps of each other, a buf_8's within 8 ps, and a
+buf_4's differ by 20 to 33 ps. That difference adds to the lane clock's
+duty-cycle distortion at every stage. Note that the buf_2 is 25 to 80 ps
+slower than the buf_8 there, so the tree must be balanced again.
+
+Cells by cause
+--------------
+
+``scripts/cell_census.py`` on the two routed DEFs of the release 1.1 run,
+fill cells left out:
+
+=======================  ======  ======
+class                    part.   top
+=======================  ======  ======
+logic                    12,612  6,205
+flops                    2,811   5,666
+clock gates              25      46
+clock switch and muxes   0       11
+clock tree               479     1,001
+port buffers             130     310
+setup repair             1,386   1,064
+hold repair              140     492
+electrical repair        156     1,881
+antenna diodes           13      545
+tie cells                724     1,681
+total                    18,476  18,902
+estimate                 17,000  11,000
+=======================  ======  ======
+
+The partition's 1,386 setup-repair cells are mostly ``rebuffer*`` cells
+from timing-driven global placement. The placed DEF already holds 1,456 of
+them (10,963 um2: buf_1 528, inv_1 427, buf_2 273, inv_2 131, inv_4 56,
+inv_8 22, buf_4 11, buf_8 6, inv_16 2), and 1,347 remain in the routed DEF
+(10,063 um2, 0.476 mW). The top's flow sets ``GPL_KEEP_OVERFLOW = 0`` and the
+partition's does not, yet the partition ends at +0.73 ns of setup slack.
+
+The top's 1,881 electrical-repair cells (buf_1 1,232, buf_2 366, buf_4 128,
+buf_8 124, buf_16 29, dlygate4sd1_1 2; 18,389 um2, 0.490 mW) sit mostly on
+static nets. We followed each one up through the repair buffers to the
+net that they split and grouped by its driver or name:
+
+==========================================  =====  =====  =====
+net                                         cells  um2    mW
+==========================================  =====  =====  =====
+synthesized logic (inv_1 drivers, spread)   206    2,540  0.004
+lane reset, from u_lane_reset_sync          178    2,043  0.000
+lane bus write data, request_wdata_q        81     951    0.003
+partition outputs (u_ant0 to u_ant3)        70     595    0.210
+scan enable into the dump receivers         65     472    0.000
+scan enable into u_adc_capture              51     653    0.000
+housekeeping reset, from u_hk_reset_sync    44     626    0.000
+host reset, from u_host_reset_sync          42     553    0.000
+load bus, u_estimator.u_load_sender         35     392    0.003
+envelope registers, u_estimator.u_envelope  29     247    0.002
+==========================================  =====  =====  =====
+
+The three resets drive 785, 157 and 99 pins, and the two scan-enable nets
+292 and 256 pins, through chains of buf_1 and buf_2 cells that repair
+built one limit at a time. No tie net needs electrical repair, since every
+tie drives eight inputs at most.
+
+Tie cells are placed one per pin cluster. In the partition 724 ties feed
+2,730 inputs, and 414 of them feed a single input. At the top 1,681 ties
+feed 5,746 inputs, 1,058 of them a single one. A tie is 7.26 um2 and draws
+only leakage.
+
+Fixes and expected savings
+--------------------------
+
+Each saving is for one instance of the level and comes from the release 1.1
+run's tables with the assumptions stated. A gated flop is taken to fall
+from its measured power to 0.9 uW, and each new gate to cost the mean of
+the level's present gates (2.4 uW in the partition, 2.1 uW at the top, one
+gate for each register or 32 flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - level
+     - cause
+     - saving (mW)
+     - saving (um2)
+     - judged by
+   * - tie cells shared, up to eight inputs each
+     - partition
+     - tie cells
+     - 0
+     - 298
+     - census: tie cells at most 683
+   * - tie cells shared, up to eight inputs each
+     - top
+     - tie cells
+     - 0
+     - 1,771
+     - census: tie cells at most 1,437
+   * - clock gates on the banks that hold (128 flops)
+     - partition
+     - flops clocked every cycle
+     - 0.63
+     - -185
+     - power table: gated flops and their power
+   * - clock gates on the banks that hold (1,221 flops)
+     - top
+     - flops clocked every cycle
+     - 5.68
+     - -1,200
+     - power table: gated flops and their power
+   * - buf_2 leaves instead of buf_8 (eight flops or fewer)
+     - partition
+     - clock tree
+     - 1.68
+     - 5,574
+     - leaf table, clock power, slow-corner skew and duty cycle
+   * - buf_2 leaves instead of buf_8 (eight flops or fewer)
+     - top
+     - clock tree
+     - 0.44
+     - 3,789
+     - leaf table, clock power, slow-corner skew and duty cycle
+   * - each new gate at the root of its own subtree
+     - partition
+     - clock tree
+     - 0.28
+     - 0
+     - leaf table: the banks' leaves quiet
+   * - each new gate at the root of its own subtree
+     - top
+     - clock tree
+     - 2.76
+     - 0
+     - leaf table: the banks' leaves quiet
+   * - no repair buffers kept from global placement
+     - partition
+     - setup repair
+     - up to 0.48
+     - up to 10,063
+     - census: setup repair, and setup slack of at least 0
+   * - planned buffer trees for the resets and scan enables
+     - top
+     - electrical repair
+     - 0
+     - up to 4,835
+     - census: electrical repair
+
+How we got each figure:
+
+- Ties: the target is one tie for every four tied inputs, so 683 in the
+  partition (2,730 inputs) and 1,437 at the top (5,746), 41 and 244 ties
+  fewer at 7.26 um2 each.
+- Gating in the partition: dump sender entry (40 flops, 0.243 mW), dump
+  store read data (32, 0.193 mW), overrange counters (26, 0.143 mW), load
+  receiver data (14, 0.087 mW) and the register bank's read data, shift and
+  beat counter (16, 0.095 mW). That is 0.761 mW, less 0.115 mW for the
+  gated flops and 0.015 mW for six gates. Six slgcp_1 gates are 185 um2.
+- Gating at the top: history read registers (256 flops, 1.545 mW), lane bus
+  coefficient and half-word registers (160, 0.903 mW), the envelope's 379
+  flops clocked every cycle (2.261 mW, the other 132 of its 511 are gated
+  already), the peak interpolator's 224 (1.146 mW of its 263), the PI loop's
+  74 (0.384 mW of its 117) and the dump receivers' sum, byte and count
+  registers (128, 0.721 mW). That is 6.860 mW, less 1.099 mW for the gated
+  flops and 0.082 mW for 39 gates (1,203 um2).
+- Leaves: 8.67 uW a leaf (see Clock tree) on the buf_8 leaves with eight
+  sinks or fewer and no SRAM. The partition has 210 clocked every cycle, the
+  top 209. The leaves of the newly gated banks go quiet under the next fix,
+  so we leave out their share (16 and 158 leaf equivalents). Alone, the
+  resizing would save 1.82 and 1.81 mW. The area counts every such leaf,
+  gated or not (384 and 261 leaves, 14.52 um2 each).
+- Gate at the root: the newly gated banks' share of their leaves, as the
+  script gives it (each flop carries an even share of the leaf above it):
+  0.281 mW in the partition, 2.758 mW at the top. Present gated leaves draw
+  0.0 to 0.2 uW, which we take as nil.
+- Setup repair: the bound is the rebuffer cells of the routed partition.
+  The later repair puts back what timing needs, so the real saving is less.
+- Electrical repair: the bound is the area of the resets' and the scan
+  enables' chains (3,710 and 1,125 um2). A planned buffer tree for each
+  takes some of that back. These nets are static in function mode, so the
+  power is nil.
+
+Together, the fixes should save about 3.1 mW and 15,700 um2 a partition
+and 8.9 mW and 9,200 um2 at the top, so about 21 mW of the chip's
+127.4 mW. These sums count the bounds for setup and electrical repair in
+full and the new gates' area against the saving.
+
+Results
+-------
+
+Both columns are filled from the sign-off runs of the two releases.
+
+===============================  ============  ============
+figure                           release 1.1   release 1.2
+===============================  ============  ============
+**partition**
+power_mw
+clock_power_mw
+sequential_power_mw
+combinational_power_mw
+macro_power_mw
+cell_area_um2
+tie cells
+setup repair
+electrical repair
+clock tree cells
+**top**
+power_mw (chip)
+clock_power_mw
+sequential_power_mw
+combinational_power_mw
+macro_power_mw
+cell_area_um2
+tie cells
+setup repair
+electrical repair
+clock tree cells
+===============================  ============  ============
+
+What was not run
+----------------
+
+- No layout was made here. The savings are estimates from release 1.1's
+  tables, not measurements.
+- The leaf resizing was judged on Liberty tables alone. The tree's skew and
+  the lane clock's duty cycle with buf_2 leaves are unchecked.
+- The top's ten electrical-repair groups cover 801 of its 1,881 cells. The
+  rest are spread over 379 smaller groups.
