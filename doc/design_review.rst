@@ -9,7 +9,10 @@ moved the partition's bus pins to its north edge (T1 to T6), and a fourth
 one the lane clock's edge-matched switch, test muxes and trees (U1 to U3).
 A fifth review, for release 1.1, read the requirements and the whole
 changed clock switch and hunted faults at mode changes, resets and clock
-stops (U4 to U8, and the new fixes of U2 and U3). The plan carries every
+stops (U4 to U8, and the new fixes of U2 and U3). A sixth review, for
+release 1.2, read the requirements and the changed clock gating and hunted
+faults at rate changes, resets, test mode, scan and the frame boundary
+(V1 to V7). The plan carries every
 fix below. Bench runs are named by
 their plusargs, and the project's own scripts marked as planned do not
 exist yet.
@@ -307,6 +310,110 @@ exist yet.
      - low
      - Text corrected. Neither effect is harmful.
      - none needed
+   * - V1
+     - Both resets at their minimum length while lane 0 of partitions 2
+       and 3 runs from the RAM (the first case of ``+test=resets``). The
+       lane clock is stopped for the reset, so the partitions see three
+       edges in reset. The coarse delay's ``hold0`` now loads only before an
+       even index, and in reset the counter holds index 0 while its next
+       index reads 1, so the gate stays closed. The first lane-0 word after
+       the release takes a ``hold0`` from before the reset, and
+       ``chan_data`` of lanes 4 and 6 differs from release 1.1 in three or
+       four words with ``chan_valid`` high.
+     - none
+     - None needed. The interface leaves the first 263 words after a lane
+       reset unspecified, and from the release on the gate follows the
+       index, the frame tick's reload included.
+     - ``+test=resets``, which does not check these words. Releases 1.1
+       and 1.2 run side by side on the same stimulus (all ten bench runs,
+       and seeds 2 to 5 of the reset, register, rate-change, clock-stop,
+       switch-pause, test-exit and ``loop_b`` runs, in a one-off simulation
+       that is not kept) differ only here and in words with ``chan_valid``
+       low during a long lane reset.
+   * - V2
+     - A reset asserted within the gate latch's setup time before a rising
+       lane-clock edge changes an enable that holds the reset or a register
+       that the reset clears (``request``, ``state_q``, ``store_issued``,
+       ``dump_valid``, ``load_strobe``, ``active_q``), and the gated clock
+       can pass a runt. Every bank behind such a gate is cleared by the same
+       reset or loaded again before it is read, except ``CORR_SHIFT``,
+       which ``rst_lane_n`` must keep. Its enable falls when ``rst_lane_n``
+       clears ``request`` in the cycle of a ``CORR_SHIFT`` write.
+     - none
+     - None needed. Release 1.1's load multiplexer had the same exposure,
+       each of the six flops taking the old or the new bit. The lane reset
+       also resets the bridge's lane side, so after it the bridge serves
+       the held request again and rewrites the value. A reset asserted while
+       the lane clock is stopped meets no edge at all.
+     - ``+test=resets`` (each reset in each lane cycle of a ``CORR_SHIFT``
+       write, read back), in zero-delay RTL only. No timed run asserts a
+       reset near a lane-clock edge, and nothing covers that while the
+       bench is locked.
+   * - V3
+     - The multiplier's operand, product and tag registers (``second_q``,
+       ``lag_q``) now run on a gated clock while ``valid_q`` runs on the
+       free one, and the loop update's registers on a third. Worked through
+       at ten lags: the last issue is at step 19, its product forms at the
+       edge that ends step 22, and the gate closes after step 22. Ki e and
+       kp e, issued at steps 38 and 39, are taken at steps 42 and 43 with
+       the gate open over steps 38 to 42. The update gate (steps 38 to 45)
+       loads X from step 38 on, the clamped integrator at 43, the sum at 44
+       and ``delay_next`` at 45, before the write at step 46.
+     - none
+     - None needed. Every register loads in the step at which release 1.1
+       loaded it, and a frozen stage is read only after the next window
+       has filled it again.
+     - ``+test=loop_a`` and ``+test=loop_b`` (delays and errors against
+       the model), and the side-by-side runs of V1
+   * - V4
+     - The table's read register ``coef_q`` loads only in the estimator's
+       busy window (steps 47 to 52) and in ``READ_WAIT`` and
+       ``READ_SELECT``. A host read in the first cycle after the window
+       (step 53) reads the RAM in ``ACCESS`` and changes ``coef_q`` at the
+       edge that ends step 54, where the load sender takes c5. A host read
+       started at step 46 is in ``READ_WAIT`` while the estimator reads at
+       step 47, and takes its half in ``READ_SELECT`` from the host's word.
+     - none
+     - None needed. The RAM's output changes only after a read, so the
+       register changes at the same edges as in release 1.1. The host half
+       is loaded at the end of ``READ_SELECT`` and replied in
+       ``READ_DONE``, and a load in the busy window changes it only after
+       the reply has been registered.
+     - ``+test=registers`` (every table entry read while the estimator
+       reads the table), ``+test=loop_a`` and ``+test=loop_b``
+   * - V5
+     - The same reset as in V1 leaves three partition edges in reset. The
+       dump sender's ``entry`` has no reset and drives its own gate enable
+       (``entry`` not zero), so two of its five bytes and the gate's output
+       can still be unknown after the release. The RTL's flops shift it
+       clean on the unknown edges, but a netlist's flops may keep it
+       unknown until the first dump loads it.
+     - none
+     - None needed. ``dump_data`` is read only with ``dump_valid``, which
+       is reset, the first load opens the gate with a known enable, and the
+       entry counters have their own gate (load, ``dump_valid`` or reset).
+     - ``make xcheck`` (passed here on the RTL view, 494 accesses). Its
+       netlist views were not run, since no release 1.2 netlist was built.
+   * - V6
+     - Scan and test mode. Each of the 18 new gate instances takes
+       ``scan_en`` at its SCE pin, so shift clocks every flop behind it, and a test-mode
+       capture follows the functional enables, whose reset terms then come
+       straight from the pins.
+     - none
+     - None needed.
+     - ``make scan-flush-dtc_antenna`` and ``make scan-flush-cresco_dtc``
+       (not run here, no netlist), ``+test=test_exit``
+   * - V7
+     - A rate change or a sample-clock stop pauses the lane clock with every
+       gated bank in the middle of its work (dump, load of all eight lanes,
+       estimator run, host read).
+     - none
+     - None needed. Every enable is a register of the lane clock or a
+       reset, so it changes only after a lane edge or while the clock rests
+       low with the latch open. The first edge after the pause finds it
+       settled and the bank resumes where it stopped.
+     - ``+test=rate_change``, ``+test=clock_stop``, ``+test=switch_pause``,
+       ``make rate-change-sdf`` (not run here, no netlist)
 
 The first review also recomputed the partition area at 53%, the fit of
 both partition SRAMs, the SRAM read margin, the lag multiply-accumulate
@@ -326,3 +433,11 @@ slow-corner Liberty and ran the pulse-width check on a small netlist. It
 found the NAND-based OR, the NAND mux at a static select, the mode matching
 (the output gate's inputs differ by 9 ps), clock sense through four
 inversions and the timer's pulse-width credit under OCV to hold.
+
+The sixth review found no fault in the change that needs a fix. It ran the
+locked bench (every run passed), ``make xcheck`` on the RTL view and the
+side-by-side simulation of V1. It did not run the netlist checks (scan
+flush, the rate-change and test-exit runs on timed netlists, the four-state
+check's netlist views) because no release 1.2 netlist was built, and it did
+not time the new enables at the gate latches, which the sign-off run's
+clock-gating checks cover.
