@@ -159,7 +159,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
   repair_design_helper
 }
-repair_timing_helper
+# Timing is repaired only where it fails: a full repair with the flow's hold
+# margin padded 560 scan paths of the top that met hold, for two slews
+if {[dict get $before setup] + [dict get $before hold] > 0} {
+  repair_timing_helper
+}
 
 # Hold buffers load the nets that they join, which can break a limit again
 repair_design_helper

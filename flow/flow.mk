@@ -37,7 +37,7 @@ cresco_dtc_CLOCK_PORTS := clk_a clk_b clk_hk scan_clk
 FLOW_LEVELS := dtc_antenna cresco_dtc
 
 # The flow's own hooks and steps, shared by both levels
-FLOW_PLACE_SCRIPTS := flow/scan_swap.tcl flow/scan_stitch.tcl flow/placed.tcl flow/tie_share.tcl flow/spare_cells.tcl
+FLOW_PLACE_SCRIPTS := flow/scan_swap.tcl flow/scan_stitch.tcl flow/placed.tcl flow/tie_share.tcl flow/spare_cells.tcl flow/fanout_trees.tcl
 
 # The RTL of each level is the file list of its design description
 flow_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)

@@ -4,14 +4,16 @@
 # phase behind it is that much shorter. Each gate therefore drives a pair of
 # inverters beside it, from which the tree of its registers is built: an
 # sg13g2_inv_1, whose small input keeps the gate's load low, into an
-# sg13g2_inv_16. The weak first inverter rises more slowly than it falls,
-# and in the pair that delays the falling edge, which gives the high phase
-# back about as much as the gate takes.
+# sg13g2_inv_8. The weak first inverter rises more slowly than it falls,
+# and in the pair that delays the falling edge, which gives back most of
+# what the gate takes. With an sg13g2_inv_16 the pair gave back more than
+# that, and the partition's gated registers, clocked from the top, had their
+# low phase 60 ps short.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set first_master [$db findMaster sg13g2_inv_1]
-set second_master [$db findMaster sg13g2_inv_16]
+set second_master [$db findMaster sg13g2_inv_8]
 set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
@@ -43,6 +45,10 @@ foreach inst [$block getInsts] {
   $second setLocation [expr {[$box xMax] + [$first_master getWidth]}] [$box yMin]
   $second setOrient [$inst getOrient]
   $second setPlacementStatus PLACED
+
+  # Held, so that the tree builder builds behind the pair and keeps it
+  $first setDoNotTouch 1
+  $second setDoNotTouch 1
 }
 global_connect
 detailed_placement

@@ -1,5 +1,7 @@
 # CLOCK LEAVES
-source [file join [file dirname [info script]] clock_leaves.tcl]
+if {[info exists ::env(FLOW_CLOCK_LEAF_CAP)]} {
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+}
 
 # PORT BUDGETS
 # The port delays count from the clock's mean arrival at the port registers,

@@ -18,9 +18,10 @@ dtc_antenna_ROUTED := route
 cresco_dtc_ROUTED := route
 
 # Hooks of a level's own that a stage runs, beside the common ones
-dtc_antenna_CTS_SCRIPTS :=
+dtc_antenna_CTS_SCRIPTS := flow/dtc_antenna/clock_tree.tcl
 dtc_antenna_GRT_SCRIPTS :=
-cresco_dtc_CTS_SCRIPTS := flow/cresco_dtc/clock_trunk.tcl flow/cresco_dtc/post_cts.tcl flow/cresco_dtc/diodes.tcl
+cresco_dtc_CTS_SCRIPTS := flow/cresco_dtc/clock_trunk.tcl flow/cresco_dtc/post_cts.tcl flow/cresco_dtc/diodes.tcl \
+  flow/cresco_dtc/ungated_leaves.tcl
 cresco_dtc_GRT_SCRIPTS :=
 
 # $(1) level
@@ -34,7 +35,7 @@ final-$(1): $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final_timing.v
 $$($(1)_BUILD)/cts.key: FORCE $$($(1)_BUILD)/placed.odb
 	@$$(call route_settings,$(1),$$($(1)_BUILD)/cts.settings,INPUTS CLOCK_TREE)
 	$$(call flow_key,$$@,$$($(1)_BUILD)/placed.odb $$($(1)_BUILD)/cts.settings $$($(1)_CONSTRAINTS) \
-	  flow/post_cts.tcl flow/clock_leaves.tcl flow/gate_drivers.tcl flow/figures.tcl $$($(1)_CTS_SCRIPTS),$$(TOOLS_VERSIONS))
+	  flow/post_cts.tcl flow/clock_leaves.tcl flow/gate_drivers.tcl flow/gated_trees.tcl flow/figures.tcl $$($(1)_CTS_SCRIPTS),$$(TOOLS_VERSIONS))
 
 $$($(1)_BUILD)/cts.odb: $$($(1)_BUILD)/cts.key
 	rm -f $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/cts.sdc

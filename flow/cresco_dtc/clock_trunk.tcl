@@ -93,83 +93,10 @@ foreach buffer $trunk {
 }
 
 # TREE NETS
-# The tool first builds trees on the nets behind every clock gate of the top,
-# in a run of its own, and then on the housekeeping clock behind its test
-# mux and on the hub's net. Built in one run, the hub's tree took each gate
-# as a plain sink and its registers came up to 1.3 ns after the others; built
-# after them, it sees each gated tree's latency and balances it. The trunk
-# and the sample clocks keep the wiring given above.
-source [file join [file dirname [info script]] .. gate_drivers.tcl]
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    # A gate that drives one buffer of its own has its tree on the buffer's net
-    set net [output_net $inst]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] == 1 && [string match clkbuf_gate* [[lindex $loads 0] getName]]} {
-      set net [output_net [lindex $loads 0]]
-    }
-    lappend gated_nets [$net getName]
-  }
-}
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
-
-# Behind a gate's own buffer the tool leaves a net of a dozen registers
-# without a tree, since the buffer drives them all within its limits. The
-# kit's fanout limit of 8 still binds, so such registers are split by place
-# into clusters of at most eight, each behind a leaf buffer.
-foreach name $gated_nets {
-  set net [$block findNet $name]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1] \
-        [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
-    }
-  }
-  if {[llength $sinks] <= 8} {
-    continue
-  }
-  set sinks [lsort -integer -index 0 $sinks]
-  set clusters [expr {([llength $sinks] + 7) / 8}]
-  set size [expr {([llength $sinks] + $clusters - 1) / $clusters}]
-  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-    set cluster [lrange $sinks $first [expr {$first + $size - 1}]]
-    set x [um [expr {[tcl::mathfunc::max 0 {*}[lmap sink $cluster {lindex $sink 0}]] / 2 \
-      + [tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 0}]] / 2}]]
-    set y [um [expr {[tcl::mathfunc::max 0 {*}[lmap sink $cluster {lindex $sink 1}]] / 2 \
-      + [tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 1}]] / 2}]]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap sink $cluster {lindex $sink 2}] -location [list $x $y] \
-      -buffer_name clkbuf_leaf_gate -net_name clknet_leaf_gate
-  }
-  puts "clock_trunk: [llength $sinks] registers behind $name split into $clusters clusters"
-}
-
-# The repairs after the second run took the gated trees' cells for data
-# buffers and removed them, which left leaf nets of 46 sinks against the
-# kit's fanout limit of 8, so every cell of these trees is held as built
-set nets [lmap name $gated_nets {$block findNet $name}]
-set held 0
-while {[llength $nets] > 0} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-        set_dont_touch [$inst getName]
-        incr held
-        lappend next [output_net $inst]
-      }
-    }
-  }
-  set nets $next
-}
-puts "clock_trunk: $held cells of the gated trees held"
+# The trees behind the clock gates come first, then those on the
+# housekeeping clock behind its test mux and on the hub's net. The trunk and
+# the sample clocks keep the wiring given above.
+source [file join [file dirname [info script]] .. gated_trees.tcl]
 set tree_nets [list [[output_net [cell_named $block u_hk_clock_mux.u_drive]] getName] [$hub_net getName]]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
 puts "clock_trunk: trees on [llength $tree_nets] nets, hub at [format {%.1f %.1f} $hub_x $hub_y]"

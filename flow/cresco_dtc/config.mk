@@ -49,6 +49,8 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/port_rows.tcl
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/ungroup.tcl
 export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/repair.tcl
+# The resets and the scan enable are built as trees by place ahead of the design repair
+export PRE_RESIZE_TCL = $(FLOW_ROOT)/flow/fanout_trees.tcl
 # The spare cells' groups go in, and the tie cells are shared, before the
 # cells are legalized
 export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/cresco_dtc/detail_place.tcl
@@ -75,14 +77,10 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/clock_trunk.tcl
 # falling delays stay within 10 ps of each other at the slow corner. The
 # delay that balances the capture row against the partitions, built from
 # sg13g2_buf_8 alone, added 8 ps of distortion a stage; inverters in pairs
-# pay each other back. The leaves drive at most eight clock pins, 15 to
-# 50 fF, where sg13g2_buf_2 stays within 7 ps and draws a quarter of the
-# internal power of sg13g2_buf_8.
-export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16} \
-  -sink_clustering_buffer sg13g2_buf_2
-# Leaves that drive more than 40 fF, or reach a clock gate, take
-# sg13g2_buf_8 again after the tree is built (flow/clock_leaves.tcl)
-export FLOW_CLOCK_LEAF_CAP = 0.040
+# pay each other back. The leaves stay sg13g2_buf_8: with sg13g2_buf_2
+# leaves, as in the partition, the balancing chains of sg13g2_buf_8 in front
+# of them widened the high phase of the top's own registers by up to 61 ps.
+export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -109,7 +109,7 @@ set relay_east [expr {$channel_east + [dbu 150.0]}]
 # reads the lane registers back, because nearly all of that multiplexer's 450
 # inputs come from the estimator and only its 32-bit result goes west.
 #
-# The coefficient table's read registers, their host half, the load sender
+# The coefficient table's read registers, their host half and clock gate, the load sender
 # and the dump receiver of the upper east partition take the strip under the
 # table and the foot of the column west of it. The receiver's shift register
 # then never straddles the table, which wires cross on TopMetal1 only.
@@ -133,7 +133,7 @@ set register_port_east [expr {[$core xMin] + [dbu 400.0]}]
 set regions [list \
   coefficient [list [list $history_east $band_south [$coef_box xMin] $receiver_north] \
                     [list [$coef_box xMin] $band_south [$core xMax] [$coef_box yMin]]] \
-    [list {^g_dump\[3\]\.} {^u_lane_bus\.(u_coef_table|coef_q|coef_half_q)} {^u_estimator\.u_load_sender\.}] \
+    [list {^g_dump\[3\]\.} {^u_lane_bus\.(u_coef_table|coef_q|coef_half_q|u_coef_gate)} {^u_estimator\.u_load_sender\.}] \
   estimator [list [list $history_east $receiver_north [$coef_box xMin] $north_south] \
                   [list [$coef_box xMin] [$coef_box yMax] [$core xMax] $north_south]] \
     [list {^u_estimator\.} {^u_frame_timer\.} {^g_dump\[1\]\.} \

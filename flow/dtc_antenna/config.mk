@@ -44,6 +44,8 @@ export SKIP_REPORT_METRICS = 1
 export GPL_KEEP_OVERFLOW = 0
 # Tie cells are shared before the cells are legalized
 export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/tie_share.tcl
+# The resets and the scan enable are built as trees by place ahead of the design repair
+export PRE_RESIZE_TCL = $(FLOW_ROOT)/flow/fanout_trees.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree's leaves too. Repair waits for
@@ -55,17 +57,20 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/tie_share.tcl
 # phase. The strong buffers build the levels above the sinks. The leaves drive
 # at most eight clock pins, 15 to 50 fF, where sg13g2_buf_2 stays within 7 ps
 # and draws a quarter of the internal power of sg13g2_buf_8.
-export PRE_CTS_TCL = $(FLOW_ROOT)/flow/gate_drivers.tcl
-export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_2
-# Leaves that drive more than 55 fF, or reach a clock gate, take
+# The trees behind the clock gates are built first (flow/gated_trees.tcl),
+# each from a pair of inverters beside its gate (flow/gate_drivers.tcl)
+export FLOW_GATE_PAIRS = 1
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/dtc_antenna/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_2 -max_skew 0.1
+# Leaves that drive more than 55 fF, or drive a clock gate, take
 # sg13g2_buf_8 again after the tree is built (flow/clock_leaves.tcl)
 export FLOW_CLOCK_LEAF_CAP = 0.055
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 # Once timing is repaired, cells off the critical paths are sized down while
-# setup keeps 0.2 ns in hand at the slow corner by the placement's estimate
-export FLOW_RECOVER_MARGIN = 0.2
+# setup keeps 0.15 ns in hand at the slow corner by the placement's estimate
+export FLOW_RECOVER_MARGIN = 0.15
 
 # GLOBAL ROUTE
 # Crowded Metal2 slows the detailed router most, so it keeps the largest share free
