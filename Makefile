@@ -42,8 +42,7 @@ early-cresco_dtc-synth: build/cresco_dtc/synth.v
 
 # SIGN-OFF
 # Release 1.1 from its own commit, whose final DEFs are the starts of both
-# levels' frozen checks, and release 1.0, the start of the top's ECO, then every
-# level from the checkout to GDS, the sign-off command on each level,
+# levels' frozen checks, then every level from the checkout to GDS, the sign-off command on each level,
 # then the project's own scripts on the final layouts and netlists. The top's
 # make starts only once the partition's routed views exist, because make
 # picks the views that it finds when it reads the flow's rules. Every step
@@ -54,7 +53,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresco_dtc \
   equivalence-final-dtc_antenna equivalence-final-cresco_dtc \
   clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
-  xcheck rate-change-netlist rate-change-sdf cell-census check-partition-release check-release-1.1 \
+  xcheck rate-change-netlist rate-change-sdf cell-census check-release-1.1 power-breakdown \
   test-exit-rtl test-exit-sdf clock-pause-selected
 SIGNOFF_SETTINGS := SCAN_NETLIST_dtc_antenna=$(FLOW_BUILD)/dtc_antenna/final.v \
   SCAN_NETLIST_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v \
@@ -82,7 +81,7 @@ signoff-builds:
 	mkdir -p $(RELEASE_1_1_DIR)
 	status=0; \
 	nice -n 5 $(MAKE) release-1.1 > $(RELEASE_1_1_DIR)/make.log 2>&1 & release=$$!; \
-	{ $(MAKE) release-1.0 && $(MAKE) final-dtc_antenna && $(MAKE) abstract-dtc_antenna \
+	{ $(MAKE) final-dtc_antenna && $(MAKE) abstract-dtc_antenna \
 	  && $(MAKE) final-cresco_dtc views-cresco_dtc; } || status=1; \
 	wait $$release || { tail -20 $(RELEASE_1_1_DIR)/make.log; echo "release-1.1 failed, see $(RELEASE_1_1_DIR)/make.log"; status=1; }; \
 	exit $$status

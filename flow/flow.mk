@@ -156,7 +156,6 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 include flow/route.mk
 include flow/release.mk
-include flow/patch.mk
 
 # CHECKS ON BAD INPUTS
 # Each bad input of tests/cases/flow_checks must make its check fail, with the

@@ -89,33 +89,6 @@ scan-flush-faults-dtc_antenna: $(SCAN_NETLIST_dtc_antenna) tests/faults/netlist_
 	grep -q '^SCAN FAIL' $(SCAN_FAULTS)/report/run.log
 	@echo "scan-flush-faults: all three planted faults fail the flush"
 
-# PARTITION OF RELEASE 1.0
-# Release 1.1 changes only the top, so the partition's own flow must give
-# release 1.0's layout again: the DEF byte for byte, the GDS but for its dates
-SAME_LAYOUT_FAULTS := $(CHECKS_BUILD)/same_layout_faults
-
-.PHONY: check-partition-release check-partition-release-faults
-check-partition-release: $(FLOW_BUILD)/dtc_antenna/final.gds $(RELEASE_DIR)/built scripts/same_layout.py
-	$(PYTHON) scripts/same_layout.py \
-	  --def $(FLOW_BUILD)/dtc_antenna/final.def $(RELEASE_BUILD)/dtc_antenna/final.def \
-	  --gds $(FLOW_BUILD)/dtc_antenna/final.gds $(RELEASE_BUILD)/dtc_antenna/final.gds
-
-# The check must fail on a DEF with one cell moved by a site and on a GDS with
-# one coordinate changed
-check-partition-release-faults: $(FLOW_BUILD)/dtc_antenna/final.gds $(RELEASE_DIR)/built scripts/same_layout.py \
-  tests/faults/layout_fault.py
-	rm -rf $(SAME_LAYOUT_FAULTS)
-	mkdir -p $(SAME_LAYOUT_FAULTS)
-	$(PYTHON) tests/faults/layout_fault.py def $(FLOW_BUILD)/dtc_antenna/final.def $(SAME_LAYOUT_FAULTS)/moved.def
-	$(PYTHON) tests/faults/layout_fault.py gds $(FLOW_BUILD)/dtc_antenna/final.gds $(SAME_LAYOUT_FAULTS)/moved.gds
-	if $(PYTHON) scripts/same_layout.py --def $(SAME_LAYOUT_FAULTS)/moved.def $(RELEASE_BUILD)/dtc_antenna/final.def \
-	  --gds $(FLOW_BUILD)/dtc_antenna/final.gds $(RELEASE_BUILD)/dtc_antenna/final.gds; then \
-	  echo "check-partition-release-faults: the moved cell passed"; exit 1; fi
-	if $(PYTHON) scripts/same_layout.py --def $(FLOW_BUILD)/dtc_antenna/final.def $(RELEASE_BUILD)/dtc_antenna/final.def \
-	  --gds $(SAME_LAYOUT_FAULTS)/moved.gds $(RELEASE_BUILD)/dtc_antenna/final.gds; then \
-	  echo "check-partition-release-faults: the changed coordinate passed"; exit 1; fi
-	@echo "check-partition-release-faults: both bad layouts fail the check"
-
 # RELEASE 1.1
 # make release-1.1 must give release 1.1's layouts again: the DEF and
 # netlist of both levels byte for byte, the GDS but for its dates, against

@@ -14,6 +14,16 @@ start = "build/release_1_1/build/cresco_dtc/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 is a new placement of both levels that keeps release 1.1's ports, pin shapes, pin order and outline, so that a chip takes it in where release 1.1 stood"
 
+# GOALS OF RELEASE 1.2
+# Power and cell area recovered against release 1.1 (127.40 mW and 494,489 um2 there)
+[[goal]]
+figure = "power_mw"
+max = 114.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 480000
+
 # MODES
 [[mode]]
 name = "func_a"

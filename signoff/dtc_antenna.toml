@@ -14,6 +14,16 @@ start = "build/release_1_1/build/dtc_antenna/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 is a new placement of both levels that keeps release 1.1's ports, pin shapes, pin order and outline, so that the top and a chip take it in where release 1.1 stood"
 
+# GOALS OF RELEASE 1.2
+# Power and cell area recovered against release 1.1 (26.80 mW and 334,436 um2 there)
+[[goal]]
+figure = "power_mw"
+max = 25.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 326000
+
 # MODES
 [[mode]]
 name = "func_a"
