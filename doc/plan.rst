@@ -818,10 +818,25 @@ clock, ``sg13g2_nand2_1`` passing ``scan_clk``, ``sg13g2_nand2_2`` joining
 them), followed by an ``sg13g2_buf_8`` that drives the trunk's first wire.
 Each inverting stage pays back most of the edge mismatch of the stage
 before it, and the output buffer keeps the trunk's load off the NAND. The
-trees at both levels are built from ``sg13g2_buf_8`` and ``sg13g2_buf_16``
-only, whose two edges stay within 10 ps of each other at the trees' slews
-and loads, where ``sg13g2_buf_4`` and ``sg13g2_buf_1`` give the falling
-edge 20 to 80 ps less.
+trees' upper levels are built from ``sg13g2_buf_8`` and ``sg13g2_buf_16``,
+whose two edges stay within 10 ps of each other at the trees' slews and
+loads, where ``sg13g2_buf_4`` and ``sg13g2_buf_1`` give the falling edge 20
+to 80 ps less.
+
+Since release 1.2 the leaves are chosen by what they drive, for power. A
+leaf of the partition drives at most eight clock pins, 15 to 55 fF, where
+``sg13g2_buf_2`` keeps its two edges within 7 ps and draws a quarter of the
+internal power of ``sg13g2_buf_8``; a leaf that drives more, or drives a
+clock gate, takes ``sg13g2_buf_8``. The clock gate ``sg13g2_slgcp_1`` itself
+rises 17 to 32 ps more slowly than it falls, so in the partition each gate
+drives a pair of inverters beside it (``sg13g2_inv_1`` into
+``sg13g2_inv_8``), whose weak first stage delays the falling edge and gives
+most of that back, and the gated trees are built from the pair, first, so
+that the tree from the ``lane_clk`` pin sees their latency. At the top the
+switch's NAND stages and the chains of ``sg13g2_buf_8`` that balance the
+top's own registers against the partitions widen the high phase, so the
+leaves of the top's ungated registers take ``sg13g2_buf_4``, whose falling
+edge is 22 to 30 ps faster, and the other top leaves keep ``sg13g2_buf_8``.
 
 From the switch a trunk runs north in the central channel to the point
 midway between the two rows' ``lane_clk`` pins (y = 373.8 um and

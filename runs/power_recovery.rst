@@ -327,6 +327,76 @@ and 8.9 mW and 9,200 um2 at the top, so about 21 mW of the chip's
 127.4 mW. These sums count the bounds for setup and electrical repair in
 full and the new gates' area against the saving.
 
+What the flow does now
+----------------------
+
+We judged each change on the layout itself, at placement or after the
+clock tree, and kept the figures of the trial layouts in the run table
+(``runs/README.rst``, rows r12-1 to r12-9). The flow is fast enough on these
+levels (two minutes to GDS for the partition, four for the top) that each
+trial went to a routed layout.
+
+- **Synthesis effort.** High effort gave the partition 2,414 um2 (0.6%)
+  less synthesized area than the default, with a better worst slack by the
+  estimate (-1.05 ns for -1.16 ns).
+- **Repair buffers of placement.** With ``GPL_KEEP_OVERFLOW = 0``, as at the
+  top, timing-driven placement keeps none of its 1,456 buffers. The design
+  repair then buffered 485 nets against the kit's fanout limit of 8
+  (1,251 buffers), most of them on the scan enable (548 buffers for 2,836
+  pins) and the lane reset. Trees built by place for the resets and the
+  scan enable (``flow/fanout_trees.tcl``) drive the scan enable with 407
+  buffers, the least that a fanout of 8 allows.
+- **Tie cells.** Shared before legalization (``flow/tie_share.tcl``), the
+  partition's 2,465 tied-high inputs need 347 ties instead of 470. The
+  router's repair after the clock tree gives every tied memory pin a tie of
+  its own again (278 in the partition, 686 at the top), and did so in
+  three trials: sharing at placement, sharing again after the tree (the
+  timing repair split them at once), and lifting the repair's hold on the
+  ties of ports and blocks (``set_opt_config -keep_port_buffers 0``, no
+  change). The partition ends at 675 ties for 2,731 tied inputs (4.0 each),
+  the top at about 1,620 for 5,729 (3.5 each), 997 of whose inputs are
+  memory pins.
+- **Clock leaves and gates.** With every leaf ``sg13g2_buf_2`` the partition
+  alone lost 81 ps of its high phase (release 1.1: 58 ps), and its
+  sign-off pulse-width check failed by 8.5 ps. Traced stage by stage, the
+  leaves were not the cause: ``sg13g2_slgcp_1`` rises 30 to 44 ps more
+  slowly than it falls into the 10 to 25 fF of a tree's first level, and a
+  tree builder's run in one piece leaves it that load. Each gate now drives
+  a pair of inverters beside it (``flow/gate_drivers.tcl``), the gated
+  trees are built from the pair first (``flow/gated_trees.tcl``), and the
+  tree from ``lane_clk`` balances them. With ``sg13g2_inv_16`` as the
+  second stage the pair gave back 40 ps, more than the gate takes, and
+  clocked from the top the partition's gated registers had their low phase
+  62 ps short; ``sg13g2_inv_8`` gives back about 25 ps.
+- **The top's tree.** With ``sg13g2_buf_2`` leaves at the top too, the
+  chains of ``sg13g2_buf_8`` that balance the top's own registers against
+  the partitions widened the high phase of the ungated registers by up to
+  61 ps, 76 ps once the estimator's banks were gated. The top keeps
+  ``sg13g2_buf_8`` leaves, and the leaves of its ungated registers take
+  ``sg13g2_buf_4`` (``flow/cresco_dtc/ungated_leaves.tcl``), whose earlier
+  falling edge narrows the phase back: the top's ungated registers then
+  end at 47 ps at most. A tree built without ``sg13g2_buf_8`` at all gave
+  73 ps and 13,000 um2 more.
+- **Long wires at the top.** Routed, four enables of the history RAMs
+  missed setup by up to 0.27 ns, although global routing had estimated
+  +0.69 ns: the slow corner's extraction gave their wires 30 to 50% more
+  capacitance than the estimate (0.267 against 0.181 pF on one address
+  bit). The ECO repair, on the estimate, could not see it. Repeaters at
+  least every 800 um (``flow/cresco_dtc/repair.tcl``) closed these paths
+  with +0.89 ns after routing.
+- **The ECO's repairs.** Two slew misses at the top started the ECO, whose
+  full timing repair then padded 560 scan paths that met hold up to the
+  flow's hold margin. The ECO now repairs timing only where it fails.
+- **Sizing down.** Once timing is repaired after the tree, the partition's
+  cells off the critical paths are sized down with 0.15 ns of setup kept in
+  hand (``FLOW_RECOVER_MARGIN``), which took 1,500 um2 off at 0.3 ns. At
+  the top the same step left the history RAMs' paths short once routed, so
+  the top does not size down.
+- **Outline.** The partition's outline, which the flow derived from the
+  synthesized area, is now kept at release 1.1's (1,345.44 x 687.96 um);
+  the rule's own outline is reported beside it (1,339.68 x 684.18 um for
+  this synthesis).
+
 Results
 -------
 
