@@ -53,3 +53,14 @@ RELEASE_1_1_LAYOUTS := $(foreach level,dtc_antenna cresco_dtc,$(addprefix $(RELE
 
 $(eval $(call release_rules,1.1,$(RELEASE_1_1_DIR),$(RELEASE_1_1_COMMIT), \
   final-dtc_antenna abstract-dtc_antenna final-cresco_dtc,$(RELEASE_1_1_LAYOUTS)))
+
+# KEPT PINS
+# Release 1.2 keeps release 1.1's pins. Each level's list is written from
+# release 1.1's final DEF and committed as flow/LEVEL/release_pins.txt, so
+# that the flow places the pins without building release 1.1 first.
+.PHONY: release-pins
+release-pins: $(RELEASE_1_1_DIR)/built scripts/release_pins.py
+	for level in dtc_antenna cresco_dtc; do \
+	  $(PYTHON) scripts/release_pins.py --def $(RELEASE_1_1_BUILD)/$$level/final.def --release "release 1.1" \
+	    --out flow/$$level/release_pins.txt || exit 1; \
+	done

@@ -40,6 +40,8 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/cresco_dtc/groups.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export FLOW_SCAN_LIMIT = 560
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/cresco_dtc/pins.tcl
+# Release 1.2 keeps release 1.1's pins, so that it drops in where release 1.1 stood
+export FLOW_KEPT_PINS = $(FLOW_ROOT)/flow/cresco_dtc/release_pins.txt
 # The port registers stand at their pins, so ports need no buffer of their own
 export DONT_BUFFER_PORTS = 1
 # Once the pins stand, the port registers are fixed beside them. Buffers made

@@ -35,6 +35,8 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export FLOW_SCAN_LIMIT = 560
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/dtc_antenna/pins.tcl
+# Release 1.2 keeps release 1.1's pins, so that it drops in where release 1.1 stood
+export FLOW_KEPT_PINS = $(FLOW_ROOT)/flow/dtc_antenna/release_pins.txt
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 # Timing-driven placement repairs by its own estimates before the clock tree

@@ -10,6 +10,39 @@
 # the south channel and the channel between the rows. Only lane_clk stands on the inner edge, at its
 # middle, where the top's clock branch ends.
 set block [ord::get_db_block]
+
+# KEPT PINS
+# Where the level keeps the pins of a release, every signal pin is placed as
+# that release placed it (FLOW_KEPT_PINS, written from its final DEF by
+# scripts/release_pins.py: name, layer, centre and size in um), and the
+# rules below, which placed them then, are left out
+if {[info exists ::env(FLOW_KEPT_PINS)] && $::env(FLOW_KEPT_PINS) ne ""} {
+  set kept [open $::env(FLOW_KEPT_PINS)]
+  set placed 0
+  foreach line [split [read $kept] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      utl::error FLW 921 "pins: no port $name of the kept pins"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $kept
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    utl::error FLW 922 "pins: $placed kept pins for $signals signal ports"
+  }
+  puts "pins: $placed pins placed as kept"
+  return
+}
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_west [expr {double([$die xMin]) / $units}]
