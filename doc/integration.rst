@@ -225,11 +225,12 @@ instead (design review row U2), so that rule is gone.
 Spare cells
 -----------
 
-Release 1.1 adds 132 spare cells to the top in five groups, for a later
-fix by metal alone. Their inputs are tied by their own tie cells, their
-outputs are open, and they are held ``dont_touch``. The plan (*Spare
-cells*) gives the mix. The boxes below are the cells' origins in the
-final layout of release 1.1.
+Release 1.1 added spare cells to the top in five groups, for a later fix
+by metal alone, and release 1.2 keeps the same groups and mix. They are
+placed with the rest of the top before legalization, their inputs share
+the top's tie cells, their outputs are open, and they are held
+``dont_touch``. The plan (*Spare cells*) gives the mix. The boxes below are
+the cells' origins in the final layout of release 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -684,7 +684,10 @@ The flow sets the partition's outline itself (``flow/dtc_antenna/outline.tcl``):
 the placed cell area grows by the measured factor of 1.09 for the tree and
 repair, macros are added, the sum is divided by 0.53, and the shape follows
 the rule above. The routed partition has a 1,345.44 x 687.96 um die
-(1,337.76 x 680.40 um core) at 52.8% utilization in the released layout. The channels lie on the
+(1,337.76 x 680.40 um core), at 52.8% utilization in release 1.1. Release
+1.2 keeps that outline and release 1.1's pins, so that it drops in where
+release 1.1 stood: the script reports the rule's own outline beside the
+kept one, and the pins are placed as release 1.1 placed them. The channels lie on the
 routing grid, 29.76 um wide between columns and 29.82 um between rows, and
 the top's die is then 2,780.16 x 1,853.44 um (5,152,860 um2, 1.500:1). The
 history rows stand midway in the band on the row grid, which leaves both
@@ -741,12 +744,15 @@ figures of each run.
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.1 adds five groups of spare cells to the top, so that the next
-fix of the logic most likely to change can be made in metal alone. Each
-group takes sites that fill cells held in release 1.0, nearest its place
-first, and moves no placed cell. Inputs are tied low (a flop's reset
-high) by tie cells that drive at most eight inputs each, outputs are left
-open, and every spare is held ``dont_touch``.
+Release 1.1 added five groups of spare cells to the top, so that the next
+fix of the logic most likely to change can be made in metal alone. In
+release 1.1 each group took sites that fill cells held in release 1.0,
+nearest its place, and moved no placed cell. Since release 1.2 the top is
+laid out anew, and the groups are placed at their places before
+legalization, which puts them on the nearest free sites. Inputs are tied
+low (a flop's reset high) by the top's shared tie cells, which drive at
+most eight inputs each, outputs are left open, and every spare is held
+``dont_touch``.
 
 .. list-table::
    :header-rows: 1

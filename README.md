@@ -138,13 +138,22 @@ Other targets:
   mutant and coverage checks.
 - `make final-dtc_antenna`, then `make abstract-dtc_antenna` and
   `make final-cresco_dtc`: the flow to GDS, the partition's views for the
-  top in between. The top's final layout is release 1.0's routed top with
-  the functional ECO: `make release-1.0` builds release 1.0 from its commit,
-  and `make patch-cresco_dtc` applies the patch (run record *Functional ECO
-  of the clock switch (release 1.1)*). `make place-cresco_dtc` still runs
-  the top's own flow through placement on the current RTL.
-- `make check-partition-release`: the partition's layout against release
-  1.0's (DEF byte for byte, GDS but for its dates).
+  top in between.
+- `make release-1.1`: release 1.1 from its commit `75755e3` in a work tree of
+  its own under `build/release_1_1/`, with its own flow (its top builds
+  release 1.0 in a nested work tree and applies the functional ECO of the
+  clock switch). Its final DEFs are the starts of both levels' `[frozen]`
+  tables. `make check-release-1.1` compares its final DEFs, netlists and GDS
+  (dates aside) with the release 1.1 run's digests in
+  `runs/release_1_1_layouts.txt`, and `make release-pins` writes the pins
+  that release 1.2 keeps (`flow/LEVEL/release_pins.txt`) from its DEFs.
+  `make release-1.0` still builds release 1.0 alone.
+- `make equivalence-LEVEL`, `make equivalence-final-LEVEL`: the equivalence
+  job on the placed and on the final netlist against the RTL, passing only
+  on a full proof (`make test-equivalence-final` is its bad input).
+- `make power-breakdown`: power by class and flops by unit from each level's
+  sign-off power table (`scripts/power_breakdown.py`), with
+  `make power-breakdown-faults` on its bad inputs.
 - `make test-exit-rtl`, `make test-exit-sdf`: leaving test mode with every
   clock running, on the RTL and on the timed netlists; `make
   clock-pause-selected`, `make clock-pause-leave`: sample-clock pauses on
