@@ -68,10 +68,11 @@ Clocks
   middle of the south edge. Both must rest low when stopped, because the
   clock switch treats a stopped clock as off and passes a high level.
 * The block's constraints take both sample clocks at 50% duty cycle. Its
-  own tree narrows the narrowest phase at a register by up to 40 ps at the
-  slow corner, and the lane clock's pulse limit of 3.5 ns then leaves
-  31 ps (flat timing, func_a, slow). Each phase of ``clk_a`` at the pin must
-  therefore last at least 3.54 ns. ``clk_b`` has 0.92 ns in hand.
+  own tree narrows the narrowest phase at a register by up to 56 ps at the
+  slow corner in release 1.2 (40 ps in release 1.1), and the lane clock's
+  pulse limit of 3.5 ns then leaves 16 ps (flat timing, func_a, slow, release
+  1.2 run). Each phase of ``clk_a`` at the pin must therefore last at least
+  3.555 ns. ``clk_b`` has 0.91 ns in hand.
 * ``clk_hk`` (50 MHz) must run whenever the register port is used or a rate
   change is wanted. The clock-presence flags and the rate select are counted
   in it.
@@ -90,7 +91,7 @@ ADC timing
 The ADC times its data to the block's ADC port registers, which the lane
 clock reaches a fixed time after the sample-clock pin. The same board timing
 serves both rates, because the arrival at these registers is matched
-between modes within 4 ps in release 1.1 (specification 150 ps).
+between modes within 3 ps in release 1.2 (specification 150 ps).
 
 .. list-table::
    :header-rows: 1
@@ -100,10 +101,10 @@ between modes within 4 ps in release 1.1 (specification 150 ps).
      - func_a against func_b (ps)
    * - slow
      - 2.404
-     - 4
+     - 3
    * - typical
      - 1.523
-     - 3
+     - 2
    * - fast
      - 1.028
      - 2
@@ -111,7 +112,10 @@ between modes within 4 ps in release 1.1 (specification 150 ps).
 The arrivals are release 1.0's. In the clock measures of the release 1.1
 run the mean late rising arrival at these 81 registers lies 8 ps (slow),
 5 ps (typical) and 3 ps (fast) later than in release 1.0's run, taken the
-same way in both, and the matching column is release 1.1's.
+same way in both. Release 1.2's new tree reaches them later again, by
+248 ps (slow), 155 ps (typical) and 112 ps (fast) against release 1.1,
+taken the same way, so a board timed to release 1.1 must move its data
+window by that much. The matching column is release 1.2's: 3, 2 and 2 ps.
 
 Data must arrive at the pin no later than 3.2 ns (A) or 4.0 ns (B) after
 the clock edge at those registers, and stay at least 0.6 ns after it.
@@ -183,8 +187,8 @@ Supplies
      - 2.88%, the block's own drops added
 
 The drops are the sign-off command's, on the sign-off run's layouts, with
-the bench's sustained workload as activity (top 127 mW, partition 27 mW
-alone, typical corner).
+the bench's sustained workload as activity (release 1.1: top 127 mW,
+partition 27 mW alone; release 1.2: 106 mW and 24 mW; typical corner).
 
 Metal fill and density
 ----------------------
@@ -241,30 +245,33 @@ the cells' origins in the final layout of release 1.2.
      - x (um)
      - y (um)
    * - ``spare_switch_*``, by the clock switch
-     - 28
+     - 22
      - 4
-     - 1,330.6 to 1,399.7
-     - 3.8 to 71.8
+     - 1,359.8 to 1,392.0
+     - 3.8 to 30.2
    * - ``spare_bridge_*``, by the register bridge
-     - 26
+     - 20
      - 2
-     - 169.9 to 204.0
-     - 1,478.0 to 1,496.9
+     - 194.4 to 212.6
+     - 1,481.8 to 1,493.1
    * - ``spare_estimator_west_*``
-     - 26
+     - 20
      - 2
-     - 1,769.8 to 1,872.5
-     - 1,659.4 to 1,765.3
+     - 1,800.5 to 1,824.5
+     - 1,689.7 to 1,701.0
    * - ``spare_estimator_east_*``
-     - 26
+     - 20
      - 2
-     - 2,151.4 to 2,221.9
-     - 1,670.8 to 1,723.7
+     - 2,198.9 to 2,213.8
+     - 1,685.9 to 1,704.8
    * - ``spare_keep_out_*``, south-west of the keep-out
-     - 26
+     - 20
      - 2
-     - 2,533.4 to 2,587.7
-     - 1,602.7 to 1,648.1
+     - 2,550.7 to 2,571.4
+     - 1,629.2 to 1,640.5
+
+The counts are of the gates and flops alone: their tie cells are the
+top's shared ones.
 
 Hand-off views
 --------------

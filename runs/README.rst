@@ -313,9 +313,111 @@ have no global route, so overflow and DRC counts are not measured there
      - 18,902
      - 494,490
      - *Functional ECO of the clock switch (release 1.1)*
+   * - r12-1
+     - working tree on ``0f15709``
+     - ``dtc_antenna``
+     - final: shared ties, no placement buffers kept, every clock leaf ``sg13g2_buf_2``, synthesis at high effort; partition alone 81 ps of duty-cycle distortion
+     - +0.420 / 0 (flow)
+     - +0.068 (flow)
+     - \-
+     - 0
+     - 18,459
+     - 328,114
+     - *Power and area recovery*
+   * - r12-2
+     - working tree on ``c1ba9b9``
+     - ``dtc_antenna``
+     - final, each gate driving one ``sg13g2_buf_8``, kept outline; sign-off timing with ``sg13g2_buf_4`` driving ``lane_clk``: pulse width -0.0085 ns (func_a, slow)
+     - +0.347 / 0 (flow)
+     - +0.073 (flow)
+     - \-
+     - 0
+     - 18,294
+     - 326,603
+     - *Power and area recovery*
+   * - r12-3
+     - working tree on ``6712c98``
+     - ``dtc_antenna``
+     - final with the gating RTL, gated trees built first from ``inv_1``/``inv_16`` pairs: 30 ps alone, but 62 ps flat (low phase short)
+     - +0.168 / 0 (flow)
+     - +0.060 (flow)
+     - \-
+     - 0
+     - 18,511
+     - 331,115
+     - *Power and area recovery*
+   * - r12-4
+     - working tree on ``6712c98``
+     - ``dtc_antenna``
+     - the same with ``inv_1``/``inv_8`` pairs; sign-off timing and power: 23.84 mW, pulse width +0.019 ns, hold +0.019 ns
+     - +0.364 / 0 (sign-off)
+     - +0.019 (sign-off)
+     - \-
+     - 0
+     - 18,408
+     - 329,205
+     - *Power and area recovery*
+   * - r12-5
+     - working tree on ``6712c98``
+     - ``cresco_dtc``
+     - final with the gating RTL, ``sg13g2_buf_2`` leaves and gate pairs: flat skew 0.637 ns, distortion 62 ps
+     - +0.635 / 0 (flow)
+     - +0.064 (flow)
+     - \-
+     - 0
+     - 19,507
+     - 490,661
+     - *Power and area recovery*
+   * - r12-6
+     - working tree on ``6712c98``
+     - ``cresco_dtc``
+     - no gate pairs at the top: the history RAMs' enables 0.27 ns short once routed, the ECO stage failed
+     - -0.248 / -0.60 (flow, after the ECO)
+     - +0.097 (flow)
+     - \-
+     - 0
+     - \-
+     - \-
+     - *Power and area recovery*
+   * - r12-7
+     - working tree on ``6712c98``
+     - ``cresco_dtc``
+     - repeaters every 800 um on the top's long wires; sign-off power of the top's own cells 10.15 mW; flat distortion 61 ps
+     - +0.890 / 0 (flow), +0.895 (sign-off)
+     - +0.083 (flow)
+     - \-
+     - 0
+     - 19,694
+     - 492,492
+     - *Power and area recovery*
+   * - r12-8
+     - working tree on ``6712c98``
+     - ``cresco_dtc``
+     - ``sg13g2_buf_8`` leaves, ``sg13g2_buf_4`` leaves of the ungated registers, the ECO repairing timing only where it fails: flat distortion 55 ps, skew 0.409 ns
+     - +0.374 / 0 (flow)
+     - +0.079 (flow)
+     - \-
+     - 0
+     - 19,439
+     - 495,587
+     - *Power and area recovery*
+   * - r12-9
+     - ``763e698``, sign-off at ``7a319f3``
+     - both
+     - final with release 1.1's pins kept, ``make signoff SIGNOFF_FLAGS=--record`` and ``make signoff``: frozen passes at both levels; flat distortion 55 ps, skew 0.370 ns
+     - partition +0.316, top +0.533 (sign-off); flat +0.227 / 0
+     - partition +0.049, top +0.072 (sign-off); flat +0.045
+     - \-
+     - 0
+     - 18,516 and 19,151
+     - 330,473 and 496,614
+     - *Power and area recovery*
 
 Other records:
 
+* *Power and area recovery*: release 1.2's analysis of release 1.1's power
+  and cells, the flow's changes by cause, the trial layouts r12-1 to r12-9
+  and the figures before and after.
 * *Functional ECO of the clock switch (release 1.1)*: release 1.0 rebuilt
   from its commit, the cones of the changed registers copied into its
   routed top, the spare cells, and the ``[frozen]`` figures.

@@ -353,8 +353,8 @@ trial went to a routed layout.
   three trials: sharing at placement, sharing again after the tree (the
   timing repair split them at once), and lifting the repair's hold on the
   ties of ports and blocks (``set_opt_config -keep_port_buffers 0``, no
-  change). The partition ends at 675 ties for 2,731 tied inputs (4.0 each),
-  the top at about 1,620 for 5,729 (3.5 each), 997 of whose inputs are
+  change). The partition ends at 673 ties for 2,731 tied inputs (4.06
+  each), the top at 1,620 for 5,746 (3.55 each), 997 of whose inputs are
   memory pins.
 - **Clock leaves and gates.** With every leaf ``sg13g2_buf_2`` the partition
   alone lost 81 ps of its high phase (release 1.1: 58 ps), and its
@@ -376,7 +376,7 @@ trial went to a routed layout.
   ``sg13g2_buf_4`` (``flow/cresco_dtc/ungated_leaves.tcl``), whose earlier
   falling edge narrows the phase back: the top's ungated registers then
   end at 47 ps at most. A tree built without ``sg13g2_buf_8`` at all gave
-  73 ps and 13,000 um2 more.
+  73 ps and 16,000 um2 more.
 - **Long wires at the top.** Routed, four enables of the history RAMs
   missed setup by up to 0.27 ns, although global routing had estimated
   +0.69 ns: the slow corner's extraction gave their wires 30 to 50% more
@@ -400,41 +400,63 @@ trial went to a routed layout.
 Results
 -------
 
-Both columns are filled from the sign-off runs of the two releases.
+Release 1.1's column comes from its release run, release 1.2's from the
+release 1.2 run (``make signoff`` at ``7a319f3`` on the layouts of the
+``--record`` run at ``763e698``, row r12-9). Power is the sign-off figure
+on the bench's workload; the classes are those of ``make power-breakdown``
+and the cells those of ``make cell-census``.
 
 ===============================  ============  ============
 figure                           release 1.1   release 1.2
 ===============================  ============  ============
 **partition**
-power_mw
-clock_power_mw
-sequential_power_mw
-combinational_power_mw
-macro_power_mw
-cell_area_um2
-tie cells
-setup repair
-electrical repair
-clock tree cells
+power_mw                         26.804        24.065
+clock tree, mW                   5.305         3.342
+flops clocked every cycle, mW    10.905        9.912
+gated flops, mW                  0.809         0.876
+logic and repair, mW             3.855         4.008
+macro_power_mw                   5.929         5.929
+cell_area_um2                    334,436       330,473
+utilization                      52.8%         52.3%
+tie cells (tied inputs each)     724 (3.77)    673 (4.06)
+setup repair                     1,386         559
+electrical repair                156           772
+hold repair                      140           241
+clock tree cells                 479           609
 **top**
-power_mw (chip)
-clock_power_mw
-sequential_power_mw
-combinational_power_mw
-macro_power_mw
-cell_area_um2
-tie cells
-setup repair
-electrical repair
-clock tree cells
+power_mw (chip)                  127.40        106.46
+own cells and SRAMs, mW          20.18         10.20
+clock tree, mW                   6.672         3.403
+flops clocked every cycle, mW    11.389        4.360
+gated flops, mW                  0.449         0.597
+logic and repair, mW             1.401         1.570
+macro_power_mw (own SRAMs)       0.268         0.268
+cell_area_um2                    494,489       496,614
+tie cells (tied inputs each)     1,681 (3.42)  1,620 (3.55)
+setup repair                     1,064         463
+electrical repair                1,881         1,838
+hold repair                      492           570
+clock tree cells                 1,001         1,069
 ===============================  ============  ============
+
+Power came down by 10% a partition and by half in the top's own cells, so
+16% for the chip, mostly as planned: the gated banks and the partition's
+leaves. The top's leaves stayed ``sg13g2_buf_8`` for the duty cycle, and
+its gated trees' leaves with them. Area did not come down as far as the
+goals: the partition lost 3,963 um2 (1.2%) and the top gained 2,125 um2.
+The partition's shared ties, leaves and synthesis saved about 9,000 um2,
+and the gated trees built first (tree and hold cells) and the reset and
+scan-enable trees against the fanout limit took about half of it back. At
+the top the repeaters of the long wires and the hold cells on the gated
+trees' scan paths outweigh what the ties and the setup repair gave back.
+Both area goals and the top's tie ratio stand in ``signoff/pending``.
 
 What was not run
 ----------------
 
-- No layout was made here. The savings are estimates from release 1.1's
-  tables, not measurements.
-- The leaf resizing was judged on Liberty tables alone. The tree's skew and
-  the lane clock's duty cycle with buf_2 leaves are unchecked.
-- The top's ten electrical-repair groups cover 801 of its 1,881 cells. The
-  rest are spread over 379 smaller groups.
+- The savings of the table *Fixes and expected savings* are estimates from
+  release 1.1's tables; the Results give what the layouts measured.
+- No ``make signoff SIGNOFF_FLAGS=--release`` was run on release 1.2, since
+  three items stand open.
+- The top's ten electrical-repair groups cover 801 of its 1,881 cells in
+  release 1.1. The rest are spread over 379 smaller groups.
