@@ -32,7 +32,8 @@ area recovery*). The chip draws 106.5 mW on the bench's workload, against
 The release 1.2 run gave SIGNOFF OPEN at both levels: 30 checks pass at
 each, `frozen` (on release 1.1's final DEFs), `lock`, `record` and the
 power goals among them, and every project script passed on the same
-layouts. Excerpts are in `runs/signoff_dtc_antenna.txt` and
+layouts (4,787 s). `make handoff` then built the hand-off views and their
+MANIFEST from these layouts. Excerpts are in `runs/signoff_dtc_antenna.txt` and
 `runs/signoff_cresco_dtc.txt` (release 1.1's in
 `runs/signoff_release_1_1_LEVEL.txt`). Three items stand in
 `signoff/pending`, so release 1.2 is not released:
