@@ -120,7 +120,7 @@ $(FLOW_BUILD)/$(1)/equivalence.key: FORCE $(FLOW_BUILD)/$(1)/placed.def
 	$$(call flow_key,$$@,$(FLOW_BUILD)/$(1)/placed.v $(FLOW_BUILD)/$(1)/synth.v $$($(1)_RTL) \
 	  tools/equivalence.sh tools/strip_ports.py scripts/strip_cells.py $$($(1)_BLOCK_VIEWS),$$(TOOLS_VERSIONS) $$($(1)_SLOW_LIBS))
 
-$(call tools_equivalence,$(1),equivalence-$(1),$(FLOW_BUILD)/$(1)/placed.v,eqcheck,$(FLOW_BUILD)/$(1)/equivalence.key)
+$(call tools_equivalence,$(1),equivalence-$(1),$(FLOW_BUILD)/$(1)/placed.v,equivalence,$(FLOW_BUILD)/$(1)/equivalence.key)
 
 # The final netlist, as a sign-off script, reads what the flow left and
 # builds nothing
@@ -129,7 +129,7 @@ $(FLOW_BUILD)/$(1)/equivalence_final.key: FORCE
 	  tools/equivalence.sh tools/strip_ports.py scripts/strip_cells.py $$($(1)_BLOCK_VIEWS), \
 	  $$(TOOLS_VERSIONS) $$($(1)_SLOW_LIBS) $(EQUIVALENCE_FINAL_CELLS) $(EQUIVALENCE_FINAL_INSTANCES))
 
-$(call tools_equivalence,$(1),equivalence-final-$(1),$(FLOW_BUILD)/$(1)/final.v,eqcheck_final, \
+$(call tools_equivalence,$(1),equivalence-final-$(1),$(FLOW_BUILD)/$(1)/final.v,equivalence_final, \
   $(FLOW_BUILD)/$(1)/equivalence_final.key,$(EQUIVALENCE_FINAL_CELLS),$(EQUIVALENCE_FINAL_INSTANCES))
 
 # CHECKS

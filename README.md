@@ -81,14 +81,14 @@ supply pins, and metal density is not checked.
 | pause of the selected sample clock (review U3) | no pulse under 3.5 ns, no timing check at the gate latch | passes at slow and fast (shortest phase 3.548 ns slow) | `make clock-pause-selected` |
 | leaving a paused clock that restarts | residual window (plan) | latch setup violations in a 70-ps window (slow), 20 to 30 ps (fast), as in release 1.1; listed in `signoff/pending` | `make clock-pause-leave` |
 | no control output unknown after reset | four-state run | passes on the RTL and both levels' routed netlists | `make xcheck` |
-| final netlists equal to the RTL | full proof | eqcheck proves both final netlists (partition 91 s, top 6 s); the sign-off command's rtl check leaves 145 of the partition's 8,931 compare points (the FIR products) to random cycles | `make equivalence-final-LEVEL`, sign-off runs |
+| final netlists equal to the RTL | full proof | the project's equivalence job proves both final netlists (partition 91 s, top 6 s); the sign-off command's rtl check leaves 145 of the partition's 8,931 compare points (the FIR products) to random cycles | `make equivalence-final-LEVEL`, sign-off runs |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.04%, top 0.08% (ideal supplies on each level's own supply pins) | sign-off runs |
 | coverage | 90% of lines and branches | partition 99.4% / 99.2%, top 99.5% / 99.1% | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20, top 26 of 30 and 18 of 20; every survivor is argued in `tb/README.rst`, three of release 1.2's as weaknesses of the locked bench | sign-off runs |
 
 The sign-off command's rtl check compares each final netlist with the RTL
 and leaves a point that it cannot decide to 64 random runs of 20,000
-cycles. The project's equivalence job (`tools/equivalence.sh`, eqcheck)
+cycles. The project's equivalence job (`tools/equivalence.sh`, with the equivalence tool of the tool notes)
 passes only on a full proof, and `make signoff` runs it on both final
 netlists, so the FIR products have a full proof at sign-off (verification
 notes, *Equivalence*).
