@@ -17,8 +17,14 @@ status=$?
 
 # Every warning or error fails the session. The netlists that the checks
 # read keep the antenna diodes, so every node of the extracted wires finds
-# its pin.
-others=$(grep -E '^\[(WARNING|ERROR)|^Error' "$out.log")
+# its pin. Two warnings of the extraction's reading stand. STA-3280: one
+# pair of nodes is listed twice, for two stretches of the same two wires
+# side by side, and the timer sums the two coupling capacitances. STA-3493:
+# a coupling capacitance joins two nodes of one net, and the timer counts
+# it to ground at both, which can only slow the net.
+others=$(grep -E '^\[(WARNING|ERROR)|^Error' "$out.log" \
+  | grep -v -E '^\[WARNING STA-3280\] .*: several entries for .* are summed\.$' \
+  | grep -v -E '^\[WARNING STA-3493\] .*: a capacitor joins two nodes of net .* and counts at both\. Told once a file\.$')
 
 if [ $status -eq 124 ]; then
   echo "$out: the session ran past $limit s"
