@@ -80,7 +80,31 @@ proc copy_file {source target} {
   close $output
 }
 
-if {[violation_count $before] == 0} {
+# The router's repairs give each tied pin of a memory or partition its own
+# tie cell, and the ECO shares them again once its own repairs are done
+proc single_block_ties {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads [lmap load [$net getITerms] {expr {[$load getInst] eq $inst ? [continue] : $load}}]
+      if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getType] eq "BLOCK"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+set block_ties [single_block_ties $block]
+lappend summary "$block_ties tie cells drive a single pin of a memory or partition"
+
+if {[violation_count $before] == 0 && $block_ties == 0} {
   lappend summary "no violations: the routed database passes on unchanged"
   copy_file $::env(RESULTS_DIR)/5_route.odb $out.odb
   copy_file $::env(RESULTS_DIR)/5_route.sdc $out.sdc
@@ -166,7 +190,16 @@ if {[dict get $before setup] + [dict get $before hold] > 0} {
 }
 
 # Hold buffers load the nets that they join, which can break a limit again
-repair_design_helper
+if {[violation_count $before] > 0} {
+  repair_design_helper
+}
+
+# BLOCK TIES
+if {$block_ties > 0} {
+  set ::env(FLOW_TIE_SCOPE) blocks
+  source [file join [file dirname [info script]] tie_share.tcl]
+  set block_ties_after [single_block_ties $block]
+}
 
 # PLACEMENT
 # Only new and resized cells are legalized: the others are locked meanwhile
@@ -257,6 +290,9 @@ set after [violations]
 report_violators $out.after.txt
 lappend summary [format "repair: %d cells new, resized or moved, %d removed, %d nets routed again" \
   [llength $changed_cells] $removed_cells [llength $rerouted]]
+if {$block_ties > 0} {
+  lappend summary "tie cells shared: $block_ties tie cells drove a single pin of a memory or partition before, $block_ties_after after"
+}
 lappend summary [format "router: %d DRC violations, %d antenna violations" $drc $antennas]
 lappend summary [figures after $after]
 write_summary $out.summary $summary

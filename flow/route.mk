@@ -84,11 +84,12 @@ $$($(1)_BUILD)/route.odb: $$($(1)_BUILD)/route.key
 # The routed layout is extracted at both corners. Where it still misses
 # setup, hold or a slew, capacitance or fanout limit, flow/eco.tcl repairs it
 # with the level's own margins and routes the changed nets again, and fails
-# if anything is left; a layout without violations passes on unchanged.
+# if anything is left. It then shares the ties of memory and partition pins;
+# a layout without violations or such ties passes on unchanged.
 $$($(1)_BUILD)/eco.key: FORCE $$($(1)_BUILD)/$$($(1)_ROUTED).odb
 	@$$(call route_settings,$(1),$$($(1)_BUILD)/eco.settings,INPUTS FLOORPLAN PLACEMENT CLOCK_TREE GLOBAL_ROUTE DETAILED_ROUTE ECO)
 	$$(call flow_key,$$@,$$($(1)_BUILD)/$$($(1)_ROUTED).odb $$($(1)_BUILD)/$$($(1)_ROUTED).sdc $$($(1)_BUILD)/eco.settings \
-	  flow/eco.tcl flow/global_route.tcl,$$(TOOLS_VERSIONS))
+	  flow/eco.tcl flow/tie_share.tcl flow/global_route.tcl,$$(TOOLS_VERSIONS))
 
 $$($(1)_BUILD)/eco.odb: $$($(1)_BUILD)/eco.key
 	rm -f $$(addprefix $$($(1)_BUILD)/eco.,odb sdc summary failed.odb)

@@ -6,12 +6,17 @@
 # centre. Tied pins of a memory share ties only within a shorter span.
 # Tie nets that reach a port are left as they are. The detailed
 # placer then legalizes the new cells.
+# With FLOW_TIE_SCOPE set to blocks, only the ties of memory and partition
+# pins are shared again: the router's repairs give each such pin a tie of
+# its own, so the routed database's ECO shares them once the repairs are done.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set tie_fanout 8
 set tie_band [expr {40 * $units}]
 set tie_span [expr {120 * $units}]
 set tie_memory_span [expr {20 * $units}]
+set tie_blocks_only [expr {[info exists ::env(FLOW_TIE_SCOPE)] && $::env(FLOW_TIE_SCOPE) eq "blocks"}]
+set tie_prefix [expr {$tie_blocks_only ? "tie_block" : "tie"}]
 
 # Runs of up to FANOUT tied inputs {x y iterm} within SPAN, in bands of rows
 # from west to east in even bands and east to west in odd ones
@@ -49,6 +54,15 @@ proc tie_groups {loads band_height span_limit fanout} {
   return $groups
 }
 
+proc tie_drives_block {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach {kind port} {hi L_HI lo L_LO} {
   set master [[ord::get_db] findMaster sg13g2_tie$kind]
   if {$master eq "NULL"} {
@@ -71,6 +85,9 @@ foreach {kind port} {hi L_HI lo L_LO} {
     }
     if {[llength [$net getBTerms]] > 0} {
       incr kept
+      continue
+    }
+    if {$tie_blocks_only && ![tie_drives_block $net]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -128,8 +145,8 @@ foreach {kind port} {hi L_HI lo L_LO} {
     set ys [lmap item $group {lindex $item 3}]
     set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
     set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-    set inst [odb::dbInst_create $block $master tie_${kind}_$index]
-    set net [odb::dbNet_create $block tie_${kind}_net_$index]
+    set inst [odb::dbInst_create $block $master ${tie_prefix}_${kind}_$index]
+    set net [odb::dbNet_create $block ${tie_prefix}_${kind}_net_$index]
     [$inst findITerm $port] connect $net
     foreach item $group {
       [lindex $item 4] connect $net
