@@ -9,6 +9,8 @@ set_clock_uncertainty -setup 0.2 [get_clocks {clk_a clk_b lane_clk}]
 set_clock_uncertainty -setup 0.5 [get_clocks clk_hk]
 set_clock_uncertainty -setup 1.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The flow repairs hold with a margin of 0.05 ns, and the RAMs' inputs need 0.1 ns
+set_clock_uncertainty -hold 0.1 [get_pins {*u_macro/?_CLK}]
 
 # MODE
 # Mode A, with test_mode and scan_en left free, so that the shift paths get hold repair and scan_en a tree.

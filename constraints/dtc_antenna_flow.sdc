@@ -46,8 +46,11 @@ set_output_delay {*}$lane -max $half_period [get_ports {rbus_out_ack rbus_out_da
 set_output_delay {*}$lane -min 0.0 [get_ports {rbus_out_ack rbus_out_data*}]
 
 # SCAN
-# scan_en is left free here, so that its tree is built and the shift paths get hold repair
-set_input_delay {*}$lane -max $half_period [get_ports {scan_en scan_in*}]
+# scan_en is left free here, so that its tree is built and the shift paths
+# get hold repair. Every sign-off mode holds it constant, so its tree gets
+# the whole period rather than the half of a port budget.
+set_input_delay {*}$lane -max $half_period [get_ports scan_in*]
+set_input_delay {*}$lane -max 0.0 [get_ports scan_en]
 set_input_delay {*}$lane -min 0.0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$lane -max $half_period [get_ports scan_out*]
 set_output_delay {*}$lane -min 0.0 [get_ports scan_out*]

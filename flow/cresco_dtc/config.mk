@@ -85,7 +85,9 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired with 0.05 ns in hand, and 0.1 ns at the RAMs' inputs by a
+# further uncertainty at their clock pins in the flow's constraints
+export HOLD_SLACK_MARGIN = 0.05
 # Setup is repaired with 0.3 ns in hand after the tree, since the gated
 # branches of the top come up to 1 ns late and the global route then finds
 # longer wires in the band than placement estimated

@@ -162,10 +162,16 @@ proc ports_named {pattern} {
 
 # PORT BUFFERS
 # Every port but the sample clocks gets a buffer of its own between its pin
-# and its logic, held against removal by the repairs. The ADC and
+# and its logic, held against removal by the repairs: sg13g2_buf_1 behind an
+# input, sg13g2_buf_2 ahead of an output, which drives the pin's load. The ADC and
 # channelizer ports' buffers are fixed beside their pins with their registers.
+proc port_buffer_cell {bterm} {
+  expr {[$bterm getIoType] eq "INPUT" ? "sg13g2_buf_1" : "sg13g2_buf_2"}
+}
+
 foreach name [concat [ports_named adc_*] [ports_named chan_*]] {
-  set buffer [insert_buffer -net [[[$block findBTerm $name] getNet] getName] -buffer_cell sg13g2_buf_2 \
+  set bterm [$block findBTerm $name]
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell [port_buffer_cell $bterm] \
     -buffer_name port_buffer -net_name port_net]
   set_dont_touch [$buffer getName]
 }
@@ -202,7 +208,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
   set x [expr {min(max($x, double([$die xMin]) / $units + 5.0), double([$die xMax]) / $units - 5.0)}]
   set y [expr {min(max($y, double([$die yMin]) / $units + 5.0), double([$die yMax]) / $units - 5.0)}]
-  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_2 \
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell [port_buffer_cell $bterm] \
     -buffer_name port_buffer -net_name port_net -location [list $x $y]]
   set_dont_touch [$buffer getName]
 }

@@ -71,8 +71,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 # Once timing is repaired, cells off the critical paths are sized down while
-# setup keeps 0.15 ns in hand at the slow corner by the placement's estimate
-export FLOW_RECOVER_MARGIN = 0.15
+# setup keeps 0.05 ns in hand at the slow corner by the placement's estimate,
+# which the extracted layout has so far bettered by about 0.1 ns
+export FLOW_RECOVER_MARGIN = 0.05
 
 # GLOBAL ROUTE
 # Crowded Metal2 slows the detailed router most, so it keeps the largest share free
