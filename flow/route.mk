@@ -20,7 +20,7 @@ cresco_dtc_ROUTED := route
 # Hooks of a level's own that a stage runs, beside the common ones
 dtc_antenna_CTS_SCRIPTS := flow/dtc_antenna/clock_tree.tcl
 dtc_antenna_GRT_SCRIPTS :=
-cresco_dtc_CTS_SCRIPTS := flow/cresco_dtc/clock_trunk.tcl flow/cresco_dtc/post_cts.tcl flow/cresco_dtc/diodes.tcl \
+cresco_dtc_CTS_SCRIPTS := flow/cresco_dtc/clock_trunk.tcl flow/cresco_dtc/post_cts.tcl flow/cresco_dtc/gated_leaves.tcl flow/cresco_dtc/duty_chains.tcl flow/cresco_dtc/diodes.tcl \
   flow/cresco_dtc/ungated_leaves.tcl
 cresco_dtc_GRT_SCRIPTS :=
 

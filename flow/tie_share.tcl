@@ -14,7 +14,7 @@ set units [$block getDbUnitsPerMicron]
 set tie_fanout 8
 set tie_band [expr {40 * $units}]
 set tie_span [expr {120 * $units}]
-set tie_memory_span [expr {20 * $units}]
+set tie_memory_span [expr {60 * $units}]
 set tie_blocks_only [expr {[info exists ::env(FLOW_TIE_SCOPE)] && $::env(FLOW_TIE_SCOPE) eq "blocks"}]
 set tie_prefix [expr {$tie_blocks_only ? "tie_block" : "tie"}]
 
