@@ -34,8 +34,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
 # High effort gave the partition 0.6% less area than the default, with a
-# better worst slack
-synthesize -effort high -stages $out/synth_stages
+# better worst slack, and four tries 0.2% less again (more tries found no
+# smaller netlist)
+synthesize -effort high -tries 4 -stages $out/synth_stages
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
