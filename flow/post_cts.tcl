@@ -12,6 +12,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# MEMORY CLOCKS
+if {[info exists ::env(FLOW_MEMORY_CLOCK_ADVANCE)]} {
+  source [file join [file dirname [info script]] memory_clocks.tcl]
+}
+
 # TIMING REPAIR
 repair_timing_helper
 

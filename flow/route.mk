@@ -35,7 +35,7 @@ final-$(1): $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final_timing.v
 $$($(1)_BUILD)/cts.key: FORCE $$($(1)_BUILD)/placed.odb
 	@$$(call route_settings,$(1),$$($(1)_BUILD)/cts.settings,INPUTS CLOCK_TREE)
 	$$(call flow_key,$$@,$$($(1)_BUILD)/placed.odb $$($(1)_BUILD)/cts.settings $$($(1)_CONSTRAINTS) \
-	  flow/post_cts.tcl flow/clock_leaves.tcl flow/gate_drivers.tcl flow/gated_trees.tcl flow/figures.tcl $$($(1)_CTS_SCRIPTS),$$(TOOLS_VERSIONS))
+	  flow/post_cts.tcl flow/clock_leaves.tcl flow/memory_clocks.tcl flow/gate_drivers.tcl flow/gated_trees.tcl flow/figures.tcl $$($(1)_CTS_SCRIPTS),$$(TOOLS_VERSIONS))
 
 $$($(1)_BUILD)/cts.odb: $$($(1)_BUILD)/cts.key
 	rm -f $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/cts.sdc

@@ -67,6 +67,9 @@ export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_8 sg13g2_buf_16}
 # Leaves that drive more than 55 fF, or drive a clock gate, take
 # sg13g2_buf_8 again after the tree is built (flow/clock_leaves.tcl)
 export FLOW_CLOCK_LEAF_CAP = 0.055
+# The RAMs' clock leaves take their input up to 0.3 ns earlier in the tree,
+# which eases the RAMs' hold and their read paths (flow/memory_clocks.tcl)
+export FLOW_MEMORY_CLOCK_ADVANCE = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
