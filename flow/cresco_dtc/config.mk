@@ -86,10 +86,12 @@ export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -buf_list {sg13g2_b
 # The gated trees' leaves that drive under 60 fF take sg13g2_inv_4 after the
 # tree is built (flow/cresco_dtc/gated_leaves.tcl)
 export FLOW_GATED_LEAF_CAP = 0.060
-# Chains of sg13g2_buf_8 that widen the high phase by more than 45 ps take
-# sg13g2_buf_4 stages (flow/cresco_dtc/duty_chains.tcl); a partition's pin
-# counts with the 30 ps that the partition adds behind it
-export FLOW_DUTY_TARGET = 0.045
+# Chains of sg13g2_buf_8 that widen the high phase by more than 35 ps take
+# sg13g2_buf_4 stages, and the reverse where it is narrowed by as much
+# (flow/cresco_dtc/duty_chains.tcl); a partition's pin counts with the 30 ps
+# that the partition adds behind it. Routing has moved the figures by up to
+# 20 ps from this estimate.
+export FLOW_DUTY_TARGET = 0.040
 export FLOW_DUTY_PARTITION = 0.030
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/post_cts.tcl

@@ -4,16 +4,14 @@
 # about 9 ps a stage at the slow corner, so that a chain of ten widens the
 # high phase of the registers behind it by some 80 ps. Here each clock sink
 # of the lane clock gets its distortion, the falling less the rising arrival
-# less half the period, and while the worst exceeds FLOW_DUTY_TARGET a
-# sg13g2_buf_8 on its way takes sg13g2_buf_4, whose rising delay exceeds its
-# falling one. Of the stages on that way, the one that serves the most sinks
-# over the target is taken, provided that no sink behind it then falls below
-# the target's negative. A partition's lane_clk pin counts with the
-# partition's own distortion, FLOW_DUTY_PARTITION, added.
+# less half the period, and while one lies out of bounds a stage on its way
+# is swapped: a sg13g2_buf_8 takes sg13g2_buf_4, whose rising delay exceeds
+# its falling one, where the high phase is too wide, and the reverse where it
+# is too narrow. A partition's lane_clk pin counts with the partition's own
+# distortion, FLOW_DUTY_PARTITION, added.
 set block [ord::get_db_block]
 set target [expr {$::env(FLOW_DUTY_TARGET) * 1.0}]
 set partition_duty [expr {$::env(FLOW_DUTY_PARTITION) * 1.0}]
-set swap_gain 0.035
 set half_period [expr {[get_property [get_clocks lane_clk] period] / 2.0}]
 # The flow's constraints leave test_mode free, so scan_clk shares the tree;
 # the lane clock is judged alone while these swaps are made
@@ -83,58 +81,86 @@ proc duty_of {pin partition_duty half_period} {
 }
 
 # SWAPS
+# A sink over the target takes a sg13g2_buf_4 for a sg13g2_buf_8 on its way,
+# a sink under the negative bound the reverse. Routing has moved the low
+# side by up to 20 ps more than the high side, so that bound is 15 ps
+# tighter than the target. Each swap is timed, and taken back if it puts a
+# sink behind it out of bounds that was within them, or further out.
+set low_bound [expr {$target - 0.015}]
+
+proc duty_out {value target low_bound} {
+  expr {$value > $target ? $value - $target : ($value < -$low_bound ? -$low_bound - $value : 0.0)}
+}
+
 set swapped {}
-for {set round 0} {$round < 60} {incr round} {
+set stuck [dict create]
+for {set round 0} {$round < 80} {incr round} {
   set duty [dict create]
   set worst_pin ""
-  set worst 0.0
+  set worst_out 0.0
   foreach pin $sinks {
     set value [duty_of $pin $partition_duty $half_period]
     dict set duty $pin $value
-    if {$value > $worst} {
-      set worst $value
+    set out [duty_out $value $target $low_bound]
+    if {$out > $worst_out && ![dict exists $stuck $pin]} {
+      set worst_out $out
       set worst_pin $pin
     }
   }
-  if {$worst <= $target} {
+  if {$worst_pin eq ""} {
     break
   }
-  set best ""
-  set best_count 0
+  set worst [dict get $duty $worst_pin]
+  if {$worst > 0} {
+    lassign {sg13g2_buf_8 sg13g2_buf_4} from to
+  } else {
+    lassign {sg13g2_buf_4 sg13g2_buf_8} from to
+  }
+  # Stages on the way, those that serve the most sinks out of bounds first
+  set candidates {}
   set cell [dict get $parents $worst_pin]
   while {$cell ne $root} {
-    set inst [$block findInst $cell]
-    if {[[$inst getMaster] getName] eq "sg13g2_buf_8"} {
-      set over 0
-      set fits 1
+    if {[[[$block findInst $cell] getMaster] getName] eq $from} {
+      set count 0
       foreach pin [dict get $sinks_of $cell] {
-        set value [dict get $duty $pin]
-        if {$value - $swap_gain < -$target} {
-          set fits 0
-          break
-        }
-        if {$value > $target} {
-          incr over
+        if {[duty_out [dict get $duty $pin] $target $low_bound] > 0} {
+          incr count
         }
       }
-      if {$fits && $over > $best_count} {
-        set best $cell
-        set best_count $over
-      }
+      lappend candidates [list $cell $count]
     }
     set cell [dict get $parents $cell]
   }
-  if {$best eq ""} {
-    puts [format "duty_chains: %s stays at %.0f ps, no stage on its way can take sg13g2_buf_4" $worst_pin [expr {$worst * 1000}]]
-    break
+  set taken ""
+  foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+    lassign $candidate cell count
+    set inst [$block findInst $cell]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $cell $to
+    set fits [expr {[duty_out [duty_of $worst_pin $partition_duty $half_period] $target $low_bound] < $worst_out}]
+    foreach pin [dict get $sinks_of $cell] {
+      set before [duty_out [dict get $duty $pin] $target $low_bound]
+      set after [duty_out [duty_of $pin $partition_duty $half_period] $target $low_bound]
+      if {$after > 0 && $after > $before} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      $inst setDoNotTouch $held
+      set taken $cell
+      lappend swapped $cell
+      puts [format "duty_chains: %s takes %s for %d sinks, worst %.0f ps at %s" $cell $to $count [expr {$worst * 1000}] $worst_pin]
+      break
+    }
+    replace_cell $cell $from
+    $inst setDoNotTouch $held
   }
-  set inst [$block findInst $best]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  replace_cell $best sg13g2_buf_4
-  $inst setDoNotTouch $held
-  lappend swapped $best
-  puts [format "duty_chains: %s takes sg13g2_buf_4 for %d sinks, worst %.0f ps at %s" $best $best_count [expr {$worst * 1000}] $worst_pin]
+  if {$taken eq ""} {
+    puts [format "duty_chains: %s stays at %.0f ps, no stage on its way can take %s" $worst_pin [expr {$worst * 1000}] $to]
+    dict set stuck $worst_pin 1
+  }
 }
 set worst 0.0
 set least 0.0
@@ -143,6 +169,6 @@ foreach pin $sinks {
   set worst [expr {max($worst, $value)}]
   set least [expr {min($least, $value)}]
 }
-puts [format "duty_chains: %d stages take sg13g2_buf_4; %d sinks from %.0f to %.0f ps by the placement's estimate" \
+puts [format "duty_chains: %d stages swapped; %d sinks from %.0f to %.0f ps by the placement's estimate" \
   [llength $swapped] [llength $sinks] [expr {$least * 1000}] [expr {$worst * 1000}]]
 unset_case_analysis [get_ports test_mode]

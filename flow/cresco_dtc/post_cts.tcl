@@ -4,7 +4,9 @@ if {[info exists ::env(FLOW_GATED_LEAF_CAP)]} {
 }
 
 # UNGATED LEAVES
-source [file join [file dirname [info script]] ungated_leaves.tcl]
+if {[info exists ::env(FLOW_UNGATED_LEAVES)] && $::env(FLOW_UNGATED_LEAVES)} {
+  source [file join [file dirname [info script]] ungated_leaves.tcl]
+}
 
 # DUTY-CYCLE CHAINS
 if {[info exists ::env(FLOW_DUTY_TARGET)]} {
