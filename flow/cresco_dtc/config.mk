@@ -108,6 +108,8 @@ export SETUP_SLACK_MARGIN = 0.3
 # partition's larger Metal2 and Metal3 adjustments only shorten its detailed
 # route, and here they took half the tracks of the channels and strips.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
+# On the global routes hold is repaired only where it fails
+export FLOW_GRT_HOLD_MARGIN = -0.001
 export FLOW_LAYER_ADJUSTMENTS = Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.05
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/antenna.tcl
