@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Before the first placement the clock switch is fixed beside its pins and
 # the top's cells are held to regions by their data flow
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/cresco_dtc/groups.tcl
+export FLOW_AREA_PER_PERIOD = 0.3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export FLOW_SCAN_LIMIT = 560
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/cresco_dtc/pins.tcl

@@ -1,3 +1,10 @@
+# AREA FOR TIME
+# The top closes with half a nanosecond in hand, so its repairs are told to
+# buy less time with area than by default
+if {[info exists ::env(FLOW_AREA_PER_PERIOD)]} {
+  set_opt_config -area_per_period $::env(FLOW_AREA_PER_PERIOD)
+}
+
 # The clock switch and the pins at the middle of the south edge come first,
 # so that the first placement already sees them
 source [file join [file dirname [info script]] clock_group.tcl]
