@@ -175,6 +175,9 @@ test-flat-timing:
 	@$(call timing_expect_failure,flat_uneven_edges,flat-timing \
 	  FLAT_OUT=$(TIMING_FAULTS)/flat_uneven_edges FLAT_DAMAGE=$(TIMING_CASES)/uneven_edges.tcl, \
 	  pulse width -,flat_good)
+	@$(call timing_expect_failure,flat_stray_warning,flat-timing \
+	  FLAT_OUT=$(TIMING_FAULTS)/flat_stray_warning FLAT_DAMAGE=$(TIMING_CASES)/stray_warning.tcl, \
+	  the session warned,flat_good)
 	@$(call timing_expect_failure,flat_missing_partition,flat-timing \
 	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_partition TIMING_NETLISTS_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final_timing.v, \
 	  dtc_antenna not found,flat_good)
