@@ -177,7 +177,11 @@ foreach inst $held_insts {
 remove_fillers
 lassign [layout_state $block] cells_before nets_before
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The level's hook sets the layer adjustments, and may set a hold margin for
+# the global routes that the ECO does not take
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 source_step_tcl PRE GLOBAL_ROUTE
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
