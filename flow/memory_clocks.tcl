@@ -68,6 +68,16 @@ foreach inst [$block getInsts] {
       if {[string match sg13g2_inv_* [[[$upper getInst] getMaster] getName]]} {
         break
       }
+      # The kit's fanout limit of 8 binds the net that takes the leaf
+      set loads 0
+      foreach load [[$above getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads >= 8} {
+        break
+      }
       set chosen [$above getNet]
       set upper [memory_driver $chosen]
     }
