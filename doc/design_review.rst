@@ -12,7 +12,12 @@ changed clock switch and hunted faults at mode changes, resets and clock
 stops (U4 to U8, and the new fixes of U2 and U3). A sixth review, for
 release 1.2, read the requirements and the changed clock gating and hunted
 faults at rate changes, resets, test mode, scan and the frame boundary
-(V1 to V7). The plan carries every
+(V1 to V7). A seventh review, for release 1.2's second layout, read the
+requirements, the plan and the changed clock-tree and constraint scripts
+(RAM clocks taken earlier in the partition, the top's gated leaves and
+duty-cycle swaps, the scan enable's flow constraint, the shared ties of the
+memories, the input port buffers) and timed the routed layouts (W1 to W5).
+The plan carries every
 fix below. Bench runs are named by
 their plusargs, and the project's own scripts marked as planned do not
 exist yet.
@@ -414,6 +419,58 @@ exist yet.
        settled and the bank resumes where it stopped.
      - ``+test=rate_change``, ``+test=clock_stop``, ``+test=switch_pause``,
        ``make rate-change-sdf`` (not run here, no netlist)
+   * - W1
+     - The duty-cycle swaps count a partition's ``lane_clk`` pin with 30 ps
+       added in the sign of the top's own figure there, but the partition
+       narrows the high phase by 8 to 31 ps (its timing view: -20 ps). At
+       +30 to +32 ps the pins counted 60 and 62 ps, two leaves took
+       ``sg13g2_buf_4``, and the partitions' registers ended at -38 to
+       -13 ps where they would have stood at +2 to +27 ps. A pin at +25 ps
+       would take the same swap, and routing has moved the low side by
+       20 ps more than the estimate, which comes to -61 ps against 60.
+     - low
+     - None in this release. With the signed range the top's layout moved
+       to 480,083 um2, over its cell-area goal, and both layouts meet every
+       clock limit (this one: 39 and 40 ps flat). The next layout of the
+       top takes the range.
+     - ``make clock-measures`` (distortion of every register, both levels)
+   * - W2
+     - Mode matching at the ADC port registers went from 3 ps to 53 ps
+       (slow). Every stage after the switch's output gate is the same in
+       both modes; the ``clk_b`` pin net is 386 um and 0.071 pF against
+       199 um and 0.047 pF on ``clk_a``, because the buffers of the
+       switch's own ``clk_b`` registers were placed at their registers'
+       centre, farther from the pin than on the ``a`` side.
+     - low
+     - None in this release: 53 ps against the specification's 150, and
+       the integration notes give it. Placing both sides' buffers mirrored
+       beside their pins keeps the pin nets equal.
+     - ``make clock-measures`` (mode matching)
+   * - W3
+     - The duty-cycle swaps have no check of skew: one swap taken for sinks
+       1 ps over the bound added 0.142 ns at its stage and 71 ps of skew,
+       and the skew rose from 0.370 to 0.542 ns (0.423 ns with every swap
+       undone).
+     - low
+     - None in this release: 0.542 ns against 0.6.
+     - ``make clock-measures`` (skew)
+   * - W4
+     - A RAM clock leaf moved up the tree onto a net with seven loads,
+       which then stood at the kit's fanout limit of 8 exactly; a net with
+       eight would have broken it.
+     - low
+     - A leaf moves only onto a net with fewer than eight loads (the
+       layouts came out byte for byte the same).
+     - sign-off ``electrical`` check
+   * - W5
+     - The routed ECO sources the global-route hook for its layer
+       adjustments and so took the top's hold margin of just under zero for
+       the global routes. A hold miss of under 1 ps would have stayed, and
+       the ECO stage would have stopped on it.
+     - low
+     - The ECO keeps the level's own margin (the layouts came out byte for
+       byte the same).
+     - the ECO stage's own check of violations left
 
 The first review also recomputed the partition area at 53%, the fit of
 both partition SRAMs, the SRAM read margin, the lag multiply-accumulate
@@ -441,3 +498,20 @@ flush, the rate-change and test-exit runs on timed netlists, the four-state
 check's netlist views) because no release 1.2 netlist was built, and it did
 not time the new enables at the gate latches, which the sign-off run's
 clock-gating checks cover.
+
+The seventh review found no fault in the RAMs clocked earlier: write setup
++2.093 ns and read setup +0.611 ns (func_a, slow), hold into the RAMs
++0.063 ns at the fast corner and +0.204 ns at the slow one, hold out of them
++1.716 ns, the same holds in shift, and clean pulse-width checks at the RAM
+clock pins; the RAM pins now stand level with the partition's earliest
+registers, and no partition port reaches a RAM without a register between,
+so the partition's timing view is unchanged in kind. Every pin that shares
+a tie carries that same constant already (BIST inputs, ``B_WEN``, ``B_DIN``
+and ``A_REN`` at 0, the delay and bit-mask pins at 1), so function and test
+are unchanged. ``scan_en`` is held constant in every sign-off mode, and the
+capture transition timed flat with the top's flow constraints has 6.67 ns
+of slack. The input ports' ``sg13g2_buf_1`` leave the ADC hold at +0.75 ns
+(fast, func_a) and +0.12 ns (shift) and the ADC setup at +2.39 ns. The
+review did not run the sign-off command, the simulations, the equivalence
+job, DRC, LVS, power or IR drop, and did not check the duty-cycle estimates
+in mode B.
