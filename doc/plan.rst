@@ -839,10 +839,22 @@ drives a pair of inverters beside it (``sg13g2_inv_1`` into
 ``sg13g2_inv_8``), whose weak first stage delays the falling edge and gives
 most of that back, and the gated trees are built from the pair, first, so
 that the tree from the ``lane_clk`` pin sees their latency. At the top the
-switch's NAND stages and the chains of ``sg13g2_buf_8`` that balance the
-top's own registers against the partitions widen the high phase, so the
-leaves of the top's ungated registers take ``sg13g2_buf_4``, whose falling
-edge is 22 to 30 ps faster, and the other top leaves keep ``sg13g2_buf_8``.
+leaves keep ``sg13g2_buf_8``, and the leaves behind a clock gate that drive
+under 60 fF take ``sg13g2_inv_4``. The chains of ``sg13g2_buf_8`` that
+balance the capture row and the band against the partitions widen the
+high phase by about 8 ps a stage, so once the tree is built each sink's
+distortion is estimated, and where it leaves its bounds (40 ps on the
+high side, 25 ps on the low side, with 30 ps added at a partition pin for
+the partition's own, in the sign of the top's figure there, which design
+review W1 finds to be the wrong sign for the partition) a stage on its way swaps ``sg13g2_buf_8`` for
+``sg13g2_buf_4``, whose falling edge is 22 to 30 ps faster, or back. A swap
+stays only if every sink behind it stays within its bounds or comes
+nearer.
+
+The partition's RAMs ask up to 0.46 ns of hold on their inputs at the fast
+corner, and their read paths bind setup, so the leaf buffer of each RAM
+clock pin takes its input from a level of the tree up to 0.3 ns earlier
+at the slow corner than its own.
 
 From the switch a trunk runs north in the central channel to the point
 midway between the two rows' ``lane_clk`` pins (y = 373.8 um and

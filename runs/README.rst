@@ -412,12 +412,199 @@ have no global route, so overflow and DRC counts are not measured there
      - 18,516 and 19,151
      - 330,473 and 496,614
      - *Power and area recovery*
+   * - r12-10
+     - working tree on ``cc6ded2``
+     - ``dtc_antenna``
+     - final, the routed ECO shares the memory pins' ties again (366 ties to 88 within 20 um)
+     - +0.227 / 0 (flow)
+     - +0.043 (flow)
+     - \-
+     - 0
+     - 18,238
+     - 328,455
+     - *Power and area recovery*
+   * - r12-11
+     - working tree on ``cc6ded2``
+     - ``cresco_dtc``
+     - final on r12-10's views, memory ties shared (997 to 311); flat distortion 50 and 52 ps
+     - +0.731 / 0 (flow)
+     - +0.084 (flow)
+     - \-
+     - 0
+     - 18,475
+     - 487,878
+     - *Power and area recovery*
+   * - r12-12
+     - working tree on ``cc6ded2``
+     - ``cresco_dtc``
+     - ``sg13g2_buf_2`` leaves behind the clock gates: flat distortion 81 and 82 ps at the capture row
+     - +0.943 / 0 (flow)
+     - +0.088 (flow)
+     - \-
+     - 0
+     - 18,675
+     - 485,464
+     - *Power and area recovery*
+   * - r12-13
+     - working tree on ``cc6ded2``
+     - ``dtc_antenna``
+     - ``scan_en`` given the whole period in the flow's constraints
+     - +0.262 / 0 (flow)
+     - +0.039 (flow)
+     - \-
+     - 0
+     - 18,262
+     - 327,860
+     - *Power and area recovery*
+   * - r12-14
+     - working tree on ``cc6ded2``
+     - ``dtc_antenna``
+     - as r12-13, sizing down with 0.05 ns kept
+     - +0.089 / 0 (flow)
+     - +0.037 (flow)
+     - \-
+     - 0
+     - 18,259
+     - 327,497
+     - *Power and area recovery*
+   * - r12-15
+     - working tree on ``50a9300``
+     - both
+     - memory ties within 60 um, top gated leaves ``sg13g2_inv_4``: flat distortion 72 ps, pulse width -0.5 ps
+     - partition +0.179, top +0.594 (flow)
+     - partition +0.008, top +0.060 (flow)
+     - \-
+     - 0
+     - 18,149 and 18,213
+     - 327,726 and 482,603
+     - *Power and area recovery*
+   * - r12-16
+     - working tree on ``50a9300``
+     - ``cresco_dtc``
+     - first duty-cycle swaps (one way, bound 45 ps): flat distortion 49 ps
+     - +0.636 / 0 (flow)
+     - +0.048 (flow)
+     - \-
+     - 0
+     - 18,211
+     - 482,705
+     - *Power and area recovery*
+   * - r12-17
+     - ``ec7a696``
+     - both
+     - synthesis keeps the best of four tries: flat distortion 57 ps, skew 0.444 ns
+     - partition +0.109, top +0.442 (flow)
+     - partition +0.068, top +0.055 (flow)
+     - \-
+     - 0
+     - 18,189 and 17,993
+     - 326,024 and 478,913
+     - *Power and area recovery*
+   * - r12-18
+     - ``ca548f9``
+     - ``dtc_antenna``
+     - RAM clock leaves moved up to 0.3 ns earlier in the tree
+     - +0.095 / 0 (flow)
+     - +0.063 (flow)
+     - \-
+     - 0
+     - 18,078
+     - 325,013
+     - *Power and area recovery*
+   * - r12-19
+     - ``ca548f9``
+     - ``cresco_dtc``
+     - r12-17's top on r12-18's views: flat distortion 61 and 64 ps
+     - +0.605 / 0 (flow)
+     - +0.064 (flow)
+     - \-
+     - 0
+     - 18,448
+     - 484,552
+     - *Power and area recovery*
+   * - r12-20
+     - working tree on ``ca548f9``
+     - ``cresco_dtc``
+     - duty-cycle swaps both ways (bound 30 ps), no blanket ``sg13g2_buf_4``: 79 swaps, distortion 38 and 41 ps, 9,674 um2 of hold cells
+     - +0.208 / 0 (flow)
+     - +0.059 (flow)
+     - \-
+     - 0
+     - 18,836
+     - 490,258
+     - *Power and area recovery*
+   * - r12-21
+     - ``c40368f``
+     - ``cresco_dtc``
+     - swaps timed and taken back when out of bounds (bound 40 ps, 14 swaps): distortion 36 and 38 ps, skew 0.508 ns
+     - +0.482 / 0 (flow)
+     - +0.040 (flow)
+     - \-
+     - 0
+     - 18,468
+     - 488,290
+     - *Power and area recovery*
+   * - r12-22
+     - ``a5c38e7``
+     - ``cresco_dtc``
+     - hold repaired on the global routes only where it fails: 109 hold buffers there instead of 490
+     - +0.480 / 0 (flow)
+     - +0.032 (flow)
+     - \-
+     - 0
+     - 18,088
+     - 484,976
+     - *Power and area recovery*
+   * - r12-23
+     - working tree on ``a5c38e7``
+     - ``cresco_dtc``
+     - setup margin 0.15 ns after the tree: the lane reset's recovery path ends at +0.019 ns
+     - +0.019 / 0 (flow)
+     - +0.044 (flow)
+     - \-
+     - 0
+     - 17,908
+     - 480,239
+     - *Power and area recovery*
+   * - r12-24
+     - working tree on ``a5c38e7``
+     - ``cresco_dtc``
+     - ``sg13g2_buf_2`` leaves on every top tree: skew 0.667 ns
+     - +1.047 / 0 (flow)
+     - +0.039 (flow)
+     - \-
+     - 0
+     - 18,290
+     - 482,723
+     - *Power and area recovery*
+   * - r12-25
+     - ``f75bf08``
+     - ``cresco_dtc``
+     - repeaters every 800 um only on the nets into the RAMs: distortion 54 and 55 ps, skew 0.474 ns
+     - +0.714 / 0 (flow)
+     - +0.036 (flow)
+     - \-
+     - 0
+     - 17,906
+     - 480,475
+     - *Power and area recovery*
+   * - r12-26
+     - ``d9e0cb3``
+     - ``cresco_dtc``
+     - repairs price 1% of period at 0.3% of area: distortion 39 and 40 ps, skew 0.542 ns, mode matching 53 ps
+     - +0.509 / 0 (flow)
+     - +0.036 (flow)
+     - \-
+     - 0
+     - 17,729
+     - 478,788
+     - *Power and area recovery*
 
 Other records:
 
 * *Power and area recovery*: release 1.2's analysis of release 1.1's power
-  and cells, the flow's changes by cause, the trial layouts r12-1 to r12-9
-  and the figures before and after.
+  and cells, the flow's changes by cause in two rounds, the trial layouts
+  r12-1 to r12-26 and the figures before and after.
 * *Functional ECO of the clock switch (release 1.1)*: release 1.0 rebuilt
   from its commit, the cones of the changed registers copied into its
   routed top, the spare cells, and the ``[frozen]`` figures.

@@ -327,12 +327,14 @@ and 8.9 mW and 9,200 um2 at the top, so about 21 mW of the chip's
 127.4 mW. These sums count the bounds for setup and electrical repair in
 full and the new gates' area against the saving.
 
-What the flow does now
-----------------------
+First round
+-----------
 
 We judged each change on the layout itself, at placement or after the
 clock tree, and kept the figures of the trial layouts in the run table
-(``runs/README.rst``, rows r12-1 to r12-9). The flow is fast enough on these
+(``runs/README.rst``, rows r12-1 to r12-9). The second round below changed
+the handling of the ties, the top's ungated leaves, the long wires and the
+sizing margin again. The flow is fast enough on these
 levels (two minutes to GDS for the partition, four for the top) that each
 trial went to a routed layout.
 
@@ -396,6 +398,117 @@ trial went to a routed layout.
   synthesized area, is now kept at release 1.1's (1,345.44 x 687.96 um);
   the rule's own outline is reported beside it (1,339.68 x 684.18 um for
   this synthesis).
+
+Second round: area
+------------------
+
+The first round's layouts (r12-9) met both power goals and missed both area
+goals, the partition by 4,473 um2 (330,473) and the top by 16,614 um2
+(496,614). We took each class of the census apart again, found its cause
+in the logs and the layouts, and judged every change on a routed layout
+(rows r12-10 to r12-26). The flow's figures below are its own, from the
+final stage's extraction, and ``python3`` over the routed DEF with the
+census's classes.
+
+- **Tie cells of the memories.** The router's design repair parts any tie
+  that drives a memory or partition pin, at every step that repairs, and
+  says so (``Tie cells held too many pins or too much wire``); its own
+  command that merges ties leaves such pins alone. So the routed ECO now
+  shares them again, once its repairs are done, in groups of up to eight
+  within 60 um along the memory's edge (``flow/eco.tcl``,
+  ``flow/tie_share.tcl``). The partition's 366 tied memory pins take 50
+  ties instead of 366, the top's 997 take 149. Both levels now meet the
+  tie target: 356 ties for 2,731 tied inputs (7.67 each) and 773 for 5,746
+  (7.43). The rerouted tie nets made the extraction list one pair of nodes
+  twice, and one coupling capacitance that joins two nodes of one net, and
+  the timing sessions of ``make clock-measures`` and ``make flat-timing``
+  now let these two warnings stand (``tools/timing_session.sh``).
+- **The partition's scan enable.** The flow's constraints gave
+  ``scan_en`` half the period, as a port budget, to reach its 2,811 pins.
+  The repair then rebuilt the tree for speed (127 buffers over the 407 of
+  the tree), although every sign-off mode holds ``scan_en`` constant. It
+  now gets the whole period in the flow's constraints, which took 1,000 um2
+  of electrical repair off.
+- **Sizing down** keeps 0.05 ns of setup in hand instead of 0.15, which
+  took another 360 um2 off. The extraction has so far added about 0.1 ns to
+  the placement's estimate, so the partition's final flow figure of
+  +0.095 ns stands at about +0.2 ns at sign-off.
+- **Synthesis.** The smallest of four tries at high effort
+  (``tools/synth.tcl``) is 660 um2 smaller in the partition by the
+  synthesis estimate; more tries found nothing smaller.
+- **The partition's RAMs.** Of the partition's 2,910 um2 of hold cells,
+  2,030 stood on the RAMs' inputs: the RAMs ask 0.35 to 0.46 ns of hold at
+  the fast corner. The RAMs' read paths bind setup and their inputs have
+  time to spare, so the leaf buffer of each RAM clock pin now takes its
+  input from a higher level of the tree, up to 0.3 ns earlier at the slow
+  corner (``flow/memory_clocks.tcl``): 700 um2 fewer hold cells. The
+  partition then ends at 325,013 um2.
+- **Port buffers at the top** are ``sg13g2_buf_1`` behind inputs. Outputs
+  keep ``sg13g2_buf_2``: a ``sg13g2_buf_1`` ahead of ``scan_out[16]``, which
+  the placer had pulled towards its partition, drove 0.36 pF against its
+  limit of 0.30.
+- **The top's hold.** The top repairs hold with 0.05 ns in hand after the
+  tree, and with 0.1 ns at the RAMs by a further uncertainty at their clock
+  pins in the flow's constraints. On the global routes the repair then
+  padded another 494 ends that met hold by a few picoseconds, even with a
+  margin of 0.02 ns, since it pads ends that meet narrowly unless its
+  margin lies just under zero. It now repairs there only what fails
+  (``flow/global_route.tcl``), and the ECO repairs what the extracted wires
+  leave short: hold cells fell from 7,561 to 4,260 um2.
+- **The top's clock leaves.** Leaves behind the clock gates switch only
+  while their gate is open, and 587 of them drive under 60 fF; these take
+  ``sg13g2_inv_4`` for ``sg13g2_inv_8`` (``flow/cresco_dtc/gated_leaves.tcl``),
+  about 3,400 um2 less. ``sg13g2_buf_2`` leaves on the gated trees alone
+  (81 ps of distortion) or on every tree (skew 0.667 ns against 0.6) were
+  not kept.
+- **The top's duty cycle.** Any change to the tree moved the distortion,
+  between 50 and 81 ps, and traced stage by stage the cause was the chains
+  that balance the capture row and the band against the partitions. On
+  ``u_adc_capture.lane_data[8]`` ten ``sg13g2_buf_8`` in a row added
+  76 ps, about 8 ps each, to the 26 ps that the switch and the trunk leave.
+  After the tree is built, ``flow/cresco_dtc/duty_chains.tcl`` now times
+  each lane-clock sink's distortion by the placement's estimate and swaps
+  a ``sg13g2_buf_8`` on its way for ``sg13g2_buf_4`` (about 30 ps the other
+  way, more under heavy load) where the high phase is too wide, or the
+  reverse, keeping a swap only if no sink behind it leaves the bounds. The
+  low side's bound is 15 ps tighter, since routing moved it by up to 20 ps
+  against the estimate. The blanket ``sg13g2_buf_4`` on the top's ungated
+  leaves is off. The flat distortion then stays between 36 and 55 ps in
+  every later layout.
+- **Long wires at the top.** The repeaters every 800 um were meant for the
+  nets into the history RAMs. Given to every net, the limit found 468 long
+  nets and took 580 buffers, most of them on the trees of the scan enable
+  and the resets. It now applies to the nets into the RAMs alone, the
+  others being held meanwhile (``flow/cresco_dtc/repair.tcl``): 480,475 um2.
+- **Area for time at the top.** The top's repairs sized and buffered all
+  cells together for slack they did not need: after the tree its setup
+  stood at +0.5 to +1.0 ns by the estimate. With the repairs told that 1%
+  of the period is worth 0.3% of the area instead of the default 1.2%
+  (``flow/cresco_dtc/groups.tcl``), the top ends at 478,788 um2 with
+  +0.509 ns of setup by the flow's extraction.
+
+Tried and not kept:
+
+=====================================================  ==========  =================================================
+change                                                 level       result
+=====================================================  ==========  =================================================
+leaf slew aimed at 0.12 or 0.15 ns (fuller clusters)   partition   329,569 and 330,224 um2: hold cells +3,500 um2
+slack spent for area (``-spend_slack 1``)              partition   330,168 um2, setup +0.043 ns by the flow
+hold margin 0.05 ns with 0.1 ns at the RAMs            partition   90 um2 less, the RAMs hold most hold cells
+``sg13g2_buf_2`` leaves behind the gates               top         485,464 um2, distortion 81 ps
+``sg13g2_buf_2`` leaves on every tree                  top         482,723 um2, skew 0.667 ns
+setup margin 0.2 or 0.15 ns after the tree             top         484,018 and 480,239 um2 (19 ps of setup left)
+sizing down with 0.15 ns kept                          top         the ECO stage met setup failures of 0.4 to 0.8 ns
+capacitance and slew margins of 10% instead of 20%     top         492,310 um2
+ties shared within 200 um instead of 120               both        8 and 3 ties fewer
+only failing paths repaired at placement               top         481,847 um2
+=====================================================  ==========  =================================================
+
+Every change at the top moved the placement, and with it the repair
+classes, by 3,000 to 5,000 um2 from one layout to the next: electrical
+repair ran between 12,500 and 19,500 um2 and hold cells between 3,200 and
+11,100 um2 over these layouts. We judged each change by the class that it
+aimed at, not by the total alone.
 
 Results
 -------
