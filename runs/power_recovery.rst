@@ -498,7 +498,7 @@ hold margin 0.05 ns with 0.1 ns at the RAMs            partition   90 um2 less, 
 ``sg13g2_buf_2`` leaves behind the gates               top         485,464 um2, distortion 81 ps
 ``sg13g2_buf_2`` leaves on every tree                  top         482,723 um2, skew 0.667 ns
 setup margin 0.2 or 0.15 ns after the tree             top         484,018 and 480,239 um2 (19 ps of setup left)
-sizing down with 0.15 ns kept                          top         the ECO stage met setup failures of 0.4 to 0.8 ns
+sizing down with 0.15 ns kept                          top         486,901 and 487,199 um2, setup 0.44 and 0.80 ns short before the ECO
 capacitance and slew margins of 10% instead of 20%     top         492,310 um2
 ties shared within 200 um instead of 120               both        8 and 3 ties fewer
 only failing paths repaired at placement               top         481,847 um2
