@@ -16,19 +16,19 @@ cresco_dtc,bench_test_mode_exits,48
 cresco_dtc,bench_timeout_cycles,129
 cresco_dtc,bench_window_end_ns,170801
 cresco_dtc,bench_window_start_ns,24260.7
-cresco_dtc,cell_area_um2,496614
+cresco_dtc,cell_area_um2,478788
 cresco_dtc,core_area_um2,5.11423e+06
 cresco_dtc,die_area_um2,5.15286e+06
 cresco_dtc,excepted_endpoints,678
 cresco_dtc,exceptions,54
-cresco_dtc,hold_slack_ns,0.072451
+cresco_dtc,hold_slack_ns,0.036565
 cresco_dtc,max_delays_ns,7.142
 cresco_dtc,period_ns,7.142
-cresco_dtc,power_mw,106.457
-cresco_dtc,setup_slack_ns,0.532729
-cresco_dtc,synth_cells,12182
+cresco_dtc,power_mw,106.019
+cresco_dtc,setup_slack_ns,0.608856
+cresco_dtc,synth_cells,12194
 cresco_dtc,timed_endpoints,38735
-cresco_dtc,wire_length_um,2.10804e+06
+cresco_dtc,wire_length_um,2.00753e+06
 dtc_antenna,bench_cycles,20518
 dtc_antenna,bench_lane_throughput,1
 dtc_antenna,bench_lane_transfer_cycles,10
@@ -40,15 +40,15 @@ dtc_antenna,bench_rate_changes,200
 dtc_antenna,bench_timeout_cycles,129
 dtc_antenna,bench_window_end_ns,170801
 dtc_antenna,bench_window_start_ns,24260.7
-dtc_antenna,cell_area_um2,330473
+dtc_antenna,cell_area_um2,325013
 dtc_antenna,core_area_um2,910212
 dtc_antenna,die_area_um2,925609
 dtc_antenna,excepted_endpoints,0
 dtc_antenna,exceptions,8
-dtc_antenna,hold_slack_ns,0.048814
+dtc_antenna,hold_slack_ns,0.056655
 dtc_antenna,period_ns,7.142
-dtc_antenna,power_mw,24.0645
-dtc_antenna,setup_slack_ns,0.315938
-dtc_antenna,synth_cells,15568
+dtc_antenna,power_mw,23.9638
+dtc_antenna,setup_slack_ns,0.173739
+dtc_antenna,synth_cells,15546
 dtc_antenna,timed_endpoints,18262
-dtc_antenna,wire_length_um,757213
+dtc_antenna,wire_length_um,772679
