@@ -68,11 +68,11 @@ Clocks
   middle of the south edge. Both must rest low when stopped, because the
   clock switch treats a stopped clock as off and passes a high level.
 * The block's constraints take both sample clocks at 50% duty cycle. Its
-  own tree narrows the narrowest phase at a register by up to 56 ps at the
-  slow corner in release 1.2 (40 ps in release 1.1), and the lane clock's
-  pulse limit of 3.5 ns then leaves 16 ps (flat timing, func_a, slow, release
-  1.2 run). Each phase of ``clk_a`` at the pin must therefore last at least
-  3.555 ns. ``clk_b`` has 0.91 ns in hand.
+  own tree narrows the narrowest phase at a register by up to 40 ps at the
+  slow corner in release 1.2 (40 ps in release 1.1 as well), and the lane
+  clock's pulse limit of 3.5 ns then leaves 26 ps (flat timing, func_a,
+  slow, release 1.2 run). Each phase of ``clk_a`` at the pin must therefore
+  last at least 3.545 ns. ``clk_b`` has 0.92 ns in hand.
 * ``clk_hk`` (50 MHz) must run whenever the register port is used or a rate
   change is wanted. The clock-presence flags and the rate select are counted
   in it.
@@ -91,7 +91,8 @@ ADC timing
 The ADC times its data to the block's ADC port registers, which the lane
 clock reaches a fixed time after the sample-clock pin. The same board timing
 serves both rates, because the arrival at these registers is matched
-between modes within 3 ps in release 1.2 (specification 150 ps).
+between modes within 53 ps in release 1.2 (specification 150 ps; design
+review W2).
 
 .. list-table::
    :header-rows: 1
@@ -101,21 +102,22 @@ between modes within 3 ps in release 1.2 (specification 150 ps).
      - func_a against func_b (ps)
    * - slow
      - 2.404
-     - 3
+     - 53
    * - typical
      - 1.523
-     - 2
+     - 30
    * - fast
      - 1.028
-     - 2
+     - 16
 
 The arrivals are release 1.0's. In the clock measures of the release 1.1
 run the mean late rising arrival at these 81 registers lies 8 ps (slow),
 5 ps (typical) and 3 ps (fast) later than in release 1.0's run, taken the
 same way in both. Release 1.2's new tree reaches them later again, by
-248 ps (slow), 155 ps (typical) and 112 ps (fast) against release 1.1,
-taken the same way, so a board timed to release 1.1 must move its data
-window by that much. The matching column is release 1.2's: 3, 2 and 2 ps.
+284 ps (slow), 169 ps (typical) and 110 ps (fast) against release 1.1,
+taken the same way (mean 2.754, 1.692 and 1.104 ns in func_a), so a board
+timed to release 1.1 must move its data window by that much. The matching
+column is release 1.2's: 53, 30 and 16 ps.
 
 Data must arrive at the pin no later than 3.2 ns (A) or 4.0 ns (B) after
 the clock edge at those registers, and stay at least 0.6 ns after it.
@@ -234,7 +236,7 @@ by metal alone, and release 1.2 keeps the same groups and mix. They are
 placed with the rest of the top before legalization, their inputs share
 the top's tie cells, their outputs are open, and they are held
 ``dont_touch``. The plan (*Spare cells*) gives the mix. The boxes below are
-the cells' origins in the final layout of release 1.2.
+the cells' origins in the final layout of release 1.2 (its release run).
 
 .. list-table::
    :header-rows: 1
@@ -247,28 +249,28 @@ the cells' origins in the final layout of release 1.2.
    * - ``spare_switch_*``, by the clock switch
      - 22
      - 4
-     - 1,359.8 to 1,392.0
-     - 3.8 to 30.2
+     - 1,370.9 to 1,394.9
+     - 3.8 to 37.8
    * - ``spare_bridge_*``, by the register bridge
      - 20
      - 2
-     - 194.4 to 212.6
-     - 1,481.8 to 1,493.1
+     - 278.4 to 301.4
+     - 1,485.5 to 1,496.9
    * - ``spare_estimator_west_*``
      - 20
      - 2
-     - 1,800.5 to 1,824.5
+     - 1,796.6 to 1,825.0
      - 1,689.7 to 1,701.0
    * - ``spare_estimator_east_*``
      - 20
      - 2
-     - 2,198.9 to 2,213.8
-     - 1,685.9 to 1,704.8
+     - 2,197.4 to 2,215.7
+     - 1,689.7 to 1,701.0
    * - ``spare_keep_out_*``, south-west of the keep-out
      - 20
      - 2
-     - 2,550.7 to 2,571.4
-     - 1,629.2 to 1,640.5
+     - 2,550.2 to 2,574.2
+     - 1,625.4 to 1,640.5
 
 The counts are of the gates and flops alone: their tie cells are the
 top's shared ones.

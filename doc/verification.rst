@@ -81,12 +81,13 @@ partition's FIR product registers of lanes 0 and 1
 covers them through every output and memory pin that they reach, so on
 the release 1.1 layouts no point rests on random cycles alone.
 
-On the release 1.2 layouts (the release 1.2 run, ``make signoff`` at
-``7a319f3`` on the layouts of the ``--record`` run at ``763e698``) the
-sign-off rtl check leaves 145 of the partition's 8,931 compare points to
-random cycles, again the FIR products, and passes at the top. The job
-proves both final netlists in full on eight threads (partition 91 s, top
-6 s), so these points have a full proof at sign-off too.
+On release 1.2's first layouts (``make signoff`` at ``7a319f3``) the
+sign-off rtl check left 145 of the partition's 8,931 compare points to
+random cycles, again the FIR products, and on its released layouts (the
+release run at ``8e16cac``) it leaves 139, and passes at the top. The job
+proves both final netlists in full on eight threads (on the released
+layouts partition 7 s, top 5 s; 91 s and 6 s on the first), so these
+points have a full proof at sign-off too.
 
 Reset and scan checks
 ---------------------
