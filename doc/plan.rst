@@ -874,19 +874,19 @@ pulse limit, so the tree's duty-cycle distortion is held under 60 ps.
    * - figure
      - target
      - measured where
-     - released layout, slow corner
+     - release 1.2, slow corner
    * - insertion from either sample-clock port
      - at most 5.1 ns
      - routed database, every corner
-     - 2.59 ns
+     - 2.92 ns
    * - skew across partitions and top
      - at most 0.6 ns
      - routed database, every corner
-     - 0.21 ns
+     - 0.542 ns
    * - clock arrival at the ADC port registers, mode A against mode B
      - at most 150 ps
      - routed database, every corner
-     - 8 ps
+     - 53 ps
    * - duty-cycle distortion (rising against falling insertion at the
        leaves)
      - under 60 ps
@@ -896,11 +896,11 @@ pulse limit, so the tree's duty-cycle distortion is held under 60 ps.
      - at least 3.5 ns
      - 200 rate changes at random phases, RTL and netlist, and the
        netlist with the timer's SDF
-     - 3.549 ns
+     - 3.551 ns
    * - lane-clock pulse at every clock pin
      - at least 3.5 ns
      - timer, flat and at each level
-     - 3.531 ns
+     - 3.526 ns
 
 Scan and clock gating
 ---------------------
