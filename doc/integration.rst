@@ -341,8 +341,9 @@ while B is selected), and that clock restarts so that its first rising
 edge comes just after the enable's clear, which follows one ``clk_hk``
 cycle after the switch starts leaving. The timed runs of the record
 *Sample-clock pauses on the timed netlists (U3)* bound it on release 1.1's
-layout, and ``make clock-pause-leave`` on release 1.2's finds the same
-widths, 143 to 219 ps (slow) and 31 to 51 ps (fast) after the clear:
+layout, and ``make clock-pause-leave`` on release 1.2's released layout
+finds the same widths, 107 to 220 ps (slow) and 30 to 52 ps (fast) after
+the clear. The table gives release 1.1's:
 
 .. list-table::
    :header-rows: 1
