@@ -17,39 +17,34 @@ The routed partition is in `doc/images/dtc_antenna_routed.png`.
 
 ## Status
 
-**Signed off: release 1.1. Built and checked, not released: release 1.2.**
+**Signed off: release 1.2** (release 1.1 before it).
 
-Release 1.2 recovers power on a new layout of both levels, pin-compatible
-with release 1.1: the same outlines, ports, pin shapes and pin order, the
-same partition and SRAM placement at the top, and the same spare-cell
-groups. Register banks that hold through most of a frame are now
-clock-gated (design review rows V1 to V7), and the flow shares tie cells,
-builds the reset and scan-enable trees by place, sizes the clock leaves for
-their loads and keeps no repair buffers of placement (run record *Power and
-area recovery*). The chip draws 106.5 mW on the bench's workload, against
-127.4 mW in release 1.1, and both levels meet their power goals.
+Release 1.2 recovers power and area on a new layout of both levels,
+pin-compatible with release 1.1: the same outlines, ports, pin shapes and
+pin order, the same partition and SRAM placement at the top, and the same
+spare-cell groups. Register banks that hold through most of a frame are now
+clock-gated (design review rows V1 to V7). The flow shares tie cells, also
+those of the memories' pins after the router's repairs, builds the reset and
+scan-enable trees by place, sizes the clock leaves for their loads, clocks
+the partition's RAMs earlier to spare hold cells, keeps the top's duty cycle
+by swapping buffer stages on its balancing chains, and repairs only what the
+layout needs (run record *Power and area recovery*, review rows W1 to W5).
+The chip draws 106.0 mW on the bench's workload, against 127.4 mW in
+release 1.1, and each level meets its power and cell-area goals.
 
-The release 1.2 run gave SIGNOFF OPEN at both levels: 30 checks pass at
-each, `frozen` (on release 1.1's final DEFs), `lock`, `record` and the
-power goals among them, and every project script passed on the same
-layouts (4,787 s). `make handoff` then built the hand-off views and their
-MANIFEST from these layouts. Excerpts are in `runs/signoff_dtc_antenna.txt` and
-`runs/signoff_cresco_dtc.txt` (release 1.1's in
-`runs/signoff_release_1_1_LEVEL.txt`). Three items stand in
-`signoff/pending`, so release 1.2 is not released:
-
-- the cell-area goals: the partition has 330,473 um2 against 326,000
-  (release 1.1: 334,436), the top 496,614 um2 against 480,000 (494,489);
-- the top's tie cells: 1,620 for 5,746 tied inputs, against one for every
-  four, because the router gives each of the 997 tied memory pins its own;
-- the residual window of leaving a restarting clock, from release 1.1
-  (plan, *Residual window*), which logic cannot close.
-
-The pending rows give the three attempts at each target and what limits
-it. The figures below come from the release 1.2 run: `make signoff` at
-commit `7a319f3`, whose layouts are those of the `--record` run at
-`763e698` that renewed `runs/signoff.csv`. Release 1.1's figures come from
-its release run (see *Releases*).
+The release run, `make signoff SIGNOFF_FLAGS=--release` at commit
+`8e16cac`, gave SIGNOFF PASS at both levels (31 checks for the partition,
+32 for the top), with `frozen` (on release 1.1's final DEFs), `goals`,
+`record` and `lock` passing, and every project script
+passed on the same layouts. The `make signoff SIGNOFF_FLAGS=--record` run
+at `f50fbf7` before it renewed `runs/signoff.csv` on the same layouts.
+`make handoff` then built the hand-off views and their MANIFEST. Excerpts
+are in `runs/signoff_dtc_antenna.txt` and `runs/signoff_cresco_dtc.txt`
+(release 1.1's in `runs/signoff_release_1_1_LEVEL.txt`). One item stands in
+`signoff/pending`, as in release 1.1: the residual window of leaving a
+restarting clock (plan, *Residual window*), which logic cannot close. The
+figures below come from the release run. Release 1.1's come from its
+release run (see *Releases*).
 
 IR drop at both levels is judged with ideal supplies on each level's own
 supply pins, and metal density is not checked.
@@ -61,30 +56,34 @@ supply pins, and metal density is not checked.
 | loop capture and convergence | +-LAGS/2 = +-5 samples, both modes | captured, within 3/64 sample of the model's target (bit-exact with the model) | bench `+test=loop_a`, `+test=loop_b`; `python3 model/check_loop.py` |
 | complete integrations in the dump store | at least 10 | 11 (LAGS = 10), ten read back and compared | bench `+test=loop_a`, `+test=loop_b` |
 | lane-clock pulse over 200 rate changes, RTL | none under 3.5 ns | none (assertions at the switch and every partition pin) | bench `+test=rate_change` |
-| same on the routed netlists | none under 3.5 ns | zero-delay: 3.571 ns at the switch and every `lane_clk` pin; with the timer's SDF: 3.548 ns at the `lane_clk` pins and 3.550 ns at the switch (slow), 3.557 ns (fast) | `make rate-change-netlist`, `make rate-change-sdf` |
-| power on the bench's workload | release 1.2's goals: at most 25.0 mW a partition, 114.0 mW the chip | 24.06 mW a partition, 106.46 mW the chip (top's own cells 10.20 mW) | sign-off runs |
-| cell area | release 1.2's goals: at most 326,000 um2 a partition, 480,000 um2 the top | 330,473 um2 and 496,614 um2: missed, in `signoff/pending` | sign-off runs |
-| cells, all levels | about 79,000 | 74,454 synthesized (4 x 15,568 + 12,182); 93,215 routed with tree, buffers, repair and the 102 spare gates and flops, whose inputs now share the tie cells (4 x 18,516 + 19,151) | release 1.2 run |
-| partition utilization | 53 +- 2% | 52.3% routed, in release 1.1's outline | `make check-floorplan-final-dtc_antenna` |
-| partition timing, slow / fast | setup and hold met | +0.316 ns / +0.049 ns at sign-off | sign-off runs |
-| top timing, slow / fast | setup and hold met | +0.533 ns / +0.072 ns at sign-off | sign-off runs |
-| flat timing, both levels | setup and hold met | func_a +0.227 ns / +0.045 ns, func_b +2.013 / +0.045, shift +5.668 / +0.045 | `make flat-timing` |
-| lane-clock pulse at every clock pin | at least 3.5 ns high and low | slack +0.016 ns flat (func_a, slow), +0.039 (fast); each level alone passes at sign-off | `make flat-timing`, sign-off runs |
-| lane-clock insertion from either port | at most 5.1 ns | 2.77 ns (slow), 1.70 (typical), 1.12 (fast) | `make clock-measures` |
-| skew across partitions and top | at most 0.6 ns | 0.370 ns (slow), 0.215 (typical), 0.134 (fast) | `make clock-measures` |
-| mode matching at the ADC port registers | at most 150 ps | 3 ps (slow), 2 (typical), 2 (fast) | `make clock-measures` |
-| duty-cycle distortion, slow | under 60 ps | 55 ps (func_a), 56 (func_b); 35 ps for the partition alone from its sign-off driver | `make clock-measures` |
-| outline | 1.5:1, 200 x 200 um keep-out | 2,780.16 x 1,853.44 um (1.500:1), keep-out empty on every layer; floorplan check passes 94,117 checks (partition 2,994) | `make check-floorplan-final-cresco_dtc` |
+| same on the routed netlists | none under 3.5 ns | zero-delay: 3.571 ns at the switch and every `lane_clk` pin; with the timer's SDF: 3.551 ns at the switch and 3.560 ns at the `lane_clk` pins (slow), 3.563 and 3.567 ns (fast) | `make rate-change-netlist`, `make rate-change-sdf` |
+| power on the bench's workload | release 1.2's goals: at most 25.0 mW a partition, 114.0 mW the chip | 23.96 mW a partition, 106.02 mW the chip (top's own cells 10.16 mW) | sign-off runs |
+| cell area | release 1.2's goals: at most 326,000 um2 a partition, 480,000 um2 the top | 325,013 um2 and 478,788 um2 | sign-off runs |
+| tie cells | release 1.2's target: at most one for every four tied inputs | partition 356 for 2,731 (7.67 each), top 774 for 5,746 (7.42) | routed DEFs |
+| cells, all levels | about 79,000 | 74,378 synthesized (4 x 15,546 + 12,194); 90,041 routed with tree, buffers, repair and the 102 spare gates and flops (4 x 18,078 + 17,729) | release run |
+| partition utilization | 53 +- 2% | 51.7% routed, in release 1.1's outline | sign-off run |
+| partition timing, slow / fast | setup and hold met | +0.174 ns / +0.057 ns at sign-off | sign-off runs |
+| top timing, slow / fast | setup and hold met | +0.609 ns / +0.037 ns at sign-off | sign-off runs |
+| flat timing, both levels | setup and hold met | func_a +0.095 ns / +0.036 ns, func_b +1.881 / +0.036, shift +5.443 / +0.036 | `make flat-timing` |
+| lane-clock pulse at every clock pin | at least 3.5 ns high and low | slack +0.026 ns flat (func_a, slow), +0.044 (fast); each level alone passes at sign-off | `make flat-timing`, sign-off runs |
+| lane-clock insertion from either port | at most 5.1 ns | 2.92 ns (slow), 1.78 (typical), 1.15 (fast) | `make clock-measures` |
+| skew across partitions and top | at most 0.6 ns | 0.542 ns (slow), 0.311 (typical), 0.180 (fast) | `make clock-measures` |
+| mode matching at the ADC port registers | at most 150 ps | 53 ps (slow), 30 (typical), 16 (fast); review row W2 | `make clock-measures` |
+| duty-cycle distortion, slow | under 60 ps | 39 ps (func_a), 40 (func_b); 31 ps for the partition alone from its sign-off driver | `make clock-measures` |
+| outline | 1.5:1, 200 x 200 um keep-out | 2,780.16 x 1,853.44 um (1.500:1), keep-out empty on every layer; floorplan check passes 94,082 checks (partition 2,994) | `make check-floorplan-final-cresco_dtc` |
 | top channels | at most 30 um | 29.76 um between columns, 29.82 um between rows, as in release 1.1 | floorplan check |
 | scan chains | at most 600 flops | partition 469, top 547; the flush passes through all 35 chains of the routed netlists | `make scan-flush-dtc_antenna`, `make scan-flush-cresco_dtc` |
-| test-mode exit with `clk_hk` running (review U2) | both gates never on, no pulse under 3.5 ns, settled within 32 `clk_hk` cycles | RTL: 48 exits pass; timed netlists: 1,564 exits a corner pass (3.548 ns slow, 3.557 ns fast) | `make test-exit-rtl`, `make test-exit-sdf` |
-| pause of the selected sample clock (review U3) | no pulse under 3.5 ns, no timing check at the gate latch | passes at slow and fast (shortest phase 3.548 ns slow) | `make clock-pause-selected` |
-| leaving a paused clock that restarts | residual window (plan) | latch setup violations in a 70-ps window (slow), 20 to 30 ps (fast), as in release 1.1; listed in `signoff/pending` | `make clock-pause-leave` |
+| test-mode exit with `clk_hk` running (review U2) | both gates never on, no pulse under 3.5 ns, settled within 32 `clk_hk` cycles | RTL: 48 exits pass; timed netlists: 1,564 exits a corner pass (3.551 ns slow, 3.563 ns fast) | `make test-exit-rtl`, `make test-exit-sdf` |
+| pause of the selected sample clock (review U3) | no pulse under 3.5 ns, no timing check at the gate latch | passes at slow and fast (shortest phase 3.551 ns slow) | `make clock-pause-selected` |
+| leaving a paused clock that restarts | residual window (plan) | latch setup violations in a 60 to 70-ps window (slow), 20 to 30 ps (fast), as in release 1.1; listed in `signoff/pending` | `make clock-pause-leave` |
 | no control output unknown after reset | four-state run | passes on the RTL and both levels' routed netlists | `make xcheck` |
-| final netlists equal to the RTL | full proof | the project's equivalence job proves both final netlists (partition 91 s, top 6 s); the sign-off command's rtl check leaves 145 of the partition's 8,931 compare points (the FIR products) to random cycles | `make equivalence-final-LEVEL`, sign-off runs |
+| final netlists equal to the RTL | full proof | the project's equivalence job proves both final netlists (partition 7 s, top 5 s); the sign-off command's rtl check leaves 139 of the partition's 8,931 compare points (the FIR products) to random cycles | `make equivalence-final-LEVEL`, sign-off runs |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.04%, top 0.08% (ideal supplies on each level's own supply pins) | sign-off runs |
 | coverage | 90% of lines and branches | partition 99.4% / 99.2%, top 99.5% / 99.1% | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20, top 26 of 30 and 18 of 20; every survivor is argued in `tb/README.rst`, three of release 1.2's as weaknesses of the locked bench | sign-off runs |
+
+The partition's utilization fell from 52.8% in release 1.1 to 51.7%, still
+within the plan's 53 +- 2% at the kept outline.
 
 The sign-off command's rtl check compares each final netlist with the RTL
 and leaves a point that it cannot decide to 64 random runs of 20,000
@@ -101,22 +100,26 @@ column is its own cells and SRAMs; the chip adds four partitions.
 
 | class | partition 1.1 | partition 1.2 | top 1.1 | top 1.2 |
 | --- | ---: | ---: | ---: | ---: |
-| clock tree (buffers, switch, gates), mW | 5.305 | 3.342 | 6.672 | 3.403 |
-| flops clocked every cycle, mW | 10.905 | 9.912 | 11.389 | 4.360 |
-| gated flops, mW | 0.809 | 0.876 | 0.449 | 0.597 |
-| logic, mW | 3.245 | 3.228 | 0.344 | 0.316 |
-| repair cells and port buffers, mW | 0.610 | 0.780 | 1.057 | 1.254 |
-| SRAMs, mW | 5.929 | 5.929 | 0.268 | 0.268 |
-| total, mW | 26.80 | 24.06 | 20.18 | 10.20 |
-| chip, mW | | | 127.40 | 106.46 |
-| cell area, um2 | 334,436 | 330,473 | 494,489 | 496,614 |
+| clock tree (buffers, switch, gates), mW | 5.305 | 3.428 | 6.672 | 3.593 |
+| flops clocked every cycle, mW | 10.905 | 9.935 | 11.389 | 4.437 |
+| gated flops, mW | 0.809 | 0.864 | 0.449 | 0.593 |
+| logic, mW | 3.245 | 3.236 | 0.344 | 0.311 |
+| repair cells and port buffers, mW | 0.610 | 0.570 | 1.057 | 0.961 |
+| SRAMs, mW | 5.929 | 5.930 | 0.268 | 0.268 |
+| total, mW | 26.80 | 23.96 | 20.18 | 10.16 |
+| chip, mW | | | 127.40 | 106.02 |
+| cell area, um2 | 334,436 | 325,013 | 494,489 | 478,788 |
 
 The flops that hold through a frame now draw 0.1 to 0.9 uW where they drew
 5 to 6 uW, and the partition's clock leaves draw a quarter as much. Of the
-area, the tie cells, the clock leaves and the synthesis gave back about
-9,000 um2 a partition, and the gated trees built first for the duty cycle,
-the fanout limit on the scan enable and the repeaters of the top's long
-wires took most of it again (run record *Power and area recovery*).
+area, a first layout of release 1.2 (330,473 and 496,614 um2) took back in
+tree, hold and repeater cells most of what the shared ties, the clock leaves
+and the synthesis had given. The second layout found the cause of each
+class: ties of the memories' pins parted by the router's repairs, a scan
+enable timed at half the period in the flow, hold cells on the partition's
+RAM inputs, hold padding on the top's global routes, repeaters on every
+long net where the RAMs' inputs alone needed them, and repairs that bought
+slack the top did not need (run record *Power and area recovery*).
 
 ### Cells by cause
 
@@ -126,40 +129,42 @@ partition and 11,000 at the top:
 
 | class | partition 1.1 | partition 1.2 | top 1.1 | top 1.2 |
 | --- | ---: | ---: | ---: | ---: |
-| logic | 12,612 | 12,675 | 6,205 | 6,993 |
+| logic | 12,612 | 12,819 | 6,205 | 6,743 |
 | flops | 2,811 | 2,811 | 5,666 | 5,666 |
 | clock gates | 25 | 34 | 46 | 64 |
 | clock switch and test muxes | 0 | 0 | 11 | 11 |
-| clock tree | 479 | 609 | 1,001 | 1,069 |
-| port buffers | 130 | 130 | 310 | 310 |
-| setup repair | 1,386 | 559 | 1,064 | 463 |
-| hold repair | 140 | 241 | 492 | 570 |
-| electrical repair | 156 | 772 | 1,881 | 1,838 |
-| antenna diodes | 13 | 12 | 545 | 547 |
-| tie cells | 724 | 673 | 1,681 | 1,620 |
-| tied inputs for each tie cell | 3.77 | 4.06 | 3.42 | 3.55 |
-| total | 18,476 | 18,516 | 18,902 | 19,151 |
+| clock tree | 479 | 641 | 1,001 | 1,086 |
+| port buffers | 130 | 130 | 310 | 309 |
+| setup repair | 1,386 | 450 | 1,064 | 1,030 |
+| hold repair | 140 | 209 | 492 | 236 |
+| electrical repair | 156 | 605 | 1,881 | 1,260 |
+| antenna diodes | 13 | 23 | 545 | 550 |
+| tie cells | 724 | 356 | 1,681 | 774 |
+| tied inputs for each tie cell | 3.77 | 7.67 | 3.42 | 7.42 |
+| total | 18,476 | 18,078 | 18,902 | 17,729 |
 | estimate | 17,000 | 17,000 | 11,000 | 11,000 |
 
 The tie ratio is counted on the routed DEFs: 2,731 tied inputs in the
 partition and 5,746 at the top, of which 366 and 997 are memory pins. The
-top's flops include the four dump receivers' 2,560 (plan, *Scan and clock
-gating*) and the twelve spare flops, and every flop without a reset takes a
-tie cell on its reset pin, since every flop of the kit has one. The four
-partitions and the top come to 93,215 routed cells, and 74,454 synthesized,
-against about 79,000.
+logic includes the trees that the flow builds by place for the scan
+enable and a reset (partition 404 and 63 buffers, top 804 and 113). The top's flops
+include the four dump receivers' 2,560 (plan, *Scan and clock gating*) and
+the twelve spare flops, and every flop without a reset takes a tie cell on
+its reset pin, since every flop of the kit has one. The four partitions and
+the top come to 90,041 routed cells, and 74,378 synthesized, against about
+79,000.
 
 ## Releases
 
-| item | release 1.2 (not released) | release 1.1 | release 1.0 |
+| item | release 1.2 | release 1.1 | release 1.0 |
 | --- | --- | --- | --- |
-| commit | `7a319f3` (layouts of the `--record` run at `763e698`) | `8563fd5` (its layouts byte for byte those of `fbbd92d`) | `cbad00f` |
+| commit | `8e16cac` (the `--record` run at `f50fbf7` on the same layouts) | `8563fd5` (its layouts byte for byte those of `fbbd92d`) | `cbad00f` |
 | what changed | clock gating of the banks that hold, a new layout of both levels for power and area, pin-compatible with release 1.1 (`[frozen]` on its final DEFs), equivalence on the final netlists | the clock switch's sequencer, test-mode hold and clears (review rows U2 to U8), as a functional ECO on release 1.0's routed top, and 132 spare cells; the partition unchanged | first release |
-| run | `make signoff` on the checkout, after `make signoff SIGNOFF_FLAGS=--record`; no `--release` run, since items stand open | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits | the same |
-| `dtc_antenna` | SIGNOFF OPEN, 30 checks pass, the cell-area goal open (pending); frozen on release 1.1: ports, pins, pin order and outline unchanged | SIGNOFF PASS, 30 checks (frozen, rebuilt, levels and faults not applicable); layout equal to release 1.0's | SIGNOFF PASS, 30 checks |
-| `cresco_dtc` | SIGNOFF OPEN, 30 checks pass, the cell-area goal and the levels check (the partition open) pending; frozen on release 1.1 as the partition | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.0: 227 cells added, 41 removed, 0 moved, 313 nets rerouted | SIGNOFF PASS, 31 checks |
+| run | `make signoff SIGNOFF_FLAGS=--release`, after `make signoff SIGNOFF_FLAGS=--record`, then `make handoff`, on the checkout beside the locked limits | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits | the same |
+| `dtc_antenna` | SIGNOFF PASS, 31 checks (rebuilt, levels and faults not applicable); frozen on release 1.1: ports, pins, pin order and outline unchanged, 3,087 cells added, 3,495 removed, 14,968 moved, 21,280 nets rerouted | SIGNOFF PASS, 30 checks (frozen, rebuilt, levels and faults not applicable); layout equal to release 1.0's | SIGNOFF PASS, 30 checks |
+| `cresco_dtc` | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.1 as the partition: 5,320 cells added, 6,498 removed, 11,745 moved, 24,054 nets rerouted | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.0: 227 cells added, 41 removed, 0 moved, 313 nets rerouted | SIGNOFF PASS, 31 checks |
 | project scripts | all passed | all passed, with the test-mode exit and selected-clock pause runs | all passed |
-| open items | the cell-area goals, the top's tie ratio, the residual window | the residual window of leaving a restarting clock, in `signoff/pending` | none in `signoff/pending`; U2 and U3 were weaknesses without a test |
+| open items | the residual window of leaving a restarting clock, in `signoff/pending` | the same | none in `signoff/pending`; U2 and U3 were weaknesses without a test |
 
 `make release-1.1` rebuilds release 1.1 from its commit in a work tree of
 its own under `build/release_1_1/`, with its own flow (which builds release
@@ -233,8 +238,10 @@ Other targets:
   SPEF at each corner, and standalone SDC for the three modes. The
   integration notes describe them.
 - `make eco-LEVEL`: the ECO stage on the routed database, which
-  `make final-LEVEL` runs too. It passes the database on unchanged when no
-  limit is broken.
+  `make final-LEVEL` runs too. It repairs what the extracted wires break and
+  then shares the tie cells of the memories' and partitions' pins, which the
+  router's repairs gave one each, and passes the database on unchanged when
+  neither is needed.
 
 `build/` holds every result. Make it a link to a scratch folder before the
 first run; `.ci/run` makes a plain folder when none is there.
