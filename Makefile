@@ -15,6 +15,7 @@ include scripts/clock_pause.mk
 include scripts/test_exit.mk
 include scripts/power.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # MODEL AND CASES
 cases:
@@ -42,7 +43,9 @@ early-cresco_dtc-synth: build/cresco_dtc/synth.v
 
 # SIGN-OFF
 # Release 1.1 from its own commit, whose final DEFs are the starts of both
-# levels' frozen checks, then every level from the checkout to GDS, the sign-off command on each level,
+# levels' frozen checks, then every level from the checkout to GDS and the
+# clock ECO of release 1.3 on the top, the sign-off command on each level
+# and on the ECO,
 # then the project's own scripts on the final layouts and netlists. The top's
 # make starts only once the partition's routed views exist, because make
 # picks the views that it finds when it reads the flow's rules. Every step
@@ -54,7 +57,7 @@ SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresc
   equivalence-final-dtc_antenna equivalence-final-cresco_dtc \
   clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
   xcheck rate-change-netlist rate-change-sdf cell-census check-release-1.1 power-breakdown \
-  test-exit-rtl test-exit-sdf clock-pause-selected
+  test-exit-rtl test-exit-sdf clock-pause-selected check-release-1.2 eco-checks
 SIGNOFF_SETTINGS := SCAN_NETLIST_dtc_antenna=$(FLOW_BUILD)/dtc_antenna/final.v \
   SCAN_NETLIST_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v \
   XCHECK_VIEWS="rtl dtc_antenna_final cresco_dtc_final"
@@ -68,7 +71,7 @@ signoff:
 
 signoff-levels: signoff-builds
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) cresco_dtc_eco; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
@@ -82,7 +85,7 @@ signoff-builds:
 	status=0; \
 	nice -n 5 $(MAKE) release-1.1 > $(RELEASE_1_1_DIR)/make.log 2>&1 & release=$$!; \
 	{ $(MAKE) final-dtc_antenna && $(MAKE) abstract-dtc_antenna \
-	  && $(MAKE) final-cresco_dtc views-cresco_dtc; } || status=1; \
+	  && $(MAKE) final-cresco_dtc views-cresco_dtc && $(MAKE) final-release-1.3; } || status=1; \
 	wait $$release || { tail -20 $(RELEASE_1_1_DIR)/make.log; echo "release-1.1 failed, see $(RELEASE_1_1_DIR)/make.log"; status=1; }; \
 	exit $$status
 
