@@ -164,3 +164,13 @@ ECO_CHECK_SETTINGS := FLOW_BUILD=$(ECO_DIR) $(addprefix -o ,$(ECO_AS_BUILT)) CLO
 .PHONY: eco-checks
 eco-checks: final-release-1.3
 	$(MAKE) -k $(ECO_CHECKS) $(ECO_CHECK_SETTINGS)
+
+# HAND-OFF
+# The views of release 1.3, from release 1.2's partition and the ECO top,
+# into build/handoff as before
+ECO_HANDOFF_RELEASE := release 1.3, release 1.2's partition and the top after the clock ECO of eco/lane_clock.tcl
+
+.PHONY: handoff
+handoff: final-release-1.3
+	$(MAKE) handoff-views FLOW_BUILD=$(ECO_DIR) $(addprefix -o ,$(ECO_AS_BUILT)) \
+	  HANDOFF=$(FLOW_BUILD)/handoff HANDOFF_WORK=$(FLOW_BUILD)/handoff_work HANDOFF_RELEASE="$(ECO_HANDOFF_RELEASE)"

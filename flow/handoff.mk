@@ -145,7 +145,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval handoff_about_dtc_antenna_$(corner).l
 $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) flow/handoff.mk
 	rm -f $@ $@.new
 	printf '# %s\n' \
-	  "Hand-off views of cresco_dtc, built by make handoff from the layouts of make signoff." \
+	  "Hand-off views of cresco_dtc, built by make handoff from the layouts of make signoff: $(HANDOFF_RELEASE)." \
 	  "Corners: $(handoff_corner_names)." \
 	  "Timing models: each mode has its own. In func_a the ADC, channelizer and scan output arcs" \
 	  "relate to clk_a and in func_b to clk_b, the lane clock of each mode; the register port relates" \
@@ -159,8 +159,11 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) flow/handoff.mk
 	mv $@.new $@
 	cat $@
 
-.PHONY: handoff
-handoff: $(HANDOFF)/MANIFEST
+# make handoff (eco/eco.mk) builds these views of the release's layouts
+HANDOFF_RELEASE ?= the layouts in $(FLOW_BUILD)
+
+.PHONY: handoff-views
+handoff-views: $(HANDOFF)/MANIFEST
 
 # SDC AGAINST SIGN-OFF
 # Each written SDC with the hand-off netlists and wires, the top alone and
