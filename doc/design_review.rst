@@ -429,11 +429,16 @@ exist yet.
        would take the same swap, and routing has moved the low side by
        20 ps more than the estimate, which comes to -61 ps against 60.
      - low
-     - None in this release. With the signed range the top's layout moved
-       to 480,083 um2, over its cell-area goal, and both layouts meet every
-       clock limit (this one: 39 and 40 ps flat). The next layout of the
-       top takes the range.
-     - ``make clock-measures`` (distortion of every register, both levels)
+     - Release 1.3's clock ECO (``eco/lane_clock.tcl``) counts every
+       partition pin with the signed difference of the partition's own
+       slow timing view (falling less rising clock-tree delay behind the
+       pin, at the pin's slew, with the constraints' 5% late derate), and
+       no change may take a sink beyond 30 ps or further beyond it than it
+       started. The flow's swap step (``flow/cresco_dtc/duty_chains.tcl``)
+       keeps the error, since release 1.2 is rebuilt byte for byte; the
+       next new layout of the top takes the signed range there.
+     - ``make clock-measures`` on release 1.3 (``make eco-checks``):
+       39 and 40 ps in release 1.2, 32 and 32 ps after the ECO
    * - W2
      - Mode matching at the ADC port registers went from 3 ps to 53 ps
        (slow). Every stage after the switch's output gate is the same in
@@ -442,18 +447,29 @@ exist yet.
        switch's own ``clk_b`` registers were placed at their registers'
        centre, farther from the pin than on the ``a`` side.
      - low
-     - None in this release: 53 ps against the specification's 150, and
-       the integration notes give it. Placing both sides' buffers mirrored
-       beside their pins keeps the pin nets equal.
-     - ``make clock-measures`` (mode matching)
+     - Release 1.3's clock ECO moves the two ``clk_b`` register buffers to
+       the mirror images of the ``clk_a`` buffers' places about the gates'
+       common edge (3.78 and 0.48 um off, the nearest free sites), so both
+       pin nets carry the same load. The ``clk_a`` side stays as it is:
+       moving both sides beside the pins gave 0 ps but took the narrowest
+       pulse from +0.026 to +0.022 ns. The ECO also times a swap of the
+       output gate's inputs, whose B input is about 7 ps slower, and takes
+       it only where it brings the sides closer (not taken here).
+     - ``make clock-measures`` on release 1.3: 53, 30 and 16 ps in release
+       1.2, 1, 0 and 1 ps after the ECO
    * - W3
      - The duty-cycle swaps have no check of skew: one swap taken for sinks
        1 ps over the bound added 0.142 ns at its stage and 71 ps of skew,
        and the skew rose from 0.370 to 0.542 ns (0.423 ns with every swap
        undone).
      - low
-     - None in this release: 0.542 ns against 0.6.
-     - ``make clock-measures`` (skew)
+     - Release 1.3's clock ECO times every change of a tree cell for skew
+       across both levels (the partitions' registers through their view),
+       for distortion and for the narrowest pulse, and keeps one change a
+       round: six resized stages took the skew to 0.348 ns. The flow's
+       swap step stays as it is in release 1.2.
+     - ``make clock-measures`` on release 1.3: 0.542, 0.311 and 0.180 ns in
+       release 1.2, 0.348, 0.204 and 0.138 ns after the ECO
    * - W4
      - A RAM clock leaf moved up the tree onto a net with seven loads,
        which then stood at the kit's fanout limit of 8 exactly; a net with
