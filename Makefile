@@ -13,6 +13,7 @@ include scripts/signoff_scripts.mk
 include scripts/rate_change.mk
 include scripts/clock_pause.mk
 include scripts/test_exit.mk
+include scripts/reset_timed.mk
 include scripts/power.mk
 include flow/handoff.mk
 
@@ -54,7 +55,7 @@ SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresc
   equivalence-final-dtc_antenna equivalence-final-cresco_dtc \
   clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
   xcheck rate-change-netlist rate-change-sdf cell-census check-release-1.1 power-breakdown \
-  test-exit-rtl test-exit-sdf clock-pause-selected
+  test-exit-rtl test-exit-sdf clock-pause-selected reset-timed
 SIGNOFF_SETTINGS := SCAN_NETLIST_dtc_antenna=$(FLOW_BUILD)/dtc_antenna/final.v \
   SCAN_NETLIST_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v \
   XCHECK_VIEWS="rtl dtc_antenna_final cresco_dtc_final"
