@@ -350,10 +350,16 @@ exist yet.
        also resets the bridge's lane side, so after it the bridge serves
        the held request again and rewrites the value. A reset asserted while
        the lane clock is stopped meets no edge at all.
-     - ``+test=resets`` (each reset in each lane cycle of a ``CORR_SHIFT``
-       write, read back), in zero-delay RTL only. No timed run asserts a
-       reset near a lane-clock edge, and nothing covers that while the
-       bench is locked.
+     - ``make reset-timed`` (timed netlists at slow and fast:
+       ``rst_lane_n`` swept in 10-ps steps across the gate latch's setup
+       window in each of the write's 30 lane cycles, the bank read back and
+       the next dump compared). On release 1.2 the bank holds the old or the
+       written value, the write is served again after the release and every
+       readback and dump matches, but the latch's setup check fires in 8
+       points at the slow corner and 3 at the fast one, so the run stands as
+       a listed miss in ``signoff/pending``, run record *Lane reset in a
+       CORR_SHIFT write on the timed netlists (V2)*. ``+test=resets``
+       interrupts a ``CORR_SHIFT`` read at zero delay, not a write.
    * - V3
      - The multiplier's operand, product and tag registers (``second_q``,
        ``lag_q``) now run on a gated clock while ``valid_q`` runs on the

@@ -460,6 +460,45 @@ new enable in the kit's model, so the judgement at the latch is the
 timing check itself. ``make test-exit-faults`` and ``make
 clock-pause-faults`` give each run a bad input.
 
+Lane reset in a CORR_SHIFT write
+--------------------------------
+
+``make reset-timed`` covers row V2 of the design review on the timing
+netlists with the timer's SDF at slow (max) and fast (min), which the
+target writes for the netlists that it is given (``RESET_TIMED_TOP_DIR``
+and ``RESET_TIMED_PARTITION_DIR``, by default ``build/cresco_dtc`` and
+``build/dtc_antenna``, so that another release or an ECO of the top can be
+run). A calibration write finds the lane clock's arrival at the latch of
+partition 0's ``CORR_SHIFT`` gate, the reset's arrival at its enable and
+the write's lane cycles. ``rst_lane_n`` then falls so that the reset
+reaches the enable in 10-ps steps across the latch's setup window, from
+60 ps before the setup limit of the SDF to 60 ps past its hold limit, in
+every lane cycle of a ``CORR_SHIFT`` write, and stays low for 100 ns while
+the host holds its request.
+
+The interface note has no row for a lane reset that meets a lane write.
+From what it gives, ``CORR_SHIFT``, a host register, must hold the old or
+the written value in reset, and the held write must be served after the
+release, so that ``CORR_SHIFT`` reads the written value once acknowledged.
+Each point checks both, and every flop of the top and of the partition that
+was known before it must still be known. Where the enable fell inside the
+latch's window, the dump of the next complete frame must match the bench's
+correlator model. A timing check at the latch or the bank's flops, a phase
+of the bank's gated clock or of the lane clock under 3.5 ns, and any other
+failure of the bench fail the run.
+
+On release 1.2's released netlists every readback, bank value and dump
+passes at both corners (660 points at the slow corner, 510 at the fast
+one), and the run fails on the latch's setup check alone, in 8 points
+(slow) and 3 (fast), where the kit's latch model takes the old or the new
+enable. It is a listed miss, and the run record *Lane reset in a
+CORR_SHIFT write on the timed netlists (V2)* gives the figures and what is
+left unchecked. ``make reset-timed-faults`` gives the bank's flops the lane
+reset in a copy of the partition netlist, and the run fails on the bank's
+value in reset. The run takes about 5 min at the slow corner and 3 min at
+the fast one, on four one-thread simulations, so it runs in ``make
+signoff`` and not in CI.
+
 Clock tree and flat timing checks
 ---------------------------------
 

@@ -613,6 +613,9 @@ Other records:
 * *Sample-clock pauses on the timed netlists (U3)*: the U3 runs, the
   selected clock's pause passing on release 1.1, and the residual window
   of leaving a restarting clock.
+* *Lane reset in a CORR_SHIFT write on the timed netlists (V2)*: the V2
+  runs on release 1.2, the bank kept or loaded and read back right at every
+  point, and the setup window of its gate latch.
 
 * *Lane clock duty cycle*: the lane clock's duty-cycle distortion from
   130 ps to 40 ps at the slow corner, the four attempts and the ECO stage's
