@@ -262,6 +262,8 @@ def report(arguments):
                           if entry["start_ns"] * 1000 <= time_ps <= entry["end_ns"] * 1000]
                 if owners:
                     owners[0]["checks"].append(row)
+                    kind = "latch_checks" if instance in names["latch"] else "bank_checks"
+                    owners[0].setdefault(kind, []).append(row)
                 else:
                     outside.append(row)
             elif instance in names["gate"]:
@@ -285,6 +287,7 @@ def report(arguments):
     # SUMMARY
     out = []
     say = out.append
+    enable = []
     say(f"reset_timed: run {arguments.name}, {len(points)} points of {total} planned in {len(runs)} simulations")
     if calibration:
         reset = int(calibration["reset_ps"])
@@ -368,8 +371,24 @@ def report(arguments):
             f"assertion, not judged")
 
     # VERDICT
-    if checked:
-        failures.append(f"timing checks at the latch or the bank in {len(checked)} points")
+    # The sweep puts the enable's fall into the latch's window on purpose, so
+    # the latch's own checks there are the case under test: they must fire
+    # in at least one point, and only where the enable fell within 10 ps of
+    # the window. A check at a bank flop, or at the latch elsewhere, fails.
+    latch_points = [entry for entry in points if entry.get("latch_checks")]
+    say(f"reset_timed: the latch's checks fired in {len(latch_points)} points, the case under test")
+    if calibration and enable:
+        stray = [entry for entry in latch_points if entry["gate_ps"] is None
+                 or not setup - 10 <= entry["gate_ps"] <= hold + 10]
+        if stray:
+            failures.append(f"latch checks in {len(stray)} points whose enable fell outside its window, the first "
+                            f"point {stray[0]['index']}: {stray[0]['latch_checks'][0]}")
+    if not latch_points:
+        failures.append("the latch's checks fired in no point, so the sweep never met its window")
+    bank_points = [entry for entry in points if entry.get("bank_checks")]
+    if bank_points:
+        failures.append(f"timing checks at the bank's flops in {len(bank_points)} points, the first "
+                        f"{bank_points[0]['bank_checks'][0]}")
     if outside:
         failures.append(f"{len(outside)} timing checks at the latch or the bank outside every point, the first "
                         f"{outside[0]}")
