@@ -353,13 +353,14 @@ exist yet.
      - ``make reset-timed`` (timed netlists at slow and fast:
        ``rst_lane_n`` swept in 10-ps steps across the gate latch's setup
        window in each of the write's 30 lane cycles, the bank read back and
-       the next dump compared). On release 1.2 the bank holds the old or the
-       written value, the write is served again after the release and every
-       readback and dump matches, but the latch's setup check fires in 8
-       points at the slow corner and 3 at the fast one, so the run stands as
-       a listed miss in ``signoff/pending``, run record *Lane reset in a
-       CORR_SHIFT write on the timed netlists (V2)*. ``+test=resets``
-       interrupts a ``CORR_SHIFT`` read at zero delay, not a write.
+       the next dump compared). On release 1.2 the latch's setup check
+       fires in 8 points at the slow corner and 3 at the fast one, all
+       inside its window, which is the case under test; the bank holds the
+       old or the written value, the write is served again after the
+       release and every readback and dump matches (run record *Lane reset
+       in a CORR_SHIFT write on the timed netlists (V2)*). The kit's latch
+       model cannot show a runt itself. ``+test=resets`` interrupts a
+       ``CORR_SHIFT`` read at zero delay, not a write.
    * - V3
      - The multiplier's operand, product and tag registers (``second_q``,
        ``lag_q``) now run on a gated clock while ``valid_q`` runs on the

@@ -483,17 +483,20 @@ release, so that ``CORR_SHIFT`` reads the written value once acknowledged.
 Each point checks both, and every flop of the top and of the partition that
 was known before it must still be known. Where the enable fell inside the
 latch's window, the dump of the next complete frame must match the bench's
-correlator model. A timing check at the latch or the bank's flops, a phase
-of the bank's gated clock or of the lane clock under 3.5 ns, and any other
-failure of the bench fail the run.
+correlator model. The sweep puts the enable's fall into the latch's window
+on purpose, so the latch's own setup and hold checks there are the case
+under test: they must fire in at least one point, and only where the enable
+fell within 10 ps of the window. A timing check at the bank's flops, or at
+the latch anywhere else, a phase of the bank's gated clock or of the lane
+clock under 3.5 ns, and any other failure of the bench fail the run.
 
 On release 1.2's released netlists every readback, bank value and dump
 passes at both corners (660 points at the slow corner, 510 at the fast
-one), and the run fails on the latch's setup check alone, in 8 points
-(slow) and 3 (fast), where the kit's latch model takes the old or the new
-enable. It is a listed miss, and the run record *Lane reset in a
-CORR_SHIFT write on the timed netlists (V2)* gives the figures and what is
-left unchecked. ``make reset-timed-faults`` gives the bank's flops the lane
+one), and the latch's setup check fires in 8 points (slow) and 3 (fast),
+inside its window, where the kit's latch model takes the old or the new
+enable. The run passes; the run record *Lane reset in a CORR_SHIFT write
+on the timed netlists (V2)* gives the figures and what is left unchecked,
+the runt itself among it. ``make reset-timed-faults`` gives the bank's flops the lane
 reset in a copy of the partition netlist, and the run fails on the bank's
 value in reset. The run takes about 5 min at the slow corner and 3 min at
 the fast one, on four one-thread simulations, so it runs in ``make

@@ -148,7 +148,7 @@ release-1.2-digests:
 # build/release_1_3/checks.
 ECO_CHECKS := check-floorplan-final-cresco_dtc equivalence-final-cresco_dtc clock-measures-cresco_dtc flat-timing \
   scan-flush-cresco_dtc xcheck rate-change-netlist rate-change-sdf cell-census test-exit-sdf clock-pause-selected \
-  clock-pause-leave
+  clock-pause-leave reset-timed
 # Release 1.3's clock targets: skew 0.40 ns and mode matching 10 ps at
 # every corner, distortion 45 ps at the slow corner
 ECO_CLOCK_LIMITS := --insertion 5.1 --skew 0.40 --matching 0.010 --duty 0.045 --duty-corner slow

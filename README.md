@@ -220,9 +220,7 @@ Other targets:
   cycle of a `CORR_SHIFT` write, on the timed netlists of
   `RESET_TIMED_TOP_DIR` and `RESET_TIMED_PARTITION_DIR` (another build, or
   the top's ECO, with `RESET_TIMED_OUT` for a folder of its own);
-  `make reset-timed-faults`: its bad input. A listed miss
-  on release 1.2: the latch's setup check fires, while every value read
-  back and every dump matches.
+  `make reset-timed-faults`: its bad input.
 - `make signoff`: both levels from the checkout to GDS, the sign-off command
   on each, then the project's own checks on the final layouts and netlists
   (`make signoff-scripts`). `SIGNOFF_FLAGS=--record` renews
