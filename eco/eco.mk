@@ -28,11 +28,16 @@ cresco_dtc_eco_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 # the partition's cells take in flat timing, so its delays are scaled by
 # it. The balance stops below 0.30 ns or when no single change helps; a
 # change may not take the worst distortion over 30 ps or a tree pin's slew
-# over 0.25 ns, and a resized cell may move 15 um to find room. A b-side
+# over 0.25 ns, or hold at the fast corner under 0.045 ns (or its start),
+# and a resized cell may move 15 um to find room. A b-side
 # register buffer of the switch stands within 10 um of the a-side buffer's
-# mirror image, or else the pair moves within 200 um of the pins.
-ECO_SETTINGS := ECO_VIEW_DERATE=1.05 ECO_SKEW_TARGET=0.30 ECO_DUTY_BOUND=0.030 ECO_SLEW_BOUND=0.25 \
-  ECO_ROUNDS=60 ECO_MIN_GAIN=0.003 ECO_TAIL=50 ECO_PATHS=4 ECO_MOVE_REACH=15 ECO_MIRROR_REACH=10 ECO_PIN_REACH=200
+# mirror image, or else the pair moves within 200 um of the pins. Endpoints
+# whose hold slack the changes took below their start or 0.12 ns get it back
+# by hold buffers, since the flow's extraction reads the fast corner's
+# clock branches lighter than sign-off's.
+ECO_SETTINGS := ECO_VIEW_DERATE=1.05 ECO_SKEW_TARGET=0.30 ECO_SKEW_LIMIT=0.40 ECO_MATCHING_LIMIT=0.010 ECO_DUTY_BOUND=0.030 ECO_SLEW_BOUND=0.25 \
+  ECO_ROUNDS=60 ECO_MIN_GAIN=0.003 ECO_HOLD_BOUND=0.045 ECO_HOLD_RESTORE=0.12 ECO_HOLD_SETUP=0.3 \
+  ECO_HOLD_CELLS="sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1" ECO_TAIL=50 ECO_PATHS=4 ECO_MOVE_REACH=15 ECO_MIRROR_REACH=10 ECO_PIN_REACH=200
 
 .PHONY: eco-release-1.3 final-release-1.3
 eco-release-1.3: $(ECO_BUILD)/lane_clock.odb

@@ -59,6 +59,36 @@ proc pulse_slack {} {
   fail "the timer gave no pulse width: $text"
 }
 set pulse_start [pulse_slack]
+
+# Hold at the fast corner is judged as sign-off judges it: the flow's
+# further 0.1 ns at the RAMs' clock pins, a margin of its own repairs, is
+# taken back to the specification's 0.05 ns. No change may take the worst
+# hold slack below the bound, or below its start where that is lower.
+set_clock_uncertainty -hold 0.05 [get_pins {*u_macro/?_CLK}]
+proc hold_slack {} {
+  sta::worst_slack -min -corner fast
+}
+set hold_start [hold_slack]
+set hold_floor [expr {min($hold_start, $::env(ECO_HOLD_BOUND))}]
+
+# Each endpoint's hold slack at the fast corner up to the repair bound
+proc endpoint_holds {bound} {
+  with_output_to_variable text {
+    report_checks -path_delay min -corner fast -slack_max $bound -group_path_count 1000000 \
+      -endpoint_path_count 1 -format end -digits 4
+  }
+  set holds [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+) \((\S+)\)\s+(\S+)\s+(\S+)\s+(\S+) \((MET|VIOLATED)\)$} [string trim $line] -> pin cell required actual slack]} {
+      if {![dict exists $holds $pin] || $slack < [dict get $holds $pin]} {
+        dict set holds $pin $slack
+      }
+    }
+  }
+  return $holds
+}
+set hold_bound [expr {$::env(ECO_HOLD_RESTORE) * 1.0}]
+set holds_before [endpoint_holds $hold_bound]
 set half_period [expr {[get_property [get_clocks lane_clk] period] / 2.0}]
 
 # PARTITION VIEW
@@ -264,7 +294,7 @@ proc figures {state} {
 
 set start [measure]
 note "before: [figures $start], latest at $hi_pin, earliest at $lo_pin, distortion at $duty_pin"
-note [format "before: narrowest pulse %.4f ns over the limit" $pulse_start]
+note [format "before: narrowest pulse %.4f ns over the limit, hold %.4f ns at the fast corner" $pulse_start $hold_start]
 
 # ROWS
 # Fill cells are taken out for the changes and placed again at the end. The
@@ -438,8 +468,9 @@ proc cell_state {name} {
 # keeps the one change that lowers the cost most: the skew, and half the
 # spread between the 50 latest and the 50 earliest sinks, which tells
 # changes apart where several branches hold the extremes. A change that
-# leaves a tree pin with a slew over the bound, or the narrowest pulse
-# narrower than at the start, is not taken.
+# leaves a pin on either side of the cell with a slew over the bound (or
+# over its own slew before, where that was higher), the narrowest pulse
+# narrower than at the start, or hold under its bound is not taken.
 set skew_target [expr {$::env(ECO_SKEW_TARGET) * 1.0}]
 set duty_bound [expr {$::env(ECO_DUTY_BOUND) * 1.0}]
 set slew_bound [expr {$::env(ECO_SLEW_BOUND) * 1.0}]
@@ -468,18 +499,31 @@ proc duty_fits {} {
   return 1
 }
 
-proc slew_fits {name} {
-  set inst [$::block findInst $name]
-  foreach iterm [$inst getITerms] {
+# The slews at every load of the nets on both sides of a cell, which a
+# change of its size moves
+proc cell_slews {name} {
+  set slews [dict create]
+  foreach iterm [[$::block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     foreach load [$net getITerms] {
       set pin [get_pins -quiet [pin_name $load]]
-      if {[llength $pin] && [get_property $pin slew_max] > $::slew_bound} {
-        return 0
+      if {[llength $pin] && [$load isInputSignal]} {
+        dict set slews [pin_name $load] [get_property $pin slew_max]
       }
+    }
+  }
+  return $slews
+}
+
+# No pin may end over the bound, or over its slew before the change
+proc slew_fits {name before} {
+  dict for {pin slew} [cell_slews $name] {
+    set allowed [expr {[dict exists $before $pin] ? max($::slew_bound, [dict get $before $pin]) : $::slew_bound}]
+    if {$slew > $allowed + 0.0005} {
+      return 0
     }
   }
   return 1
@@ -515,12 +559,14 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   foreach trial [lsort -unique $trials] {
     lassign $trial cell step
     set before [cell_state $cell]
+    set slews_before [cell_slews $cell]
     set master [resized [lindex $before 0] $step]
     if {$master eq "" || ![try_resize $cell $master]} {
       continue
     }
     set trial_state [measure]
-    if {[cost $trial_state] < $best_cost && [duty_fits] && [slew_fits $cell] && [pulse_slack] >= $pulse_start} {
+    if {[cost $trial_state] < $best_cost && [duty_fits] && [slew_fits $cell $slews_before] && [pulse_slack] >= $pulse_start
+        && [hold_slack] >= $hold_floor} {
       set best_cost [cost $trial_state]
       set best [list $cell $master]
     }
@@ -837,6 +883,125 @@ if {$swapped < $matched} {
 }
 unset_case_analysis [get_ports test_mode]
 
+# HOLD
+# The flow's extraction reads the fast corner's clock branches lighter than
+# sign-off's, by up to 0.07 ns of hold between the top's gated branches, so
+# where the changes took hold slack from an endpoint, a delay cell in front
+# of it gives the slack back up to the repair bound: the first cell of the
+# list that does so without taking setup at the slow corner below its own
+# bound, or the last one. Only the new cells are placed, into the sites that
+# fill left free, and their nets are routed.
+set_case_analysis 0 [get_ports test_mode]
+set holds_after [endpoint_holds $hold_bound]
+set short {}
+dict for {pin slack} $holds_after {
+  set target [expr {[dict exists $holds_before $pin] ? min([dict get $holds_before $pin], $hold_bound) : $hold_bound}]
+  if {$slack < $target - 0.002} {
+    lappend short [list $pin $slack $target]
+  }
+}
+
+proc pin_slack {pin kind corner} {
+  set paths [find_timing_paths -to [get_pins $pin] -path_delay $kind -corner $corner]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+set delay_cells $::env(ECO_HOLD_CELLS)
+set setup_bound [expr {$::env(ECO_HOLD_SETUP) * 1.0}]
+set hold_cells {}
+if {[llength $short] > 0} {
+  global_route -start_incremental
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set index 0
+  foreach item $short {
+    lassign $item pin slack target
+    set setup_floor [expr {min([pin_slack $pin max slow], $setup_bound)}]
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell [lindex $delay_cells 0] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+    # The command may number the names that it is given, so the new cell is
+    # found as the driver of the endpoint's net
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      fail "no single driver in front of $pin after the delay cell went in"
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $cells_before $name]} {
+      fail "no new delay cell in front of $pin"
+    }
+    foreach cell $delay_cells {
+      if {[[$inst getMaster] getName] ne $cell} {
+        replace_cell $name $cell
+      }
+      set hold_now [pin_slack $pin min fast]
+      if {$hold_now >= $target - 0.002 || [pin_slack $pin max slow] < $setup_floor} {
+        break
+      }
+    }
+    if {[pin_slack $pin max slow] < $setup_floor} {
+      set index_cell [expr {[lsearch $delay_cells [[$inst getMaster] getName]] - 1}]
+      if {$index_cell >= 0} {
+        replace_cell $name [lindex $delay_cells $index_cell]
+      }
+    }
+    lappend hold_cells $name
+    puts [format "lane_clock: hold at %s %.4f ns, bound %.4f ns, %s %s gives %.4f ns" $pin $slack $target $name \
+      [[$inst getMaster] getName] [pin_slack $pin min fast]]
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set hold_nets {}
+  foreach name $hold_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend hold_nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $hold_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out.hold_drc.rpt -verbose 1 {*}$arguments
+  set file [open $out.hold_drc.rpt]
+  incr drc [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  set antennas [check_antennas -report_file $out.antennas.txt]
+  set report [open $out.cells.txt a]
+  foreach name $hold_cells {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts $report [format "%s added %s at %.2f %.2f" $name [[$inst getMaster] getName] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  }
+  close $report
+}
+note [format "hold: %d endpoints below their start or %.3f ns after the changes, %d delay cells added" \
+  [llength $short] $hold_bound [llength $hold_cells]]
+unset_case_analysis [get_ports test_mode]
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -851,6 +1016,7 @@ if {[llength $pin_swaps]} {
 # The check of the flow's ECO stage: no negative setup or hold slack at
 # either corner and no slew, capacitance or fanout limit broken
 extract_corners $::env(RESULTS_DIR)/lane_clock_after
+set_clock_uncertainty -hold 0.1 [get_pins {*u_macro/?_CLK}]
 set violations [dict create setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min] \
   slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
   fanout [sta::max_fanout_violation_count]]
@@ -860,15 +1026,40 @@ note [format "router: %d DRC violations, %d antenna violations" $drc $antennas]
 note [format "timing: setup WNS %.3f ns (slow), %.3f ns (fast); hold WNS %.3f ns (slow), %.3f ns (fast); failing: %d setup, %d hold, %d slew, %d capacitance, %d fanout" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -max -corner fast] \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] {*}[dict values $violations]]
+# The ECO's own figures after routing must hold the release's targets:
+# skew and mode matching by their limits, the narrowest pulse no narrower
+# than at the start
 set_case_analysis 0 [get_ports test_mode]
-note "after routing: [figures [measure]]"
-note [format "after routing: narrowest pulse %.4f ns over the limit" [pulse_slack]]
+set_clock_uncertainty -hold 0.05 [get_pins {*u_macro/?_CLK}]
+set final [measure]
+set pulse_final [pulse_slack]
+lassign [side_inputs] a_pin a_in b_in delay_a_side
+swap_inputs
+lassign [side_inputs] swapped_a_pin swapped_a_in swapped_b_in delay_swapped
+swap_inputs
+set matched_final [expr {abs(($b_in + $delay_swapped) - ($a_in + $delay_a_side))}]
+note "after routing: [figures $final]"
+note [format "after routing: narrowest pulse %.4f ns over the limit, hold %.4f ns at the fast corner, mode matching %.0f ps by the estimate" \
+  $pulse_final [hold_slack] [expr {$matched_final * 1000}]]
 unset_case_analysis [get_ports test_mode]
+set misses {}
+if {[dict get $final skew] > $::env(ECO_SKEW_LIMIT)} {
+  lappend misses [format "skew %.3f ns over %.3f ns" [dict get $final skew] $::env(ECO_SKEW_LIMIT)]
+}
+if {$matched_final > $::env(ECO_MATCHING_LIMIT)} {
+  lappend misses [format "mode matching %.0f ps over %.0f ps" [expr {$matched_final * 1000}] [expr {$::env(ECO_MATCHING_LIMIT) * 1000}]]
+}
+if {$pulse_final < $pulse_start} {
+  lappend misses [format "narrowest pulse %.4f ns, narrower than %.4f ns at the start" $pulse_final $pulse_start]
+}
+foreach miss $misses {
+  note "after routing: $miss"
+}
 
 set summary_file [open $out.summary w]
 puts $summary_file [join $summary \n]
 close $summary_file
-if {[tcl::mathop::+ {*}[dict values $violations]] > 0 || $drc > 0 || $antennas > 0} {
+if {[tcl::mathop::+ {*}[dict values $violations]] > 0 || $drc > 0 || $antennas > 0 || [llength $misses] > 0} {
   write_db $out.failed.odb
   fail "violations remain, see $out.summary"
 }

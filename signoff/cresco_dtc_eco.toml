@@ -11,17 +11,17 @@ gds = "build/release_1_3/cresco_dtc/final.gds"
 
 # Release 1.2's top as the checkout rebuilds it (make check-release-1.2 holds
 # it to the release 1.2 run's digests). The ECO resizes lane-clock tree cells
-# in place; the cells named here are the tree cells that it moves.
+# and adds delay cells (eco_hold_*) in front of the endpoints whose hold it
+# took; the cells named here are the tree cells that it moves, as its list
+# build/release_1_3/cresco_dtc/lane_clock.cells.txt gives them.
 [frozen]
 start = "build/cresco_dtc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-except = [
-  "clk_b_registers34345", "clk_b_registers34346", "clkbuf_8_2_0__00476_", "clkbuf_8_6__f__00476_",
-]
-reason = "the buffers of the switch's own clk_b registers move to the mirror images of the clk_a buffers' places, within 4 um, so that both sample-clock pin nets carry the same load (review W2); two balancing stages of the lane-clock tree grow a size and move within 8 um to find free sites (review W3)"
+except = ["clk_b_registers34345", "clk_b_registers34346", "clkbuf_8_6__f__00476_"]
+reason = "the buffers of the switch's own clk_b registers move to the mirror images of the clk_a buffers' places, within 4 um, so that both sample-clock pin nets carry the same load (review W2); one balancing stage of the lane-clock tree grows a size and moves 1.92 um west to find free sites (review W3)"
 
 # GOALS OF RELEASE 1.3
-# Release 1.2's power and cell area (106.02 mW and 478,788 um2) held
+# Against release 1.2's 106.02 mW and 478,788 um2
 [[goal]]
 figure = "power_mw"
 max = 107.0
