@@ -1,0 +1,77 @@
+#!/bin/bash
+set -euo pipefail
+
+# WORK RTL_ROOT RUN [CASE_ROOT]
+# One run of the top bench (+test=RUN) on the RTL under RTL_ROOT (the folder
+# that holds rtl/), with the files in the order of designs/cresco_dtc.json.
+# The run starts in CASE_ROOT, the folder that holds tests/cases (default:
+# the repository root). The design starts in two states from a random state,
+# as in the sign-off mutant check, so that a register without reset holds a
+# value and not X.
+
+if [ $# -lt 3 ] || [ $# -gt 4 ]; then
+  echo "bench_rtl: usage: bench_rtl.sh WORK RTL_ROOT RUN [CASE_ROOT]" >&2
+  exit 1
+fi
+repo=$(pwd)
+work=$(realpath -m "$1")
+root=$(realpath "$2")
+run=$3
+cases=$(realpath "${4:-.}")
+
+threads=${BENCH_RTL_THREADS:-4}
+seconds=${BENCH_RTL_SECONDS:-300}
+seed=${BENCH_RTL_SEED:-1}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+rm -rf "$work"
+mkdir -p "$work"
+log=$work/run.log
+
+# FILES
+{
+  echo "--timescale 1ns/1ps"
+  echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+    RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+    RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do
+    echo "-v $kit/sg13g2_sram/verilog/$model.v"
+  done
+  python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open("designs/cresco_dtc.json"))["files"]))' "$root"
+  for file in tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/cresco_dtc_tb.sv; do
+    echo "$repo/$file"
+  done
+} > "$work/files.f"
+while read -r file; do
+  if [[ "$file" != -* && ! -f "$file" ]]; then
+    echo "bench_rtl: missing $file" >&2
+    exit 1
+  fi
+done < "$work/files.f"
+if [ ! -d "$cases/tests/cases" ]; then
+  echo "bench_rtl: no tests/cases in $cases" >&2
+  exit 1
+fi
+
+# RUN
+set +e
+(cd "$cases" && /usr/bin/time -f "bench_rtl $run: %e s, %M kB" -o "$work/run.time" \
+  timeout "$seconds" poppy sim -f "$work/files.f" --top cresco_dtc_tb --seed "$seed" --threads "$threads" \
+    --build-threads "$threads" --two-state=random:"$seed" --two-state-module cresco_dtc \
+    +test="$run" > "$log" 2>&1)
+status=$?
+set -e
+cat "$work/run.time" 2>/dev/null || true
+
+grep -E '^(FIGURE|BENCH FAIL:|BENCH PASS)' "$log" || true
+grep -E '^BENCH FAIL at ' "$log" | head -10 || true
+if [ $status -eq 124 ]; then
+  echo "bench_rtl: timed out after $seconds s, log in $log" >&2
+  exit 1
+fi
+if [ $status -ne 0 ] || ! grep -q '^BENCH PASS$' "$log"; then
+  echo "bench_rtl $run: FAIL (exit $status), log in $log" >&2
+  exit 1
+fi
+echo "bench_rtl $run: PASS"
