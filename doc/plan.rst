@@ -982,7 +982,7 @@ capturing during the reset, so the bench drives zero there to match.
    * - ``stimulus.py``
      - band-limited noise at given analog delays, quantized to 8 bits
    * - ``make_cases.py``
-     - the loop cases in ``tests/cases``
+     - the loop and estimator cases in ``tests/cases``
    * - ``check_loop.py``
      - the capture and convergence study below
 

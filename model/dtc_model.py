@@ -99,10 +99,14 @@ class Signal:
         return self.data[start:start + count]
 
 
+def hilbert(r, index):
+    return sat(rnd(81 * (r.at(index - 1) - r.at(index + 1)) + 27 * (r.at(index - 3) - r.at(index + 3)), 7), 8)
+
+
 def reference(ref_samples, ref_shift):
     r = Signal(ref_samples)
     index = np.arange(-64, len(r.data) + 64)
-    h = sat(rnd(81 * (r.at(index - 1) - r.at(index + 1)) + 27 * (r.at(index - 3) - r.at(index + 3)), 7), 8)
+    h = hilbert(r, index)
     ri = sat7(rnd(r.at(index), ref_shift))
     rq = sat7(rnd(h, ref_shift))
     return Signal(ri, index[0]), Signal(rq, index[0])

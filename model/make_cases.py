@@ -9,6 +9,8 @@ import argparse
 from dataclasses import dataclass
 from pathlib import Path
 
+import numpy as np
+
 import coefficients
 import dtc_model
 import stimulus
@@ -27,6 +29,18 @@ KP = 9
 KI = 76
 SHIFT = 3
 TOLERANCE = 3
+
+# Strong correlation: the lanes carry the reference itself or its quadrature
+# copy, whole samples ahead, both requantizers at shift 0
+STRONG_FRAMES = 6
+STRONG_LEVEL = 100.0
+STRONG_LEADS = [3, 12, 20, 37, 64, 101, 180, 250]
+
+# Weak correlation: the noise of the loop cases with lane shifts that keep
+# the interpolator's N and D under 2**17
+WEAK_FRAMES = 6
+WEAK_RESIDUALS = [0.0, 1.5, 0.2, -0.1, -1.5, 0.3, 0.0, -0.2]
+WEAK_SHIFTS = [7, 7, 6, 6, 7, 6, 6, 7]
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -81,6 +95,62 @@ def run_case(mode, lags=LAGS, frames=FRAMES, table_mode=None, band=BAND):
     case_registers = registers(lags)
     block = dtc_model.Block(channels[:LANES], channels[LANES], case_registers, table)
     return Case(mode, lags, frames, table, case_registers, channels, block.run(frames))
+
+
+# STRONG AND WEAK CORRELATION
+
+def quadrature_frame(lane, k):
+    return (lane + k) % 2 == 0
+
+
+def strong_case(mode, lags=LAGS):
+    rate = RATES[mode]
+    table = coefficients.table(rate, BAND)
+    length = FRAME * STRONG_FRAMES
+    reach = length + max(STRONG_LEADS) + 8
+    in_phase = stimulus.sample(stimulus.noise_tones(BAND, SEED), rate, [0.0], reach, level=STRONG_LEVEL)[0]
+    quadrature = dtc_model.hilbert(dtc_model.Signal(in_phase), np.arange(reach))
+
+    # The carrier phase of a lane against the reference switches between 0
+    # and 90 degrees every frame, so that both sums of the central lag reach
+    # the top of their range. Sample n of a lane reaches the correlator as
+    # output n + lead, and the switch follows the output's frame.
+    channels = np.zeros((LANES + 1, length), dtype=np.int64)
+    channels[LANES] = in_phase[:length]
+    index = np.arange(length)
+    for lane, lead in enumerate(STRONG_LEADS):
+        switched = np.array([quadrature_frame(lane, k) for k in range(STRONG_FRAMES + 1)])
+        channels[lane] = np.where(switched[(index + lead) // FRAME], quadrature[index + lead], in_phase[index + lead])
+
+    case_registers = dtc_model.Registers(
+        lags=lags,
+        loop_mode=dtc_model.MODE_LOOP,
+        kp=KP,
+        ki=KI,
+        ref_shift=0,
+        manual_delay=[64 * lead for lead in STRONG_LEADS],
+        corr_shift=[0] * LANES,
+    )
+    block = dtc_model.Block(channels[:LANES], channels[LANES], case_registers, table)
+    return Case(mode, lags, STRONG_FRAMES, table, case_registers, channels, block.run(STRONG_FRAMES))
+
+
+def weak_case(mode, lags=LAGS):
+    rate = RATES[mode]
+    table = coefficients.table(rate, BAND)
+    delays = [REF_DELAY - (START_DELAY + residual) for residual in WEAK_RESIDUALS] + [REF_DELAY]
+    channels = stimulus.sample(stimulus.noise_tones(BAND, SEED), rate, delays, FRAME * WEAK_FRAMES)
+    case_registers = dtc_model.Registers(
+        lags=lags,
+        loop_mode=dtc_model.MODE_LOOP,
+        kp=KP,
+        ki=KI,
+        ref_shift=SHIFT,
+        manual_delay=[START_DELAY * 64] * LANES,
+        corr_shift=list(WEAK_SHIFTS),
+    )
+    block = dtc_model.Block(channels[:LANES], channels[LANES], case_registers, table)
+    return Case(mode, lags, WEAK_FRAMES, table, case_registers, channels, block.run(WEAK_FRAMES))
 
 
 # FILES
@@ -150,17 +220,49 @@ def info_lines(case):
     ]
 
 
+def common_info_lines(case):
+    rate = RATES[case.mode]
+    gains = (case.registers.ki << 8) | case.registers.kp
+    return [
+        f"mode = {case.mode}",
+        f"lane_clock = {LANE_CLOCKS[case.mode]}",
+        f"sample_rate_mhz = {number(rate / 1e6)}",
+        f"band_mhz = {number(BAND[0] / 1e6)} {number(BAND[1] / 1e6)}",
+        f"lags = {case.lags}",
+        f"frames = {case.frames}",
+        f"samples = {case.frames * FRAME}",
+        f"gains = 0x{gains:08x}",
+        f"ref_shift = {case.registers.ref_shift}",
+        f"corr_shift = {' '.join(str(shift) for shift in case.registers.corr_shift)}",
+        f"start_delay = {' '.join(str(delay) for delay in case.registers.manual_delay)}",
+    ]
+
+
+def strong_info_lines(case):
+    return common_info_lines(case) + [
+        f"reference_rms = {number(STRONG_LEVEL)}",
+        f"lead = {' '.join(str(lead) for lead in STRONG_LEADS)}",
+        "quadrature_frames = lane + frame even",
+    ]
+
+
+def weak_info_lines(case):
+    return common_info_lines(case) + [
+        f"residual = {' '.join(number(value) for value in WEAK_RESIDUALS)}",
+    ]
+
+
 def table_lines(table):
     return [f"{word:016x}" for word in table]
 
 
-def write_case(case, folder):
+def write_case(case, folder, info=None):
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "stim.hex", stimulus_lines(case.channels))
     write_lines(folder / "setup.hex", [f"{address:04x}{data:08x}" for address, data in case.registers.writes()])
     write_lines(folder / "expect.hex", expect_lines(case))
     write_lines(folder / "dump.hex", dump_lines(case))
-    write_lines(folder / "info.txt", info_lines(case))
+    write_lines(folder / "info.txt", info if info is not None else info_lines(case))
 
 
 def main():
@@ -174,6 +276,10 @@ def main():
         case = run_case(mode, arguments.lags)
         write_lines(arguments.out / f"coef_{mode}.hex", table_lines(case.table))
         write_case(case, arguments.out / f"loop_{mode}")
+        case = strong_case(mode, arguments.lags)
+        write_case(case, arguments.out / f"strong_{mode}", strong_info_lines(case))
+    case = weak_case("a", arguments.lags)
+    write_case(case, arguments.out / "weak_a", weak_info_lines(case))
 
 
 if __name__ == "__main__":

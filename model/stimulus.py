@@ -12,9 +12,9 @@ def noise_tones(band, seed, count=TONES):
     return frequencies, phases
 
 
-def sample(tones, sample_rate, delays, length):
+def sample(tones, sample_rate, delays, length, level=RMS_LEVEL):
     frequencies, phases = tones
-    amplitude = RMS_LEVEL * np.sqrt(2.0 / len(frequencies))
+    amplitude = level * np.sqrt(2.0 / len(frequencies))
 
     # For whole n the folded frequency turns the phase as far as the analog one.
     # A delay may hold any fraction of a sample, so it turns the phase by the
