@@ -95,7 +95,9 @@
       "+test=switch_pause",
       "+test=resets",
       "+test=registers",
-      "+test=test_exit"
+      "+test=test_exit",
+      "+test=strong",
+      "+test=weak"
     ]
   },
   "spec": "doc/plan.rst",

@@ -79,7 +79,9 @@
       "+test=rate_change",
       "+test=clock_stop",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=strong",
+      "+test=weak"
     ]
   },
   "spec": "doc/plan.rst",

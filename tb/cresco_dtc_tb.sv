@@ -154,6 +154,8 @@ module cresco_dtc_tb;
       "resets":      run_resets();
       "registers":   run_registers();
       "test_exit":   run_test_exit();
+      "strong":      run_strong();
+      "weak":        run_weak();
       default:       fail($sformatf("unknown test '%s'", test));
     endcase
 
@@ -176,6 +178,8 @@ module cresco_dtc_tb;
       "resets":      limit_us = 700;
       "registers":   limit_us = 600;
       "test_exit":   limit_us = 400;
+      "strong":      limit_us = 900;
+      "weak":        limit_us = 400;
       default:       limit_us = 10;
     endcase
     #(limit_us * 1000.0);
@@ -1804,6 +1808,195 @@ module cresco_dtc_tb;
     for (int p = 0; p < 4; p++)
       for (int k = 1; k < 3; k++)
         check_dump_model(p, k);
+  endtask
+
+  // ESTIMATOR CASES
+  // The strong and weak cases run as the loop cases do, and every dump word
+  // from frame 1 on is read back. The estimator takes the same words, so the
+  // bench forms their products and central powers as well, and fails a case
+  // that no longer reaches the arithmetic that it was made for.
+  localparam int MAX_LAGS = 12;
+
+  int bit_27_frames[8][2];     // loaded frames of a lane with I16**2 (0) or Q16**2 (1) at bit 27
+  int shared_high_halves;      // loaded centred passes whose |N| and D agree in bits 32:17
+
+  function automatic longint square(logic [15:0] value);
+    return longint'($signed(value)) * longint'($signed(value));
+  endfunction
+
+  // One lane's words of a frame whose error is loaded
+  function automatic void guard_lane(int lane, logic [31:0] words[MAX_LAGS]);
+    longint power[MAX_LAGS];
+    longint numerator;
+    longint denominator;
+    longint magnitude;
+    longint product;
+    int     centre = lags / 2;
+    int     peak = 0;
+    bit     seen[2] = '{0, 0};
+
+    for (int j = 0; j < lags; j++) begin
+      for (int half = 0; half < 2; half++) begin
+        product = square(words[j][16 * half +: 16]);
+        seen[half] |= product[27];
+      end
+      power[j] = square(words[j][15:0]) + square(words[j][31:16]);
+      if (power[j] > power[peak])
+        peak = j;
+    end
+    for (int half = 0; half < 2; half++)
+      bit_27_frames[lane][half] += int'(seen[half]);
+
+    numerator = power[centre + 1] - power[centre - 1];
+    denominator = 2 * power[centre] - power[centre - 1] - power[centre + 1];
+    magnitude = numerator < 0 ? -numerator : numerator;
+    if (peak == centre && denominator > 0 && magnitude >> 17 == denominator >> 17)
+      shared_high_halves++;
+  endfunction
+
+  task automatic run_estimator_case(input string name, input bit mode_b);
+    string        dir = {"tests/cases/", name, "/"};
+    logic [71:0]  stim[$];
+    logic [31:0]  loop_mode;
+    logic [255:0] frame;
+    logic [31:0]  expected;
+    logic [31:0]  words[8][MAX_LAGS];
+    int           frames;
+    int           checked_frames;
+    int           line;
+    bit           ok;
+    bit           all_ok;
+
+    for (int l = 0; l < 8; l++)
+      bit_27_frames[l] = '{0, 0};
+    shared_high_halves = 0;
+    setup_writes.delete();
+    dump_words.delete();
+
+    all_ok = 1;
+    read_table(mode_b ? "tests/cases/coef_b.hex" : "tests/cases/coef_a.hex", ok);
+    all_ok &= ok;
+    read_info({dir, "info.txt"}, info, ok);
+    all_ok &= ok;
+    frames = info_int("frames", 0);
+    lags = info_int("lags", 0);
+    checked_frames = frames - 2;
+    if (ok && (frames < 4 || frames > CASE_FRAMES || lags < 6 || lags > MAX_LAGS)) begin
+      fail($sformatf("%sinfo.txt gives %0d frames at %0d lags", dir, frames, lags));
+      all_ok = 0;
+    end
+    read_hex({dir, "stim.hex"}, 18, lines, ok);
+    all_ok &= ok;
+    foreach (lines[i])
+      stim.push_back(lines[i][71:0]);
+    if (ok && stim.size() != FRAME * frames) begin
+      fail($sformatf("%sstim.hex holds %0d samples, expected %0d", dir, stim.size(), FRAME * frames));
+      all_ok = 0;
+    end
+    read_hex({dir, "setup.hex"}, 12, lines, ok);
+    all_ok &= ok;
+    foreach (lines[i])
+      setup_writes.push_back(lines[i][47:0]);
+    read_hex({dir, "expect.hex"}, 64, expected_frames, ok);
+    all_ok &= ok;
+    if (ok && expected_frames.size() != checked_frames) begin
+      fail($sformatf("%sexpect.hex holds %0d frames, expected %0d", dir, expected_frames.size(), checked_frames));
+      all_ok = 0;
+    end
+    read_hex({dir, "dump.hex"}, 8, lines, ok);
+    all_ok &= ok;
+    foreach (lines[i])
+      dump_words.push_back(lines[i][31:0]);
+    if (ok && dump_words.size() != frames * 4 * 2 * lags) begin
+      fail($sformatf("%sdump.hex holds %0d words, expected %0d", dir, dump_words.size(), frames * 4 * 2 * lags));
+      all_ok = 0;
+    end
+    if (!all_ok)
+      return;
+    slots = 256 / (2 * lags);
+    loop_mode = MODE_IDLE;
+    foreach (setup_writes[i])
+      if (setup_writes[i][47:32] == LOOP_CTRL_ADDR)
+        loop_mode = setup_writes[i][31:0] & 3;
+
+    u_lanes.check_data = 0;
+    if (mode_b)
+      select_rate(1);
+    load_table();
+    foreach (setup_writes[i])
+      u_host.write(setup_writes[i][47:32], setup_writes[i][31:0]);
+
+    foreach (stim[i])
+      u_lanes.case_stim[i] = stim[i];
+    u_lanes.case_length = stim.size();
+    u_lanes.source = SOURCE_CASE;
+    lane_reset();
+    for (int k = 0; k < checked_frames; k++)
+      for (int l = 0; l < 8; l++)
+        u_lanes.schedule(l, FRAME * (k + 2) + 16, field_delay(expected_frames[k], l),
+                         coef_table[field_delay(expected_frames[k], l) % 64]);
+    u_lanes.check_until = FRAME * (checked_frames + 2) + 16;
+    u_lanes.check_data = 1;
+
+    for (int k = 0; k < checked_frames; k++) begin
+      frame = expected_frames[k];
+      wait_index(FRAME * (k + 1) + 1024);
+      for (int l = 0; l < 8; l++) begin
+        u_host.expect_read(LANE_DELAY_ADDR + 16'(l), 32'(field_delay(frame, l)),
+                           $sformatf("%s: LANE_DELAY[%0d] after frame %0d", name, l, k));
+        u_host.expect_read(LANE_ERROR_ADDR + 16'(l), 32'(field_error(frame, l)),
+                           $sformatf("%s: LANE_ERROR[%0d] after frame %0d", name, l, k));
+      end
+      u_host.expect_read(FRAME_COUNT_ADDR, 32'(k + 1), $sformatf("%s: FRAME_COUNT after frame %0d", name, k));
+      u_host.expect_read(LOAD_MISS_ADDR, 0, $sformatf("%s: LOAD_MISS", name));
+      if (u_lanes.sample_index() >= FRAME * (k + 2) + 16)
+        fail($sformatf("%s: reads of frame %0d ran past the next swap", name, k));
+
+      // frame 0 holds samples from before the lane reset
+      if (k == 0)
+        continue;
+      for (int p = 0; p < 4; p++)
+        for (int w = 0; w < 2 * lags; w++) begin
+          line = (k * 4 + p) * 2 * lags + w;
+          expected = dump_words[line];
+          u_host.expect_read(part_addr(p, DUMP_OFFSET + (k % slots) * 2 * lags + w), expected,
+                             $sformatf("%s: dump of partition %0d, frame %0d, word %0d", name, p, k, w));
+          words[2 * p + w / lags][w % lags] = u_host.rdata;
+        end
+      if (k >= 2 && loop_mode >= MODE_HOLD)
+        for (int l = 0; l < 8; l++)
+          guard_lane(l, words[l]);
+    end
+  endtask
+
+  // Every lane carries the reference, or its quadrature copy, at the plan's
+  // shifts of 0, so that both sums of the central lag reach about 12,000,
+  // and each square sets bit 27. Mode A, then mode B.
+  task automatic run_strong();
+    int count;
+    start_run();
+    for (int mode = 0; mode < 2; mode++) begin
+      run_estimator_case(mode ? "strong_b" : "strong_a", 1'(mode));
+      count = 0;
+      for (int l = 0; l < 8; l++)
+        for (int half = 0; half < 2; half++) begin
+          count += bit_27_frames[l][half];
+          if (bit_27_frames[l][half] == 0)
+            fail($sformatf("strong_%s: no %s product of lane %0d sets bit 27 in a loaded frame",
+                           mode ? "b" : "a", half ? "quadrature" : "in-phase", l));
+        end
+      $display("FIGURE strong_%s_bit_27_squares %0d", mode ? "b" : "a", count);
+    end
+  endtask
+
+  // Lane shifts of 6 and 7 keep the interpolator's N and D under 2**17, so
+  // that they agree in their upper halves in every centred pass
+  task automatic run_weak();
+    start_run();
+    run_estimator_case("weak_a", 0);
+    $display("FIGURE weak_a_shared_high_halves %0d", shared_high_halves);
+    if (shared_high_halves == 0)
+      fail("weak_a: no loaded centred pass whose |N| and D agree in bits 32:17");
   endtask
 
 endmodule
