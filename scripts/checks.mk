@@ -132,3 +132,42 @@ check-release-1.1-faults: $(RELEASE_1_1_DIR)/built scripts/same_layout.py tests/
 	  grep FAIL $(RELEASE_1_1_FAULTS)/$$fault.log; \
 	done
 	@echo "check-release-1.1-faults: every bad layout fails the check"
+
+# ESTIMATOR CASES ON FAULTS
+# The bench's strong and weak runs on the RTL, then on two faults that the
+# sign-off mutant check drew for release 1.2: the strong run must fail on bit
+# 27 of the envelope's quadrature square stuck at 0, in both modes, and the
+# weak run on the divider's remainder stepping outside its odd steps. Last,
+# each run's guard must fail on cases that fall short of its arithmetic.
+BENCH_FAULTS := $(CHECKS_BUILD)/bench_faults
+
+.PHONY: bench-faults
+bench-faults: tests/faults/envelope_product_bit_27.patch tests/faults/remainder_gate_inverted.patch \
+  tests/faults/case_fault.py tools/bench_rtl.sh tb/cresco_dtc_tb.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/dtc_tb_pkg.sv
+	rm -rf $(BENCH_FAULTS)
+	for run in strong weak; do tools/bench_rtl.sh $(BENCH_FAULTS)/rtl_$$run . $$run || exit 1; done
+	for fault in envelope_product_bit_27 remainder_gate_inverted; do \
+	  mkdir -p $(BENCH_FAULTS)/$$fault/rtl_copy; \
+	  cp -r rtl $(BENCH_FAULTS)/$$fault/rtl_copy/rtl; \
+	  patch -s -d $(BENCH_FAULTS)/$$fault/rtl_copy -p0 < tests/faults/$$fault.patch || exit 1; \
+	done
+	if tools/bench_rtl.sh $(BENCH_FAULTS)/envelope_product_bit_27/run $(BENCH_FAULTS)/envelope_product_bit_27/rtl_copy strong; then \
+	  echo "bench-faults: the envelope fault passed"; exit 1; fi
+	for mode in a b; do \
+	  grep -q "^BENCH FAIL at .*: strong_$$mode: LANE_ERROR" $(BENCH_FAULTS)/envelope_product_bit_27/run/run.log || exit 1; \
+	done
+	if tools/bench_rtl.sh $(BENCH_FAULTS)/remainder_gate_inverted/run $(BENCH_FAULTS)/remainder_gate_inverted/rtl_copy weak; then \
+	  echo "bench-faults: the divider fault passed"; exit 1; fi
+	grep -q '^BENCH FAIL at .*: weak_a: LANE_ERROR' $(BENCH_FAULTS)/remainder_gate_inverted/run/run.log
+	mkdir -p $(BENCH_FAULTS)/short_cases/tests
+	cp -r tests/cases $(BENCH_FAULTS)/short_cases/tests/cases
+	$(PYTHON) tests/faults/case_fault.py $(BENCH_FAULTS)/short_cases/tests/cases
+	if tools/bench_rtl.sh $(BENCH_FAULTS)/short_strong . strong $(BENCH_FAULTS)/short_cases; then \
+	  echo "bench-faults: the strong cases at 40 rms passed"; exit 1; fi
+	grep -q '^BENCH FAIL at .*: strong_[ab]: no .* product of lane [0-7] sets bit 27' $(BENCH_FAULTS)/short_strong/run.log
+	test "$$(grep -c '^BENCH FAIL at ' $(BENCH_FAULTS)/short_strong/run.log)" -eq \
+	  "$$(grep -c '^BENCH FAIL at .*: strong_[ab]: no .* product of lane [0-7] sets bit 27' $(BENCH_FAULTS)/short_strong/run.log)"
+	if tools/bench_rtl.sh $(BENCH_FAULTS)/short_weak . weak $(BENCH_FAULTS)/short_cases; then \
+	  echo "bench-faults: the weak case at shift 3 passed"; exit 1; fi
+	grep -q '^BENCH FAIL: 1 failed checks, the first: weak_a: no loaded centred pass' $(BENCH_FAULTS)/short_weak/run.log
+	@echo "bench-faults: both faults and both short cases fail their runs"
