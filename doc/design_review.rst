@@ -17,6 +17,9 @@ requirements, the plan and the changed clock-tree and constraint scripts
 (RAM clocks taken earlier in the partition, the top's gated leaves and
 duty-cycle swaps, the scan enable's flow constraint, the shared ties of the
 memories, the input port buffers) and timed the routed layouts (W1 to W5).
+An eighth review, for release 1.3, read the requirements and the clock ECO
+of the top with its timed layout, and hunted faults at rate changes, the
+pulse width, the mode matching and hold (X1 to X7).
 The plan carries every
 fix below. Bench runs are named by
 their plusargs, and the project's own scripts marked as planned do not
@@ -457,9 +460,10 @@ exist yet.
      - Release 1.3's clock ECO moves the two ``clk_b`` register buffers to
        the mirror images of the ``clk_a`` buffers' places about the gates'
        common edge (3.78 and 0.48 um off, the nearest free sites), so both
-       pin nets carry the same load. The ``clk_a`` side stays as it is:
-       moving both sides beside the pins gave 0 ps but took the narrowest
-       pulse from +0.026 to +0.022 ns. The ECO also times a swap of the
+       pin nets carry nearly the same load (0.042 and 0.047 pF). The
+       ``clk_a`` side stays as it is: moving both sides beside the pins,
+       with the output gate's inputs swapped, gave 0 ps but took the
+       narrowest pulse from +0.026 to +0.022 ns. The ECO also times a swap of the
        output gate's inputs, whose B input is about 7 ps slower, and takes
        it only where it brings the sides closer (not taken here).
      - ``make clock-measures`` on release 1.3: 53, 30 and 16 ps in release
@@ -473,10 +477,10 @@ exist yet.
      - Release 1.3's clock ECO times every change of a tree cell for skew
        across both levels (the partitions' registers through their view),
        for distortion and for the narrowest pulse, and keeps one change a
-       round: six resized stages took the skew to 0.348 ns. The flow's
+       round: five resized stages took the skew to 0.349 ns. The flow's
        swap step stays as it is in release 1.2.
      - ``make clock-measures`` on release 1.3: 0.542, 0.311 and 0.180 ns in
-       release 1.2, 0.348, 0.204 and 0.138 ns after the ECO
+       release 1.2, 0.349, 0.202 and 0.138 ns after the ECO
    * - W4
      - A RAM clock leaf moved up the tree onto a net with seven loads,
        which then stood at the kit's fanout limit of 8 exactly; a net with
@@ -494,6 +498,84 @@ exist yet.
      - The ECO keeps the level's own margin (the layouts came out byte for
        byte the same).
      - the ECO stage's own check of violations left
+   * - X1
+     - The ECO's sign-off configuration had no row in ``runs/signoff.csv``,
+       so its first run failed ``record`` alone ("runs/signoff.csv has no row
+       for cresco_dtc_eco") with the other 31 checks passing.
+     - medium
+     - ``make signoff SIGNOFF_FLAGS=--record`` writes the ECO's figures
+       beside the two levels'.
+     - sign-off ``record`` check of the release run
+   * - X2
+     - The balance did not look at hold, and routing lengthened the trunk
+       net that feeds the upsized ``clkbuf_1_0_0__00476_`` from 1,216 to
+       1,366 um, which made its sibling 15 ps later at the fast corner. The
+       top's hold at sign-off fell from +0.0366 to +0.0247 ns
+       (``g_dump[0].u_receiver.phase_q[2]`` to ``store_q[10]/SCD``), flat
+       from +0.129 to +0.091 ns on that path; the coefficient RAM's data
+       input fell to +0.001 ns with the flow's extra 0.1 ns at RAM clock
+       pins, one step from stopping the ECO.
+     - medium
+     - The balance times hold at the fast corner with the sign-off's RAM
+       uncertainty and takes no change below 0.045 ns or the start. After
+       routing, every endpoint whose hold the changes took below its start
+       or 0.12 ns gets a delay cell in front of it (12 cells here), since
+       the flow's extraction reads the fast corner's clock branches lighter
+       than sign-off's by up to 0.07 ns on such paths.
+     - sign-off ``slack`` of ``signoff/cresco_dtc_eco.toml``, ``make
+       flat-timing`` on release 1.3 (``make eco-checks``)
+   * - X3
+     - The slew bound looked only at the loads of the changed cell's output.
+       Upsizing also loads its input net: ``clkbuf_8_2_0__00476_/A`` went
+       from 0.294 to 0.311 ns (slow), over the ECO's own 0.25-ns bound.
+     - low
+     - Every load on both sides of a resized cell must stay under the bound,
+       or under its own slew before the change. That change is no longer
+       taken.
+     - the ECO's log (its rounds), sign-off ``electrical``
+   * - X4
+     - After routing the ECO printed skew, distortion and pulse width but
+       failed on none of them, and the output gate's swap was decided on
+       estimated wires and not measured again.
+     - low
+     - The routed ECO fails over release 1.3's skew (0.40 ns) or mode
+       matching (10 ps) limit, or with a narrower pulse than at its start;
+       the mode matching is estimated again on the routed wires.
+     - the ECO stage itself, ``make eco-checks`` with release 1.3's clock
+       limits
+   * - X5
+     - A partition counts for distortion with one value, its pin's figure
+       plus the view's signed offset (-7 ps at the pin's slew), while flat
+       its registers spread from -18 to +6 ps, so the ECO's 30-ps bound can
+       be off by about 12 ps for a partition's extreme register.
+     - low
+     - None in this release. The view gives one clock-tree path for each
+       edge, and the flat clock measures judge every register against the
+       45-ps target (32 ps here).
+     - ``make clock-measures`` on release 1.3
+   * - X6
+     - The ECO moves the clock at the ports and at the switch: the ADC port
+       registers' mean arrival is 45 ps earlier in mode A and 99 ps earlier
+       in mode B (slow), ``u_gate_b/CLK`` 36 ps earlier, the ``clk_b``
+       synchronizers about 60 ps earlier. The documents gave release 1.2's
+       figures, and the residual window in ``signoff/pending`` was measured
+       on release 1.2.
+     - low
+     - The integration notes give release 1.3's arrivals and what changed
+       at the clock; ``make eco-checks`` runs ``clock-pause-selected`` and
+       ``clock-pause-leave`` on release 1.3, and the pending row gives both
+       releases' windows.
+     - ``make eco-checks``
+   * - X7
+     - The ``[frozen]`` exceptions are written from the ECO's own cell list,
+       so a run that picks other cells fails ``frozen``, and the reason said
+       "within 8 um" where one cell had moved 8.5 um.
+     - low
+     - The list names the cells that the ECO moves in this run, as its
+       ``lane_clock.cells.txt`` gives them; another pick must fail
+       ``frozen`` until the list is read again, which is the check's purpose.
+       The reason now gives each move.
+     - sign-off ``frozen``
 
 The first review also recomputed the partition area at 53%, the fit of
 both partition SRAMs, the SRAM read margin, the lag multiply-accumulate

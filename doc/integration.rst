@@ -68,11 +68,12 @@ Clocks
   middle of the south edge. Both must rest low when stopped, because the
   clock switch treats a stopped clock as off and passes a high level.
 * The block's constraints take both sample clocks at 50% duty cycle. Its
-  own tree narrows the narrowest phase at a register by up to 40 ps at the
-  slow corner in release 1.2 (40 ps in release 1.1 as well), and the lane
-  clock's pulse limit of 3.5 ns then leaves 26 ps (flat timing, func_a,
-  slow, release 1.2 run). Each phase of ``clk_a`` at the pin must therefore
-  last at least 3.545 ns. ``clk_b`` has 0.92 ns in hand.
+  own tree moves the edges of a register's clock by up to 32 ps at the
+  slow corner in release 1.3 (40 ps in releases 1.1 and 1.2), and the lane
+  clock's pulse limit of 3.5 ns then leaves 26.6 ps at the narrowest clock
+  pin (flat timing, func_a, slow, release 1.3's layout; 25.6 ps in release
+  1.2). Each phase of ``clk_a`` at the pin must therefore last at least
+  3.545 ns. ``clk_b`` has 0.92 ns in hand.
 * ``clk_hk`` (50 MHz) must run whenever the register port is used or a rate
   change is wanted. The clock-presence flags and the rate select are counted
   in it.
@@ -91,33 +92,53 @@ ADC timing
 The ADC times its data to the block's ADC port registers, which the lane
 clock reaches a fixed time after the sample-clock pin. The same board timing
 serves both rates, because the arrival at these registers is matched
-between modes within 53 ps in release 1.2 (specification 150 ps; design
-review W2).
+between modes within 1 ps in release 1.3 (specification 150 ps; 53 ps in
+release 1.2, design review W2).
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - mean lane-clock arrival at the port registers after ``clk_a`` (ns)
-     - func_a against func_b (ps)
+     - mean lane-clock arrival at the port registers after ``clk_a``, release 1.3 (ns)
+     - against release 1.2 (ps)
+     - func_a against func_b, release 1.3 (ps)
    * - slow
-     - 2.404
-     - 53
+     - 2.709
+     - -45
+     - 1
    * - typical
-     - 1.523
-     - 30
+     - 1.666
+     - -26
+     - 0
    * - fast
-     - 1.028
-     - 16
+     - 1.094
+     - -10
+     - 1
 
-The arrivals are release 1.0's. In the clock measures of the release 1.1
-run the mean late rising arrival at these 81 registers lies 8 ps (slow),
-5 ps (typical) and 3 ps (fast) later than in release 1.0's run, taken the
-same way in both. Release 1.2's new tree reaches them later again, by
-284 ps (slow), 169 ps (typical) and 110 ps (fast) against release 1.1,
-taken the same way (mean 2.754, 1.692 and 1.104 ns in func_a), so a board
-timed to release 1.1 must move its data window by that much. The matching
-column is release 1.2's: 53, 30 and 16 ps.
+The arrivals are the mean late rising arrival at these 81 registers in the
+clock measures of release 1.3's layout (``make eco-checks``), taken the
+same way as release 1.2's (2.754, 1.692 and 1.104 ns in func_a) and release
+1.1's, which came 284 ps (slow), 169 ps (typical) and 110 ps (fast) earlier
+than release 1.2's. A board timed to release 1.2 must move its data window
+45 ps earlier at the slow corner for release 1.3.
+
+What changed at the top's clock in release 1.3 (run record *Clock ECO of
+the top (release 1.3)*):
+
+* Six lane-clock tree stages of the top changed size, two of them moved by
+  at most 8 um; the tree's cell count is the same.
+* The buffers of the switch's own ``clk_b`` registers moved to the mirror
+  images of the ``clk_a`` buffers, so both sample-clock pin nets carry
+  nearly the same load: 0.042 pF on ``clk_b``, from 0.071 pF, against
+  0.047 pF on ``clk_a`` (extracted, slow corner). The small difference
+  pays back the output gate's slower B input.
+* The partitions' ``lane_clk`` pins are driven by ``sg13g2_buf_2`` leaves
+  where they had ``sg13g2_buf_4``, so the partitions' registers are clocked
+  about 40 ps later, and the top's band and capture row about 0.1 to
+  0.17 ns earlier: skew across partitions and top 0.348 ns (slow), from
+  0.542.
+* Nothing else moved: the partitions, their views, the pins, the outline,
+  the power grid and every other cell stand as in release 1.2.
 
 Data must arrive at the pin no later than 3.2 ns (A) or 4.0 ns (B) after
 the clock edge at those registers, and stay at least 0.6 ns after it.
