@@ -99,28 +99,31 @@ release 1.2, design review W2).
    :header-rows: 1
 
    * - corner
-     - mean lane-clock arrival at the port registers after ``clk_a``, release 1.3 (ns)
-     - against release 1.2 (ps)
-     - func_a against func_b, release 1.3 (ps)
+     - mean lane-clock arrival at the port registers, release 1.3, func_a and func_b (ns)
+     - against release 1.2, func_a and func_b (ps)
+     - func_a against func_b, release 1.3, worst register (ps)
    * - slow
-     - 2.709
-     - -45
+     - 2.691, 2.690
+     - -63, -117
      - 1
    * - typical
-     - 1.666
-     - -26
+     - 1.655, 1.655
+     - -37, -67
      - 0
    * - fast
-     - 1.094
-     - -10
+     - 1.086, 1.086
+     - -18, -34
      - 1
 
-The arrivals are the mean late rising arrival at these 81 registers in the
-clock measures of release 1.3's layout (``make eco-checks``), taken the
-same way as release 1.2's (2.754, 1.692 and 1.104 ns in func_a) and release
-1.1's, which came 284 ps (slow), 169 ps (typical) and 110 ps (fast) earlier
-than release 1.2's. A board timed to release 1.2 must move its data window
-45 ps earlier at the slow corner for release 1.3.
+The arrivals are the mean late rising arrival at these 81 registers after
+the edge at ``clk_a`` (func_a) or ``clk_b`` (func_b), in the clock measures
+of release 1.3's layout (``make eco-checks``), taken the same way as
+release 1.2's (2.754, 1.692 and 1.104 ns in func_a; 2.807, 1.722 and
+1.120 ns in func_b). Release 1.2's arrivals in func_a came 284 ps (slow),
+169 ps (typical) and 110 ps (fast) later than release 1.1's. A board timed
+to release 1.2 must move its data window 63 ps earlier in mode A and 117 ps
+earlier in mode B at the slow corner for release 1.3; both modes now share
+one window.
 
 What changed at the top's clock in release 1.3 (run record *Clock ECO of
 the top (release 1.3)*):

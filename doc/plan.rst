@@ -875,32 +875,45 @@ pulse limit, so the tree's duty-cycle distortion is held under 60 ps.
      - target
      - measured where
      - release 1.2, slow corner
+     - release 1.3, slow corner
    * - insertion from either sample-clock port
      - at most 5.1 ns
      - routed database, every corner
      - 2.92 ns
+     - 2.73 ns
    * - skew across partitions and top
-     - at most 0.6 ns
+     - at most 0.6 ns (0.40 ns for release 1.3)
      - routed database, every corner
      - 0.542 ns
+     - 0.349 ns
    * - clock arrival at the ADC port registers, mode A against mode B
-     - at most 150 ps
+     - at most 150 ps (10 ps for release 1.3)
      - routed database, every corner
      - 53 ps
+     - 1 ps
    * - duty-cycle distortion (rising against falling insertion at the
        leaves)
-     - under 60 ps
+     - under 60 ps (45 ps for release 1.3)
      - routed database, slow corner, both modes
      - 40 ps
+     - 32 ps
    * - lane-clock pulse at the switch output and at every ``lane_clk`` pin
      - at least 3.5 ns
      - 200 rate changes at random phases, RTL and netlist, and the
        netlist with the timer's SDF
      - 3.551 ns
+     - 3.551 ns
    * - lane-clock pulse at every clock pin
      - at least 3.5 ns
      - timer, flat and at each level
      - 3.526 ns
+     - 3.527 ns
+
+Release 1.3 is a clock ECO of release 1.2's routed top (run record *Clock
+ECO of the top (release 1.3)*): five tree stages of the top resized, the
+switch's ``clk_b`` register buffers at the mirror images of the ``clk_a``
+ones, and twelve delay cells that give back the hold that the changes
+took. Its figures come from ``make eco-checks`` on that layout.
 
 Scan and clock gating
 ---------------------
