@@ -221,9 +221,10 @@ Other targets:
   `RESET_TIMED_TOP_DIR` and `RESET_TIMED_PARTITION_DIR` (another build, or
   the top's ECO, with `RESET_TIMED_OUT` for a folder of its own);
   `make reset-timed-faults`: its bad input.
-- `make signoff`: both levels from the checkout to GDS, the sign-off command
-  on each, then the project's own checks on the final layouts and netlists
-  (`make signoff-scripts`). `SIGNOFF_FLAGS=--record` renews
+- `make signoff`: both levels from the checkout to GDS and the clock ECO
+  of release 1.3, the sign-off command on each level and on the ECO
+  (`signoff/cresco_dtc_eco.toml`), then the project's own checks on the
+  final layouts and netlists of both releases (`make signoff-scripts`). `SIGNOFF_FLAGS=--record` renews
   `runs/signoff.csv` after a change that moves the main figures.
 - `make xcheck`, `make scan-flush-LEVEL`, `make clock-measures`,
   `make flat-timing`, `make rate-change-netlist`,
@@ -235,8 +236,15 @@ Other targets:
   (the verification note).
 - `make rate-change-sdf`: the 200 rate changes on the routed netlists with
   the timer's delays at the slow and fast corners.
-- `make handoff`, after `make signoff`: the hand-off views of the top and
-  the partition in `build/handoff/`, with `build/handoff/MANIFEST` (sizes
+- `make final-release-1.3`: the clock ECO of release 1.3
+  (`eco/lane_clock.tcl`) on the top that `make final-cresco_dtc` builds,
+  into `build/release_1_3/cresco_dtc`, beside links to the partition's
+  final files; `make eco-checks` runs the project's checks of the top on it
+  into `build/release_1_3/checks`, with release 1.3's clock limits;
+  `make check-release-1.2` holds both rebuilt levels to the release 1.2
+  run's digests (`runs/release_1_2_layouts.txt`).
+- `make handoff`, after `make signoff`: the hand-off views of release 1.3
+  (the partition and the ECO top) in `build/handoff/`, with `build/handoff/MANIFEST` (sizes
   and SHA-256 digests): GDS with the SRAMs and partitions merged, LEF
   abstracts with the keep-out free, timing models of each mode (func_a,
   func_b, shift) at slow, typical and fast, netlists (logic only, for
@@ -273,4 +281,5 @@ name with their versions and steps.
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | the plan (specification), interface, review table, constraints and integration notes |
 | `runs/` | the run table and the records of runs that decided something |
+| `eco/` | the clock ECO of release 1.3 on release 1.2's routed top, and its make rules |
 | `tools/` | everything that names the team's own tools |
