@@ -173,7 +173,7 @@ module cresco_dtc_tb;
       "rate_change": limit_us = 300;
       "clock_stop":  limit_us = 100;
       "switch_pause": limit_us = 60;
-      "resets":      limit_us = 700;
+      "resets":      limit_us = 1000;
       "registers":   limit_us = 600;
       "test_exit":   limit_us = 400;
       default:       limit_us = 10;
@@ -1335,6 +1335,63 @@ module cresco_dtc_tb;
     u_host.hk_cycles = 2;
   endtask
 
+  // A dump-store read of partition 0 that waits for a dump write, with
+  // rst_lane_n asserted in one lane cycle around that wait. After boundary k
+  // the partition writes dump entry e in the cycle after edge 4096k + 15 + 5e.
+  // A request raised after a falling clk_hk edge is launched at the second
+  // rising edge after it, and two synchronizer flops, the bridge, the lane bus
+  // and its broadcast register bring it into the partition at the sixth lane
+  // edge after the launch (edge h). The read waits in the cycle after h + 1 if
+  // that cycle holds a write, and is granted in the next. The reset falls in
+  // the cycle after h + offset and the request is held through it, so the
+  // partition must serve it once the reset has passed.
+  task automatic waiting_read_reset(input int frame, input int offset,
+                                    input logic [15:0] addr, input logic [31:0] expected,
+                                    input logic [15:0] next_addr, input logic [31:0] next_expected);
+    realtime period = 2.0 * half_a;
+    realtime edge_time;
+    realtime launch_time;
+    longint  edge_index;
+    longint  first_write = longint'(frame) * FRAME + 15;
+    longint  arrival;
+
+    // a known lane edge
+    @(posedge clk_a);
+    #0.1;
+    edge_time = $realtime - 0.1;
+    edge_index = u_lanes.sample_index();
+
+    // the first request that arrives one edge before a write
+    do begin
+      @(negedge clk_hk);
+      launch_time = $realtime + 50.0;
+      arrival = edge_index + longint'($ceil((launch_time - edge_time) / period)) + 5;
+    end while (arrival + 1 < first_write || (arrival + 1 - first_write) % 5 != 0);
+    if (arrival + 1 > first_write + 5 * (2 * lags - 1))
+      fail($sformatf("no read could meet a dump write of frame %0d", frame - 1));
+
+    u_host.lane_limit = 0;
+    fork
+      u_host.access(0, addr, 0);
+      begin
+        while (u_lanes.sample_index() < arrival + offset) begin
+          @(posedge clk_a);
+          #0.1;
+        end
+        #(0.4 + $urandom_range(999, 0) / 1000.0 * (period - 1.0));
+        u_lanes.reset_assert();
+        #100;
+        u_lanes.reset_release(0.5);
+      end
+    join
+    if (u_host.rdata != expected)
+      fail($sformatf("0x%04h read 0x%08h through a reset in cycle %0d of its wait for a dump write, expected 0x%08h",
+                     addr, u_host.rdata, offset, expected));
+    u_host.expect_read(next_addr, next_expected,
+                       $sformatf("0x%04h right after a reset in cycle %0d of a waiting read", next_addr, offset));
+    u_host.lane_limit = 40;
+  endtask
+
   // Manual delays with a fractional set on the odd lanes, in force from
   // index 2 x 4096 + 16 after a lane reset.
   function automatic logic [13:0] reset_test_delay(int lane);
@@ -1374,6 +1431,8 @@ module cresco_dtc_tb;
     int          steps;
     realtime     lane_period;
     realtime     offset;
+    logic [31:0] words[2][4];
+    bit          ok;
 
     // both resets at power-up
     start_run();
@@ -1539,6 +1598,37 @@ module cresco_dtc_tb;
         if (hk_reset)
           u_lanes.resync(300);
       end
+
+    // rst_lane_n in each cycle around a dump-store read that waits for a dump
+    // write, with the read held through it. The words read are those of frame 1
+    // in slot 1, which later dumps do not reach, against the correlator model.
+    read_info("tests/cases/loop_a/info.txt", info, ok);
+    lags = info_int("lags", 0);
+    if (!ok || lags < 6 || lags > 12) begin
+      fail("tests/cases/loop_a/info.txt gives no lag count from 6 to 12");
+      return;
+    end
+    u_host.write(REF_SHIFT_ADDR, 2);
+    u_host.write(part_addr(0, CORR_SHIFT_OFFSET), 32'h31);
+    u_lanes.lags = lags;
+    u_lanes.ref_shift = 2;
+    u_lanes.corr_shift[0] = 1;
+    u_lanes.corr_shift[1] = 3;
+    u_lanes.correlate_from = FRAME;
+    u_lanes.correlate_until = 2 * FRAME;
+    u_lanes.source = SOURCE_NOISE;
+    u_lanes.reset_assert();
+    #100;
+    u_lanes.reset_release(0.5);
+    wait_index(2 * FRAME + 300);
+    for (int lane = 0; lane < 2; lane++)
+      for (int j = 0; j < 4; j++)
+        words[lane][j] = u_lanes.dump_word(lane, 1, j);
+    u_lanes.correlate_from = NEVER;
+    for (int j = 0; j < 4; j++)
+      waiting_read_reset(j == 0 ? 3 : 1, j,
+                         part_addr(0, DUMP_OFFSET + 2 * lags + j), words[0][j],
+                         part_addr(0, DUMP_OFFSET + 3 * lags + j), words[1][j]);
     wait_settled(0, "end of resets");
     wait_edges(320);
     if (u_lanes.checked == 0)
