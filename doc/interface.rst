@@ -244,6 +244,13 @@ Registers marked *host* are set by the host and reset only by ``rst_hk_n``,
 so a lane reset alone leaves them as they are. All other lane state is
 reset by ``rst_lane_n``.
 
+Test mode gives the lane registers no function. The bridge's lane side and
+the partitions then run on ``scan_clk``, and a lane access while
+``test_mode`` is 1 has no specified outcome. After ``test_mode`` falls the
+lane registers and the transfer state behind them hold what scan left, so
+``rst_lane_n`` must be applied before the first lane access, and the
+registers marked *host* reset or rewritten before they are used.
+
 Top lane registers
 ~~~~~~~~~~~~~~~~~~
 
