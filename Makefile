@@ -70,12 +70,18 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: every level and script passed"
 
+# The three configurations run side by side, each on its own share of the
+# cores and in its own folder; each one's log goes to its folder's side
+SIGNOFF_CONFIGS := $(LEVELS) cresco_dtc_eco
+SIGNOFF_SHARE ?= 5
+
 signoff-levels: signoff-builds
-	status=0; \
-	for level in $(LEVELS) cresco_dtc_eco; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) -k -j $(words $(SIGNOFF_CONFIGS)) $(SIGNOFF_CONFIGS:%=signoff-config-%)
+
+signoff-config-%:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(SIGNOFF_OUT)/$*.log; exit $$status
 
 # Nothing of the levels' flow reads release 1.1, which only the sign-off
 # runs need, so it is built beside the flow in a make of its own, niced to
