@@ -201,8 +201,10 @@ ECO's own walk: the cell count does not change.
      - 59
      - 59
 
-The census of all cells by cause (``make cell-census``) adds the twelve
-delay cells to the top's hold repair (236 to 248); no cell was removed.
+The census of all cells by cause (``make cell-census`` on release 1.3)
+counts the twelve delay cells under logic (6,743 to 6,755, total 17,729 to
+17,741), since it knows hold cells by the flow's own names; no cell was
+removed.
 
 What was tried and not kept
 ---------------------------
