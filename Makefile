@@ -70,13 +70,17 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: every level and script passed"
 
-# The three configurations run side by side, each on its own share of the
-# cores and in its own folder; each one's log goes to its folder's side
-SIGNOFF_CONFIGS := $(LEVELS) cresco_dtc_eco
-SIGNOFF_SHARE ?= 5
+# The partition first, since both tops' checks take its verdict as that of
+# the cells inside them, then the two tops side by side, each on its own
+# share of the cores and in its own folder; each one's log goes beside it
+SIGNOFF_TOPS := cresco_dtc cresco_dtc_eco
+SIGNOFF_SHARE ?= 7
 
 signoff-levels: signoff-builds
-	$(MAKE) -k -j $(words $(SIGNOFF_CONFIGS)) $(SIGNOFF_CONFIGS:%=signoff-config-%)
+	status=0; \
+	$(MAKE) signoff-config-dtc_antenna SIGNOFF_SHARE=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k -j $(words $(SIGNOFF_TOPS)) $(SIGNOFF_TOPS:%=signoff-config-%) || status=1; \
+	exit $$status
 
 signoff-config-%:
 	mkdir -p $(SIGNOFF_OUT)
