@@ -58,7 +58,7 @@ SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresc
   equivalence-final-dtc_antenna equivalence-final-cresco_dtc \
   clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
   xcheck rate-change-netlist rate-change-sdf cell-census check-release-1.1 power-breakdown \
-  test-exit-rtl test-exit-sdf clock-pause-selected reset-timed check-release-1.2 eco-checks
+  test-exit-rtl test-exit-sdf clock-pause-selected reset-timed check-release-1.2
 SIGNOFF_SETTINGS := SCAN_NETLIST_dtc_antenna=$(FLOW_BUILD)/dtc_antenna/final.v \
   SCAN_NETLIST_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v \
   XCHECK_VIEWS="rtl dtc_antenna_final cresco_dtc_final"
@@ -100,8 +100,13 @@ signoff-builds:
 	wait $$release || { tail -20 $(RELEASE_1_1_DIR)/make.log; echo "release-1.1 failed, see $(RELEASE_1_1_DIR)/make.log"; status=1; }; \
 	exit $$status
 
+# Release 1.2's checks and release 1.3's run side by side, each list in
+# order, since checks of one release share their timing files
 signoff-scripts:
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) $(SIGNOFF_SETTINGS)
+	$(MAKE) -k -j 2 signoff-scripts-release-1.2 eco-checks
+
+signoff-scripts-release-1.2:
+	$(MAKE) -j 1 -k $(SIGNOFF_SCRIPTS) $(SIGNOFF_SETTINGS)
 
 # CONTINUOUS INTEGRATION
 ci: check-cases function ci-flow early

@@ -168,7 +168,7 @@ ECO_CHECK_SETTINGS := FLOW_BUILD=$(ECO_DIR) $(addprefix -o ,$(ECO_AS_BUILT)) CLO
 
 .PHONY: eco-checks
 eco-checks: final-release-1.3
-	$(MAKE) -k $(ECO_CHECKS) $(ECO_CHECK_SETTINGS)
+	$(MAKE) -j 1 -k $(ECO_CHECKS) $(ECO_CHECK_SETTINGS)
 
 # HAND-OFF
 # The views of release 1.3, from release 1.2's partition and the ECO top,
