@@ -599,6 +599,39 @@ have no global route, so overflow and DRC counts are not measured there
      - 17,729
      - 478,788
      - *Power and area recovery*
+   * - r13-1
+     - ``c60fb31``
+     - ``cresco_dtc`` ECO
+     - clock ECO, both sides' register buffers beside the pins, output gate's inputs swapped: skew 0.348 ns, mode matching 0 ps, but pulse +0.0221 ns flat
+     - +0.617 / 0 (ECO)
+     - +0.004 (ECO)
+     - \-
+     - 0
+     - 17,729
+     - 478,807
+     - *Clock ECO of the top (release 1.3)*
+   * - r13-2
+     - ``b70bc34`` less the hold step
+     - ``cresco_dtc`` ECO
+     - clk_a side kept, clk_b buffers at its mirror images: skew 0.348 ns, matching 1 ps, pulse +0.0266 ns; sign-off hold +0.0247 ns at the fast corner
+     - +0.700 / 0 (sign-off)
+     - +0.0247 (sign-off)
+     - \-
+     - 0
+     - 17,729
+     - 478,807
+     - *Clock ECO of the top (release 1.3)*
+   * - r13-3
+     - ``b70bc34``
+     - ``cresco_dtc`` ECO
+     - hold kept by the balance and given back by 12 delay cells: skew 0.349 ns, matching 1 ps, distortion 32 ps, pulse +0.0266 ns
+     - +0.699 / 0 (sign-off)
+     - +0.0426 (sign-off)
+     - \-
+     - 0
+     - 17,741
+     - 478,887
+     - *Clock ECO of the top (release 1.3)*
 
 Other records:
 
@@ -613,6 +646,9 @@ Other records:
 * *Sample-clock pauses on the timed netlists (U3)*: the U3 runs, the
   selected clock's pause passing on release 1.1, and the residual window
   of leaving a restarting clock.
+* *Clock ECO of the top (release 1.3)*: the ECO on release 1.2's routed
+  top, runs r13-1 to r13-3, the clock figures, hold and the tree before
+  and after.
 * *Lane reset in a CORR_SHIFT write on the timed netlists (V2)*: the V2
   runs on release 1.2, the bank kept or loaded and read back right at every
   point, and the setup window of its gate latch.
