@@ -240,7 +240,8 @@ Other targets:
   (`eco/lane_clock.tcl`) on the top that `make final-cresco_dtc` builds,
   into `build/release_1_3/cresco_dtc`, beside links to the partition's
   final files; `make eco-checks` runs the project's checks of the top on it
-  into `build/release_1_3/checks`, with release 1.3's clock limits;
+  into `build/release_1_3/checks`, with release 1.3's clock limits, and
+  `make eco-pause-leave` measures the residual window there;
   `make check-release-1.2` holds both rebuilt levels to the release 1.2
   run's digests (`runs/release_1_2_layouts.txt`).
 - `make handoff`, after `make signoff`: the hand-off views of release 1.3
