@@ -12,8 +12,11 @@ cresco_dtc,bench_loop_b_delay_error,3
 cresco_dtc,bench_min_output_interval_ns,7.142
 cresco_dtc,bench_rate_changes,200
 cresco_dtc,bench_restarts_on_a_within_240_ns,12
+cresco_dtc,bench_strong_a_bit_27_squares,16
+cresco_dtc,bench_strong_b_bit_27_squares,16
 cresco_dtc,bench_test_mode_exits,48
 cresco_dtc,bench_timeout_cycles,129
+cresco_dtc,bench_weak_a_shared_high_halves,12
 cresco_dtc,bench_window_end_ns,170801
 cresco_dtc,bench_window_start_ns,24260.7
 cresco_dtc,cell_area_um2,478788
@@ -29,6 +32,39 @@ cresco_dtc,setup_slack_ns,0.608856
 cresco_dtc,synth_cells,12194
 cresco_dtc,timed_endpoints,38735
 cresco_dtc,wire_length_um,2.00753e+06
+cresco_dtc_eco,bench_changes_with_stopped_b,12
+cresco_dtc_eco,bench_cycles,20518
+cresco_dtc_eco,bench_exit_settle_cycles,21
+cresco_dtc_eco,bench_exits_with_short_period,0
+cresco_dtc_eco,bench_lane_throughput,1
+cresco_dtc_eco,bench_lane_transfer_cycles,10
+cresco_dtc_eco,bench_latency_cycles,9
+cresco_dtc_eco,bench_longest_b_stop_ns,96.3
+cresco_dtc_eco,bench_loop_a_delay_error,3
+cresco_dtc_eco,bench_loop_b_delay_error,3
+cresco_dtc_eco,bench_min_output_interval_ns,7.142
+cresco_dtc_eco,bench_rate_changes,200
+cresco_dtc_eco,bench_restarts_on_a_within_240_ns,12
+cresco_dtc_eco,bench_strong_a_bit_27_squares,16
+cresco_dtc_eco,bench_strong_b_bit_27_squares,16
+cresco_dtc_eco,bench_test_mode_exits,48
+cresco_dtc_eco,bench_timeout_cycles,129
+cresco_dtc_eco,bench_weak_a_shared_high_halves,12
+cresco_dtc_eco,bench_window_end_ns,170801
+cresco_dtc_eco,bench_window_start_ns,24260.7
+cresco_dtc_eco,cell_area_um2,478887
+cresco_dtc_eco,core_area_um2,5.11423e+06
+cresco_dtc_eco,die_area_um2,5.15286e+06
+cresco_dtc_eco,excepted_endpoints,678
+cresco_dtc_eco,exceptions,54
+cresco_dtc_eco,hold_slack_ns,0.042604
+cresco_dtc_eco,max_delays_ns,7.142
+cresco_dtc_eco,period_ns,7.142
+cresco_dtc_eco,power_mw,106.036
+cresco_dtc_eco,setup_slack_ns,0.698937
+cresco_dtc_eco,synth_cells,12194
+cresco_dtc_eco,timed_endpoints,38735
+cresco_dtc_eco,wire_length_um,2.00797e+06
 dtc_antenna,bench_cycles,20518
 dtc_antenna,bench_lane_throughput,1
 dtc_antenna,bench_lane_transfer_cycles,10
@@ -37,7 +73,10 @@ dtc_antenna,bench_loop_a_delay_error,3
 dtc_antenna,bench_loop_b_delay_error,3
 dtc_antenna,bench_min_output_interval_ns,7.142
 dtc_antenna,bench_rate_changes,200
+dtc_antenna,bench_strong_a_bit_27_squares,16
+dtc_antenna,bench_strong_b_bit_27_squares,16
 dtc_antenna,bench_timeout_cycles,129
+dtc_antenna,bench_weak_a_shared_high_halves,12
 dtc_antenna,bench_window_end_ns,170801
 dtc_antenna,bench_window_start_ns,24260.7
 dtc_antenna,cell_area_um2,325013
