@@ -17,34 +17,37 @@ The routed partition is in `doc/images/dtc_antenna_routed.png`.
 
 ## Status
 
-**Signed off: release 1.2** (release 1.1 before it).
+**Signed off: release 1.3** (releases 1.2 and 1.1 before it).
 
-Release 1.2 recovers power and area on a new layout of both levels,
-pin-compatible with release 1.1: the same outlines, ports, pin shapes and
-pin order, the same partition and SRAM placement at the top, and the same
-spare-cell groups. Register banks that hold through most of a frame are now
-clock-gated (design review rows V1 to V7). The flow shares tie cells, also
-those of the memories' pins after the router's repairs, builds the reset and
-scan-enable trees by place, sizes the clock leaves for their loads, clocks
-the partition's RAMs earlier to spare hold cells, keeps the top's duty cycle
-by swapping buffer stages on its balancing chains, and repairs only what the
-layout needs (run record *Power and area recovery*, review rows W1 to W5).
-The chip draws 106.0 mW on the bench's workload, against 127.4 mW in
-release 1.1, and each level meets its power and cell-area goals.
+Release 1.3 is a clock ECO of the top on release 1.2's routed database,
+which leaves the partition and every other cell of the top where they
+are. It takes back the lane clock's margins that release 1.2's area
+recovery spent (design review rows W1 to W3, X1 to X7): five tree stages
+of the top change size, the switch's `clk_b` register buffers stand at the
+mirror images of the `clk_a` ones, and twelve delay cells give back the
+hold that the changes took. Skew across partitions and top falls from
+0.542 to 0.349 ns and mode matching at the ADC port registers from 53 to
+1 ps, with distortion 32 ps, the narrowest pulse +0.027 ns and power and
+area as in release 1.2 (run record *Clock ECO of the top (release 1.3)*).
+`make` still builds release 1.2 from the checkout, byte for byte as its
+release run did (`make check-release-1.2`), and the ECO starts from it
+(`eco/`, `make final-release-1.3`).
 
 The release run, `make signoff SIGNOFF_FLAGS=--release` at commit
-`8e16cac`, gave SIGNOFF PASS at both levels (31 checks for the partition,
-32 for the top), with `frozen` (on release 1.1's final DEFs), `goals`,
-`record` and `lock` passing, and every project script
-passed on the same layouts. The `make signoff SIGNOFF_FLAGS=--record` run
-at `f50fbf7` before it renewed `runs/signoff.csv` on the same layouts.
-`make handoff` then built the hand-off views and their MANIFEST. Excerpts
-are in `runs/signoff_dtc_antenna.txt` and `runs/signoff_cresco_dtc.txt`
-(release 1.1's in `runs/signoff_release_1_1_LEVEL.txt`). One item stands in
-`signoff/pending`, as in release 1.1: the residual window of leaving a
-restarting clock (plan, *Residual window*), which logic cannot close. The
-figures below come from the release run. Release 1.1's come from its
-release run (see *Releases*).
+`99865ea` on a clean build folder, gave SIGNOFF PASS for the
+partition (31 checks), release 1.2's top (32) and the release 1.3 top
+`cresco_dtc_eco` (32), with `frozen` (on release 1.2's final DEF for the
+ECO), `goals`, `record` and `lock` passing, and every project script passed
+on both releases' layouts. The sign-off runs with `--record` at `f94f93c`
+before it renewed `runs/signoff.csv` on the same layouts. `make handoff`
+then built release 1.3's hand-off views and their MANIFEST. Excerpts are in
+`runs/signoff_LEVEL.txt` (release 1.2's in
+`runs/signoff_release_1_2_LEVEL.txt`, release 1.1's in
+`runs/signoff_release_1_1_LEVEL.txt`). One item stands in `signoff/pending`,
+as in releases 1.1 and 1.2: the residual window of leaving a restarting
+clock (plan, *Residual window*), which logic cannot close. The figures below
+come from the release run and are release 1.3's; release 1.2's partition is
+release 1.3's.
 
 IR drop at both levels is judged with ideal supplies on each level's own
 supply pins, and metal density is not checked.
@@ -56,31 +59,32 @@ supply pins, and metal density is not checked.
 | loop capture and convergence | +-LAGS/2 = +-5 samples, both modes | captured, within 3/64 sample of the model's target (bit-exact with the model) | bench `+test=loop_a`, `+test=loop_b`; `python3 model/check_loop.py` |
 | complete integrations in the dump store | at least 10 | 11 (LAGS = 10), ten read back and compared | bench `+test=loop_a`, `+test=loop_b` |
 | lane-clock pulse over 200 rate changes, RTL | none under 3.5 ns | none (assertions at the switch and every partition pin) | bench `+test=rate_change` |
-| same on the routed netlists | none under 3.5 ns | zero-delay: 3.571 ns at the switch and every `lane_clk` pin; with the timer's SDF: 3.551 ns at the switch and 3.560 ns at the `lane_clk` pins (slow), 3.563 and 3.567 ns (fast) | `make rate-change-netlist`, `make rate-change-sdf` |
-| power on the bench's workload | release 1.2's goals: at most 25.0 mW a partition, 114.0 mW the chip | 23.96 mW a partition, 106.02 mW the chip (top's own cells 10.16 mW) | sign-off runs |
-| cell area | release 1.2's goals: at most 326,000 um2 a partition, 480,000 um2 the top | 325,013 um2 and 478,788 um2 | sign-off runs |
+| same on the routed netlists | none under 3.5 ns | zero-delay: 3.571 ns at the switch and every `lane_clk` pin; with the timer's SDF: 3.551 ns at the switch and 3.562 ns at the `lane_clk` pins (slow), 3.563 and 3.558 ns (fast) | `make eco-checks` (`rate-change-netlist`, `rate-change-sdf`) |
+| power on the bench's workload | release 1.3's goal: at most 107.0 mW the chip (release 1.2: 25.0 mW a partition, 114.0 mW the chip) | 23.96 mW a partition, 106.04 mW the chip (release 1.2: 106.02) | sign-off runs |
+| cell area | release 1.3's goal: at most 481,000 um2 the top (release 1.2: 326,000 um2 a partition, 480,000 um2 the top) | 325,013 um2 and 478,887 um2 (release 1.2's top: 478,788) | sign-off runs |
 | tie cells | release 1.2's target: at most one for every four tied inputs | partition 356 for 2,731 (7.67 each), top 774 for 5,746 (7.42) | routed DEFs |
-| cells, all levels | about 79,000 | 74,378 synthesized (4 x 15,546 + 12,194); 90,041 routed with tree, buffers, repair and the 102 spare gates and flops (4 x 18,078 + 17,729) | release run |
+| cells, all levels | about 79,000 | 74,378 synthesized (4 x 15,546 + 12,194); 90,053 routed with tree, buffers, repair and the 102 spare gates and flops (4 x 18,078 + 17,741) | release run |
 | partition utilization | 53 +- 2% | 51.7% routed, in release 1.1's outline | sign-off run |
 | partition timing, slow / fast | setup and hold met | +0.174 ns / +0.057 ns at sign-off | sign-off runs |
-| top timing, slow / fast | setup and hold met | +0.609 ns / +0.037 ns at sign-off | sign-off runs |
-| flat timing, both levels | setup and hold met | func_a +0.095 ns / +0.036 ns, func_b +1.881 / +0.036, shift +5.443 / +0.036 | `make flat-timing` |
-| lane-clock pulse at every clock pin | at least 3.5 ns high and low | slack +0.026 ns flat (func_a, slow), +0.044 (fast); each level alone passes at sign-off | `make flat-timing`, sign-off runs |
-| lane-clock insertion from either port | at most 5.1 ns | 2.92 ns (slow), 1.78 (typical), 1.15 (fast) | `make clock-measures` |
-| skew across partitions and top | at most 0.6 ns | 0.542 ns (slow), 0.311 (typical), 0.180 (fast) | `make clock-measures` |
-| mode matching at the ADC port registers | at most 150 ps | 53 ps (slow), 30 (typical), 16 (fast); review row W2 | `make clock-measures` |
-| duty-cycle distortion, slow | under 60 ps | 39 ps (func_a), 40 (func_b); 31 ps for the partition alone from its sign-off driver | `make clock-measures` |
-| outline | 1.5:1, 200 x 200 um keep-out | 2,780.16 x 1,853.44 um (1.500:1), keep-out empty on every layer; floorplan check passes 94,082 checks (partition 2,994) | `make check-floorplan-final-cresco_dtc` |
+| top timing, slow / fast | setup and hold met; release 1.3: hold at least +0.037 ns | +0.699 ns / +0.043 ns at sign-off (release 1.2: +0.609 / +0.037) | sign-off runs |
+| flat timing, both levels | setup and hold met, release 1.3 no worse than release 1.2 | func_a +0.095 ns / +0.049 ns, func_b +1.881 / +0.049, shift +5.444 / +0.049 (release 1.2: hold +0.036) | `make eco-checks` (`flat-timing`) |
+| lane-clock pulse at every clock pin | at least 3.5 ns high and low; release 1.3: slack at least +0.026 ns | slack +0.027 ns flat (func_a, slow), +0.045 (fast); each level alone passes at sign-off | `make eco-checks` (`flat-timing`), sign-off runs |
+| lane-clock insertion from either port | at most 5.1 ns | 2.73 ns (slow), 1.68 (typical), 1.11 (fast) | `make eco-checks` (`clock-measures`) |
+| skew across partitions and top | at most 0.6 ns; release 1.3: 0.40 ns | 0.349 ns (slow), 0.202 (typical), 0.138 (fast); release 1.2: 0.542 ns (slow) | `make eco-checks` (`clock-measures`) |
+| mode matching at the ADC port registers | at most 150 ps; release 1.3: 10 ps | 1 ps (slow), 0 (typical), 1 (fast); release 1.2: 53 ps (slow), review row W2 | `make eco-checks` (`clock-measures`) |
+| duty-cycle distortion, slow | under 60 ps; release 1.3: 45 ps | 32 ps (func_a), 32 (func_b); 31 ps for the partition alone from its sign-off driver; release 1.2: 39 and 40 ps | `make eco-checks` (`clock-measures`) |
+| outline | 1.5:1, 200 x 200 um keep-out | 2,780.16 x 1,853.44 um (1.500:1), keep-out empty on every layer; floorplan check passes 94,078 checks (partition 2,994) | `make check-floorplan-final-cresco_dtc` |
 | top channels | at most 30 um | 29.76 um between columns, 29.82 um between rows, as in release 1.1 | floorplan check |
 | scan chains | at most 600 flops | partition 469, top 547; the flush passes through all 35 chains of the routed netlists | `make scan-flush-dtc_antenna`, `make scan-flush-cresco_dtc` |
-| test-mode exit with `clk_hk` running (review U2) | both gates never on, no pulse under 3.5 ns, settled within 32 `clk_hk` cycles | RTL: 48 exits pass; timed netlists: 1,564 exits a corner pass (3.551 ns slow, 3.563 ns fast) | `make test-exit-rtl`, `make test-exit-sdf` |
+| test-mode exit with `clk_hk` running (review U2) | both gates never on, no pulse under 3.5 ns, settled within 32 `clk_hk` cycles | RTL: 48 exits pass; timed netlists: 1,564 exits a corner pass (3.551 ns slow, 3.558 ns fast) | `make test-exit-rtl`, `make test-exit-sdf` |
 | pause of the selected sample clock (review U3) | no pulse under 3.5 ns, no timing check at the gate latch | passes at slow and fast (shortest phase 3.551 ns slow) | `make clock-pause-selected` |
-| leaving a paused clock that restarts | residual window (plan) | latch setup violations in a 60 to 70-ps window (slow), 20 to 30 ps (fast), as in release 1.1; listed in `signoff/pending` | `make clock-pause-leave` |
+| lane reset in a `CORR_SHIFT` write (review V2) | `CORR_SHIFT` keeps the old or the written value, the written one after the release, the next dump right | passes at slow (660 points) and fast (510); the gate latch's checks fire in 8 and 3 points inside its window, as the case requires | `make reset-timed` |
+| leaving a paused clock that restarts | residual window (plan) | latch setup violations in a 70-ps window (slow), 20 to 30 ps (fast), 113 to 220 ps and 30 to 52 ps after the clear; listed in `signoff/pending` | `make eco-pause-leave`, `make clock-pause-leave` |
 | no control output unknown after reset | four-state run | passes on the RTL and both levels' routed netlists | `make xcheck` |
-| final netlists equal to the RTL | full proof | the project's equivalence job proves both final netlists (partition 7 s, top 5 s); the sign-off command's rtl check leaves 139 of the partition's 8,931 compare points (the FIR products) to random cycles | `make equivalence-final-LEVEL`, sign-off runs |
+| final netlists equal to the RTL | full proof | the project's equivalence job proves both final netlists (partition 7 s, top 6 s); the sign-off command's rtl check leaves 139 of the partition's 8,931 compare points (the FIR products) to random cycles | `make equivalence-final-LEVEL`, sign-off runs |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.04%, top 0.08% (ideal supplies on each level's own supply pins) | sign-off runs |
 | coverage | 90% of lines and branches | partition 99.4% / 99.2%, top 99.5% / 99.1% | sign-off runs |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20, top 26 of 30 and 18 of 20; every survivor is argued in `tb/README.rst`, three of release 1.2's as weaknesses of the locked bench | sign-off runs |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20, top 28 of 30 and 18 of 20 (both tops); every survivor is argued in `tb/README.rst` (release 1.2: top 26 of 30) | sign-off runs |
 
 The partition's utilization fell from 52.8% in release 1.1 to 51.7%, still
 within the plan's 53 +- 2% at the kept outline.
@@ -93,6 +97,10 @@ netlists, so the FIR products have a full proof at sign-off (verification
 notes, *Equivalence*).
 
 ### Power and area against release 1.1
+
+Release 1.3's ECO moves the chip's power from 106.02 to 106.04 mW (clock
+tree 3.60 to 3.62 mW of the top's own) and the top's cell area from
+478,788 to 478,887 um2; the table gives releases 1.1 and 1.2.
 
 From the sign-off power tables (workload run, func_a, typical corner),
 split by `make power-breakdown`, and the sign-off area figures. The top's
@@ -125,7 +133,9 @@ slack the top did not need (run record *Power and area recovery*).
 
 From the routed layouts (`make cell-census`, fill cells left out), release
 1.1 against release 1.2, with the plan's first estimates of 17,000 cells a
-partition and 11,000 at the top:
+partition and 11,000 at the top. Release 1.3's top adds the ECO's twelve
+delay cells, which the census counts under logic (6,755, total 17,741);
+its partition is release 1.2's.
 
 | class | partition 1.1 | partition 1.2 | top 1.1 | top 1.2 |
 | --- | ---: | ---: | ---: | ---: |
@@ -151,20 +161,20 @@ enable and a reset (partition 404 and 63 buffers, top 804 and 113). The top's fl
 include the four dump receivers' 2,560 (plan, *Scan and clock gating*) and
 the twelve spare flops, and every flop without a reset takes a tie cell on
 its reset pin, since every flop of the kit has one. The four partitions and
-the top come to 90,041 routed cells, and 74,378 synthesized, against about
+the top come to 90,041 routed cells in release 1.2 (90,053 in release 1.3), and 74,378 synthesized, against about
 79,000.
 
 ## Releases
 
-| item | release 1.2 | release 1.1 | release 1.0 |
-| --- | --- | --- | --- |
-| commit | `8e16cac` (the `--record` run at `f50fbf7` on the same layouts) | `8563fd5` (its layouts byte for byte those of `fbbd92d`) | `cbad00f` |
-| what changed | clock gating of the banks that hold, a new layout of both levels for power and area, pin-compatible with release 1.1 (`[frozen]` on its final DEFs), equivalence on the final netlists | the clock switch's sequencer, test-mode hold and clears (review rows U2 to U8), as a functional ECO on release 1.0's routed top, and 132 spare cells; the partition unchanged | first release |
-| run | `make signoff SIGNOFF_FLAGS=--release`, after `make signoff SIGNOFF_FLAGS=--record`, then `make handoff`, on the checkout beside the locked limits | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits | the same |
-| `dtc_antenna` | SIGNOFF PASS, 31 checks (rebuilt, levels and faults not applicable); frozen on release 1.1: ports, pins, pin order and outline unchanged, 3,087 cells added, 3,495 removed, 14,968 moved, 21,280 nets rerouted | SIGNOFF PASS, 30 checks (frozen, rebuilt, levels and faults not applicable); layout equal to release 1.0's | SIGNOFF PASS, 30 checks |
-| `cresco_dtc` | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.1 as the partition: 5,320 cells added, 6,498 removed, 11,745 moved, 24,054 nets rerouted | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.0: 227 cells added, 41 removed, 0 moved, 313 nets rerouted | SIGNOFF PASS, 31 checks |
-| project scripts | all passed | all passed, with the test-mode exit and selected-clock pause runs | all passed |
-| open items | the residual window of leaving a restarting clock, in `signoff/pending` | the same | none in `signoff/pending`; U2 and U3 were weaknesses without a test |
+| item | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
+| --- | --- | --- | --- | --- |
+| commit | `99865ea` (the `--record` runs at `f94f93c` on the same layouts) | `8e16cac` (the `--record` run at `f50fbf7` on the same layouts) | `8563fd5` (its layouts byte for byte those of `fbbd92d`) | `cbad00f` |
+| what changed | a clock ECO of the top on release 1.2's routed database (`eco/lane_clock.tcl`, review rows W1 to W3, X1 to X7): skew 0.349 ns, mode matching 1 ps; the bench's runs for the mutants that release 1.2's bench left (`strong`, `weak`, a reset in a waiting dump-store read) and the timed lane reset in a `CORR_SHIFT` write (review V2); the partition unchanged | clock gating of the banks that hold, a new layout of both levels for power and area, pin-compatible with release 1.1 (`[frozen]` on its final DEFs), equivalence on the final netlists | the clock switch's sequencer, test-mode hold and clears (review rows U2 to U8), as a functional ECO on release 1.0's routed top, and 132 spare cells; the partition unchanged | first release |
+| run | `make signoff SIGNOFF_FLAGS=--release` on a clean build folder, after the sign-off runs with `--record`, then `make handoff`, beside the locked limits | `make signoff SIGNOFF_FLAGS=--release`, after `make signoff SIGNOFF_FLAGS=--record`, then `make handoff`, on the checkout beside the locked limits | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits | the same |
+| `dtc_antenna` | SIGNOFF PASS, 31 checks (rebuilt, levels and faults not applicable); release 1.2's layout byte for byte | SIGNOFF PASS, 31 checks (rebuilt, levels and faults not applicable); frozen on release 1.1: ports, pins, pin order and outline unchanged, 3,087 cells added, 3,495 removed, 14,968 moved, 21,280 nets rerouted | SIGNOFF PASS, 30 checks (frozen, rebuilt, levels and faults not applicable); layout equal to release 1.0's | SIGNOFF PASS, 30 checks |
+| `cresco_dtc` | release 1.2's top, rebuilt byte for byte: SIGNOFF PASS, 32 checks; `cresco_dtc_eco`, the release 1.3 top: SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.2's final DEF with ports, pins, pin order, outline, logic and placement kept: 12 cells added, 0 removed, 5 resized, 3 moved, 103 nets rerouted | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.1 as the partition: 5,320 cells added, 6,498 removed, 11,745 moved, 24,054 nets rerouted | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.0: 227 cells added, 41 removed, 0 moved, 313 nets rerouted | SIGNOFF PASS, 31 checks |
+| project scripts | all passed on both releases' layouts, with the timed lane reset | all passed | all passed, with the test-mode exit and selected-clock pause runs | all passed |
+| open items | the residual window of leaving a restarting clock, in `signoff/pending` | the same | the same | none in `signoff/pending`; U2 and U3 were weaknesses without a test |
 
 `make release-1.1` rebuilds release 1.1 from its commit in a work tree of
 its own under `build/release_1_1/`, with its own flow (which builds release
@@ -172,9 +182,12 @@ its own under `build/release_1_1/`, with its own flow (which builds release
 check-release-1.1` finds its final DEFs and netlists byte for byte those of
 the release 1.1 run, and its GDS equal but for the dates of its records.
 Release 1.2's `[frozen]` tables start from these DEFs. `make release-1.0`
-still builds release 1.0 alone. The run records *Functional ECO of the
-clock switch (release 1.1)* and *Power and area recovery* give the two
-later releases' changes.
+still builds release 1.0 alone. `make final-cresco_dtc` builds release
+1.2's top from the checkout, and `make check-release-1.2` holds both levels
+to the release 1.2 run's digests; `make final-release-1.3` applies the
+clock ECO to it. The run records *Functional ECO of the clock switch
+(release 1.1)*, *Power and area recovery* and *Clock ECO of the top
+(release 1.3)* give the later releases' changes.
 
 ## Running it
 
