@@ -170,6 +170,28 @@ the layout above. Clock figures are flat across both levels.
 Release 1.2's flat figures are those of the release run's ``make
 flat-timing``, whose table gives four decimals.
 
+The other checks of ``make eco-checks`` on the same layout (commit
+``b70bc34``) passed: the floorplan check (94,078 checks), the equivalence
+job on the final netlist (6 s), the scan flush through all 35 chains, the
+four-state check, the 200 rate changes at zero delay and with SDF, the
+test-mode exit with SDF (1,564 exits a corner; 3.551 ns at the switch and
+3.562 ns at the ``lane_clk`` pins, slow), the pause of the selected clock
+at slow and fast, and the timed lane reset in a ``CORR_SHIFT`` write (660
+and 510 points, every readback and dump right). ``make eco-pause-leave``
+gives the residual window of leaving a restarting clock, 113 to 220 ps
+after the clear at the slow corner and 30 to 52 ps at the fast one, against
+107 to 220 and 30 to 52 ps in release 1.2 (``signoff/pending``).
+
+The sign-off run of ``signoff/cresco_dtc_eco.toml`` with ``--record``
+(commit ``f94f93c``, clean build) passed 31 checks with ``frozen``:
+
+.. code-block:: text
+
+   cells_added 12, cells_removed 0, cells_resized 5, cells_moved 3, nets_rerouted 103
+   power_mw 106.036, cell_area_um2 478887, setup_slack_ns 0.698937, hold_slack_ns 0.042604
+
+against release 1.2's 106.019 mW, 478,788 um2, +0.609 ns and +0.0366 ns.
+
 Tree census
 -----------
 
