@@ -45,7 +45,11 @@ then built release 1.3's hand-off views and their MANIFEST. Excerpts are in
 `runs/signoff_release_1_2_LEVEL.txt`, release 1.1's in
 `runs/signoff_release_1_1_LEVEL.txt`). One item stands in `signoff/pending`,
 as in releases 1.1 and 1.2: the residual window of leaving a restarting
-clock (plan, *Residual window*), which logic cannot close. The figures below
+clock (plan, *Residual window*), which logic cannot close. The flow's
+duty-cycle swap step (`flow/cresco_dtc/duty_chains.tcl`) keeps review W1's
+error, since release 1.2 must rebuild byte for byte; the ECO counts the
+partitions with the right sign, and the next new layout of the top takes
+the fix into the flow. The figures below
 come from the release run and are release 1.3's; release 1.2's partition is
 release 1.3's.
 
