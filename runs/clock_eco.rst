@@ -171,8 +171,8 @@ Release 1.2's flat figures are those of the release run's ``make
 flat-timing``, whose table gives four decimals.
 
 The other checks of ``make eco-checks`` on the same layout (commit
-``b70bc34``) passed: the floorplan check (94,078 checks), the equivalence
-job on the final netlist (6 s), the scan flush through all 35 chains, the
+``b70bc34``) passed: the floorplan check (94,086 checks in the release run), the equivalence
+job on the final netlist (5 s), the scan flush through all 35 chains, the
 four-state check, the 200 rate changes at zero delay and with SDF, the
 test-mode exit with SDF (1,564 exits a corner; 3.551 ns at the switch and
 3.562 ns at the ``lane_clk`` pins, slow), the pause of the selected clock

@@ -77,7 +77,7 @@ supply pins, and metal density is not checked.
 | skew across partitions and top | at most 0.6 ns; release 1.3: 0.40 ns | 0.349 ns (slow), 0.202 (typical), 0.138 (fast); release 1.2: 0.542 ns (slow) | `make eco-checks` (`clock-measures`) |
 | mode matching at the ADC port registers | at most 150 ps; release 1.3: 10 ps | 1 ps (slow), 0 (typical), 1 (fast); release 1.2: 53 ps (slow), review row W2 | `make eco-checks` (`clock-measures`) |
 | duty-cycle distortion, slow | under 60 ps; release 1.3: 45 ps | 32 ps (func_a), 32 (func_b); 31 ps for the partition alone from its sign-off driver; release 1.2: 39 and 40 ps | `make eco-checks` (`clock-measures`) |
-| outline | 1.5:1, 200 x 200 um keep-out | 2,780.16 x 1,853.44 um (1.500:1), keep-out empty on every layer; floorplan check passes 94,078 checks (partition 2,994) | `make check-floorplan-final-cresco_dtc` |
+| outline | 1.5:1, 200 x 200 um keep-out | 2,780.16 x 1,853.44 um (1.500:1), keep-out empty on every layer; floorplan check passes 94,086 checks (partition 2,994) | `make check-floorplan-final-cresco_dtc` |
 | top channels | at most 30 um | 29.76 um between columns, 29.82 um between rows, as in release 1.1 | floorplan check |
 | scan chains | at most 600 flops | partition 469, top 547; the flush passes through all 35 chains of the routed netlists | `make scan-flush-dtc_antenna`, `make scan-flush-cresco_dtc` |
 | test-mode exit with `clk_hk` running (review U2) | both gates never on, no pulse under 3.5 ns, settled within 32 `clk_hk` cycles | RTL: 48 exits pass; timed netlists: 1,564 exits a corner pass (3.551 ns slow, 3.558 ns fast) | `make test-exit-rtl`, `make test-exit-sdf` |
@@ -85,7 +85,7 @@ supply pins, and metal density is not checked.
 | lane reset in a `CORR_SHIFT` write (review V2) | `CORR_SHIFT` keeps the old or the written value, the written one after the release, the next dump right | passes at slow (660 points) and fast (510); the gate latch's checks fire in 8 and 3 points inside its window, as the case requires | `make reset-timed` |
 | leaving a paused clock that restarts | residual window (plan) | latch setup violations in a 70-ps window (slow), 20 to 30 ps (fast), 113 to 220 ps and 30 to 52 ps after the clear; listed in `signoff/pending` | `make eco-pause-leave`, `make clock-pause-leave` |
 | no control output unknown after reset | four-state run | passes on the RTL and both levels' routed netlists | `make xcheck` |
-| final netlists equal to the RTL | full proof | the project's equivalence job proves both final netlists (partition 7 s, top 6 s); the sign-off command's rtl check leaves 139 of the partition's 8,931 compare points (the FIR products) to random cycles | `make equivalence-final-LEVEL`, sign-off runs |
+| final netlists equal to the RTL | full proof | the project's equivalence job proves both final netlists (partition 7 s, top 5 s); the sign-off command's rtl check leaves 139 of the partition's 8,931 compare points (the FIR products) to random cycles | `make equivalence-final-LEVEL`, sign-off runs |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.04%, top 0.08% (ideal supplies on each level's own supply pins) | sign-off runs |
 | coverage | 90% of lines and branches | partition 99.4% / 99.2%, top 99.5% / 99.1% | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20, top 28 of 30 and 18 of 20 (both tops); every survivor is argued in `tb/README.rst` (release 1.2: top 26 of 30) | sign-off runs |
