@@ -302,10 +302,13 @@ top's shared ones.
 Hand-off views
 --------------
 
-``make signoff`` builds both levels, and ``make handoff`` then builds the
-hand-off views from those layouts into ``build/handoff/``. It builds no
+``make signoff`` builds both levels and the clock ECO of release 1.3, and
+``make handoff`` then builds the hand-off views of release 1.3 (release
+1.2's partition and the ECO top) into ``build/handoff/``. It builds no
 layout again, and a missing input stops it. ``build/handoff/MANIFEST``
-lists every file with its size, SHA-256 digest and contents.
+names the release and lists every file with its size, SHA-256 digest and
+contents. In the release 1.3 run the top's GDS digest begins ``70f8bebb``
+and its netlist's ``9d8c14e1``.
 
 .. list-table::
    :header-rows: 1
