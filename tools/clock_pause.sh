@@ -116,7 +116,7 @@ set +e
 status=$?
 set -e
 cat "$work/run.time" 2>/dev/null || true
-grep -E '^(PLAN|CALIBRATION|FIGURE|PULSE|BENCH FAIL|\[sdf\]|\[tchk\])' "$log" | head -30 || true
+grep -E '^(PLAN|CALIBRATION|FIGURE|PULSE|BENCH FAIL|\[sdf\]|\[tchk\])' "$log" | awk 'NR <= 30' || true
 if [ $status -eq 124 ]; then
   echo "clock_pause: timed out after $seconds s, log in $log" >&2
   exit 1
@@ -156,14 +156,14 @@ if [ "$late_valid" -gt 4 ]; then
 fi
 others=$(grep '^BENCH FAIL at ' "$log" | grep -Ev ': ('"$zero_delay"'|lane-clock (high|low) phase of [0-9.]+ ns at [a-z0-9_]+, under 3.5 ns)$' || true)
 if [ -n "$others" ]; then
-  echo "$others" | head -5 >&2
+  awk 'NR <= 5' <<<"$others" >&2
   echo "clock_pause: the bench failed on more than the lane clock" >&2
   failed=1
 fi
 
 # The lane-clock monitor, every point
 if ! grep -q '^PULSE PASS$' "$log"; then
-  grep '^PULSE ' "$log" | head -5 >&2 || true
+  grep '^PULSE ' "$log" | awk 'NR <= 5' >&2 || true
   echo "clock_pause: no PULSE PASS" >&2
   failed=1
 fi

@@ -105,7 +105,7 @@ status=$?
 set -e
 cat "$work/run.time" 2>/dev/null || true
 
-grep -E '^(FIGURE|PULSE|BENCH FAIL|\[sdf\]|\[tchk\])' "$log" | head -40 || true
+grep -E '^(FIGURE|PULSE|BENCH FAIL|\[sdf\]|\[tchk\])' "$log" | awk 'NR <= 40' || true
 if [ $status -eq 124 ]; then
   echo "rate_change: timed out after $seconds s, log in $log" >&2
   exit 1
@@ -160,7 +160,7 @@ else
   fi
   others=$(grep '^BENCH FAIL at ' "$log" | grep -Ev ': ('"$zero_delay"'|lane-clock (high|low) phase of [0-9.]+ ns at [a-z0-9_]+, under 3.5 ns)$' || true)
   if [ -n "$others" ]; then
-    echo "$others" | head -5 >&2
+    awk 'NR <= 5' <<<"$others" >&2
     echo "rate_change: the bench failed on more than the lane clock and its zero-delay checks" >&2
     failed=1
   fi
@@ -174,7 +174,7 @@ else
   else
     echo "rate_change: timing-check violations by register, not judged"
     awk 'NR > 1 { name = $2; sub(/\[[0-9]+\]\$.*$|\$.*$/, "", name); count[name " " $4]++ }
-      END { for (key in count) print count[key], key }' "$work/timing_checks.txt" | sort -rn | head -12
+      END { for (key in count) print count[key], key }' "$work/timing_checks.txt" | sort -rn | awk 'NR <= 12'
   fi
 fi
 if ! grep -q '^PULSE PASS$' "$log"; then

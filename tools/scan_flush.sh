@@ -90,7 +90,7 @@ status=$?
 set -e
 cat "$work/run.time" 2>/dev/null || true
 
-grep -E '^SCAN' "$log" | head -60 || true
+grep -E '^SCAN' "$log" | awk 'NR <= 60' || true
 verdict=$(grep -E '^SCAN (PASS|FAIL)' "$log" | tail -1 || true)
 if [ $status -eq 124 ]; then
   echo "scan_flush $bench: timed out after $seconds s" >&2

@@ -208,7 +208,7 @@ awk '{ for (i = 1; i < NF; i++) field[$i] = $(i + 1)
     if ($0 ~ /both_gates/) both[key]++ }
   END { for (key in count) printf "test_exit: %s: %d points, %d failed, %d with both gates on, shortest phase %.3f ns at the switch, %.3f ns at lane_clk\n",
     key, count[key], failed[key], both[key], shortest[key], lane[key] }' "$work/exits.txt" | sort
-grep ' FAIL' "$work/exits.txt" | head -20 | sed 's/^/test_exit: /' || true
+grep ' FAIL' "$work/exits.txt" | awk 'NR <= 20' | sed 's/^/test_exit: /' || true
 if [ "$reported" -ne "$total" ]; then
   failed=1
 fi

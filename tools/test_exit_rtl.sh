@@ -52,7 +52,7 @@ set -e
 cat "$work/run.time" 2>/dev/null || true
 
 grep -E '^(FIGURE|BENCH FAIL:|BENCH PASS)' "$log" || true
-grep -E '^BENCH FAIL at ' "$log" | head -10 || true
+grep -E '^BENCH FAIL at ' "$log" | awk 'NR <= 10' || true
 if [ $status -eq 124 ]; then
   echo "test_exit_rtl: timed out after $seconds s, log in $log" >&2
   exit 1

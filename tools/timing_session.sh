@@ -38,7 +38,7 @@ else
   grep -E '^(clock measures|flat timing)' "$out.log"
   exit 0
 fi
-echo "$others" | head -20
+awk 'NR <= 20' <<<"$others"
 tail -5 "$out.log"
 rm -f "$out.tsv"
 exit 1

@@ -48,7 +48,7 @@ status=$?
 set -e
 cat "$work/$view.time" 2>/dev/null || true
 
-grep -E '^XCHECK' "$log" | head -30 || true
+grep -E '^XCHECK' "$log" | awk 'NR <= 30' || true
 verdict=$(grep -E '^XCHECK (PASS|FAIL)' "$log" | tail -1 || true)
 if [ $status -eq 124 ]; then
   echo "xcheck $view: timed out after $seconds s" >&2
