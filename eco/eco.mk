@@ -44,8 +44,9 @@ eco-release-1.3: $(ECO_BUILD)/lane_clock.odb
 final-release-1.3: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final_timing.v \
   $(ECO_BUILD)/cresco_dtc.lef $(foreach corner,slow typ fast,$(ECO_BUILD)/cresco_dtc_$(corner).lib)
 
-# The partition as release 1.2 built it: links to its final files only, so
-# that nothing of the partition's flow can run or write through them. The
+# The partition as release 1.2 built it: relative links to its final files
+# only, so that nothing of the partition's flow can run or write through them
+# and a moved checkout keeps them. The
 # top's synthesized netlist and its stages are copied beside the ECO for the
 # equivalence job.
 ECO_PARTITION_FILES := final.v final.def final.gds final.odb final_timing.v final.spef final.slow.spef final.fast.spef \
@@ -57,7 +58,7 @@ eco-partition:
 	mkdir -p $(ECO_DIR)/dtc_antenna
 	for file in $(ECO_PARTITION_FILES); do \
 	  test -f $(dtc_antenna_BUILD)/$$file || { echo "eco-partition: no $(dtc_antenna_BUILD)/$$file"; exit 1; }; \
-	  ln -s $(abspath $(dtc_antenna_BUILD))/$$file $(ECO_DIR)/dtc_antenna/$$file; \
+	  ln -s ../../dtc_antenna/$$file $(ECO_DIR)/dtc_antenna/$$file; \
 	done
 
 # LANE-CLOCK ECO
