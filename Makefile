@@ -58,7 +58,7 @@ SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresc
   equivalence-final-dtc_antenna equivalence-final-cresco_dtc \
   clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
   xcheck rate-change-netlist rate-change-sdf cell-census check-release-1.1 power-breakdown \
-  test-exit-rtl test-exit-sdf clock-pause-selected reset-timed check-release-1.2
+  test-exit-rtl test-exit-sdf clock-pause-selected reset-timed check-release-1.2 check-release-1.3
 SIGNOFF_SETTINGS := SCAN_NETLIST_dtc_antenna=$(FLOW_BUILD)/dtc_antenna/final.v \
   SCAN_NETLIST_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v \
   XCHECK_VIEWS="rtl dtc_antenna_final cresco_dtc_final"

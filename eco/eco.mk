@@ -147,6 +147,25 @@ release-1.2-digests:
 	$(PYTHON) scripts/same_layout.py --write-digests $(RELEASE_1_2_DIGESTS) --root $(RELEASE_1_2_RUN) \
 	  --source "make release-1.2-digests from the release 1.2 run's build folder" $(RELEASE_1_1_FILES)
 
+# RELEASE 1.3 KEPT
+# Work on other products must leave release 1.3 as it was released: both
+# levels' synthesized netlists, the partition's final views and the ECO top's
+# final views against the release 1.3 run's digests (make
+# release-1.3-digests RELEASE_1_3_RUN=DIR writes the list from that run's
+# build folder)
+RELEASE_1_3_DIGESTS := runs/release_1_3_layouts.txt
+RELEASE_1_3_FILES := dtc_antenna/synth.v dtc_antenna/final.def dtc_antenna/final.v dtc_antenna/final.gds \
+  cresco_dtc/synth.v release_1_3/cresco_dtc/final.def release_1_3/cresco_dtc/final.v release_1_3/cresco_dtc/final.gds
+
+.PHONY: check-release-1.3 release-1.3-digests
+check-release-1.3: scripts/same_layout.py
+	$(PYTHON) scripts/same_layout.py --check-digests $(RELEASE_1_3_DIGESTS) --root $(FLOW_BUILD)
+
+release-1.3-digests:
+	test -n "$(RELEASE_1_3_RUN)" || { echo "release-1.3-digests: set RELEASE_1_3_RUN to the run's build folder"; exit 1; }
+	$(PYTHON) scripts/same_layout.py --write-digests $(RELEASE_1_3_DIGESTS) --root $(RELEASE_1_3_RUN) \
+	  --source "make release-1.3-digests from the release 1.3 run's build folder" $(RELEASE_1_3_FILES)
+
 # CHECKS OF THE ECO LAYOUT
 # The project's own checks of the top, run on release 1.3 by a make of their
 # own with FLOW_BUILD=build/release_1_3. The final GDS is taken as built
