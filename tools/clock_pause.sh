@@ -8,6 +8,8 @@ set -euo pipefail
 # pauses and restarts), leave_a or leave_b (the host selects the other clock
 # while this one is paused) or leave_b_reset (rst_hk_n while B is selected
 # and paused). Further plusargs reach the bench and override the sweep.
+# PARTITION names the partition's module (dtc_antenna by default) and
+# SIM_DEFINES holds the simulator's defines of the product under test.
 
 if [ $# -lt 5 ]; then
   echo "clock_pause: usage: clock_pause.sh WORK TEST min|max:SDF TOP_NETLIST PARTITION_NETLIST [+PLUSARG ...]" >&2
@@ -24,6 +26,7 @@ extra=("$@")
 threads=${CLOCK_PAUSE_THREADS:-4}
 seconds=${CLOCK_PAUSE_SECONDS:-900}
 seed=${CLOCK_PAUSE_SEED:-1}
+partition_module=${PARTITION:-dtc_antenna}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 if ! [[ "$sdf" =~ ^(min|max):. ]]; then
@@ -67,7 +70,7 @@ for file in "$top" "$partition" "${bench[@]}" "${sdf#*:}" tools/clock_pause.py; 
   fi
 done
 for instance in u_ant0 u_ant1 u_ant2 u_ant3; do
-  if ! grep -Eq "^ *dtc_antenna +$instance +\(" "$top"; then
+  if ! grep -Eq "^ *$partition_module +$instance +\(" "$top"; then
     echo "clock_pause: no partition $instance in $top" >&2
     exit 1
   fi
@@ -95,6 +98,9 @@ memories=RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPS
   echo "+no_notifier"
   echo "-tchk_report $work/timing_checks.txt"
   echo "--timescale 1ns/1ps"
+  for option in ${SIM_DEFINES:-}; do
+    echo "$option"
+  done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \

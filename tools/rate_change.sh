@@ -7,7 +7,8 @@ set -euo pipefail
 # specify blocks and no SDF is read, so the phases are those of a zero-delay
 # simulation. With --sdf the cell and SRAM models keep their specify blocks and
 # take the delays and check limits of the file, written for the design under
-# the bench.
+# the bench. PARTITION names the partition's module (dtc_antenna by default) and
+# SIM_DEFINES holds the simulator's defines of the product under test.
 
 sdf=
 if [ $# -gt 0 ] && [ "$1" = "--sdf" ]; then
@@ -29,6 +30,7 @@ partition=$3
 threads=${RATE_CHANGE_THREADS:-4}
 seconds=${RATE_CHANGE_SECONDS:-300}
 seed=${RATE_CHANGE_SEED:-1}
+partition_module=${PARTITION:-dtc_antenna}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 rm -rf "$work"
@@ -53,7 +55,7 @@ if [ -z "$switch_net" ]; then
   exit 1
 fi
 for instance in u_ant0 u_ant1 u_ant2 u_ant3; do
-  if ! grep -Eq "^ *dtc_antenna +$instance +\(" "$top"; then
+  if ! grep -Eq "^ *$partition_module +$instance +\(" "$top"; then
     echo "rate_change: no partition $instance in $top" >&2
     exit 1
   fi
@@ -84,6 +86,9 @@ memories=RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPS
     echo "-tchk_report $work/timing_checks.txt"
   fi
   echo "--timescale 1ns/1ps"
+  for option in ${SIM_DEFINES:-}; do
+    echo "$option"
+  done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \

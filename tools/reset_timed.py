@@ -53,7 +53,7 @@ def probes(arguments):
     top = cells_of(arguments.top)
     partition = cells_of(arguments.partition)
     instance = f"u_ant{arguments.index}"
-    if instance not in top or top[instance][0] != "dtc_antenna":
+    if instance not in top or top[instance][0] != os.environ.get("PARTITION", "dtc_antenna"):
         sys.exit(f"reset_timed: no partition {instance} in {arguments.top}")
     scope = f"reset_timed_tb.dut.{instance}"
 

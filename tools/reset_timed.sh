@@ -8,6 +8,8 @@ set -euo pipefail
 # limits, and the sweep is placed from the latch's limits in the file;
 # without it they run at zero delay. The points are shared out among
 # RESET_TIMED_JOBS simulations, and further plusargs reach every one.
+# PARTITION names the partition's module (dtc_antenna by default) and
+# SIM_DEFINES holds the simulator's defines of the product under test.
 
 sdf=
 if [ $# -gt 0 ] && [ "$1" = "--sdf" ]; then
@@ -34,6 +36,7 @@ seconds=${RESET_TIMED_SECONDS:-1500}
 index=${RESET_TIMED_PARTITION:-0}
 step=${RESET_TIMED_STEP_PS:-10}
 margin=${RESET_TIMED_MARGIN_PS:-60}
+partition_module=${PARTITION:-dtc_antenna}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 rm -rf "$work"
@@ -42,7 +45,7 @@ mkdir -p "$work"
 # INPUTS
 bench=(tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tests/reset_timed/reset_timed_tb.sv
   tests/rate_change/lane_clock_monitor.sv tests/reset_timed/lane_clock_bind.sv)
-for file in "$top" "$partition" "${bench[@]}" tests/cases/loop_a/info.txt tools/reset_timed.py \
+for file in "$top" "$partition" "${bench[@]}" tools/reset_timed.py \
   ${sdf:+"${sdf#*:}"}; do
   if [ ! -f "$file" ]; then
     echo "reset_timed: missing $file" >&2
@@ -50,7 +53,7 @@ for file in "$top" "$partition" "${bench[@]}" tests/cases/loop_a/info.txt tools/
   fi
 done
 for instance in u_ant0 u_ant1 u_ant2 u_ant3; do
-  if ! grep -Eq "^ *dtc_antenna +$instance +\(" "$top"; then
+  if ! grep -Eq "^ *$partition_module +$instance +\(" "$top"; then
     echo "reset_timed: no partition $instance in $top" >&2
     exit 1
   fi
@@ -109,6 +112,9 @@ for ((chunk = 0; chunk < jobs; chunk++)); do
       echo "-tchk_report $run/timing_checks.txt"
     fi
     echo "--timescale 1ns/1ps"
+    for option in ${SIM_DEFINES:-}; do
+      echo "$option"
+    done
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \

@@ -4,7 +4,8 @@ set -euo pipefail
 # BENCH WORK REPORT:OFFSET[,OFFSET...]... -- NETLIST...
 # A chain report row gives its chain's length at each offset. The kit's cell
 # models run in four states without their specify blocks, so a cut chain shows
-# as X or Z.
+# as X or Z. SIM_DEFINES holds the simulator's defines of the product under
+# test (none for release 1.3).
 
 bench=$1
 work=$2
@@ -63,6 +64,9 @@ done
   echo "-DFUNCTIONAL"
   echo "-nospecify"
   echo "--timescale 1ns/1ps"
+  for option in ${SIM_DEFINES:-}; do
+    echo "$option"
+  done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \

@@ -7,7 +7,9 @@ set -euo pipefail
 # are split into simulations of TEST_EXIT_CHUNK points, of which
 # TEST_EXIT_JOBS run at once. With --sdf the cell and SRAM models keep their
 # specify blocks and take the file's delays and check limits; without it
-# they run at zero delay.
+# they run at zero delay. PARTITION names the partition's module (dtc_antenna
+# by default) and SIM_DEFINES holds the simulator's defines of the product
+# under test.
 
 sdf=
 if [ $# -gt 0 ] && [ "$1" = "--sdf" ]; then
@@ -32,6 +34,7 @@ jobs=${TEST_EXIT_JOBS:-3}
 chunk=${TEST_EXIT_CHUNK:-40}
 seconds=${TEST_EXIT_SECONDS:-900}
 chain=24
+partition_module=${PARTITION:-dtc_antenna}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 rm -rf "$work"
@@ -49,7 +52,7 @@ done
 # The bench reads both gates, the switch's output gate and the housekeeping mux by instance
 for instance in 'sg13g2_lgcp_1 +\\u_clock_switch\.u_gate_a ' 'sg13g2_lgcp_1 +\\u_clock_switch\.u_gate_b ' \
   'sg13g2_nand2_[0-9]+ +\\u_clock_switch\.u_clock_or ' 'sg13g2_buf_[0-9]+ +\\u_hk_clock_mux\.u_drive ' \
-  'dtc_antenna +u_ant0 ' 'dtc_antenna +u_ant1 ' 'dtc_antenna +u_ant2 ' 'dtc_antenna +u_ant3 '; do
+  "$partition_module +u_ant0 " "$partition_module +u_ant1 " "$partition_module +u_ant2 " "$partition_module +u_ant3 "; do
   if ! grep -Eq "^ *$instance+\(" "$top"; then
     echo "test_exit: no instance matching '$instance' in $top" >&2
     exit 1
@@ -101,6 +104,9 @@ for part in "$work"/points.[0-9][0-9][0-9]; do
       echo "-tchk_report $run/timing_checks.txt"
     fi
     echo "--timescale 1ns/1ps"
+    for option in ${SIM_DEFINES:-}; do
+      echo "$option"
+    done
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \

@@ -3,7 +3,9 @@ set -euo pipefail
 
 # WORK RTL_ROOT
 # The top bench's test_exit run on the RTL under RTL_ROOT (the folder that
-# holds rtl/), with the files in the order of designs/cresco_dtc.json
+# holds rtl/), with the files in the order of designs/TOP.json, where TOP
+# names the top's module (cresco_dtc by default). SIM_DEFINES holds the
+# simulator's defines of the product under test.
 
 if [ $# -ne 2 ]; then
   echo "test_exit_rtl: usage: test_exit_rtl.sh WORK RTL_ROOT" >&2
@@ -14,6 +16,7 @@ root=$2
 
 threads=${TEST_EXIT_THREADS:-4}
 seconds=${TEST_EXIT_SECONDS:-300}
+top=${TOP:-cresco_dtc}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 rm -rf "$work"
@@ -23,6 +26,9 @@ log=$work/run.log
 # FILES
 {
   echo "--timescale 1ns/1ps"
+  for option in ${SIM_DEFINES:-}; do
+    echo "$option"
+  done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
@@ -30,7 +36,7 @@ log=$work/run.log
     RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do
     echo "-v $kit/sg13g2_sram/verilog/$model.v"
   done
-  python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open("designs/cresco_dtc.json"))["files"]))' "$root"
+  python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[2]))["files"]))' "$root" "designs/$top.json"
   for file in tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/cresco_dtc_tb.sv; do
     echo "$file"
   done

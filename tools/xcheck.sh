@@ -3,7 +3,8 @@ set -euo pipefail
 
 # VIEW WORK FILE...
 # The kit's cell models run without their specify blocks, since the netlists
-# carry no delays, and every register starts at X
+# carry no delays, and every register starts at X. SIM_DEFINES holds the
+# simulator's defines of the product under test (none for release 1.3).
 
 view=$1
 work=$2
@@ -22,6 +23,9 @@ log=$work/$view.log
   echo "-DFUNCTIONAL"
   echo "-nospecify"
   echo "--timescale 1ns/1ps"
+  for option in ${SIM_DEFINES:-}; do
+    echo "$option"
+  done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
