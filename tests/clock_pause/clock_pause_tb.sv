@@ -1,4 +1,6 @@
-// Sample-clock pauses at the ports of the cresco_dtc netlist, with each restart swept across the clear of a gate enable.
+// Sample-clock pauses at the ports of the top netlist, with each restart swept across the clear of a gate enable.
+`include "tests/dtc_product.svh"
+
 module clock_pause_tb;
   import dtc_tb_pkg::*;
 
@@ -93,10 +95,10 @@ module clock_pause_tb;
   wire  [31:0] reg_rdata;
   logic        scan_en = 0;
   logic        test_mode = 0;
-  logic [34:0] scan_in = '0;
-  wire  [34:0] scan_out;
+  logic [`DTC_SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [`DTC_SCAN_CHAINS-1:0] scan_out;
 
-  cresco_dtc dut (
+  `DTC_TOP dut (
     .clk_a        (clk_a),
     .clk_b        (clk_b),
     .clk_hk       (clk_hk),

@@ -1,4 +1,6 @@
 // Lane resets across the setup window of a CORR_SHIFT clock gate, in each cycle of a CORR_SHIFT write.
+`include "tests/dtc_product.svh"
+
 module reset_timed_tb;
   import dtc_tb_pkg::*;
 
@@ -70,10 +72,10 @@ module reset_timed_tb;
   wire  [31:0] reg_rdata;
   logic        scan_en = 0;
   logic        test_mode = 0;
-  logic [34:0] scan_in = '0;
-  wire  [34:0] scan_out;
+  logic [`DTC_SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [`DTC_SCAN_CHAINS-1:0] scan_out;
 
-  cresco_dtc dut (
+  `DTC_TOP dut (
     .clk_a        (clk_a),
     .clk_b        (clk_b),
     .clk_hk       (clk_hk),
@@ -479,7 +481,7 @@ module reset_timed_tb;
   task automatic check_dump(input int index);
     logic [31:0] expected;
     logic [31:0] word;
-    int          slots = 256 / (2 * lags);
+    int          slots = `DTC_DUMP_WORDS / (2 * lags);
     int          base = (1 % slots) * 2 * lags;
     int          mismatches = 0;
     string       first = "";
@@ -515,8 +517,6 @@ module reset_timed_tb;
 
   // RUN
   initial begin
-    string        info[string];
-    bit           ok;
     bit           in_window;
     int           offsets;
     int           planned;
@@ -536,11 +536,7 @@ module reset_timed_tb;
     if (step_ps <= 0 || to_ps < from_ps || chunks < 1 || chunk < 0 || chunk >= chunks || partition < 0
         || partition > 3)
       fail("bad sweep settings");
-    read_info("tests/cases/loop_a/info.txt", info, ok);
-    if (ok && info.exists("lags"))
-      lags = info["lags"].atoi();
-    if (lags < 6 || lags > 12)
-      fail("tests/cases/loop_a/info.txt gives no lag count from 6 to 12");
+    lags = `DTC_LAGS;
 
     start_run();
     u_host.write(REF_SHIFT_ADDR, REF_SHIFT);

@@ -1,9 +1,11 @@
-// Scan shift flush of the stitched cresco_dtc netlist with its partitions, through every chain.
+// Scan shift flush of the stitched top netlist with its partitions, through every chain.
+`include "tests/dtc_product.svh"
+
 module cresco_dtc_scan_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CHAINS = 35;
+  localparam int CHAINS = `DTC_SCAN_CHAINS;
 
   logic scan_clk = 0;
 
@@ -23,7 +25,7 @@ module cresco_dtc_scan_tb;
   wire              reg_ack;
   wire [31:0]       reg_rdata;
 
-  cresco_dtc dut (
+  `DTC_TOP dut (
     .clk_a        (1'b0),
     .clk_b        (1'b0),
     .clk_hk       (1'b0),

@@ -1,4 +1,6 @@
-// Scan shift flush of the stitched dtc_antenna netlist through all six chains.
+// Scan shift flush of the stitched partition netlist through all six chains.
+`include "tests/dtc_product.svh"
+
 module dtc_antenna_scan_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -25,7 +27,7 @@ module dtc_antenna_scan_tb;
   wire              rbus_out_ack;
   wire [7:0]        rbus_out_data;
 
-  dtc_antenna dut (
+  `DTC_PARTITION dut (
     .lane_clk      (lane_clk),
     .rst_lane_n    (1'b1),
     .rst_host_n    (1'b1),

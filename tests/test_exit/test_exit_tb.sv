@@ -1,11 +1,13 @@
 // Leaves test mode with every clock running, after scan has loaded the rate select, and checks the lane clock and the switch.
+`include "tests/dtc_product.svh"
+
 module test_exit_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
   import dtc_tb_pkg::*;
 
-  localparam int      CHAINS = 35;
+  localparam int      CHAINS = `DTC_SCAN_CHAINS;
   localparam int      HK_CHAIN = 24;
   localparam realtime PERIOD_A = 7.142;
   localparam realtime PERIOD_B = 8.928;
@@ -92,7 +94,7 @@ module test_exit_tb;
   wire               reg_ack;
   wire  [31:0]       reg_rdata;
 
-  cresco_dtc dut (
+  `DTC_TOP dut (
     .clk_a        (clk_a),
     .clk_b        (clk_b),
     .clk_hk       (clk_hk),

@@ -1,9 +1,11 @@
-// Four-state bench that holds every control output of cresco_dtc known from reset on.
+// Four-state bench that holds every control output of the top known from reset on.
+`include "tests/dtc_product.svh"
+
 module cresco_dtc_xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int      SCAN_CHAINS = 35;
+  localparam int      SCAN_CHAINS = `DTC_SCAN_CHAINS;
   localparam realtime RESET_LENGTH = 100.0;     // the specification's minimum for both resets
   localparam realtime CHECK_DELAY = 1.0;        // an asynchronous clear acts within 1 ns
   localparam int      UNSPECIFIED_WORDS = 263;  // chan_data is free before the 264th valid word
@@ -62,7 +64,7 @@ module cresco_dtc_xcheck_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   wire  [SCAN_CHAINS-1:0] scan_out;
 
-  cresco_dtc dut (
+  `DTC_TOP dut (
     .clk_a        (clk_a),
     .clk_b        (clk_b),
     .clk_hk       (clk_hk),
@@ -283,7 +285,7 @@ module cresco_dtc_xcheck_tb;
       failure("the read held through reset gave unknown data");
 
     // Housekeeping registers
-    read_expect(16'h0000, 32'h4454_4301);
+    read_expect(16'h0000, `DTC_ID);
     write(16'h0003, 32'ha5c3_0f96);
     read_expect(16'h0003, 32'ha5c3_0f96);
     read_any(16'h0002);
