@@ -1,19 +1,26 @@
-CHECKS_BUILD := $(FLOW_BUILD)/checks
+# LEVELS
+# The checks take release 1.3's levels, or those of another product when
+# PARTITION and TOP name them, as make signoff-scripts-lags12 does. Each
+# product's results go to a folder of its own in the build folder.
+PARTITION ?= dtc_antenna
+TOP ?= cresco_dtc
+CHECKS_FOLDER ?= checks
+CHECKS_BUILD := $(FLOW_BUILD)/$(CHECKS_FOLDER)
 
 # FOUR-STATE RESET CHECK
 # Each view is the top's bench on RTL or on netlists of the levels, from X
-XCHECK_VIEWS ?= rtl dtc_antenna_synth dtc_antenna_placed cresco_dtc_synth
+XCHECK_VIEWS ?= rtl $(PARTITION)_synth $(PARTITION)_placed $(TOP)_synth
 
-xcheck_top_rtl = $(call flow_rtl,cresco_dtc)
-xcheck_top_without_partition = $(filter-out rtl/dtc_antenna.sv,$(xcheck_top_rtl))
+xcheck_top_rtl = $(call flow_rtl,$(TOP))
+xcheck_top_without_partition = $(filter-out rtl/$(PARTITION).sv,$(xcheck_top_rtl))
 
 XCHECK_FILES_rtl = $(xcheck_top_rtl)
-XCHECK_FILES_dtc_antenna_synth = $(xcheck_top_without_partition) $(FLOW_BUILD)/dtc_antenna/synth.v
-XCHECK_FILES_dtc_antenna_placed = $(xcheck_top_without_partition) $(FLOW_BUILD)/dtc_antenna/placed.v
-XCHECK_FILES_cresco_dtc_synth = $(FLOW_BUILD)/cresco_dtc/synth.v $(FLOW_BUILD)/dtc_antenna/synth.v
-XCHECK_FILES_cresco_dtc_placed = $(FLOW_BUILD)/cresco_dtc/placed.v $(FLOW_BUILD)/dtc_antenna/placed.v
-XCHECK_FILES_dtc_antenna_final = $(xcheck_top_without_partition) $(FLOW_BUILD)/dtc_antenna/final.v
-XCHECK_FILES_cresco_dtc_final = $(FLOW_BUILD)/cresco_dtc/final.v $(FLOW_BUILD)/dtc_antenna/final.v
+XCHECK_FILES_$(PARTITION)_synth = $(xcheck_top_without_partition) $(FLOW_BUILD)/$(PARTITION)/synth.v
+XCHECK_FILES_$(PARTITION)_placed = $(xcheck_top_without_partition) $(FLOW_BUILD)/$(PARTITION)/placed.v
+XCHECK_FILES_$(TOP)_synth = $(FLOW_BUILD)/$(TOP)/synth.v $(FLOW_BUILD)/$(PARTITION)/synth.v
+XCHECK_FILES_$(TOP)_placed = $(FLOW_BUILD)/$(TOP)/placed.v $(FLOW_BUILD)/$(PARTITION)/placed.v
+XCHECK_FILES_$(PARTITION)_final = $(xcheck_top_without_partition) $(FLOW_BUILD)/$(PARTITION)/final.v
+XCHECK_FILES_$(TOP)_final = $(FLOW_BUILD)/$(TOP)/final.v $(FLOW_BUILD)/$(PARTITION)/final.v
 
 .PHONY: xcheck xcheck-faults
 xcheck: $(foreach view,$(XCHECK_VIEWS),xcheck-$(view))
@@ -21,11 +28,12 @@ xcheck: $(foreach view,$(XCHECK_VIEWS),xcheck-$(view))
 # $(1) view
 define xcheck_view
 .PHONY: xcheck-$(1)
-xcheck-$(1): $$(XCHECK_FILES_$(1)) tests/xcheck/cresco_dtc_xcheck_tb.sv tools/xcheck.sh
+xcheck-$(1): $$(XCHECK_FILES_$(1)) tests/xcheck/cresco_dtc_xcheck_tb.sv tests/dtc_product.svh tools/xcheck.sh
 	XCHECK_PLUSARGS="$(XCHECK_PLUSARGS)" tools/xcheck.sh $(1) $(CHECKS_BUILD)/xcheck $$(XCHECK_FILES_$(1))
 endef
 
-$(foreach view,rtl dtc_antenna_synth dtc_antenna_placed dtc_antenna_final cresco_dtc_synth cresco_dtc_placed cresco_dtc_final,$(eval $(call xcheck_view,$(view))))
+$(foreach view,rtl $(foreach level,$(PARTITION) $(TOP),$(level)_synth $(level)_placed $(level)_final), \
+  $(eval $(call xcheck_view,$(view))))
 
 # The check must fail on RTL whose CORR_SHIFT register has lost its reset, and on
 # a partition netlist whose sample counter has lost its. The coefficient banks
@@ -33,8 +41,8 @@ $(foreach view,rtl dtc_antenna_synth dtc_antenna_placed dtc_antenna_final cresco
 # coefficients lose only the asynchronous clear shows no unknown.
 XCHECK_FAULTS := $(CHECKS_BUILD)/xcheck_faults
 
-xcheck-faults: $(xcheck_top_rtl) $(FLOW_BUILD)/dtc_antenna/synth.v tests/faults/xcheck_corr_shift_reset.patch \
-  tests/faults/netlist_fault.py tests/xcheck/cresco_dtc_xcheck_tb.sv tools/xcheck.sh
+xcheck-faults: $(xcheck_top_rtl) $(FLOW_BUILD)/$(PARTITION)/synth.v tests/faults/xcheck_corr_shift_reset.patch \
+  tests/faults/netlist_fault.py tests/xcheck/cresco_dtc_xcheck_tb.sv tests/dtc_product.svh tools/xcheck.sh
 	rm -rf $(XCHECK_FAULTS)
 	mkdir -p $(XCHECK_FAULTS)
 	cp -r rtl $(XCHECK_FAULTS)/rtl
@@ -42,7 +50,7 @@ xcheck-faults: $(xcheck_top_rtl) $(FLOW_BUILD)/dtc_antenna/synth.v tests/faults/
 	if tools/xcheck.sh rtl_corr_shift $(XCHECK_FAULTS) $(addprefix $(XCHECK_FAULTS)/,$(xcheck_top_rtl)); then \
 	  echo "xcheck-faults: the RTL fault passed"; exit 1; fi
 	grep -q '^XCHECK unknown' $(XCHECK_FAULTS)/rtl_corr_shift.log
-	python3 tests/faults/netlist_fault.py no-reset $(FLOW_BUILD)/dtc_antenna/synth.v $(XCHECK_FAULTS)/synth.v \
+	python3 tests/faults/netlist_fault.py no-reset $(FLOW_BUILD)/$(PARTITION)/synth.v $(XCHECK_FAULTS)/synth.v \
 	  --instances 'u_sample_counter.*'
 	if tools/xcheck.sh netlist_counter $(XCHECK_FAULTS) $(xcheck_top_without_partition) $(XCHECK_FAULTS)/synth.v; then \
 	  echo "xcheck-faults: the netlist fault passed"; exit 1; fi
@@ -52,40 +60,41 @@ xcheck-faults: $(xcheck_top_rtl) $(FLOW_BUILD)/dtc_antenna/synth.v tests/faults/
 # SCAN SHIFT FLUSH
 # The flow's last netlist after stitching, and its chain report. The top's chains
 # 6p to 6p+5 run through u_ant<p>, so the partition's report stands at four offsets.
-SCAN_NETLIST_dtc_antenna ?= $(FLOW_BUILD)/dtc_antenna/placed.v
-SCAN_NETLIST_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc/placed.v
-SCAN_REPORT_dtc_antenna ?= $(FLOW_BUILD)/dtc_antenna/scan_chains.txt
-SCAN_REPORT_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc/scan_chains.txt
+SCAN_NETLIST_$(PARTITION) ?= $(FLOW_BUILD)/$(PARTITION)/placed.v
+SCAN_NETLIST_$(TOP) ?= $(FLOW_BUILD)/$(TOP)/placed.v
+SCAN_REPORT_$(PARTITION) ?= $(FLOW_BUILD)/$(PARTITION)/scan_chains.txt
+SCAN_REPORT_$(TOP) ?= $(FLOW_BUILD)/$(TOP)/scan_chains.txt
 
-.PHONY: scan-flush-dtc_antenna scan-flush-cresco_dtc scan-flush-faults-dtc_antenna
-scan-flush-dtc_antenna: $(SCAN_NETLIST_dtc_antenna) tests/scan/dtc_antenna_scan_tb.sv tests/scan/scan_stream.sv tools/scan_flush.sh
-	tools/scan_flush.sh dtc_antenna_scan_tb $(CHECKS_BUILD)/scan_flush/dtc_antenna \
-	  $(SCAN_REPORT_dtc_antenna):0 -- $(SCAN_NETLIST_dtc_antenna)
+.PHONY: scan-flush-$(PARTITION) scan-flush-$(TOP) scan-flush-faults-$(PARTITION)
+scan-flush-$(PARTITION): $(SCAN_NETLIST_$(PARTITION)) tests/scan/dtc_antenna_scan_tb.sv tests/scan/scan_stream.sv \
+  tests/dtc_product.svh tools/scan_flush.sh
+	tools/scan_flush.sh dtc_antenna_scan_tb $(CHECKS_BUILD)/scan_flush/$(PARTITION) \
+	  $(SCAN_REPORT_$(PARTITION)):0 -- $(SCAN_NETLIST_$(PARTITION))
 
-scan-flush-cresco_dtc: $(SCAN_NETLIST_cresco_dtc) $(SCAN_NETLIST_dtc_antenna) tests/scan/cresco_dtc_scan_tb.sv \
-  tests/scan/scan_stream.sv tools/scan_flush.sh
-	tools/scan_flush.sh cresco_dtc_scan_tb $(CHECKS_BUILD)/scan_flush/cresco_dtc \
-	  $(SCAN_REPORT_dtc_antenna):0,6,12,18 $(SCAN_REPORT_cresco_dtc):0 -- \
-	  $(SCAN_NETLIST_cresco_dtc) $(SCAN_NETLIST_dtc_antenna)
+scan-flush-$(TOP): $(SCAN_NETLIST_$(TOP)) $(SCAN_NETLIST_$(PARTITION)) tests/scan/cresco_dtc_scan_tb.sv \
+  tests/scan/scan_stream.sv tests/dtc_product.svh tools/scan_flush.sh
+	tools/scan_flush.sh cresco_dtc_scan_tb $(CHECKS_BUILD)/scan_flush/$(TOP) \
+	  $(SCAN_REPORT_$(PARTITION)):0,6,12,18 $(SCAN_REPORT_$(TOP)):0 -- \
+	  $(SCAN_NETLIST_$(TOP)) $(SCAN_NETLIST_$(PARTITION))
 
 # The flush must fail on a copy of the netlist with one scan connection cut, on
 # one with the scan inputs of two flops swapped, and on a chain report that gives
 # chain 0 one flop more than it has
 SCAN_FAULTS := $(CHECKS_BUILD)/scan_flush_faults
 
-scan-flush-faults-dtc_antenna: $(SCAN_NETLIST_dtc_antenna) tests/faults/netlist_fault.py \
-  tests/scan/dtc_antenna_scan_tb.sv tests/scan/scan_stream.sv tools/scan_flush.sh
+scan-flush-faults-$(PARTITION): $(SCAN_NETLIST_$(PARTITION)) tests/faults/netlist_fault.py \
+  tests/scan/dtc_antenna_scan_tb.sv tests/scan/scan_stream.sv tests/dtc_product.svh tools/scan_flush.sh
 	rm -rf $(SCAN_FAULTS)
 	mkdir -p $(SCAN_FAULTS)
 	for fault in cut swap; do \
-	  python3 tests/faults/netlist_fault.py $$fault $(SCAN_NETLIST_dtc_antenna) $(SCAN_FAULTS)/$$fault.v || exit 1; \
-	  if tools/scan_flush.sh dtc_antenna_scan_tb $(SCAN_FAULTS)/$$fault $(SCAN_REPORT_dtc_antenna):0 -- \
+	  python3 tests/faults/netlist_fault.py $$fault $(SCAN_NETLIST_$(PARTITION)) $(SCAN_FAULTS)/$$fault.v || exit 1; \
+	  if tools/scan_flush.sh dtc_antenna_scan_tb $(SCAN_FAULTS)/$$fault $(SCAN_REPORT_$(PARTITION)):0 -- \
 	    $(SCAN_FAULTS)/$$fault.v; then echo "scan-flush-faults: the $$fault fault passed"; exit 1; fi; \
 	  grep -q '^SCAN FAIL' $(SCAN_FAULTS)/$$fault/run.log || exit 1; \
 	done
-	awk -F '\t' -v OFS='\t' '$$1 == "0" { $$3 = $$3 + 1 } { print }' $(SCAN_REPORT_dtc_antenna) > $(SCAN_FAULTS)/report.txt
+	awk -F '\t' -v OFS='\t' '$$1 == "0" { $$3 = $$3 + 1 } { print }' $(SCAN_REPORT_$(PARTITION)) > $(SCAN_FAULTS)/report.txt
 	if tools/scan_flush.sh dtc_antenna_scan_tb $(SCAN_FAULTS)/report $(SCAN_FAULTS)/report.txt:0 -- \
-	  $(SCAN_NETLIST_dtc_antenna); then echo "scan-flush-faults: the report fault passed"; exit 1; fi
+	  $(SCAN_NETLIST_$(PARTITION)); then echo "scan-flush-faults: the report fault passed"; exit 1; fi
 	grep -q '^SCAN FAIL' $(SCAN_FAULTS)/report/run.log
 	@echo "scan-flush-faults: all three planted faults fail the flush"
 

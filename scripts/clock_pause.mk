@@ -5,14 +5,14 @@
 # write, leave_b_reset by rst_hk_n) can meet the clear of the enable that the
 # change asks for, which no logic can prevent. The checks read the netlists
 # and the rate-change SDF files of CLOCK_PAUSE_BUILD and build nothing, so
-# a missing input fails them (make sdf-cresco_dtc-slow sdf-cresco_dtc-fast
-# writes the SDF files of build/).
+# a missing input fails them (make sdf-TOP-slow sdf-TOP-fast writes the SDF
+# files of build/).
 CLOCK_PAUSE_BUILD ?= $(FLOW_BUILD)
-CLOCK_PAUSE_TOP ?= $(CLOCK_PAUSE_BUILD)/cresco_dtc/final_timing.v
-CLOCK_PAUSE_PARTITION ?= $(CLOCK_PAUSE_BUILD)/dtc_antenna/final_timing.v
-CLOCK_PAUSE_SDF_slow ?= $(CLOCK_PAUSE_BUILD)/checks/rate_change/sdf/cresco_dtc.slow.sdf
-CLOCK_PAUSE_SDF_fast ?= $(CLOCK_PAUSE_BUILD)/checks/rate_change/sdf/cresco_dtc.fast.sdf
-CLOCK_PAUSE_OUT ?= $(FLOW_BUILD)/checks/clock_pause
+CLOCK_PAUSE_TOP ?= $(CLOCK_PAUSE_BUILD)/$(TOP)/final_timing.v
+CLOCK_PAUSE_PARTITION ?= $(CLOCK_PAUSE_BUILD)/$(PARTITION)/final_timing.v
+CLOCK_PAUSE_SDF_slow ?= $(CLOCK_PAUSE_BUILD)/$(CHECKS_FOLDER)/rate_change/sdf/$(TOP).slow.sdf
+CLOCK_PAUSE_SDF_fast ?= $(CLOCK_PAUSE_BUILD)/$(CHECKS_FOLDER)/rate_change/sdf/$(TOP).fast.sdf
+CLOCK_PAUSE_OUT ?= $(CHECKS_BUILD)/clock_pause
 
 CLOCK_PAUSE_CORNERS := slow fast
 CLOCK_PAUSE_DELAY_slow := max
@@ -21,7 +21,7 @@ CLOCK_PAUSE_SELECTED := pause_a pause_b
 CLOCK_PAUSE_LEAVE := leave_a leave_b leave_b_reset
 
 clock_pause_bench = tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tests/clock_pause/clock_pause_tb.sv \
-  tests/rate_change/lane_clock_monitor.sv tests/clock_pause/lane_clock_bind.sv
+  tests/rate_change/lane_clock_monitor.sv tests/clock_pause/lane_clock_bind.sv tests/dtc_product.svh
 clock_pause_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 define clock_pause_run

@@ -3,10 +3,10 @@
 # the flops' clock gating read from the routed DEF
 POWER_SIGNOFF ?= $(FLOW_BUILD)/signoff
 POWER_LAYOUT ?= $(FLOW_BUILD)
-POWER_OUT := $(FLOW_BUILD)/checks/power
+POWER_OUT := $(CHECKS_BUILD)/power
 
 .PHONY: power-breakdown power-breakdown-faults
-power-breakdown: $(foreach level,$(LEVELS),$(POWER_OUT)/$(level).txt)
+power-breakdown: $(foreach level,$(PARTITION) $(TOP),$(POWER_OUT)/$(level).txt)
 
 $(POWER_OUT)/%.txt: $(POWER_SIGNOFF)/%/power/instances.tsv $(POWER_LAYOUT)/%/final.def scripts/power_breakdown.py
 	mkdir -p $(POWER_OUT)

@@ -2,9 +2,9 @@
 # The bench's rate_change test on the routed netlists, with the lane-clock
 # monitor at the switch output and at every partition's lane_clk pin. It reads
 # what the flow left in build/ and builds nothing, so a missing netlist fails it.
-RATE_CHANGE_TOP ?= $(FLOW_BUILD)/cresco_dtc/final.v
-RATE_CHANGE_PARTITION ?= $(FLOW_BUILD)/dtc_antenna/final.v
-RATE_CHANGE_OUT ?= $(FLOW_BUILD)/checks/rate_change
+RATE_CHANGE_TOP ?= $(FLOW_BUILD)/$(TOP)/final.v
+RATE_CHANGE_PARTITION ?= $(FLOW_BUILD)/$(PARTITION)/final.v
+RATE_CHANGE_OUT ?= $(CHECKS_BUILD)/rate_change
 
 rate_change_bench = tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/cresco_dtc_tb.sv \
   tests/rate_change/lane_clock_monitor.sv tests/rate_change/lane_clock_bind.sv
@@ -33,6 +33,15 @@ rate-change-faults: $(rate_change_bench) tools/rate_change.sh tests/faults/netli
 	grep -q '^PULSE FAIL' $(RATE_CHANGE_FAULTS)/run/run.log
 	@echo "rate-change-faults: the switch without its interlocks fails the check on a short lane-clock phase"
 
+# RATE CHANGES ON THE RTL
+# The bench's rate_change run on the RTL of TOP, whose assertions hold every
+# lane-clock phase at the switch and at each partition pin to 3.5 ns, and
+# which must count 200 changes
+.PHONY: rate-change-rtl
+rate-change-rtl: tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/cresco_dtc_tb.sv tools/bench_rtl.sh
+	tools/bench_rtl.sh $(RATE_CHANGE_OUT)/rtl . rate_change
+	test "$$(awk '$$1 == "FIGURE" && $$2 == "rate_changes" { print $$3 }' $(RATE_CHANGE_OUT)/rtl/run.log)" -ge 200
+
 # RATE CHANGES WITH THE LAYOUT'S DELAYS
 # The same run on the netlists that the timer links, annotated with the
 # timer's SDF of both levels in one session at one corner, so that the
@@ -47,19 +56,19 @@ RATE_CHANGE_SDF_CORNERS := slow fast
 RATE_CHANGE_SDF_DELAY_slow := max
 RATE_CHANGE_SDF_DELAY_fast := min
 
-rate_change_sdf_file = $(RATE_CHANGE_SDF_OUT)/cresco_dtc.$(1).sdf
+rate_change_sdf_file = $(RATE_CHANGE_SDF_OUT)/$(TOP).$(1).sdf
 rate_change_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 define rate_change_sdf
-.PHONY: sdf-cresco_dtc-$(1) rate-change-sdf-$(1)
-sdf-cresco_dtc-$(1):
-	$(call timing_design,cresco_dtc,$(RATE_CHANGE_SDF_MODE),$(1)) TIMING_CORNER=$(1) \
-	  tools/timing_session.sh scripts/write_sdf.tcl $(RATE_CHANGE_SDF_OUT)/cresco_dtc.$(1)
-	grep '^write sdf' $(RATE_CHANGE_SDF_OUT)/cresco_dtc.$(1).log
+.PHONY: sdf-$(TOP)-$(1) rate-change-sdf-$(1)
+sdf-$(TOP)-$(1):
+	$(call timing_design,$(TOP),$(RATE_CHANGE_SDF_MODE),$(1)) TIMING_CORNER=$(1) \
+	  tools/timing_session.sh scripts/write_sdf.tcl $(RATE_CHANGE_SDF_OUT)/$(TOP).$(1)
+	grep '^write sdf' $(RATE_CHANGE_SDF_OUT)/$(TOP).$(1).log
 
-rate-change-sdf-$(1): sdf-cresco_dtc-$(1) $(rate_change_bench) tools/rate_change.sh
+rate-change-sdf-$(1): sdf-$(TOP)-$(1) $(rate_change_bench) tools/rate_change.sh
 	tools/rate_change.sh --sdf $(RATE_CHANGE_SDF_DELAY_$(1)):$(call rate_change_sdf_file,$(1)) \
-	  $(RATE_CHANGE_SDF_OUT)/$(1) $(TIMING_NETLISTS_cresco_dtc)
+	  $(RATE_CHANGE_SDF_OUT)/$(1) $(TIMING_NETLISTS_$(TOP))
 endef
 
 $(foreach corner,$(RATE_CHANGE_SDF_CORNERS),$(eval $(call rate_change_sdf,$(corner))))
@@ -85,13 +94,13 @@ rate-change-sdf:
 # the buffer does not drive.
 RATE_CHANGE_SDF_FAULTS := $(RATE_CHANGE_SDF_OUT)/faults
 
-rate-change-sdf-faults: sdf-cresco_dtc-fast $(rate_change_bench) tools/rate_change.sh tests/faults/sdf_fault.py
+rate-change-sdf-faults: sdf-$(TOP)-fast $(rate_change_bench) tools/rate_change.sh tests/faults/sdf_fault.py
 	rm -rf $(RATE_CHANGE_SDF_FAULTS)
 	mkdir -p $(RATE_CHANGE_SDF_FAULTS)
 	python3 tests/faults/sdf_fault.py late-fall $(call rate_change_sdf_file,fast) $(RATE_CHANGE_SDF_FAULTS)/late_fall.sdf \
-	  --netlist $(firstword $(TIMING_NETLISTS_cresco_dtc)) --partition u_ant2 --pin lane_clk --delay 0.3
+	  --netlist $(firstword $(TIMING_NETLISTS_$(TOP))) --partition u_ant2 --pin lane_clk --delay 0.3
 	if tools/rate_change.sh --sdf min:$(RATE_CHANGE_SDF_FAULTS)/late_fall.sdf $(RATE_CHANGE_SDF_FAULTS)/run \
-	  $(TIMING_NETLISTS_cresco_dtc); then \
+	  $(TIMING_NETLISTS_$(TOP)); then \
 	  echo "rate-change-sdf-faults: the fault passed"; exit 1; fi
 	grep -q '^PULSE short low phase .* at u_ant2_lane_clk' $(RATE_CHANGE_SDF_FAULTS)/run/run.log
 	awk '$$1 == "FIGURE" { figure[$$2] = $$3 } \

@@ -10,9 +10,9 @@
 # RESET_TIMED_PARTITION_DIR, whose final files may come from another build
 # or an ECO of the top. The SDF files are written for them under
 # RESET_TIMED_OUT.
-RESET_TIMED_TOP_DIR ?= $(FLOW_BUILD)/cresco_dtc
-RESET_TIMED_PARTITION_DIR ?= $(FLOW_BUILD)/dtc_antenna
-RESET_TIMED_OUT ?= $(FLOW_BUILD)/checks/reset_timed
+RESET_TIMED_TOP_DIR ?= $(FLOW_BUILD)/$(TOP)
+RESET_TIMED_PARTITION_DIR ?= $(FLOW_BUILD)/$(PARTITION)
+RESET_TIMED_OUT ?= $(CHECKS_BUILD)/reset_timed
 RESET_TIMED_NETLISTS = $(RESET_TIMED_TOP_DIR)/final_timing.v $(RESET_TIMED_PARTITION_DIR)/final_timing.v
 RESET_TIMED_SDF_DIR ?= $(RESET_TIMED_OUT)/sdf
 RESET_TIMED_CORNERS := slow fast
@@ -20,7 +20,7 @@ RESET_TIMED_DELAY_slow := max
 RESET_TIMED_DELAY_fast := min
 
 reset_timed_bench = tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tests/reset_timed/reset_timed_tb.sv \
-  tests/rate_change/lane_clock_monitor.sv tests/reset_timed/lane_clock_bind.sv tests/cases/loop_a/info.txt \
+  tests/rate_change/lane_clock_monitor.sv tests/reset_timed/lane_clock_bind.sv tests/dtc_product.svh \
   tools/reset_timed.sh tools/reset_timed.py
 reset_timed_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -30,13 +30,13 @@ reset_timed_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 define reset_timed_corner
 .PHONY: reset-timed-sdf-$(1) reset-timed-$(1)
 reset-timed-sdf-$(1):
-	$(reset_timed_make) sdf-cresco_dtc-$(1) RATE_CHANGE_SDF_OUT=$(RESET_TIMED_SDF_DIR) \
-	  TIMING_NETLISTS_cresco_dtc="$(RESET_TIMED_NETLISTS)" TIMING_SPEF_DIR_cresco_dtc=$(RESET_TIMED_TOP_DIR) \
-	  TIMING_SPEF_DIR_dtc_antenna=$(RESET_TIMED_PARTITION_DIR)
+	$(reset_timed_make) sdf-$(TOP)-$(1) RATE_CHANGE_SDF_OUT=$(RESET_TIMED_SDF_DIR) \
+	  TIMING_NETLISTS_$(TOP)="$(RESET_TIMED_NETLISTS)" TIMING_SPEF_DIR_$(TOP)=$(RESET_TIMED_TOP_DIR) \
+	  TIMING_SPEF_DIR_$(PARTITION)=$(RESET_TIMED_PARTITION_DIR)
 
 reset-timed-$(1): reset-timed-sdf-$(1) $(reset_timed_bench)
 	/usr/bin/time -f 'reset-timed-$(1): %e s' tools/reset_timed.sh \
-	  --sdf $(RESET_TIMED_DELAY_$(1)):$(RESET_TIMED_SDF_DIR)/cresco_dtc.$(1).sdf $(RESET_TIMED_OUT)/$(1) \
+	  --sdf $(RESET_TIMED_DELAY_$(1)):$(RESET_TIMED_SDF_DIR)/$(TOP).$(1).sdf $(RESET_TIMED_OUT)/$(1) \
 	  $(RESET_TIMED_NETLISTS)
 endef
 
@@ -67,7 +67,7 @@ reset-timed-faults: reset-timed-sdf-fast $(reset_timed_bench) tests/faults/netli
 	python3 tests/faults/netlist_fault.py copy-net $(RESET_TIMED_PARTITION_DIR)/final_timing.v \
 	  $(RESET_TIMED_FAULTS)/partition.v --instances 'u_regs.corr_shift*' --pin RESET_B --from 'u_regs.request*'
 	if RESET_TIMED_JOBS=1 RESET_TIMED_THREADS=4 RESET_TIMED_STEP_PS=100 tools/reset_timed.sh \
-	  --sdf min:$(RESET_TIMED_SDF_DIR)/cresco_dtc.fast.sdf $(RESET_TIMED_FAULTS)/run \
+	  --sdf min:$(RESET_TIMED_SDF_DIR)/$(TOP).fast.sdf $(RESET_TIMED_FAULTS)/run \
 	  $(RESET_TIMED_TOP_DIR)/final_timing.v $(RESET_TIMED_FAULTS)/partition.v +first_cycle=0 +last_cycle=0; then \
 	  echo "reset-timed-faults: the fault passed"; exit 1; fi
 	grep -q '^BENCH FAIL at .*: point 0, cycle 0, offset -\?[0-9]* ps: the bank held 0x00 in reset' \

@@ -1,14 +1,14 @@
-TIMING_CHECKS := $(FLOW_BUILD)/checks/timing
+TIMING_CHECKS := $(CHECKS_BUILD)/timing
 TIMING_THREADS ?= 4
 TIMING_CORNERS := slow typ fast
 TIMING_BLOCKS := u_ant0 u_ant1 u_ant2 u_ant3
 
 # The checks build nothing. They read what the flow left in build/, and a
 # missing input fails them.
-TIMING_DEF_dtc_antenna ?= $(FLOW_BUILD)/dtc_antenna/final.def
-TIMING_NETLISTS_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc/final_timing.v $(FLOW_BUILD)/dtc_antenna/final_timing.v
-TIMING_SPEF_DIR_dtc_antenna ?= $(FLOW_BUILD)/dtc_antenna
-TIMING_SPEF_DIR_cresco_dtc ?= $(FLOW_BUILD)/cresco_dtc
+TIMING_DEF_$(PARTITION) ?= $(FLOW_BUILD)/$(PARTITION)/final.def
+TIMING_NETLISTS_$(TOP) ?= $(FLOW_BUILD)/$(TOP)/final_timing.v $(FLOW_BUILD)/$(PARTITION)/final_timing.v
+TIMING_SPEF_DIR_$(PARTITION) ?= $(FLOW_BUILD)/$(PARTITION)
+TIMING_SPEF_DIR_$(TOP) ?= $(FLOW_BUILD)/$(TOP)
 
 # The flow's extraction at each corner
 TIMING_SPEF_slow := final.slow.spef
@@ -16,7 +16,7 @@ TIMING_SPEF_typ := final.spef
 TIMING_SPEF_fast := final.fast.spef
 
 TIMING_LEFS := $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) \
-  $(foreach macro,$(dtc_antenna_MACROS) $(cresco_dtc_MACROS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)
+  $(foreach macro,$($(PARTITION)_MACROS) $($(TOP)_MACROS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)
 
 # $(call timing_libs,CORNER,MACROS)
 timing_libs = $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$(1)).lib \
@@ -26,14 +26,14 @@ timing_libs = $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$(1)).lib \
 # linked from both levels' netlists, with each partition's wires read below
 # its instance.
 timing_design = TIMING_LEFS="$(TIMING_LEFS)" \
-  TIMING_LIBS="$(call timing_libs,$(3),$(dtc_antenna_MACROS) $(if $(filter cresco_dtc,$(1)),$(cresco_dtc_MACROS)))" \
+  TIMING_LIBS="$(call timing_libs,$(3),$($(PARTITION)_MACROS) $(if $(filter $(TOP),$(1)),$($(TOP)_MACROS)))" \
   TIMING_SDC=constraints/$(1)_$(2).sdc \
   TIMING_SPEF=$(TIMING_SPEF_DIR_$(1))/$(TIMING_SPEF_$(3)) \
-  $(if $(filter cresco_dtc,$(1)), \
-    TIMING_TOP=cresco_dtc \
-    TIMING_NETLISTS="$(TIMING_NETLISTS_cresco_dtc)" \
-    TIMING_BLOCK_SPEFS="$(foreach block,$(TIMING_BLOCKS),$(block) $(TIMING_SPEF_DIR_dtc_antenna)/$(TIMING_SPEF_$(3)))", \
-    TIMING_DEF=$(TIMING_DEF_dtc_antenna)) \
+  $(if $(filter $(TOP),$(1)), \
+    TIMING_TOP=$(TOP) \
+    TIMING_NETLISTS="$(TIMING_NETLISTS_$(TOP))" \
+    TIMING_BLOCK_SPEFS="$(foreach block,$(TIMING_BLOCKS),$(block) $(TIMING_SPEF_DIR_$(PARTITION))/$(TIMING_SPEF_$(3)))", \
+    TIMING_DEF=$(TIMING_DEF_$(PARTITION))) \
   TIMING_THREADS=$(TIMING_THREADS) PNR_EXE=$(PNR_EXE)
 
 # CLOCK TREE MEASURES
@@ -47,9 +47,9 @@ CLOCK_ROOT_func_b := clk_b
 # Limits of the plan's clock tree, in ns
 CLOCK_LIMITS := --insertion 5.1 --skew 0.6 --matching 0.150 --duty 0.060 --duty-corner slow
 
-clock_inputs_cresco_dtc = CLOCK_ROOT=$(CLOCK_ROOT_$(1)) CLOCK_BOUNDARY_PINS="$(TIMING_BLOCKS:=/lane_clk)" \
+clock_inputs_$(TOP) = CLOCK_ROOT=$(CLOCK_ROOT_$(1)) CLOCK_BOUNDARY_PINS="$(TIMING_BLOCKS:=/lane_clk)" \
   CLOCK_ADC_PORTS="adc_data* adc_ovr* adc_ref_data* adc_ref_ovr" CLOCK_ADC_INSTANCE=u_adc_capture
-clock_inputs_dtc_antenna = CLOCK_ROOT=lane_clk
+clock_inputs_$(PARTITION) = CLOCK_ROOT=lane_clk
 
 # A session that fails leaves no table, and the summary fails on the missing
 # table, so that every session runs and is reported.
@@ -64,23 +64,23 @@ endef
 
 CLOCK_OUT ?= $(TIMING_CHECKS)/clock
 CLOCK_DAMAGE ?=
-$(foreach level,cresco_dtc dtc_antenna,$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS), \
+$(foreach level,$(TOP) $(PARTITION),$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS), \
   $(eval $(call clock_session,$(level),$(mode),$(corner))))))
 
-.PHONY: clock-measures clock-measures-cresco_dtc clock-measures-dtc_antenna
-clock-measures: clock-measures-dtc_antenna clock-measures-cresco_dtc
+.PHONY: clock-measures clock-measures-$(TOP) clock-measures-$(PARTITION)
+clock-measures: clock-measures-$(PARTITION) clock-measures-$(TOP)
 
-clock-measures-cresco_dtc: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS),clock-session-cresco_dtc-$(mode)-$(corner)))
+clock-measures-$(TOP): $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS),clock-session-$(TOP)-$(mode)-$(corner)))
 	mkdir -p $(CLOCK_OUT)
-	$(PYTHON) scripts/timing_table.py clock --dir $(CLOCK_OUT) --level cresco_dtc \
+	$(PYTHON) scripts/timing_table.py clock --dir $(CLOCK_OUT) --level $(TOP) \
 	  --blocks $(TIMING_BLOCKS) --modes $(CLOCK_MODES) --corners $(TIMING_CORNERS) $(CLOCK_LIMITS) \
-	  > $(CLOCK_OUT)/cresco_dtc.txt; status=$$?; cat $(CLOCK_OUT)/cresco_dtc.txt; exit $$status
+	  > $(CLOCK_OUT)/$(TOP).txt; status=$$?; cat $(CLOCK_OUT)/$(TOP).txt; exit $$status
 
-clock-measures-dtc_antenna: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS),clock-session-dtc_antenna-$(mode)-$(corner)))
+clock-measures-$(PARTITION): $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS),clock-session-$(PARTITION)-$(mode)-$(corner)))
 	mkdir -p $(CLOCK_OUT)
-	$(PYTHON) scripts/timing_table.py clock --dir $(CLOCK_OUT) --level dtc_antenna \
+	$(PYTHON) scripts/timing_table.py clock --dir $(CLOCK_OUT) --level $(PARTITION) \
 	  --modes $(CLOCK_MODES) --corners $(TIMING_CORNERS) \
-	  > $(CLOCK_OUT)/dtc_antenna.txt; status=$$?; cat $(CLOCK_OUT)/dtc_antenna.txt; exit $$status
+	  > $(CLOCK_OUT)/$(PARTITION).txt; status=$$?; cat $(CLOCK_OUT)/$(PARTITION).txt; exit $$status
 
 # FLAT TIMING
 # Both levels' netlists and wires in one session for each mode and corner,
@@ -93,7 +93,7 @@ FLAT_DAMAGE ?=
 define flat_session
 .PHONY: flat-session-$(1)-$(2)
 flat-session-$(1)-$(2):
-	$(call timing_design,cresco_dtc,$(1),$(2)) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_DAMAGE=$(FLAT_DAMAGE) \
+	$(call timing_design,$(TOP),$(1),$(2)) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_DAMAGE=$(FLAT_DAMAGE) \
 	  tools/timing_session.sh scripts/flat_timing.tcl $(FLAT_OUT)/$(1).$(2) || true
 endef
 
@@ -124,46 +124,46 @@ timing_expect_failure = \
     || { echo "$(1): the good inputs fail with '$(strip $(3))' too"; exit 1; }; \
   echo "$(1): fails as it must"
 
-.PHONY: test-clock-measures-dtc_antenna test-clock-measures-cresco_dtc test-flat-timing
-test-clock-measures-dtc_antenna:
-	rm -rf $(TIMING_FAULTS)/dtc_antenna_*
+.PHONY: test-clock-measures-$(PARTITION) test-clock-measures-$(TOP) test-flat-timing
+test-clock-measures-$(PARTITION):
+	rm -rf $(TIMING_FAULTS)/$(PARTITION)_*
 	mkdir -p $(TIMING_FAULTS)
-	$(timing_make) clock-measures-dtc_antenna CLOCK_OUT=$(TIMING_FAULTS)/dtc_antenna_good \
-	  > $(TIMING_FAULTS)/dtc_antenna_good.log 2>&1 || true
-	@$(call timing_expect_failure,dtc_antenna_missing_layout,clock-measures-dtc_antenna \
-	  CLOCK_OUT=$(TIMING_FAULTS)/dtc_antenna_missing_layout TIMING_DEF_dtc_antenna=$(TIMING_FAULTS)/none.def, \
-	  missing input,dtc_antenna_good)
-	@$(call timing_expect_failure,dtc_antenna_stopped_clock,clock-measures-dtc_antenna \
-	  CLOCK_OUT=$(TIMING_FAULTS)/dtc_antenna_stopped_clock CLOCK_DAMAGE=$(TIMING_CASES)/stopped_partition_clock.tcl, \
-	  has no late r arrival,dtc_antenna_good)
-	cp -r $(TIMING_FAULTS)/dtc_antenna_good $(TIMING_FAULTS)/dtc_antenna_cut_row
-	sed -i '3s/\t[^\t]*$$//' $(TIMING_FAULTS)/dtc_antenna_cut_row/dtc_antenna.func_b.typ.tsv
-	@$(call timing_expect_failure,dtc_antenna_cut_row,-o clock-session-dtc_antenna-func_b-typ clock-measures-dtc_antenna \
-	  CLOCK_OUT=$(TIMING_FAULTS)/dtc_antenna_cut_row,7 fields,dtc_antenna_good)
-	@echo "test-clock-measures-dtc_antenna: every bad input fails the check"
+	$(timing_make) clock-measures-$(PARTITION) CLOCK_OUT=$(TIMING_FAULTS)/$(PARTITION)_good \
+	  > $(TIMING_FAULTS)/$(PARTITION)_good.log 2>&1 || true
+	@$(call timing_expect_failure,$(PARTITION)_missing_layout,clock-measures-$(PARTITION) \
+	  CLOCK_OUT=$(TIMING_FAULTS)/$(PARTITION)_missing_layout TIMING_DEF_$(PARTITION)=$(TIMING_FAULTS)/none.def, \
+	  missing input,$(PARTITION)_good)
+	@$(call timing_expect_failure,$(PARTITION)_stopped_clock,clock-measures-$(PARTITION) \
+	  CLOCK_OUT=$(TIMING_FAULTS)/$(PARTITION)_stopped_clock CLOCK_DAMAGE=$(TIMING_CASES)/stopped_partition_clock.tcl, \
+	  has no late r arrival,$(PARTITION)_good)
+	cp -r $(TIMING_FAULTS)/$(PARTITION)_good $(TIMING_FAULTS)/$(PARTITION)_cut_row
+	sed -i '3s/\t[^\t]*$$//' $(TIMING_FAULTS)/$(PARTITION)_cut_row/$(PARTITION).func_b.typ.tsv
+	@$(call timing_expect_failure,$(PARTITION)_cut_row,-o clock-session-$(PARTITION)-func_b-typ clock-measures-$(PARTITION) \
+	  CLOCK_OUT=$(TIMING_FAULTS)/$(PARTITION)_cut_row,7 fields,$(PARTITION)_good)
+	@echo "test-clock-measures-$(PARTITION): every bad input fails the check"
 
-test-clock-measures-cresco_dtc:
-	rm -rf $(TIMING_FAULTS)/cresco_dtc_*
+test-clock-measures-$(TOP):
+	rm -rf $(TIMING_FAULTS)/$(TOP)_*
 	mkdir -p $(TIMING_FAULTS)
-	$(timing_make) clock-measures-cresco_dtc CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_good \
-	  > $(TIMING_FAULTS)/cresco_dtc_good.log 2>&1 || true
-	@$(call timing_expect_failure,cresco_dtc_late_switch,clock-measures-cresco_dtc \
-	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_late_switch CLOCK_DAMAGE=$(TIMING_CASES)/late_switch.tcl, \
-	  FAIL func_a slow: insertion,cresco_dtc_good)
-	@$(call timing_expect_failure,cresco_dtc_slow_branch,clock-measures-cresco_dtc \
-	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_slow_branch CLOCK_DAMAGE=$(TIMING_CASES)/slow_partition_branch.tcl, \
-	  FAIL func_a slow: skew,cresco_dtc_good)
-	@$(call timing_expect_failure,cresco_dtc_late_b_side,clock-measures-cresco_dtc \
-	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_late_b_side CLOCK_DAMAGE=$(TIMING_CASES)/late_b_side.tcl, \
-	  FAIL slow: mode matching,cresco_dtc_good)
+	$(timing_make) clock-measures-$(TOP) CLOCK_OUT=$(TIMING_FAULTS)/$(TOP)_good \
+	  > $(TIMING_FAULTS)/$(TOP)_good.log 2>&1 || true
+	@$(call timing_expect_failure,$(TOP)_late_switch,clock-measures-$(TOP) \
+	  CLOCK_OUT=$(TIMING_FAULTS)/$(TOP)_late_switch CLOCK_DAMAGE=$(TIMING_CASES)/late_switch.tcl, \
+	  FAIL func_a slow: insertion,$(TOP)_good)
+	@$(call timing_expect_failure,$(TOP)_slow_branch,clock-measures-$(TOP) \
+	  CLOCK_OUT=$(TIMING_FAULTS)/$(TOP)_slow_branch CLOCK_DAMAGE=$(TIMING_CASES)/slow_partition_branch.tcl, \
+	  FAIL func_a slow: skew,$(TOP)_good)
+	@$(call timing_expect_failure,$(TOP)_late_b_side,clock-measures-$(TOP) \
+	  CLOCK_OUT=$(TIMING_FAULTS)/$(TOP)_late_b_side CLOCK_DAMAGE=$(TIMING_CASES)/late_b_side.tcl, \
+	  FAIL slow: mode matching,$(TOP)_good)
 # The bad input is told by the size of its distortion, some 600 ps
-	@$(call timing_expect_failure,cresco_dtc_uneven_edges,clock-measures-cresco_dtc \
-	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_uneven_edges CLOCK_DAMAGE=$(TIMING_CASES)/uneven_edges.tcl, \
-	  FAIL func_a slow: duty-cycle distortion [5-9][0-9][0-9] ps,cresco_dtc_good)
-	@$(call timing_expect_failure,cresco_dtc_missing_wires,clock-measures-cresco_dtc \
-	  CLOCK_OUT=$(TIMING_FAULTS)/cresco_dtc_missing_wires TIMING_SPEF_DIR_dtc_antenna=$(TIMING_FAULTS)/none, \
-	  missing input,cresco_dtc_good)
-	@echo "test-clock-measures-cresco_dtc: every bad input fails the check"
+	@$(call timing_expect_failure,$(TOP)_uneven_edges,clock-measures-$(TOP) \
+	  CLOCK_OUT=$(TIMING_FAULTS)/$(TOP)_uneven_edges CLOCK_DAMAGE=$(TIMING_CASES)/uneven_edges.tcl, \
+	  FAIL func_a slow: duty-cycle distortion [5-9][0-9][0-9] ps,$(TOP)_good)
+	@$(call timing_expect_failure,$(TOP)_missing_wires,clock-measures-$(TOP) \
+	  CLOCK_OUT=$(TIMING_FAULTS)/$(TOP)_missing_wires TIMING_SPEF_DIR_$(PARTITION)=$(TIMING_FAULTS)/none, \
+	  missing input,$(TOP)_good)
+	@echo "test-clock-measures-$(TOP): every bad input fails the check"
 
 test-flat-timing:
 	rm -rf $(TIMING_FAULTS)/flat_*
@@ -179,22 +179,26 @@ test-flat-timing:
 	  FLAT_OUT=$(TIMING_FAULTS)/flat_stray_warning FLAT_DAMAGE=$(TIMING_CASES)/stray_warning.tcl, \
 	  the session warned,flat_good)
 	@$(call timing_expect_failure,flat_missing_partition,flat-timing \
-	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_partition TIMING_NETLISTS_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final_timing.v, \
-	  dtc_antenna not found,flat_good)
+	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_partition TIMING_NETLISTS_$(TOP)=$(FLOW_BUILD)/$(TOP)/final_timing.v, \
+	  $(PARTITION) not found,flat_good)
 	@$(call timing_expect_failure,flat_missing_wires,flat-timing \
-	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_wires TIMING_SPEF_DIR_cresco_dtc=$(TIMING_FAULTS)/none, \
+	  FLAT_OUT=$(TIMING_FAULTS)/flat_missing_wires TIMING_SPEF_DIR_$(TOP)=$(TIMING_FAULTS)/none, \
 	  missing input,flat_good)
 	@echo "test-flat-timing: every bad input fails the check"
 
 # CELL CENSUS
 # The routed layouts' cells by cause, against the plan's first estimates
-CENSUS_OUT ?= $(FLOW_BUILD)/checks/cell_census.txt
+CENSUS_OUT ?= $(CHECKS_BUILD)/cell_census.txt
+CELL_ESTIMATE_dtc_antenna := 17000
+CELL_ESTIMATE_cresco_dtc := 11000
+CELL_ESTIMATE_dtc_antenna_lags12 := 17700
+CELL_ESTIMATE_cresco_dtc_lags12 := 12800
 
 .PHONY: cell-census
 cell-census:
 	mkdir -p $(dir $(CENSUS_OUT))
-	$(PYTHON) scripts/cell_census.py --def dtc_antenna $(FLOW_BUILD)/dtc_antenna/final.def \
-	  --def cresco_dtc $(FLOW_BUILD)/cresco_dtc/final.def \
-	  --macros dtc_antenna $(dtc_antenna_MACROS) $(cresco_dtc_MACROS) \
-	  --estimate dtc_antenna 17000 --estimate cresco_dtc 11000 > $(CENSUS_OUT)
+	$(PYTHON) scripts/cell_census.py --def $(PARTITION) $(FLOW_BUILD)/$(PARTITION)/final.def \
+	  --def $(TOP) $(FLOW_BUILD)/$(TOP)/final.def \
+	  --macros $(PARTITION) $($(PARTITION)_MACROS) $($(TOP)_MACROS) \
+	  --estimate $(PARTITION) $(CELL_ESTIMATE_$(PARTITION)) --estimate $(TOP) $(CELL_ESTIMATE_$(TOP)) > $(CENSUS_OUT)
 	cat $(CENSUS_OUT)

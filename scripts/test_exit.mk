@@ -2,11 +2,11 @@
 # test_mode falls with clk_hk, clk_a and clk_b running, after a real shift of
 # the housekeeping chain has loaded the rate select and the pending rate. The
 # run takes the netlists that the timer links, with the timer's SDF of one
-# corner, the files of the rate-change run, which its sdf-cresco_dtc-CORNER
+# corner, the files of the rate-change run, which its sdf-TOP-CORNER
 # target writes where they are missing. Every path can be given on the
 # command line, so that the run also takes another release's netlists.
-TEST_EXIT_NETLISTS ?= $(TIMING_NETLISTS_cresco_dtc)
-TEST_EXIT_OUT ?= $(FLOW_BUILD)/checks/test_exit
+TEST_EXIT_NETLISTS ?= $(TIMING_NETLISTS_$(TOP))
+TEST_EXIT_OUT ?= $(CHECKS_BUILD)/test_exit
 TEST_EXIT_SDF_slow ?= $(call rate_change_sdf_file,slow)
 TEST_EXIT_SDF_fast ?= $(call rate_change_sdf_file,fast)
 TEST_EXIT_CORNERS := slow fast
@@ -23,7 +23,8 @@ TEST_EXIT_CORNERS := slow fast
 TEST_EXIT_CENTERS ?= -2400 0
 TEST_EXIT_PHASE_OFFSETS ?= -1200
 test_exit_bench = tb/dtc_tb_pkg.sv tb/dtc_host.sv tests/rate_change/lane_clock_monitor.sv \
-  tests/test_exit/test_exit_tb.sv tests/test_exit/scan_chain.py tests/test_exit/exit_points.py tools/test_exit.sh
+  tests/test_exit/test_exit_tb.sv tests/test_exit/scan_chain.py tests/test_exit/exit_points.py tests/dtc_product.svh \
+  tools/test_exit.sh
 
 define test_exit_points
 	mkdir -p $(1)
@@ -35,8 +36,8 @@ define test_exit_points
 	cat $(1)/coarse.txt $(TEST_EXIT_CENTERS:%=$(1)/fine_%.txt) $(1)/phases.txt > $(1)/points.txt
 endef
 
-$(RATE_CHANGE_SDF_OUT)/cresco_dtc.%.sdf:
-	$(rate_change_make) sdf-cresco_dtc-$*
+$(RATE_CHANGE_SDF_OUT)/$(TOP).%.sdf:
+	$(rate_change_make) sdf-$(TOP)-$*
 
 define test_exit_sdf
 .PHONY: test-exit-sdf-$(1)
