@@ -108,5 +108,37 @@ signoff-scripts:
 signoff-scripts-release-1.2:
 	$(MAKE) -j 1 -k $(SIGNOFF_SCRIPTS) $(SIGNOFF_SETTINGS)
 
+# TWELVE-LAG DERIVATIVE
+# The same scripts on the derivative's levels, which build beside release
+# 1.3's in this build folder, with the derivative's names and the
+# specification's clock limits, into build/checks_lags12. Every file of the
+# two levels that a script reads is taken as built, so that a layout not yet
+# built fails its scripts and no rule of the flow starts.
+LAGS12_PARTITION := dtc_antenna_lags12
+LAGS12_TOP := cresco_dtc_lags12
+SIGNOFF_SCRIPTS_LAGS12 := check-floorplan-final-$(LAGS12_PARTITION) check-floorplan-final-$(LAGS12_TOP) \
+  equivalence-final-$(LAGS12_PARTITION) equivalence-final-$(LAGS12_TOP) \
+  clock-measures flat-timing scan-flush-$(LAGS12_PARTITION) scan-flush-$(LAGS12_TOP) \
+  xcheck rate-change-rtl rate-change-netlist rate-change-sdf cell-census power-breakdown \
+  test-exit-rtl test-exit-sdf clock-pause-selected reset-timed
+LAGS12_AS_BUILT := $(foreach level,$(LAGS12_PARTITION) $(LAGS12_TOP), \
+  $(addprefix $(FLOW_BUILD)/$(level)/,synth.v placed.v final.gds final.def final.v final.odb final_timing.v)) \
+  $(addprefix $(FLOW_BUILD)/$(LAGS12_PARTITION)/$(LAGS12_PARTITION),.lef _slow.lib _typ.lib _fast.lib)
+SIGNOFF_SETTINGS_LAGS12 := PARTITION=$(LAGS12_PARTITION) TOP=$(LAGS12_TOP) CHECKS_FOLDER=checks_lags12 \
+  SIM_DEFINES=-DDTC_LAGS12 $(addprefix -o ,$(LAGS12_AS_BUILT)) \
+  SCAN_NETLIST_$(LAGS12_PARTITION)=$(FLOW_BUILD)/$(LAGS12_PARTITION)/final.v \
+  SCAN_NETLIST_$(LAGS12_TOP)=$(FLOW_BUILD)/$(LAGS12_TOP)/final.v \
+  XCHECK_VIEWS="rtl $(LAGS12_PARTITION)_final $(LAGS12_TOP)_final"
+
+# The scripts that need the RTL alone
+SIGNOFF_RTL_LAGS12 := rate-change-rtl test-exit-rtl xcheck-rtl
+
+.PHONY: signoff-scripts-lags12 signoff-rtl-lags12
+signoff-scripts-lags12:
+	$(MAKE) -j 1 -k $(SIGNOFF_SCRIPTS_LAGS12) $(SIGNOFF_SETTINGS_LAGS12)
+
+signoff-rtl-lags12:
+	$(MAKE) -j 1 -k $(SIGNOFF_RTL_LAGS12) $(SIGNOFF_SETTINGS_LAGS12)
+
 # CONTINUOUS INTEGRATION
 ci: check-cases function ci-flow early
