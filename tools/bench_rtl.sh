@@ -3,13 +3,11 @@ set -euo pipefail
 
 # WORK RTL_ROOT RUN [CASE_ROOT]
 # One run of the top bench (+test=RUN) on the RTL under RTL_ROOT (the folder
-# that holds rtl/), with the files in the order of designs/TOP.json, where
-# TOP names the top's module (cresco_dtc by default).
+# that holds rtl/), with the files in the order of designs/cresco_dtc.json.
 # The run starts in CASE_ROOT, the folder that holds tests/cases (default:
 # the repository root). The design starts in two states from a random state,
 # as in the sign-off mutant check, so that a register without reset holds a
-# value and not X. SIM_DEFINES holds the simulator's defines of the product
-# under test.
+# value and not X.
 
 if [ $# -lt 3 ] || [ $# -gt 4 ]; then
   echo "bench_rtl: usage: bench_rtl.sh WORK RTL_ROOT RUN [CASE_ROOT]" >&2
@@ -24,7 +22,6 @@ cases=$(realpath "${4:-.}")
 threads=${BENCH_RTL_THREADS:-4}
 seconds=${BENCH_RTL_SECONDS:-300}
 seed=${BENCH_RTL_SEED:-1}
-top=${TOP:-cresco_dtc}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 rm -rf "$work"
@@ -34,9 +31,6 @@ log=$work/run.log
 # FILES
 {
   echo "--timescale 1ns/1ps"
-  for option in ${SIM_DEFINES:-}; do
-    echo "$option"
-  done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
@@ -44,7 +38,7 @@ log=$work/run.log
     RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do
     echo "-v $kit/sg13g2_sram/verilog/$model.v"
   done
-  python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[2]))["files"]))' "$root" "designs/$top.json"
+  python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open("designs/cresco_dtc.json"))["files"]))' "$root"
   for file in tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/cresco_dtc_tb.sv; do
     echo "$repo/$file"
   done
@@ -64,7 +58,7 @@ fi
 set +e
 (cd "$cases" && /usr/bin/time -f "bench_rtl $run: %e s, %M kB" -o "$work/run.time" \
   timeout "$seconds" poppy sim -f "$work/files.f" --top cresco_dtc_tb --seed "$seed" --threads "$threads" \
-    --build-threads "$threads" --two-state=random:"$seed" --two-state-module "$top" \
+    --build-threads "$threads" --two-state=random:"$seed" --two-state-module cresco_dtc \
     +test="$run" > "$log" 2>&1)
 status=$?
 set -e

@@ -8,8 +8,9 @@ set -euo pipefail
 # pauses and restarts), leave_a or leave_b (the host selects the other clock
 # while this one is paused) or leave_b_reset (rst_hk_n while B is selected
 # and paused). Further plusargs reach the bench and override the sweep.
-# PARTITION names the partition's module (dtc_antenna by default) and
-# SIM_DEFINES holds the simulator's defines of the product under test.
+# TOP names the top's module (cresco_dtc by default), whose design
+# description gives the product's defines, and PARTITION the partition's
+# (dtc_antenna).
 
 if [ $# -lt 5 ]; then
   echo "clock_pause: usage: clock_pause.sh WORK TEST min|max:SDF TOP_NETLIST PARTITION_NETLIST [+PLUSARG ...]" >&2
@@ -60,6 +61,14 @@ rm -rf "$work"
 mkdir -p "$work"
 log=$work/run.log
 
+# The product's defines, from the bench entry of its design description
+design=designs/${TOP:-cresco_dtc}.json
+if [ ! -f "$design" ]; then
+  echo "clock_pause: missing $design" >&2
+  exit 1
+fi
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design")
+
 # INPUTS
 bench=(tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tests/clock_pause/clock_pause_tb.sv
   tests/rate_change/lane_clock_monitor.sv tests/clock_pause/lane_clock_bind.sv)
@@ -98,8 +107,8 @@ memories=RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPS
   echo "+no_notifier"
   echo "-tchk_report $work/timing_checks.txt"
   echo "--timescale 1ns/1ps"
-  for option in ${SIM_DEFINES:-}; do
-    echo "$option"
+  for name in $defines; do
+    echo "+define+$name"
   done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"

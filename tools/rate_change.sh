@@ -7,8 +7,9 @@ set -euo pipefail
 # specify blocks and no SDF is read, so the phases are those of a zero-delay
 # simulation. With --sdf the cell and SRAM models keep their specify blocks and
 # take the delays and check limits of the file, written for the design under
-# the bench. PARTITION names the partition's module (dtc_antenna by default) and
-# SIM_DEFINES holds the simulator's defines of the product under test.
+# the bench. TOP names the top's module (cresco_dtc by default), whose design
+# description gives the bench's module and defines, and PARTITION the
+# partition's (dtc_antenna).
 
 sdf=
 if [ $# -gt 0 ] && [ "$1" = "--sdf" ]; then
@@ -36,6 +37,15 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rm -rf "$work"
 mkdir -p "$work"
 log=$work/run.log
+
+# The bench's module and the product's defines, from the design description
+design=designs/${TOP:-cresco_dtc}.json
+if [ ! -f "$design" ]; then
+  echo "rate_change: missing $design" >&2
+  exit 1
+fi
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design")
+bench_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 
 # INPUTS
 bench=(tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/cresco_dtc_tb.sv
@@ -80,14 +90,14 @@ memories=RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPS
     echo "-nospecify"
   else
     echo "--timescale-override 1ns/1ps"
-    echo "-sdf ${sdf%%:*}:cresco_dtc_tb.dut=${sdf#*:}"
+    echo "-sdf ${sdf%%:*}:$bench_top.dut=${sdf#*:}"
     echo "-sdf_macro $memories"
     echo "+no_notifier"
     echo "-tchk_report $work/timing_checks.txt"
   fi
   echo "--timescale 1ns/1ps"
-  for option in ${SIM_DEFINES:-}; do
-    echo "$option"
+  for name in $defines; do
+    echo "+define+$name"
   done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -104,7 +114,7 @@ memories=RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPS
 # RUN
 set +e
 /usr/bin/time -f "rate_change: %e s, %M kB" -o "$work/run.time" \
-  timeout "$seconds" poppy sim -f "$work/files.f" --top cresco_dtc_tb --seed "$seed" --threads "$threads" \
+  timeout "$seconds" poppy sim -f "$work/files.f" --top "$bench_top" --seed "$seed" --threads "$threads" \
     --build-threads "$threads" +test=rate_change > "$log" 2>&1
 status=$?
 set -e

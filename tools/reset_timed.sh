@@ -8,8 +8,9 @@ set -euo pipefail
 # limits, and the sweep is placed from the latch's limits in the file;
 # without it they run at zero delay. The points are shared out among
 # RESET_TIMED_JOBS simulations, and further plusargs reach every one.
-# PARTITION names the partition's module (dtc_antenna by default) and
-# SIM_DEFINES holds the simulator's defines of the product under test.
+# TOP names the top's module (cresco_dtc by default), whose design
+# description gives the product's defines, and PARTITION the partition's
+# (dtc_antenna).
 
 sdf=
 if [ $# -gt 0 ] && [ "$1" = "--sdf" ]; then
@@ -41,6 +42,14 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 rm -rf "$work"
 mkdir -p "$work"
+
+# The product's defines, from the bench entry of its design description
+design=designs/${TOP:-cresco_dtc}.json
+if [ ! -f "$design" ]; then
+  echo "reset_timed: missing $design" >&2
+  exit 1
+fi
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design")
 
 # INPUTS
 bench=(tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tests/reset_timed/reset_timed_tb.sv
@@ -112,8 +121,8 @@ for ((chunk = 0; chunk < jobs; chunk++)); do
       echo "-tchk_report $run/timing_checks.txt"
     fi
     echo "--timescale 1ns/1ps"
-    for option in ${SIM_DEFINES:-}; do
-      echo "$option"
+    for name in $defines; do
+      echo "+define+$name"
     done
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"

@@ -4,8 +4,8 @@ set -euo pipefail
 # BENCH WORK REPORT:OFFSET[,OFFSET...]... -- NETLIST...
 # A chain report row gives its chain's length at each offset. The kit's cell
 # models run in four states without their specify blocks, so a cut chain shows
-# as X or Z. SIM_DEFINES holds the simulator's defines of the product under
-# test (none for release 1.3).
+# as X or Z. TOP names the top's module (cresco_dtc by default), whose design
+# description gives the product's defines.
 
 bench=$1
 work=$2
@@ -59,13 +59,21 @@ for entry in "${reports[@]}"; do
   fi
 done
 
+# The product's defines, from the bench entry of its design description
+design=designs/${TOP:-cresco_dtc}.json
+if [ ! -f "$design" ]; then
+  echo "scan_flush: missing $design" >&2
+  exit 1
+fi
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design")
+
 # FILES
 {
   echo "-DFUNCTIONAL"
   echo "-nospecify"
   echo "--timescale 1ns/1ps"
-  for option in ${SIM_DEFINES:-}; do
-    echo "$option"
+  for name in $defines; do
+    echo "+define+$name"
   done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"

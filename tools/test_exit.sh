@@ -7,9 +7,9 @@ set -euo pipefail
 # are split into simulations of TEST_EXIT_CHUNK points, of which
 # TEST_EXIT_JOBS run at once. With --sdf the cell and SRAM models keep their
 # specify blocks and take the file's delays and check limits; without it
-# they run at zero delay. PARTITION names the partition's module (dtc_antenna
-# by default) and SIM_DEFINES holds the simulator's defines of the product
-# under test.
+# they run at zero delay. TOP names the top's module (cresco_dtc by default),
+# whose design description gives the product's defines, and PARTITION the
+# partition's (dtc_antenna).
 
 sdf=
 if [ $# -gt 0 ] && [ "$1" = "--sdf" ]; then
@@ -39,6 +39,14 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 rm -rf "$work"
 mkdir -p "$work"
+
+# The product's defines, from the bench entry of its design description
+design=designs/${TOP:-cresco_dtc}.json
+if [ ! -f "$design" ]; then
+  echo "test_exit: missing $design" >&2
+  exit 1
+fi
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design")
 
 # INPUTS
 bench=(tb/dtc_tb_pkg.sv tb/dtc_host.sv tests/rate_change/lane_clock_monitor.sv tests/test_exit/test_exit_tb.sv)
@@ -104,8 +112,8 @@ for part in "$work"/points.[0-9][0-9][0-9]; do
       echo "-tchk_report $run/timing_checks.txt"
     fi
     echo "--timescale 1ns/1ps"
-    for option in ${SIM_DEFINES:-}; do
-      echo "$option"
+    for name in $defines; do
+      echo "+define+$name"
     done
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"

@@ -3,8 +3,9 @@ set -euo pipefail
 
 # VIEW WORK FILE...
 # The kit's cell models run without their specify blocks, since the netlists
-# carry no delays, and every register starts at X. SIM_DEFINES holds the
-# simulator's defines of the product under test (none for release 1.3).
+# carry no delays, and every register starts at X. TOP names the top's
+# module (cresco_dtc by default), whose design description gives the
+# product's defines.
 
 view=$1
 work=$2
@@ -16,6 +17,14 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 mkdir -p "$work"
 list=$work/$view.f
+
+# The product's defines, from the bench entry of its design description
+design=designs/${TOP:-cresco_dtc}.json
+if [ ! -f "$design" ]; then
+  echo "xcheck: missing $design" >&2
+  exit 1
+fi
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design")
 log=$work/$view.log
 
 # FILES
@@ -23,8 +32,8 @@ log=$work/$view.log
   echo "-DFUNCTIONAL"
   echo "-nospecify"
   echo "--timescale 1ns/1ps"
-  for option in ${SIM_DEFINES:-}; do
-    echo "$option"
+  for name in $defines; do
+    echo "+define+$name"
   done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
