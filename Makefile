@@ -125,7 +125,7 @@ LAGS12_AS_BUILT := $(foreach level,$(LAGS12_PARTITION) $(LAGS12_TOP), \
   $(addprefix $(FLOW_BUILD)/$(level)/,synth.v placed.v final.gds final.def final.v final.odb final_timing.v)) \
   $(addprefix $(FLOW_BUILD)/$(LAGS12_PARTITION)/$(LAGS12_PARTITION),.lef _slow.lib _typ.lib _fast.lib)
 SIGNOFF_SETTINGS_LAGS12 := PARTITION=$(LAGS12_PARTITION) TOP=$(LAGS12_TOP) CHECKS_FOLDER=checks_lags12 \
-  SIM_DEFINES=-DDTC_LAGS12 $(addprefix -o ,$(LAGS12_AS_BUILT)) \
+  $(addprefix -o ,$(LAGS12_AS_BUILT)) \
   SCAN_NETLIST_$(LAGS12_PARTITION)=$(FLOW_BUILD)/$(LAGS12_PARTITION)/final.v \
   SCAN_NETLIST_$(LAGS12_TOP)=$(FLOW_BUILD)/$(LAGS12_TOP)/final.v \
   XCHECK_VIEWS="rtl $(LAGS12_PARTITION)_final $(LAGS12_TOP)_final"

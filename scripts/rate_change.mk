@@ -35,11 +35,12 @@ rate-change-faults: $(rate_change_bench) tools/rate_change.sh tests/faults/netli
 
 # RATE CHANGES ON THE RTL
 # The bench's rate_change run on the RTL of TOP, whose assertions hold every
-# lane-clock phase at the switch and at each partition pin to 3.5 ns, and
-# which must count 200 changes
+# lane-clock phase at the switch and at each partition pin to 3.5 ns. The run
+# must have read TOP's own RTL and counted 200 changes.
 .PHONY: rate-change-rtl
 rate-change-rtl: tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/cresco_dtc_tb.sv tools/bench_rtl.sh
-	tools/bench_rtl.sh $(RATE_CHANGE_OUT)/rtl . rate_change
+	BENCH_RTL_DESIGN=$(TOP) tools/bench_rtl.sh $(RATE_CHANGE_OUT)/rtl . rate_change
+	grep -q '/rtl/$(TOP)\.sv$$' $(RATE_CHANGE_OUT)/rtl/files.f
 	test "$$(awk '$$1 == "FIGURE" && $$2 == "rate_changes" { print $$3 }' $(RATE_CHANGE_OUT)/rtl/run.log)" -ge 200
 
 # RATE CHANGES WITH THE LAYOUT'S DELAYS

@@ -1,5 +1,7 @@
 // The lane clock at the switch's output gate and at the lane_clk pin of every partition of the netlist.
-bind cresco_dtc_tb lane_clock_monitor u_lane_clock_monitor (
+`include "tests/dtc_product.svh"
+
+bind `DTC_BENCH lane_clock_monitor u_lane_clock_monitor (
   .rst_hk_n (rst_hk_n),
   .clocks   ({dut.u_ant3.lane_clk,
               dut.u_ant2.lane_clk,
