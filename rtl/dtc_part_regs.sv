@@ -1,5 +1,7 @@
 // Partition registers on the register bus, with the stage of the return chain.
-module dtc_part_regs (
+module dtc_part_regs #(
+  parameter int STORE_BITS = 8      // dump-store address, window at local 1 << STORE_BITS
+) (
   input  logic            clk,
   input  logic            rst_lane_n,
   input  logic            rst_host_n,
@@ -20,7 +22,7 @@ module dtc_part_regs (
   input  logic [13:0]     active0,
   input  logic [13:0]     active1,
   output logic            store_request,
-  output logic [7:0]      store_addr,
+  output logic [STORE_BITS-1:0] store_addr,
   input  logic            store_granted,
   output logic            store_issued,
   input  logic [31:0]     store_data
@@ -60,7 +62,7 @@ module dtc_part_regs (
   logic register_read;
 
   assign hit           = request && addr[11:10] == part_id;
-  assign dump_space    = addr[9:8] == 2'b01;
+  assign dump_space    = addr[9:STORE_BITS] == (10 - STORE_BITS)'(1);
   assign register_read = hit && !write && !dump_space;
 
   // CORRELATOR SHIFT
@@ -104,7 +106,7 @@ module dtc_part_regs (
   logic store_ready;
 
   assign store_request = store_pending;
-  assign store_addr    = addr[7:0];
+  assign store_addr    = addr[STORE_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_lane_n) begin
     if (!rst_lane_n) begin

@@ -1,5 +1,8 @@
 // Housekeeping register file and bridge to the lane domain.
-module dtc_reg_port (
+module dtc_reg_port #(
+  parameter logic [31:0] ID_VALUE     = 32'h4454_4301,
+  parameter logic [31:0] CONFIG_VALUE = 32'd0       // zero reads as unmapped
+) (
   input  logic        clk_hk,
   input  logic        rst_hk_sync_n,
   input  logic        scan_en,
@@ -25,12 +28,11 @@ module dtc_reg_port (
   input  logic [31:0] lbus_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4454_4301;
-
   localparam logic [15:0] ADDR_ID      = 16'h0000;
   localparam logic [15:0] ADDR_RATE    = 16'h0001;
   localparam logic [15:0] ADDR_STATUS  = 16'h0002;
   localparam logic [15:0] ADDR_SCRATCH = 16'h0003;
+  localparam logic [15:0] ADDR_CONFIG  = 16'h0004;
 
   localparam logic [6:0] TIMEOUT_LAST = 7'd127;
 
@@ -313,6 +315,10 @@ module dtc_reg_port (
 
       ADDR_SCRATCH: begin
         hk_read_data = scratch;
+      end
+
+      ADDR_CONFIG: begin
+        hk_read_data = CONFIG_VALUE;
       end
 
       default: begin
