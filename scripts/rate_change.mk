@@ -40,7 +40,8 @@ rate-change-faults: $(rate_change_bench) tools/rate_change.sh tests/faults/netli
 .PHONY: rate-change-rtl
 rate-change-rtl: tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/cresco_dtc_tb.sv tools/bench_rtl.sh
 	BENCH_RTL_DESIGN=$(TOP) tools/bench_rtl.sh $(RATE_CHANGE_OUT)/rtl . rate_change
-	grep -q '/rtl/$(TOP)\.sv$$' $(RATE_CHANGE_OUT)/rtl/files.f
+	grep -q '/rtl/$(TOP)\.sv$$' $(RATE_CHANGE_OUT)/rtl/files.f \
+	  || { echo "rate-change-rtl: the run did not read rtl/$(TOP).sv"; exit 1; }
 	test "$$(awk '$$1 == "FIGURE" && $$2 == "rate_changes" { print $$3 }' $(RATE_CHANGE_OUT)/rtl/run.log)" -ge 200
 
 # RATE CHANGES WITH THE LAYOUT'S DELAYS
