@@ -34,7 +34,16 @@ cresco_dtc_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_b
 cresco_dtc_BLOCKS := dtc_antenna
 cresco_dtc_CLOCK_PORTS := clk_a clk_b clk_hk scan_clk
 
-FLOW_LEVELS := dtc_antenna cresco_dtc
+# The twelve-lag derivative: its dump store stands on a 256x64
+dtc_antenna_lags12_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+dtc_antenna_lags12_BLOCKS :=
+dtc_antenna_lags12_CLOCK_PORTS := lane_clk
+
+cresco_dtc_lags12_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+cresco_dtc_lags12_BLOCKS := dtc_antenna_lags12
+cresco_dtc_lags12_CLOCK_PORTS := clk_a clk_b clk_hk scan_clk
+
+FLOW_LEVELS := dtc_antenna cresco_dtc dtc_antenna_lags12 cresco_dtc_lags12
 
 # The flow's own hooks and steps, shared by both levels
 FLOW_PLACE_SCRIPTS := flow/scan_swap.tcl flow/scan_stitch.tcl flow/placed.tcl flow/tie_share.tcl flow/spare_cells.tcl flow/fanout_trees.tcl

@@ -7,21 +7,25 @@ HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_WORK := $(FLOW_BUILD)/handoff_work
 HANDOFF_MODES := func_a func_b shift
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_LEVELS := cresco_dtc dtc_antenna
+# The base's views by default; the derivative's with
+# HANDOFF_TOP=cresco_dtc_lags12 HANDOFF_PARTITION=dtc_antenna_lags12
+HANDOFF_TOP ?= cresco_dtc
+HANDOFF_PARTITION ?= dtc_antenna
+HANDOFF_LEVELS := $(HANDOFF_TOP) $(HANDOFF_PARTITION)
 
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(FLOW_BUILD)/$(level)/,final.gds final.odb final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(route_view_spef_$(corner))))) \
-  $(dtc_antenna_BUILD)/dtc_antenna.lef $(foreach corner,$(HANDOFF_CORNERS),$(dtc_antenna_BUILD)/dtc_antenna_$(corner).lib)
-HANDOFF_SCRIPTS := flow/top_abstract.tcl flow/top_timing_view.tcl flow/handoff_sdc.tcl flow/handoff_netlists.tcl \
-  scripts/check_abstract.tcl $(foreach mode,$(HANDOFF_MODES),constraints/cresco_dtc_$(mode).sdc)
+  $($(HANDOFF_PARTITION)_BUILD)/$(HANDOFF_PARTITION).lef $(foreach corner,$(HANDOFF_CORNERS),$($(HANDOFF_PARTITION)_BUILD)/$(HANDOFF_PARTITION)_$(corner).lib)
+HANDOFF_SCRIPTS := flow/top_abstract.tcl $($(HANDOFF_TOP)_VIEW_SCRIPT) flow/handoff_sdc.tcl flow/handoff_netlists.tcl \
+  scripts/check_abstract.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(HANDOFF_TOP)_$(mode).sdc)
 
 $(HANDOFF_WORK)/inputs.key: FORCE
 	$(call flow_key,$@,$(HANDOFF_INPUTS) $(HANDOFF_SCRIPTS),$(TOOLS_VERSIONS))
 
 # The top's libraries at a corner, the partitions through their own views
 handoff_libs = $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$(1)).lib \
-  $(foreach macro,$(cresco_dtc_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_$(FLOW_SRAM_CORNER_$(1)).lib) \
-  $(dtc_antenna_BUILD)/dtc_antenna_$(1).lib
+  $(foreach macro,$($(HANDOFF_TOP)_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_$(FLOW_SRAM_CORNER_$(1)).lib) \
+  $($(HANDOFF_PARTITION)_BUILD)/$(HANDOFF_PARTITION)_$(1).lib
 
 # LAYOUT, NETLISTS AND WIRES OF EACH LEVEL
 # GDS with the SRAMs (and at the top the partitions) merged in, the flow's
@@ -53,20 +57,20 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # PARTITION VIEWS
 # The top is timed alone through these, as the sign-off run times it
-$(HANDOFF)/dtc_antenna.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dtc_antenna_$(corner).lib): \
+$(HANDOFF)/$(HANDOFF_PARTITION).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_PARTITION)_$(corner).lib): \
   $(HANDOFF)/%: $(HANDOFF_WORK)/inputs.key
 	@mkdir -p $(HANDOFF)
-	cp $(dtc_antenna_BUILD)/$* $@
+	cp $($(HANDOFF_PARTITION)_BUILD)/$* $@
 
 # ABSTRACT
 # Written by the flow's own script, then held to the floorplan: pin sides,
 # supply pins and the free keep-out
-$(HANDOFF)/cresco_dtc.lef: $(HANDOFF_WORK)/inputs.key
+$(HANDOFF)/$(HANDOFF_TOP).lef: $(HANDOFF_WORK)/inputs.key
 	@mkdir -p $(HANDOFF)
-	FLOW_ODB=$(cresco_dtc_BUILD)/final.odb FLOW_VIEW=$@ \
+	FLOW_ODB=$($(HANDOFF_TOP)_BUILD)/final.odb FLOW_VIEW=$@ \
 	  $(call tools_pnr,flow/top_abstract.tcl,$(HANDOFF_WORK)/abstract.log) \
 	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
-	FLOW_TECH_LEF=$(FLOW_TECH_LEF) FLOW_ABSTRACT=$@ FLOW_TOP=cresco_dtc \
+	FLOW_TECH_LEF=$(FLOW_TECH_LEF) FLOW_ABSTRACT=$@ FLOW_TOP=$(HANDOFF_TOP) \
 	  $(call tools_pnr,scripts/check_abstract.tcl,$(HANDOFF_WORK)/check_abstract.log) \
 	  || { grep -E '^(FAIL|check_abstract)' $(HANDOFF_WORK)/check_abstract.log; rm -f $@; exit 1; }
 	grep '^check_abstract' $(HANDOFF_WORK)/check_abstract.log
@@ -76,15 +80,15 @@ $(HANDOFF)/cresco_dtc.lef: $(HANDOFF_WORK)/inputs.key
 # once the tree is built, and written out whole: port delays as numbers
 # against a register's clock pin, no sourced file and no Tcl. The script
 # fails on a written line that is not plain SDC.
-handoff_spef_inputs = $(foreach corner,$(HANDOFF_CORNERS),FLOW_SPEF_$(corner)=$(cresco_dtc_BUILD)/$(route_view_spef_$(corner)))
+handoff_spef_inputs = $(foreach corner,$(HANDOFF_CORNERS),FLOW_SPEF_$(corner)=$($(HANDOFF_TOP)_BUILD)/$(route_view_spef_$(corner)))
 handoff_lib_inputs = $(foreach corner,$(HANDOFF_CORNERS),FLOW_LIBS_$(corner)="$(call handoff_libs,$(corner))")
 HANDOFF_SDC_DAMAGE ?=
 
-$(HANDOFF)/cresco_dtc_%.sdc: $(HANDOFF_WORK)/inputs.key
+$(HANDOFF)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_WORK)/inputs.key
 	@mkdir -p $(HANDOFF)
 	FLOW_CORNERS="$(HANDOFF_CORNERS)" $(handoff_lib_inputs) $(handoff_spef_inputs) \
-	FLOW_ODB=$(cresco_dtc_BUILD)/final.odb FLOW_SDC=constraints/cresco_dtc_$*.sdc FLOW_SDC_DAMAGE=$(HANDOFF_SDC_DAMAGE) \
-	FLOW_STANDALONE=$@ FLOW_VIEW_SDC=$(HANDOFF_WORK)/cresco_dtc_$*_view.sdc \
+	FLOW_ODB=$($(HANDOFF_TOP)_BUILD)/final.odb FLOW_SDC=constraints/$(HANDOFF_TOP)_$*.sdc FLOW_SDC_DAMAGE=$(HANDOFF_SDC_DAMAGE) \
+	FLOW_STANDALONE=$@ FLOW_VIEW_SDC=$(HANDOFF_WORK)/$(HANDOFF_TOP)_$*_view.sdc \
 	  $(call tools_pnr,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log) \
 	  || { grep -E '^FAIL|ERROR' $(HANDOFF_WORK)/sdc_$*.log; tail -5 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 	grep '^handoff_sdc' $(HANDOFF_WORK)/sdc_$*.log
@@ -94,11 +98,11 @@ $(HANDOFF)/cresco_dtc_%.sdc: $(HANDOFF_WORK)/inputs.key
 # written constraints without their driving cells
 # $(1) mode, $(2) corner
 define handoff_model
-$(HANDOFF)/cresco_dtc_$(1)_$(2).lib: $(HANDOFF)/cresco_dtc_$(1).sdc
-	FLOW_LIBS="$(call handoff_libs,$(2))" FLOW_ODB=$(cresco_dtc_BUILD)/final.odb \
-	FLOW_SDC=$(HANDOFF_WORK)/cresco_dtc_$(1)_view.sdc FLOW_SPEF=$(cresco_dtc_BUILD)/$(route_view_spef_$(2)) \
-	FLOW_CORNER=$(2) FLOW_LIBRARY=cresco_dtc_$(1)_$(2) FLOW_VIEW=$$@ \
-	  $$(call tools_pnr,flow/top_timing_view.tcl,$(HANDOFF_WORK)/timing_view_$(1)_$(2).log) \
+$(HANDOFF)/$(HANDOFF_TOP)_$(1)_$(2).lib: $(HANDOFF)/$(HANDOFF_TOP)_$(1).sdc
+	FLOW_LIBS="$(call handoff_libs,$(2))" FLOW_ODB=$($(HANDOFF_TOP)_BUILD)/final.odb \
+	FLOW_SDC=$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(1)_view.sdc FLOW_SPEF=$($(HANDOFF_TOP)_BUILD)/$(route_view_spef_$(2)) \
+	FLOW_CORNER=$(2) FLOW_LIBRARY=$(HANDOFF_TOP)_$(1)_$(2) FLOW_VIEW=$$@ \
+	  $$(call tools_pnr,$($(HANDOFF_TOP)_VIEW_SCRIPT),$(HANDOFF_WORK)/timing_view_$(1)_$(2).log) \
 	  || { tail -20 $(HANDOFF_WORK)/timing_view_$(1)_$(2).log; exit 1; }
 endef
 
@@ -109,43 +113,43 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 handoff_corner_slow := slow
 handoff_corner_typ := typical
 handoff_corner_fast := fast
-handoff_level_cresco_dtc := top
-handoff_level_dtc_antenna := partition
+handoff_level_$(HANDOFF_TOP) := top
+handoff_level_$(HANDOFF_PARTITION) := partition
 handoff_corner_names := slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, the SRAMs' views at -55 C)
-handoff_about_cresco_dtc.gds := GDS of the top with the four partitions and all 13 SRAMs merged in; the layout that the sign-off DRC and LVS read
-handoff_about_dtc_antenna.gds := GDS of the partition with its two SRAMs merged in; the top's GDS holds it already
-handoff_about_cresco_dtc.lef := abstract of the top: signal pins on their plan edges, VDD and VSS on the TopMetal2 straps, every layer obstructed except the 200 x 200 um keep-out at the north-east corner
-handoff_about_dtc_antenna.lef := abstract of the partition, for a timer that links the top alone with the partitions as cells
-handoff_about_cresco_dtc.v := the flow's final netlist of the top; the flow leaves out every physical-only cell, so it holds no fill, decap, tap or antenna cells
-handoff_about_dtc_antenna.v := the flow's final netlist of the partition; no fill, decap, tap or antenna cells
-handoff_about_cresco_dtc_simulation.v := netlist of the top without fill, decap and tap cells, with the antenna diodes whose pins the SPEF names; for simulation and for timing with the SPEF
-handoff_about_dtc_antenna_simulation.v := netlist of the partition without fill, decap and tap cells, with its antenna diodes
-handoff_about_cresco_dtc_supplies.v := netlist of the top with every cell of the layout, fill and diodes included, and VDD and VSS connected, as layout versus schematic reads it
-handoff_about_dtc_antenna_supplies.v := netlist of the partition with every cell and VDD and VSS connected
+handoff_about_$(HANDOFF_TOP).gds := GDS of the top with the four partitions and all 13 SRAMs merged in; the layout that the sign-off DRC and LVS read
+handoff_about_$(HANDOFF_PARTITION).gds := GDS of the partition with its two SRAMs merged in; the top's GDS holds it already
+handoff_about_$(HANDOFF_TOP).lef := abstract of the top: signal pins on their plan edges, VDD and VSS on the TopMetal2 straps, every layer obstructed except the 200 x 200 um keep-out at the north-east corner
+handoff_about_$(HANDOFF_PARTITION).lef := abstract of the partition, for a timer that links the top alone with the partitions as cells
+handoff_about_$(HANDOFF_TOP).v := the flow's final netlist of the top; the flow leaves out every physical-only cell, so it holds no fill, decap, tap or antenna cells
+handoff_about_$(HANDOFF_PARTITION).v := the flow's final netlist of the partition; no fill, decap, tap or antenna cells
+handoff_about_$(HANDOFF_TOP)_simulation.v := netlist of the top without fill, decap and tap cells, with the antenna diodes whose pins the SPEF names; for simulation and for timing with the SPEF
+handoff_about_$(HANDOFF_PARTITION)_simulation.v := netlist of the partition without fill, decap and tap cells, with its antenna diodes
+handoff_about_$(HANDOFF_TOP)_supplies.v := netlist of the top with every cell of the layout, fill and diodes included, and VDD and VSS connected, as layout versus schematic reads it
+handoff_about_$(HANDOFF_PARTITION)_supplies.v := netlist of the partition with every cell and VDD and VSS connected
 handoff_about_spef = extracted wires of the $(1) at the $(handoff_corner_$(2)) corner, from the flow's extraction of the final layout
-handoff_about_cresco_dtc_func_a.sdc := constraints of mode A (lane clock from clk_a), written out whole for a timer without the project's helpers
-handoff_about_cresco_dtc_func_b.sdc := constraints of mode B (lane clock from clk_b), written out whole
-handoff_about_cresco_dtc_shift.sdc := constraints of scan shift (lane and housekeeping trees from scan_clk), written out whole
+handoff_about_$(HANDOFF_TOP)_func_a.sdc := constraints of mode A (lane clock from clk_a), written out whole for a timer without the project's helpers
+handoff_about_$(HANDOFF_TOP)_func_b.sdc := constraints of mode B (lane clock from clk_b), written out whole
+handoff_about_$(HANDOFF_TOP)_shift.sdc := constraints of scan shift (lane and housekeeping trees from scan_clk), written out whole
 handoff_about_model = timing model of the top in $(1) at the $(handoff_corner_$(2)) corner, written without input drivers; the partitions enter through their own views
 handoff_about_partition_lib = timing model of the partition at the $(handoff_corner_$(1)) corner, from its merged flow constraints; the top is timed alone through it
 
-HANDOFF_FILES := cresco_dtc.gds dtc_antenna.gds cresco_dtc.lef dtc_antenna.lef \
+HANDOFF_FILES := $(HANDOFF_TOP).gds $(HANDOFF_PARTITION).gds $(HANDOFF_TOP).lef $(HANDOFF_PARTITION).lef \
   $(foreach level,$(HANDOFF_LEVELS),$(level).v $(level)_simulation.v $(level)_supplies.v) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
-  $(foreach mode,$(HANDOFF_MODES),cresco_dtc_$(mode).sdc) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),cresco_dtc_$(mode)_$(corner).lib)) \
-  $(foreach corner,$(HANDOFF_CORNERS),dtc_antenna_$(corner).lib)
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(mode)_$(corner).lib)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION)_$(corner).lib)
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval handoff_about_$(level)_$(corner).spef := $(call handoff_about_spef,$(handoff_level_$(level)),$(corner)))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval handoff_about_cresco_dtc_$(mode)_$(corner).lib := $(call handoff_about_model,$(mode),$(corner)))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval handoff_about_dtc_antenna_$(corner).lib := $(call handoff_about_partition_lib,$(corner))))
+  $(eval handoff_about_$(HANDOFF_TOP)_$(mode)_$(corner).lib := $(call handoff_about_model,$(mode),$(corner)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval handoff_about_$(HANDOFF_PARTITION)_$(corner).lib := $(call handoff_about_partition_lib,$(corner))))
 
 $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) flow/handoff.mk
 	rm -f $@ $@.new
 	printf '# %s\n' \
-	  "Hand-off views of cresco_dtc, built by make handoff from the layouts of make signoff: $(HANDOFF_RELEASE)." \
+	  "Hand-off views of $(HANDOFF_TOP), built by make handoff from the layouts of make signoff: $(HANDOFF_RELEASE)." \
 	  "Corners: $(handoff_corner_names)." \
 	  "Timing models: each mode has its own. In func_a the ADC, channelizer and scan output arcs" \
 	  "relate to clk_a and in func_b to clk_b, the lane clock of each mode; the register port relates" \
@@ -173,23 +177,23 @@ handoff-views: $(HANDOFF)/MANIFEST
 # of the same names, to tell the written SDC from the extraction.
 HANDOFF_TIMING_CORNERS := slow fast
 HANDOFF_TIMING_OUT ?= $(HANDOFF_WORK)/timing
-HANDOFF_SIGNOFF_REPORT ?= $(FLOW_BUILD)/signoff/cresco_dtc/report.json
+HANDOFF_SIGNOFF_REPORT ?= $(FLOW_BUILD)/signoff/$(HANDOFF_TOP)/report.json
 HANDOFF_TIMING_SPEF_DIR ?= $(HANDOFF)
 HANDOFF_TIMING_SDC_DIR ?= $(HANDOFF)
 
-handoff_timing_top = TIMING_LEFS="$(TIMING_LEFS) $(HANDOFF)/dtc_antenna.lef" TIMING_LIBS="$(call timing_libs,$(1),$(cresco_dtc_MACROS)) $(HANDOFF)/dtc_antenna_$(1).lib" \
-  TIMING_TOP=cresco_dtc TIMING_NETLISTS=$(HANDOFF)/cresco_dtc_simulation.v
-handoff_timing_flat = TIMING_LEFS="$(TIMING_LEFS)" TIMING_LIBS="$(call timing_libs,$(1),$(cresco_dtc_MACROS) $(dtc_antenna_MACROS))" \
-  TIMING_TOP=cresco_dtc TIMING_NETLISTS="$(HANDOFF)/cresco_dtc_simulation.v $(HANDOFF)/dtc_antenna_simulation.v" \
-  TIMING_BLOCK_SPEFS="$(foreach block,$(TIMING_BLOCKS),$(block) $(HANDOFF_TIMING_SPEF_DIR)/dtc_antenna_$(1).spef)"
+handoff_timing_top = TIMING_LEFS="$(TIMING_LEFS) $(HANDOFF)/$(HANDOFF_PARTITION).lef" TIMING_LIBS="$(call timing_libs,$(1),$($(HANDOFF_TOP)_MACROS)) $(HANDOFF)/$(HANDOFF_PARTITION)_$(1).lib" \
+  TIMING_TOP=$(HANDOFF_TOP) TIMING_NETLISTS=$(HANDOFF)/$(HANDOFF_TOP)_simulation.v
+handoff_timing_flat = TIMING_LEFS="$(TIMING_LEFS)" TIMING_LIBS="$(call timing_libs,$(1),$($(HANDOFF_TOP)_MACROS) $($(HANDOFF_PARTITION)_MACROS))" \
+  TIMING_TOP=$(HANDOFF_TOP) TIMING_NETLISTS="$(HANDOFF)/$(HANDOFF_TOP)_simulation.v $(HANDOFF)/$(HANDOFF_PARTITION)_simulation.v" \
+  TIMING_BLOCK_SPEFS="$(foreach block,$(TIMING_BLOCKS),$(block) $(HANDOFF_TIMING_SPEF_DIR)/$(HANDOFF_PARTITION)_$(1).spef)"
 
 # $(1) top or flat, $(2) mode, $(3) corner
 define handoff_timing_session
 .PHONY: handoff-timing-$(1)-$(2)-$(3)
 handoff-timing-$(1)-$(2)-$(3): $(HANDOFF)/MANIFEST
 	mkdir -p $(HANDOFF_TIMING_OUT)
-	$(call handoff_timing_$(1),$(3)) TIMING_SPEF=$(HANDOFF_TIMING_SPEF_DIR)/cresco_dtc_$(3).spef \
-	TIMING_SDC=$(HANDOFF_TIMING_SDC_DIR)/cresco_dtc_$(2).sdc FLOW_TIMING_SCRIPT=scripts/timing_design.tcl FLOW_TIMING_DESIGN=$(1) \
+	$(call handoff_timing_$(1),$(3)) TIMING_SPEF=$(HANDOFF_TIMING_SPEF_DIR)/$(HANDOFF_TOP)_$(3).spef \
+	TIMING_SDC=$(HANDOFF_TIMING_SDC_DIR)/$(HANDOFF_TOP)_$(2).sdc FLOW_TIMING_SCRIPT=scripts/timing_design.tcl FLOW_TIMING_DESIGN=$(1) \
 	FLOW_MODE=$(2) FLOW_CORNER=$(3) FLOW_SIGNOFF_CORNER=$(FLOW_CORNER_$(3)) FLOW_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) \
 	FLOW_OUT=$(HANDOFF_TIMING_OUT)/$(1).$(2).$(3) \
 	  $$(call tools_pnr,flow/handoff_timing.tcl,$(HANDOFF_TIMING_OUT)/$(1).$(2).$(3).log) \

@@ -17,12 +17,30 @@ route_figures = $($(1)_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/figures.tcl RUN_
 dtc_antenna_ROUTED := route
 cresco_dtc_ROUTED := route
 
+dtc_antenna_lags12_ROUTED := route
+cresco_dtc_lags12_ROUTED := route
+
 # Hooks of a level's own that a stage runs, beside the common ones
 dtc_antenna_CTS_SCRIPTS := flow/dtc_antenna/clock_tree.tcl
 dtc_antenna_GRT_SCRIPTS :=
 cresco_dtc_CTS_SCRIPTS := flow/cresco_dtc/clock_trunk.tcl flow/cresco_dtc/post_cts.tcl flow/cresco_dtc/gated_leaves.tcl flow/cresco_dtc/duty_chains.tcl flow/cresco_dtc/diodes.tcl \
   flow/cresco_dtc/ungated_leaves.tcl
 cresco_dtc_GRT_SCRIPTS :=
+dtc_antenna_lags12_CTS_SCRIPTS := flow/dtc_antenna_lags12/clock_tree.tcl
+dtc_antenna_lags12_GRT_SCRIPTS :=
+cresco_dtc_lags12_CTS_SCRIPTS := $(addprefix flow/cresco_dtc_lags12/,clock_trunk.tcl post_cts.tcl duty_chains.tcl diodes.tcl \
+  clock_balance.tcl) $(addprefix flow/cresco_dtc/,gated_leaves.tcl ungated_leaves.tcl)
+cresco_dtc_lags12_GRT_SCRIPTS :=
+
+# Partitions and tops: a top's partition is its block. The scripts that
+# write the views name the cell after the level, and the base's scripts
+# keep the base's names.
+FLOW_PARTITIONS := dtc_antenna dtc_antenna_lags12
+FLOW_TOPS := cresco_dtc cresco_dtc_lags12
+dtc_antenna_VIEW_SCRIPT := flow/timing_view.tcl
+dtc_antenna_lags12_VIEW_SCRIPT := flow/dtc_antenna_lags12/timing_view.tcl
+cresco_dtc_VIEW_SCRIPT := flow/top_timing_view.tcl
+cresco_dtc_lags12_VIEW_SCRIPT := flow/cresco_dtc_lags12/top_timing_view.tcl
 
 # $(1) level
 define route_level
@@ -139,28 +157,8 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call route_level,$(level))))
 
+# The base's partition, which the release 1.3 ECO reads
 route_build := $(dtc_antenna_BUILD)
-
-# PARTITION VIEWS FOR THE TOP
-# The abstract and the timing views come from the routed partition once its
-# database exists, and from the placed one before, so that the top can be
-# placed while the partition is routed. make final-dtc_antenna ahead of
-# make abstract-dtc_antenna gives the routed views.
-route_view_source := $(if $(wildcard $(route_build)/final.odb),final,placed)
-
-.PHONY: abstract-dtc_antenna
-abstract-dtc_antenna: $(route_build)/dtc_antenna.lef \
-  $(foreach corner,slow typ fast,$(route_build)/dtc_antenna_$(corner).lib)
-
-$(route_build)/views.key: FORCE $(route_build)/$(route_view_source).odb
-	$(call flow_key,$@,$(route_build)/$(route_view_source).odb $(dtc_antenna_CONSTRAINTS) \
-	  flow/abstract.tcl flow/timing_view.tcl,$(TOOLS_VERSIONS))
-
-$(route_build)/dtc_antenna.lef: $(route_build)/views.key
-	FLOW_ODB=$(route_build)/$(route_view_source).odb FLOW_ABSTRACT=$(route_build)/dtc_antenna \
-	  $(call tools_pnr,flow/abstract.tcl,$(route_build)/abstract.log) \
-	  || { tail -20 $(route_build)/abstract.log; exit 1; }
-	test -f $@
 
 FLOW_CORNER_slow := slow_1p08V_125C
 FLOW_CORNER_typ := typ_1p20V_25C
@@ -174,47 +172,77 @@ route_view_spef_slow := final.slow.spef
 route_view_spef_typ := final.spef
 route_view_spef_fast := final.fast.spef
 
-$(route_build)/dtc_antenna_%.lib: $(route_build)/views.key
-	FLOW_LIBS="$(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$*).lib \
-	  $(foreach macro,$(dtc_antenna_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_$(FLOW_SRAM_CORNER_$*).lib)" \
-	FLOW_ODB=$(route_build)/$(route_view_source).odb FLOW_SDC=$(dtc_antenna_FLOW_SDC) \
-	FLOW_RC=$(FLOW_PLATFORM_DIR)/setRC.tcl FLOW_CORNER=$* FLOW_VIEW=$@ \
-	FLOW_SPEF=$(if $(filter final,$(route_view_source)),$(route_build)/$(route_view_spef_$*)) \
-	  $(call tools_pnr,flow/timing_view.tcl,$(route_build)/timing_view_$*.log) \
-	  || { tail -20 $(route_build)/timing_view_$*.log; exit 1; }
+# PARTITION VIEWS FOR THE TOP
+# The abstract and the timing views come from the routed partition once its
+# database exists, and from the placed one before, so that the top can be
+# placed while the partition is routed. make final-PARTITION ahead of
+# make abstract-PARTITION gives the routed views. Each corner's timing view
+# is written in a session of its own, with that corner's libraries alone.
+# The rules serve every partition: in a view's path build/LEVEL/FILE, the
+# folder names the level and a library's last word the corner.
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(level)_VIEW_SOURCE := $(if $(wildcard $($(level)_BUILD)/final.odb),final,placed)))
+view_level = $(notdir $(@D))
+view_corner = $(lastword $(subst _, ,$(basename $(@F))))
+partition_keys := $(foreach level,$(FLOW_PARTITIONS),$($(level)_BUILD)/views.key)
+partition_lefs := $(foreach level,$(FLOW_PARTITIONS),$($(level)_BUILD)/$(level).lef)
+partition_libs := $(foreach level,$(FLOW_PARTITIONS),$(foreach corner,slow typ fast,$($(level)_BUILD)/$(level)_$(corner).lib))
+
+.PHONY: $(addprefix abstract-,$(FLOW_PARTITIONS))
+$(foreach level,$(FLOW_PARTITIONS),$(eval abstract-$(level): $($(level)_BUILD)/$(level).lef \
+  $(foreach corner,slow typ fast,$($(level)_BUILD)/$(level)_$(corner).lib)))
+$(foreach level,$(FLOW_PARTITIONS),$(eval $($(level)_BUILD)/views.key: FORCE $($(level)_BUILD)/$($(level)_VIEW_SOURCE).odb))
+$(foreach level,$(FLOW_PARTITIONS),$(eval $($(level)_BUILD)/$(level).lef \
+  $(foreach corner,slow typ fast,$($(level)_BUILD)/$(level)_$(corner).lib): $($(level)_BUILD)/views.key))
+
+$(partition_keys): %/views.key:
+	$(call flow_key,$@,$*/$($(view_level)_VIEW_SOURCE).odb $($(view_level)_CONSTRAINTS) \
+	  flow/abstract.tcl $($(view_level)_VIEW_SCRIPT),$(TOOLS_VERSIONS))
+
+$(partition_lefs): %.lef:
+	FLOW_ODB=$(@D)/$($(view_level)_VIEW_SOURCE).odb FLOW_ABSTRACT=$* \
+	  $(call tools_pnr,flow/abstract.tcl,$(@D)/abstract.log) \
+	  || { tail -20 $(@D)/abstract.log; exit 1; }
+	test -f $@
+
+$(partition_libs): %.lib:
+	FLOW_LIBS="$(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$(view_corner)).lib \
+	  $(foreach macro,$($(view_level)_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_$(FLOW_SRAM_CORNER_$(view_corner)).lib)" \
+	FLOW_ODB=$(@D)/$($(view_level)_VIEW_SOURCE).odb FLOW_SDC=$($(view_level)_FLOW_SDC) \
+	FLOW_RC=$(FLOW_PLATFORM_DIR)/setRC.tcl FLOW_CORNER=$(view_corner) FLOW_VIEW=$@ \
+	FLOW_SPEF=$(if $(filter final,$($(view_level)_VIEW_SOURCE)),$(@D)/$(route_view_spef_$(view_corner))) \
+	  $(call tools_pnr,$($(view_level)_VIEW_SCRIPT),$(@D)/timing_view_$(view_corner).log) \
+	  || { tail -20 $(@D)/timing_view_$(view_corner).log; exit 1; }
 
 # HAND-OFF VIEWS OF THE TOP
 # An abstract and a timing view for each corner, from the final database
 # and the extracted wires, the partitions through their own views
-.PHONY: views-cresco_dtc
-views-cresco_dtc: $(cresco_dtc_BUILD)/cresco_dtc.lef \
-  $(foreach corner,slow typ fast,$(cresco_dtc_BUILD)/cresco_dtc_$(corner).lib)
+top_lefs := $(foreach level,$(FLOW_TOPS),$($(level)_BUILD)/$(level).lef)
+top_libs := $(foreach level,$(FLOW_TOPS),$(foreach corner,slow typ fast,$($(level)_BUILD)/$(level)_$(corner).lib))
 
-$(cresco_dtc_BUILD)/cresco_dtc.lef: $(cresco_dtc_BUILD)/final.gds flow/top_abstract.tcl
-	FLOW_ODB=$(cresco_dtc_BUILD)/final.odb FLOW_VIEW=$@ \
-	  $(call tools_pnr,flow/top_abstract.tcl,$(cresco_dtc_BUILD)/abstract.log) \
-	  || { tail -20 $(cresco_dtc_BUILD)/abstract.log; exit 1; }
+.PHONY: $(addprefix views-,$(FLOW_TOPS))
+$(foreach level,$(FLOW_TOPS),$(eval views-$(level): $($(level)_BUILD)/$(level).lef \
+  $(foreach corner,slow typ fast,$($(level)_BUILD)/$(level)_$(corner).lib)))
+$(foreach level,$(FLOW_TOPS),$(eval $($(level)_BUILD)/$(level).lef: $($(level)_BUILD)/final.gds flow/top_abstract.tcl))
+$(foreach level,$(FLOW_TOPS),$(eval $(foreach corner,slow typ fast,$($(level)_BUILD)/$(level)_$(corner).lib): \
+  $($(level)_BUILD)/final.gds $($(level)_VIEW_SCRIPT)))
 
-$(cresco_dtc_BUILD)/cresco_dtc_%.lib: $(cresco_dtc_BUILD)/final.gds flow/top_timing_view.tcl
-	FLOW_LIBS="$(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$*).lib \
-	  $(foreach macro,$(cresco_dtc_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_$(FLOW_SRAM_CORNER_$*).lib) \
-	  $(route_build)/dtc_antenna_$*.lib" \
-	FLOW_ODB=$(cresco_dtc_BUILD)/final.odb FLOW_SDC=$(cresco_dtc_FLOW_SDC) FLOW_CORNER=$* FLOW_VIEW=$@ \
-	FLOW_SPEF=$(cresco_dtc_BUILD)/$(route_view_spef_$*) \
-	  $(call tools_pnr,flow/top_timing_view.tcl,$(cresco_dtc_BUILD)/timing_view_$*.log) \
-	  || { tail -20 $(cresco_dtc_BUILD)/timing_view_$*.log; exit 1; }
+$(top_lefs): %.lef:
+	FLOW_ODB=$(@D)/final.odb FLOW_VIEW=$@ \
+	  $(call tools_pnr,flow/top_abstract.tcl,$(@D)/abstract.log) \
+	  || { tail -20 $(@D)/abstract.log; exit 1; }
+
+$(top_libs): %.lib:
+	FLOW_LIBS="$(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$(view_corner)).lib \
+	  $(foreach macro,$($(view_level)_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_$(FLOW_SRAM_CORNER_$(view_corner)).lib) \
+	  $(foreach block,$($(view_level)_BLOCKS),$(FLOW_BUILD)/$(block)/$(block)_$(view_corner).lib)" \
+	FLOW_ODB=$(@D)/final.odb FLOW_SDC=$($(view_level)_FLOW_SDC) FLOW_CORNER=$(view_corner) FLOW_VIEW=$@ \
+	FLOW_SPEF=$(@D)/$(route_view_spef_$(view_corner)) \
+	  $(call tools_pnr,$($(view_level)_VIEW_SCRIPT),$(@D)/timing_view_$(view_corner).log) \
+	  || { tail -20 $(@D)/timing_view_$(view_corner).log; exit 1; }
 
 # PICTURE
-.PHONY: picture-routed-dtc_antenna
-picture-routed-dtc_antenna: $(route_build)/final.def
+picture-routed-%: $(FLOW_BUILD)/%/final.def
 	mkdir -p doc/images
-	FLOW_LEFS="$(dtc_antenna_LEFS)" FLOW_DEF=$(route_build)/final.def FLOW_IMAGE=doc/images/dtc_antenna_routed.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(route_build)/picture_routed.log 2>&1
-	grep picture: $(route_build)/picture_routed.log
-
-.PHONY: picture-routed-cresco_dtc
-picture-routed-cresco_dtc: $(cresco_dtc_BUILD)/final.def
-	mkdir -p doc/images
-	FLOW_LEFS="$(cresco_dtc_LEFS)" FLOW_DEF=$(cresco_dtc_BUILD)/final.def FLOW_IMAGE=doc/images/cresco_dtc_routed.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(cresco_dtc_BUILD)/picture_routed.log 2>&1
-	grep picture: $(cresco_dtc_BUILD)/picture_routed.log
+	FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$(FLOW_BUILD)/$*/final.def FLOW_IMAGE=doc/images/$*_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl > $(FLOW_BUILD)/$*/picture_routed.log 2>&1
+	grep picture: $(FLOW_BUILD)/$*/picture_routed.log
