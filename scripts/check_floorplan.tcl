@@ -55,6 +55,11 @@ proc pin_center {bterm} {
   list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
 }
 
+# A hardened partition is a block that is no RAM of the kit
+proc is_partition {master} {
+  expr {[$master getType] eq "BLOCK" && ![string match RM_IHPSG13_* [$master getName]]}
+}
+
 proc macros {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -290,7 +295,7 @@ proc utilization {} {
         || [string match sg13g2_fill* [$master getName]] || [$master getType] eq "COVER"} {
       continue
     }
-    if {[$master getType] eq "BLOCK" && [string match dtc_antenna [$master getName]]} {
+    if {[is_partition $master]} {
       continue
     }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -325,7 +330,15 @@ set die [box_um [$block getDieArea]]
 set core [box_um [$block getCoreArea]]
 lassign $die die_west die_south die_east die_north
 
-if {$level eq "dtc_antenna"} {
+# A level that holds no partition is a partition itself
+set holds_partitions 0
+foreach inst [macros] {
+  if {[is_partition [$inst getMaster]]} {
+    set holds_partitions 1
+  }
+}
+
+if {!$holds_partitions} {
   # PARTITION
   check_utilization
 
@@ -399,7 +412,7 @@ if {$level eq "dtc_antenna"} {
 
   # Partitions: two rows of two, west ones R0 and east ones MY, 30-um channels
   set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-    [lmap inst [macros] {expr {[[$inst getMaster] getName] eq "dtc_antenna" ? $inst : [continue]}}]]
+    [lmap inst [macros] {expr {[is_partition [$inst getMaster]] ? $inst : [continue]}}]]
   check {[llength $partitions] == 4} "the top holds [llength $partitions] partitions, not 4"
   if {[llength $partitions] == 4} {
     set boxes [lmap inst $partitions {box_um [$inst getBBox]}]
