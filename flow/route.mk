@@ -26,7 +26,7 @@ dtc_antenna_GRT_SCRIPTS :=
 cresco_dtc_CTS_SCRIPTS := flow/cresco_dtc/clock_trunk.tcl flow/cresco_dtc/post_cts.tcl flow/cresco_dtc/gated_leaves.tcl flow/cresco_dtc/duty_chains.tcl flow/cresco_dtc/diodes.tcl \
   flow/cresco_dtc/ungated_leaves.tcl
 cresco_dtc_GRT_SCRIPTS :=
-dtc_antenna_lags12_CTS_SCRIPTS := flow/dtc_antenna_lags12/clock_tree.tcl
+dtc_antenna_lags12_CTS_SCRIPTS := flow/dtc_antenna/clock_tree.tcl
 dtc_antenna_lags12_GRT_SCRIPTS :=
 cresco_dtc_lags12_CTS_SCRIPTS := $(addprefix flow/cresco_dtc_lags12/,clock_trunk.tcl post_cts.tcl duty_chains.tcl diodes.tcl \
   clock_balance.tcl) $(addprefix flow/cresco_dtc/,gated_leaves.tcl ungated_leaves.tcl)
