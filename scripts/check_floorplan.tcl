@@ -279,6 +279,11 @@ proc check_routing {top_signal top_supply supply_set} {
   check {[supply_layers] eq [lsort $supply_set]} "the power grid is drawn on [supply_layers], not [lsort $supply_set]"
 }
 
+# Partition modules of every product (dtc_antenna, dtc_antenna_lags12)
+proc is_partition {name} {
+  string match dtc_antenna* $name
+}
+
 proc utilization {} {
   set block [ord::get_db_block]
   set core [box_um [$block getCoreArea]]
@@ -290,7 +295,7 @@ proc utilization {} {
         || [string match sg13g2_fill* [$master getName]] || [$master getType] eq "COVER"} {
       continue
     }
-    if {[$master getType] eq "BLOCK" && [string match dtc_antenna [$master getName]]} {
+    if {[$master getType] eq "BLOCK" && [is_partition [$master getName]]} {
       continue
     }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -325,7 +330,7 @@ set die [box_um [$block getDieArea]]
 set core [box_um [$block getCoreArea]]
 lassign $die die_west die_south die_east die_north
 
-if {$level eq "dtc_antenna"} {
+if {[is_partition $level]} {
   # PARTITION
   check_utilization
 
@@ -399,7 +404,7 @@ if {$level eq "dtc_antenna"} {
 
   # Partitions: two rows of two, west ones R0 and east ones MY, 30-um channels
   set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-    [lmap inst [macros] {expr {[[$inst getMaster] getName] eq "dtc_antenna" ? $inst : [continue]}}]]
+    [lmap inst [macros] {expr {[is_partition [[$inst getMaster] getName]] ? $inst : [continue]}}]]
   check {[llength $partitions] == 4} "the top holds [llength $partitions] partitions, not 4"
   if {[llength $partitions] == 4} {
     set boxes [lmap inst $partitions {box_um [$inst getBBox]}]
