@@ -1,5 +1,9 @@
-// Self-checking testbench of cresco_dtc; +test=NAME selects the run.
+// Self-checking testbench of cresco_dtc and cresco_dtc_lags12; +test=NAME selects the run.
+`ifdef DTC_LAGS12
+module cresco_dtc_lags12_tb;
+`else
 module cresco_dtc_tb;
+`endif
   import dtc_tb_pkg::*;
 
   // CLOCKS
@@ -67,10 +71,14 @@ module cresco_dtc_tb;
   wire  [31:0] reg_rdata;
   logic        scan_en = 0;
   logic        test_mode = 0;
-  logic [34:0] scan_in = '0;
-  wire  [34:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
 
+`ifdef DTC_LAGS12
+  cresco_dtc_lags12 dut (
+`else
   cresco_dtc dut (
+`endif
     .clk_a        (clk_a),
     .clk_b        (clk_b),
     .clk_hk       (clk_hk),
@@ -146,8 +154,8 @@ module cresco_dtc_tb;
     case (test)
       "workload":    run_workload();
       "latency":     run_latency();
-      "loop_a":      run_loop("loop_a", 0, 0);
-      "loop_b":      run_loop("loop_b", 1, 3);
+      "loop_a":      run_loops(0);
+      "loop_b":      run_loops(1);
       "rate_change": run_rate_change();
       "clock_stop":  run_clock_stop();
       "switch_pause": run_switch_pause();
@@ -170,13 +178,13 @@ module cresco_dtc_tb;
     case (name)
       "workload":    limit_us = 350;
       "latency":     limit_us = 900;
-      "loop_a":      limit_us = 1000;
-      "loop_b":      limit_us = 1200;
+      "loop_a":      limit_us = ZERO_CASES ? 2000 : 1000;
+      "loop_b":      limit_us = ZERO_CASES ? 2400 : 1200;
       "rate_change": limit_us = 300;
       "clock_stop":  limit_us = 100;
       "switch_pause": limit_us = 60;
       "resets":      limit_us = 1000;
-      "registers":   limit_us = 600;
+      "registers":   limit_us = DUMP_WORDS > 256 ? 1800 : 600;
       "test_exit":   limit_us = 400;
       "strong":      limit_us = 900;
       "weak":        limit_us = 400;
@@ -265,6 +273,10 @@ module cresco_dtc_tb;
     end
   endtask
 
+  function automatic string table_path(bit mode_b);
+    return {CASE_DIR, mode_b ? "coef_b.hex" : "coef_a.hex"};
+  endfunction
+
   task automatic read_table(input string path, output bit ok);
     read_hex(path, 16, lines, ok);
     if (ok && lines.size() != 64) begin
@@ -313,7 +325,7 @@ module cresco_dtc_tb;
     real         throughput;
     bit          ok;
 
-    read_table("tests/cases/coef_a.hex", ok);
+    read_table(table_path(0), ok);
     if (!ok)
       return;
 
@@ -398,7 +410,7 @@ module cresco_dtc_tb;
     logic [13:0] delay;
     bit          ok;
 
-    read_table("tests/cases/coef_a.hex", ok);
+    read_table(table_path(0), ok);
     if (!ok)
       return;
     if (coef_table[0] != IMPULSE)
@@ -534,8 +546,10 @@ module cresco_dtc_tb;
       end
   endtask
 
-  task automatic run_loop(input string name, input bit mode_b, input int ring_partition);
-    string       dir = {"tests/cases/", name, "/"};
+  // A case after the first of a run starts with its lane reset, and one with
+  // no ring partition leaves out the ring's readback at the end.
+  task automatic run_loop(input string name, input bit mode_b, input bit first, input int ring_partition);
+    string       dir = {CASE_DIR, name, "/"};
     logic [71:0] stim[$];
     logic [31:0] loop_mode;
     logic [255:0] frame;
@@ -548,8 +562,10 @@ module cresco_dtc_tb;
     bit          ok;
     bit          all_ok;
 
+    setup_writes.delete();
+    dump_words.delete();
     all_ok = 1;
-    read_table(mode_b ? "tests/cases/coef_b.hex" : "tests/cases/coef_a.hex", ok);
+    read_table(table_path(mode_b), ok);
     all_ok &= ok;
     read_hex({dir, "stim.hex"}, 18, lines, ok);
     all_ok &= ok;
@@ -579,7 +595,11 @@ module cresco_dtc_tb;
       return;
 
     lags = info_int("lags", dump_words.size() / (CASE_FRAMES * 4 * 2));
-    slots = 256 / (2 * lags);
+    slots = DUMP_WORDS / (2 * lags);
+    if (lags != LAGS) begin
+      fail($sformatf("%sinfo.txt is at %0d lags, the design at %0d", dir, lags, LAGS));
+      return;
+    end
     if (dump_words.size() != CASE_FRAMES * 4 * 2 * lags) begin
       fail($sformatf("%sdump.hex holds %0d words, expected %0d at %0d lags",
                      dir, dump_words.size(), CASE_FRAMES * 4 * 2 * lags, lags));
@@ -590,9 +610,13 @@ module cresco_dtc_tb;
       if (setup_writes[i][47:32] == LOOP_CTRL_ADDR)
         loop_mode = setup_writes[i][31:0] & 3;
 
-    start_run();
-    if (mode_b)
-      select_rate(1);
+    if (first) begin
+      start_run();
+      if (mode_b)
+        select_rate(1);
+    end
+    else
+      u_lanes.check_data = 0;
     load_table();
     foreach (setup_writes[i])
       u_host.write(setup_writes[i][47:32], setup_writes[i][31:0]);
@@ -668,6 +692,8 @@ module cresco_dtc_tb;
                      name, worst, settled_frame, tolerance));
 
     // ten complete integrations kept in one dump store
+    if (ring_partition < 0)
+      return;
     wait_index(FRAME * CASE_FRAMES + 1024);
     check_dump_slot(ring_partition, CASE_FRAMES - 1);
     for (int f = CASE_FRAMES - 10; f < CASE_FRAMES; f++) begin
@@ -675,6 +701,14 @@ module cresco_dtc_tb;
       if (u_lanes.sample_index() >= FRAME * (f + slots + 1))
         fail($sformatf("the dump of frame %0d was overwritten before it was read", f));
     end
+  endtask
+
+  // The derivative's model adds a case with residual 0 in every lane to each
+  // mode, run after the loop case.
+  task automatic run_loops(input bit mode_b);
+    run_loop(mode_b ? "loop_b" : "loop_a", mode_b, 1, mode_b ? 3 : 0);
+    if (ZERO_CASES)
+      run_loop(mode_b ? "zero_b" : "zero_a", mode_b, 0, -1);
   endtask
 
   // RATE CHANGES
@@ -1339,25 +1373,24 @@ module cresco_dtc_tb;
     u_host.hk_cycles = 2;
   endtask
 
-  // A dump-store read of partition 0 that waits for a dump write, with
-  // rst_lane_n asserted in one lane cycle around that wait. After boundary k
-  // the partition writes dump entry e in the cycle after edge 4096k + 15 + 5e.
-  // A request raised after a falling clk_hk edge is launched at the second
-  // rising edge after it, and two synchronizer flops, the bridge, the lane bus
-  // and its broadcast register bring it into the partition at the sixth lane
-  // edge after the launch (edge h). The read waits in the cycle after h + 1 if
-  // that cycle holds a write, and is granted in the next. The reset falls in
-  // the cycle after h + offset and the request is held through it, so the
-  // partition must serve it once the reset has passed.
-  task automatic waiting_read_reset(input int frame, input int offset,
-                                    input logic [15:0] addr, input logic [31:0] expected,
-                                    input logic [15:0] next_addr, input logic [31:0] next_expected);
+  // DUMP-STORE READS AIMED AT DUMP WRITES
+  // After boundary k the partition writes dump entry e in the cycle after edge
+  // 4096k + 15 + 5e. A request raised after a falling clk_hk edge is launched
+  // at the second rising edge after it, and two synchronizer flops, the
+  // bridge, the lane bus and its broadcast register bring it into the
+  // partition at the sixth lane edge after the launch (edge h). A read waits
+  // in the cycle after h + 1 if that cycle holds a write, and is granted in
+  // the next. These timings only aim the reads: every check holds whichever
+  // cycle a read is granted in.
+  //
+  // aim_request returns at the falling clk_hk edge after which a request
+  // arrives at the first edge h with h + 1 >= first and h + 1 - first a
+  // multiple of step, in mode A.
+  task automatic aim_request(input longint first, input int step, output longint arrival);
     realtime period = 2.0 * half_a;
     realtime edge_time;
     realtime launch_time;
     longint  edge_index;
-    longint  first_write = longint'(frame) * FRAME + 15;
-    longint  arrival;
 
     // a known lane edge
     @(posedge clk_a);
@@ -1365,12 +1398,26 @@ module cresco_dtc_tb;
     edge_time = $realtime - 0.1;
     edge_index = u_lanes.sample_index();
 
-    // the first request that arrives one edge before a write
     do begin
       @(negedge clk_hk);
       launch_time = $realtime + 50.0;
       arrival = edge_index + longint'($ceil((launch_time - edge_time) / period)) + 5;
-    end while (arrival + 1 < first_write || (arrival + 1 - first_write) % 5 != 0);
+    end while (arrival + 1 < first || (arrival + 1 - first) % step != 0);
+  endtask
+
+  // A dump-store read of partition 0 that waits for a dump write, with
+  // rst_lane_n asserted in one lane cycle around that wait. The reset falls in
+  // the cycle after h + offset and the request is held through it, so the
+  // partition must serve it once the reset has passed.
+  task automatic waiting_read_reset(input int frame, input int offset,
+                                    input logic [15:0] addr, input logic [31:0] expected,
+                                    input logic [15:0] next_addr, input logic [31:0] next_expected);
+    realtime period = 2.0 * half_a;
+    longint  first_write = longint'(frame) * FRAME + 15;
+    longint  arrival;
+
+    // the first request that arrives one edge before a write
+    aim_request(first_write, 5, arrival);
     if (arrival + 1 > first_write + 5 * (2 * lags - 1))
       fail($sformatf("no read could meet a dump write of frame %0d", frame - 1));
 
@@ -1436,7 +1483,6 @@ module cresco_dtc_tb;
     realtime     lane_period;
     realtime     offset;
     logic [31:0] words[2][4];
-    bit          ok;
 
     // both resets at power-up
     start_run();
@@ -1578,10 +1624,10 @@ module cresco_dtc_tb;
 
     // each reset in each lane cycle of a transfer to the far partition, by
     // turns a register read, a register write and a read of a dump-store word
-    // that the ring never reaches at ten lags
+    // that the ring never reaches
     u_host.write(MANUAL_DELAY_ADDR + 6, 32'h0246);
     u_host.write(part_addr(0, CORR_SHIFT_OFFSET), 32'h21);
-    u_host.read(part_addr(0, DUMP_OFFSET + 250), stored);
+    u_host.read(part_addr(0, DUMP_OFFSET + DUMP_WORDS - 6), stored);
     u_host.read(part_addr(0, CORR_SHIFT_OFFSET), value);
     transfer = u_host.cycles;
     lane_period = 2.0 * half_a;
@@ -1596,7 +1642,7 @@ module cresco_dtc_tb;
           0: interrupted_access(hk_reset, 0, part_addr(0, CORR_SHIFT_OFFSET), 0,
                                 32'h21, hk_reset ? 32'h0 : 32'h21, offset);
           1: interrupted_access(hk_reset, 1, MANUAL_DELAY_ADDR + 5, 32'h0100 + 32'(j), 0, 0, offset);
-          default: interrupted_access(hk_reset, 0, part_addr(0, DUMP_OFFSET + 250), 0,
+          default: interrupted_access(hk_reset, 0, part_addr(0, DUMP_OFFSET + DUMP_WORDS - 6), 0,
                                       stored, stored, offset);
         endcase
         if (hk_reset)
@@ -1606,12 +1652,7 @@ module cresco_dtc_tb;
     // rst_lane_n in each cycle around a dump-store read that waits for a dump
     // write, with the read held through it. The words read are those of frame 1
     // in slot 1, which later dumps do not reach, against the correlator model.
-    read_info("tests/cases/loop_a/info.txt", info, ok);
-    lags = info_int("lags", 0);
-    if (!ok || lags < 6 || lags > 12) begin
-      fail("tests/cases/loop_a/info.txt gives no lag count from 6 to 12");
-      return;
-    end
+    lags = LAGS;
     u_host.write(REF_SHIFT_ADDR, 2);
     u_host.write(part_addr(0, CORR_SHIFT_OFFSET), 32'h31);
     u_lanes.lags = lags;
@@ -1640,6 +1681,19 @@ module cresco_dtc_tb;
   endtask
 
   // REGISTERS
+  // The derivative's 512-word store keeps words 2r and 2r + 1 in the two
+  // halves of one RAM row, and a dump writes the low half of a row five cycles
+  // before the high half. On the derivative the run goes on with reads aimed
+  // between such writes in frames 8 to 20, which find a row with one half of
+  // the new frame and the other as it was, and then past the ring's wrap,
+  // where all 20 complete integrations of one partition are read back.
+  localparam int HALF_FIRST_FRAME = 8;
+  localparam int HALF_LAST_FRAME  = 20;
+  localparam int RING_LAST_FRAME  = 22;
+
+  int half_reads = 0;
+  int split_rows = 0;          // high halves read as they were after the low half's write
+
   task automatic run_registers();
     logic [31:0] patterns[5] = '{32'hffff_ffff, 32'ha5a5_a5a5, 32'h5a5a_5a5a, 32'h0000_0000, 32'h8000_0001};
     logic [31:0] value;
@@ -1652,7 +1706,6 @@ module cresco_dtc_tb;
     logic [13:0] split_b;
     logic [13:0] split_final;
     logic [31:0] errors[8];
-    bit          ok;
 
     start_run();
 
@@ -1660,6 +1713,11 @@ module cresco_dtc_tb;
     u_host.expect_read(ID_ADDR, ID_VALUE, "ID");
     u_host.write(ID_ADDR, ~ID_VALUE);
     u_host.expect_read(ID_ADDR, ID_VALUE, "ID after a write");
+    if (CONFIG_VALUE != 0) begin
+      u_host.expect_read(CONFIG_ADDR, CONFIG_VALUE, "CONFIG");
+      u_host.write(CONFIG_ADDR, ~CONFIG_VALUE);
+      u_host.expect_read(CONFIG_ADDR, CONFIG_VALUE, "CONFIG after a write");
+    end
     u_host.expect_read(STATUS_ADDR, status_settled(0), "STATUS");
     u_host.write(STATUS_ADDR, 32'hffff_ffff);
     u_host.expect_read(STATUS_ADDR, status_settled(0), "STATUS after writing ones");
@@ -1676,14 +1734,16 @@ module cresco_dtc_tb;
     wait_settled(1, "RATE written with ones");
     u_lanes.use_b = 1;
     select_rate(0);
-    unmapped = '{16'h0004, 16'h0005, 16'h0010, 16'h0800, 16'h0fff,
+    unmapped = '{16'h0005, 16'h0010, 16'h0800, 16'h0fff,
                  16'h1007, 16'h100f, 16'h1028, 16'h10ff, 16'h1180, 16'h11ff, 16'h1a00, 16'h1fff,
                  16'h3000, 16'h8000, 16'hffff};
+    if (CONFIG_VALUE == 0)
+      unmapped.push_front(CONFIG_ADDR);
     for (int p = 0; p < 4; p++) begin
       unmapped.push_back(part_addr(p, 'h006));
       unmapped.push_back(part_addr(p, 'h0ff));
-      unmapped.push_back(part_addr(p, 'h200));
-      unmapped.push_back(part_addr(p, 'h3ff));
+      unmapped.push_back(part_addr(p, UNMAPPED_FIRST));
+      unmapped.push_back(part_addr(p, UNMAPPED_LAST));
     end
     foreach (unmapped[i]) begin
       u_host.expect_read(unmapped[i], 0, "unmapped address");
@@ -1778,13 +1838,8 @@ module cresco_dtc_tb;
       u_host.write(MANUAL_DELAY_ADDR + 16'(l), 32'(manual[l]));
     end
     // every shift from 0 to 7 once, the rounding of 1 and 2 included
-    read_info("tests/cases/loop_a/info.txt", info, ok);
-    lags = info_int("lags", 0);
-    if (!ok || lags < 6 || lags > 12) begin
-      fail("tests/cases/loop_a/info.txt gives no lag count from 6 to 12");
-      return;
-    end
-    slots = 256 / (2 * lags);
+    lags = LAGS;
+    slots = DUMP_WORDS / (2 * lags);
     for (int p = 0; p < 4; p++) begin
       u_host.write(part_addr(p, CORR_SHIFT_OFFSET), 32'h10 + 32'h22 * 32'(p));
       u_lanes.corr_shift[2 * p] = 2 * p;
@@ -1793,7 +1848,7 @@ module cresco_dtc_tb;
     u_lanes.lags = lags;
     u_lanes.ref_shift = 3;
     u_lanes.correlate_from = FRAME;
-    u_lanes.correlate_until = 3 * FRAME;
+    u_lanes.correlate_until = DUMP_WORDS > 256 ? (RING_LAST_FRAME + 1) * FRAME : 3 * FRAME;
     u_host.write(LOOP_CTRL_ADDR, MODE_MANUAL);
     u_lanes.source = SOURCE_NOISE;
     u_lanes.overrange = 1;
@@ -1898,6 +1953,80 @@ module cresco_dtc_tb;
     for (int p = 0; p < 4; p++)
       for (int k = 1; k < 3; k++)
         check_dump_model(p, k);
+
+    if (DUMP_WORDS > 256)
+      check_half_rows();
+  endtask
+
+  // DUMP STORE OF TWO WORDS A ROW
+  // Kind 0 reads the high half between the two writes of its row, kind 1 the
+  // low half just before the high half is written, and kind 2 the high half
+  // just before the next row's low half is written. A read of the slot being
+  // written returns the old or the new word.
+  task automatic aimed_half_reads(input int frame);
+    int          slot_base = (frame % slots) * 2 * lags;
+    longint      dump_start = longint'(frame + 1) * FRAME + 15;
+    int          phase[3] = '{1, 2, 6};
+    int          row[3];
+    int          kind[3];
+    int          word[3];
+    logic [31:0] old[3];
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint      arrival;
+
+    for (int m = 0; m < 3; m++) begin
+      row[m] = frame % 2 + 5 * m;
+      kind[m] = (frame + m) % 3;
+      word[m] = kind[m] == 1 ? 2 * row[m] : 2 * row[m] + 1;
+    end
+
+    // the words as they stand before the dump
+    wait_index(longint'(frame + 1) * FRAME - 400);
+    for (int m = 0; m < 3; m++)
+      u_host.read(part_addr(0, DUMP_OFFSET + slot_base + word[m]), old[m]);
+
+    for (int m = 0; m < 3; m++) begin
+      aim_request(dump_start + 10 * row[m] + phase[kind[m]], 1, arrival);
+      u_host.read(part_addr(0, DUMP_OFFSET + slot_base + word[m]), value);
+      expected = u_lanes.dump_word(word[m] / lags, frame, word[m] % lags);
+      half_reads++;
+      if (kind[m] == 0 && value == old[m] && value != expected)
+        split_rows++;
+      if (value != old[m] && value != expected)
+        fail($sformatf("DUMP[0][%0d] of frame %0d read 0x%08h during its dump, expected 0x%08h before or 0x%08h after (%s half, row %0d)",
+                       slot_base + word[m], frame, value, old[m], expected,
+                       word[m] % 2 ? "high" : "low", (slot_base + word[m]) / 2));
+    end
+  endtask
+
+  task automatic check_half_rows();
+    logic [31:0] value;
+
+    // the two words past the last slot
+    for (int w = 2 * slots * lags; w < DUMP_WORDS; w += DUMP_WORDS - 1 - 2 * slots * lags) begin
+      u_host.read(part_addr(1, DUMP_OFFSET + w), value);
+      u_host.write(part_addr(1, DUMP_OFFSET + w), ~value);
+      u_host.expect_read(part_addr(1, DUMP_OFFSET + w), value, $sformatf("DUMP[1][%0d] after a write", w));
+    end
+
+    for (int f = HALF_FIRST_FRAME; f <= HALF_LAST_FRAME; f++)
+      aimed_half_reads(f);
+    $display("FIGURE dump_half_reads %0d", half_reads);
+    $display("FIGURE dump_split_rows %0d", split_rows);
+
+    // the wrap from slot 20 to slot 0
+    wait_index(FRAME * (RING_LAST_FRAME) - 200);
+    watch_dump_slot(1, RING_LAST_FRAME - 1, FRAME * RING_LAST_FRAME + 600);
+
+    // every complete integration that the ring keeps
+    wait_index(FRAME * (RING_LAST_FRAME + 1) + 1024);
+    check_dump_slot(2, RING_LAST_FRAME);
+    for (int f = RING_LAST_FRAME - slots + 2; f <= RING_LAST_FRAME; f++) begin
+      check_dump_model(2, f);
+      if (u_lanes.sample_index() >= FRAME * (f + slots + 1))
+        fail($sformatf("the dump of frame %0d was overwritten before it was read", f));
+    end
   endtask
 
   // ESTIMATOR CASES
@@ -1945,7 +2074,7 @@ module cresco_dtc_tb;
   endfunction
 
   task automatic run_estimator_case(input string name, input bit mode_b);
-    string        dir = {"tests/cases/", name, "/"};
+    string        dir = {CASE_DIR, name, "/"};
     logic [71:0]  stim[$];
     logic [31:0]  loop_mode;
     logic [255:0] frame;
@@ -1964,14 +2093,14 @@ module cresco_dtc_tb;
     dump_words.delete();
 
     all_ok = 1;
-    read_table(mode_b ? "tests/cases/coef_b.hex" : "tests/cases/coef_a.hex", ok);
+    read_table(table_path(mode_b), ok);
     all_ok &= ok;
     read_info({dir, "info.txt"}, info, ok);
     all_ok &= ok;
     frames = info_int("frames", 0);
     lags = info_int("lags", 0);
     checked_frames = frames - 2;
-    if (ok && (frames < 4 || frames > CASE_FRAMES || lags < 6 || lags > MAX_LAGS)) begin
+    if (ok && (frames < 4 || frames > CASE_FRAMES || lags != LAGS)) begin
       fail($sformatf("%sinfo.txt gives %0d frames at %0d lags", dir, frames, lags));
       all_ok = 0;
     end
@@ -2003,7 +2132,7 @@ module cresco_dtc_tb;
     end
     if (!all_ok)
       return;
-    slots = 256 / (2 * lags);
+    slots = DUMP_WORDS / (2 * lags);
     loop_mode = MODE_IDLE;
     foreach (setup_writes[i])
       if (setup_writes[i][47:32] == LOOP_CTRL_ADDR)

@@ -6,7 +6,34 @@ package dtc_tb_pkg;
   localparam logic [15:0] RATE_ADDR    = 16'h0001;
   localparam logic [15:0] STATUS_ADDR  = 16'h0002;
   localparam logic [15:0] SCRATCH_ADDR = 16'h0003;
-  localparam logic [31:0] ID_VALUE     = 32'h4454_4301;
+  localparam logic [15:0] CONFIG_ADDR  = 16'h0004;
+
+  // PRODUCT
+  // The twelve-lag derivative has its own ID, a CONFIG register and a 512-word
+  // dump store at local 0x200. On release 1.3 CONFIG is unmapped and reads 0.
+`ifdef DTC_LAGS12
+  localparam int          LAGS           = 12;
+  localparam logic [31:0] ID_VALUE       = 32'h4454_4302;
+  localparam logic [31:0] CONFIG_VALUE   = 32'd12;
+  localparam int          DUMP_OFFSET    = 'h200;
+  localparam int          DUMP_WORDS     = 512;
+  localparam int          UNMAPPED_FIRST = 'h100;   // partition window left unmapped
+  localparam int          UNMAPPED_LAST  = 'h1ff;
+  localparam string       CASE_DIR       = "tests/cases/lags12/";
+  localparam bit          ZERO_CASES     = 1;       // residual 0 in every lane, both modes
+  localparam int          SCAN_CHAINS    = 36;
+`else
+  localparam int          LAGS           = 10;
+  localparam logic [31:0] ID_VALUE       = 32'h4454_4301;
+  localparam logic [31:0] CONFIG_VALUE   = 32'd0;
+  localparam int          DUMP_OFFSET    = 'h100;
+  localparam int          DUMP_WORDS     = 256;
+  localparam int          UNMAPPED_FIRST = 'h200;
+  localparam int          UNMAPPED_LAST  = 'h3ff;
+  localparam string       CASE_DIR       = "tests/cases/";
+  localparam bit          ZERO_CASES     = 0;
+  localparam int          SCAN_CHAINS    = 35;
+`endif
 
   // STATUS BITS
   localparam int A_PRESENT     = 0;
@@ -47,7 +74,6 @@ package dtc_tb_pkg;
   localparam int DUMP_SLOT_OFFSET  = 'h003;
   localparam int ACTIVE0_OFFSET    = 'h004;
   localparam int ACTIVE1_OFFSET    = 'h005;
-  localparam int DUMP_OFFSET       = 'h100;
 
   // FRAMES AND CASES
   localparam int FRAME        = 4096;
