@@ -3,11 +3,12 @@ set -euo pipefail
 
 # WORK RTL_ROOT RUN [CASE_ROOT]
 # One run of the top bench (+test=RUN) on the RTL under RTL_ROOT (the folder
-# that holds rtl/), with the files in the order of designs/cresco_dtc.json.
-# The run starts in CASE_ROOT, the folder that holds tests/cases (default:
-# the repository root). The design starts in two states from a random state,
-# as in the sign-off mutant check, so that a register without reset holds a
-# value and not X.
+# that holds rtl/), with the files, bench top and bench defines of
+# designs/DESIGN.json (BENCH_RTL_DESIGN, default cresco_dtc). The run starts
+# in CASE_ROOT, the folder that holds tests/cases (default: the repository
+# root). The design starts in two states from a random state, as in the
+# sign-off mutant check, so that a register without reset holds a value and
+# not X.
 
 if [ $# -lt 3 ] || [ $# -gt 4 ]; then
   echo "bench_rtl: usage: bench_rtl.sh WORK RTL_ROOT RUN [CASE_ROOT]" >&2
@@ -22,7 +23,14 @@ cases=$(realpath "${4:-.}")
 threads=${BENCH_RTL_THREADS:-4}
 seconds=${BENCH_RTL_SECONDS:-300}
 seed=${BENCH_RTL_SEED:-1}
+design=${BENCH_RTL_DESIGN:-cresco_dtc}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+if [ ! -f "designs/$design.json" ]; then
+  echo "bench_rtl: no designs/$design.json" >&2
+  exit 1
+fi
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "designs/$design.json")
+bench=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "designs/$design.json")
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -38,13 +46,18 @@ log=$work/run.log
     RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do
     echo "-v $kit/sg13g2_sram/verilog/$model.v"
   done
-  python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open("designs/cresco_dtc.json"))["files"]))' "$root"
-  for file in tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/cresco_dtc_tb.sv; do
-    echo "$repo/$file"
-  done
+  python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+for name in design["bench"].get("defines", []):
+    print("+define+" + name)
+for name in design["files"]:
+    print(sys.argv[2] + "/" + name)
+for name in design["bench"]["files"]:
+    print(sys.argv[3] + "/" + name)' "designs/$design.json" "$root" "$repo"
 } > "$work/files.f"
 while read -r file; do
-  if [[ "$file" != -* && ! -f "$file" ]]; then
+  if [[ "$file" != -* && "$file" != +* && ! -f "$file" ]]; then
     echo "bench_rtl: missing $file" >&2
     exit 1
   fi
@@ -57,8 +70,8 @@ fi
 # RUN
 set +e
 (cd "$cases" && /usr/bin/time -f "bench_rtl $run: %e s, %M kB" -o "$work/run.time" \
-  timeout "$seconds" poppy sim -f "$work/files.f" --top cresco_dtc_tb --seed "$seed" --threads "$threads" \
-    --build-threads "$threads" --two-state=random:"$seed" --two-state-module cresco_dtc \
+  timeout "$seconds" poppy sim -f "$work/files.f" --top "$bench" --seed "$seed" --threads "$threads" \
+    --build-threads "$threads" --two-state=random:"$seed" --two-state-module "$top" \
     +test="$run" > "$log" 2>&1)
 status=$?
 set -e
