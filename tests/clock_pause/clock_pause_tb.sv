@@ -95,8 +95,8 @@ module clock_pause_tb;
   wire  [31:0] reg_rdata;
   logic        scan_en = 0;
   logic        test_mode = 0;
-  logic [`DTC_SCAN_CHAINS-1:0] scan_in = '0;
-  wire  [`DTC_SCAN_CHAINS-1:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
 
   `DTC_TOP dut (
     .clk_a        (clk_a),

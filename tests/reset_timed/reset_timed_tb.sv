@@ -72,8 +72,8 @@ module reset_timed_tb;
   wire  [31:0] reg_rdata;
   logic        scan_en = 0;
   logic        test_mode = 0;
-  logic [`DTC_SCAN_CHAINS-1:0] scan_in = '0;
-  wire  [`DTC_SCAN_CHAINS-1:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
 
   `DTC_TOP dut (
     .clk_a        (clk_a),
@@ -481,7 +481,7 @@ module reset_timed_tb;
   task automatic check_dump(input int index);
     logic [31:0] expected;
     logic [31:0] word;
-    int          slots = `DTC_DUMP_WORDS / (2 * lags);
+    int          slots = DUMP_WORDS / (2 * lags);
     int          base = (1 % slots) * 2 * lags;
     int          mismatches = 0;
     string       first = "";
@@ -536,7 +536,7 @@ module reset_timed_tb;
     if (step_ps <= 0 || to_ps < from_ps || chunks < 1 || chunk < 0 || chunk >= chunks || partition < 0
         || partition > 3)
       fail("bad sweep settings");
-    lags = `DTC_LAGS;
+    lags = LAGS;
 
     start_run();
     u_host.write(REF_SHIFT_ADDR, REF_SHIFT);

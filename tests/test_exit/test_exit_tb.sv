@@ -7,7 +7,7 @@ module test_exit_tb;
 
   import dtc_tb_pkg::*;
 
-  localparam int      CHAINS = `DTC_SCAN_CHAINS;
+  localparam int      CHAINS = SCAN_CHAINS;
   localparam int      HK_CHAIN = 24;
   localparam realtime PERIOD_A = 7.142;
   localparam realtime PERIOD_B = 8.928;
