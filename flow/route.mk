@@ -28,8 +28,8 @@ cresco_dtc_CTS_SCRIPTS := flow/cresco_dtc/clock_trunk.tcl flow/cresco_dtc/post_c
 cresco_dtc_GRT_SCRIPTS :=
 dtc_antenna_lags12_CTS_SCRIPTS := flow/dtc_antenna/clock_tree.tcl
 dtc_antenna_lags12_GRT_SCRIPTS :=
-cresco_dtc_lags12_CTS_SCRIPTS := $(addprefix flow/cresco_dtc_lags12/,clock_trunk.tcl post_cts.tcl duty_chains.tcl diodes.tcl \
-  clock_balance.tcl) $(addprefix flow/cresco_dtc/,gated_leaves.tcl ungated_leaves.tcl)
+cresco_dtc_lags12_CTS_SCRIPTS := $(addprefix flow/cresco_dtc_lags12/,clock_trunk.tcl post_cts.tcl clock_figures.tcl partition_delay.tcl \
+  duty_chains.tcl clock_balance.tcl diodes.tcl) flow/cresco_dtc/gated_leaves.tcl
 cresco_dtc_lags12_GRT_SCRIPTS :=
 
 # Partitions and tops: a top's partition is its block. The scripts that
