@@ -15,8 +15,10 @@ TIMING_SPEF_slow := final.slow.spef
 TIMING_SPEF_typ := final.spef
 TIMING_SPEF_fast := final.fast.spef
 
+# A RAM that both levels hold (the derivative's 256x64) is read once
+TIMING_TOP_MACROS = $(filter-out $($(PARTITION)_MACROS),$($(TOP)_MACROS))
 TIMING_LEFS := $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) \
-  $(foreach macro,$($(PARTITION)_MACROS) $($(TOP)_MACROS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)
+  $(foreach macro,$($(PARTITION)_MACROS) $(TIMING_TOP_MACROS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)
 
 # $(call timing_libs,CORNER,MACROS)
 timing_libs = $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$(1)).lib \
@@ -26,7 +28,7 @@ timing_libs = $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLOW_CORNER_$(1)).lib \
 # linked from both levels' netlists, with each partition's wires read below
 # its instance.
 timing_design = TIMING_LEFS="$(TIMING_LEFS)" \
-  TIMING_LIBS="$(call timing_libs,$(3),$($(PARTITION)_MACROS) $(if $(filter $(TOP),$(1)),$($(TOP)_MACROS)))" \
+  TIMING_LIBS="$(call timing_libs,$(3),$($(PARTITION)_MACROS) $(if $(filter $(TOP),$(1)),$(TIMING_TOP_MACROS)))" \
   TIMING_SDC=constraints/$(1)_$(2).sdc \
   TIMING_SPEF=$(TIMING_SPEF_DIR_$(1))/$(TIMING_SPEF_$(3)) \
   $(if $(filter $(TOP),$(1)), \
