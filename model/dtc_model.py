@@ -17,6 +17,10 @@ MODE_LOOP = 3
 
 IMPULSE = (0, 0, 256, 0, 0, 0)
 
+# Release 1.3 keeps its 256-word dump store up to ten lags. The twelve-lag
+# derivative has 512 words, so that 20 integrations stay complete.
+DUMP_STORE_WORDS = {6: 256, 8: 256, 10: 256, 12: 512}
+
 
 # ARITHMETIC
 
@@ -192,8 +196,8 @@ class Block:
     """The lane domain from its reset on: partitions, reference path and estimator."""
 
     def __init__(self, lane_samples, ref_samples, registers, table):
-        if registers.lags % 2 or not 6 <= registers.lags <= 10:
-            raise ValueError("LAGS must be even, from 6 to 10")
+        if registers.lags not in DUMP_STORE_WORDS:
+            raise ValueError("LAGS must be 6, 8, 10 or 12")
         self.registers = registers
         self.table = [unpack_entry(word) for word in table]
         self.lanes = [Lane(samples) for samples in lane_samples]
@@ -205,7 +209,7 @@ class Block:
         self.lane_error = [0] * LANES
         self.history = [[None] * HISTORY_DEPTH for _ in range(PARTITIONS)]
         self.history_index = 0
-        self.dump_store = [[None] * 256 for _ in range(PARTITIONS)]
+        self.dump_store = [[None] * DUMP_STORE_WORDS[registers.lags] for _ in range(PARTITIONS)]
         self.frames = []
 
     def correlate(self, lane, k):
@@ -305,4 +309,4 @@ def dump_words(result, part, lags):
 
 
 def dump_slots(lags):
-    return 256 // (2 * lags)
+    return DUMP_STORE_WORDS[lags] // (2 * lags)
