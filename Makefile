@@ -22,9 +22,12 @@ include eco/eco.mk
 cases:
 	$(PYTHON) model/make_cases.py
 
-# The committed cases must be what the model gives today
+# The committed cases must be what the model gives today, and every case that
+# it writes must be committed
 check-cases: cases
 	git diff --exit-code --stat -- tests/cases
+	@untracked=$$(git ls-files --others --exclude-standard -- tests/cases); \
+	if [ -n "$$untracked" ]; then echo "cases not committed:"; echo "$$untracked" | head -20; exit 1; fi
 
 model:
 	$(PYTHON) model/check_loop.py
