@@ -42,7 +42,18 @@ WEAK_FRAMES = 6
 WEAK_RESIDUALS = [0.0, 1.5, 0.2, -0.1, -1.5, 0.3, 0.0, -0.2]
 WEAK_SHIFTS = [7, 7, 6, 6, 7, 6, 6, 7]
 
+# Residual 0 in every lane, in 1/64 sample: whole delays from the register
+# line (3) into the RAM, and fractions from 8/64 to 63/64
+ZERO_DELAYS = [192, 296, 1280, 2384, 4159, 6472, 11552, 16000]
+
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# Release 1.3 at ten lags, and the twelve-lag derivative in a folder of its
+# own with the residual-zero cases too
+PRODUCTS = {
+    "release_1_3": (LAGS, CASES, False),
+    "lags12": (12, CASES / "lags12", True),
+}
 
 
 # CASE
@@ -76,9 +87,10 @@ class Case:
     registers: dtc_model.Registers
     channels: object
     results: list
+    targets: list
 
     def delay_error(self, k):
-        return [delay - target for delay, target in zip(self.results[k].lane_delay, targets(self.lags))]
+        return [delay - target for delay, target in zip(self.results[k].lane_delay, self.targets)]
 
     def settled_frame(self, last):
         k = last + 1
@@ -94,7 +106,7 @@ def run_case(mode, lags=LAGS, frames=FRAMES, table_mode=None, band=BAND):
     channels = stimulus.sample(stimulus.noise_tones(band, SEED), rate, delays, FRAME * frames)
     case_registers = registers(lags)
     block = dtc_model.Block(channels[:LANES], channels[LANES], case_registers, table)
-    return Case(mode, lags, frames, table, case_registers, channels, block.run(frames))
+    return Case(mode, lags, frames, table, case_registers, channels, block.run(frames), targets(lags))
 
 
 # STRONG AND WEAK CORRELATION
@@ -132,7 +144,8 @@ def strong_case(mode, lags=LAGS):
         corr_shift=[0] * LANES,
     )
     block = dtc_model.Block(channels[:LANES], channels[LANES], case_registers, table)
-    return Case(mode, lags, STRONG_FRAMES, table, case_registers, channels, block.run(STRONG_FRAMES))
+    return Case(mode, lags, STRONG_FRAMES, table, case_registers, channels, block.run(STRONG_FRAMES),
+                list(case_registers.manual_delay))
 
 
 def weak_case(mode, lags=LAGS):
@@ -150,7 +163,28 @@ def weak_case(mode, lags=LAGS):
         corr_shift=list(WEAK_SHIFTS),
     )
     block = dtc_model.Block(channels[:LANES], channels[LANES], case_registers, table)
-    return Case(mode, lags, WEAK_FRAMES, table, case_registers, channels, block.run(WEAK_FRAMES))
+    return Case(mode, lags, WEAK_FRAMES, table, case_registers, channels, block.run(WEAK_FRAMES),
+                [64 * (START_DELAY + residual) for residual in WEAK_RESIDUALS])
+
+
+# RESIDUAL ZERO
+
+def zero_case(mode, lags=LAGS, band=BAND, block=dtc_model.Block):
+    rate = RATES[mode]
+    table = coefficients.table(rate, band)
+    delays = [REF_DELAY - delay / 64 for delay in ZERO_DELAYS] + [REF_DELAY]
+    channels = stimulus.sample(stimulus.noise_tones(band, SEED), rate, delays, FRAME * FRAMES)
+    case_registers = dtc_model.Registers(
+        lags=lags,
+        loop_mode=dtc_model.MODE_LOOP,
+        kp=KP,
+        ki=KI,
+        ref_shift=SHIFT,
+        manual_delay=list(ZERO_DELAYS),
+        corr_shift=[SHIFT] * LANES,
+    )
+    model = block(channels[:LANES], channels[LANES], case_registers, table)
+    return Case(mode, lags, FRAMES, table, case_registers, channels, model.run(FRAMES), list(ZERO_DELAYS))
 
 
 # FILES
@@ -252,6 +286,19 @@ def weak_info_lines(case):
     ]
 
 
+def zero_info_lines(case):
+    last = case.frames - 3
+    return common_info_lines(case) + [
+        f"nyquist_zone = {coefficients.nyquist_zone(BAND[0], RATES[case.mode])}",
+        f"residual = {' '.join('0' for _ in range(LANES))}",
+        f"target_delay = {' '.join(str(value) for value in case.targets)}",
+        f"converged_delay = {' '.join(str(value) for value in case.results[last].lane_delay)}",
+        f"converged_frame = {last}",
+        f"tolerance = {TOLERANCE}",
+        f"settled_frame = {case.settled_frame(last)}",
+    ]
+
+
 def table_lines(table):
     return [f"{word:016x}" for word in table]
 
@@ -265,21 +312,29 @@ def write_case(case, folder, info=None):
     write_lines(folder / "info.txt", info if info is not None else info_lines(case))
 
 
+def write_product(lags, out, residual_zero):
+    out.mkdir(parents=True, exist_ok=True)
+    for mode in RATES:
+        case = run_case(mode, lags)
+        write_lines(out / f"coef_{mode}.hex", table_lines(case.table))
+        write_case(case, out / f"loop_{mode}")
+        case = strong_case(mode, lags)
+        write_case(case, out / f"strong_{mode}", strong_info_lines(case))
+        if residual_zero:
+            case = zero_case(mode, lags)
+            write_case(case, out / f"zero_{mode}", zero_info_lines(case))
+    case = weak_case("a", lags)
+    write_case(case, out / "weak_a", weak_info_lines(case))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lags", type=int, default=LAGS)
-    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--product", choices=PRODUCTS, action="append",
+                        help="write this product's cases only (default: every product)")
     arguments = parser.parse_args()
 
-    arguments.out.mkdir(parents=True, exist_ok=True)
-    for mode in RATES:
-        case = run_case(mode, arguments.lags)
-        write_lines(arguments.out / f"coef_{mode}.hex", table_lines(case.table))
-        write_case(case, arguments.out / f"loop_{mode}")
-        case = strong_case(mode, arguments.lags)
-        write_case(case, arguments.out / f"strong_{mode}", strong_info_lines(case))
-    case = weak_case("a", arguments.lags)
-    write_case(case, arguments.out / "weak_a", weak_info_lines(case))
+    for name in arguments.product or PRODUCTS:
+        write_product(*PRODUCTS[name])
 
 
 if __name__ == "__main__":
