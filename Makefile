@@ -29,8 +29,10 @@ check-cases: cases
 	@untracked=$$(git ls-files --others --exclude-standard -- tests/cases); \
 	if [ -n "$$untracked" ]; then echo "cases not committed:"; echo "$$untracked" | head -20; exit 1; fi
 
+# Release 1.3 at ten lags, then the derivative at twelve
 model:
 	$(PYTHON) model/check_loop.py
+	$(PYTHON) model/check_loop.py --lags 12
 
 # SIGN-OFF GROUPS
 # Each group of checks writes to its own folder, since a run empties its folder first

@@ -11,8 +11,18 @@ import math
 import numpy as np
 
 import coefficients
+import dtc_model
 import make_cases
 from dtc_model import LANES, unpack_entry
+
+
+class LateReference(dtc_model.Block):
+    """A reference one sample later at the correlator, which puts lag j at offset j - LAGS/2 - 1."""
+
+    def __init__(self, *arguments):
+        super().__init__(*arguments)
+        self.ri.first += 1
+        self.rq.first += 1
 
 
 def carrier_phase(case, first, last):
@@ -96,6 +106,17 @@ def main():
         cases[mode] = make_cases.run_case(mode, arguments.lags, band=band)
         report(cases[mode], f"Mode {mode.upper()} with its own table", band)
     summary(cases)
+
+    for mode in make_cases.RATES:
+        zero = make_cases.zero_case(mode, arguments.lags, band=band)
+        report(zero, f"Mode {mode.upper()}, residual 0 in every lane", band)
+
+    late = make_cases.zero_case("a", arguments.lags, band=band, block=LateReference)
+    report(late, "Mode A, residual 0, reference one sample late", band)
+    print(f"with the reference one sample late every lane settles a sample too late, "
+          f"LANE_DELAY minus target at frame {late.frames - 3}: "
+          f"{' '.join(f'{error:g}' for error in late.delay_error(late.frames - 3))}")
+    print()
 
     wrong = make_cases.run_case("b", arguments.lags, table_mode="a", band=band)
     phases = report(wrong, "Mode B with the mode A table", band)
