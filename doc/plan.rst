@@ -14,7 +14,9 @@ partitions ``dtc_antenna`` (``u_ant0`` to ``u_ant3``), each serving one
 antenna's two lanes. Ports and registers are given in the interface note.
 The sizing parameter is ``LAGS``, the number of lags per lane. It is even,
 8 was planned, and after the first synthesis it was set to 10, which brings
-all levels together nearest 79,000 cells (see *Main sizes*).
+all levels together nearest 79,000 cells (see *Main sizes*). A second
+product, the twelve-lag derivative of release 1.4, has its own section at
+the end.
 
 Arithmetic
 ----------
@@ -988,16 +990,18 @@ capturing during the reset, so the bench drives zero there to match.
    * - module
      - contents
    * - ``dtc_model.py``
-     - delay line, FIR, swap, reference, correlator, dump words, envelope,
-       error, loop in every mode, history
+     - delay line, FIR, swap, reference, correlator, dump words and store,
+       envelope, error, loop in every mode, history, at 6, 8, 10 or 12 lags
    * - ``coefficients.py``
      - the host's coefficient table for a sample rate and an analog band
    * - ``stimulus.py``
      - band-limited noise at given analog delays, quantized to 8 bits
    * - ``make_cases.py``
-     - the loop and estimator cases in ``tests/cases``
+     - the loop and estimator cases in ``tests/cases``, and the twelve-lag
+       derivative's in ``tests/cases/lags12``
    * - ``check_loop.py``
-     - the capture and convergence study below
+     - the capture and convergence study below, and with ``--lags 12`` the
+       derivative's (*Loop study at twelve lags*)
 
 Band and coefficient tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1156,3 +1160,451 @@ lane 4 stays 12/64 sample off, the lanes with a fractional delay end with
 their carrier 52 to 88 degrees off at the central lag, and table entries
 miss their wanted phase by up to 180 degrees, so mode B needs its own
 table.
+
+Twelve-lag derivative (release 1.4)
+-----------------------------------
+
+A station with longer baselines needs a wider capture range than the
++-5 samples of release 1.3. The derivative is the same block at the top of
+the accepted range, ``LAGS`` = 12, which captures +-6 samples. It is a
+second product built from the same checkout. Release 1.3 keeps building
+byte for byte, and the derivative is laid out anew at both levels. Every
+rule and limit of this plan holds for the derivative unless this section
+says otherwise. The clocks, modes and resets, the ports and their budgets,
+the latency of nine cycles, the throughput, the floorplan limits, the
+routing layers, the power grid with its 2.0% and 1.0% split and the
+clock-tree targets are release 1.3's. Figures marked *estimate* are first
+estimates, which the first synthesis of the derivative replaces. The
+design is never padded or cut to meet them.
+
+Names
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - file
+     - what it is
+   * - ``dtc_antenna_lags12``
+     - ``rtl/dtc_antenna_lags12.sv``
+     - the hardened partition, a fork of ``dtc_antenna`` with ``LAGS`` = 12
+       and the 512-word dump store
+   * - ``cresco_dtc_lags12``
+     - ``rtl/cresco_dtc_lags12.sv``
+     - the top, a fork of ``cresco_dtc`` with ``LAGS`` = 12, ``ID``,
+       ``CONFIG`` and ``SCAN_TOP`` = 12, and four ``dtc_antenna_lags12`` as
+       ``u_ant0`` to ``u_ant3``
+   * - ``dtc_dump_store_512x32``
+     - ``rtl/dtc_dump_store_512x32.sv``
+     - release 1.3's dump store with a 9-bit write pointer and read address
+       and a ring of 21 slots
+   * - ``dtc_sram_1p_512x32``
+     - ``rtl/dtc_sram_1p_512x32.sv``
+     - the 512 x 32 memory on the kit's 1P 256x64 (``u_macro``), see
+       *Dump store memory*
+
+The partition and the top are forks of release 1.3's files, and release
+1.3's files carry no generate block for the derivative. Release 1.3 must
+build byte for byte: ``make check-release-1.3`` holds its synthesized
+netlists and final DEFs to the release run's digests. Synthesis names every
+cell below a generate block after the block (``genblkN.*`` or ``g_x.*``),
+so wrapping a base instance in one would rename release 1.3's cells. Every
+unit below the partition and the top that does not change is shared with
+release 1.3 and takes ``LAGS`` as a parameter.
+
+The derivative's levels carry their own names in every view (netlist, LEF,
+Liberty, GDS, SDC), so that a chip never sees two different macros under
+one name. Their other files follow the names:
+
+* sign-off configurations ``signoff/dtc_antenna_lags12.toml`` and
+  ``signoff/cresco_dtc_lags12.toml``, with the locked limits in
+  ``signoff/*_lags12.limits.toml``
+* design descriptions ``designs/dtc_antenna_lags12.json`` and
+  ``designs/cresco_dtc_lags12.json``
+* constraints ``constraints/dtc_antenna_lags12_{flow,func_a,func_b,shift}.sdc``
+  and the same four for ``cresco_dtc_lags12``, and no new
+  ``constraints/*.tcl``, because release 1.3's flow keys hash those files
+* flow folders ``flow/dtc_antenna_lags12/`` and ``flow/cresco_dtc_lags12/``,
+  building into ``build/dtc_antenna_lags12`` and ``build/cresco_dtc_lags12``
+  beside release 1.3's levels. The shared flow scripts are used as they
+  are, and a change to them must leave release 1.3's results byte for byte.
+
+Lags and alignment
+~~~~~~~~~~~~~~~~~~
+
+Lag *j* sits at offset *j* - 6, from -6 to +5. A residual of -6 samples
+puts the envelope peak on lag 0, and a residual of +6 puts it one lag
+beyond lag 11, which is then the largest. The envelope power of our band
+falls to 0.84 of the peak one lag away in mode A and to 0.76 in mode B, so
+the last lag still stands well above the others. The integer step
+64 (*J* - 6) runs from -384 to +320, within the estimator's 10-bit error.
+
+The reference reaches every partition port as in release 1.3, in the cycle
+after edge *m* + 8. Only the partition's own lane line (``LAGS``/2 = 6
+stages) and its dump strobes (correlator boundary and dump start at frame
+edges ``LAGS``/2 + 8 and ``LAGS``/2 + 9) follow ``LAGS``, so the top's
+reference path does not change. A reference delayed one sample more would
+put lag *j* at *j* - 7, and the loop would then hold every lane one sample
+late (*Loop study at twelve lags*).
+
+Main sizes at twelve lags
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Dump ring.** At 12 lags a slot holds 24 words. Release 1.3's 256-word
+  store would keep ten slots and nine complete integrations, one short of
+  ten. The derivative's store holds 512 words, so ``NS`` =
+  floor(512 / 24) = 21 slots (words 0 to 503, words 504 to 511 are never
+  written) and 20 complete integrations.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - product
+       - ``LAGS``
+       - store words
+       - slots
+       - complete integrations
+     * - release 1.3
+       - 10
+       - 256
+       - 12
+       - 11
+     * - release 1.3's store at 12 lags
+       - 12
+       - 256
+       - 10
+       - 9, too few
+     * - derivative
+       - 12
+       - 512
+       - 21
+       - 20
+
+* **Accumulators.** Unchanged at 20 bits, since a sum does not depend on
+  the number of lags.
+* **Dump bus.** Each partition sends 2 x 2 x 12 = 48 sums a frame as 120
+  bytes (release 1.3: 100). The stream starts after frame edge 15 and its
+  last byte leaves near edge 135, within the 256 cycles after
+  ``ref_frame`` that the interface allows, so the receivers are complete
+  long before the estimator starts after edge 287.
+* **Estimator schedule.** A lane's work takes ``LAGS`` + 45 steps, and the
+  eight lanes take 456 cycles (release 1.3: 440). The work on frame *k*
+  starts at sample index 4096(*k* + 1) + 288 and arms the partitions near
+  index 4096(*k* + 1) + 745, so it ends well inside the window that
+  closes at 4096(*k* + 1) + 1024 (*Estimator schedule*).
+* **Dump store reads.** An entry is written every fifth cycle, and a host
+  read waits for a cycle without a write, at most 2 ``LAGS`` = 24 cycles
+  by the interface's bound. The half-select adds no cycle, so a partition
+  answers within 40 cycles as in release 1.3.
+* **Cells** (synthesized, estimate). Release 1.3's first synthesis grew by
+  948 cells a lag in the partition and 293 at the top from 8 to 10 lags,
+  which gives 17,699 and 12,335 at 12. We plan 17,700 for
+  ``dtc_antenna_lags12`` and 12,800 for ``cresco_dtc_lags12``, so all
+  levels hold about 83,600 cells, macros included.
+* **Flops** (estimate). About 3,150 a partition (release 1.3: 2,809), since
+  the lag accumulators and their shadows grow from 1,600 to
+  2 x 2 x 2 x 12 x 20 = 1,920 flops. About 6,100 at the top (release 1.3:
+  5,513), since the four dump receivers grow from 2,560 to
+  4 x 4 x 12 x 16 = 3,072 flops.
+
+Dump store memory
+~~~~~~~~~~~~~~~~~
+
+The dump store is the only memory that changes. We read the kit's slow
+Liberty views (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/``, files
+``*_slow_1p08V_125C.lib``, the ``A_CLK`` to ``A_DOUT`` arcs over their
+whole tables of clock slew and load) and the LEF views beside them
+(``libs.ref/sg13g2_sram/lef/``) for the sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - read data after the clock, slow (rise, fall)
+     - 7.142 - t x 1.05 - 0.2 at the latest t
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - 79,720
+     - 6.38 to 6.69 ns, 6.27 to 6.55 ns
+     - -0.08 ns, before setup
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 93,181
+     - 5.15 to 5.46 ns, 5.04 to 5.32 ns
+     - 1.21 ns
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (release 1.3)
+     - 416.64 x 118.78
+     - 49,488
+     - 5.13 to 5.44 ns, 5.02 to 5.30 ns
+     - 1.23 ns
+
+The 1P 512x32 leaves no time for the read register's setup in a
+7.142-ns cycle with 5% OCV and 0.2 ns of uncertainty, so its read would
+fail in func_a. The derivative therefore builds its 512 x 32 store on the
+1P 256x64, the history RAM's macro, behind ``dtc_sram_1p_512x32``, and
+needs no timing exception:
+
+* The ports are ``clk``, ``enable``, ``write``, ``addr[8:0]``,
+  ``write_data[31:0]`` and ``read_data[31:0]``. ``A_DLY`` is tied high and
+  the BIST inputs are held inactive, as in every wrapper.
+* Word *w* lies in row *w* >> 1, the even word in bits 31:0 and the odd
+  word in bits 63:32, so the row is ``addr[8:1]``.
+* A write drives ``A_DIN = {write_data, write_data}`` and sets the bit
+  mask on the half that ``addr[0]`` selects (``A_BM`` bits 63:32 for an
+  odd word, 31:0 for an even one), so the other half of the row keeps its
+  data.
+* A read registers ``addr[0]``, loaded only by a read (``enable`` and not
+  ``write``), so the select holds with the read data through later
+  writes. ``read_data`` is ``A_DOUT[63:32]`` when that bit is 1 and
+  ``A_DOUT[31:0]`` when it is 0.
+
+The select comes from a register, so only the data inputs of the
+multiplexer lie on the read path. The kit's ``sg13g2_mux2_1`` takes up to
+0.40 ns from a data input at the slow corner for input slews up to
+0.17 ns and loads up to 39 fF (its slow Liberty view), which leaves about
+0.8 ns of the 1.21 ns for setup and clock skew. This is an estimate until
+the derivative's first timed layout. The 2P RAM's read in release 1.3
+leaves 1.09 ns with no logic. The multiplexer and the store's read
+register therefore stand beside the macro's pins.
+
+The 256x64 adds 43,693 um2 to the partition's macros, 189,447 um2 in all
+with the 2P 256x32 (release 1.3: 145,755). Every other memory, its wrapper
+and its place stay as in release 1.3, so the derivative has 13 SRAMs.
+
+Scan
+~~~~
+
+The chain rules are release 1.3's, with at most 560 flops a chain.
+
+* Partition: six chains (``SCAN_PART`` = 6) of about 525 flops (estimate).
+* Top: about 6,100 flops, less about 40 in the clock switch that are not
+  scanned and about 170 in the housekeeping chain, leave about 5,890 for
+  the lane chains. Ten lane chains would hold about 589 each, under the
+  specification's 600 but past our 560. The top therefore has eleven lane
+  chains of about 535 and one housekeeping chain, ``SCAN_TOP`` = 12
+  (estimate).
+* ``S`` = 4 x 6 + 12 = 36. Chains ``6p`` to ``6p+5`` run through
+  ``u_ant<p>`` and chains 24 to 35 through the top, and the east edge
+  carries 2 x 36 + 3 = 75 test pins (release 1.3: 73).
+
+``S`` is fixed after the first synthesis, at no more than 560 flops a
+chain. The derivative is a new chip's block and is not pin-compatible with
+release 1.3.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is release 1.3's, with a larger partition. The rule for the
+partition's width follows from the built channels and band. With
+partitions of W x H, channels of 29.76 um between columns and 29.82 um
+between rows, and the 417.88-um band, the die is 2W + 3 x 29.76 wide and
+2H + 2 x 29.82 + 417.88 high. A ratio of 1.5 gives
+2W + 89.28 = 3H + 716.28, so W = 1.5 H + 313.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first estimate
+     - rule
+   * - partition cells
+     - 375,000 um2
+     - 17,700 cells at about 21.2 um2 a cell after tree and repair
+       (release 1.3's routed partition: 325,013 um2 for 15,546 synthesized
+       cells, 20.9 um2)
+   * - partition macros
+     - 189,447 um2
+     - one 2P 256x32 (96,267 um2) and one 1P 256x64 (93,181 um2)
+   * - partition core
+     - 1,065,000 um2
+     - (cell area after tree and repair + macro area) / 0.53
+   * - partition outline
+     - 1,430 x 745 um
+     - W x H = core area and W = 1.5 H + 313.5 um, which gives
+       H = 744.6 um and W = 1,430.4 um
+   * - die
+     - about 2,950 x 1,967 um
+     - 2 x 1,430 + 89.28 = 2,949.28 um by 2 x 745 + 477.52 = 1,967.52 um,
+       1.499:1
+
+The flow's outline step sets the final outline from the derivative's own
+placed area by the same rule, at 53 +- 2% utilization.
+
+* The 1P 256x64 stands along the partition's north edge at the inner
+  corner, pins facing south into the correlator, with its 45-um strip. It
+  is 784.48 um wide, so 645 um of the north edge remain west of it for
+  the channelizer pins and the 280-um window of bus, reset and scan pins.
+* The 2P RAM stands along the south edge at the outer corner, flipped
+  (MX), as in release 1.3.
+* The band, the keep-out, the pin edges of the top, the routing layers,
+  the power grid and the clock structure are release 1.3's.
+* The derivative's own duty-cycle swap step counts every partition pin
+  with the signed offset of the partition's timing view, since the
+  derivative is a new layout of the top (design review W1).
+
+Registers
+~~~~~~~~~
+
+A host must tell the two products apart, since their dump stores differ
+in size and slot layout. On the derivative ``ID`` reads ``0x44544302`` and
+a new read-only register ``CONFIG`` (``0x0004``) gives ``LAGS`` in bits
+4:0. On release 1.3 ``0x0004`` is unmapped and reads 0, so a host reads
+``CONFIG`` = 0 as release 1.3's layout at ten lags. The dump-store window
+of a partition moves to local ``0x200`` + *w* for *w* from 0 to 511, and
+``DUMP_SLOT`` gives slots 0 to 20. The interface note gives every field.
+
+Loop study at twelve lags
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model runs the derivative with ``LAGS`` = 12 and its 512-word store,
+and ``make cases`` writes its cases into ``tests/cases/lags12``. The loop
+cases are release 1.3's, with lanes 0 and 1 starting at +6 and -6 samples.
+The table comes from ``python3 model/check_loop.py --lags 12`` (also run
+by ``make model``) and gives ``LANE_DELAY`` minus the target in 1/64
+sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - A, lane 0
+     - A, lane 1
+     - A, lanes 2 to 7
+     - B, lane 0
+     - B, lane 1
+     - B, lanes 2 to 7
+   * - 0
+     - -384
+     - 384
+     - 172.8
+     - -384
+     - 384
+     - 172.8
+   * - 1
+     - -384
+     - 384
+     - 172.8
+     - -384
+     - 384
+     - 172.8
+   * - 2
+     - -278
+     - 257
+     - 108.8
+     - -278
+     - 257
+     - 117
+   * - 3
+     - -183
+     - 143
+     - 60
+     - -183
+     - 143
+     - 79
+   * - 4
+     - -109
+     - 71
+     - 22
+     - -109
+     - 71
+     - 41
+   * - 5
+     - -54
+     - 38
+     - 6
+     - -54
+     - 38
+     - 25
+   * - 6
+     - -18
+     - 21
+     - 3
+     - -18
+     - 21
+     - 6
+   * - 7
+     - -2
+     - 2
+     - 4
+     - -2
+     - 2
+     - 3.2
+   * - 8
+     - 0
+     - -3
+     - 1.8
+     - 1
+     - -1
+     - 2.2
+   * - 9
+     - 2
+     - -4
+     - 1.8
+     - 1
+     - -1
+     - 1.2
+   * - 10
+     - 1
+     - -1
+     - 2.2
+     - 1
+     - -1
+     - 1.2
+   * - 11
+     - 0
+     - 1
+     - 1.2
+     - 1
+     - -1
+     - 1.2
+
+Both modes capture the residuals of +6 and -6 samples, each with its own
+table. Every lane stays within 3/64 sample of its target from frame 10 on
+in mode A and from frame 8 on in mode B, with at most 2.2/64 from there.
+At frame 11 the lanes stand at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - lane 4
+     - lane 5
+     - lane 6
+     - lane 7
+   * - A
+     - 0
+     - 1
+     - -1
+     - 1
+     - -1.2
+     - -0.2
+     - 0
+     - 0
+   * - B
+     - 1
+     - -1
+     - 0
+     - -1
+     - -1.2
+     - -1.2
+     - 0
+     - 0
+
+The residual-zero cases start every lane at its target (3 to 250 samples,
+half of them with a fraction) with residual 0. In both modes every lane
+holds exactly 0 from frame 0 to frame 11. With the reference one sample
+late at the correlator (lag *j* at *j* - 7) the same case in mode A
+moves every lane by a sample, to +62 to +65/64 from frame 8 on, which is
+the fault that *Lags and alignment* avoids. The mode A
+table in mode B again leaves lane 4 12/64 sample off.
+
+What has run for the derivative: the model and its cases. Its RTL,
+bench runs, synthesis, layout and sign-off have not run yet, and the
+design review gives the run that covers each of its findings.
