@@ -1211,7 +1211,12 @@ netlists and final DEFs to the release run's digests. Synthesis names every
 cell below a generate block after the block (``genblkN.*`` or ``g_x.*``),
 so wrapping a base instance in one would rename release 1.3's cells. Every
 unit below the partition and the top that does not change is shared with
-release 1.3 and takes ``LAGS`` as a parameter.
+release 1.3 and takes ``LAGS`` as a parameter. Two more units differ in
+their values: the partition's register decode (the dump window at local
+``0x200`` and a 9-bit store address) and the top's housekeeping registers
+(``ID`` and ``CONFIG``). Each takes either parameters whose defaults are
+release 1.3's values or a fork of its own, whichever leaves release 1.3's
+netlists byte for byte.
 
 The derivative's levels carry their own names in every view (netlist, LEF,
 Liberty, GDS, SDC), so that a chip never sees two different macros under
