@@ -5,7 +5,9 @@ This note gives everything that is seen at the ports of ``cresco_dtc`` and
 of its partition ``dtc_antenna``, and every register that the host can reach.
 The arithmetic behind the values is defined in the plan (section
 *Arithmetic*). Addresses are word addresses: each address holds one 32-bit
-register, and unused bits read as zero.
+register, and unused bits read as zero. The twelve-lag derivative of
+release 1.4 (``cresco_dtc_lags12``) is the same at every port and register
+except where its own section, at the end, says otherwise.
 
 Top-level ports
 ---------------
@@ -601,3 +603,127 @@ A partition that does not answer passes ``rbus_in_ack`` and
 so the beats of an answer never meet those of another. The top gathers the
 four beats into one word and completes the access on the fourth. A lane
 reset clears an answer in progress in the partitions and in the top.
+
+Twelve-lag derivative (release 1.4)
+-----------------------------------
+
+The derivative ``cresco_dtc_lags12`` holds four ``dtc_antenna_lags12``
+(``u_ant0`` to ``u_ant3``) and runs at ``LAGS`` = 12 with a 512-word dump
+store in each partition. Everything in this note holds for it except what
+this section gives. The tables below list only what differs.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port or name
+     - release 1.3
+     - derivative
+   * - top module
+     - ``cresco_dtc``
+     - ``cresco_dtc_lags12``
+   * - partition module
+     - ``dtc_antenna``
+     - ``dtc_antenna_lags12``
+   * - ``scan_in``, ``scan_out`` of the top
+     - ``S`` = 35, chains 24 to 34 through the top
+     - ``S`` = 36 (``SCAN_PART`` = 6, ``SCAN_TOP`` = 12), chains ``6p`` to
+       ``6p+5`` through ``u_ant<p>`` and chains 24 to 35 through the top
+
+``S`` = 36 is a first estimate and may change at the derivative's first
+synthesis, which fixes it at no more than 560 flops a chain. Every other
+port of the top and of the partition has the name, width, clock and
+timing given above.
+
+Housekeeping registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x44544302``
+     - block identifier and version
+   * - ``0x0004``
+     - ``CONFIG``
+     - RO
+     - ``0x0000000C``
+     - bits 4:0 ``LAGS`` (12), other bits 0
+
+On release 1.3 ``0x0004`` is unmapped and reads 0. A host that serves both
+products reads ``CONFIG`` first. A value of 0 means release 1.3's layout
+at ten lags (``DUMP[w]`` at local ``0x100`` + *w*, 12 slots of 20 words),
+and a ``LAGS`` field of 12 means the layout below. ``CONFIG`` is answered
+like every housekeeping register.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x003``
+     - ``DUMP_SLOT``
+     - RO
+     - 0
+     - bits 7:0 slot of the latest dump (0 to 20), bit 8 ``busy``, bits
+       31:16 its frame number (low 16 bits)
+   * - ``0x200 + w``
+     - ``DUMP[w]``
+     - RO
+     - none
+     - dump-store word *w* (0 to 511), at top address
+       ``0x2000 + 0x400p + 0x200 + w``
+
+Local offsets ``0x100`` to ``0x1FF`` are unmapped on the derivative and
+read 0. Every other partition register is as above.
+
+Dump store layout
+~~~~~~~~~~~~~~~~~
+
+The dump store is a ring of ``NS = floor(512 / (2 LAGS))`` = 21 slots of
+24 words. Frame *k* is written into slot ``k mod 21`` at words
+``slot * 24 + lane * 12 + j`` for lag *j* (offset *j* - 6), in the word
+format of release 1.3. Words 504 to 511 are never written, and their read
+data are unspecified. The slot in ``DUMP_SLOT`` is being
+written while ``busy`` is 1. Every other slot holds a complete
+integration once 21 frames have passed, so 20 complete integrations can
+always be read.
+
+Each read of ``DUMP[w]`` returns word *w* alone, and a dump write of a word
+leaves every other word as it was, the other word of its memory row
+included.
+
+Other differences
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - derivative
+   * - dump bus, a partition a frame
+     - 40 sums as 100 bytes
+     - 48 sums as 120 bytes, in the order given above; the last byte
+       leaves within 256 cycles of ``ref_frame``
+   * - host read of the dump store during a dump
+     - waits at most 20 cycles
+     - waits at most 24 cycles, with the same outcome
+   * - ``LANE_ERROR`` and the error in a history record (1/64 sample)
+     - -320 to +256
+     - -384 to +320, since the integer step is 64 (*J* - 6)
