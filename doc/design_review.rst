@@ -19,7 +19,10 @@ duty-cycle swaps, the scan enable's flow constraint, the shared ties of the
 memories, the input port buffers) and timed the routed layouts (W1 to W5).
 An eighth review, for release 1.3, read the requirements and the clock ECO
 of the top with its timed layout, and hunted faults at rate changes, the
-pulse width, the mode matching and hold (X1 to X7).
+pulse width, the mode matching and hold (X1 to X7). A ninth review, for
+the twelve-lag derivative of release 1.4, read the requirements and the
+plan with its derivative section, and hunted what breaks when ``LAGS``
+goes from 10 to 12 with a larger dump store (D1 to D5).
 The plan carries every
 fix below. Bench runs are named by
 their plusargs, and the project's own scripts marked as planned do not
@@ -576,6 +579,68 @@ exist yet.
        ``frozen`` until the list is read again, which is the check's purpose.
        The reason now gives each move.
      - sign-off ``frozen``
+   * - D1
+     - The kit's 1P 512x32 gives read data 6.27 to 6.69 ns after the clock
+       at the slow corner (the 1P 256x32 5.02 to 5.44 ns). 7.142 - 6.69 x
+       1.05 - 0.2 = -0.08 ns before setup, so a 512-word dump store on that
+       macro fails setup at its read register in func_a.
+     - high
+     - The 512 x 32 store stands on the kit's 1P 256x64 (5.04 to 5.46 ns)
+       behind ``dtc_sram_1p_512x32``. The bit mask selects the half that a
+       write takes, and the registered low address bit selects the half
+       that a read returns. No timing exception.
+     - sign-off setup at the slow corner in func_a on
+       ``dtc_antenna_lags12`` (planned); the derivative's bench: host reads
+       of both halves of every word of a slot, and a dump write of one
+       half that leaves the other half as it was, against the model
+       (planned)
+   * - D2
+     - Delaying the reference one sample more for twelve lags contradicts
+       the built alignment, in which the partition's lane line already
+       follows ``LAGS``/2. It puts lag *j* at *j* - 7, and the loop locks
+       every lane one sample late: residual 0 settles at -1 sample.
+     - medium
+     - The reference at the partition port is unchanged. Only the
+       partition's lane line and dump strobes follow ``LAGS``, so lag *j*
+       sits at *j* - 6.
+     - model (``make model``, run): residual 0 held at exactly 0 in every
+       lane and +6 and -6 captured, in both modes, and a reference one
+       sample late moving every lane by +62 to +65/64; the cases
+       ``tests/cases/lags12`` (``zero_a``, ``zero_b``, ``loop_a``,
+       ``loop_b``), held by ``make check-cases``; the derivative's bench
+       runs of those cases (planned)
+   * - D3
+     - About 6,100 top flops, less the switch and the housekeeping chain,
+       leave about 589 a chain on ten lane chains, under 600 but past the
+       plan's 560.
+     - low
+     - Eleven lane chains and one housekeeping chain (``SCAN_TOP`` = 12,
+       ``S`` = 36), at most 560 flops a chain, fixed at the first
+       synthesis.
+     - floorplan and scan check in CI on the derivative's levels
+       (planned); scan flush script through every chain of the
+       derivative's routed netlists (planned)
+   * - D4
+     - A 1,420 x 725 um partition with the built channels and the
+       417.88-um band gives a 2,929 x 1,928 um die, 1.520:1, which widening
+       cannot bring to 1.5:1.
+     - low
+     - Partition width 1.5 H + 313.5 um, about 1,430 x 745 um, and a die
+       of about 2,950 x 1,967 um at 1.5:1, derived again from the first
+       synthesis.
+     - floorplan check script on the derivative: outline ratio, channels,
+       keep-out, and 53 +- 2% utilization on the routed partition
+       (planned)
+   * - D5
+     - ``ID`` stays the same while the slot layout changes (24 words a
+       slot, 21 slots). A host that uses release 1.3's layout reads lane
+       1's last lags of slot 0 as slot 1.
+     - low
+     - The derivative's ``ID`` reads ``0x44544302``, and ``CONFIG``
+       (``0x0004``) gives ``LAGS``. Release 1.3 reads 0 there.
+     - ``+test=registers`` on release 1.3 (``0x0004`` reads 0); the
+       derivative's bench: ``ID`` and ``CONFIG`` read back, and a slot
+       read at the 24-word stride against the model (planned)
 
 The first review also recomputed the partition area at 53%, the fit of
 both partition SRAMs, the SRAM read margin, the lag multiply-accumulate
@@ -620,3 +685,13 @@ of slack. The input ports' ``sg13g2_buf_1`` leave the ADC hold at +0.75 ns
 review did not run the sign-off command, the simulations, the equivalence
 job, DRC, LVS, power or IR drop, and did not check the duty-cycle estimates
 in mode B.
+
+The ninth review recomputed and found to hold: the macros' sizes and pin
+edges, 20 complete integrations in 512 words, the partition's cell trend
+(17,699) and about 3,150 flops (six chains of about 525), the top's cell
+trend (12,335, so 12,800 is conservative), the band's use (about 71.5%),
+capture at +-6 samples (the last lag sees 0.84 of the peak in mode A and
+0.76 in mode B), the estimator's schedule (its work ends near frame
+position 745, before its window closes at 1,023), the error's 10-bit
+range, the IR split and
+the insertion with the larger die, and the names of the hand-off views.
