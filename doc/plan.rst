@@ -1214,9 +1214,11 @@ unit below the partition and the top that does not change is shared with
 release 1.3 and takes ``LAGS`` as a parameter. Two more units differ in
 their values: the partition's register decode (the dump window at local
 ``0x200`` and a 9-bit store address) and the top's housekeeping registers
-(``ID`` and ``CONFIG``). Each takes either parameters whose defaults are
-release 1.3's values or a fork of its own, whichever leaves release 1.3's
-netlists byte for byte.
+(``ID`` and ``CONFIG``). Both take parameters whose defaults are release
+1.3's values (``dtc_part_regs`` ``STORE_BITS`` = 8, ``dtc_reg_port``
+``ID_VALUE`` and ``CONFIG_VALUE`` = 0), since a synthesis of both base
+levels with them gave release 1.3's synthesized netlists byte for byte
+(``af791ecb...`` and ``96056160...``).
 
 The derivative's levels carry their own names in every view (netlist, LEF,
 Liberty, GDS, SDC), so that a chip never sees two different macros under
