@@ -632,8 +632,80 @@ have no global route, so overflow and DRC counts are not measured there
      - 17,741
      - 478,887
      - *Clock ECO of the top (release 1.3)*
+   * - lags12-part-1
+     - working tree on ``20b7cae``
+     - ``dtc_antenna_lags12``
+     - global route: one track over on Metal4 under a TopMetal1 strap
+     - -0.354 / -4.83 placed; +0.254 / 0
+     - +0.099
+     - 1 track on 1 edge
+     - \-
+     - 20,524
+     - 366,150 (52.5%)
+     - *Twelve-lag partition from synthesis to its views*
+   * - lags12-part-2
+     - working tree on ``20b7cae``
+     - ``dtc_antenna_lags12``
+     - global route, placement density 0.56
+     - +0.363 / 0
+     - +0.073
+     - 1 track on 1 edge
+     - \-
+     - 20,641
+     - 368,260 (52.7%)
+     - *Twelve-lag partition from synthesis to its views*
+   * - lags12-part-3
+     - ``e5f96a8``
+     - ``dtc_antenna_lags12``
+     - final, Metal4 adjustment 0.10; views; sign-off slack and electrical passed (+0.250 / +0.046)
+     - +0.171 / 0
+     - +0.040
+     - 0
+     - 0
+     - 20,303
+     - 365,792 (52.5%)
+     - *Twelve-lag partition from synthesis to its views*
+   * - lags12-top-1
+     - working tree on ``e5f96a8``
+     - ``cresco_dtc_lags12``
+     - global route; register port pins in the west channel
+     - +0.824 / 0
+     - -0.018
+     - 107 tracks on 106 edges
+     - \-
+     - 20,272
+     - 529,141
+     - *Twelve-lag top and its lane clock*
+   * - lags12-top-2
+     - working tree on ``e5f96a8``
+     - ``cresco_dtc_lags12``
+     - global route; register port pins on the band's edge
+     - +0.314 / 0
+     - +0.041
+     - 45 tracks on 45 edges
+     - \-
+     - 19,999
+     - 530,338
+     - *Twelve-lag top and its lane clock*
+   * - lags12-top-3
+     - ``d80477a``
+     - ``cresco_dtc_lags12``
+     - final, TopMetal1 adjustment 0; views; flat skew 0.333 ns, distortion 46 ps, matching 13 ps
+     - +0.316 / 0 (+0.824 at global route)
+     - +0.070
+     - 25 tracks on 25 edges
+     - 0
+     - 19,149
+     - 523,287
+     - *Twelve-lag top and its lane clock*
 
 Other records:
+
+* *Twelve-lag partition from synthesis to its views* and *Twelve-lag top
+  and its lane clock*: the derivative's first layouts at both levels, the
+  outline by its rule, the global-route overflow and its causes, the lane
+  clock's tree built for skew and distortion in the flow, and the flat clock
+  figures.
 
 * *Power and area recovery*: release 1.2's analysis of release 1.1's power
   and cells, the flow's changes by cause in two rounds, the trial layouts
