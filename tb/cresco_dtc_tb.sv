@@ -2001,14 +2001,8 @@ module cresco_dtc_tb;
   endtask
 
   task automatic check_half_rows();
-    logic [31:0] value;
-
-    // the two words past the last slot
-    for (int w = 2 * slots * lags; w < DUMP_WORDS; w += DUMP_WORDS - 1 - 2 * slots * lags) begin
-      u_host.read(part_addr(1, DUMP_OFFSET + w), value);
-      u_host.write(part_addr(1, DUMP_OFFSET + w), ~value);
-      u_host.expect_read(part_addr(1, DUMP_OFFSET + w), value, $sformatf("DUMP[1][%0d] after a write", w));
-    end
+    int ignored[2] = '{256, 2 * slots * lags - 1};
+    int frame;
 
     for (int f = HALF_FIRST_FRAME; f <= HALF_LAST_FRAME; f++)
       aimed_half_reads(f);
@@ -2026,6 +2020,17 @@ module cresco_dtc_tb;
       check_dump_model(2, f);
       if (u_lanes.sample_index() >= FRAME * (f + slots + 1))
         fail($sformatf("the dump of frame %0d was overwritten before it was read", f));
+    end
+
+    // writes to words above 255 are ignored
+    foreach (ignored[i]) begin
+      frame = ignored[i] / (2 * lags);
+      if (frame + slots <= RING_LAST_FRAME)
+        frame += slots;
+      u_host.write(part_addr(2, DUMP_OFFSET + ignored[i]), 32'hffff_ffff);
+      u_host.expect_read(part_addr(2, DUMP_OFFSET + ignored[i]),
+                         u_lanes.dump_word(4 + ignored[i] % (2 * lags) / lags, frame, ignored[i] % lags),
+                         $sformatf("DUMP[2][%0d] of frame %0d after a write", ignored[i], frame));
     end
   endtask
 
