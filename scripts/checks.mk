@@ -171,3 +171,38 @@ bench-faults: tests/faults/envelope_product_bit_27.patch tests/faults/remainder_
 	  echo "bench-faults: the weak case at shift 3 passed"; exit 1; fi
 	grep -q '^BENCH FAIL: 1 failed checks, the first: weak_a: no loaded centred pass' $(BENCH_FAULTS)/short_weak/run.log
 	@echo "bench-faults: both faults and both short cases fail their runs"
+
+# The derivative's bench on four faults of its dump store and of the
+# reference alignment, each in a copy of the RTL. A low-half write that also
+# takes the high half must fail the reads aimed between the two writes of a
+# row (the loop cases, which read each slot after its dump, pass it), a ring
+# of 22 slots the wrap of DUMP_SLOT, a store read without address bit 8 the
+# loop case's slots above word 255, and a reference one sample late the
+# residual-zero case.
+BENCH_FAULTS_LAGS12 := $(CHECKS_BUILD)/bench_faults_lags12
+LAGS12_BENCH_FAULTS := lags12_low_half_spill lags12_ring_of_22_slots lags12_read_address_8_bits lags12_reference_late
+
+# $(1) fault, $(2) run, $(3) the failure that the run must report
+define bench_fault_lags12
+	if BENCH_RTL_DESIGN=cresco_dtc_lags12 tools/bench_rtl.sh $(BENCH_FAULTS_LAGS12)/$(1)/run \
+	  $(BENCH_FAULTS_LAGS12)/$(1)/rtl_copy $(2); then echo "bench-faults-lags12: $(1) passed $(2)"; exit 1; fi
+	grep -q '^BENCH FAIL at .*: $(3)' $(BENCH_FAULTS_LAGS12)/$(1)/run/run.log
+endef
+
+.PHONY: bench-faults-lags12
+bench-faults-lags12: $(LAGS12_BENCH_FAULTS:%=tests/faults/%.patch) tools/bench_rtl.sh designs/cresco_dtc_lags12.json \
+  tb/cresco_dtc_tb.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/dtc_tb_pkg.sv
+	rm -rf $(BENCH_FAULTS_LAGS12)
+	for run in registers loop_a; do \
+	  BENCH_RTL_DESIGN=cresco_dtc_lags12 tools/bench_rtl.sh $(BENCH_FAULTS_LAGS12)/rtl_$$run . $$run || exit 1; \
+	done
+	for fault in $(LAGS12_BENCH_FAULTS); do \
+	  mkdir -p $(BENCH_FAULTS_LAGS12)/$$fault/rtl_copy; \
+	  cp -r rtl $(BENCH_FAULTS_LAGS12)/$$fault/rtl_copy/rtl; \
+	  patch -s -d $(BENCH_FAULTS_LAGS12)/$$fault/rtl_copy -p0 < tests/faults/$$fault.patch || exit 1; \
+	done
+	$(call bench_fault_lags12,lags12_low_half_spill,registers,DUMP.0..[0-9]*. of frame [0-9]* read 0x[0-9a-f]* during its dump)
+	$(call bench_fault_lags12,lags12_ring_of_22_slots,registers,DUMP_SLOT of partition 1 around the dump of frame 21)
+	$(call bench_fault_lags12,lags12_read_address_8_bits,loop_a,dump of partition [0-3]. frame 1[0-3]. word)
+	$(call bench_fault_lags12,lags12_reference_late,loop_a,zero_a: a lane stood)
+	@echo "bench-faults-lags12: the derivative's bench fails all four faults"
