@@ -8,6 +8,9 @@ set -euo pipefail
 # pauses and restarts), leave_a or leave_b (the host selects the other clock
 # while this one is paused) or leave_b_reset (rst_hk_n while B is selected
 # and paused). Further plusargs reach the bench and override the sweep.
+# TOP names the top's module (cresco_dtc by default), whose design
+# description gives the product's defines, and PARTITION the partition's
+# (dtc_antenna).
 
 if [ $# -lt 5 ]; then
   echo "clock_pause: usage: clock_pause.sh WORK TEST min|max:SDF TOP_NETLIST PARTITION_NETLIST [+PLUSARG ...]" >&2
@@ -24,6 +27,7 @@ extra=("$@")
 threads=${CLOCK_PAUSE_THREADS:-4}
 seconds=${CLOCK_PAUSE_SECONDS:-900}
 seed=${CLOCK_PAUSE_SEED:-1}
+partition_module=${PARTITION:-dtc_antenna}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 if ! [[ "$sdf" =~ ^(min|max):. ]]; then
@@ -57,6 +61,14 @@ rm -rf "$work"
 mkdir -p "$work"
 log=$work/run.log
 
+# The product's defines, from the bench entry of its design description
+design=designs/${TOP:-cresco_dtc}.json
+if [ ! -f "$design" ]; then
+  echo "clock_pause: missing $design" >&2
+  exit 1
+fi
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design")
+
 # INPUTS
 bench=(tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tests/clock_pause/clock_pause_tb.sv
   tests/rate_change/lane_clock_monitor.sv tests/clock_pause/lane_clock_bind.sv)
@@ -67,7 +79,7 @@ for file in "$top" "$partition" "${bench[@]}" "${sdf#*:}" tools/clock_pause.py; 
   fi
 done
 for instance in u_ant0 u_ant1 u_ant2 u_ant3; do
-  if ! grep -Eq "^ *dtc_antenna +$instance +\(" "$top"; then
+  if ! grep -Eq "^ *$partition_module +$instance +\(" "$top"; then
     echo "clock_pause: no partition $instance in $top" >&2
     exit 1
   fi
@@ -95,6 +107,9 @@ memories=RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPS
   echo "+no_notifier"
   echo "-tchk_report $work/timing_checks.txt"
   echo "--timescale 1ns/1ps"
+  for name in $defines; do
+    echo "+define+$name"
+  done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \

@@ -7,7 +7,9 @@ set -euo pipefail
 # specify blocks and no SDF is read, so the phases are those of a zero-delay
 # simulation. With --sdf the cell and SRAM models keep their specify blocks and
 # take the delays and check limits of the file, written for the design under
-# the bench.
+# the bench. TOP names the top's module (cresco_dtc by default), whose design
+# description gives the bench's module and defines, and PARTITION the
+# partition's (dtc_antenna).
 
 sdf=
 if [ $# -gt 0 ] && [ "$1" = "--sdf" ]; then
@@ -29,11 +31,21 @@ partition=$3
 threads=${RATE_CHANGE_THREADS:-4}
 seconds=${RATE_CHANGE_SECONDS:-300}
 seed=${RATE_CHANGE_SEED:-1}
+partition_module=${PARTITION:-dtc_antenna}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 rm -rf "$work"
 mkdir -p "$work"
 log=$work/run.log
+
+# The bench's module and the product's defines, from the design description
+design=designs/${TOP:-cresco_dtc}.json
+if [ ! -f "$design" ]; then
+  echo "rate_change: missing $design" >&2
+  exit 1
+fi
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design")
+bench_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 
 # INPUTS
 bench=(tb/dtc_tb_pkg.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/cresco_dtc_tb.sv
@@ -53,7 +65,7 @@ if [ -z "$switch_net" ]; then
   exit 1
 fi
 for instance in u_ant0 u_ant1 u_ant2 u_ant3; do
-  if ! grep -Eq "^ *dtc_antenna +$instance +\(" "$top"; then
+  if ! grep -Eq "^ *$partition_module +$instance +\(" "$top"; then
     echo "rate_change: no partition $instance in $top" >&2
     exit 1
   fi
@@ -78,12 +90,15 @@ memories=RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPS
     echo "-nospecify"
   else
     echo "--timescale-override 1ns/1ps"
-    echo "-sdf ${sdf%%:*}:cresco_dtc_tb.dut=${sdf#*:}"
+    echo "-sdf ${sdf%%:*}:$bench_top.dut=${sdf#*:}"
     echo "-sdf_macro $memories"
     echo "+no_notifier"
     echo "-tchk_report $work/timing_checks.txt"
   fi
   echo "--timescale 1ns/1ps"
+  for name in $defines; do
+    echo "+define+$name"
+  done
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
@@ -99,7 +114,7 @@ memories=RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPS
 # RUN
 set +e
 /usr/bin/time -f "rate_change: %e s, %M kB" -o "$work/run.time" \
-  timeout "$seconds" poppy sim -f "$work/files.f" --top cresco_dtc_tb --seed "$seed" --threads "$threads" \
+  timeout "$seconds" poppy sim -f "$work/files.f" --top "$bench_top" --seed "$seed" --threads "$threads" \
     --build-threads "$threads" +test=rate_change > "$log" 2>&1
 status=$?
 set -e

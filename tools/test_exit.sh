@@ -7,7 +7,9 @@ set -euo pipefail
 # are split into simulations of TEST_EXIT_CHUNK points, of which
 # TEST_EXIT_JOBS run at once. With --sdf the cell and SRAM models keep their
 # specify blocks and take the file's delays and check limits; without it
-# they run at zero delay.
+# they run at zero delay. TOP names the top's module (cresco_dtc by default),
+# whose design description gives the product's defines, and PARTITION the
+# partition's (dtc_antenna).
 
 sdf=
 if [ $# -gt 0 ] && [ "$1" = "--sdf" ]; then
@@ -32,10 +34,19 @@ jobs=${TEST_EXIT_JOBS:-3}
 chunk=${TEST_EXIT_CHUNK:-40}
 seconds=${TEST_EXIT_SECONDS:-900}
 chain=24
+partition_module=${PARTITION:-dtc_antenna}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 rm -rf "$work"
 mkdir -p "$work"
+
+# The product's defines, from the bench entry of its design description
+design=designs/${TOP:-cresco_dtc}.json
+if [ ! -f "$design" ]; then
+  echo "test_exit: missing $design" >&2
+  exit 1
+fi
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design")
 
 # INPUTS
 bench=(tb/dtc_tb_pkg.sv tb/dtc_host.sv tests/rate_change/lane_clock_monitor.sv tests/test_exit/test_exit_tb.sv)
@@ -49,7 +60,7 @@ done
 # The bench reads both gates, the switch's output gate and the housekeeping mux by instance
 for instance in 'sg13g2_lgcp_1 +\\u_clock_switch\.u_gate_a ' 'sg13g2_lgcp_1 +\\u_clock_switch\.u_gate_b ' \
   'sg13g2_nand2_[0-9]+ +\\u_clock_switch\.u_clock_or ' 'sg13g2_buf_[0-9]+ +\\u_hk_clock_mux\.u_drive ' \
-  'dtc_antenna +u_ant0 ' 'dtc_antenna +u_ant1 ' 'dtc_antenna +u_ant2 ' 'dtc_antenna +u_ant3 '; do
+  "$partition_module +u_ant0 " "$partition_module +u_ant1 " "$partition_module +u_ant2 " "$partition_module +u_ant3 "; do
   if ! grep -Eq "^ *$instance+\(" "$top"; then
     echo "test_exit: no instance matching '$instance' in $top" >&2
     exit 1
@@ -101,6 +112,9 @@ for part in "$work"/points.[0-9][0-9][0-9]; do
       echo "-tchk_report $run/timing_checks.txt"
     fi
     echo "--timescale 1ns/1ps"
+    for name in $defines; do
+      echo "+define+$name"
+    done
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
