@@ -98,3 +98,12 @@ Runs after the fix
   ``make rate-change-sdf-faults``): short low phases of 3.258 ns at
   ``u_ant2`` and ``u_ant3``, no ``PULSE PASS``, ``rate_change: FAIL``,
   exit 1.
+* ``make signoff SIGNOFF_FLAGS=--release`` at commit ``b2deaf6`` (the fix,
+  the relative links and the new ``check-release-1.3``) on an empty build
+  folder: SIGNOFF PASS for ``dtc_antenna`` (31 checks), ``cresco_dtc`` (32)
+  and ``cresco_dtc_eco`` (32), every project script passed on both
+  releases' layouts, and the run ended in ``make signoff: every level and
+  script passed`` after 67 minutes. Its four timed rate-change runs and the
+  clock-pause, test-exit and timed-reset runs all passed, and
+  ``check-release-1.2`` and ``check-release-1.3`` found both releases byte
+  for byte (the GDS files but for the dates of their records).
