@@ -632,6 +632,28 @@ have no global route, so overflow and DRC counts are not measured there
      - 17,741
      - 478,887
      - *Clock ECO of the top (release 1.3)*
+   * - r13-4
+     - ``4fc021f``
+     - both releases
+     - ``make signoff --release`` on an empty build folder: SIGNOFF PASS at every level, then the timed rate-change script on release 1.3's slow SDF exited 141 (SIGPIPE) after its simulation passed, so ``make signoff: FAIL``
+     - +0.699 / 0 (sign-off, top)
+     - +0.0426 (sign-off, top)
+     - \-
+     - 0
+     - 17,741
+     - 478,887
+     - *Rate-change script exit 141 in a passing run*
+   * - r13-5
+     - ``b2deaf6``
+     - both releases
+     - ``make signoff --release`` on an empty build folder after the fix: SIGNOFF PASS at every level, every script passed, release 1.2 and 1.3 byte for byte, 67 minutes
+     - +0.699 / 0 (sign-off, top)
+     - +0.0426 (sign-off, top)
+     - \-
+     - 0
+     - 17,741
+     - 478,887
+     - *Rate-change script exit 141 in a passing run*
    * - lags12-part-1
      - working tree on ``20b7cae``
      - ``dtc_antenna_lags12``
@@ -721,6 +743,10 @@ Other records:
 * *Clock ECO of the top (release 1.3)*: the ECO on release 1.2's routed
   top, runs r13-1 to r13-3, the clock figures, hold and the tree before
   and after.
+* *Rate-change script exit 141 in a passing run*: the clean release run
+  that failed on a report summary cut short under ``pipefail``, its cause,
+  the fix in every script, ten repeated runs, the run on a bad input and
+  the clean run after the fix (r13-4, r13-5).
 * *Lane reset in a CORR_SHIFT write on the timed netlists (V2)*: the V2
   runs on release 1.2, the bank kept or loaded and read back right at every
   point, and the setup window of its gate latch.
