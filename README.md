@@ -43,7 +43,15 @@ before it renewed `runs/signoff.csv` on the same layouts. `make handoff`
 then built release 1.3's hand-off views and their MANIFEST. Excerpts are in
 `runs/signoff_LEVEL.txt` (release 1.2's in
 `runs/signoff_release_1_2_LEVEL.txt`, release 1.1's in
-`runs/signoff_release_1_1_LEVEL.txt`). One item stands in `signoff/pending`,
+`runs/signoff_release_1_1_LEVEL.txt`). A later clean run of `4fc021f` failed
+in one project script, which exited 141 on a report summary cut short under
+`pipefail` after its simulation had passed. With every such summary fixed,
+`make signoff SIGNOFF_FLAGS=--release` at commit `b2deaf6` on an empty
+build folder passed again in 67 minutes: SIGNOFF PASS at all three
+configurations (31, 32 and 32 checks), every script passing, and
+`make check-release-1.3` finding release 1.3 byte for byte as released
+(run record *Rate-change script exit 141 in a passing run*, run r13-5).
+One item stands in `signoff/pending`,
 as in releases 1.1 and 1.2: the residual window of leaving a restarting
 clock (plan, *Residual window*), which logic cannot close. The flow's
 duty-cycle swap step (`flow/cresco_dtc/duty_chains.tcl`) keeps review W1's
