@@ -1438,7 +1438,13 @@ between rows, and the 417.88-um band, the die is 2W + 3 x 29.76 wide and
        1.499:1
 
 The flow's outline step sets the final outline from the derivative's own
-placed area by the same rule, at 53 +- 2% utilization.
+placed area by the same rule, at 53 +- 2% utilization. From the first
+synthesis (17,438 cells, 294,176 um2 before the tree and repair) it gave a
+partition of 1,436.16 x 748.44 um (52.9% planned, 52.5% on the routed
+partition) and a die of 2,961.60 x 1,974.40 um (1.500:1). The RTL is frozen
+with that outline, and both derivative sign-off configurations hold it as a
+``die_area_um2`` goal: at most 1,074,880 um2 for the partition and
+5,847,384 um2 for the die.
 
 * The 1P 256x64 stands along the partition's north edge at the inner
   corner, pins facing south into the correlator, with its 45-um strip. It

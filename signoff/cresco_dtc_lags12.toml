@@ -7,7 +7,11 @@ def = "build/cresco_dtc_lags12/final.def"
 gds = "build/cresco_dtc_lags12/final.gds"
 
 # OUTLINE
-# The die_area_um2 goal joins here at RTL freeze, from the partitions' first synthesis
+# Frozen with the RTL: 2,961.60 x 1,974.40 um, 1.500:1, from the partitions'
+# outline, the channels and the band (plan, Floorplan of the derivative)
+[[goal]]
+figure = "die_area_um2"
+max = 5847384
 
 # MODES
 [[mode]]

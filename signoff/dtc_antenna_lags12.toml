@@ -7,7 +7,11 @@ def = "build/dtc_antenna_lags12/final.def"
 gds = "build/dtc_antenna_lags12/final.gds"
 
 # OUTLINE
-# The die_area_um2 goal joins here at RTL freeze, from the first synthesis
+# Frozen with the RTL: 1,436.16 x 748.44 um, the width rule W = 1.5 H + 313.5 um
+# at 53% utilization of the first synthesis's area (plan, Floorplan of the derivative)
+[[goal]]
+figure = "die_area_um2"
+max = 1074880
 
 # MODES
 [[mode]]
