@@ -1,7 +1,7 @@
 FLOW_THREADS ?= 8
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
-LEVELS := dtc_antenna cresco_dtc
+LEVELS := dtc_antenna cresco_dtc dtc_antenna_lags12 cresco_dtc_lags12
 
 .PHONY: all cases check-cases model function early ci signoff signoff-levels signoff-builds signoff-scripts handoff
 
@@ -41,17 +41,17 @@ function: $(foreach level,$(LEVELS),function-$(level))
 function-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/$*.function
 
-early: early-dtc_antenna early-cresco_dtc-synth
+early: early-dtc_antenna early-cresco_dtc-synth early-dtc_antenna_lags12 early-cresco_dtc_lags12-synth
 
-# The top is not placed in CI, so its early run reads the synthesized netlist
-early-cresco_dtc-synth: build/cresco_dtc/synth.v
-	signoff run signoff/cresco_dtc.toml -j $(SIGNOFF_CORES) --early build/cresco_dtc/synth.v --out build/signoff/cresco_dtc.early
+# The tops are not placed in CI, so their early runs read the synthesized netlists
+early-%-synth: build/%/synth.v
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early build/$*/synth.v --out build/signoff/$*.early
 
 # SIGN-OFF
 # Release 1.1 from its own commit, whose final DEFs are the starts of both
-# levels' frozen checks, then every level from the checkout to GDS and the
-# clock ECO of release 1.3 on the top, the sign-off command on each level
-# and on the ECO,
+# levels' frozen checks, then every level from the checkout to GDS, the
+# clock ECO of release 1.3 on the top and the twelve-lag derivative's two
+# levels, the sign-off command on each level and on the ECO,
 # then the project's own scripts on the final layouts and netlists. The top's
 # make starts only once the partition's routed views exist, because make
 # picks the views that it finds when it reads the flow's rules. Every step
@@ -75,15 +75,16 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: every level and script passed"
 
-# The partition first, since both tops' checks take its verdict as that of
-# the cells inside them, then the two tops side by side, each on its own
-# share of the cores and in its own folder; each one's log goes beside it
-SIGNOFF_TOPS := cresco_dtc cresco_dtc_eco
-SIGNOFF_SHARE ?= 7
+# The partitions first, since the tops' checks take their verdicts as those
+# of the cells inside them, then the three tops side by side, each on its
+# own share of the cores and in its own folder; each one's log goes beside it
+SIGNOFF_PARTITIONS := dtc_antenna dtc_antenna_lags12
+SIGNOFF_TOPS := cresco_dtc cresco_dtc_eco cresco_dtc_lags12
+SIGNOFF_SHARE ?= 5
 
 signoff-levels: signoff-builds
 	status=0; \
-	$(MAKE) signoff-config-dtc_antenna SIGNOFF_SHARE=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k -j $(words $(SIGNOFF_PARTITIONS)) $(SIGNOFF_PARTITIONS:%=signoff-config-%) SIGNOFF_SHARE=7 || status=1; \
 	$(MAKE) -k -j $(words $(SIGNOFF_TOPS)) $(SIGNOFF_TOPS:%=signoff-config-%) || status=1; \
 	exit $$status
 
@@ -94,21 +95,28 @@ signoff-config-%:
 
 # Nothing of the levels' flow reads release 1.1, which only the sign-off
 # runs need, so it is built beside the flow in a make of its own, niced to
-# leave the flow ahead, and each keeps its own thread count. Its log goes to
-# its folder, and the flow waits for it before the sign-off runs.
+# leave the flow ahead, and each keeps its own thread count. The
+# derivative's levels share no file with release 1.3's and are built beside
+# them in a make of their own. Each log goes to its folder, and the sign-off
+# runs wait for all three.
+LAGS12_MAKE_LOG := $(FLOW_BUILD)/lags12.make.log
+
 signoff-builds:
 	mkdir -p $(RELEASE_1_1_DIR)
 	status=0; \
 	nice -n 5 $(MAKE) release-1.1 > $(RELEASE_1_1_DIR)/make.log 2>&1 & release=$$!; \
+	{ $(MAKE) final-dtc_antenna_lags12 && $(MAKE) abstract-dtc_antenna_lags12 \
+	  && $(MAKE) final-cresco_dtc_lags12 views-cresco_dtc_lags12; } > $(LAGS12_MAKE_LOG) 2>&1 & lags12=$$!; \
 	{ $(MAKE) final-dtc_antenna && $(MAKE) abstract-dtc_antenna \
 	  && $(MAKE) final-cresco_dtc views-cresco_dtc && $(MAKE) final-release-1.3; } || status=1; \
+	wait $$lags12 || { tail -20 $(LAGS12_MAKE_LOG); echo "the derivative's levels failed, see $(LAGS12_MAKE_LOG)"; status=1; }; \
 	wait $$release || { tail -20 $(RELEASE_1_1_DIR)/make.log; echo "release-1.1 failed, see $(RELEASE_1_1_DIR)/make.log"; status=1; }; \
 	exit $$status
 
-# Release 1.2's checks and release 1.3's run side by side, each list in
-# order, since checks of one release share their timing files
+# Release 1.2's checks, release 1.3's and the derivative's side by side,
+# each list in order, since checks of one release share their timing files
 signoff-scripts:
-	$(MAKE) -k -j 2 signoff-scripts-release-1.2 eco-checks
+	$(MAKE) -k -j 3 signoff-scripts-release-1.2 eco-checks signoff-scripts-lags12
 
 signoff-scripts-release-1.2:
 	$(MAKE) -j 1 -k $(SIGNOFF_SCRIPTS) $(SIGNOFF_SETTINGS)

@@ -226,10 +226,11 @@ test-equivalence-final:
 	  FLOW_BUILD=$(EQUIVALENCE_FAULTS),cresco_dtc .* ended with 1)
 
 # CI
-# The partition through placement, its equivalence to the RTL, its floorplan
-# and scan targets, and the checks on their bad inputs
+# Each product's partition through placement, its equivalence to the RTL, its
+# floorplan and scan targets, and the checks on their bad inputs
 .PHONY: ci-flow
-ci-flow: place-dtc_antenna equivalence-dtc_antenna check-floorplan-dtc_antenna test-flow-checks
+ci-flow: place-dtc_antenna equivalence-dtc_antenna check-floorplan-dtc_antenna test-flow-checks \
+  place-dtc_antenna_lags12 equivalence-dtc_antenna_lags12 check-floorplan-dtc_antenna_lags12
 
 .PHONY: FORCE
 FORCE:
