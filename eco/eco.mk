@@ -197,10 +197,14 @@ eco-pause-leave: final-release-1.3
 
 # HAND-OFF
 # The views of release 1.3, from release 1.2's partition and the ECO top,
-# into build/handoff as before
+# into build/handoff as before, then the twelve-lag derivative's from its
+# own layouts into build/handoff_lags12, each folder with its own MANIFEST
 ECO_HANDOFF_RELEASE := release 1.3, release 1.2's partition and the top after the clock ECO of eco/lane_clock.tcl
+LAGS12_HANDOFF_RELEASE := release 1.4, the twelve-lag derivative cresco_dtc_lags12 with four dtc_antenna_lags12
 
 .PHONY: handoff
 handoff: final-release-1.3
 	$(MAKE) handoff-views FLOW_BUILD=$(ECO_DIR) $(addprefix -o ,$(ECO_AS_BUILT)) \
 	  HANDOFF=$(FLOW_BUILD)/handoff HANDOFF_WORK=$(FLOW_BUILD)/handoff_work HANDOFF_RELEASE="$(ECO_HANDOFF_RELEASE)"
+	$(MAKE) handoff-views HANDOFF_TOP=cresco_dtc_lags12 HANDOFF_PARTITION=dtc_antenna_lags12 \
+	  HANDOFF=$(FLOW_BUILD)/handoff_lags12 HANDOFF_WORK=$(FLOW_BUILD)/handoff_lags12_work HANDOFF_RELEASE="$(LAGS12_HANDOFF_RELEASE)"
