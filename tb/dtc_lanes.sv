@@ -68,7 +68,18 @@ module dtc_lanes (
   logic [63:0] set_coef[8][MAX_SETS];
   realtime     last_change = -1.0;
 
+  // Timed runs compare the channelizer port later than the falling edge of
+  // the sample clock, because the port words of a routed layout reach the
+  // pins up to about 3.8 ns after the rising edge at the slow corner, inside
+  // the output budget, which counts from the lane clock at the port
+  // registers. The ADC inputs are still driven at the falling edge.
+  realtime     compare_delay = 0.0;
+
   initial begin
+    real delay_ns;
+
+    if ($value$plusargs("compare_delay_ns=%f", delay_ns))
+      compare_delay = delay_ns * 1ns;
     rst_lane_n = 1;
     adc_data = '0;
     adc_ovr = '0;
@@ -369,6 +380,8 @@ module dtc_lanes (
     int     s;
 
     drive(edge_count + 1);
+    if (compare_delay > 0.0)
+      #(compare_delay);
 
     if (measuring) begin
       measured_cycles++;
