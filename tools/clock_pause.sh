@@ -127,7 +127,7 @@ memories=RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPS
 set +e
 /usr/bin/time -f "clock_pause: %e s, %M kB" -o "$work/run.time" \
   timeout "$seconds" poppy sim -f "$work/files.f" --top clock_pause_tb --seed "$seed" --threads "$threads" \
-    --build-threads "$threads" +test="$test" "${extra[@]}" "${sweep[@]}" > "$log" 2>&1
+    --build-threads "$threads" +test="$test" +compare_delay_ns=1.5 "${extra[@]}" "${sweep[@]}" > "$log" 2>&1
 status=$?
 set -e
 cat "$work/run.time" 2>/dev/null || true

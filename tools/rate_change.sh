@@ -112,10 +112,16 @@ memories=RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPS
 } > "$work/files.f"
 
 # RUN
+# A timed run compares the channelizer port 1.5 ns after the sample clock's
+# falling edge, where the routed port paths have settled at every corner
+compare=()
+if [ -n "$sdf" ]; then
+  compare=(+compare_delay_ns=1.5)
+fi
 set +e
 /usr/bin/time -f "rate_change: %e s, %M kB" -o "$work/run.time" \
   timeout "$seconds" poppy sim -f "$work/files.f" --top "$bench_top" --seed "$seed" --threads "$threads" \
-    --build-threads "$threads" +test=rate_change > "$log" 2>&1
+    --build-threads "$threads" +test=rate_change "${compare[@]}" > "$log" 2>&1
 status=$?
 set -e
 cat "$work/run.time" 2>/dev/null || true
