@@ -317,8 +317,10 @@ module reset_timed_tb;
 
   // CALIBRATION
   // A plain write gives the timeline. A second write with the lane reset
-  // asserted just after the enable rises gives the reset's delay to the
-  // enable. The lane clock's delay to the latch comes from any edge.
+  // asserted 1 ns before the enable rises gives the reset's delay to the
+  // enable: a reset path longer than 1 ns and shorter than about a cycle
+  // lands while the enable is high. The lane clock's delay to the latch
+  // comes from any edge.
   logic [31:0] current = VALUE_A;
   bit          calibrated = 0;
 
@@ -350,9 +352,9 @@ module reset_timed_tb;
     if (u_probes.bank !== 7'(VALUE_B))
       fail($sformatf("calibration: the bank's flops hold 0x%02h after a write of 0x%02h", u_probes.bank, VALUE_B));
 
-    // reset just after the enable rises
+    // reset 1 ns before the enable rises
     request = next_request();
-    assert_at = request + gate_rise + 200;
+    assert_at = request + gate_rise - 1000;
     start_recording();
     fork
       write_at(request, VALUE_A);
