@@ -65,6 +65,43 @@ cresco_dtc_eco,setup_slack_ns,0.698937
 cresco_dtc_eco,synth_cells,12194
 cresco_dtc_eco,timed_endpoints,38735
 cresco_dtc_eco,wire_length_um,2.00797e+06
+cresco_dtc_lags12,bench_changes_with_stopped_b,12
+cresco_dtc_lags12,bench_cycles,20518
+cresco_dtc_lags12,bench_dump_half_reads,39
+cresco_dtc_lags12,bench_dump_split_rows,13
+cresco_dtc_lags12,bench_exit_settle_cycles,21
+cresco_dtc_lags12,bench_exits_with_short_period,0
+cresco_dtc_lags12,bench_lane_throughput,1
+cresco_dtc_lags12,bench_lane_transfer_cycles,10
+cresco_dtc_lags12,bench_latency_cycles,9
+cresco_dtc_lags12,bench_longest_b_stop_ns,96.3
+cresco_dtc_lags12,bench_loop_a_delay_error,2.2
+cresco_dtc_lags12,bench_loop_b_delay_error,2.2
+cresco_dtc_lags12,bench_min_output_interval_ns,7.142
+cresco_dtc_lags12,bench_rate_changes,200
+cresco_dtc_lags12,bench_restarts_on_a_within_240_ns,12
+cresco_dtc_lags12,bench_strong_a_bit_27_squares,16
+cresco_dtc_lags12,bench_strong_b_bit_27_squares,16
+cresco_dtc_lags12,bench_test_mode_exits,48
+cresco_dtc_lags12,bench_timeout_cycles,129
+cresco_dtc_lags12,bench_weak_a_shared_high_halves,12
+cresco_dtc_lags12,bench_window_end_ns,170801
+cresco_dtc_lags12,bench_window_start_ns,24260.7
+cresco_dtc_lags12,bench_zero_a_delay_error,0
+cresco_dtc_lags12,bench_zero_b_delay_error,0
+cresco_dtc_lags12,cell_area_um2,523287
+cresco_dtc_lags12,core_area_um2,5.80623e+06
+cresco_dtc_lags12,die_area_um2,5.84738e+06
+cresco_dtc_lags12,excepted_endpoints,680
+cresco_dtc_lags12,exceptions,54
+cresco_dtc_lags12,hold_slack_ns,0.069205
+cresco_dtc_lags12,max_delays_ns,7.142
+cresco_dtc_lags12,period_ns,7.142
+cresco_dtc_lags12,power_mw,115.662
+cresco_dtc_lags12,setup_slack_ns,0.314201
+cresco_dtc_lags12,synth_cells,13105
+cresco_dtc_lags12,timed_endpoints,41806
+cresco_dtc_lags12,wire_length_um,2.32869e+06
 dtc_antenna,bench_cycles,20518
 dtc_antenna,bench_lane_throughput,1
 dtc_antenna,bench_lane_transfer_cycles,10
@@ -91,3 +128,33 @@ dtc_antenna,setup_slack_ns,0.173739
 dtc_antenna,synth_cells,15546
 dtc_antenna,timed_endpoints,18262
 dtc_antenna,wire_length_um,772679
+dtc_antenna_lags12,bench_cycles,20518
+dtc_antenna_lags12,bench_dump_half_reads,39
+dtc_antenna_lags12,bench_dump_split_rows,13
+dtc_antenna_lags12,bench_lane_throughput,1
+dtc_antenna_lags12,bench_lane_transfer_cycles,10
+dtc_antenna_lags12,bench_latency_cycles,9
+dtc_antenna_lags12,bench_loop_a_delay_error,2.2
+dtc_antenna_lags12,bench_loop_b_delay_error,2.2
+dtc_antenna_lags12,bench_min_output_interval_ns,7.142
+dtc_antenna_lags12,bench_rate_changes,200
+dtc_antenna_lags12,bench_strong_a_bit_27_squares,16
+dtc_antenna_lags12,bench_strong_b_bit_27_squares,16
+dtc_antenna_lags12,bench_timeout_cycles,129
+dtc_antenna_lags12,bench_weak_a_shared_high_halves,12
+dtc_antenna_lags12,bench_window_end_ns,170801
+dtc_antenna_lags12,bench_window_start_ns,24260.7
+dtc_antenna_lags12,bench_zero_a_delay_error,0
+dtc_antenna_lags12,bench_zero_b_delay_error,0
+dtc_antenna_lags12,cell_area_um2,365792
+dtc_antenna_lags12,core_area_um2,1.05833e+06
+dtc_antenna_lags12,die_area_um2,1.07488e+06
+dtc_antenna_lags12,excepted_endpoints,0
+dtc_antenna_lags12,exceptions,8
+dtc_antenna_lags12,hold_slack_ns,0.046265
+dtc_antenna_lags12,period_ns,7.142
+dtc_antenna_lags12,power_mw,26.252
+dtc_antenna_lags12,setup_slack_ns,0.250205
+dtc_antenna_lags12,synth_cells,17436
+dtc_antenna_lags12,timed_endpoints,20644
+dtc_antenna_lags12,wire_length_um,896208
