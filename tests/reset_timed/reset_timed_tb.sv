@@ -316,11 +316,12 @@ module reset_timed_tb;
   endtask
 
   // CALIBRATION
-  // A plain write gives the timeline. A second write with the lane reset
-  // asserted 1 ns before the enable rises gives the reset's delay to the
-  // enable: a reset path longer than 1 ns and shorter than about a cycle
-  // lands while the enable is high. The lane clock's delay to the latch
-  // comes from any edge.
+  // A plain write gives the timeline. Further writes with the lane reset
+  // asserted 1, 2, ... 12 ns before the enable rises give the reset's delay
+  // to the enable, from the first one whose reset clears the enable while it
+  // is high, ahead of the latch's setup time in its cycle (release 1.3's
+  // path takes 4.8 ns at the slow corner, the derivative's about 8). The lane
+  // clock's delay to the latch comes from any edge.
   logic [31:0] current = VALUE_A;
   bit          calibrated = 0;
 
@@ -352,32 +353,36 @@ module reset_timed_tb;
     if (u_probes.bank !== 7'(VALUE_B))
       fail($sformatf("calibration: the bank's flops hold 0x%02h after a write of 0x%02h", u_probes.bank, VALUE_B));
 
-    // reset 1 ns before the enable rises
-    request = next_request();
-    assert_at = request + gate_rise - 1000;
-    start_recording();
-    fork
-      write_at(request, VALUE_A);
-      begin
-        wait_until(assert_at);
-        u_lanes.reset_assert();
-        #(reset_ns);
-        u_lanes.reset_release(0.5);
+    // reset before the enable rises, earlier by 1 ns a write
+    for (int lead = 1; lead <= 12; lead++) begin
+      request = next_request();
+      assert_at = request + gate_rise - lead * 1000;
+      start_recording();
+      fork
+        write_at(request, VALUE_A);
+        begin
+          wait_until(assert_at);
+          u_lanes.reset_assert();
+          #(reset_ns);
+          u_lanes.reset_release(0.5);
+        end
+      join
+      recording = 0;
+      current = VALUE_A;
+      if (gate_falls.size() == 0 || gate_falls[0] < assert_at) begin
+        fail($sformatf("calibration: no fall of the enable after a reset %0d ns ahead of its rise", lead));
+        return;
       end
-    join
-    recording = 0;
-    current = VALUE_A;
-    if (gate_falls.size() == 0 || gate_falls[0] < assert_at) begin
-      fail("calibration: no fall of the enable after the reset");
-      return;
-    end
-    reset_delay = gate_falls[0] - assert_at;
-    pin_delay = pin_fall - assert_at;
-    request_delay = request_fall - assert_at;
-    if (gate_falls[0] > request + first_edge + enable_cycle * PERIOD_PS + setup_ps - 100) begin
-      fail($sformatf("calibration: the reset reached the enable %0d ps after rst_lane_n, too late in its cycle",
-                     reset_delay));
-      return;
+      reset_delay = gate_falls[0] - assert_at;
+      pin_delay = pin_fall - assert_at;
+      request_delay = request_fall - assert_at;
+      if (gate_falls[0] <= request + first_edge + enable_cycle * PERIOD_PS + setup_ps - 100)
+        break;
+      if (lead == 12) begin
+        fail($sformatf("calibration: a reset 12 ns ahead of the enable's rise reached it %0d ps after rst_lane_n, too late in its cycle",
+                       reset_delay));
+        return;
+      end
     end
     u_host.lane_limit = 40;
     u_host.read(part_addr(partition, CORR_SHIFT_OFFSET), value);
