@@ -435,7 +435,11 @@ Where requests meet
        request is served after the reset.
    * - lane access while ``rst_lane_n`` is low
      - Not acknowledged, and the time-out does not count. Housekeeping
-       registers are served as usual.
+       registers are served as usual. The housekeeping side samples the
+       lane reset with two flops, so an answer already on its way may
+       still be acknowledged up to 50 ns (2.5 ``clk_hk`` cycles) after the
+       fall reaches them, which on the routed layouts is a few ns after the
+       pin (the timed runs allow 10 ns).
    * - lane access with the lane clock stopped
      - Acknowledged after 128 housekeeping cycles with read data zero, and
        ``STATUS.timeout`` is set. The transfer stays in the bridge until it

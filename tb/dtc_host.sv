@@ -31,8 +31,15 @@ module dtc_host (
   realtime hk_fall_time = 0;
   longint  hk_rise_edge = 0;
   realtime lane_fall_time = 0;
+  realtime lane_ack_grace = 50.0;
 
+  // A timed run adds the lane reset's path from its pin to the housekeeping
+  // side's synchronizer to the 50 ns below (+lane_ack_grace_ns)
   initial begin
+    real grace_ns;
+
+    if ($value$plusargs("lane_ack_grace_ns=%f", grace_ns))
+      lane_ack_grace = grace_ns;
     reg_req = 0;
     reg_write = 0;
     reg_addr = '0;
@@ -63,7 +70,7 @@ module dtc_host (
         fail($sformatf("acknowledge with no request pending (address 0x%04h)", reg_addr));
       if (hk_reset_at_edge || (!rst_hk_n && $realtime - hk_fall_time > 0.5))
         fail($sformatf("acknowledge of 0x%04h while rst_hk_n is asserted", reg_addr));
-      if (reg_addr >= 16'h1000 && !rst_lane_n && $realtime - lane_fall_time > 50.0)
+      if (reg_addr >= 16'h1000 && !rst_lane_n && $realtime - lane_fall_time > lane_ack_grace)
         fail($sformatf("acknowledge of lane address 0x%04h %0.1f ns after rst_lane_n fell",
                        reg_addr, $realtime - lane_fall_time));
       pending = 0;
