@@ -146,7 +146,7 @@ simulate() {
   /usr/bin/time -f "%e s, %M kB" -o "$run/run.time" \
     timeout "$seconds" poppy sim -f "$run/files.f" --top reset_timed_tb --seed 1 --threads "$threads" \
       --build-threads "$threads" +partition="$index" +from_ps="$from" +to_ps="$to" +step_ps="$step" \
-      +setup_ps="$setup" +hold_ps="$hold" +chunk="$chunk" +chunks="$jobs" ${sdf:+"+compare_delay_ns=1.5"} \
+      +setup_ps="$setup" +hold_ps="$hold" +chunk="$chunk" +chunks="$jobs" ${sdf:+"+compare_delay_ns=1.5"} ${sdf:+"+lane_ack_grace_ns=60"} \
       "${extra[@]}" > "$run/run.log" 2>&1
   echo $? > "$run/status"
   set -e
