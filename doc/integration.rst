@@ -355,6 +355,63 @@ extraction they agree within 1 ps on every register path, and the
 hand-off SPEF, the flow's extraction, reads up to 127 ps less setup and
 48 ps less hold than sign-off's, still with positive slack everywhere.
 
+Twelve-lag derivative (release 1.4)
+-----------------------------------
+
+``cresco_dtc_lags12`` is a separate block for a new chip, with four
+``dtc_antenna_lags12`` partitions at twelve lags (capture of +-6 samples)
+and a 512-word dump store in each. Its ports, clocks, modes, resets, port
+budgets and start-up order are those above, and the interface note's own
+section gives what differs at the registers. What a chip must know:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative
+     - release 1.3
+   * - module names in every view
+     - ``cresco_dtc_lags12``, ``dtc_antenna_lags12``
+     - ``cresco_dtc``, ``dtc_antenna``
+   * - outline
+     - 2,961.60 x 1,974.40 um (1.500:1), keep-out 200 x 200 um at the
+       north-east corner
+     - 2,780.16 x 1,853.44 um
+   * - scan
+     - ``scan_in[35:0]``, ``scan_out[35:0]``: chains 0 to 23 through the
+       partitions (526 or 527 flops), 24 to 34 the top's lane chains (543
+       or 544), 35 the housekeeping chain (135)
+     - 35 chains, at most 547 flops
+   * - ``ID`` / ``CONFIG``
+     - ``0x44544302`` / ``LAGS`` = 12 at bits 4:0
+     - ``0x44544301`` / 0 (unmapped)
+   * - dump store
+     - local ``0x200`` + *w*, 512 words, 21 slots of 24, 20 complete
+       integrations
+     - local ``0x100`` + *w*, 256 words, 12 slots of 20, 11 complete
+   * - power, bench workload, typical corner
+     - 115.66 mW the chip, 26.25 mW a partition
+     - 106.04 mW, 23.96 mW
+   * - static IR drop (ideal supplies on each level's own pins)
+     - partition 0.043%, top 0.073%
+     - 0.04%, 0.08%
+   * - lane-clock insertion, skew, mode matching (slow)
+     - see the README's table for the derivative
+     - 2.73 ns, 0.349 ns, 1 ps
+
+* The supply straps, routing layers, pin edges and keep-out rules are
+  those of release 1.3, on the larger outline.
+* The lane reset reaches the partitions later than in release 1.3: 6.43 ns
+  after ``rst_lane_n`` at the slow corner, against 2.59 ns. Its assertion
+  is asynchronous and untimed, and the block needs only the 100-ns minimum
+  reset; a chip must not expect the lane logic to stop within a few
+  nanoseconds of the pin.
+* ``make handoff`` builds the derivative's views into
+  ``build/handoff_lags12/`` with their own MANIFEST, under the same file
+  names as above with the derivative's module names. The residual window
+  of *Open items* applies to the derivative's clock switch as well, which
+  is release 1.3's RTL; it was not measured on the derivative's layout.
+
 Open items
 ----------
 
