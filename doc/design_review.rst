@@ -25,8 +25,9 @@ plan with its derivative section, and hunted what breaks when ``LAGS``
 goes from 10 to 12 with a larger dump store (D1 to D5).
 The plan carries every
 fix below. Bench runs are named by
-their plusargs, and the project's own scripts marked as planned do not
-exist yet.
+their plusargs. The first review's rows marked planned name scripts that
+were planned then and have since been written (the scan flush, the
+floorplan check and the clock measures).
 
 .. list-table::
    :header-rows: 1
@@ -448,8 +449,9 @@ exist yet.
        pin, at the pin's slew, with the constraints' 5% late derate), and
        no change may take a sink beyond 30 ps or further beyond it than it
        started. The flow's swap step (``flow/cresco_dtc/duty_chains.tcl``)
-       keeps the error, since release 1.2 is rebuilt byte for byte; the
-       next new layout of the top takes the signed range there.
+       keeps the error, since release 1.2 is rebuilt byte for byte. The
+       derivative's own swap step (``flow/cresco_dtc_lags12/``) counts the
+       view's signed offset.
      - ``make clock-measures`` on release 1.3 (``make eco-checks``):
        39 and 40 ps in release 1.2, 32 and 32 ps after the ECO
    * - W2
@@ -589,11 +591,13 @@ exist yet.
        behind ``dtc_sram_1p_512x32``. The bit mask selects the half that a
        write takes, and the registered low address bit selects the half
        that a read returns. No timing exception.
-     - sign-off setup at the slow corner in func_a on
-       ``dtc_antenna_lags12`` (planned); the derivative's bench: host reads
-       of both halves of every word of a slot, and a dump write of one
-       half that leaves the other half as it was, against the model
-       (planned)
+     - sign-off ``slack`` of ``dtc_antenna_lags12``: setup +0.250 ns at
+       the slow corner in func_a; the derivative's bench (``+test=loop_a``,
+       ``+test=loop_b``: every word of slots 1 to 13 at the 24-word stride
+       against the model; ``+test=registers``: reads aimed between the two
+       half-writes of a row, and the ring's 20 integrations past its wrap),
+       which fails on a write that also takes the other half
+       (``make bench-faults-lags12``)
    * - D2
      - Delaying the reference one sample more for twelve lags contradicts
        the built alignment, in which the partition's lane line already
@@ -607,8 +611,10 @@ exist yet.
        lane and +6 and -6 captured, in both modes, and a reference one
        sample late moving every lane by +62 to +65/64; the cases
        ``tests/cases/lags12`` (``zero_a``, ``zero_b``, ``loop_a``,
-       ``loop_b``), held by ``make check-cases``; the derivative's bench
-       runs of those cases (planned)
+       ``loop_b``), held by ``make check-cases``; the derivative's bench,
+       ``+test=loop_a`` and ``+test=loop_b`` (delay error 2.2/64 after
+       capture, 0 in the residual-0 cases), which fails on a reference one
+       sample late (``make bench-faults-lags12``)
    * - D3
      - About 6,100 top flops, less the switch and the housekeeping chain,
        leave about 589 a chain on ten lane chains, under 600 but past the
@@ -617,9 +623,10 @@ exist yet.
      - Eleven lane chains and one housekeeping chain (``SCAN_TOP`` = 12,
        ``S`` = 36), at most 560 flops a chain, fixed at the first
        synthesis.
-     - floorplan and scan check in CI on the derivative's levels
-       (planned); scan flush script through every chain of the
-       derivative's routed netlists (planned)
+     - floorplan and scan check in CI on the derivative's partition and
+       in ``make signoff`` on both levels; ``make
+       scan-flush-dtc_antenna_lags12`` and ``scan-flush-cresco_dtc_lags12``
+       (6 chains of 526 or 527 flops, 36 at the top of at most 544)
    * - D4
      - A 1,420 x 725 um partition with the built channels and the
        417.88-um band gives a 2,929 x 1,928 um die, 1.520:1, which widening
@@ -628,9 +635,11 @@ exist yet.
      - Partition width 1.5 H + 313.5 um, about 1,430 x 745 um, and a die
        of about 2,950 x 1,967 um at 1.5:1, derived again from the first
        synthesis.
-     - floorplan check script on the derivative: outline ratio, channels,
-       keep-out, and 53 +- 2% utilization on the routed partition
-       (planned)
+     - ``make check-floorplan-final-cresco_dtc_lags12`` and
+       ``-dtc_antenna_lags12``: 2,961.60 x 1,974.40 um (1.500:1),
+       channels, keep-out; 52.5% utilization on the routed partition
+       (sign-off ``placement``); the ``die_area_um2`` goals of both
+       derivative configurations
    * - D5
      - ``ID`` stays the same while the slot layout changes (24 words a
        slot, 21 slots). A host that uses release 1.3's layout reads lane
@@ -639,8 +648,9 @@ exist yet.
      - The derivative's ``ID`` reads ``0x44544302``, and ``CONFIG``
        (``0x0004``) gives ``LAGS``. Release 1.3 reads 0 there.
      - ``+test=registers`` on release 1.3 (``0x0004`` reads 0); the
-       derivative's bench: ``ID`` and ``CONFIG`` read back, and a slot
-       read at the 24-word stride against the model (planned)
+       derivative's bench: ``ID`` checked after every reset and ``CONFIG``
+       read back in ``+test=registers``, slots read at the 24-word stride
+       against the model in the loop runs
 
 The first review also recomputed the partition area at 53%, the fit of
 both partition SRAMs, the SRAM read margin, the lag multiply-accumulate
