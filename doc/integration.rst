@@ -396,7 +396,7 @@ section gives what differs at the registers. What a chip must know:
      - partition 0.043%, top 0.073%
      - 0.04%, 0.08%
    * - lane-clock insertion, skew, mode matching (slow)
-     - see the README's table for the derivative
+     - 2.93 ns, 0.333 ns, 13 ps
      - 2.73 ns, 0.349 ns, 1 ps
 
 * The supply straps, routing layers, pin edges and keep-out rules are
@@ -408,9 +408,17 @@ section gives what differs at the registers. What a chip must know:
   nanoseconds of the pin.
 * ``make handoff`` builds the derivative's views into
   ``build/handoff_lags12/`` with their own MANIFEST, under the same file
-  names as above with the derivative's module names. The residual window
-  of *Open items* applies to the derivative's clock switch as well, which
-  is release 1.3's RTL; it was not measured on the derivative's layout.
+  names as above with the derivative's module names.
+* The residual window of *Open items* applies to the derivative's clock
+  switch, which is release 1.3's RTL. On the derivative's layout it lies
+  142 to 203 ps after the clear at the slow corner (70 ps wide) and 29 to
+  50 ps at the fast corner (30 ps wide), and the same rule for restarting
+  a stopped sample clock holds.
+* The ADC port registers' mean lane-clock arrival is 2.855 ns (func_a)
+  and 2.868 ns (func_b) after the sample-clock edge at the slow corner,
+  1.757 and 1.764 ns typical, 1.155 and 1.159 ns fast, with 13 ps between
+  the modes at the worst register (slow). Insertion, skew and distortion
+  are in the README's table for the derivative.
 
 Open items
 ----------

@@ -127,5 +127,8 @@ What this leaves
   before detailed routing, which then routed without a violation
   (*Twelve-lag top and its lane clock*). Clearing it needs the
   partition's bus pins nearer the central channel, a change of the plan.
-* ``clock-pause-leave`` (the residual window) was not run on the
-  derivative.
+* ``clock-pause-leave`` (the residual window, outside ``make signoff`` as
+  for release 1.3) on the derivative's layouts: the window lies 142 to
+  202 ps after the clear leaving A and 143 to 203 ps leaving B at the slow
+  corner (70 ps wide), 29 to 50 ps at the fast corner (30 ps wide), with no
+  lane-clock phase under 3.5 ns; it joins the row in ``signoff/pending``.
