@@ -720,6 +720,17 @@ have no global route, so overflow and DRC counts are not measured there
      - 19,149
      - 523,287
      - *Twelve-lag top and its lane clock*
+   * - r14-1
+     - ``df47459``
+     - both products
+     - ``make signoff --release`` on an empty build folder: SIGNOFF PASS for all five configurations, every script passed on releases 1.2, 1.3 and the derivative, release 1.3 byte for byte
+     - +0.314 / 0 (sign-off, derivative top)
+     - +0.069 (sign-off, derivative top)
+     - \-
+     - 0
+     - 19,149 (derivative top)
+     - 523,287 (derivative top)
+     - *Twelve-lag derivative: sign-off and the timed checks*
 
 Other records:
 
@@ -728,6 +739,16 @@ Other records:
   outline by its rule, the global-route overflow and its causes, the lane
   clock's tree built for skew and distortion in the flow, and the flat clock
   figures.
+* *First synthesis of the twelve-lag derivative*: both levels' cells,
+  flops and area against the plan's estimates, the scan arithmetic, and the
+  proof that release 1.3's synthesized netlists stay byte for byte.
+* *Project scripts on the twelve-lag derivative's first layouts*: every
+  script on the first layouts and the three timed runs that failed at the
+  slow corner.
+* *Twelve-lag derivative: sign-off and the timed checks*: the derivative's
+  whole sign-off runs, the bench assumptions behind the three timed
+  failures and their fixes, the residual window on its layouts, and the
+  release run (r14-1).
 
 * *Power and area recovery*: release 1.2's analysis of release 1.1's power
   and cells, the flow's changes by cause in two rounds, the trial layouts

@@ -9,15 +9,34 @@ frame of 4,096 samples steers each delay with a proportional-integral loop
 on the correlation envelope. It runs in two modes, with a 140 MHz or a
 112 MHz sample clock, on one layout. The top `cresco_dtc` holds four
 identical hardened partitions `dtc_antenna` (two lanes each) and five SRAMs;
-each partition holds two.
+each partition holds two. A derivative at twelve lags, `cresco_dtc_lags12`
+with four `dtc_antenna_lags12`, captures +-6 samples with a 512-word dump
+store in each partition, and builds from the same checkout.
 
 ![Top level, routed](doc/images/cresco_dtc_routed.png)
 
-The routed partition is in `doc/images/dtc_antenna_routed.png`.
+The routed partition is in `doc/images/dtc_antenna_routed.png`; the
+derivative's routed levels in `doc/images/cresco_dtc_lags12_routed.png`
+and `doc/images/dtc_antenna_lags12_routed.png`.
 
 ## Status
 
-**Signed off: release 1.3** (releases 1.2 and 1.1 before it).
+**Signed off: release 1.4**, which is release 1.3 unchanged and the
+twelve-lag derivative beside it (releases 1.2 and 1.1 before them).
+
+The release run, `make signoff SIGNOFF_FLAGS=--release` at commit
+`df47459` on an empty build folder (80 minutes), gave SIGNOFF PASS for
+`dtc_antenna` (31 checks), `cresco_dtc` (32), `cresco_dtc_eco` (32),
+`dtc_antenna_lags12` (30) and `cresco_dtc_lags12` (31), with `lock`,
+`goals`, `record` and, for the ECO, `frozen` passing, and every project
+script passed on both products' layouts. `make check-release-1.3` found
+release 1.3's synthesized netlists, final DEFs and netlists byte for byte
+those of its release run (the GDS files but for the dates of their
+records), so release 1.3 stands as released. The derivative's main figures
+were recorded into `runs/signoff.csv` by whole runs with `--record` at
+`afbf298` on the same layouts (run record *Twelve-lag derivative: sign-off
+and the timed checks*). Its figures are in the table *Twelve-lag
+derivative (release 1.4)* below; the rest of this section is release 1.3's.
 
 Release 1.3 is a clock ECO of the top on release 1.2's routed database,
 which leaves the partition and every other cell of the top where they
@@ -108,6 +127,54 @@ passes only on a full proof, and `make signoff` runs it on both final
 netlists, so the FIR products have a full proof at sign-off (verification
 notes, *Equivalence*).
 
+### Twelve-lag derivative (release 1.4)
+
+`cresco_dtc_lags12` and `dtc_antenna_lags12`, laid out anew (plan,
+*Derivative with twelve lags*; review rows D1 to D5), with the same limits.
+Figures from the release run at `df47459` (sign-off runs and `make
+signoff-scripts-lags12` into `build/checks_lags12`).
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| lane throughput | 1.0 sample per lane per cycle | 1.0 | bench `+test=workload` |
+| latency beyond the programmed delay | at most 11 cycles | 9 cycles | bench `+test=latency` |
+| loop capture and convergence | +-6 samples, both modes | captured from +6 and -6 in both modes, delay error 2.2/64 sample; residual 0 held at 0 in every lane | bench `+test=loop_a`, `+test=loop_b`; `make model` |
+| complete integrations in the dump store | at least 10 | 20 (21 slots of 24 words), read back past the ring's wrap | bench `+test=registers` |
+| dump store on the 1P 256x64 (review D1) | setup met in func_a at slow, no exception | partition setup +0.250 ns at sign-off; both halves of a row read between their two writes | sign-off, bench `+test=registers` |
+| `ID` and `CONFIG` (review D5) | own `ID`, `LAGS` readable | `0x44544302`, `CONFIG` = 12 | bench |
+| lane-clock pulse over 200 rate changes | none under 3.5 ns | RTL: none (assertions); netlists, zero delay: 3.571 ns; with the timer's SDF: 3.552 ns at the switch and 3.532 ns at the `lane_clk` pins (slow), 3.550 ns (fast) | `make rate-change-rtl`, `rate-change-netlist`, `rate-change-sdf` (derivative list) |
+| partition timing, slow / fast | setup and hold met | +0.250 ns / +0.046 ns at sign-off | sign-off runs |
+| top timing, slow / fast | setup and hold met | +0.314 ns / +0.069 ns at sign-off | sign-off runs |
+| flat timing, both levels | setup and hold met | func_a +0.171 ns / +0.040 ns, func_b +1.957 / +0.040, shift +5.784 / +0.040 | `make flat-timing` (derivative list) |
+| lane-clock pulse at every clock pin | at least 3.5 ns high and low | slack +0.024 ns flat (func_a, slow), +0.042 (fast) | `make flat-timing` |
+| lane-clock insertion from either port | at most 5.1 ns | 2.93 ns (slow), 1.80 (typical), 1.18 (fast) | `make clock-measures` (derivative list) |
+| skew across partitions and top | at most 0.6 ns | 0.333 ns (slow), 0.193 (typical), 0.118 (fast) | `make clock-measures` |
+| mode matching at the ADC port registers | at most 150 ps | 13 ps (slow), 7 (typical), 5 (fast) | `make clock-measures` |
+| duty-cycle distortion, slow | under 60 ps | 46 ps (both modes); 56 ps for the partition alone | `make clock-measures` |
+| outline | 1.5:1, 200 x 200 um keep-out | 2,961.60 x 1,974.40 um (1.500:1), keep-out empty on every layer; the `die_area_um2` goals hold (1,074,880 and 5,847,384 um2) | floorplan check, sign-off `goals` |
+| partition utilization | 53 +- 2% | 52.5% routed (1,436.16 x 748.44 um) | sign-off run |
+| scan chains | at most 600 flops (plan: 560) | partition 6 chains of 526 or 527, top 36 chains of at most 544; the flush passes through all of them | `make scan-flush-dtc_antenna_lags12`, `scan-flush-cresco_dtc_lags12` |
+| test-mode exit, selected-clock pause, lane reset in a `CORR_SHIFT` write | as release 1.3 | pass at slow and fast | `make test-exit-sdf`, `clock-pause-selected`, `reset-timed` (derivative list) |
+| no control output unknown after reset | four-state run | passes on the RTL and both routed netlists | `make xcheck` (derivative list) |
+| final netlists equal to the RTL | full proof | both proved | `make equivalence-final-LEVEL` |
+| static IR drop | 2.0% partition, 1.0% top | 0.043% and 0.073% (ideal supplies on each level's own supply pins) | sign-off runs |
+| power on the bench's workload | (none) | 26.25 mW a partition, 115.66 mW the chip (typical) | sign-off runs |
+| cells | plan: 17,700 a partition, 12,800 the top, synthesized | 17,436 and 13,105 synthesized (82,849 for the chip); 20,303 and 19,149 routed (100,361) | sign-off runs, `make cell-census` |
+| flops | plan: 3,150 and 6,100 | 3,159 and 6,166 | first synthesis |
+| coverage | 90% of lines and branches | partition 99.5% / 99.3%, top 99.5% / 99.1% | sign-off runs |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 19 of 20, top 28 of 30 and 18 of 20; the survivors are release 1.3's, argued in `tb/README.rst` | sign-off runs |
+
+Open on the derivative: the residual window of leaving a restarting clock
+(the clock switch is release 1.3's; 142 to 203 ps after the clear at the
+slow corner, 29 to 50 ps at the fast one, in `signoff/pending`), the top's global route, which left 25 tracks of overflow on 25
+gcell edges before a clean detailed route, and the lane reset's assertion
+path of 6.43 ns to the partitions at the slow corner (untimed, reported in
+the integration notes). The three timed scripts that first failed on the
+derivative failed on assumptions of the benches, which now compare the
+channelizer port later in timed runs, calibrate the reset's path for its
+length and allow for the reset's path to the housekeeping synchronizer
+(run record *Twelve-lag derivative: sign-off and the timed checks*).
+
 ### Power and area against release 1.1
 
 Release 1.3's ECO moves the chip's power from 106.02 to 106.04 mW (clock
@@ -178,15 +245,17 @@ the top come to 90,041 routed cells in release 1.2 (90,053 in release 1.3), and 
 
 ## Releases
 
-| item | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
-| --- | --- | --- | --- | --- |
-| commit | `99865ea` (the `--record` runs at `f94f93c` on the same layouts) | `8e16cac` (the `--record` run at `f50fbf7` on the same layouts) | `8563fd5` (its layouts byte for byte those of `fbbd92d`) | `cbad00f` |
-| what changed | a clock ECO of the top on release 1.2's routed database (`eco/lane_clock.tcl`, review rows W1 to W3, X1 to X7): skew 0.349 ns, mode matching 1 ps; the bench's runs for the mutants that release 1.2's bench left (`strong`, `weak`, a reset in a waiting dump-store read) and the timed lane reset in a `CORR_SHIFT` write (review V2); the partition unchanged | clock gating of the banks that hold, a new layout of both levels for power and area, pin-compatible with release 1.1 (`[frozen]` on its final DEFs), equivalence on the final netlists | the clock switch's sequencer, test-mode hold and clears (review rows U2 to U8), as a functional ECO on release 1.0's routed top, and 132 spare cells; the partition unchanged | first release |
-| run | `make signoff SIGNOFF_FLAGS=--release` on a clean build folder, after the sign-off runs with `--record`, then `make handoff`, beside the locked limits | `make signoff SIGNOFF_FLAGS=--release`, after `make signoff SIGNOFF_FLAGS=--record`, then `make handoff`, on the checkout beside the locked limits | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits | the same |
-| `dtc_antenna` | SIGNOFF PASS, 31 checks (rebuilt, levels and faults not applicable); release 1.2's layout byte for byte | SIGNOFF PASS, 31 checks (rebuilt, levels and faults not applicable); frozen on release 1.1: ports, pins, pin order and outline unchanged, 3,087 cells added, 3,495 removed, 14,968 moved, 21,280 nets rerouted | SIGNOFF PASS, 30 checks (frozen, rebuilt, levels and faults not applicable); layout equal to release 1.0's | SIGNOFF PASS, 30 checks |
-| `cresco_dtc` | release 1.2's top, rebuilt byte for byte: SIGNOFF PASS, 32 checks; `cresco_dtc_eco`, the release 1.3 top: SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.2's final DEF with ports, pins, pin order, outline, logic and placement kept: 12 cells added, 0 removed, 5 resized, 3 moved, 103 nets rerouted | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.1 as the partition: 5,320 cells added, 6,498 removed, 11,745 moved, 24,054 nets rerouted | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.0: 227 cells added, 41 removed, 0 moved, 313 nets rerouted | SIGNOFF PASS, 31 checks |
-| project scripts | all passed on both releases' layouts, with the timed lane reset | all passed | all passed, with the test-mode exit and selected-clock pause runs | all passed |
-| open items | the residual window of leaving a restarting clock, in `signoff/pending` | the same | the same | none in `signoff/pending`; U2 and U3 were weaknesses without a test |
+| item | release 1.4 | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
+| --- | --- | --- | --- | --- | --- |
+| commit | `df47459` (the `--record` runs of the derivative at `afbf298` on the same layouts) | `99865ea` (the `--record` runs at `f94f93c` on the same layouts) | `8e16cac` (the `--record` run at `f50fbf7` on the same layouts) | `8563fd5` (its layouts byte for byte those of `fbbd92d`) | `cbad00f` |
+| what changed | the twelve-lag derivative `cresco_dtc_lags12` / `dtc_antenna_lags12` beside release 1.3 (review rows D1 to D5): a 512-word dump store on the 1P 256x64, `ID` and `CONFIG`, a new layout of both levels with the lane clock built for skew, mode matching and distortion in the flow (review W1's fix in its swap step); the scripts' report summaries under `pipefail`; release 1.3 unchanged | a clock ECO of the top on release 1.2's routed database (`eco/lane_clock.tcl`, review rows W1 to W3, X1 to X7): skew 0.349 ns, mode matching 1 ps; the bench's runs for the mutants that release 1.2's bench left (`strong`, `weak`, a reset in a waiting dump-store read) and the timed lane reset in a `CORR_SHIFT` write (review V2); the partition unchanged | clock gating of the banks that hold, a new layout of both levels for power and area, pin-compatible with release 1.1 (`[frozen]` on its final DEFs), equivalence on the final netlists | the clock switch's sequencer, test-mode hold and clears (review rows U2 to U8), as a functional ECO on release 1.0's routed top, and 132 spare cells; the partition unchanged | first release |
+| run | `make signoff SIGNOFF_FLAGS=--release` on a clean build folder, after the derivative's sign-off runs with `--record`, then `make handoff`, beside the locked limits | `make signoff SIGNOFF_FLAGS=--release` on a clean build folder, after the sign-off runs with `--record`, then `make handoff`, beside the locked limits | `make signoff SIGNOFF_FLAGS=--release`, after `make signoff SIGNOFF_FLAGS=--record`, then `make handoff`, on the checkout beside the locked limits | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, on a clean checkout beside the locked limits | the same |
+| `dtc_antenna` | release 1.3's, byte for byte: SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks (rebuilt, levels and faults not applicable); release 1.2's layout byte for byte | SIGNOFF PASS, 31 checks (rebuilt, levels and faults not applicable); frozen on release 1.1: ports, pins, pin order and outline unchanged, 3,087 cells added, 3,495 removed, 14,968 moved, 21,280 nets rerouted | SIGNOFF PASS, 30 checks (frozen, rebuilt, levels and faults not applicable); layout equal to release 1.0's | SIGNOFF PASS, 30 checks |
+| `cresco_dtc` | release 1.3's tops, byte for byte: SIGNOFF PASS, 32 checks each (`cresco_dtc`, `cresco_dtc_eco`) | release 1.2's top, rebuilt byte for byte: SIGNOFF PASS, 32 checks; `cresco_dtc_eco`, the release 1.3 top: SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.2's final DEF with ports, pins, pin order, outline, logic and placement kept: 12 cells added, 0 removed, 5 resized, 3 moved, 103 nets rerouted | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.1 as the partition: 5,320 cells added, 6,498 removed, 11,745 moved, 24,054 nets rerouted | SIGNOFF PASS, 32 checks (rebuilt and faults not applicable); frozen on release 1.0: 227 cells added, 41 removed, 0 moved, 313 nets rerouted | SIGNOFF PASS, 31 checks |
+| `dtc_antenna_lags12` | SIGNOFF PASS, 30 checks (frozen, rebuilt, levels and faults not applicable), a new layout | - | - | - | - |
+| `cresco_dtc_lags12` | SIGNOFF PASS, 31 checks (frozen, rebuilt and faults not applicable), a new layout | - | - | - | - |
+| project scripts | all passed on both products' layouts, with `check-release-1.3` | all passed on both releases' layouts, with the timed lane reset | all passed | all passed, with the test-mode exit and selected-clock pause runs | all passed |
+| open items | the residual window, in `signoff/pending`; the derivative's 25 tracks of global-route overflow before a clean detailed route | the residual window of leaving a restarting clock, in `signoff/pending` | the same | the same | none in `signoff/pending`; U2 and U3 were weaknesses without a test |
 
 `make release-1.1` rebuilds release 1.1 from its commit in a work tree of
 its own under `build/release_1_1/`, with its own flow (which builds release
@@ -204,10 +273,13 @@ clock ECO to it. The run records *Functional ECO of the clock switch
 ## Running it
 
 The test command is `make ci` (what `.ci/run` calls). It regenerates the
-reference cases and checks them against the committed ones, runs the
-sign-off command's lock, design, bench, mutant and coverage checks at both
-levels (coverage since RTL freeze), takes the partition through global placement with its placed-design, equivalence and
-floorplan checks, and runs the early sign-off checks.
+reference cases of both products and checks them against the committed
+ones, runs the sign-off command's lock, design, bench, mutant and coverage
+checks at all four levels (release 1.3's and the derivative's), takes both
+products' partitions through global placement with their placed-design,
+equivalence and floorplan checks, and runs the early sign-off checks of
+all four levels. On a clean clone with an empty home it passed at
+`df47459` in 22 minutes while the release run shared the machine.
 
 Other targets:
 
@@ -246,10 +318,21 @@ Other targets:
   `RESET_TIMED_TOP_DIR` and `RESET_TIMED_PARTITION_DIR` (another build, or
   the top's ECO, with `RESET_TIMED_OUT` for a folder of its own);
   `make reset-timed-faults`: its bad input.
-- `make signoff`: both levels from the checkout to GDS and the clock ECO
-  of release 1.3, the sign-off command on each level and on the ECO
-  (`signoff/cresco_dtc_eco.toml`), then the project's own checks on the
-  final layouts and netlists of both releases (`make signoff-scripts`). `SIGNOFF_FLAGS=--record` renews
+- `make signoff`: both products' levels from the checkout to GDS and the
+  clock ECO of release 1.3, the sign-off command on each of the five
+  configurations (`signoff/cresco_dtc_eco.toml` for the ECO), then the
+  project's own checks on the final layouts and netlists of releases 1.2,
+  1.3 and the derivative (`make signoff-scripts`), with
+  `make check-release-1.3` holding release 1.3 to its release run's
+  digests (`runs/release_1_3_layouts.txt`).
+- The derivative: `make final-dtc_antenna_lags12`, `make
+  abstract-dtc_antenna_lags12`, `make final-cresco_dtc_lags12
+  views-cresco_dtc_lags12` build it; `make signoff-scripts-lags12` runs
+  the project's checks on it into `build/checks_lags12` (a single check
+  with `PARTITION=dtc_antenna_lags12 TOP=cresco_dtc_lags12
+  CHECKS_FOLDER=checks_lags12`), `make signoff-rtl-lags12` those that
+  need only the RTL, and `make bench-faults-lags12` its bench's bad
+  inputs. `SIGNOFF_FLAGS=--record` renews
   `runs/signoff.csv` after a change that moves the main figures.
 - `make xcheck`, `make scan-flush-LEVEL`, `make clock-measures`,
   `make flat-timing`, `make rate-change-netlist`,
@@ -270,7 +353,8 @@ Other targets:
   `make check-release-1.2` holds both rebuilt levels to the release 1.2
   run's digests (`runs/release_1_2_layouts.txt`).
 - `make handoff`, after `make signoff`: the hand-off views of release 1.3
-  (the partition and the ECO top) in `build/handoff/`, with `build/handoff/MANIFEST` (sizes
+  (the partition and the ECO top) in `build/handoff/`, and the
+  derivative's in `build/handoff_lags12/`, each with its own `MANIFEST` (sizes
   and SHA-256 digests): GDS with the SRAMs and partitions merged, LEF
   abstracts with the keep-out free, timing models of each mode (func_a,
   func_b, shift) at slow, typical and fast, netlists (logic only, for
