@@ -175,6 +175,14 @@ channelizer port later in timed runs, calibrate the reset's path for its
 length and allow for the reset's path to the housekeeping synchronizer
 (run record *Twelve-lag derivative: sign-off and the timed checks*).
 
+The derivative's partition, top and dump store (`rtl/*_lags12.sv`,
+`rtl/dtc_dump_store_512x32.sv`) and several of its top's flow scripts
+(`flow/cresco_dtc_lags12/`) are forks of release 1.3's files, which the
+duplicates tool lists pair by pair: release 1.3 must build byte for byte,
+and a generate block or a shared script would rename its cells or change
+its flow's keys (plan, *Derivative with twelve lags*). Folding them
+together is left for a release that lays out the base again.
+
 ### Power and area against release 1.1
 
 Release 1.3's ECO moves the chip's power from 106.02 to 106.04 mW (clock
