@@ -408,7 +408,10 @@ section gives what differs at the registers. What a chip must know:
   nanoseconds of the pin.
 * ``make handoff`` builds the derivative's views into
   ``build/handoff_lags12/`` with their own MANIFEST, under the same file
-  names as above with the derivative's module names.
+  names as above with the derivative's module names. In the release 1.4
+  run (``df47459``) the top's GDS digest begins ``8a5b66c3`` and its
+  netlist's ``1b406621``; release 1.3's netlist there is still
+  ``9d8c14e1``.
 * The residual window of *Open items* applies to the derivative's clock
   switch, which is release 1.3's RTL. On the derivative's layout it lies
   142 to 203 ps after the clear at the slow corner (70 ps wide) and 29 to
