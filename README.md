@@ -287,7 +287,8 @@ checks at all four levels (release 1.3's and the derivative's), takes both
 products' partitions through global placement with their placed-design,
 equivalence and floorplan checks, and runs the early sign-off checks of
 all four levels. On a clean clone with an empty home it passed at
-`df47459` in 22 minutes while the release run shared the machine.
+`db725a5` in 18 minutes (and at `df47459` in 22 minutes while the release
+run shared the machine).
 
 Other targets:
 
