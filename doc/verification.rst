@@ -763,3 +763,93 @@ fast corner, and the narrowest lane-clock pulse has +0.031 ns of slack
 (func_a, slow) and +0.047 ns (fast). Every bad input of both checks failed
 as it must on the same layouts before the clean run
 (``make test-clock-measures-cresco_dtc``, ``make test-flat-timing``).
+
+Make targets
+------------
+
+``make ci`` runs the continuous-integration checks and ``make signoff``
+the whole sign-off (README). The targets below run one step or check on
+its own. In the flow's targets ``LEVEL`` is ``dtc_antenna``,
+``cresco_dtc``, ``dtc_antenna_lags12`` or ``cresco_dtc_lags12``. The
+project's own checks run on release 1.3's levels, and on the derivative's
+with ``PARTITION=dtc_antenna_lags12 TOP=cresco_dtc_lags12
+CHECKS_FOLDER=checks_lags12``. The release notes give the targets that
+build and check earlier releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+   * - ``make cases``, ``make model``
+     - The reference model's cases and its loop study.
+   * - ``make place-LEVEL``, ``make picture-LEVEL``, ``make
+       picture-routed-LEVEL``
+     - The flow through global placement, and a picture of the placed or
+       the routed level.
+   * - ``make equivalence-LEVEL``, ``make equivalence-final-LEVEL``
+     - The equivalence job on the placed and on the final netlist against
+       the RTL, passing only on a full proof (``make
+       test-equivalence-final`` is its bad input).
+   * - ``make check-floorplan-LEVEL``, ``make early-LEVEL``
+     - The floorplan and scan check on the placed design, and the
+       sign-off command's early checks.
+   * - ``make function-LEVEL``
+     - The sign-off command's lock, design, bench, mutant and coverage
+       checks.
+   * - ``make final-dtc_antenna``, ``make abstract-dtc_antenna``, ``make
+       final-cresco_dtc``
+     - The flow to GDS, with the partition's views for the top in between.
+   * - ``make eco-LEVEL``
+     - The ECO stage on the routed database, which ``make final-LEVEL``
+       runs too. It repairs what the extracted wires break and then shares
+       the tie cells of the memories' and partitions' pins, which the
+       router's repairs gave one each, and passes the database on unchanged
+       when neither is needed.
+   * - ``make final-dtc_antenna_lags12``, ``make
+       abstract-dtc_antenna_lags12``, ``make final-cresco_dtc_lags12
+       views-cresco_dtc_lags12``
+     - The derivative's flow to GDS and its views.
+   * - ``make signoff-scripts``
+     - The project's own checks on the final layouts and netlists of
+       releases 1.2 and 1.3, as ``make signoff`` runs them.
+   * - ``make signoff-scripts-lags12``
+     - The same on the derivative, into ``build/checks_lags12``.
+   * - ``make signoff-rtl-lags12``, ``make bench-faults-lags12``
+     - The derivative's checks that need only the RTL, and its bench's bad
+       inputs.
+   * - ``make xcheck``, ``make scan-flush-LEVEL``
+     - The four-state reset check and the scan shift flush.
+   * - ``make clock-measures``, ``make flat-timing``
+     - The clock tree measures and flat timing (*Running the checks*).
+   * - ``make rate-change-netlist``, ``make rate-change-sdf``
+     - The 200 rate changes on the routed netlists, with zero delay and
+       with the timer's delays at the slow and fast corners.
+   * - ``make check-floorplan-final-LEVEL``
+     - The floorplan check on the final layout.
+   * - ``make test-exit-rtl``, ``make test-exit-sdf``
+     - Leaving test mode with every clock running, on the RTL and on the
+       timed netlists.
+   * - ``make clock-pause-selected``, ``make clock-pause-leave``
+     - Sample-clock pauses on the timed netlists.
+   * - ``make reset-timed`` (``reset-timed-slow``, ``reset-timed-fast``)
+     - ``rst_lane_n`` swept across the setup window of the ``CORR_SHIFT``
+       gate latch in each cycle of a ``CORR_SHIFT`` write, on the timed
+       netlists of ``RESET_TIMED_TOP_DIR`` and
+       ``RESET_TIMED_PARTITION_DIR`` (another build, or the top's ECO, with
+       ``RESET_TIMED_OUT`` for a folder of its own).
+   * - ``make power-breakdown``
+     - Power by class and flops by unit from each level's sign-off power
+       table (``scripts/power_breakdown.py``).
+   * - ``make cell-census``
+     - Cells by cause on the routed layouts.
+   * - ``make test-clock-measures-LEVEL``, ``make test-flat-timing``,
+       ``make xcheck-faults``, ``make scan-flush-faults-dtc_antenna``,
+       ``make rate-change-faults``, ``make rate-change-sdf-faults``,
+       ``make test-exit-faults``, ``make clock-pause-faults``, ``make
+       reset-timed-faults``, ``make power-breakdown-faults``, ``make
+       test-flow-checks-cresco_dtc``
+     - The same checks on their bad inputs.
+
+``SIGNOFF_FLAGS=--record`` on ``make signoff`` renews ``runs/signoff.csv``
+after a change that moves the main figures.
