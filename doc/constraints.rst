@@ -41,12 +41,13 @@ levels with a dot, and the files rely on that (``u_clock_switch.u_gate_b``).
 Modes and clocks
 ----------------
 
-The clocking is that of the plan, section *Clocks and resets*. At the top the
-lane clock is a generated clock. In the functional modes it is named at the
-output of the clock switch's output gate (``u_clock_switch.u_clock_or/Y``), from
-``clk_a`` or ``clk_b``. In shift it is named at the lane clock mux's driver
-(``u_lane_clock_mux.u_drive/X``), from ``scan_clk``, which also reaches the
-housekeeping tree through its own mux. The sample clocks stay defined in shift
+The clocking is that of the plan, sections *Clocks*, *Clock switch* and
+*Resets*. At the top the lane clock is a generated clock. In the functional
+modes it is named at the output of the clock switch's output gate
+(``u_clock_switch.u_clock_or/Y``), from ``clk_a`` or ``clk_b``. In shift it
+is named at the lane clock mux's driver (``u_lane_clock_mux.u_drive/X``),
+from ``scan_clk``, which also reaches the housekeeping tree through its own
+mux. The sample clocks stay defined in shift
 for the clock switch, whose registers are not scanned.
 
 .. list-table::
@@ -118,7 +119,7 @@ port is also timed against the scan clock with the scan ports' budget of
      - 0 to 16
 
 The partition's ports are registered at both ends at the top (interface note,
-section *Partition ports*), except the clock, the resets' assertion and the
+section *Partition ports (dtc_antenna)*), except the clock, the resets' assertion and the
 scan signals. A path across the boundary therefore has one register at each
 end, and we give each side half of the period. The partition keeps an input
 delay of 50% of the period and an output delay of 50%, with a minimum of 0.
@@ -165,7 +166,7 @@ whole list.
    * - case analysis ``test_mode``
      - top, every mode
      - 0 in the functional modes and 1 in shift. It sets the clock muxes and
-       the reset bypasses of the plan, section *Clocks and resets*.
+       the reset bypasses of the plan, sections *Test clocks* and *Resets*.
    * - case analysis ``scan_en``
      - both levels, every mode
      - 0 in the functional modes (flops take D, clock gates follow their

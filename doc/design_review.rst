@@ -141,7 +141,7 @@ floorplan check and the clock measures).
        only while its clock is high or stopped (seen to fail on a switch
        whose enables the reset clears asynchronously, see
        run record *Clock-gate enable timing in the
-       switch*), the timing analysis' clock-gating
+       switch (S1)*), the timing analysis' clock-gating
        check on the enable flop, ``+test=resets``, and ``+test=rate_change``
        with housekeeping resets in every phase of a change
    * - S2

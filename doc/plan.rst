@@ -455,7 +455,7 @@ B is selected), and the first rising edge of that clock's restart falls
 within the setup time of the gate's latch after the enable's clear. A
 restart any earlier has lowered the enable at its own edge. The
 integration notes bound the window with the figures of the run record
-*Sample clock pause*.
+*Sample-clock pauses on the timed netlists (U3)*.
 
 Clock presence
 ~~~~~~~~~~~~~~

@@ -159,13 +159,123 @@ on assumptions of the benches, which now compare the channelizer port
 later in timed runs, calibrate the reset's path for its length and allow
 for the reset's path to the housekeeping synchronizer (same run record).
 
-The derivative's partition, top and dump store (``rtl/*_lags12.sv``,
-``rtl/dtc_dump_store_512x32.sv``) and several of its top's flow scripts
-(``flow/cresco_dtc_lags12/``) are forks of release 1.3's files, which the
-duplicates tool lists pair by pair. Release 1.3 must build byte for byte,
-and a generate block or a shared script would rename its cells or change
-its flow's keys (plan, *Derivative with twelve lags*). Folding them
-together is left for a release that lays out the base again.
+Forks of release 1.3's files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's partition, top and dump store, its constraints, and most
+of its flow scripts are copies of release 1.3's files with a few lines
+changed. Release 1.3 must build byte for byte, and a generate block around
+a base instance or a change to a shared script would rename release 1.3's
+cells or change its flow's keys (plan, *Twelve-lag derivative (release
+1.4)*, *Names*). Folding each pair into one file is left for a release that
+lays out the base again. The table compares every derivative file whose
+lines mostly stand in a release 1.3 file, by ``diff`` at ``6223ca2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - derivative's file
+     - release 1.3's file
+     - what differs
+   * - ``rtl/cresco_dtc_lags12.sv``
+     - ``rtl/cresco_dtc.sv``
+     - The module's name, ``LAGS`` and ``SCAN_TOP`` = 12, the ``ID``
+       (``0x44544302``) and ``CONFIG`` (``LAGS``) values passed to
+       ``dtc_reg_port``, and four ``dtc_antenna_lags12``.
+   * - ``rtl/dtc_antenna_lags12.sv``
+     - ``rtl/dtc_antenna.sv``
+     - The module's name, ``LAGS`` = 12, a 9-bit store address,
+       ``dtc_dump_store_512x32``, and ``dtc_part_regs`` with
+       ``STORE_BITS`` = 9.
+   * - ``rtl/dtc_dump_store_512x32.sv``
+     - ``rtl/dtc_dump_store.sv``
+     - The module's name, ``LAGS`` = 12, 9-bit write and read addresses,
+       512 words (21 slots), and ``dtc_sram_1p_512x32`` as its memory.
+   * - ``constraints/dtc_antenna_lags12_*.sdc`` (flow, func_a, func_b,
+       shift)
+     - ``constraints/dtc_antenna_*.sdc``
+     - Nothing: the same bytes. The flow, the sign-off configurations and
+       the hand-off find a level's constraints by the level's name.
+   * - ``constraints/cresco_dtc_lags12_*.sdc`` (flow, func_a, func_b,
+       shift)
+     - ``constraints/cresco_dtc_*.sdc``
+     - Nothing: the same bytes, for the same reason.
+   * - ``flow/dtc_antenna_lags12/config.mk``
+     - ``flow/dtc_antenna/config.mk``
+     - The design's name, the 1P 256x64 in place of the 1P 256x32, no kept
+       pins, placement density 0.56 (0.60), a Metal4 routing adjustment of
+       0.1 (0.15), the derivative's own grid script, and the base's macro,
+       row, track, pin and tree scripts named through ``FLOW_BASE``.
+   * - ``flow/dtc_antenna_lags12/outline.tcl``
+     - ``flow/dtc_antenna/outline.tcl``
+     - The rule's outline is taken, where release 1.3 keeps release 1.1's
+       outline. The band's height stands as its figure (417.88 um).
+   * - ``flow/dtc_antenna_lags12/power.tcl``
+     - ``flow/dtc_antenna/power.tcl``
+     - The RAMs' grid takes every macro that the partition holds, not two
+       named masters.
+   * - ``flow/dtc_antenna_lags12/timing_view.tcl``
+     - ``flow/timing_view.tcl``
+     - The view's cell and library take the level's name, not
+       ``dtc_antenna``.
+   * - ``flow/cresco_dtc_lags12/config.mk``
+     - ``flow/cresco_dtc/config.mk``
+     - The design's and the partition's names, no kept pins, the
+       derivative's own scripts named through ``FLOW_OWN``, the partition
+       delay, duty-cycle and clock balance settings in place of
+       ``FLOW_DUTY_PARTITION``, and a TopMetal1 routing adjustment of 0
+       (0.05).
+   * - ``flow/cresco_dtc_lags12/clock_trunk.tcl``
+     - ``flow/cresco_dtc/clock_trunk.tcl``
+     - The partitions are found as blocks that are no kit RAM, not by name.
+       The switch's ``clk_b`` register buffers are placed at the mirror
+       images of the ``clk_a`` ones.
+   * - ``flow/cresco_dtc_lags12/diodes.tcl``
+     - ``flow/cresco_dtc/diodes.tcl``
+     - The partitions are found as blocks that are no kit RAM.
+   * - ``flow/cresco_dtc_lags12/duty_chains.tcl``
+     - ``flow/cresco_dtc/duty_chains.tcl``
+     - The tree walk and the figures move to ``clock_figures.tcl``. A
+       partition pin counts with the signed offset of the partition's
+       timing view, and a swap that widens the skew by more than
+       ``FLOW_DUTY_SKEW_GROWTH`` is taken back.
+   * - ``flow/cresco_dtc_lags12/groups.tcl``
+     - ``flow/cresco_dtc/groups.tcl``
+     - The partitions are found as blocks that are no kit RAM. The macros'
+       soft halo blockages are taken off before the first placement.
+   * - ``flow/cresco_dtc_lags12/outline.tcl``
+     - ``flow/cresco_dtc/outline.tcl``
+     - The partition's abstract is found among the LEFs as the one block
+       that is no kit RAM.
+   * - ``flow/cresco_dtc_lags12/pins.tcl``
+     - ``flow/cresco_dtc/pins.tcl``
+     - No kept pins. The partitions are found as blocks that are no kit
+       RAM. Each side's channelizer pins stand at an even pitch in the
+       order of the partition pins behind them, and the west pins keep to
+       the south strip's own edge.
+   * - ``flow/cresco_dtc_lags12/post_cts.tcl``
+     - ``flow/cresco_dtc/post_cts.tcl``
+     - The partition delay and clock balance steps are added, the duty-cycle
+       swaps always run, and the ungated-leaves step is left out.
+   * - ``flow/cresco_dtc_lags12/power.tcl``
+     - ``flow/cresco_dtc/power.tcl``
+     - The partitions' grid takes every partition master that the top
+       holds, not ``dtc_antenna`` by name.
+   * - ``flow/cresco_dtc_lags12/top_timing_view.tcl``
+     - ``flow/top_timing_view.tcl``
+     - The view's cell and library take the level's name, not
+       ``cresco_dtc``.
+
+Two of the derivative's top scripts are new but carry parts of release
+1.3's. ``clock_figures.tcl`` reads the sinks' arrival and distortion through
+the partition's timing view as the clock ECO does (``eco/lane_clock.tcl``,
+*PARTITION VIEW*, *TREE* and *MEASURE*), with the tree walk of
+``flow/cresco_dtc/duty_chains.tcl``. ``clock_balance.tcl`` runs the ECO's
+sizing rounds (*SIZES* and *BALANCE*) as a flow step. ``partition_delay.tcl``
+and the memory wrapper ``rtl/dtc_sram_1p_512x32.sv`` are new, the wrapper
+tying the macro's delay and self-test inputs as the other wrappers do. The
+derivative's sign-off configurations, design descriptions and test cases
+are its own files and are not counted as forks.
 
 Release 1.3
 -----------

@@ -791,5 +791,5 @@ Other records:
 * *Partition from placement to a sign-off run*, *Top placement by regions*,
   *Top clock tree and first global route*, *Top global route*: the layout runs
   above.
-* *Clock-gate enable timing in the switch*: the assertion on the switch's gate enables,
+* *Clock-gate enable timing in the switch (S1)*: the assertion on the switch's gate enables,
   and the run that shows it failing on a bad design.

@@ -1,9 +1,9 @@
 Twelve-lag derivative: sign-off and the timed checks
 ====================================================
 
-The derivative's first routed layouts (run records *Twelve-lag partition*
-and *Twelve-lag top and its lane clock*) went to the sign-off command
-without a change to the layout. Every check of both levels passed on the
+The derivative's first routed layouts (run records *Twelve-lag partition
+from synthesis to its views* and *Twelve-lag top and its lane clock*) went
+to the sign-off command without a change to the layout. Every check of both levels passed on the
 first whole runs. Three of the project's timed scripts failed at the slow
 corner on the new top, each on an assumption of the benches that the
 larger top no longer met, and none on a limit of the specification.

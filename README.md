@@ -36,8 +36,10 @@ Open:
   window*), which logic cannot close; the integration notes give the rule.
 - The derivative: 25 tracks of global-route overflow at the top before a
   clean detailed route; the lane reset's untimed path of 6.43 ns (slow) to
-  the partitions (integration notes); forks of release 1.3's files, which
-  the duplicates tool lists, kept until the base is laid out again.
+  the partitions (integration notes); forks of release 1.3's RTL,
+  constraints and flow scripts, kept until the base is laid out again and
+  listed file by file with what differs in the release notes (*Forks of
+  release 1.3's files*).
 
 The release notes (`doc/release_notes.rst`) hold every release's changes,
 runs and verdicts, power and area tables, cell census and rebuild targets.
@@ -79,9 +81,10 @@ release 1.2's.
 
 ## Twelve-lag derivative
 
-Laid out anew at both levels (plan, *Derivative with twelve lags*; review
-rows D1 to D5), with the same limits. Figures from the release run at
-`df47459`, by the sign-off runs and `make signoff-scripts-lags12`.
+Laid out anew at both levels (plan, *Twelve-lag derivative (release
+1.4)*; review rows D1 to D5), with the same limits. Figures from the
+release run at `df47459`, by the sign-off runs and
+`make signoff-scripts-lags12`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
