@@ -120,7 +120,7 @@ The test command is `make ci`, which `.ci/run` calls: both products'
 reference cases, the sign-off command's lock, design, bench, mutant,
 coverage and early checks at all four levels, and both partitions through
 global placement with their equivalence and floorplan checks. On a clean
-clone with an empty home it passed at `7a9c1c1` in 18 minutes (1,105 s).
+clone with an empty home it passed at `4b502ef` in 18 minutes (1,094 s).
 
 `make signoff` builds both products to GDS with release 1.3's clock ECO,
 runs the sign-off command on the five configurations and then the
