@@ -62,6 +62,7 @@ module dtc_antenna_lags12 #(
   // DELAY SETS
   logic [1:0][7:0]      delay;
   logic [1:0][5:0]      fraction;
+  logic [1:0][7:0]      shown_delay;
   logic [1:0][5:0][9:0] coefficients;
 
   dtc_load_receiver u_load_receiver (
@@ -76,6 +77,7 @@ module dtc_antenna_lags12 #(
     .coefficient_swap (coefficient_swap),
     .delay            (delay),
     .fraction         (fraction),
+    .shown_delay      (shown_delay),
     .coefficients     (coefficients)
   );
 
@@ -224,8 +226,8 @@ module dtc_antenna_lags12 #(
     .overrange0    (overrange_count[0]),
     .overrange1    (overrange_count[1]),
     .slot_status   (slot_status),
-    .active0       ({delay[0], fraction[0]}),
-    .active1       ({delay[1], fraction[1]}),
+    .active0       ({shown_delay[0], fraction[0]}),
+    .active1       ({shown_delay[1], fraction[1]}),
     .store_request (store_request),
     .store_addr    (store_addr),
     .store_granted (store_granted),
@@ -242,11 +244,33 @@ module dtc_antenna_lags12 #(
   // at the first lane reset, since the clock switch may give any pulse before its own reset,
   // and passes over the first two edges. The edge times are integers because a sampled real
   // value loses its fraction in some simulators.
-  bit lane_reset_seen;
+  // The test mux may cut a phase when test_mode changes, so the check passes test mode and any
+  // phase that test_mode fell in or at the start of. The partition has no test_mode pin, so
+  // simulators read the top's port by its module name; synthesis skips that bookkeeping.
+  bit     lane_reset_seen;
+  bit     test_clock = 1'b0;
+  longint test_exit = -1;
+  longint edge_before = 0;
+  longint last_edge = 0;
 
   initial begin
     lane_reset_seen = 1'b0;
   end
+
+  // pragma translate_off
+  always @(cresco_dtc_lags12.test_mode) begin
+    test_clock = cresco_dtc_lags12.test_mode;
+    if (!cresco_dtc_lags12.test_mode) begin
+      test_exit = $time;
+    end
+  end
+
+  // Simulators may run this before or after the check at the same edge
+  always @(lane_clk) begin
+    edge_before = last_edge;
+    last_edge = $time;
+  end
+  // pragma translate_on
 
   always @(posedge lane_clk or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
@@ -256,7 +280,8 @@ module dtc_antenna_lags12 #(
     end
   end
 
-  lane_clk_phase: assert property (@(lane_clk) disable iff (!lane_reset_seen)
+  lane_clk_phase: assert property (@(lane_clk) disable iff (!lane_reset_seen || test_clock
+    || test_exit >= (last_edge == $time ? edge_before : last_edge))
     $past($time, 2) != 0 |-> $time - $past($time) >= 3.5ns)
     else $error("lane_clk phase of %0d ps is shorter than 3.5 ns", $time - $past($time));
 

@@ -11,6 +11,7 @@ module dtc_load_receiver (
   input  logic                 coefficient_swap,
   output logic [1:0][7:0]      delay,
   output logic [1:0][5:0]      fraction,
+  output logic [1:0][7:0]      shown_delay,
   output logic [1:0][5:0][9:0] coefficients
 );
 
@@ -114,6 +115,7 @@ module dtc_load_receiver (
     logic [5:0]      shadow_fraction;
     logic [5:0][9:0] shadow_coefficients;
     logic            active_clk;
+    logic [7:0]      active_integer;
     logic [5:0]      active_fraction;
     logic [5:0][9:0] active_coefficients;
 
@@ -161,6 +163,8 @@ module dtc_load_receiver (
     end
 
     // Active fraction and coefficients
+    // The register view takes the integer here too, so that it changes with the fraction and
+    // never shows the new integer beside the old fraction in the seven edges between the swaps
     dtc_clock_gate u_active_gate (
       .clk       (clk),
       .enable    (take_coefficients || !rst_n),
@@ -170,14 +174,17 @@ module dtc_load_receiver (
 
     always_ff @(posedge active_clk or negedge rst_n) begin
       if (!rst_n) begin
+        active_integer      <= '0;
         active_fraction     <= '0;
         active_coefficients <= {30'd0, UNITY, 20'd0};
       end else begin
+        active_integer      <= delay[lane];
         active_fraction     <= shadow_fraction;
         active_coefficients <= shadow_coefficients;
       end
     end
 
+    assign shown_delay[lane]  = active_integer;
     assign fraction[lane]     = active_fraction;
     assign coefficients[lane] = active_coefficients;
   end
