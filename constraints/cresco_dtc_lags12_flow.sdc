@@ -18,8 +18,8 @@ set_clock_uncertainty -hold 0.1 [get_pins {*u_macro/?_CLK}]
 set_case_analysis 0 [get_pins u_clock_switch.u_gate_b/GCLK]
 # The test muxes put scan_clk on the lane and housekeeping trees only when they deselect lane_clk and clk_hk
 set_clock_groups -physically_exclusive -group scan_clk -group {lane_clk clk_hk}
-# test_mode changes only while the clocks are stopped, so the NAND gate that passes scan_clk in each
-# test mux needs no clock gating check against it
+# scan_clk rests low whenever test_mode changes, so the NAND gate that passes scan_clk in each test
+# mux needs no clock gating check against it
 set_disable_inferred_clock_gating [get_cells {u_lane_clock_mux.u_pass1 u_hk_clock_mux.u_pass1}]
 
 # DERATES

@@ -87,8 +87,9 @@ export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -buf_list {sg13g2_b
 # The gated trees' leaves that drive under 60 fF take sg13g2_inv_4 after the
 # tree is built (flow/cresco_dtc/gated_leaves.tcl)
 export FLOW_GATED_LEAF_CAP = 0.060
-# Chains of sg13g2_buf_8 that widen the high phase by more than 35 ps take
-# sg13g2_buf_4 stages, and the reverse where it is narrowed by as much
+# Chains of sg13g2_buf_8 that widen the high phase by more than 40 ps take
+# sg13g2_buf_4 stages, and the reverse where it is narrowed by more than
+# 25 ps
 # (flow/cresco_dtc/duty_chains.tcl); a partition's pin counts with the 30 ps
 # that the partition adds behind it. Routing has moved the figures by up to
 # 20 ps from this estimate.

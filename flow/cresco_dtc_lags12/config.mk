@@ -121,7 +121,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.3
 
 # GLOBAL ROUTE
-# The top keeps the platform's own adjustment on every layer
+# The top keeps the platform's own adjustment of 0.05 on Metal2 to Metal5
+# and takes TopMetal1 to 0, since the buses to the lower partitions climb
+# over the upper ones there and overflowed its columns with the adjustment
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
 # On the global routes hold is repaired only where it fails
 export FLOW_GRT_HOLD_MARGIN = -0.001
