@@ -229,7 +229,7 @@ and housekeeping trees. ``scan_clk`` is declared physically exclusive with
 ``lane_clk`` and ``clk_hk``, which it replaces behind the muxes. With
 ``test_mode`` free, the timer infers a clock gating check on the NAND gate
 that passes ``scan_clk`` in each test mux, which the file disables, since
-``test_mode`` changes only with the clocks stopped. The test
+``scan_clk`` rests low whenever ``test_mode`` changes. The test
 ports are timed against ``scan_clk`` with the scan budget, and at the
 partition against ``lane_clk`` with the partition's half period. At the top
 the ADC inputs also carry the shift mode's zero minimum delay against

@@ -78,13 +78,8 @@ Clocks
   change is wanted. The clock-presence flags and the rate select are counted
   in it.
 * ``scan_clk`` runs only in shift mode. ``test_mode`` is static: it is 0 in
-  mission mode and 1 for the whole of a scan test. It may change only with
-  ``clk_a``, ``clk_b``, ``clk_hk`` and ``scan_clk`` stopped low and with
-  ``rst_hk_n`` and ``rst_lane_n`` held low, which must stay low for 100 ns
-  after the change. The test muxes are NAND gates, which cut a pulse short
-  when their select changes under a running clock, and scan leaves the
-  rate select and the switch's handshake in any state, which only the
-  housekeeping reset clears before the switch leaves its hold on A.
+  mission mode and 1 for the whole of a scan test, and changes only while
+  ``scan_clk`` rests low (see *Scan*).
 
 ADC timing
 ~~~~~~~~~~
@@ -163,7 +158,13 @@ We expect the chip to bring the block up in this order:
 #. Load the coefficient table for the selected rate (128 writes), then
    ``GAINS``, ``REF_SHIFT``, every partition's ``CORR_SHIFT`` and the start
    delays in ``MANUAL_DELAY``.
-#. Write ``LOOP_CTRL`` = 3 to close the loop.
+#. Write ``LOOP_CTRL`` = 1 and wait until ``FRAME_COUNT`` has risen by
+   three, so that the start delays have been in force for a whole frame,
+   then write ``LOOP_CTRL`` = 3.
+
+``rst_hk_n`` leaves the loop idle with the delays in force. To close it
+again, write the configuration with each lane's ``LANE_DELAY`` in
+``MANUAL_DELAY`` and go through manual mode as above.
 
 Host-set registers survive a lane reset, so a lane reset alone restarts the
 integration with the same settings. After every rate change the table must

@@ -5,7 +5,8 @@ This note gives everything that is seen at the ports of ``cresco_dtc`` and
 of its partition ``dtc_antenna``, and every register that the host can reach.
 The arithmetic behind the values is defined in the plan (section
 *Arithmetic*). Addresses are word addresses: each address holds one 32-bit
-register, and unused bits read as zero. The twelve-lag derivative of
+register, and unused bits read as zero, except in the coefficient table.
+The twelve-lag derivative of
 release 1.4 (``cresco_dtc_lags12``) is the same at every port and register
 except where its own section, at the end, says otherwise.
 
@@ -200,10 +201,12 @@ These live in ``clk_hk`` and are reset by ``rst_hk_n`` alone.
      - RO, W1C
      - see text
      - bit 0 ``a_present``, bit 1 ``b_present``, bit 2 ``switch_busy``,
-       bit 3 ``active`` (side that drives the lane clock, 0 = A, 1 = B),
-       bit 4 ``rate_pending``, bit 5 ``lane_in_reset``, bit 8 ``timeout``
-       (sticky, cleared by writing 1), bit 9 ``lane_busy`` (an abandoned
-       lane transfer is still draining)
+       bit 3 ``active`` (1 while B is the switch's target, its enable is on
+       and ``clk_b`` is present, otherwise 0), bit 4 ``rate_pending``,
+       bit 5 ``lane_in_reset`` (``rst_lane_n`` seen through two ``clk_hk``
+       flops, which ``rst_hk_n`` clears), bit 8 ``timeout`` (sticky, cleared
+       by writing 1), bit 9 ``lane_busy`` (an abandoned lane transfer is
+       still draining)
    * - ``0x0003``
      - ``SCRATCH``
      - RW
@@ -304,7 +307,8 @@ Top lane registers
      - RW host
      - 0
      - bits 13:0, delay of lane *n* in 1/64 sample (integer 13:6, fraction
-       5:0); used in manual mode, and as the start value of the loop
+       5:0); used in manual mode; the loop starts from the delay that manual
+       mode, or frames 0 and 1 after a lane reset, last loaded
    * - ``0x1018 + n``
      - ``LANE_DELAY[n]``
      - RO
@@ -337,7 +341,8 @@ Top lane registers
      - lane 2p+1 record
 
 A coefficient entry holds ``c0`` at bits 9:0, ``c1`` at 19:10 and so on to
-``c5`` at 59:50 (10-bit two's complement, 1.0 = 256), bits 63:60 unused.
+``c5`` at 59:50 (10-bit two's complement, 1.0 = 256); bits 63:60 are not
+used, and are stored and read back as written.
 Tap 0 multiplies the newest sample. A history record holds the loaded
 delay at bits 13:0 and the error (signed, 1/64 sample) at bits 31:16.
 
@@ -426,13 +431,18 @@ Where requests meet
        address being written returns the new record.
    * - host write of ``MANUAL_DELAY`` while the loop loads
      - The estimator takes its copy of every ``MANUAL_DELAY`` at the start
-       of its frame's work. A write after that takes effect one frame later.
+       of its frame's work, at sample index 4096(k + 1) + 288. A write after that takes effect one frame later.
        A 32-bit write is never split.
    * - ``RATE`` write during a change
      - Held and replaced as above; never more than one change in flight.
    * - any access while ``rst_hk_n`` is low
      - Not acknowledged. The host must hold or drop its request; a held
-       request is served after the reset.
+       request is served after the reset. The port leaves reset through two
+       ``clk_hk`` flops, so a request held through the reset, or raised in
+       the first cycle after it, is first sampled at the third ``clk_hk``
+       edge after ``rst_hk_n`` rises and acknowledged two cycles later (one
+       more when the rise meets an edge). A coefficient-table write whose
+       request is dropped at ``rst_hk_n`` may or may not have been written.
    * - lane access while ``rst_lane_n`` is low
      - Not acknowledged, and the time-out does not count. Housekeeping
        registers are served as usual. The housekeeping side samples the
@@ -442,10 +452,15 @@ Where requests meet
        pin (the timed runs allow 10 ns).
    * - lane access with the lane clock stopped
      - Acknowledged after 128 housekeeping cycles with read data zero, and
-       ``STATUS.timeout`` is set. The transfer stays in the bridge until it
-       completes or a reset clears it (``STATUS.lane_busy``); meanwhile
-       every further lane access is answered at once as timed out. A write
-       that timed out may still take effect once the clock returns.
+       ``STATUS.timeout`` is set: the acknowledge comes in the 129th cycle
+       after the request is first sampled (counted as for the second cycle
+       of a housekeeping register), and the count runs only while
+       ``rst_lane_n``, through its two flops, is high. The transfer stays in
+       the bridge until it completes or ``rst_hk_n`` clears it
+       (``STATUS.lane_busy``); meanwhile every further lane access is
+       acknowledged in the second cycle with data 0 and sets
+       ``STATUS.timeout`` again. A write that timed out may still take
+       effect once the clock returns.
    * - lane access in the first cycle after ``rst_hk_n`` rises
      - Held until the lane side of the bridge has left reset in the
        restarted lane clock and the partition read chain has been flushed

@@ -120,7 +120,8 @@ Loop
 Each lane has a delay ``D`` (14 bits unsigned, 1/64 sample) and an
 integrator ``X`` (24 bits signed, 1/16384 sample). The estimator works once
 a frame, after the dump of frame *k* has arrived, and takes a copy of every
-register it uses at that moment. By mode:
+register it uses at that moment, sample index 4096(k + 1) + 288 (``LOOP_CTRL``,
+``GAINS`` and ``MANUAL_DELAY`` among them). By mode:
 
 * idle: nothing is loaded and no history is written; ``D = MANUAL_DELAY``
   and ``X = D * 256``.
@@ -464,13 +465,15 @@ Each sample clock drives a four-bit counter. Its top bit changes every
 eight cycles (57 ns at 140 MHz, 71 ns at 112 MHz) and is synchronized into
 ``clk_hk``, where a clock counts as present while the bit has changed
 within the last 16 housekeeping cycles (320 ns). Any clock faster than
-25 MHz is therefore present, and a clock that stops is flagged absent about
-20 housekeeping cycles later. After ``rst_hk_n`` both flags read 1 until the
+25 MHz is therefore present. A clock that stops is flagged absent 13 to 19
+``clk_hk`` cycles after its last rising edge, and present again within 8
+of its periods plus 3 ``clk_hk`` cycles after it restarts. After ``rst_hk_n`` both flags read 1 until the
 first window has passed. If ``clk_b`` is stopped at a housekeeping reset,
 its side is therefore cleared one window after the reset's release, and the
 lane clock then starts on ``clk_a``. If ``clk_a`` is stopped, A is already the
-target, so nothing is cleared asynchronously, and the lane clock starts
-within three edges of ``clk_a``'s return.
+target, so nothing is cleared asynchronously, and the lane clock runs from
+the fourth edge of ``clk_a``'s return; if the switch was on A before the
+reset, the first edge also passes one pulse.
 
 Rate select
 ~~~~~~~~~~~
