@@ -184,7 +184,7 @@ module cresco_dtc_tb;
       "clock_stop":  limit_us = 100;
       "switch_pause": limit_us = 60;
       "resets":      limit_us = 1000;
-      "registers":   limit_us = DUMP_WORDS > 256 ? 1800 : 600;
+      "registers":   limit_us = DUMP_WORDS > 256 ? 2400 : 1200;
       "test_exit":   limit_us = 400;
       "strong":      limit_us = 900;
       "weak":        limit_us = 400;
@@ -924,6 +924,7 @@ module cresco_dtc_tb;
     $display("FIGURE min_output_interval_ns %0.3f", shortest);
     if (u_lanes.checked == 0)
       fail("no output word was compared");
+
   endtask
 
   // CLOCK STOP
@@ -1956,6 +1957,108 @@ module cresco_dtc_tb;
 
     if (DUMP_WORDS > 256)
       check_half_rows();
+
+    active_sweep(manual[0]);
+  endtask
+
+  // ACTIVE ACROSS A SWAP
+  // In manual mode each boundary swaps in the MANUAL_DELAY values that the
+  // estimator copied a frame earlier, so values written after that copy in
+  // frame k are in force from index 4096(k + 2) + 16. Lanes 0 and 1 of the
+  // partition move between 0x2f1b and 0x04d8 in opposite directions at every
+  // boundary, which changes integer and fraction together. One ACTIVE read a
+  // frame is aimed at the swap, its arrival stepped by two lane cycles from
+  // 30 before index 4096k + 16 to 10 after it and the lanes taken by turns.
+  // Every read must return the whole old or the whole new value. Both lanes
+  // swap at the same index, so together they must read the old value up to
+  // some arrival and the new one from the next.
+  localparam int ACTIVE_PARTITION = 1;
+  localparam int ACTIVE_FIRST     = -30;
+  localparam int ACTIVE_LAST      = 10;
+  localparam int ACTIVE_WINDOW    = 7;         // lane cycles from the integer's swap to the fraction's
+
+  function automatic logic [13:0] active_value(int lane, longint boundary);
+    return (boundary + lane) % 2 ? 14'h04d8 : 14'h2f1b;
+  endfunction
+
+  task automatic write_active_values(input longint boundary);
+    for (int lane = 0; lane < 2; lane++) begin
+      u_host.write(MANUAL_DELAY_ADDR + 16'(2 * ACTIVE_PARTITION + lane), 32'(active_value(lane, boundary)));
+      u_lanes.schedule(2 * ACTIVE_PARTITION + lane, FRAME * boundary + 16, active_value(lane, boundary),
+                       coef_table[active_value(lane, boundary) % 64]);
+    end
+  endtask
+
+  task automatic active_sweep(input logic [13:0] lane0_delay);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    longint      start;
+    longint      boundary;
+    longint      swap_index;
+    longint      arrival;
+    int          steps = (ACTIVE_LAST - ACTIVE_FIRST) / 2 + 1;
+    int          lane;
+    int          offset[64];
+    bit          read_old[64];
+    int          first_new = 1000;
+    int          last_old = -1000;
+    int          in_window = 0;
+
+    // frames c and c + 1 write the values of boundaries c + 2 and c + 3
+    start = u_lanes.sample_index() / FRAME + 1;
+    wait_index(FRAME * start + 1100);
+    u_host.write(MANUAL_DELAY_ADDR, 32'(lane0_delay));
+    write_active_values(start + 2);
+    u_host.write(LOOP_CTRL_ADDR, MODE_MANUAL);
+    wait_index(FRAME * (start + 1) + 1100);
+    write_active_values(start + 3);
+    wait_index(FRAME * (start + 2) + 300);
+    for (lane = 0; lane < 2; lane++)
+      u_host.expect_read(part_addr(ACTIVE_PARTITION, ACTIVE0_OFFSET + lane), 32'(active_value(lane, start + 2)),
+                         $sformatf("ACTIVE%0d of partition %0d in manual mode", lane, ACTIVE_PARTITION));
+    wait_index(FRAME * (start + 2) + 1100);
+    write_active_values(start + 4);
+
+    for (int s = 0; s < steps; s++) begin
+      boundary = start + 3 + s;
+      swap_index = FRAME * boundary + 16;
+      lane = s % 2;
+      old_value = 32'(active_value(lane, boundary - 1));
+      new_value = 32'(active_value(lane, boundary));
+      aim_request(swap_index + ACTIVE_FIRST + 2 * s + 1, 1, arrival);
+      u_host.read(part_addr(ACTIVE_PARTITION, ACTIVE0_OFFSET + lane), value);
+      offset[s] = int'(arrival - swap_index);
+      read_old[s] = value == old_value;
+      if (value != old_value && value != new_value)
+        fail($sformatf("ACTIVE%0d of partition %0d read 0x%08h with its request arriving at %0d from the swap of boundary %0d, expected 0x%08h or 0x%08h",
+                       lane, ACTIVE_PARTITION, value, offset[s], boundary, old_value, new_value));
+      else if (read_old[s])
+        last_old = offset[s] > last_old ? offset[s] : last_old;
+      else
+        first_new = offset[s] < first_new ? offset[s] : first_new;
+      wait_index(FRAME * boundary + 1100);
+      write_active_values(boundary + 2);
+    end
+    u_host.expect_read(LOAD_MISS_ADDR, 0, "LOAD_MISS after the ACTIVE sweep");
+
+    // ACTIVE changed after last_old and by first_new. The old reads at most
+    // seven cycles before first_new came after the delay line had taken the
+    // new integer.
+    for (int s = 0; s < steps; s++)
+      if (read_old[s] && offset[s] >= first_new - ACTIVE_WINDOW)
+        in_window++;
+    $display("FIGURE active_sweep_reads %0d", steps);
+    $display("FIGURE active_last_old_offset %0d", last_old);
+    $display("FIGURE active_first_new_offset %0d", first_new);
+    $display("FIGURE active_reads_in_window %0d", in_window);
+    if (first_new == 1000 || last_old == -1000)
+      fail($sformatf("ACTIVE of partition %0d: the sweep did not see both values", ACTIVE_PARTITION));
+    else if (last_old > first_new)
+      fail($sformatf("ACTIVE of partition %0d read the old value at %0d after the new one at %0d",
+                     ACTIVE_PARTITION, last_old, first_new));
+    if (in_window == 0)
+      fail("no ACTIVE read of the sweep came in the seven lane cycles before the change");
   endtask
 
   // DUMP STORE OF TWO WORDS A ROW
