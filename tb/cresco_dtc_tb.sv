@@ -185,7 +185,7 @@ module cresco_dtc_tb;
       "switch_pause": limit_us = 60;
       "resets":      limit_us = 1000;
       "registers":   limit_us = DUMP_WORDS > 256 ? 2400 : 1200;
-      "test_exit":   limit_us = 400;
+      "test_exit":   limit_us = 500;
       "strong":      limit_us = 900;
       "weak":        limit_us = 400;
       default:       limit_us = 10;
@@ -925,6 +925,88 @@ module cresco_dtc_tb;
     if (u_lanes.checked == 0)
       fail("no output word was compared");
 
+    running_entries();
+  endtask
+
+  // TEST-MODE ENTRY WITH THE CLOCKS RUNNING
+  // test_mode rises 0.5 to 3.0 ns after a rising edge of the selected sample
+  // clock, in its high phase, with clk_hk running, both resets released and
+  // scan_clk resting low, so the test mux cuts the lane clock's high phase.
+  // test_mode falls again with scan_clk still low, at a random phase of
+  // clk_hk. The switch must settle on the rate that RATE holds, and after a
+  // lane reset the output must follow the input again, with no output
+  // interval under 7.0 ns from the exit on, and lane registers must answer.
+  // The design's own lane-clock check stays on throughout.
+  localparam int ENTRY_OFFSETS = 6;
+
+  int running_entry_count = 0;  // entries after which every check passed
+
+  task automatic entry_with_clocks(input bit mode_b, input realtime offset, input int number);
+    string       what = $sformatf("entry %0d in mode %s, %0.1f ns after the rising edge", number,
+                                  mode_b ? "B" : "A", offset);
+    logic [31:0] pattern = 32'h0100 + 32'(number * 65);
+    longint      compared;
+    realtime     exit_ns;
+    int          failures_before = failures;
+
+    // entry
+    u_lanes.check_from = NEVER;
+    run_scan = 0;
+    wait (!scan_clk);
+    if (mode_b)
+      @(posedge clk_b);
+    else
+      @(posedge clk_a);
+    #(offset);
+    if (!(mode_b ? clk_b : clk_a))
+      fail({what, ": the sample clock was low at the entry"});
+    test_mode = 1;
+
+    // exit
+    repeat ($urandom_range(6, 3))
+      @(posedge clk_hk);
+    #($urandom_range(19999, 0) / 1000.0);
+    u_lanes.min_interval = 1.0e9;
+    test_mode = 0;
+    exit_ns = $realtime;
+    run_scan = 1;
+
+    // the switch restarts on the selected side
+    wait_settled(mode_b, {what, ", after the exit"});
+    u_host.expect_read(RATE_ADDR, 32'(mode_b), {what, ": RATE after the exit"});
+
+    // lane registers after a lane reset, and the output against the input
+    lane_reset();
+    compared = u_lanes.checked;
+    u_host.write(MANUAL_DELAY_ADDR + 16'(number % 8), pattern);
+    u_host.expect_read(MANUAL_DELAY_ADDR + 16'(number % 8), pattern, {what, ": MANUAL_DELAY"});
+    u_host.write(part_addr(number % 4, CORR_SHIFT_OFFSET), 32'(number % 8));
+    u_host.expect_read(part_addr(number % 4, CORR_SHIFT_OFFSET), 32'(number % 8), {what, ": CORR_SHIFT"});
+    u_host.expect_read(FRAME_COUNT_ADDR, 0, {what, ": FRAME_COUNT"});
+    wait_edges(320);
+    if (u_lanes.checked - compared < 40)
+      fail($sformatf("%s: only %0d output words compared after the exit", what, u_lanes.checked - compared));
+    if (u_lanes.min_interval < 7.0)
+      fail($sformatf("%s: output words %0.3f ns apart after the exit at %0.1f ns, so a lane-clock period was under 7.0 ns",
+                     what, u_lanes.min_interval, exit_ns));
+    if (failures == failures_before)
+      running_entry_count++;
+  endtask
+
+  task automatic running_entries();
+    for (int mode = 0; mode < 2; mode++) begin
+      select_rate(1'(mode));
+      lane_reset();
+      u_lanes.check_data = 1;
+      wait_edges(320);
+      for (int i = 0; i < ENTRY_OFFSETS; i++)
+        entry_with_clocks(1'(mode), 0.5 + 0.5 * i, ENTRY_OFFSETS * mode + i);
+    end
+    select_rate(0);
+    $display("FIGURE running_entries %0d", running_entry_count);
+    if (running_entry_count != 2 * ENTRY_OFFSETS)
+      fail($sformatf("the design ran on after only %0d of %0d entries with the clocks running",
+                     running_entry_count, 2 * ENTRY_OFFSETS));
   endtask
 
   // CLOCK STOP
