@@ -215,3 +215,55 @@ bench-faults-lags12: $(LAGS12_BENCH_FAULTS:%=tests/faults/%.patch) tools/bench_r
 	$(call bench_fault_lags12,lags12_read_address_8_bits,loop_a,dump of partition [0-3]. frame 1[0-3]. word)
 	$(call bench_fault_lags12,lags12_reference_late,loop_a,zero_a: a lane stood)
 	@echo "bench-faults-lags12: the derivative's bench fails all four faults"
+
+# ACTIVE ACROSS A SWAP, TEST-MODE ENTRY WITH THE CLOCKS RUNNING
+# Both products' registers and test_exit runs on the RTL, then on three faults
+# in copies of it. ACTIVE0 and ACTIVE1 built from the integer delay in force,
+# which changes seven edges before the fraction, must fail registers with the
+# new integer beside the old fraction. The lane-clock pulse check disabled only
+# before the first lane reset must fail test_exit at each of its six entry
+# offsets. A switch gate without its latch, whose enable reaches the gate
+# 1.5 ns after the clock edge, cuts pulses in function, and the check as it
+# stands must fail test_exit on it.
+BENCH_FAULTS_ACTIVE_CLOCK := $(CHECKS_BUILD)/bench_faults_active_clock
+ACTIVE_CLOCK_FAULTS := active_integer_before_fraction phase_check_in_test_mode switch_gate_without_latch
+
+# $(1) product, $(2) fault, $(3) run
+define active_clock_fault
+	if BENCH_RTL_DESIGN=$(1) tools/bench_rtl.sh $(BENCH_FAULTS_ACTIVE_CLOCK)/$(1)/$(2) \
+	  $(BENCH_FAULTS_ACTIVE_CLOCK)/$(2)/rtl_copy $(3); then \
+	  echo "bench-faults-active-clock: $(2) passed $(3) on $(1)"; exit 1; fi
+endef
+
+# $(1) product
+define active_clock_faults
+	$(call active_clock_fault,$(1),active_integer_before_fraction,registers)
+	grep -Eq '^BENCH FAIL at .*: ACTIVE[01] of partition 1 read 0x0000(04db|2f18) ' \
+	  $(BENCH_FAULTS_ACTIVE_CLOCK)/$(1)/active_integer_before_fraction/run.log
+	$(call active_clock_fault,$(1),phase_check_in_test_mode,test_exit)
+	for phase in 500 1000 1500 2000 2500 3000; do \
+	  grep -q "lane_clk phase of $$phase ps is shorter than 3.5 ns" \
+	    $(BENCH_FAULTS_ACTIVE_CLOCK)/$(1)/phase_check_in_test_mode/run.log || exit 1; \
+	done
+	$(call active_clock_fault,$(1),switch_gate_without_latch,test_exit)
+	grep -q 'lane_clk phase of [0-9]* ps is shorter than 3.5 ns' \
+	  $(BENCH_FAULTS_ACTIVE_CLOCK)/$(1)/switch_gate_without_latch/run.log
+endef
+
+.PHONY: bench-faults-active-clock
+bench-faults-active-clock: $(ACTIVE_CLOCK_FAULTS:%=tests/faults/%.patch) tools/bench_rtl.sh designs/cresco_dtc.json \
+  designs/cresco_dtc_lags12.json tb/cresco_dtc_tb.sv tb/dtc_host.sv tb/dtc_lanes.sv tb/dtc_tb_pkg.sv
+	rm -rf $(BENCH_FAULTS_ACTIVE_CLOCK)
+	for product in cresco_dtc cresco_dtc_lags12; do \
+	  for run in registers test_exit; do \
+	    BENCH_RTL_DESIGN=$$product tools/bench_rtl.sh $(BENCH_FAULTS_ACTIVE_CLOCK)/$$product/rtl_$$run . $$run || exit 1; \
+	  done; \
+	done
+	for fault in $(ACTIVE_CLOCK_FAULTS); do \
+	  mkdir -p $(BENCH_FAULTS_ACTIVE_CLOCK)/$$fault/rtl_copy; \
+	  cp -r rtl $(BENCH_FAULTS_ACTIVE_CLOCK)/$$fault/rtl_copy/rtl; \
+	  patch -s -d $(BENCH_FAULTS_ACTIVE_CLOCK)/$$fault/rtl_copy -p0 < tests/faults/$$fault.patch || exit 1; \
+	done
+	$(call active_clock_faults,cresco_dtc)
+	$(call active_clock_faults,cresco_dtc_lags12)
+	@echo "bench-faults-active-clock: both products' runs pass and fail all three faults"
