@@ -818,6 +818,12 @@ build and check earlier releases.
    * - ``make signoff-rtl-lags12``, ``make bench-faults-lags12``
      - The derivative's checks that need only the RTL, and its bench's bad
        inputs.
+   * - ``make bench-faults-active-clock``
+     - The bench's ``registers`` and ``test_exit`` runs of both products on
+       the RTL, and on three faults in copies of it: ``ACTIVE0`` and
+       ``ACTIVE1`` that show the integer delay before the fraction is
+       swapped, the lane-clock pulse check left on in test mode, and a
+       clock-switch gate without its latch.
    * - ``make xcheck``, ``make scan-flush-LEVEL``
      - The four-state reset check and the scan shift flush.
    * - ``make clock-measures``, ``make flat-timing``
