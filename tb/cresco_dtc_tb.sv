@@ -184,8 +184,8 @@ module cresco_dtc_tb;
       "clock_stop":  limit_us = 100;
       "switch_pause": limit_us = 60;
       "resets":      limit_us = 1000;
-      "registers":   limit_us = DUMP_WORDS > 256 ? 1800 : 600;
-      "test_exit":   limit_us = 400;
+      "registers":   limit_us = DUMP_WORDS > 256 ? 2400 : 1200;
+      "test_exit":   limit_us = 500;
       "strong":      limit_us = 900;
       "weak":        limit_us = 400;
       default:       limit_us = 10;
@@ -924,6 +924,89 @@ module cresco_dtc_tb;
     $display("FIGURE min_output_interval_ns %0.3f", shortest);
     if (u_lanes.checked == 0)
       fail("no output word was compared");
+
+    running_entries();
+  endtask
+
+  // TEST-MODE ENTRY WITH THE CLOCKS RUNNING
+  // test_mode rises 0.5 to 3.0 ns after a rising edge of the selected sample
+  // clock, in its high phase, with clk_hk running, both resets released and
+  // scan_clk resting low, so the test mux cuts the lane clock's high phase.
+  // test_mode falls again with scan_clk still low, at a random phase of
+  // clk_hk. The switch must settle on the rate that RATE holds, and after a
+  // lane reset the output must follow the input again, with no output
+  // interval under 7.0 ns from the exit on, and lane registers must answer.
+  // The design's own lane-clock check stays on throughout.
+  localparam int ENTRY_OFFSETS = 6;
+
+  int running_entry_count = 0;  // entries after which every check passed
+
+  task automatic entry_with_clocks(input bit mode_b, input realtime offset, input int number);
+    string       what = $sformatf("entry %0d in mode %s, %0.1f ns after the rising edge", number,
+                                  mode_b ? "B" : "A", offset);
+    logic [31:0] pattern = 32'h0100 + 32'(number * 65);
+    longint      compared;
+    realtime     exit_ns;
+    int          failures_before = failures;
+
+    // entry
+    u_lanes.check_from = NEVER;
+    run_scan = 0;
+    wait (!scan_clk);
+    if (mode_b)
+      @(posedge clk_b);
+    else
+      @(posedge clk_a);
+    #(offset);
+    if (!(mode_b ? clk_b : clk_a))
+      fail({what, ": the sample clock was low at the entry"});
+    test_mode = 1;
+
+    // exit
+    repeat ($urandom_range(6, 3))
+      @(posedge clk_hk);
+    #($urandom_range(19999, 0) / 1000.0);
+    u_lanes.min_interval = 1.0e9;
+    test_mode = 0;
+    exit_ns = $realtime;
+    run_scan = 1;
+
+    // the switch restarts on the selected side
+    wait_settled(mode_b, {what, ", after the exit"});
+    u_host.expect_read(RATE_ADDR, 32'(mode_b), {what, ": RATE after the exit"});
+
+    // lane registers after a lane reset, and the output against the input
+    lane_reset();
+    compared = u_lanes.checked;
+    u_host.write(MANUAL_DELAY_ADDR + 16'(number % 8), pattern);
+    u_host.expect_read(MANUAL_DELAY_ADDR + 16'(number % 8), pattern, {what, ": MANUAL_DELAY"});
+    u_host.write(part_addr(number % 4, CORR_SHIFT_OFFSET), 32'(number % 8));
+    u_host.expect_read(part_addr(number % 4, CORR_SHIFT_OFFSET), 32'(number % 8), {what, ": CORR_SHIFT"});
+    u_host.expect_read(FRAME_COUNT_ADDR, 0, {what, ": FRAME_COUNT"});
+    wait_edges(320);
+    if (u_lanes.checked - compared < 40)
+      fail($sformatf("%s: only %0d output words compared after the exit", what, u_lanes.checked - compared));
+    if (u_lanes.min_interval < 7.0)
+      fail($sformatf("%s: output words %0.3f ns apart after the exit at %0.1f ns, so a lane-clock period was under 7.0 ns",
+                     what, u_lanes.min_interval, exit_ns));
+    if (failures == failures_before)
+      running_entry_count++;
+  endtask
+
+  task automatic running_entries();
+    for (int mode = 0; mode < 2; mode++) begin
+      select_rate(1'(mode));
+      lane_reset();
+      u_lanes.check_data = 1;
+      wait_edges(320);
+      for (int i = 0; i < ENTRY_OFFSETS; i++)
+        entry_with_clocks(1'(mode), 0.5 + 0.5 * i, ENTRY_OFFSETS * mode + i);
+    end
+    select_rate(0);
+    $display("FIGURE running_entries %0d", running_entry_count);
+    if (running_entry_count != 2 * ENTRY_OFFSETS)
+      fail($sformatf("the design ran on after only %0d of %0d entries with the clocks running",
+                     running_entry_count, 2 * ENTRY_OFFSETS));
   endtask
 
   // CLOCK STOP
@@ -1956,6 +2039,108 @@ module cresco_dtc_tb;
 
     if (DUMP_WORDS > 256)
       check_half_rows();
+
+    active_sweep(manual[0]);
+  endtask
+
+  // ACTIVE ACROSS A SWAP
+  // In manual mode each boundary swaps in the MANUAL_DELAY values that the
+  // estimator copied a frame earlier, so values written after that copy in
+  // frame k are in force from index 4096(k + 2) + 16. Lanes 0 and 1 of the
+  // partition move between 0x2f1b and 0x04d8 in opposite directions at every
+  // boundary, which changes integer and fraction together. One ACTIVE read a
+  // frame is aimed at the swap, its arrival stepped by two lane cycles from
+  // 30 before index 4096k + 16 to 10 after it and the lanes taken by turns.
+  // Every read must return the whole old or the whole new value. Both lanes
+  // swap at the same index, so together they must read the old value up to
+  // some arrival and the new one from the next.
+  localparam int ACTIVE_PARTITION = 1;
+  localparam int ACTIVE_FIRST     = -30;
+  localparam int ACTIVE_LAST      = 10;
+  localparam int ACTIVE_WINDOW    = 7;         // lane cycles from the integer's swap to the fraction's
+
+  function automatic logic [13:0] active_value(int lane, longint boundary);
+    return (boundary + lane) % 2 ? 14'h04d8 : 14'h2f1b;
+  endfunction
+
+  task automatic write_active_values(input longint boundary);
+    for (int lane = 0; lane < 2; lane++) begin
+      u_host.write(MANUAL_DELAY_ADDR + 16'(2 * ACTIVE_PARTITION + lane), 32'(active_value(lane, boundary)));
+      u_lanes.schedule(2 * ACTIVE_PARTITION + lane, FRAME * boundary + 16, active_value(lane, boundary),
+                       coef_table[active_value(lane, boundary) % 64]);
+    end
+  endtask
+
+  task automatic active_sweep(input logic [13:0] lane0_delay);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    longint      start;
+    longint      boundary;
+    longint      swap_index;
+    longint      arrival;
+    int          steps = (ACTIVE_LAST - ACTIVE_FIRST) / 2 + 1;
+    int          lane;
+    int          offset[64];
+    bit          read_old[64];
+    int          first_new = 1000;
+    int          last_old = -1000;
+    int          in_window = 0;
+
+    // frames c and c + 1 write the values of boundaries c + 2 and c + 3
+    start = u_lanes.sample_index() / FRAME + 1;
+    wait_index(FRAME * start + 1100);
+    u_host.write(MANUAL_DELAY_ADDR, 32'(lane0_delay));
+    write_active_values(start + 2);
+    u_host.write(LOOP_CTRL_ADDR, MODE_MANUAL);
+    wait_index(FRAME * (start + 1) + 1100);
+    write_active_values(start + 3);
+    wait_index(FRAME * (start + 2) + 300);
+    for (lane = 0; lane < 2; lane++)
+      u_host.expect_read(part_addr(ACTIVE_PARTITION, ACTIVE0_OFFSET + lane), 32'(active_value(lane, start + 2)),
+                         $sformatf("ACTIVE%0d of partition %0d in manual mode", lane, ACTIVE_PARTITION));
+    wait_index(FRAME * (start + 2) + 1100);
+    write_active_values(start + 4);
+
+    for (int s = 0; s < steps; s++) begin
+      boundary = start + 3 + s;
+      swap_index = FRAME * boundary + 16;
+      lane = s % 2;
+      old_value = 32'(active_value(lane, boundary - 1));
+      new_value = 32'(active_value(lane, boundary));
+      aim_request(swap_index + ACTIVE_FIRST + 2 * s + 1, 1, arrival);
+      u_host.read(part_addr(ACTIVE_PARTITION, ACTIVE0_OFFSET + lane), value);
+      offset[s] = int'(arrival - swap_index);
+      read_old[s] = value == old_value;
+      if (value != old_value && value != new_value)
+        fail($sformatf("ACTIVE%0d of partition %0d read 0x%08h with its request arriving at %0d from the swap of boundary %0d, expected 0x%08h or 0x%08h",
+                       lane, ACTIVE_PARTITION, value, offset[s], boundary, old_value, new_value));
+      else if (read_old[s])
+        last_old = offset[s] > last_old ? offset[s] : last_old;
+      else
+        first_new = offset[s] < first_new ? offset[s] : first_new;
+      wait_index(FRAME * boundary + 1100);
+      write_active_values(boundary + 2);
+    end
+    u_host.expect_read(LOAD_MISS_ADDR, 0, "LOAD_MISS after the ACTIVE sweep");
+
+    // ACTIVE changed after last_old and by first_new. The old reads at most
+    // seven cycles before first_new came after the delay line had taken the
+    // new integer.
+    for (int s = 0; s < steps; s++)
+      if (read_old[s] && offset[s] >= first_new - ACTIVE_WINDOW)
+        in_window++;
+    $display("FIGURE active_sweep_reads %0d", steps);
+    $display("FIGURE active_last_old_offset %0d", last_old);
+    $display("FIGURE active_first_new_offset %0d", first_new);
+    $display("FIGURE active_reads_in_window %0d", in_window);
+    if (first_new == 1000 || last_old == -1000)
+      fail($sformatf("ACTIVE of partition %0d: the sweep did not see both values", ACTIVE_PARTITION));
+    else if (last_old > first_new)
+      fail($sformatf("ACTIVE of partition %0d read the old value at %0d after the new one at %0d",
+                     ACTIVE_PARTITION, last_old, first_new));
+    if (in_window == 0)
+      fail("no ACTIVE read of the sweep came in the seven lane cycles before the change");
   endtask
 
   // DUMP STORE OF TWO WORDS A ROW
