@@ -278,10 +278,12 @@ final netlists, and the flush passes through all 35 chains of the top
 (the partitions' 24 and the top's 11, the longest of 547 flops) and the
 partition's 6.
 
-With ``+power_up_ns=300`` the netlist views pass, but the RTL view stops on
-the partition's own ``lane_clk_phase`` assertion, which sees a 724-ps phase
-of the lane clock before the first reset. Unlike the clock switch's
-assertion, it is not held off until that reset.
+With ``+power_up_ns=300`` the netlist views pass, but the RTL view stopped
+(release 1.2) on the lane-clock pulse check at the partition pins, which saw
+a 724-ps phase of the lane clock before the first reset. Unlike the clock
+switch's assertion, that check is not held off until the housekeeping
+reset; it now stands in the top and starts at the first lane reset, and this
+case was not run again.
 
 Rate changes on the netlists
 ----------------------------

@@ -28,6 +28,10 @@ module cresco_dtc_lags12 #(
   output logic [4*SCAN_PART+SCAN_TOP-1:0]   scan_out
 );
 
+  // Whole picoseconds for the lane clock pulse check
+  timeunit 1ps;
+  timeprecision 1ps;
+
   // CLOCKS
   logic hk_clk;
   logic switch_clk;
@@ -457,5 +461,30 @@ module cresco_dtc_lags12 #(
   // SCAN
   // The top's own chains are stitched by the flow
   assign scan_out[4*SCAN_PART+SCAN_TOP-1:4*SCAN_PART] = '0;
+
+  // LANE CLOCK PULSE CHECK
+  // Every phase of the lane clock at the partitions' lane_clk pins lasts 3.5 ns or more. The
+  // check starts at the first lane reset, since the clock switch may give any pulse before its
+  // own reset, and passes over the first two edges. The test mux may cut a phase when test_mode
+  // changes, so the check passes test mode and the phase that test_mode falls in; it stands
+  // here because the partitions have no test_mode pin. Edge times are integers because a
+  // sampled real value loses its fraction in some simulators.
+  bit lane_reset_seen;
+
+  initial begin
+    lane_reset_seen = 1'b0;
+  end
+
+  always @(posedge lane_clk or negedge lane_reset_n) begin
+    if (!lane_reset_n) begin
+      lane_reset_seen <= 1'b1;
+    end else begin
+      lane_reset_seen <= lane_reset_seen;
+    end
+  end
+
+  lane_clk_phase: assert property (@(lane_clk) disable iff (!lane_reset_seen || test_mode)
+    $past($time, 2) != 0 && !$past(test_mode) |-> $time - $past($time) >= 3.5ns)
+    else $error("lane_clk phase of %0d ps is shorter than 3.5 ns", $time - $past($time));
 
 endmodule

@@ -31,10 +31,6 @@ module dtc_antenna #(
   output logic [5:0]  scan_out
 );
 
-  // Whole picoseconds for the lane clock pulse check
-  timeunit 1ps;
-  timeprecision 1ps;
-
   // FRAME TIMING
   logic [7:0]  edge_index;
   logic        next_index_even;
@@ -236,51 +232,5 @@ module dtc_antenna #(
   // SCAN
   // The chains are stitched after placement
   assign scan_out = '0;
-
-  // LANE CLOCK PULSE CHECK
-  // Every phase of the lane clock at the partition pin lasts 3.5 ns or more. The check starts
-  // at the first lane reset, since the clock switch may give any pulse before its own reset,
-  // and passes over the first two edges. The edge times are integers because a sampled real
-  // value loses its fraction in some simulators.
-  // The test mux may cut a phase when test_mode changes, so the check passes test mode and any
-  // phase that test_mode fell in or at the start of. The partition has no test_mode pin, so
-  // simulators read the top's port by its module name; synthesis skips that bookkeeping.
-  bit     lane_reset_seen;
-  bit     test_clock = 1'b0;
-  longint test_exit = -1;
-  longint edge_before = 0;
-  longint last_edge = 0;
-
-  initial begin
-    lane_reset_seen = 1'b0;
-  end
-
-  // pragma translate_off
-  always @(cresco_dtc.test_mode) begin
-    test_clock = cresco_dtc.test_mode;
-    if (!cresco_dtc.test_mode) begin
-      test_exit = $time;
-    end
-  end
-
-  // Simulators may run this before or after the check at the same edge
-  always @(lane_clk) begin
-    edge_before = last_edge;
-    last_edge = $time;
-  end
-  // pragma translate_on
-
-  always @(posedge lane_clk or negedge rst_lane_n) begin
-    if (!rst_lane_n) begin
-      lane_reset_seen <= 1'b1;
-    end else begin
-      lane_reset_seen <= lane_reset_seen;
-    end
-  end
-
-  lane_clk_phase: assert property (@(lane_clk) disable iff (!lane_reset_seen || test_clock
-    || test_exit >= (last_edge == $time ? edge_before : last_edge))
-    $past($time, 2) != 0 |-> $time - $past($time) >= 3.5ns)
-    else $error("lane_clk phase of %0d ps is shorter than 3.5 ns", $time - $past($time));
 
 endmodule
