@@ -16,7 +16,6 @@ include scripts/test_exit.mk
 include scripts/reset_timed.mk
 include scripts/power.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # MODEL AND CASES
 cases:
@@ -29,7 +28,7 @@ check-cases: cases
 	@untracked=$$(git ls-files --others --exclude-standard -- tests/cases); \
 	if [ -n "$$untracked" ]; then echo "cases not committed:"; echo "$$untracked" | head -20; exit 1; fi
 
-# Release 1.3 at ten lags, then the derivative at twelve
+# The base at ten lags, then the derivative at twelve
 model:
 	$(PYTHON) model/check_loop.py
 	$(PYTHON) model/check_loop.py --lags 12
@@ -49,10 +48,9 @@ early-%-synth: build/%/synth.v
 
 # SIGN-OFF
 # Release 1.1 from its own commit, whose final DEFs are the starts of both
-# levels' frozen checks, then every level from the checkout to GDS, the
-# clock ECO of release 1.3 on the top and the twelve-lag derivative's two
-# levels, the sign-off command on each level and on the ECO,
-# then the project's own scripts on the final layouts and netlists. The top's
+# levels' frozen checks, then every level of both products from the
+# checkout to GDS, the sign-off command on each level, then the project's
+# own scripts on the final layouts and netlists. The top's
 # make starts only once the partition's routed views exist, because make
 # picks the views that it finds when it reads the flow's rules. Every step
 # runs even when one before it failed, and any failure fails the target.
@@ -63,7 +61,7 @@ SIGNOFF_SCRIPTS := check-floorplan-final-dtc_antenna check-floorplan-final-cresc
   equivalence-final-dtc_antenna equivalence-final-cresco_dtc \
   clock-measures flat-timing scan-flush-dtc_antenna scan-flush-cresco_dtc \
   xcheck rate-change-netlist rate-change-sdf cell-census check-release-1.1 power-breakdown \
-  test-exit-rtl test-exit-sdf clock-pause-selected reset-timed check-release-1.2 check-release-1.3
+  test-exit-rtl test-exit-sdf clock-pause-selected reset-timed
 SIGNOFF_SETTINGS := SCAN_NETLIST_dtc_antenna=$(FLOW_BUILD)/dtc_antenna/final.v \
   SCAN_NETLIST_cresco_dtc=$(FLOW_BUILD)/cresco_dtc/final.v \
   XCHECK_VIEWS="rtl dtc_antenna_final cresco_dtc_final"
@@ -76,10 +74,10 @@ signoff:
 	echo "make signoff: every level and script passed"
 
 # The partitions first, since the tops' checks take their verdicts as those
-# of the cells inside them, then the three tops side by side, each on its
+# of the cells inside them, then the two tops side by side, each on its
 # own share of the cores and in its own folder; each one's log goes beside it
 SIGNOFF_PARTITIONS := dtc_antenna dtc_antenna_lags12
-SIGNOFF_TOPS := cresco_dtc cresco_dtc_eco cresco_dtc_lags12
+SIGNOFF_TOPS := cresco_dtc cresco_dtc_lags12
 SIGNOFF_SHARE ?= 5
 
 signoff-levels: signoff-builds
@@ -96,8 +94,8 @@ signoff-config-%:
 # Nothing of the levels' flow reads release 1.1, which only the sign-off
 # runs need, so it is built beside the flow in a make of its own, niced to
 # leave the flow ahead, and each keeps its own thread count. The
-# derivative's levels share no file with release 1.3's and are built beside
-# them in a make of their own. Each log goes to its folder, and the sign-off
+# derivative's levels share no built file with the base's and are built
+# beside them in a make of their own. Each log goes to its folder, and the sign-off
 # runs wait for all three.
 LAGS12_MAKE_LOG := $(FLOW_BUILD)/lags12.make.log
 
@@ -108,22 +106,22 @@ signoff-builds:
 	{ $(MAKE) final-dtc_antenna_lags12 && $(MAKE) abstract-dtc_antenna_lags12 \
 	  && $(MAKE) final-cresco_dtc_lags12 views-cresco_dtc_lags12; } > $(LAGS12_MAKE_LOG) 2>&1 & lags12=$$!; \
 	{ $(MAKE) final-dtc_antenna && $(MAKE) abstract-dtc_antenna \
-	  && $(MAKE) final-cresco_dtc views-cresco_dtc && $(MAKE) final-release-1.3; } || status=1; \
+	  && $(MAKE) final-cresco_dtc views-cresco_dtc; } || status=1; \
 	wait $$lags12 || { tail -20 $(LAGS12_MAKE_LOG); echo "the derivative's levels failed, see $(LAGS12_MAKE_LOG)"; status=1; }; \
 	wait $$release || { tail -20 $(RELEASE_1_1_DIR)/make.log; echo "release-1.1 failed, see $(RELEASE_1_1_DIR)/make.log"; status=1; }; \
 	exit $$status
 
-# Release 1.2's checks, release 1.3's and the derivative's side by side,
-# each list in order, since checks of one release share their timing files
+# The base's checks and the derivative's side by side, each list in order,
+# since checks of one product share their timing files
 signoff-scripts:
-	$(MAKE) -k -j 3 signoff-scripts-release-1.2 eco-checks signoff-scripts-lags12
+	$(MAKE) -k -j 2 signoff-scripts-base signoff-scripts-lags12
 
-signoff-scripts-release-1.2:
+signoff-scripts-base:
 	$(MAKE) -j 1 -k $(SIGNOFF_SCRIPTS) $(SIGNOFF_SETTINGS)
 
 # TWELVE-LAG DERIVATIVE
-# The same scripts on the derivative's levels, which build beside release
-# 1.3's in this build folder, with the derivative's names and the
+# The same scripts on the derivative's levels, which build beside the
+# base's in this build folder, with the derivative's names and the
 # specification's clock limits, into build/checks_lags12. Every file of the
 # two levels that a script reads is taken as built, so that a layout not yet
 # built fails its scripts and no rule of the flow starts.
@@ -152,6 +150,18 @@ signoff-scripts-lags12:
 
 signoff-rtl-lags12:
 	$(MAKE) -j 1 -k $(SIGNOFF_RTL_LAGS12) $(SIGNOFF_SETTINGS_LAGS12)
+
+# HAND-OFF
+# The base's views into build/handoff, then the derivative's into
+# build/handoff_lags12, each folder with its own MANIFEST
+HANDOFF_BASE_RELEASE := release 1.5, cresco_dtc with four dtc_antenna
+LAGS12_HANDOFF_RELEASE := release 1.5, the twelve-lag derivative cresco_dtc_lags12 with four dtc_antenna_lags12
+
+.PHONY: handoff
+handoff:
+	$(MAKE) handoff-views HANDOFF_RELEASE="$(HANDOFF_BASE_RELEASE)"
+	$(MAKE) handoff-views HANDOFF_TOP=cresco_dtc_lags12 HANDOFF_PARTITION=dtc_antenna_lags12 \
+	  HANDOFF=$(FLOW_BUILD)/handoff_lags12 HANDOFF_WORK=$(FLOW_BUILD)/handoff_lags12_work HANDOFF_RELEASE="$(LAGS12_HANDOFF_RELEASE)"
 
 # CONTINUOUS INTEGRATION
 ci: check-cases function ci-flow early

@@ -23,13 +23,12 @@ cresco_dtc_lags12_ROUTED := route
 # Hooks of a level's own that a stage runs, beside the common ones
 dtc_antenna_CTS_SCRIPTS := flow/dtc_antenna/clock_tree.tcl
 dtc_antenna_GRT_SCRIPTS :=
-cresco_dtc_CTS_SCRIPTS := flow/cresco_dtc/clock_trunk.tcl flow/cresco_dtc/post_cts.tcl flow/cresco_dtc/gated_leaves.tcl flow/cresco_dtc/duty_chains.tcl flow/cresco_dtc/diodes.tcl \
-  flow/cresco_dtc/ungated_leaves.tcl
+cresco_dtc_CTS_SCRIPTS := $(addprefix flow/cresco_dtc/,clock_trunk.tcl post_cts.tcl clock_figures.tcl partition_delay.tcl \
+  duty_chains.tcl clock_balance.tcl diodes.tcl gated_leaves.tcl)
 cresco_dtc_GRT_SCRIPTS :=
 dtc_antenna_lags12_CTS_SCRIPTS := flow/dtc_antenna/clock_tree.tcl
 dtc_antenna_lags12_GRT_SCRIPTS :=
-cresco_dtc_lags12_CTS_SCRIPTS := $(addprefix flow/cresco_dtc_lags12/,clock_trunk.tcl post_cts.tcl clock_figures.tcl partition_delay.tcl \
-  duty_chains.tcl clock_balance.tcl diodes.tcl) flow/cresco_dtc/gated_leaves.tcl
+cresco_dtc_lags12_CTS_SCRIPTS := $(cresco_dtc_CTS_SCRIPTS)
 cresco_dtc_lags12_GRT_SCRIPTS :=
 
 # Partitions and tops: a top's partition is its block. The scripts that

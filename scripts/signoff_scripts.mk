@@ -39,19 +39,24 @@ timing_design = TIMING_LEFS="$(TIMING_LEFS)" \
   TIMING_THREADS=$(TIMING_THREADS) PNR_EXE=$(PNR_EXE)
 
 # CLOCK TREE MEASURES
-# The lane clock from its sample-clock port in each functional mode, at every
-# corner. At the top the partitions are timed flat, so their registers are
-# sinks of the same tree. The partition alone, from its lane_clk port, is
-# reported for information.
-CLOCK_MODES := func_a func_b
+# The lane clock from its sample-clock port in each functional mode, and from
+# scan_clk in shift, at every corner. At the top the partitions are timed
+# flat, so their registers and memory clock pins are sinks of the same tree.
+# The partition alone, from its lane_clk port, is reported for information.
+# Insertion, distortion and mode matching are judged in the functional modes,
+# the skew over every sink in all three.
+CLOCK_MODES := func_a func_b shift
+CLOCK_FUNCTION_MODES := func_a func_b
 CLOCK_ROOT_func_a := clk_a
 CLOCK_ROOT_func_b := clk_b
+CLOCK_ROOT_shift := scan_clk
 # Limits of the plan's clock tree, in ns
 CLOCK_LIMITS := --insertion 5.1 --skew 0.6 --matching 0.150 --duty 0.060 --duty-corner slow
 
-clock_inputs_$(TOP) = CLOCK_ROOT=$(CLOCK_ROOT_$(1)) CLOCK_BOUNDARY_PINS="$(TIMING_BLOCKS:=/lane_clk)" \
-  CLOCK_ADC_PORTS="adc_data* adc_ovr* adc_ref_data* adc_ref_ovr" CLOCK_ADC_INSTANCE=u_adc_capture
-clock_inputs_$(PARTITION) = CLOCK_ROOT=lane_clk
+clock_inputs_$(TOP) = CLOCK_NAME=lane_clk CLOCK_ROOT=$(CLOCK_ROOT_$(1)) CLOCK_BOUNDARY_PINS="$(TIMING_BLOCKS:=/lane_clk)" \
+  $(if $(filter $(1),$(CLOCK_FUNCTION_MODES)),CLOCK_ADC_PORTS="adc_data* adc_ovr* adc_ref_data* adc_ref_ovr" CLOCK_ADC_INSTANCE=u_adc_capture)
+# The partition's shift constraints name the clock at its pin scan_clk
+clock_inputs_$(PARTITION) = CLOCK_NAME=$(if $(filter shift,$(1)),scan_clk,lane_clk) CLOCK_ROOT=lane_clk
 
 # A session that fails leaves no table, and the summary fails on the missing
 # table, so that every session runs and is reported.
@@ -59,7 +64,7 @@ clock_inputs_$(PARTITION) = CLOCK_ROOT=lane_clk
 define clock_session
 .PHONY: clock-session-$(1)-$(2)-$(3)
 clock-session-$(1)-$(2)-$(3):
-	$(call timing_design,$(1),$(2),$(3)) CLOCK_NAME=lane_clk $(call clock_inputs_$(1),$(2)) \
+	$(call timing_design,$(1),$(2),$(3)) $(call clock_inputs_$(1),$(2)) \
 	TIMING_DAMAGE=$(CLOCK_DAMAGE) \
 	  tools/timing_session.sh scripts/clock_measures.tcl $(CLOCK_OUT)/$(1).$(2).$(3) || true
 endef
@@ -75,13 +80,14 @@ clock-measures: clock-measures-$(PARTITION) clock-measures-$(TOP)
 clock-measures-$(TOP): $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS),clock-session-$(TOP)-$(mode)-$(corner)))
 	mkdir -p $(CLOCK_OUT)
 	$(PYTHON) scripts/timing_table.py clock --dir $(CLOCK_OUT) --level $(TOP) \
-	  --blocks $(TIMING_BLOCKS) --modes $(CLOCK_MODES) --corners $(TIMING_CORNERS) $(CLOCK_LIMITS) \
+	  --blocks $(TIMING_BLOCKS) --modes $(CLOCK_MODES) --function-modes $(CLOCK_FUNCTION_MODES) \
+	  --corners $(TIMING_CORNERS) $(CLOCK_LIMITS) \
 	  > $(CLOCK_OUT)/$(TOP).txt; status=$$?; cat $(CLOCK_OUT)/$(TOP).txt; exit $$status
 
 clock-measures-$(PARTITION): $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(TIMING_CORNERS),clock-session-$(PARTITION)-$(mode)-$(corner)))
 	mkdir -p $(CLOCK_OUT)
 	$(PYTHON) scripts/timing_table.py clock --dir $(CLOCK_OUT) --level $(PARTITION) \
-	  --modes $(CLOCK_MODES) --corners $(TIMING_CORNERS) \
+	  --modes $(CLOCK_MODES) --function-modes $(CLOCK_FUNCTION_MODES) --corners $(TIMING_CORNERS) \
 	  > $(CLOCK_OUT)/$(PARTITION).txt; status=$$?; cat $(CLOCK_OUT)/$(PARTITION).txt; exit $$status
 
 # FLAT TIMING

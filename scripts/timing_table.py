@@ -99,25 +99,36 @@ def clock_tree(args):
                     boundary.append([mode, corner, block, f"{pins[block]['rise_late']:.3f}",
                                      f"{pins[block]['fall_late']:.3f}"])
 
-            # Memory clock pins may come earlier than the registers, so only
-            # the registers set the early end of the skew
+            # The skew takes every sink, registers and memory clock pins;
+            # the register-to-register figure stands beside it
             latest = max(leaves, key=lambda s: s["rise_late"])
-            earliest = min(registers, key=lambda s: s["rise_late"])
+            earliest = min(leaves, key=lambda s: s["rise_late"])
+            first_register = min(registers, key=lambda s: s["rise_late"])
+            last_register = max(registers, key=lambda s: s["rise_late"])
             memories = [s for s in leaves if s["kind"] == "memory"]
             skew = latest["rise_late"] - earliest["rise_late"]
+            register_skew = last_register["rise_late"] - first_register["rise_late"]
             duty = max(leaves, key=lambda s: abs(s["rise_late"] - s["fall_late"]))
             duty_value = abs(duty["rise_late"] - duty["fall_late"])
-            row = [mode, corner, root, len(leaves), f"{earliest['rise_late']:.3f}", f"{latest['rise_late']:.3f}",
-                   f"{min(s['rise_late'] for s in memories):.3f}" if memories else "-", f"{skew:.3f}", ps(duty_value)]
+            function = mode in args.function_modes
+            row = [mode, corner, root, len(leaves), f"{earliest['rise_late']:.3f}",
+                   f"{first_register['rise_late']:.3f}",
+                   f"{min(s['rise_late'] for s in memories):.3f}" if memories else "-",
+                   f"{latest['rise_late']:.3f}", f"{skew:.3f}", f"{register_skew:.3f}",
+                   ps(duty_value) if function else "-"]
             if judged:
-                checks = [verdict(latest["rise_late"], args.insertion), verdict(skew, args.skew)]
-                if checks[0] == "FAIL":
-                    fail(f"{mode} {corner}: insertion {latest['rise_late']:.3f} ns at {latest['sink']}")
-                if checks[1] == "FAIL":
-                    fail(f"{mode} {corner}: skew {skew:.3f} ns, from {earliest['sink']} to {latest['sink']}")
-                if corner == args.duty_corner:
-                    checks.append(verdict(duty_value, args.duty, strict=True))
-                    if checks[2] == "FAIL":
+                checks = []
+                if function:
+                    checks.append("insertion " + verdict(latest["rise_late"], args.insertion))
+                    if latest["rise_late"] > args.insertion:
+                        fail(f"{mode} {corner}: insertion {latest['rise_late']:.3f} ns at {latest['sink']}")
+                checks.append("skew " + verdict(skew, args.skew))
+                if skew > args.skew:
+                    fail(f"{mode} {corner}: skew {skew:.3f} ns over every sink, from {earliest['sink']} "
+                         f"({earliest['kind']}) to {latest['sink']} ({latest['kind']})")
+                if function and corner == args.duty_corner:
+                    checks.append("duty " + verdict(duty_value, args.duty, strict=True))
+                    if duty_value >= args.duty:
                         fail(f"{mode} {corner}: duty-cycle distortion {ps(duty_value)} ps at {duty['sink']}")
                 row.append(" ".join(checks))
             table.append(row)
@@ -127,9 +138,10 @@ def clock_tree(args):
                     if inside:
                         by_block.append([mode, corner, block, len(inside), f"{min(inside):.3f}", f"{max(inside):.3f}"])
 
-    print(f"{args.level}: lane clock insertion, rising edge, late (ns)")
-    print_table(["mode", "corner", "root", "sinks", "first register", "last sink", "first memory", "skew", "duty ps"]
-                + (["insertion skew duty"] if judged else []), table)
+    print(f"{args.level}: lane clock insertion, rising edge, late (ns); skew over every sink, registers and "
+          f"memory clock pins, and from register to register")
+    print_table(["mode", "corner", "root", "sinks", "first sink", "first register", "first memory", "last sink",
+                 "skew", "register skew", "duty ps"] + (["checks"] if judged else []), table)
     if boundary:
         print(f"{args.level}: partition clock pins (ns)")
         print_table(["mode", "corner", "partition", "rise", "fall"], boundary)
@@ -140,7 +152,7 @@ def clock_tree(args):
 
     # MODE MATCHING
     # The same ADC port registers in both modes, at each corner
-    first, second = args.modes
+    first, second = args.function_modes
     for corner in args.corners:
         if (first, corner) not in sessions or (second, corner) not in sessions:
             continue
@@ -157,8 +169,9 @@ def clock_tree(args):
             fail(f"{corner}: mode matching {ps(value)} ps at {worst}")
     print(f"{args.level}: mode matching at the ADC port registers, |{first} - {second}|")
     print_table(["corner", "registers", "worst ps", "at", "check"], matching)
-    print(f"Limits: insertion {args.insertion} ns, skew {args.skew} ns, duty-cycle distortion "
-          f"under {ps(args.duty)} ps at {args.duty_corner}, mode matching {ps(args.matching)} ps")
+    print(f"Limits: insertion {args.insertion} ns in {first} and {second}, skew {args.skew} ns over every sink "
+          f"in every mode, duty-cycle distortion under {ps(args.duty)} ps at {args.duty_corner}, mode matching "
+          f"{ps(args.matching)} ps")
 
 
 # FLAT TIMING
@@ -203,7 +216,8 @@ clock = commands.add_parser("clock")
 clock.add_argument("--dir", required=True)
 clock.add_argument("--level", required=True)
 clock.add_argument("--blocks", nargs="*", default=[])
-clock.add_argument("--modes", nargs=2, required=True)
+clock.add_argument("--modes", nargs="+", required=True)
+clock.add_argument("--function-modes", nargs=2, required=True)
 clock.add_argument("--corners", nargs="+", required=True)
 clock.add_argument("--duty-corner")
 clock.add_argument("--insertion", type=float)

@@ -67,34 +67,51 @@ export SKIP_REPORT_METRICS = 1
 # CLOCK TREE
 # The lane clock's trunk runs from its test mux north in the central channel
 # to the middle of the partition array, built by flow/cresco_dtc/clock_trunk.tcl,
-# which also hands the tool the nets below it. The tree balances each
-# partition pin by the insertion delay of the partition's timing view, so
-# the top's own registers come that much later. The kit's fanout limit of 8
-# binds the leaves. A fixed distance between buffers (150 um) made the gated
-# trees of the dump receivers, which span the side channels, 15 levels deep
-# and 2.2 ns late, so the tool picks its own. Repair waits for the hook after
-# the tree, which times the ports from the built tree and puts diodes at the
-# partitions' pins. Hold into the RAMs' inputs needs a margin at the fast corner.
+# which also fixes the switch's register buffers as mirror images and hands
+# the tool the nets below the trunk. The tree balances each partition pin by
+# the insertion delay of the partition's timing view. The kit's fanout limit
+# of 8 binds the leaves. Repair waits for the hook after the tree, which
+# swaps duty-cycle chains, balances the tree, times the ports from the built
+# tree and puts diodes at the partitions' pins.
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/clock_trunk.tcl
 # The trees take only the strong buffers and inverters, whose rising and
-# falling delays stay within 10 ps of each other at the slow corner. The
-# delay that balances the capture row against the partitions, built from
-# sg13g2_buf_8 alone, added 8 ps of distortion a stage; inverters in pairs
-# pay each other back. The leaves stay sg13g2_buf_8: with sg13g2_buf_2
-# leaves, as in the partition, the balancing chains of sg13g2_buf_8 in front
-# of them widened the high phase of the top's own registers by up to 61 ps.
+# falling delays stay within 10 ps of each other at the slow corner; the
+# leaves stay sg13g2_buf_8, and inverters in pairs pay each other back
 export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 # The gated trees' leaves that drive under 60 fF take sg13g2_inv_4 after the
 # tree is built (flow/cresco_dtc/gated_leaves.tcl)
 export FLOW_GATED_LEAF_CAP = 0.060
+# Each clock gate drives a pair of inverters, which gives back the high phase
+# that the gate takes (flow/gate_drivers.tcl), since the trunk's inverters
+# no longer widen it
+export FLOW_GATE_PAIRS = 1
+# A partition pin counts with its registers' range and its own signed
+# distortion from the partition's slow timing view, scaled by the 5% late
+# derate that the view leaves out. The skew and spread take the 50 latest and
+# earliest sinks.
+export FLOW_CLOCK_VIEW_DERATE = 1.05
+export FLOW_CLOCK_TAIL = 50
+# Each partition pin takes up to six sg13g2_buf_8 stages beside it, which
+# bring its latest registers up to the top's latest, and so does a RAM clock
+# pin of the top that comes before the earliest register
+# (flow/cresco_dtc/partition_delay.tcl)
+export FLOW_PARTITION_DELAY_CELL = sg13g2_buf_8
+export FLOW_PARTITION_DELAY_STAGES = 6
 # Chains of sg13g2_buf_8 that widen the high phase by more than 40 ps take
 # sg13g2_buf_4 stages, and the reverse where it is narrowed by more than
-# 25 ps
-# (flow/cresco_dtc/duty_chains.tcl); a partition's pin counts with the 30 ps
-# that the partition adds behind it. Routing has moved the figures by up to
-# 20 ps from this estimate.
+# 25 ps (flow/cresco_dtc/duty_chains.tcl); no swap may take the skew
+# 20 ps over its start
 export FLOW_DUTY_TARGET = 0.040
-export FLOW_DUTY_PARTITION = 0.030
+export FLOW_DUTY_SKEW_GROWTH = 0.020
+# The balance (flow/cresco_dtc/clock_balance.tcl) stops below 0.30 ns
+# of skew or when no single change gains 3 ps; a change may not take a
+# sink's distortion over 30 ps nor a tree pin's slew over 0.25 ns
+export FLOW_BALANCE_SKEW = 0.30
+export FLOW_BALANCE_DUTY = 0.030
+export FLOW_BALANCE_SLEW = 0.25
+export FLOW_BALANCE_GAIN = 0.003
+export FLOW_BALANCE_ROUNDS = 60
+export FLOW_BALANCE_PATHS = 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cresco_dtc/post_cts.tcl
 # Hold is repaired with 0.05 ns in hand, and 0.1 ns at the RAMs' inputs by a

@@ -15,7 +15,8 @@ proc add_diode {block master net x y index} {
 }
 
 foreach partition [$block getInsts] {
-  if {[[$partition getMaster] getName] ne "dtc_antenna"} {
+  set master [$partition getMaster]
+  if {[$master getType] ne "BLOCK" || [string match RM_IHPSG13_* [$master getName]]} {
     continue
   }
   foreach iterm [$partition getITerms] {

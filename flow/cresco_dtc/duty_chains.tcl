@@ -1,91 +1,29 @@
 # DUTY-CYCLE CHAINS
 # The tree balances the capture row and the band against the partitions with
 # chains of sg13g2_buf_8, whose falling delay exceeds its rising delay by
-# about 9 ps a stage at the slow corner, so that a chain of ten widens the
-# high phase of the registers behind it by some 80 ps. Here each clock sink
-# of the lane clock gets its distortion, the falling less the rising arrival
-# less half the period, and while one lies out of bounds a stage on its way
+# about 9 ps a stage at the slow corner, so that a long chain widens the high
+# phase of the registers behind it. Each sink of the lane clock gets its
+# distortion, the falling less the rising arrival less half the period, a
+# partition's lane_clk pin with the partition's own signed difference from
+# its timing view added, and while one lies out of bounds a stage on its way
 # is swapped: a sg13g2_buf_8 takes sg13g2_buf_4, whose rising delay exceeds
 # its falling one, where the high phase is too wide, and the reverse where it
-# is too narrow. A partition's lane_clk pin counts with the partition's own
-# distortion, FLOW_DUTY_PARTITION, added.
+# is too narrow. A swap also moves the stage's delay, so one that takes the
+# skew more than FLOW_DUTY_SKEW_GROWTH over its start is taken back.
+source [file join [file dirname [info script]] clock_figures.tcl]
 set block [ord::get_db_block]
 set target [expr {$::env(FLOW_DUTY_TARGET) * 1.0}]
-set partition_duty [expr {$::env(FLOW_DUTY_PARTITION) * 1.0}]
-set half_period [expr {[get_property [get_clocks lane_clk] period] / 2.0}]
-# The flow's constraints leave test_mode free, so scan_clk shares the tree;
-# the lane clock is judged alone while these swaps are made
-set_case_analysis 0 [get_ports test_mode]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-proc duty_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc duty_pin_name {iterm} {
-  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-}
-
-# TREE
-# Each buffer, inverter and clock gate below the lane clock's drive, with the
-# sinks behind it; a sink is a register, memory or partition clock pin
-set parents [dict create]
-set sinks_of [dict create]
-set sinks {}
-set root [[$block findInst u_lane_clock_mux.u_drive] getName]
-set stack [list [list $root [duty_output [$block findInst $root]]]]
-while {[llength $stack] > 0} {
-  set stack [lassign $stack item]
-  lassign $item parent net
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master] || $master eq "sg13g2_slgcp_1"} {
-      dict set parents [$inst getName] $parent
-      lappend stack [list [$inst getName] [duty_output $inst]]
-    } else {
-      set pin [duty_pin_name $iterm]
-      lappend sinks $pin
-      dict set parents $pin $parent
-    }
-  }
-}
-foreach pin $sinks {
-  set cell [dict get $parents $pin]
-  while {$cell ne $root} {
-    dict lappend sinks_of $cell $pin
-    set cell [dict get $parents $cell]
-  }
-}
-
-proc duty_of {pin partition_duty half_period} {
-  set rise [get_property [get_pins $pin] arrival_max_rise]
-  set fall [get_property [get_pins $pin] arrival_max_fall]
-  set duty [expr {$fall - $rise - $half_period}]
-  if {[string match */lane_clk $pin]} {
-    set duty [expr {$duty + ($duty >= 0 ? $partition_duty : -$partition_duty)}]
-  }
-  return $duty
-}
+set skew_growth [expr {$::env(FLOW_DUTY_SKEW_GROWTH) * 1.0}]
+figures_start
+set start [figures_measure]
+puts "duty_chains: before, [figures_text $start]"
+set skew_bound [expr {[dict get $start skew] + $skew_growth}]
 
 # SWAPS
-# A sink over the target takes a sg13g2_buf_4 for a sg13g2_buf_8 on its way,
-# a sink under the negative bound the reverse. Routing has moved the low
-# side by up to 20 ps more than the high side, so that bound is 15 ps
-# tighter than the target. Each swap is timed, and taken back if it puts a
-# sink behind it out of bounds that was within them, or further out.
+# Routing has moved the low side by up to 20 ps more than the high side, so
+# that bound is 15 ps tighter than the target. Each swap is timed, and taken
+# back if it puts a sink behind it out of bounds that was within them, or
+# further out.
 set low_bound [expr {$target - 0.015}]
 
 proc duty_out {value target low_bound} {
@@ -98,8 +36,8 @@ for {set round 0} {$round < 80} {incr round} {
   set duty [dict create]
   set worst_pin ""
   set worst_out 0.0
-  foreach pin $sinks {
-    set value [duty_of $pin $partition_duty $half_period]
+  foreach pin $::figures_sinks {
+    set value [figures_duty $pin]
     dict set duty $pin $value
     set out [duty_out $value $target $low_bound]
     if {$out > $worst_out && ![dict exists $stuck $pin]} {
@@ -118,18 +56,16 @@ for {set round 0} {$round < 80} {incr round} {
   }
   # Stages on the way, those that serve the most sinks out of bounds first
   set candidates {}
-  set cell [dict get $parents $worst_pin]
-  while {$cell ne $root} {
+  foreach cell [figures_path $worst_pin] {
     if {[[[$block findInst $cell] getMaster] getName] eq $from} {
       set count 0
-      foreach pin [dict get $sinks_of $cell] {
+      foreach pin [dict get $::figures_sinks_of $cell] {
         if {[duty_out [dict get $duty $pin] $target $low_bound] > 0} {
           incr count
         }
       }
       lappend candidates [list $cell $count]
     }
-    set cell [dict get $parents $cell]
   }
   set taken ""
   foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
@@ -138,14 +74,17 @@ for {set round 0} {$round < 80} {incr round} {
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     replace_cell $cell $to
-    set fits [expr {[duty_out [duty_of $worst_pin $partition_duty $half_period] $target $low_bound] < $worst_out}]
-    foreach pin [dict get $sinks_of $cell] {
+    set fits [expr {[duty_out [figures_duty $worst_pin] $target $low_bound] < $worst_out}]
+    foreach pin [dict get $::figures_sinks_of $cell] {
       set before [duty_out [dict get $duty $pin] $target $low_bound]
-      set after [duty_out [duty_of $pin $partition_duty $half_period] $target $low_bound]
+      set after [duty_out [figures_duty $pin] $target $low_bound]
       if {$after > 0 && $after > $before} {
         set fits 0
         break
       }
+    }
+    if {$fits && [dict get [figures_measure] skew] > $skew_bound} {
+      set fits 0
     }
     if {$fits} {
       $inst setDoNotTouch $held
@@ -162,13 +101,6 @@ for {set round 0} {$round < 80} {incr round} {
     dict set stuck $worst_pin 1
   }
 }
-set worst 0.0
-set least 0.0
-foreach pin $sinks {
-  set value [duty_of $pin $partition_duty $half_period]
-  set worst [expr {max($worst, $value)}]
-  set least [expr {min($least, $value)}]
-}
-puts [format "duty_chains: %d stages swapped; %d sinks from %.0f to %.0f ps by the placement's estimate" \
-  [llength $swapped] [llength $sinks] [expr {$least * 1000}] [expr {$worst * 1000}]]
-unset_case_analysis [get_ports test_mode]
+set state [figures_measure]
+puts [format "duty_chains: %d stages swapped; after, %s" [llength $swapped] [figures_text $state]]
+figures_end

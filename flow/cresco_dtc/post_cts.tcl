@@ -3,15 +3,14 @@ if {[info exists ::env(FLOW_GATED_LEAF_CAP)]} {
   source [file join [file dirname [info script]] gated_leaves.tcl]
 }
 
-# UNGATED LEAVES
-if {[info exists ::env(FLOW_UNGATED_LEAVES)] && $::env(FLOW_UNGATED_LEAVES)} {
-  source [file join [file dirname [info script]] ungated_leaves.tcl]
-}
+# PARTITION DELAY
+source [file join [file dirname [info script]] partition_delay.tcl]
 
 # DUTY-CYCLE CHAINS
-if {[info exists ::env(FLOW_DUTY_TARGET)]} {
-  source [file join [file dirname [info script]] duty_chains.tcl]
-}
+source [file join [file dirname [info script]] duty_chains.tcl]
+
+# CLOCK BALANCE
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # PORT BUDGETS AND REPAIR
 source [file join [file dirname [info script]] .. post_cts.tcl]

@@ -156,10 +156,10 @@ proc figures_path {pin} {
 }
 
 # MEASURE
-# A register counts for the earliest and the latest arrival, a memory only
-# for the latest, since memories may be clocked early, a clock gate's clock
-# pin only for distortion, and a partition pin for its registers' range by
-# the view. Distortion is the falling less the rising arrival less half the
+# A register or a memory clock pin counts for the earliest and the latest
+# arrival, as the skew limit counts every sink, a clock gate's clock pin
+# only for distortion, and a partition pin for its registers' range by the
+# view. Distortion is the falling less the rising arrival less half the
 # period; at a partition pin the view's own signed difference, falling less
 # rising, is added.
 proc figures_duty {pin} {
@@ -188,9 +188,6 @@ proc figures_measure {} {
     set early $rise
     set late $rise
     switch [dict get $::figures_kinds $pin] {
-      memory {
-        set early 1e9
-      }
       gate {
         set early 1e9
         set late -1e9

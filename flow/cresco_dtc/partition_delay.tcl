@@ -60,5 +60,48 @@ foreach pin [lsort [dict keys [dict filter $::figures_kinds value partition]]] {
   puts [format "partition_delay: %s, %d stages, latest register %.3f ns, the partition's %.3f ns" \
     $pin $stage [latest_register] [dict get $::figures_late_of $pin]]
 }
+
+# MEMORY DELAY
+# The tree builder may hang a RAM of the top high on the tree, so that its
+# clock pin comes before every register, and the skew counts every sink.
+# Such a pin takes a chain of the same stages beside it, one at a time,
+# while it stays at least half a stage before the earliest register of the
+# top or of a partition by its view.
+proc earliest_register {} {
+  set least 1e9
+  dict for {pin value} $::figures_early_of {
+    if {[dict get $::figures_kinds $pin] in {register partition}} {
+      set least [expr {min($least, $value)}]
+    }
+  }
+  return $least
+}
+
+set stage_delay 0.1
+foreach pin [lsort [dict keys [dict filter $::figures_kinds value memory]]] {
+  set cut [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 $cut-1]] findITerm [string range $pin $cut+1 end]]
+  set pin_box [$iterm getBBox]
+  set place [list [expr {double([$pin_box xMin]) / [$block getDbUnitsPerMicron]}] \
+    [expr {double([$pin_box yMin]) / [$block getDbUnitsPerMicron]}]]
+  for {set stage 0} {$stage < $stage_limit} {incr stage} {
+    set gap [expr {[earliest_register] - [dict get $::figures_early_of $pin]}]
+    if {$gap < 0.5 * $stage_delay} {
+      break
+    }
+    set before [dict get $::figures_early_of $pin]
+    set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $stage_cell -location $place \
+      -buffer_name memory_clock_delay -net_name memory_clock_delay]
+    set_dont_touch [$buffer getName]
+    incr added
+    figures_walk_tree
+    set state [figures_measure]
+    set stage_delay [expr {max(0.02, [dict get $::figures_early_of $pin] - $before)}]
+  }
+  if {$stage > 0} {
+    puts [format "partition_delay: %s, %d stages, earliest register %.3f ns, the memory's %.3f ns" \
+      $pin $stage [earliest_register] [dict get $::figures_early_of $pin]]
+  }
+}
 puts "partition_delay: $added stages; after, [figures_text $state]"
 figures_end
