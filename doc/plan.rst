@@ -839,39 +839,46 @@ leaf of the partition drives at most eight clock pins, 15 to 55 fF, where
 ``sg13g2_buf_2`` keeps its two edges within 7 ps and draws a quarter of the
 internal power of ``sg13g2_buf_8``; a leaf that drives more, or drives a
 clock gate, takes ``sg13g2_buf_8``. The clock gate ``sg13g2_slgcp_1`` itself
-rises 17 to 32 ps more slowly than it falls, so in the partition each gate
+rises 17 to 32 ps more slowly than it falls, so at both levels each gate
 drives a pair of inverters beside it (``sg13g2_inv_1`` into
 ``sg13g2_inv_8``), whose weak first stage delays the falling edge and gives
 most of that back, and the gated trees are built from the pair, first, so
-that the tree from the ``lane_clk`` pin sees their latency. At the top the
-leaves keep ``sg13g2_buf_8``, and the leaves behind a clock gate that drive
-under 60 fF take ``sg13g2_inv_4``. The chains of ``sg13g2_buf_8`` that
-balance the capture row and the band against the partitions widen the
-high phase by about 8 ps a stage, so once the tree is built each sink's
-distortion is estimated, and where it leaves its bounds (40 ps on the
-high side, 25 ps on the low side, with 30 ps added at a partition pin for
-the partition's own, in the sign of the top's figure there, which design
-review W1 finds to be the wrong sign for the partition) a stage on its way swaps ``sg13g2_buf_8`` for
-``sg13g2_buf_4``, whose falling edge is 22 to 30 ps faster, or back. A swap
-stays only if every sink behind it stays within its bounds or comes
-nearer.
+that the tree from the ``lane_clk`` pin or the hub sees their latency. At
+the top the leaves keep ``sg13g2_buf_8``, and the leaves behind a clock
+gate that drive under 60 fF take ``sg13g2_inv_4``. The chains of
+``sg13g2_buf_8`` that balance the capture row and the band against the
+partitions widen the high phase by about 8 ps a stage, so once the tree is
+built each sink's distortion is estimated, a partition pin with the
+signed difference of the partition's timing view added (design review
+W1), and where it leaves its bounds (40 ps on the high side, 25 ps on the
+low side) a stage on its way swaps ``sg13g2_buf_8`` for ``sg13g2_buf_4``,
+whose falling edge is 22 to 30 ps faster, or back. A swap stays only if
+every sink behind it stays within its bounds or comes nearer, and the
+skew grows by at most 20 ps.
 
 The partition's RAMs ask up to 0.46 ns of hold on their inputs at the fast
 corner, and their read paths bind setup, so the leaf buffer of each RAM
 clock pin takes its input from a level of the tree up to 0.3 ns earlier
 at the slow corner than its own.
 
-From the switch a trunk runs north in the central channel to the point
-midway between the two rows' ``lane_clk`` pins (y = 373.8 um and
-1,091.6 um, so y = 732.7 um, the middle of the channel between the rows). Four branches of equal length feed the
-partitions' ``lane_clk`` pins, and further branches feed the band and the
-capture row. The top tree delays its own sinks to match the partitions'
-internal insertion, which the partition's timing view gives. The trees
-behind the top's clock gates are built first, so that the hub's tree sees
-their latency and balances it. SRAM clock
-pins may be clocked earlier than their capture registers, since the read
-path binds. A ``clk_a`` phase is 3.571 ns, only 71 ps above the 3.5-ns
-pulse limit, so the tree's duty-cycle distortion is held under 60 ps.
+From the switch a trunk runs north in the central channel to the hub,
+midway between the two rows' ``lane_clk`` pins. It is an even number of
+``sg13g2_inv_16`` at most 250 um apart (four at both outlines), since a
+chain of ``sg13g2_buf_16`` widened the high phase by 5 to 8 ps a stage and
+a pair of inverters pays its distortion back. Four branches of equal
+length feed the partitions' ``lane_clk`` pins, and further branches feed
+the band and the capture row. The top tree delays its own sinks to match
+the partitions' internal insertion, which the partition's timing view
+gives. The trees behind the top's clock gates are built first, so that the
+hub's tree sees their latency and balances it. Once the tree stands, each
+partition pin takes up to six ``sg13g2_buf_8`` beside it until its latest
+registers by the view reach the top's latest, a top RAM whose clock pin
+the tree builder hung before every register takes the same stages beside
+its pin, the distortion swaps above are made, and a balance resizes tree
+cells on the way to the earliest and latest sinks. The skew limit counts
+every sink of the lane clock, registers and SRAM clock pins, at both
+levels. A ``clk_a`` phase is 3.571 ns, only 71 ps above the 3.5-ns pulse
+limit, so the tree's duty-cycle distortion is held under 60 ps.
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,8 @@ export ADDITIONAL_GDS = $(foreach macro,$(FLOW_MACROS),$(FLOW_SRAM)/gds/$(macro)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The outline follows from the synthesized area by flow/dtc_antenna_lags12/outline.tcl.
+# The outline froze with the RTL as flow/dtc_antenna_lags12/outline.tcl
+# derived it from the synthesized area, and that script keeps it.
 # The base's scripts place the macros, cut the rows and lay the tracks,
 # since they find the RAMs by their instances and depend on no size.
 include $(FLOW_LEVEL_BUILD)/outline.mk

@@ -65,8 +65,18 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 
 puts [format "outline: cells %.0f um2, scan growth %.0f um2, after repair %.0f um2, macros %.0f um2" \
   $cell_area $scan_growth $final_cell_area $macro_area]
-puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um (rule offset %.2f um), %.1f %% planned" \
+puts [format "outline: by the rule, core %.2f x %.2f um, die %.2f x %.2f um (rule offset %.2f um), %.1f %% planned" \
   $core_width $core_height $die_width $die_height $offset \
+  [expr {100.0 * ($final_cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# FROZEN OUTLINE
+# The outline froze with the RTL at release 1.4, as the rule gave it for
+# that synthesis; a later netlist keeps it and is only reported against it
+set die_width 1436.16
+set die_height 748.44
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+puts [format "outline: frozen die %.2f x %.2f um, %.1f %% planned" $die_width $die_height \
   [expr {100.0 * ($final_cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set out [open $::env(FLOW_OUTLINE) w]
