@@ -161,6 +161,9 @@ test-clock-measures-$(TOP):
 	@$(call timing_expect_failure,$(TOP)_slow_branch,clock-measures-$(TOP) \
 	  CLOCK_OUT=$(TIMING_FAULTS)/$(TOP)_slow_branch CLOCK_DAMAGE=$(TIMING_CASES)/slow_partition_branch.tcl, \
 	  FAIL func_a slow: skew,$(TOP)_good)
+	@$(call timing_expect_failure,$(TOP)_early_memory,clock-measures-$(TOP) \
+	  CLOCK_OUT=$(TIMING_FAULTS)/$(TOP)_early_memory CLOCK_DAMAGE=$(TIMING_CASES)/early_memory.tcl, \
+	  FAIL func_a slow: skew .* over every sink. from u_lane_bus.g_history.0..u_ram.u_macro/A_CLK (memory),$(TOP)_good)
 	@$(call timing_expect_failure,$(TOP)_late_b_side,clock-measures-$(TOP) \
 	  CLOCK_OUT=$(TIMING_FAULTS)/$(TOP)_late_b_side CLOCK_DAMAGE=$(TIMING_CASES)/late_b_side.tcl, \
 	  FAIL slow: mode matching,$(TOP)_good)
