@@ -174,8 +174,8 @@ whole list.
    * - case analysis on the idle gate's ``GCLK``
      - top
      - The switch keeps the unselected side's gate closed: the b gate in
-       mode A and in shift (test mode holds both gates closed, and the lane
-       test mux leaves the switch out), the a gate in mode B.
+       mode A and in shift (test mode clears the switch's sequence, and
+       the lane test mux leaves the switch out), the a gate in mode B.
    * - case analysis ``scan_in`` = 0
      - top, functional modes
      - With ``scan_en`` low no flop takes a scan input, and the constant

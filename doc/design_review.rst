@@ -22,9 +22,13 @@ of the top with its timed layout, and hunted faults at rate changes, the
 pulse width, the mode matching and hold (X1 to X7). A ninth review, for
 the twelve-lag derivative of release 1.4, read the requirements and the
 plan with its derivative section, and hunted what breaks when ``LAGS``
-goes from 10 to 12 with a larger dump store (D1 to D5).
+goes from 10 to 12 with a larger dump store (D1 to D5). A tenth review,
+for release 1.5, read the requirements, the changed plan, RTL and clock
+scripts with the run record, and hunted faults in the ``ACTIVE``
+registers, the moved lane-clock check, the inverter trunk and gate pairs
+and the skew over every sink (F1 to F4).
 The plan carries every
-fix below. Bench runs are named by
+fix below, and says where a finding stays open. Bench runs are named by
 their plusargs. The first review's rows marked planned name scripts that
 were planned then and have since been written (the scan flush, the
 floorplan check and the clock measures).
@@ -652,6 +656,51 @@ floorplan check and the clock measures).
        read back in ``+test=registers``, slots read at the 24-word stride
        against the model in the loop runs
 
+   * - F1
+     - The switch is on A and ``clk_a`` stops low before ``test_mode``
+       rises. Test mode clears the want synchronizer, but ``enable_a``
+       clears only at a ``clk_a`` edge, so it stays on. ``clk_a`` restarts
+       at t during the test and the gate passes its first whole pulse;
+       ``test_mode`` falls at t + 2.5 ns, and the lane tree gets a high
+       phase of 1.071 ns. The check in the tops passes the phase that
+       ``test_mode`` falls in, so no run reports it, and the plan said
+       that the switch output is stopped on exit.
+     - medium
+     - None in release 1.5: the fix (``test_mode`` in the enables'
+       asynchronous clear) changes the clock switch and every timed run of
+       it, beyond this release. The plan's *Test clocks* now describes the
+       case. The lane registers must be reset or rewritten after a test in
+       any case (integration notes, *Scan*). Open.
+     - no run yet; a ``test_exit`` entry with the selected clock stopped
+       before entry and restarted just before exit would show it
+   * - F2
+     - Both resets low from power-up, with both gate enables at 1 in the
+       random start state: the lane clock carries a 429-ps low phase
+       before ``rst_hk_n`` has cleared the switch, and the check in the
+       tops, armed at the lane reset, stops the run. Simulation only.
+     - low
+     - None in release 1.5; the check arms at the lane reset as the
+       partition's did. Open, with the ``+power_up_ns=300`` case of the
+       verification notes.
+     - no run
+   * - F3
+     - The interface said only "the delay in force" for ``ACTIVE0`` and
+       ``ACTIVE1``, and the ``registers`` sweep accepts any change from old
+       to new between arrivals -30 and +10, so a register that took the
+       new value ten edges after the coefficient swap would pass.
+     - low
+     - The interface row gives the edge: integer and fraction change
+       together at the coefficient swap, seven lane edges after the delay
+       line's. The sweep is not tightened in release 1.5; open.
+     - ``registers`` (old or new whole value only)
+   * - F4
+     - The bench notes said that the fault ``phase_check_in_test_mode``
+       fails in all four partitions; the check now stands once in each
+       top.
+     - low
+     - The bench notes say so.
+     - ``make bench-faults-active-clock``
+
 The first review also recomputed the partition area at 53%, the fit of
 both partition SRAMs, the SRAM read margin, the lag multiply-accumulate
 against its cycle, the port budgets, mode matching, insertion, the 2.0% and
@@ -705,3 +754,15 @@ capture at +-6 samples (the last lag sees 0.84 of the peak in mode A and
 position 745, before its window closes at 1,023), the error's 10-bit
 range, the IR split and
 the insertion with the larger die, and the names of the hand-off views.
+
+The tenth review found to hold: ``ACTIVE`` reads the value in force after
+a lane reset, across a lane reset between the two swaps, at the first swap
+after reset and across a missed load, and never a mix; the moved check at
+entries and exits with the clocks running and at a rate change near the
+fall of ``test_mode``; the polarity of the even inverter trunk, the gate
+pairs, the leaf swaps and the resizing, in shift too; the skew over every
+register and RAM clock pin in all three modes (0.447 and 0.531 ns), the
+insertion, the mode matching and the distortion against the README's
+tables; and hold at the delayed top RAMs. It ran no tool and judged the
+retired cell-area goals no further, since they are not the
+specification's.

@@ -386,7 +386,9 @@ Partition *p* (``u_ant<p>``, lanes 2p and 2p+1) starts at ``0x2000 +
      - ``ACTIVE0``
      - RO
      - 0
-     - bits 13:0, the delay in force on lane 0
+     - bits 13:0, the delay in force on lane 0; integer and fraction
+       change together at the coefficient swap, seven lane edges after the
+       delay line takes the new integer
    * - ``0x005``
      - ``ACTIVE1``
      - RO

@@ -499,9 +499,14 @@ when their select changes while both of their clocks are high.
 ``scan_clk`` therefore rests low whenever ``test_mode`` changes. The sample
 clocks, ``clk_hk`` and the resets may do anything meanwhile. On entry the
 lane and housekeeping registers can see a cut pulse before shift replaces
-their state. On exit the switch output is stopped and ``scan_clk`` rests
-low, so the lane tree sees no edge until the switch starts, and a cut
-``clk_hk`` pulse reaches the switch only while its sequencer is held. The
+their state. On exit ``scan_clk`` rests low and the switch output is
+normally stopped, so the lane tree sees no edge until the switch starts,
+and a cut ``clk_hk`` pulse reaches the switch only while its sequencer is
+held. One case leaves the output running (design review F1): a side that
+was on when its clock stopped keeps its enable until that clock's next
+edge, so if the clock stopped before entry and restarts during the test,
+its gate passes the restart's first pulse, and a fall of ``test_mode``
+within that pulse hands the lane tree a cut high phase. The
 housekeeping and lane registers then hold what scan left in them, and the
 switch settles on the side that the rate select holds within 32 ``clk_hk``
 cycles while that clock runs.
@@ -886,46 +891,47 @@ limit, so the tree's duty-cycle distortion is held under 60 ps.
    * - figure
      - target
      - measured where
-     - release 1.2, slow corner
-     - release 1.3, slow corner
+     - release 1.5, slow corner
+     - derivative, release 1.5, slow corner
    * - insertion from either sample-clock port
      - at most 5.1 ns
      - routed database, every corner
-     - 2.92 ns
-     - 2.73 ns
-   * - skew across partitions and top
-     - at most 0.6 ns (0.40 ns for release 1.3)
-     - routed database, every corner
-     - 0.542 ns
-     - 0.349 ns
+     - 2.64 ns
+     - 2.70 ns
+   * - skew across partitions and top, over every register and SRAM
+       clock pin
+     - at most 0.6 ns
+     - routed database, every corner, all three modes
+     - 0.447 ns
+     - 0.531 ns (0.299 ns register to register)
    * - clock arrival at the ADC port registers, mode A against mode B
-     - at most 150 ps (10 ps for release 1.3)
+     - at most 150 ps
      - routed database, every corner
-     - 53 ps
-     - 1 ps
+     - 2 ps
+     - 12 ps
    * - duty-cycle distortion (rising against falling insertion at the
        leaves)
-     - under 60 ps (45 ps for release 1.3)
+     - under 60 ps
      - routed database, slow corner, both modes
-     - 40 ps
-     - 32 ps
+     - 31 ps
+     - 48 ps
    * - lane-clock pulse at the switch output and at every ``lane_clk`` pin
      - at least 3.5 ns
      - 200 rate changes at random phases, RTL and netlist, and the
        netlist with the timer's SDF
      - 3.551 ns
-     - 3.551 ns
+     - 3.550 ns
    * - lane-clock pulse at every clock pin
      - at least 3.5 ns
      - timer, flat and at each level
-     - 3.526 ns
-     - 3.527 ns
+     - 3.536 ns
+     - 3.523 ns
 
-Release 1.3 is a clock ECO of release 1.2's routed top (run record *Clock
-ECO of the top (release 1.3)*): five tree stages of the top resized, the
-switch's ``clk_b`` register buffers at the mirror images of the ``clk_a``
-ones, and twelve delay cells that give back the hold that the changes
-took. Its figures come from ``make eco-checks`` on that layout.
+Release 1.3 built its top's tree as a clock ECO of release 1.2's routed
+top, and counted the SRAM clock pins only at the late end of the skew
+(0.349 ns). Release 1.5 builds both tops' trees in the flow, and the
+figures above come from ``make clock-measures`` and ``make flat-timing``
+on its layouts.
 
 Scan and clock gating
 ---------------------
@@ -1177,8 +1183,9 @@ Twelve-lag derivative (release 1.4)
 A station with longer baselines needs a wider capture range than the
 +-5 samples of release 1.3. The derivative is the same block at the top of
 the accepted range, ``LAGS`` = 12, which captures +-6 samples. It is a
-second product built from the same checkout. Release 1.3 keeps building
-byte for byte, and the derivative is laid out anew at both levels. Every
+second product built from the same checkout, laid out anew at both levels.
+Release 1.3 kept building byte for byte beside it until release 1.5, which
+lays out both products again. Every
 rule and limit of this plan holds for the derivative unless this section
 says otherwise. The clocks, modes and resets, the ports and their budgets,
 the latency of nine cycles, the throughput, the floorplan limits, the
@@ -1215,11 +1222,12 @@ Names
        *Dump store memory*
 
 The partition and the top are forks of release 1.3's files, and release
-1.3's files carry no generate block for the derivative. Release 1.3 must
-build byte for byte: ``make check-release-1.3`` holds its synthesized
-netlists and final DEFs to the release run's digests. Synthesis names every
-cell below a generate block after the block (``genblkN.*`` or ``g_x.*``),
-so wrapping a base instance in one would rename release 1.3's cells. Every
+1.3's files carry no generate block for the derivative. Release 1.3 had to
+build byte for byte while release 1.4 stood: ``make check-release-1.3``
+held its synthesized netlists and final DEFs to the release run's digests.
+Synthesis names every cell below a generate block after the block
+(``genblkN.*`` or ``g_x.*``), so wrapping a base instance in one would
+have renamed release 1.3's cells. Every
 unit below the partition and the top that does not change is shared with
 release 1.3 and takes ``LAGS`` as a parameter. Two more units differ in
 their values: the partition's register decode (the dump window at local
@@ -1244,8 +1252,9 @@ one name. Their other files follow the names:
   ``constraints/*.tcl``, because release 1.3's flow keys hash those files
 * flow folders ``flow/dtc_antenna_lags12/`` and ``flow/cresco_dtc_lags12/``,
   building into ``build/dtc_antenna_lags12`` and ``build/cresco_dtc_lags12``
-  beside release 1.3's levels. The shared flow scripts are used as they
-  are, and a change to them must leave release 1.3's results byte for byte.
+  beside the base's levels. The shared flow scripts are used as they are;
+  since release 1.5 the tops' clock scripts in ``flow/cresco_dtc`` serve
+  both products.
 
 Lags and alignment
 ~~~~~~~~~~~~~~~~~~
@@ -1464,9 +1473,9 @@ with that outline, and both derivative sign-off configurations hold it as a
   (MX), as in release 1.3.
 * The band, the keep-out, the pin edges of the top, the routing layers,
   the power grid and the clock structure are release 1.3's.
-* The derivative's own duty-cycle swap step counts every partition pin
-  with the signed offset of the partition's timing view, since the
-  derivative is a new layout of the top (design review W1).
+* The duty-cycle swap step counts every partition pin with the signed
+  offset of the partition's timing view (design review W1), at both tops
+  since release 1.5.
 
 Registers
 ~~~~~~~~~

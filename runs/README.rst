@@ -731,8 +731,101 @@ have no global route, so overflow and DRC counts are not measured there
      - 19,149 (derivative top)
      - 523,287 (derivative top)
      - *Twelve-lag derivative: sign-off and the timed checks*
+   * - r15-1
+     - working tree on ``0688602``
+     - all four levels
+     - final at the partitions; the base top's clock ECO and the derivative's tree step stopped on the switch's mirrored buffers (DPL-0033)
+     - partitions +0.075 / 0, +0.084 / 0 (flow)
+     - +0.058, +0.057
+     - 1 track on 1 edge (partitions)
+     - 0 (partitions)
+     - 18,210 / 20,220 (partitions)
+     - 326,875 / 365,843 (partitions)
+     - *Release 1.5: both products laid out again*
+   * - r15-2
+     - working tree on ``0688602``
+     - ``cresco_dtc``
+     - final, then release 1.3's ECO with its buffer search mended (not kept): skew 0.639 ns over its 0.40 ns, matching 15 ps over its 10 ps
+     - +0.765 / 0 (ECO)
+     - +0.036
+     - not kept
+     - 0
+     - 17,819
+     - 479,058
+     - *Release 1.5: both products laid out again*
+   * - r15-3
+     - working tree on ``5b34cf6``
+     - both tops
+     - final with the clock steps in the base's flow; skew over every sink 0.663 ns (base), 0.610 ns and distortion 71 ps (derivative)
+     - +0.553 / 0, +0.611 / 0
+     - +0.052, +0.069
+     - 108 tracks on 102 edges (base)
+     - 0, 0
+     - 17,819 / 18,758
+     - 479,058 / 516,707
+     - *Release 1.5: both products laid out again*
+   * - r15-4
+     - working tree on ``5b34cf6``
+     - both tops
+     - final, RAM clock pins counted at both ends of the flow's skew; 0.586 ns (base), 0.608 ns and 71 ps (derivative)
+     - +0.116 / 0, +0.334 / 0
+     - +0.047, +0.070
+     - not kept
+     - 0, 0
+     - 17,831 / 18,747
+     - 479,054 / 517,262
+     - *Release 1.5: both products laid out again*
+   * - r15-5
+     - working tree on ``d982123``
+     - both tops
+     - final, trunk of ``sg13g2_inv_16``; 0.469 ns and 46 ps (base), 0.650 ns and 65 ps (derivative)
+     - +0.728 / 0, +0.361 / 0
+     - +0.060, +0.053
+     - not kept
+     - 0, 0
+     - 17,938 / 18,712
+     - 480,337 / 518,303
+     - *Release 1.5: both products laid out again*
+   * - r15-6
+     - ``2cb9b11``
+     - both tops
+     - final, inverter pairs behind the top's gates, delay stages at early RAM clock pins; 0.447 ns and 31 ps (base), 0.526 ns and 37 ps (derivative)
+     - +0.238 / 0, +0.267 / 0
+     - +0.053, +0.066
+     - 108 tracks on 102 edges, 84 on 74
+     - 0, 0
+     - 18,067 / 19,090
+     - 481,228 / 518,853
+     - *Release 1.5: both products laid out again*
+   * - r15-7
+     - ``447a7cd``
+     - derivative
+     - partition at its frozen outline (1,436.16 x 748.44 um), top after it; 0.531 ns, 48 ps, 12 ps
+     - +0.223 / 0, +0.351 / 0
+     - +0.035, +0.034
+     - 1 track on 1 edge, 65 on 61
+     - 0, 0
+     - 20,398 / 18,771
+     - 367,146 / 516,420
+     - *Release 1.5: both products laid out again*
+   * - r15-8
+     - ``3064073``
+     - both products
+     - sign-off runs with ``--record`` on r15-6 (base) and r15-7: SIGNOFF PASS at all four levels
+     - +0.166 / +0.246 / +0.291 / +0.528 (sign-off)
+     - +0.043 / +0.040 / +0.024 / +0.074 (sign-off)
+     - \-
+     - 0
+     - 18,210 / 18,067 / 20,398 / 18,771
+     - 326,875 / 481,228 / 367,146 / 516,420
+     - *Release 1.5: both products laid out again*
 
 Other records:
+
+* *Release 1.5: both products laid out again*: the two faults of the
+  partitions, the layouts that stopped on the switch's mirrored buffers,
+  release 1.3's ECO on the new partition, the skew over every sink, the
+  trunk of inverters and the gate pairs at the tops (runs r15-1 to r15-8).
 
 * *Twelve-lag partition from synthesis to its views* and *Twelve-lag top
   and its lane clock*: the derivative's first layouts at both levels, the
