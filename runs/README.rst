@@ -809,9 +809,20 @@ have no global route, so overflow and DRC counts are not measured there
      - 367,146 / 516,420
      - *Release 1.5: both products laid out again*
    * - r15-8
-     - ``3064073``
+     - ``afa644d``
      - both products
      - sign-off runs with ``--record`` on r15-6 (base) and r15-7: SIGNOFF PASS at all four levels
+     - +0.166 / +0.246 / +0.291 / +0.528 (sign-off)
+     - +0.043 / +0.040 / +0.024 / +0.074 (sign-off)
+     - \-
+     - 0
+     - 18,210 / 18,067 / 20,398 / 18,771
+     - 326,875 / 481,228 / 367,146 / 516,420
+     - *Release 1.5: both products laid out again*
+   * - r15-9
+     - ``3064073``
+     - both products
+     - ``make signoff --release`` on an empty build folder: SIGNOFF PASS at all four levels, the same layouts byte for byte as r15-6 and r15-7, every project script passed, 87 minutes
      - +0.166 / +0.246 / +0.291 / +0.528 (sign-off)
      - +0.043 / +0.040 / +0.024 / +0.074 (sign-off)
      - \-
@@ -825,7 +836,7 @@ Other records:
 * *Release 1.5: both products laid out again*: the two faults of the
   partitions, the layouts that stopped on the switch's mirrored buffers,
   release 1.3's ECO on the new partition, the skew over every sink, the
-  trunk of inverters and the gate pairs at the tops (runs r15-1 to r15-8).
+  trunk of inverters and the gate pairs at the tops, and the release run (runs r15-1 to r15-9).
 
 * *Twelve-lag partition from synthesis to its views* and *Twelve-lag top
   and its lane clock*: the derivative's first layouts at both levels, the
