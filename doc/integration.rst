@@ -68,12 +68,12 @@ Clocks
   middle of the south edge. Both must rest low when stopped, because the
   clock switch treats a stopped clock as off and passes a high level.
 * The block's constraints take both sample clocks at 50% duty cycle. Its
-  own tree moves the edges of a register's clock by up to 32 ps at the
-  slow corner in release 1.3 (40 ps in releases 1.1 and 1.2), and the lane
-  clock's pulse limit of 3.5 ns then leaves 26.6 ps at the narrowest clock
-  pin (flat timing, func_a, slow, release 1.3's layout; 25.6 ps in release
-  1.2). Each phase of ``clk_a`` at the pin must therefore last at least
-  3.545 ns. ``clk_b`` has 0.92 ns in hand.
+  own tree moves the edges of a register's clock by up to 31 ps at the
+  slow corner in release 1.5 (32 ps in release 1.3), and the lane clock's
+  pulse limit of 3.5 ns then leaves 36.3 ps at the narrowest clock pin
+  (flat timing, func_a, slow, release 1.5's layout; 26.6 ps in release
+  1.3). Each phase of ``clk_a`` at the pin must therefore last at least
+  3.535 ns. ``clk_b`` has 0.93 ns in hand.
 * ``clk_hk`` (50 MHz) must run whenever the register port is used or a rate
   change is wanted. The clock-presence flags and the rate select are counted
   in it.
@@ -87,56 +87,51 @@ ADC timing
 The ADC times its data to the block's ADC port registers, which the lane
 clock reaches a fixed time after the sample-clock pin. The same board timing
 serves both rates, because the arrival at these registers is matched
-between modes within 1 ps in release 1.3 (specification 150 ps; 53 ps in
-release 1.2, design review W2).
+between modes within 2 ps in release 1.5 (specification 150 ps; 1 ps in
+release 1.3, 53 ps in release 1.2, design review W2).
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - mean lane-clock arrival at the port registers, release 1.3, func_a and func_b (ns)
-     - against release 1.2, func_a and func_b (ps)
-     - func_a against func_b, release 1.3, worst register (ps)
+     - mean lane-clock arrival at the port registers, release 1.5, func_a and func_b (ns)
+     - against release 1.3, func_a and func_b (ps)
+     - func_a against func_b, release 1.5, worst register (ps)
    * - slow
-     - 2.691, 2.690
-     - -63, -117
-     - 1
+     - 2.609, 2.607
+     - -82, -83
+     - 2
    * - typical
-     - 1.655, 1.655
-     - -37, -67
-     - 0
-   * - fast
-     - 1.086, 1.086
-     - -18, -34
+     - 1.613, 1.613
+     - -42, -42
      - 1
+   * - fast
+     - 1.065, 1.066
+     - -21, -20
+     - 0
 
 The arrivals are the mean late rising arrival at these 81 registers after
 the edge at ``clk_a`` (func_a) or ``clk_b`` (func_b), in the clock measures
-of release 1.3's layout (``make eco-checks``), taken the same way as
-release 1.2's (2.754, 1.692 and 1.104 ns in func_a; 2.807, 1.722 and
-1.120 ns in func_b). Release 1.2's arrivals in func_a came 284 ps (slow),
-169 ps (typical) and 110 ps (fast) later than release 1.1's. A board timed
-to release 1.2 must move its data window 63 ps earlier in mode A and 117 ps
-earlier in mode B at the slow corner for release 1.3; both modes now share
-one window.
+of release 1.5's layout (``make clock-measures``), taken the same way as
+release 1.3's (2.691, 1.655 and 1.086 ns in func_a). A board timed to
+release 1.3 must move its data window 82 ps earlier in mode A and 83 ps
+earlier in mode B at the slow corner for release 1.5; both modes share one
+window.
 
-What changed at the top's clock in release 1.3 (run record *Clock ECO of
-the top (release 1.3)*):
+What changed at the top's clock in release 1.5 (run record *Release 1.5:
+both products laid out again*):
 
-* Six lane-clock tree stages of the top changed size, two of them moved by
-  at most 8 um; the tree's cell count is the same.
-* The buffers of the switch's own ``clk_b`` registers moved to the mirror
-  images of the ``clk_a`` buffers, so both sample-clock pin nets carry
-  nearly the same load: 0.042 pF on ``clk_b``, from 0.071 pF, against
-  0.047 pF on ``clk_a`` (extracted, slow corner). The small difference
-  pays back the output gate's slower B input.
-* The partitions' ``lane_clk`` pins are driven by ``sg13g2_buf_2`` leaves
-  where they had ``sg13g2_buf_4``, so the partitions' registers are clocked
-  about 40 ps later, and the top's band and capture row about 0.1 to
-  0.17 ns earlier: skew across partitions and top 0.348 ns (slow), from
-  0.542.
-* Nothing else moved: the partitions, their views, the pins, the outline,
-  the power grid and every other cell stand as in release 1.2.
+* The top is a new placement and tree, built by the flow, where release
+  1.3 changed release 1.2's tree by an ECO. The pins, the outline, the
+  power grid and the partitions' place are release 1.1's as before.
+* The trunk from the test mux to the hub is four ``sg13g2_inv_16`` in
+  place of three ``sg13g2_buf_16``, each top clock gate drives an inverter
+  pair, and the two history RAMs that the tree builder hung high take two
+  ``sg13g2_buf_8`` each in front of their clock pins.
+* The switch's own ``clk_b`` register buffers stand at the mirror images
+  of the ``clk_a`` ones, as in release 1.3.
+* Skew over every sink, RAM clock pins included, is 0.447 ns (slow);
+  release 1.3's 0.349 ns counted the RAM pins only at the late end.
 
 Data must arrive at the pin no later than 3.2 ns (A) or 4.0 ns (B) after
 the clock edge at those registers, and stay at least 0.6 ns after it.
@@ -169,6 +164,13 @@ again, write the configuration with each lane's ``LANE_DELAY`` in
 Host-set registers survive a lane reset, so a lane reset alone restarts the
 integration with the same settings. After every rate change the table must
 be reloaded, because each rate places the band in its own Nyquist zone.
+
+The lane reset reaches the partitions' pins 3.93 ns after ``rst_lane_n``
+on the base and 3.83 ns on the derivative at the slow corner (release
+1.3: 2.59 ns; ``make reset-timed`` measures it). Its assertion is
+asynchronous and untimed, and the block needs only the 100-ns minimum
+reset; a chip must not expect the lane logic to stop within a few
+nanoseconds of the pin.
 
 Register port
 -------------
@@ -303,13 +305,13 @@ top's shared ones.
 Hand-off views
 --------------
 
-``make signoff`` builds both levels and the clock ECO of release 1.3, and
-``make handoff`` then builds the hand-off views of release 1.3 (release
-1.2's partition and the ECO top) into ``build/handoff/``. It builds no
-layout again, and a missing input stops it. ``build/handoff/MANIFEST``
-names the release and lists every file with its size, SHA-256 digest and
-contents. In the release 1.3 run the top's GDS digest begins ``70f8bebb``
-and its netlist's ``9d8c14e1``.
+``make signoff`` builds both levels of both products, and ``make handoff``
+then builds the base's hand-off views into ``build/handoff/`` and the
+derivative's into ``build/handoff_lags12/``. It builds no layout again,
+and a missing input stops it. Each folder's ``MANIFEST`` names the release
+and lists every file with its size, SHA-256 digest and contents. In the
+release 1.5 run the base top's GDS digest begins ``453f1cc0`` and its
+netlist's ``fafd99db``.
 
 .. list-table::
    :header-rows: 1
@@ -356,8 +358,8 @@ extraction they agree within 1 ps on every register path, and the
 hand-off SPEF, the flow's extraction, reads up to 127 ps less setup and
 48 ps less hold than sign-off's, still with positive slack everywhere.
 
-Twelve-lag derivative (release 1.4)
------------------------------------
+Twelve-lag derivative
+---------------------
 
 ``cresco_dtc_lags12`` is a separate block for a new chip, with four
 ``dtc_antenna_lags12`` partitions at twelve lags (capture of +-6 samples)
@@ -370,7 +372,7 @@ section gives what differs at the registers. What a chip must know:
 
    * - item
      - derivative
-     - release 1.3
+     - base
    * - module names in every view
      - ``cresco_dtc_lags12``, ``dtc_antenna_lags12``
      - ``cresco_dtc``, ``dtc_antenna``
@@ -380,7 +382,7 @@ section gives what differs at the registers. What a chip must know:
      - 2,780.16 x 1,853.44 um
    * - scan
      - ``scan_in[35:0]``, ``scan_out[35:0]``: chains 0 to 23 through the
-       partitions (526 or 527 flops), 24 to 34 the top's lane chains (543
+       partitions (529 or 530 flops), 24 to 34 the top's lane chains (543
        or 544), 35 the housekeeping chain (135)
      - 35 chains, at most 547 flops
    * - ``ID`` / ``CONFIG``
@@ -391,36 +393,30 @@ section gives what differs at the registers. What a chip must know:
        integrations
      - local ``0x100`` + *w*, 256 words, 12 slots of 20, 11 complete
    * - power, bench workload, typical corner
-     - 115.66 mW the chip, 26.25 mW a partition
-     - 106.04 mW, 23.96 mW
+     - 115.84 mW the chip, 26.32 mW a partition
+     - 105.84 mW, 23.82 mW
    * - static IR drop (ideal supplies on each level's own pins)
-     - partition 0.043%, top 0.073%
-     - 0.04%, 0.08%
-   * - lane-clock insertion, skew, mode matching (slow)
-     - 2.93 ns, 0.333 ns, 13 ps
-     - 2.73 ns, 0.349 ns, 1 ps
+     - partition 0.037%, top 0.085%
+     - 0.043%, 0.082%
+   * - lane-clock insertion, skew over every sink, mode matching (slow)
+     - 2.70 ns, 0.531 ns, 12 ps
+     - 2.64 ns, 0.447 ns, 2 ps
 
 * The supply straps, routing layers, pin edges and keep-out rules are
-  those of release 1.3, on the larger outline.
-* The lane reset reaches the partitions later than in release 1.3: 6.43 ns
-  after ``rst_lane_n`` at the slow corner, against 2.59 ns. Its assertion
-  is asynchronous and untimed, and the block needs only the 100-ns minimum
-  reset; a chip must not expect the lane logic to stop within a few
-  nanoseconds of the pin.
+  the base's, on the larger outline.
 * ``make handoff`` builds the derivative's views into
   ``build/handoff_lags12/`` with their own MANIFEST, under the same file
-  names as above with the derivative's module names. In the release 1.4
-  run (``df47459``) the top's GDS digest begins ``8a5b66c3`` and its
-  netlist's ``1b406621``; release 1.3's netlist there is still
-  ``9d8c14e1``.
+  names as above with the derivative's module names. In the release 1.5
+  run the top's GDS digest begins ``47ad990c`` and its netlist's
+  ``c647702a``.
 * The residual window of *Open items* applies to the derivative's clock
-  switch, which is release 1.3's RTL. On the derivative's layout it lies
-  142 to 203 ps after the clear at the slow corner (70 ps wide) and 29 to
-  50 ps at the fast corner (30 ps wide), and the same rule for restarting
-  a stopped sample clock holds.
-* The ADC port registers' mean lane-clock arrival is 2.855 ns (func_a)
-  and 2.868 ns (func_b) after the sample-clock edge at the slow corner,
-  1.757 and 1.764 ns typical, 1.155 and 1.159 ns fast, with 13 ps between
+  switch, which is the base's RTL. On the derivative's layout it lies 106
+  to 166 ps after the clear at the slow corner (60 and 70 ps wide) and 27
+  to 47 ps at the fast corner (20 and 30 ps wide), and the same rule for
+  restarting a stopped sample clock holds.
+* The ADC port registers' mean lane-clock arrival is 2.635 ns (func_a)
+  and 2.647 ns (func_b) after the sample-clock edge at the slow corner,
+  1.636 and 1.643 ns typical, 1.079 and 1.084 ns fast, with 12 ps between
   the modes at the worst register (slow). Insertion, skew and distortion
   are in the README's table for the derivative.
 
@@ -435,24 +431,25 @@ only when the switch leaves a sample clock that has been absent for at
 least the presence window (a rate change away from it, or ``rst_hk_n``
 while B is selected), and that clock restarts so that its first rising
 edge comes just after the enable's clear, which follows one ``clk_hk``
-cycle after the switch starts leaving. The timed runs of the record
-*Sample-clock pauses on the timed netlists (U3)* bound it on release 1.1's
-layout, and ``make clock-pause-leave`` on release 1.2's released layout
-finds the same widths, 107 to 220 ps (slow) and 30 to 52 ps (fast) after
-the clear. The table gives release 1.1's:
+cycle after the switch starts leaving. ``make clock-pause-leave`` bounds
+it on release 1.5's layout (record *Sample-clock pauses on the timed
+netlists (U3)* for the method):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - first rising edge after the clear
+     - first rising edge after the clear, leaving A / leaving B
      - width
    * - slow
-     - 104 to 197 ps
-     - 70 ps
+     - 119 to 169 ps / 132 to 182 ps
+     - 60 ps
    * - fast
-     - 29 to 50 ps
+     - 32 to 42 ps / 29 to 49 ps
      - 20 to 30 ps
+
+Release 1.1's and 1.3's layouts gave windows of the same widths, 104 to
+220 ps (slow) and 29 to 52 ps (fast) after the clear.
 
 It opens once for each such leave, not once a clock period. A chip that
 restarts a stopped sample clock should do so either before it changes the

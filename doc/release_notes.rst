@@ -1,9 +1,11 @@
 CRESCO-DTC release notes
 ========================
 
-Release 1.4 is the current release. It holds release 1.3 unchanged and,
-beside it, the twelve-lag derivative ``cresco_dtc_lags12`` with four
-``dtc_antenna_lags12`` partitions. Every release was signed off by one run
+Release 1.5 is the current release. It lays out both products again, the
+base ``cresco_dtc`` with four ``dtc_antenna`` and the twelve-lag derivative
+``cresco_dtc_lags12`` with four ``dtc_antenna_lags12``, from RTL that
+mends the ``ACTIVE`` registers and the lane-clock check at test-mode entry,
+with the lane clock's tree built in the flow at both tops. Every release was signed off by one run
 of ``make signoff SIGNOFF_FLAGS=--release`` beside the locked limits, and
 ``make handoff`` then built its views. The README gives the current
 release's targets against its measured figures. These notes keep what each
@@ -21,6 +23,21 @@ Releases
      - what changed
      - run
      - open items
+   * - 1.5
+     - ``3064073`` (the ``--record`` runs at ``afa644d`` on the same
+       layouts)
+     - ``ACTIVE0`` and ``ACTIVE1`` take the integer delay with the fraction
+       at the coefficient swap; the lane-clock pulse check at the partition
+       pins stands in the tops and passes a change of ``test_mode``. Both
+       products laid out again: the base's top with the clock steps in the
+       flow in place of release 1.3's ECO, both tops with an inverter trunk,
+       inverter pairs behind their clock gates and delay stages at early RAM
+       clock pins; the skew counted over every lane-clock sink.
+     - ``make signoff SIGNOFF_FLAGS=--release`` on an empty build folder,
+       after the sign-off runs with ``--record``, then ``make handoff``,
+       beside the locked limits
+     - The residual window, in ``signoff/pending``; global-route overflow
+       at both tops before a clean detailed route.
    * - 1.4
      - ``df47459`` (the ``--record`` runs of the derivative at ``afbf298``
        on the same layouts)
@@ -89,6 +106,15 @@ scripts in its release run.
      - ``cresco_dtc``
      - derivative
      - project scripts
+   * - 1.5
+     - SIGNOFF PASS, 31 checks (rebuilt, levels and faults not
+       applicable); frozen on release 1.1: ports, pins, pin order and
+       outline unchanged.
+     - SIGNOFF PASS, 32 checks (rebuilt and faults not applicable), a new
+       layout frozen on release 1.1's boundary.
+     - ``dtc_antenna_lags12``: SIGNOFF PASS, 30 checks;
+       ``cresco_dtc_lags12``: SIGNOFF PASS, 31 checks; new layouts.
+     - All passed on both products' layouts.
    * - 1.4
      - Release 1.3's, byte for byte: SIGNOFF PASS, 31 checks.
      - Release 1.3's tops, byte for byte: SIGNOFF PASS, 32 checks each
@@ -132,6 +158,93 @@ scripts in its release run.
      - SIGNOFF PASS, 31 checks.
      - \-
      - All passed.
+
+Release 1.5
+-----------
+
+Release 1.5 mends two faults that both products share (run record
+*Release 1.5: both products laid out again*). ``ACTIVE0`` and ``ACTIVE1``
+returned the new integer delay beside the old fraction for seven lane
+cycles after each swap; an 8-bit register a lane now takes the integer
+with the fraction at the coefficient swap, 16 scan flops a partition.
+The lane-clock pulse check at the partition pins stopped a run at a legal
+entry into test mode; it now stands in the tops, which see ``test_mode``,
+and passes test mode and the phase that ``test_mode`` falls in. Neither
+changes the data path.
+
+Both products are laid out again at both levels. The base's top takes the
+clock steps that the derivative's flow brought in (partition delay,
+duty-cycle swaps, balance), now shared in ``flow/cresco_dtc``, and release
+1.3's clock ECO leaves the build; it runs at commit ``2300382``. Both tops'
+trunks are chains of ``sg13g2_inv_16`` pairs, each top clock gate drives
+an inverter pair as the partition's do, and a top RAM that the tree
+builder hung before every register takes delay stages at its clock pin.
+The skew is now counted over every lane-clock sink, registers and RAM
+clock pins, in all three modes, where it had left the RAM pins out of its
+early end. The base partition keeps release 1.1's outline and pins, and
+the derivative's partition its outline frozen at release 1.4.
+
+Release 1.2's cell-area goals (326,000 um2 the partition, 480,000 um2 the
+top) bounded that release's recovery. Release 1.5's partition holds 16
+more scan flops (1,016 um2) and measures 326,880 um2, its top 481,230 um2
+with the inverter pairs, so both goals are retired; the power goals stay
+and hold.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` at commit
+``3064073`` on an empty build folder, took 87 minutes. It gave SIGNOFF PASS
+for ``dtc_antenna`` (31 checks), ``cresco_dtc`` (32), ``dtc_antenna_lags12``
+(30) and ``cresco_dtc_lags12`` (31), with ``lock``, ``goals``, ``record``
+and, at the base's levels, ``frozen`` on release 1.1's boundary passing,
+and every project script passed on both products' layouts. Its layouts
+are byte for byte those of the ``--record`` runs at ``afa644d``, which
+renewed ``runs/signoff.csv``. ``make handoff`` then built both products'
+views. ``.ci/run`` on a clean clone with an empty home passed at
+``34e299b`` in 20 minutes (1,185 s) beside the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, base
+     - release 1.3
+     - release 1.5
+   * - partition timing at sign-off, setup / hold
+     - +0.174 / +0.057 ns
+     - +0.166 / +0.043 ns
+   * - top timing at sign-off, setup / hold
+     - +0.699 / +0.043 ns
+     - +0.246 / +0.040 ns
+   * - lane-clock skew across partitions and top, slow
+     - 0.349 ns (RAM pins at the late end only)
+     - 0.447 ns (every sink)
+   * - mode matching at the ADC port registers, slow
+     - 1 ps
+     - 2 ps
+   * - duty-cycle distortion, slow, func_a / func_b
+     - 32 / 32 ps
+     - 29 / 31 ps
+   * - narrowest lane-clock pulse, flat, slack
+     - +0.027 ns
+     - +0.036 ns
+   * - power on the bench's workload, chip
+     - 106.04 mW
+     - 105.84 mW
+   * - partition and top cell area
+     - 325,013 and 478,887 um2
+     - 326,875 and 481,228 um2
+
+Forks of the base's files
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 folds seven of the derivative's top scripts into
+``flow/cresco_dtc``, which both tops now run: ``clock_trunk.tcl``,
+``post_cts.tcl``, ``clock_figures.tcl``, ``partition_delay.tcl``,
+``duty_chains.tcl``, ``clock_balance.tcl`` and ``diodes.tcl``. The base's
+older ``duty_chains.tcl`` (a fixed 30 ps at each partition pin, review W1)
+and ``ungated_leaves.tcl`` are gone. The other forks listed under release
+1.4 stand, the tops' ``outline.tcl`` and ``pins.tcl`` among them, since
+the base keeps release 1.1's outline and pins. The derivative's partition
+``outline.tcl`` now also keeps its frozen outline and reports the rule's
+figure beside it.
 
 Release 1.4
 -----------
@@ -302,9 +415,11 @@ the ECO), ``goals``, ``record`` and ``lock`` passing, and every project
 script passed on both releases' layouts. The sign-off runs with
 ``--record`` at ``f94f93c`` before it renewed ``runs/signoff.csv`` on the
 same layouts. ``make handoff`` then built release 1.3's hand-off views and
-their MANIFEST. Excerpts are in ``runs/signoff_LEVEL.txt`` (release 1.2's
-in ``runs/signoff_release_1_2_LEVEL.txt``, release 1.1's in
-``runs/signoff_release_1_1_LEVEL.txt``).
+their MANIFEST. Excerpts are in ``runs/signoff_release_1_3_LEVEL.txt``
+(release 1.2's in ``runs/signoff_release_1_2_LEVEL.txt``, release 1.1's in
+``runs/signoff_release_1_1_LEVEL.txt``, release 1.4's derivative in
+``runs/signoff_release_1_4_LEVEL.txt``, and the current release's in
+``runs/signoff_LEVEL.txt``).
 
 A later clean run of ``4fc021f`` failed in one project script, which
 exited 141 on a report summary cut short under ``pipefail`` after its
@@ -565,7 +680,8 @@ Building an earlier release
    * - ``make release-1.0``
      - Release 1.0 alone.
    * - ``make final-dtc_antenna``, ``make final-cresco_dtc``
-     - Release 1.2's levels from the checkout (release 1.3's partition).
+     - The base's levels from the checkout: release 1.5's now, release
+       1.2's (release 1.3's partition) up to release 1.4.
    * - ``make check-release-1.2``
      - Both rebuilt levels against the release 1.2 run's digests
        (``runs/release_1_2_layouts.txt``).
@@ -582,7 +698,14 @@ Building an earlier release
    * - ``make check-release-1.3``
      - Release 1.3's synthesized netlists, final DEFs and netlists against
        its release run's digests (``runs/release_1_3_layouts.txt``). ``make
-       signoff`` runs it.
+       signoff`` ran it up to release 1.4.
+
+The targets from ``make check-release-1.2`` to ``make check-release-1.3``
+belong to the checkout up to release 1.4. Release 1.5 lays out the base
+anew, so release 1.2's layouts are no longer rebuilt, and release 1.3's
+clock ECO (``eco/``, ``signoff/cresco_dtc_eco.toml``) stays in the tree
+outside the build. All of them run in a checkout of commit ``2300382``,
+the last before release 1.5, with that commit's ``make signoff``.
 
 The run records *Functional ECO of the clock switch (release 1.1)*, *Power
 and area recovery* and *Clock ECO of the top (release 1.3)* give the later
