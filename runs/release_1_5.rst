@@ -163,3 +163,28 @@ Both tops went to detailed routing with global-route overflow, as release
 central channel and near the switch. The router ended both with no
 violation and no antenna violation. The partitions routed with 1 track of
 overflow on 1 edge and no violation.
+
+Sign-off
+--------
+
+The first whole sign-off runs on these layouts failed only in ``goals``
+and ``record``: the base partition's cell area was 326,880 um2 against
+release 1.2's goal of 326,000 um2 (the 16 registers alone are 1,016 um2),
+the base top's 481,230 um2 against 480,000 um2, and the derivative
+partition's die 1,084,600 um2 against its frozen 1,074,880 um2, since the
+outline rule had taken the new netlist one row higher. The derivative
+partition now keeps its frozen outline (r15-7), release 1.2's area goals
+are retired, and the runs with ``--record`` at ``afa644d`` renewed
+``runs/signoff.csv`` (r15-8). The release run at ``3064073`` on an empty
+build folder then gave SIGNOFF PASS at all four levels, with every project
+script passing, in 87 minutes (r15-9)::
+
+  SIGNOFF PASS dtc_antenna: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS dtc_antenna_lags12: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS cresco_dtc: 32 passed; not applicable: rebuilt, faults
+  SIGNOFF PASS cresco_dtc_lags12: 31 passed; not applicable: frozen, rebuilt, faults
+  make signoff: every level and script passed
+
+Not run on these layouts: the ``+power_up_ns=300`` case of the four-state
+check, and a test-mode exit with a sample clock stopped before entry
+(design review F1).
