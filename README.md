@@ -136,8 +136,7 @@ The test command is `make ci`, which `.ci/run` calls: both products'
 reference cases, the sign-off command's lock, design, bench, mutant,
 coverage and early checks at all four levels, and both partitions through
 global placement with their equivalence and floorplan checks. On a clean
-clone with an empty home it passed at `34e299b` in 20 minutes (1,185 s),
-beside the release run on the same machine.
+clone with an empty home it passed at `1081cac` in 19 minutes (1,137 s).
 
 `make signoff` builds both products to GDS, runs the sign-off command on
 the four configurations and then the project's own checks
