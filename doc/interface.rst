@@ -307,8 +307,8 @@ Top lane registers
      - RW host
      - 0
      - bits 13:0, delay of lane *n* in 1/64 sample (integer 13:6, fraction
-       5:0); used in manual mode; the loop starts from the delay that manual
-       mode, or frames 0 and 1 after a lane reset, last loaded
+       5:0); used in manual mode; idle and manual also set the loop's
+       integrator from it at each copy (plan, *Loop*)
    * - ``0x1018 + n``
      - ``LANE_DELAY[n]``
      - RO
